@@ -1,0 +1,466 @@
+Stowage-EQ interface
+====================
+
+Stowage-EQ equalizes two diversity branches and hands the output over to the
+standby branch when the front end reports the active branch lost. This note
+gives what is seen at the ports and registers, with every rule that a
+testbench or reference model needs. The design parameter is ``TAPS`` (24),
+from which ``LANES = ceil(TAPS/6)`` (4) and the decision delay
+``D = floor(TAPS/4)`` (6) follow.
+
+Notation
+--------
+
+All arithmetic is on two's-complement integers of unbounded width unless a
+width is given. A complex value is a pair (re, im) and every operation below
+acts on both parts.
+
+- ``rnd(x, s)`` is ``(x + 2**(s-1)) >> s`` for ``s >= 1`` and ``x`` for
+  ``s = 0``, with ``>>`` the arithmetic (flooring) shift. This is round half up.
+- ``sh(x, s)`` is ``rnd(x, s)`` for ``s >= 1`` and ``x << -s`` for ``s <= 0``.
+- ``sat(x, n)`` clamps ``x`` to ``[-2**(n-1), 2**(n-1)-1]``.
+- ``conj(a) * b`` for complex ``a`` and ``b`` is
+  ``(ar*br + ai*bi, ar*bi - ai*br)``.
+- ``lead(x)`` for ``x > 0`` is ``floor(log2(x))``, and ``lead(0) = -1``.
+- An edge is a rising edge of ``clk``, numbered from any origin. "Edge c"
+  is the edge at which a pin register captures an input. Events at the ports
+  are given by their edge.
+
+Ports
+-----
+
+Data inputs pass through a register at the pin. Every output is driven by a
+register of its own clock. AXI channel inputs go straight into the slave's
+handshake logic, and clock, reset and test ports have no register.
+
+======================  =====  ======  =====  ==========================================
+port                    dir    width   clock  function
+======================  =====  ======  =====  ==========================================
+``clk``                 in     1              core clock, 150 MHz
+``rst_n``               in     1              core reset, active low
+``aclk``                in     1              AXI clock, ``clk``/2, rising edges aligned
+``aresetn``             in     1              AXI reset, active low
+``smp_valid``           in     1       clk    one sample on each branch
+``smp_pilot``           in     1       clk    first sample of a pilot block
+``smp0_i``, ``smp0_q``  in     10      clk    branch 0 sample, signed
+``smp1_i``, ``smp1_q``  in     10      clk    branch 1 sample, signed
+``loss_strobe``         in     1       clk    one-cycle branch-loss report
+``loss_branch``         in     1       clk    branch that ``loss_strobe`` reports
+``sym_valid``           out    1       clk    one output symbol
+``sym_i``, ``sym_q``    out    12      clk    output symbol, signed
+``sym_branch``          out    1       clk    source branch of the symbol
+``sym_fade``            out    1       clk    symbol lies in a crossfade
+``axi_awvalid``         in     1       aclk   write address valid
+``axi_awready``         out    1       aclk
+``axi_awaddr``          in     12      aclk   byte address
+``axi_wvalid``          in     1       aclk
+``axi_wready``          out    1       aclk
+``axi_wdata``           in     32      aclk
+``axi_wstrb``           in     4       aclk
+``axi_bvalid``          out    1       aclk
+``axi_bready``          in     1       aclk
+``axi_bresp``           out    2       aclk   OKAY 0, SLVERR 2
+``axi_arvalid``         in     1       aclk
+``axi_arready``         out    1       aclk
+``axi_araddr``          in     12      aclk
+``axi_rvalid``          out    1       aclk
+``axi_rready``          in     1       aclk
+``axi_rdata``           out    32      aclk
+``axi_rresp``           out    2       aclk
+``irq``                 out    1       aclk   level, from an ``aclk`` register
+``scan_en``             in     1              scan shift enable
+``scan_mode``           in     1              scan test mode, holds resets released
+``scan_in``             in     24             chain inputs (23 on ``clk``, one on ``aclk``)
+``scan_out``            out    24             chain outputs, tied low before stitching
+======================  =====  ======  =====  ==========================================
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0.
+
+Samples and pairing
+-------------------
+
+``smp_valid`` is high for at most one cycle in any three, on both branches
+together. Every sample taken is shifted into its branch's delay line. Two
+consecutive samples form a pair, and a pair completes a symbol. ``x_t`` of a
+symbol is the t-th most recent sample at the pair's second sample
+(``x_0`` is that sample). The pin edge of the pair's second sample is the
+symbol's edge ``V``.
+
+``smp_pilot`` marks the first sample of pair 0 of a pilot block. Every
+marker makes its sample the first of a pair. A marker that falls on what
+the pairing held to be a second sample is a slip: ``CNT_SLIP`` counts it,
+and the unpaired sample before it stays in the delay line but ends no
+symbol. After ``rst_n`` no symbol is formed until the first marker, which
+is not counted as a slip. Samples keep being shifted into the delay line
+from the end of reset on.
+
+A symbol's filter reads and its later LMS update use that symbol's own
+window ``x_0 .. x_{TAPS-1}``, whatever samples arrive meanwhile.
+
+Symbol ``k`` of a pilot block is the k-th pair from the marker (the marker's
+pair is 0). The transmitter sends pilot ``p`` (0 to 63) in pair ``p``. The
+equalizer output of pair ``k`` estimates the symbol sent in pair ``k - D``,
+so pairs ``D`` to ``D + 63`` carry the pilot decisions. A later marker
+restarts the count.
+
+Filter
+------
+
+Each branch holds ``TAPS`` complex weights ``w_t`` of 24+24 bits. For a symbol::
+
+    v_t = sat(rnd(w_t, 10), 14)                      # per part
+    acc = sum over t of conj(v_t) * x_t
+    y   = sat(rnd(acc, 11), 12)                      # per part
+
+A weight of ``2**22`` is a gain of two from sample to output.
+
+Slicer
+------
+
+``ORDER`` selects the constellation. Each part of ``y`` is sliced alone onto
+odd multiples of ``2**k``, then corners are removed for cross orders.
+
+=====  ======  ====  ===  ===  =================
+ORDER  points  L     k    s    outer level
+=====  ======  ====  ===  ===  =================
+0      4       2     10   0    1024
+1      16      4     9    0    1536
+2      32     6     8    1    1280
+3      64      8     8    0    1792
+4      128     12    7    2    1408
+5      256     16    7    0    1920
+6      512     24    6    4    1472
+7      1024    32    6    0    1984
+8      2048    48    5    8    1504
+=====  ======  ====  ===  ===  =================
+
+``ORDER`` values 9 to 15 act as 8. For each part ``v``::
+
+    a = 2 * (v >> (k + 1)) + 1                        # odd level
+    a = min(max(a, -(L - 1)), L - 1)
+
+For ``s > 0`` the four corner squares of ``s`` by ``s`` points are removed.
+With ``K = L - 1 - 2*s``, a point whose ``|a_i| > K`` and ``|a_q| > K`` moves
+to ``|a_q| = K`` (sign kept) if ``|y_q| <= |y_i|``, else to ``|a_i| = K``.
+The decision is ``d = a << k`` per part.
+
+In a tracking equalizer, pairs ``D`` to ``D + 63`` of a pilot block use the
+pilot decision instead (below).
+
+Pilots
+------
+
+``PILOT0`` to ``PILOT3`` hold 128 bits, ``PILOT0`` bits 1:0 for pilot 0 and so
+on. For pilot ``p``, bit ``2p`` gives the real part and bit ``2p+1`` the
+imaginary part: 0 is ``+PILOT_AMP``, 1 is ``-PILOT_AMP``. The pilot amplitude
+is the transmitter's, in the slicer's units. For equal mean power it is 1024
+at every order of the table, within 17%.
+
+LMS
+---
+
+The error is ``e = d - y`` (13 bits a part, never saturating). With ``mu`` =
+``MU_SHIFT`` (0 to 31), every tap of an LMS-enabled branch is updated::
+
+    w_t = sat(w_t + rnd(conj(e) * x_t, mu), 24)       # per part
+
+The product is rounded half up before it is added.
+
+Weight update timing
+--------------------
+
+A symbol's six reads happen in six consecutive cycles, tap group ``g``
+(taps ``6l + g`` of every lane ``l``) in cycle ``g``. The LMS writes the
+groups in the same order, one a cycle. The update of symbol ``n`` is seen
+by symbol ``m`` if and only if ``V_m - V_n >= 15``, and then by all of its
+taps. At the regular sample spacing the update delay is three symbols; a
+four- or five-cycle gap can make it two.
+
+A handover copy into a branch behaves exactly as an LMS update whose result
+is the RLS weight vector (below). When an LMS write and a copy write meet on
+one weight in one cycle, the copy wins. This cannot happen in operation,
+because the target's LMS is held during training and the copy.
+
+``ORDER``, ``MU_SHIFT`` and ``PILOT_AMP`` for symbol ``n`` are the values
+held after edge ``V_n``. A register write takes effect at an edge ``X``
+(see Configuration) and is seen by symbol ``n`` if ``X <= V_n``.
+
+Roles and handover
+------------------
+
+Each branch has a role. The source branch is the one whose symbols leave
+the block (``sym_branch``).
+
+=========  ===========  ========================================
+role       LMS          meaning
+=========  ===========  ========================================
+ACTIVE     enabled      source, tracking
+STANDBY    enabled      tracking, ready for handover
+TRAINING   held         being trained by the RLS engine
+LOST       held         reported lost, or replaced after a fade
+=========  ===========  ========================================
+
+``STATUS.ACQUIRED`` is 0 after ``rst_n``, with both branches LOST and branch 0
+the source. No symbol leaves while it is 0. A training started by the
+``TRAIN`` command is the only way to set it. Both equalizers filter every
+symbol in every role.
+
+Branch-loss strobes, by engine state, with ``S`` the source branch and ``O``
+the other:
+
+=====================  =========================  ===========================================
+state                  strobe for                 outcome
+=====================  =========================  ===========================================
+not acquired           either                     ignored apart from ``CNT_LOSS``
+IDLE                   ``S``                      ``S`` LOST, loss training of ``O`` starts
+IDLE                   ``O``                      ``O`` LOST
+CAPTURE or TRAIN (T)   ``T``                      training aborted, ``T`` LOST, state IDLE
+CAPTURE or TRAIN (T)   ``S``, ``S != T``          ``S`` LOST, training becomes a loss training
+CAPTURE or TRAIN (T)   ``O``, ``T = S``           ``O`` LOST
+HANDOVER or FADE       either                     held, one per branch, applied at IDLE
+=====================  =========================  ===========================================
+
+A strobe for a branch already LOST changes no role. When the state returns
+to IDLE, a held strobe for the old source is dropped (it is LOST already),
+and one for the new source acts as in IDLE. Both branches can be LOST with
+the engine IDLE; the next strobe for the source then trains the other
+branch, and the ``TRAIN`` command trains either one.
+
+A change of role or state caused at edge ``X`` (a strobe's pin edge, or a
+``TRAIN`` command's effect edge) is seen by symbol ``n`` if ``X < V_n``. A symbol
+updates its branch's weights if the branch's LMS is enabled for it. The
+state is CAPTURE or TRAIN from the training's start edge to ``T_end - 1``,
+HANDOVER from ``T_end`` to ``V_m - 1``, FADE from ``V_m`` to
+``V_{m+N-1}`` where there is a crossfade, and IDLE after that, or from
+``V_m`` without one.
+
+A training ends with the copy into the target's weight file. Then:
+
+- loss training: handover and crossfade. The target becomes ACTIVE and the
+  source, and the old source becomes LOST.
+- ``TRAIN`` of the source, or of any branch while not acquired: the target
+  becomes ACTIVE and the source, ``ACQUIRED`` is set, no crossfade.
+- ``TRAIN`` of the other branch while acquired: the target becomes STANDBY.
+
+``TRAIN`` is rejected (``IRQ_STATUS.REJECT``) unless the engine is IDLE.
+
+Capture
+-------
+
+A training captures ``BLOCKS`` pilot blocks of the target branch. Block
+``b`` holds the samples ``s_j`` of its marker's block, ``s_0`` the marker
+sample, for ``j`` from ``-H`` to ``2*(63 + D) + 1`` with
+``H = TAPS - 2 - 2*D`` (10), which is ``2*64 + TAPS - 2`` samples (150).
+
+Block ``b`` goes into buffer ``b mod 2``. Capture arms it at edge ``A_b``:
+the training's start edge for ``b = 0`` and ``max(C_{b-1}, F_{b-2})`` after
+that, where ``F_{b-2}`` is the edge at which block ``b-2`` frees the buffer
+(see Engine timing; none for ``b = 1``). A marker is taken if an armed buffer exists and
+at least ``H`` target samples arrived after ``A_b`` and before the marker.
+A marker after ``C_{b-1}`` and not after ``A_b``, while blocks remain, is an overrun
+(``CNT_OVERRUN``). A marker with a buffer armed but too little history is
+passed over without count. Markers inside a block being captured are
+ignored by capture. The pilot period must be at least 70 symbols.
+
+The block's capture edge ``C_b`` is the pin edge of its last sample.
+
+RLS engine
+----------
+
+Training runs exponentially weighted RLS with ``m = LAMBDA_M`` (4 to 12,
+smaller values act as 4, larger as 12), ``lambda = 1 - 2**-m``, and
+``P = 2**-DELTA_EXP * I`` at the start. ``m``, ``DELTA_EXP``, ``BLOCKS``,
+``PILOT_AMP`` and the pilot words are taken at the training's start edge.
+
+For pilot ``p`` of a block, the regressor is ``u_j = s_{2(p+D)+1-j}``
+(``j`` = 0 to ``TAPS-1``) and the desired value ``d_p`` is pilot ``p``.
+
+State: ``Pm[i][j]`` (24+24 bits), exponent ``E`` with ``P = Pm * 2**E``;
+``pim[i]`` (24+24 bits); weights ``wr[i]`` (24+24 bits, same scale as the
+equalizer's); the a priori error ``e`` (16+16 bits); ``M``, the largest part
+magnitude of the stored ``Pm``.
+
+At a training's start::
+
+    Pm = 2**21 * I,  E = -DELTA_EXP - 21,  M = 2**21,  wr = 0
+
+A read-only pass starts each block::
+
+    pim[i] = sat(rnd(sum over j of Pm[i][j] * u_j, 14), 24)     # u of pilot 0
+    e      = sat(d_0 - yr(u), 16)
+
+with ``yr(u) = rnd(sum over i of conj(wr[i]) * u_i, 21)``. ``Pm * u`` is the
+plain complex product. Then update ``t`` with regressor ``u`` and next
+regressor ``u'`` (none for pilot 63) is::
+
+    Q   = max(0, sum over j of (Re u_j * Re pim[j] + Im u_j * Im pim[j]))
+    af  = min(2**40 - 2**(40 - m) + sh(Q, -(E + 54)), 2**64 - 1)
+    la  = lead(af)
+    am  = af >> (la - 15)                              # 2**15 <= am < 2**16
+    X   = SEED[(am >> 9) & 63]
+    X   = (X * (2**33 - am * X) + 2**31) >> 32         # twice
+    rm  = min(X >> 1, 2**16 - 1)
+    er  = 24 - la                                      # 1/alpha = rm * 2**er
+    mp  = largest part magnitude over all pim
+    sk  = lead(mp) - 6
+    kap[i] = sat(sh(rm * pim[i], sk), 24)              # rm * pim is real * complex
+    sc  = -(er + E + 28 + sk)
+    sw  = -(er + E + 35 + sk)
+    n   = min(max(21 - lead(M), -1), 15)
+
+    wr[i]  = sat(wr[i] + sat(sh(kap[i] * conj(e), sw), 26), 24)
+    for every i, j:
+        c   = sat(sh(kap[i] * conj(pim[j]), sc), 26)   # plain product of kap and conj(pim)
+        z0  = (Pm[i][j] - c) << 8
+        z1  = z0 + (z0 >> m)
+        z2  = z1 + (z1 >> 2*m)
+        z3  = z2 + (z2 >> 4*m)
+        Pm'[i][j] = sat(sh(z3, 8 - n), 24)
+    Pm = Pm',  E = E - n,  M = largest part magnitude over all Pm'
+    if u' exists:
+        pim[i] = sat(rnd(sum over j of Pm[i][j] * u'_j, 14), 24)
+        e      = sat(d' - yr(u'), 16)
+
+``SEED[k] = (2**25 + 129 + 2*k) // (258 + 4*k)``, that is ``2**24 / (129 + 2k)``
+rounded half up. ``z3`` is within 1/32 of a least significant bit of
+``(Pm - c) * 2**8 / lambda`` for ``m`` from 4 to 12, so the shift-and-add
+series is exact to the mantissa's last bit. The last update of a block
+forms no ``pim`` or ``e``; the next block's read-only pass does. After the
+last block ``wr`` is copied into the target's weight file.
+
+Engine timing
+-------------
+
+A pass reads ``ceil(TAPS**2/3)`` matrix entries a cycle for three lanes
+(192 cycles), and 26 cycles without a matrix read separate passes, so an
+update interval is 218 cycles. Block ``b``'s read-only pass starts at
+``S_b = max(C_b + 4, F_{b-1})``, with ``F_{-1}`` the training's start edge.
+Its 64 updates follow at intervals of 218 cycles, and the engine and the
+block's buffer are free again at ``F_b = S_b + 65*218``. The last block ends
+the training at ``T_end = F_last``.
+
+The handover is aligned to symbol ``h``, the first symbol with
+``V_h >= T_end``. The copy acts as an update of symbol ``h``, so symbol ``m``
+is the first to use the copied weights, the first with ``V_m - V_h >= 15``.
+The target's LMS is enabled from symbol ``m`` on.
+
+``MEAS_INTERVAL`` holds the longest number of cycles between the first
+matrix reads of consecutive passes of one block (218). ``MEAS_TURNAROUND``
+holds the longest number of cycles without a matrix read between two passes
+of one block (26). Waits between blocks count only in ``MEAS_WAIT``, which
+adds ``S_b - F_{b-1}`` for every block, and read-only passes only in
+``MEAS_ROPASS``.
+
+Crossfade
+---------
+
+``N = 16 << FADE_LOG`` (``FADE_LOG`` 0 to 4, larger values act as 4), taken
+at ``V_h``. For symbols ``m + k - 1`` with ``k`` from 1 to ``N``, each part is::
+
+    out = sat(y_old + rnd((y_new - y_old) * k, 4 + FADE_LOG), 12)
+
+``sym_branch`` is the new source and ``sym_fade`` is 1 for these ``N``
+symbols. At ``k = N`` the output equals ``y_new``. Strobes held during the
+handover and the fade act after its last symbol.
+
+Output
+------
+
+``sym_valid`` is high for one cycle for every symbol while ``ACQUIRED`` is 1
+(from symbol ``m`` of the acquiring training on). ``sym_i`` and ``sym_q``
+carry the source's ``y``, or the crossfade's ``out``. The latency from
+``V`` to ``sym_valid`` is fixed (see the specification's pipeline table).
+
+Configuration registers
+-----------------------
+
+Addresses are byte offsets of 32-bit words. Unlisted bits read 0. Every
+access outside the map gets SLVERR, with read data 0, and changes nothing.
+A write to a read-only register is ignored with OKAY. ``axi_wstrb`` selects
+the bytes written.
+
+=======  ===============  ====  =========  ==============================================
+offset   name             type  reset      fields
+=======  ===============  ====  =========  ==============================================
+0x000    CAPS             RO    see below  [7:0] TAPS, [11:8] LANES, [15:12] D
+0x004    EQ_CFG           RW    0x00000A08 [3:0] ORDER, [12:8] MU_SHIFT
+0x008    RLS_CFG          RW    0x00010A06 [3:0] LAMBDA_M, [12:8] DELTA_EXP,
+                                           [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
+0x00C    PILOT_AMP        RW    0x400      [11:0]
+0x010    PILOT0           RW    0          pilots 0 to 15
+0x014    PILOT1           RW    0          pilots 16 to 31
+0x018    PILOT2           RW    0          pilots 32 to 47
+0x01C    PILOT3           RW    0          pilots 48 to 63
+0x020    CMD              WO    0          [0] TRAIN, [1] TRAIN_BRANCH, [4] CLEAR_MEAS,
+                                           [5] CLEAR_COUNT; reads 0
+0x024    STATUS           RO    0          [0] ACQUIRED, [1] SOURCE, [3:2] ROLE0,
+                                           [5:4] ROLE1, [8:6] STATE, [9] TARGET
+0x028    IRQ_STATUS       W1C   0          [0] DONE, [1] LOSS, [2] REJECT, [3] OVERRUN,
+                                           [4] SLIP
+0x02C    IRQ_ENABLE       RW    0          same bits
+0x030    CNT_RETRAIN      RO    0          trainings completed (copy done)
+0x034    CNT_OVERRUN      RO    0          overruns
+0x038    CNT_SLIP         RO    0          marker slips
+0x03C    CNT_LOSS         RO    0          strobes received while not in reset
+0x040    MEAS_INTERVAL    RO    0          longest update interval, cycles
+0x044    MEAS_TURNAROUND  RO    0          longest turnaround, cycles
+0x048    MEAS_WAIT        RO    0          wait cycles between blocks
+0x04C    MEAS_ROPASS      RO    0          read-only passes
+=======  ===============  ====  =========  ==============================================
+
+CAPS reads ``TAPS | LANES << 8 | D << 12`` (0x6418 at 24 taps). Roles are
+coded ACTIVE 0, STANDBY 1, TRAINING 2, LOST 3. STATE is IDLE 0, CAPTURE 1
+(no block captured yet), TRAIN 2, HANDOVER 3, FADE 4. Counters are 16 bits
+wide, saturate at 0xFFFF, and are cleared by ``CLEAR_COUNT``; measurements
+are 16 bits, saturating, cleared by ``CLEAR_MEAS``. A ``TRAIN`` write
+starts a training of branch ``TRAIN_BRANCH`` at its effect edge. A
+``CMD`` write with both a clear and ``TRAIN`` does both.
+
+IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted in
+``CNT_LOSS``, REJECT at a rejected ``TRAIN``, OVERRUN and SLIP with their
+counters. A set in the same cycle as a write-one-to-clear of that bit wins.
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one ``aclk`` register.
+
+When a counter increments in the cycle of a clear, the clear wins and the
+count is lost.
+
+AXI transfers
+-------------
+
+The slave holds one transfer at a time. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are high while it is idle and out of reset. It takes the
+address and data beats of a write in either order, or together, then lowers
+both readies until ``axi_bvalid`` has been taken. A read is taken likewise
+and answered on the R channel. When a write completes its second beat at the
+same ``aclk`` edge as a read address is taken, the write is performed first
+and the read follows. Each beat is taken exactly once, also with the
+masters' READY held high.
+
+A write or read request reaches ``u_csr`` one ``clk`` edge after the
+``aclk`` edge ``A`` at which the slave took its last beat: the register
+write's effect edge is ``X = A + 1`` (in ``clk`` edges). The response is
+ready at the next ``aclk`` edge, so ``axi_bvalid`` or ``axi_rvalid`` rises at
+edge ``A + 2``.
+
+Resets
+------
+
+Both resets are asserted and released through two-stage synchronizers in
+their own domains, so the internal resets change only at clock edges.
+
+``rst_n`` alone clears every register, weight and the datapath, stops
+``sym_valid``, stops taking samples, strobes and requests, and closes the AXI
+channels (all READY low). A request taken but not answered before the
+internal core reset gets SLVERR, with read data 0, once the slave can
+answer. The pairing restarts from the next marker, and ``ACQUIRED`` is 0.
+
+``aresetn`` alone resets the AXI slave only. A transfer in flight is dropped
+without a response, and no channel takes a beat while it is asserted.
+Samples, symbols, registers and training go on. A request that reached
+``u_csr`` before the reset is performed.
+
+Each reset must be held for at least 8 ``clk`` cycles (4 ``aclk`` cycles).
+The first access may start at the first ``aclk`` edge after release, and is
+taken once the slave shows READY. Internal resets end 2 cycles of their own
+clock after the pin is released. With ``scan_mode`` at 1 both internal
+resets are released.
