@@ -70,7 +70,7 @@ port                    dir    width   clock  function
 ``irq``                 out    1       aclk   level, from an ``aclk`` register
 ``scan_en``             in     1              scan shift enable
 ``scan_mode``           in     1              scan test mode, holds resets released
-``scan_in``             in     24             chain inputs (23 on ``clk``, one on ``aclk``)
+``scan_in``             in     24             chain inputs (0 to 22 on ``clk``, 23 on ``aclk``)
 ``scan_out``            out    24             chain outputs, tied low before stitching
 ======================  =====  ======  =====  ==========================================
 
@@ -173,8 +173,9 @@ A symbol's six reads happen in six consecutive cycles, tap group ``g``
 (taps ``6l + g`` of every lane ``l``) in cycle ``g``. The LMS writes the
 groups in the same order, one a cycle. The update of symbol ``n`` is seen
 by symbol ``m`` if and only if ``V_m - V_n >= 15``, and then by all of its
-taps. At the regular sample spacing the update delay is three symbols; a
-four- or five-cycle gap can make it two.
+taps. At the regular sample spacing the update delay is three symbols.
+Gaps that lengthen two consecutive pair spacings by three cycles or more
+together make it two, and a long pause makes it one.
 
 A handover copy into a branch behaves exactly as an LMS update whose result
 is the RLS weight vector (below). When an LMS write and a copy write meet on
@@ -459,7 +460,9 @@ without a response, and no channel takes a beat while it is asserted.
 Samples, symbols, registers and training go on. A request that reached
 ``u_csr`` before the reset is performed.
 
-Each reset must be held for at least 8 ``clk`` cycles (4 ``aclk`` cycles).
+Each reset must be held for at least 8 ``clk`` cycles (4 ``aclk`` cycles),
+with both clocks running, because assertion also passes through the
+synchronizers.
 The first access may start at the first ``aclk`` edge after release, and is
 taken once the slave shows READY. Internal resets end 2 cycles of their own
 clock after the pin is released. With ``scan_mode`` at 1 both internal

@@ -1,0 +1,666 @@
+Stowage-EQ specification
+========================
+
+Stowage-EQ equalizes the two diversity branches of a microwave backhaul modem
+and moves the output to the standby branch when the front end reports the
+active branch lost. Each branch has its own T/2-spaced complex FIR with a
+decision-directed LMS updater. A shared RLS engine trains the standby
+equalizer from captured pilot blocks, the trained weights are copied into the
+standby's weight file, and the output crossfades from the old branch to the
+new one. The block is one flat level on IHP SG13G2, with the core on ``clk``
+at 150 MHz and an AXI4-Lite configuration slave on ``aclk`` at 75 MHz.
+
+The behaviour at the ports and registers, with its exact arithmetic and cycle
+rules, is given in "Stowage-EQ interface". This note gives the architecture
+behind it, the budgets and how we derived them, and the physical plan.
+Findings DR-1 to DR-20 are those of "Stowage-EQ design review".
+
+The design parameter is ``TAPS`` (24 planned, 12 to 26 accepted), from which
+``LANES = ceil(TAPS/6)`` (4) and the decision delay ``D = floor(TAPS/4)`` (6)
+follow. We fix ``TAPS`` from the cell count of the first full synthesis.
+
+Data flow
+---------
+
+Samples of both branches arrive together on ``smp_valid``, at most once in
+any three ``clk`` cycles (50 MS/s at the regular spacing). They pass a pin
+register and the pairing logic in the top and are shifted into the delay
+lines of both equalizers. A pair of samples completes a symbol, so at the
+regular spacing a symbol arrives every six cycles (25 MBaud), and each
+equalizer reads its weight file once per tap group in those six cycles.
+
+Each equalizer filters, slices and updates its own weights. The crossfade
+unit passes the source branch's output, or a mix of both during a fade, to
+the ``sym_*`` registers on the south edge.
+
+On a branch loss, or on a ``TRAIN`` command, ``pilot_capture`` writes pilot
+blocks of the target branch into two SRAM buffers used in turn. The RLS
+engine trains on each block with the inverse correlation matrix held in six
+SRAM banks, and its weight vector is then copied into the target's weight
+file. Configuration, status and counters live in ``csr_block`` on ``clk``.
+``axi_lite_slave`` on ``aclk`` holds only the handshake and one request.
+
+Units
+-----
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_256x48``,
+``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``). There is one
+module per file.
+
+==================  ================================  ================================================  ==============
+instance            module                            contents                                          cells (est.)
+==================  ================================  ================================================  ==============
+``u_eq0``,          ``eq_channel``                    ``eq_delay_line``, ``eq_fir`` (LANES MAC lanes),  24,000 each
+``u_eq1``                                             ``eq_weight_file``, ``eq_lms`` (LANES lanes),
+                                                      ``eq_slicer``
+``u_rls``           ``rls_engine``                    three ``rls_lane``, ``rls_vector_file``,          60,000
+                                                      ``rls_recip``, weight unit, sequencer,
+                                                      six ``pmatrix_bank``
+``u_capture``       ``pilot_capture``                 two ``sram_256x32`` buffers and their control     1,000
+``u_fade``          ``crossfade``                     roles, handover control, output mixer             1,500
+``u_axi``,          ``axi_lite_slave`` (``aclk``),    handshake, registers, counters, interrupt         2,500
+``u_csr``           ``csr_block`` (``clk``)
+==================  ================================  ================================================  ==============
+
+The estimates add up to about 113,000 cells, against the 105,000 of the
+requirements. The excess comes from the multipliers, because the IHP library
+has no adder cells and a 24 by 24 array multiplier costs about 2,200 cells
+(DR-11). To keep the count down we synthesize ``rls_lane`` and the ``eq_fir``
+lanes alone first, form the wide complex products of the RLS lanes with three
+real multiplications, use Booth recoding where synthesis shows a gain, and
+let the reciprocal and the weight unit share one multiplier. If no ``TAPS``
+in range comes near 105,000 cells, the planned size is corrected and no
+function is cut. The pin registers, pairing logic and reset synchronizers
+of the top are small and lie within the rounding of the table.
+
+Equalizer
+---------
+
+Lane ``l`` owns taps ``6l`` to ``6l+5``. Tap group ``g`` is the set of taps
+``6l+g`` of every lane, and the lanes read group ``g`` in cycle ``g`` of a
+symbol. Each filter lane reads one weight through a 6:1 select within its
+own slice, rounds it half up to 14 bits and saturates it (DR-5), multiplies
+it with a 10-bit sample and accumulates. The filter forms ``y = w^H x``, and
+the LMS and RLS use the same convention (DR-13).
+
+A symbol's reads and its later LMS update use that symbol's own window of
+samples, whatever arrives meanwhile (DR-17). The delay line is therefore
+``TAPS + 5`` samples deep, because up to five samples can arrive between a
+symbol's edge and its last LMS read.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the symbol's edge ``V`` (the pin register of the
+pair's second sample is loaded at ``V``). Group ``g`` runs from 0 to 5.
+
+=============================================  =====================
+step                                           cycle
+=============================================  =====================
+pin register, pair end (``smp_pair``)          ``V``
+weight and sample read, group ``g``            ``V+1+g``
+rounded weight and sample registered           ``V+2+g``
+product ``conj(v)*x``                          ``V+3+g``
+lane accumulator                               ``V+4+g``
+lane sum, round and saturate (``y_valid``)     ``V+10``
+crossfade product                              ``V+11``
+mix and saturate (``sym_valid``)               ``V+12``
+LMS write of group ``g`` takes effect          edge ``V+16+g``
+=============================================  =====================
+
+The filter latency is therefore ``LY = 10`` cycles, and ``sym_valid`` is high
+in cycle ``V+12`` for every symbol that leaves the block. Both channels have
+the same ``LY``, so the crossfade sees both outputs in the same cycle.
+
+LMS loop
+~~~~~~~~
+
+A symbol's error must reach its weights within 15 cycles of its last tap
+product. The plan for the loop is:
+
+===================================  ======
+step                                 cycles
+===================================  ======
+accumulate the last product          1
+lane sum                             1
+round and saturate                   1
+slice                                2
+error ``e = d - y``                  1
+``e* x`` for the first group         1
+writes of the six groups             6
+total                                13
+===================================  ======
+
+This leaves 2 cycles of the 15. The filter folds the lane sum and the
+rounding into one cycle (the rounding constant enters the adder tree), and
+the cycle gained is kept as padding so that the write offsets stay as in the
+pipeline table.
+
+Visibility of an update
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Group ``g`` of symbol ``n`` is read in cycle ``V_n+1+g`` and rewritten at
+edge ``V_n+16+g``. Symbol ``m`` reads group ``g`` in cycle ``V_m+1+g`` and sees
+the new value if ``V_m+1+g >= V_n+16+g``, that is if ``V_m - V_n >= 15``. The
+offset does not depend on ``g``, so a symbol sees an update on all of its
+taps or on none, and every symbol is filtered with one consistent weight
+vector.
+
+Consecutive symbols are two sample spacings apart, and a spacing is at least
+3 cycles. At the regular spacing ``V_{n+2} - V_n = 12`` and
+``V_{n+3} - V_n = 18``, so an update reaches the third symbol after its own.
+It reaches symbol ``n+2`` when the four spacings in between add at least 3
+cycles to the regular 12 (one spacing of 6 cycles, or one of 4 and one of 5),
+and symbol ``n+1`` after a pause that makes ``V_{n+1} - V_n`` at least 15.
+The model therefore takes the cycle of every ``smp_valid`` and applies this
+rule directly (DR-1).
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+A complex term ``conj(v)*x`` is the sum of two products of a 14-bit weight
+and a 10-bit sample. Each product reaches ``2^22`` in magnitude, so their sum
+reaches ``2^23`` and a term needs 25 bits. Adding ``TAPS`` terms grows the word by ``ceil(log2 TAPS)``
+bits, 5 at 24 taps, which gives 30 bits for the lane sum. A lane adds only
+six terms and its accumulator needs 28 bits. This is the worst-case form of
+the word-length growth of an accumulated partial sum in "Tap
+Delay-and-Accumulate Cost Aware Coefficient Synthesis Algorithm for the
+Design of Area-Power Efficient FIR Filters", Section II. We do not use the
+statistical narrowing discussed there, because the weights adapt and nothing
+bounds their distribution. The RTL sizes the sum by the padded tap count
+``6*LANES``, which gives the same width at 24 taps and never less elsewhere.
+The output keeps the bits from 11 up and saturates them to 12 bits.
+
+Weight file
+~~~~~~~~~~~
+
+The weight file holds ``TAPS`` weights of 24+24 bits in flops. It has eight
+read ports (four filter lanes and four LMS lanes), and each port selects
+only within its own lane's six taps, so every weight drives exactly two read
+multiplexers. It is written by the LMS lanes and by the handover copy, and a
+copy write wins when both meet on one weight. Each weight has its own clock
+gate, since it changes at most once a symbol.
+
+Slicer and LMS
+~~~~~~~~~~~~~~
+
+The slicer decides at the current order, from QPSK to 2048-QAM, with the
+cross orders built by removing corners. In pairs ``D`` to ``D+63`` of a pilot
+block a tracking equalizer uses the pilot decision from the ``PILOT`` words
+and ``PILOT_AMP`` instead. The LMS product ``conj(e)*x`` is rounded half up by
+``MU_SHIFT`` before it is added, which avoids the bias of a truncating shift.
+
+RLS engine
+----------
+
+The engine runs exponentially weighted RLS on the captured pilot symbols,
+from ``P = 2^-DELTA_EXP * I`` and ``w = 0``, with ``lambda = 1 - 2^-m``. The
+number formats, the block exponent and the exact update are given in
+"Stowage-EQ interface", section RLS engine. The normalization keeps the
+largest part of the stored matrix near ``2^21``, which leaves two bits of
+headroom in 24 bits for the growth of one update.
+
+Fused pass
+~~~~~~~~~~
+
+Each update makes one pass over ``P`` in row-major order. Lane ``l`` takes
+entries ``3c+l`` in cycle ``c``, so the three lanes work on adjacent columns of
+one row (DR-6). In each cycle each lane:
+
+- reads ``P(i,j)`` from its bank of the old parity and writes
+  ``P'(i,j) = lambda^-1 (P(i,j) - k_i pi_j*)`` to the bank of the other parity
+- forms ``P'(i,j) u'_j``, and the three products are added into ``pi'_i`` for
+  the next update, whose input vector is already captured
+- tracks the largest part of ``P'`` for the next block exponent
+
+A pass is ``ceil(TAPS^2/3)`` cycles at every size: 192 at 24 taps, 48 at 12
+and 226 at 26. Each bank holds that many entries of its lane and parity, 192
+of its 256 words at 24 taps. When ``TAPS`` is not a multiple of three, a
+cycle can straddle two rows and the last cycle holds fewer than three
+entries. The first pass of a training reads the scaled identity as a
+generated pattern instead of the banks.
+
+Turnaround and interval
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The turnaround runs from one update's last matrix read to the next update's
+first and must be 28 cycles or fewer.
+
+=================================================  ======
+step                                               cycles
+=================================================  ======
+lane drain (bank read, products, ``pi'`` adder)    6
+``alpha = lambda + u'^H pi'`` from the last row    3
+normalization and seed table                       2
+two Newton steps ``r <- r(2 - alpha r)``           10
+first gain ``k'_0 = r pi'_0``                      3
+bank address                                       2
+total                                              26
+=================================================  ======
+
+The update interval is then 192 + 26 = 218 cycles at 24 taps, 2 under the
+220 of the requirements. At 26 taps it is 226 + 26 = 252 cycles, within the
+limit of ``TAPS^2/3 + 28`` (253.3). A block takes one read-only pass and 64
+updates, ``65 * 218 = 14,170`` cycles (94.5 us), so a training of four
+blocks needs at least 56,680 cycles (378 us) of engine time.
+
+The seed table gives about 8 correct bits of ``1/alpha`` and each Newton step
+doubles them, so two steps reach the 16-bit mantissa of the reciprocal.
+
+The weight unit updates ``w += k e*`` and forms the next a priori error
+``e' = d' - w^H u'`` during the pass. It needs ``2*TAPS`` cycles (48), well
+inside the pass, and shares its multiplier with the reciprocal.
+
+The vector file holds, in flops, the input window of ``TAPS+2`` samples (from
+which both ``u`` and ``u'`` are read), the gain ``k``, ``P u`` for this update
+and the next (``pi`` and ``pi'``) and the RLS weights, each of ``TAPS``
+entries. Each lane reads its own ``pi_j`` and ``u'_j``, and all three share
+``k_i``. Every entry has its own clock gate, and the engine's clock is gated
+off while it is idle.
+
+Forgetting factor
+~~~~~~~~~~~~~~~~~
+
+``lambda^-1 = 1 + 2^-m + 2^-2m + ...`` is applied by shift and add. We take
+eight terms as ``(1 + 2^-m)(1 + 2^-2m)(1 + 2^-4m)``, three adders in a
+linear chain. Three is the minimum adder depth for eight nonzero digits,
+``ceil(log2 8)``, as set out in "Hardware-efficient FIR filters with reduced
+adder step", section Structural implementation. The neglected tail is below
+``2^-31`` of the value at ``m = 4``, and the operand carries 8 guard bits, so
+the result stays within 1/32 of the mantissa's last bit for ``m`` from 4 to
+12 (DR-16).
+
+Blocks
+~~~~~~
+
+A block's last update writes ``P`` without forming ``pi'``, because the next
+block's first window is not yet captured. Once it is, a read-only pass forms
+its first ``pi`` (DR-7). The measurement registers time the updates within a
+block only, and waits and read-only passes are counted in registers of their
+own.
+
+Capture and decision delay
+--------------------------
+
+A T/2-spaced filter of ``TAPS`` taps spans ``TAPS/2`` symbols, and its centre
+lies ``TAPS/4`` symbols back. The equalizer output of pair ``k`` therefore
+estimates the symbol sent in pair ``k - D``, with ``D = floor(TAPS/4)``, and
+training pairs pilot ``p`` with the window that ends at pair ``p + D``.
+
+The regressor of pilot ``p`` is ``u_j = s_{2(p+D)+1-j}`` for ``j`` from 0 to
+``TAPS-1``, with ``s_0`` the marker sample. The oldest sample used is
+``s_{2D+2-TAPS} = s_{-H}`` with ``H = TAPS - 2 - 2D`` (10), and the newest is
+``s_{2(63+D)+1}`` (139). A block is therefore
+``H + 2(64 + D) = 2*64 + TAPS - 2`` samples: 150 at 24 taps and 152 at 26,
+one sample (10+10 bits) a word of a 256-word buffer. The last sample is the
+second of pair ``63 + D``, so the pilot period must be at least ``64 + D``
+symbols (70).
+
+Capture arms a buffer, waits for a marker with at least ``H`` samples of
+history, and writes the block. The next block goes into the other buffer
+while the engine trains on the first. A marker that finds no free buffer is
+an overrun.
+
+Handover and crossfade
+----------------------
+
+The handover is aligned to the first symbol ``h`` whose edge is at or after
+the end of training. The copy writes ``LANES`` weights a cycle, each in its
+lane's write slot, and acts on the target as the update of symbol ``h``
+would (DR-14). The output then moves linearly from the old branch to the
+new over ``N = 16 << FADE_LOG`` symbols (16 to 256).
+
+``ACQUIRED`` is 0 after reset, and no symbol leaves until a training started
+by the ``TRAIN`` command has copied its weights. After a fade the old branch
+is LOST with its LMS held, and a later loss of the source always trains it.
+The roles, the state table of the strobes and the held strobes are given in
+"Stowage-EQ interface", section Roles and handover.
+
+Memories
+--------
+
+=========================  ===================================  =====  ======================  ============================================
+bank                       macro                                count  size (um)               use
+=========================  ===================================  =====  ======================  ============================================
+P matrix, lane, parity     ``RM_IHPSG13_1P_256x48_c2_bm_bist``  6      596.48 x 118.78         ``ceil(TAPS^2/3)`` entries of 24+24 bits
+pilot capture              ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2      416.64 x 118.78         one sample a word, used in turn
+=========================  ===================================  =====  ======================  ============================================
+
+A P bank covers 70,850 um2 and a capture buffer 49,488 um2, so the macros
+take ``6 * 0.07085 + 2 * 0.04949 = 0.524`` mm2. ``A_DLY`` is tied high, the
+BIST pins are tied off and ``A_BM`` is all ones. There is no memory BIST.
+
+The read cycle binds the placement of the banks:
+
+==============================================================  ==========
+item                                                            ns
+==============================================================  ==========
+``clk`` period                                                  6.666
+clock to ``A_DOUT``, slow corner (1.08 V, 125 C), light load    5.26
+setup uncertainty                                               0.20
+left before the capturing flop                                  1.21
+5% late derate on the macro arc                                 0.26
+setup of the scan flop (``sg13g2_sdfrbp_1``, sharp slews)       0.32
+left for the wire and the clock skew                            0.62
+==============================================================  ==========
+
+``A_DOUT`` therefore goes straight into a flop placed at the macro's pins,
+with no logic in front of it, and the macro clock branch is built early
+rather than late. The setup figure is read from the library table at the
+sharpest slews and is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L: a 3:2 bounding box less its north-east 40% by 40%,
+which belongs to the digital front end. We size it so that cells and macros
+fill 61% of the L, and the notch has no rows, no power and a routing
+blockage on every layer.
+
+For the estimate we assume an average cell area of 17 um2, from about 14,000
+scan flops at 69 um2 and the rest near 10 um2 (estimate). Then:
+
+- 113,000 cells of 17 um2 take 1.92 mm2, and 2.45 mm2 with the macros
+- at 61% the L must be 2.45 / 0.61 = 4.01 mm2
+- the L is ``0.84 W H`` with ``W = 1.5 H``, so ``H = sqrt(4.01 / 1.26) = 1.78`` mm
+  and ``W = 2.68`` mm
+- the notch lies at ``x >= 0.6 W`` (1.61 mm) and ``y >= 0.6 H`` (1.07 mm)
+
+These are core dimensions. The final outline is set at first synthesis from
+the real count and frozen at RTL freeze.
+
+P column
+~~~~~~~~
+
+The six P banks stand in the west column of the lower band as three facing
+pairs, one pair a lane, lane 0 at the bottom. Each pair has a channel of at
+least 80 um between its banks for the bank registers, and pair backs are
+20 um apart. The column is
+
+``3 x (2 x 118.78 + 80) + 2 x 20 = 992.7`` um
+
+tall. With the 20 um macro halo at the south core edge and at the band's top,
+the lower band must be 1,032.7 um, which holds while ``H >= 1.72`` mm. At the
+estimated 1.78 mm the band is 1,070 um, 37 um to spare (DR-19). If the
+outline comes out lower, the top pair moves to the upper band, east of the
+capture buffers. ``scripts/check_floorplan.py`` checks the condition at
+every placement.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The data flow runs from the notch westward into the RLS engine and southward
+to the symbol pins.
+
+- In each P pair the even bank's pins face up (MX) and the odd bank's face
+  down (R0). Each channel opens east onto its lane.
+- The two capture buffers form a facing pair on the west edge of the upper
+  band, directly above the P column, with the capture logic in their channel.
+  ``u_axi`` and ``u_csr`` lie above them, where the AXI, scan and ``aclk``
+  pins are.
+- The RLS lanes lie east of their pairs, and the vector file, reciprocal and
+  sequencer east of the lanes, between the lanes and both equalizers.
+- ``u_eq0`` fills the east part of the upper band against the west-facing
+  notch edge and its sample pins. ``u_eq1`` lies under the north-facing notch
+  edge and its pins. Each gets at least 0.55 mm2, which at 60% holds
+  0.33 mm2 of cells (estimate). The area is raised if first synthesis gives
+  an equalizer more.
+- Only each weight file and its lane registers are fenced, so that every
+  weight flop lies within 500 um of the lane registers it feeds (DR-10).
+- ``u_fade`` and the symbol output registers lie on the south edge under
+  ``u_eq1``.
+
+Macros keep a 20 um halo, and the channels get soft blockages at their mouths
+if global routing shows overflow there. Signals use Metal1 to Metal5, and
+Metal5 is the only signal layer over the macros.
+
+Pins
+~~~~
+
+Ports are placed at their edges by script. The edges follow the data flow:
+
+- branch 0 samples on the west-facing notch edge, branch 1 samples on the
+  north-facing notch edge
+- ``smp_valid``, ``smp_pilot``, ``loss_strobe``, ``loss_branch``, ``clk`` and
+  ``rst_n`` at the inner notch corner
+- the ``sym_*`` outputs on the south edge
+- the AXI ports, ``irq``, ``aclk``, ``aresetn`` and the scan ports on the west
+  edge
+
+The port budgets are listed in "Stowage-EQ integration notes".
+
+Power grid
+----------
+
+VDD and VSS are carried by:
+
+- Metal1 rails along the rows
+- TopMetal1 straps (vertical) over the whole L, joined to the rails by via
+  stacks
+- Metal5 stripes over each SRAM, crossing its Metal4 supply pins and joined
+  to the TopMetal1 straps
+
+The TopMetal1 straps are the block's supply pins. TopMetal2 stays free for
+the chip's power and routing, and the notch has no grid. The static drop
+limit is 3% per rail, which is 36 mV at the 1.2 V supply of the power
+analysis. It is analysed with sources at the crossings of an assumed chip
+TopMetal2 pattern, which "Stowage-EQ integration notes" state with the
+measured drop (DR-20). Our own script checks the DC current density against
+the technology LEF's limits from the current files of the sign-off run.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ===========  ===============================================
+clock      func        shift        source
+=========  ==========  ===========  ===============================================
+``clk``    6.666 ns    40 ns        pin at the inner notch corner
+``aclk``   13.332 ns   40 ns        pin on the west edge, ``clk``/2 from the same source
+=========  ==========  ===========  ===============================================
+
+``aclk`` is divided from the source of ``clk`` and its rising edges are
+aligned with every other ``clk`` edge. The two clocks are related, so the
+request and response between ``u_axi`` and ``u_csr`` cross on timed paths of
+one ``clk`` period. A request taken at ``aclk`` edge ``A`` reaches ``u_csr`` at
+``clk`` edge ``A+1``, and the response is taken at ``aclk`` edge ``A+2``.
+
+The ``clk`` tree has about 14,000 sinks (estimate) and respects the library's
+fanout of 8. Each weight, each vector-file entry and the whole RLS engine
+have a clock gate (``sg13g2_slgcp_1``).
+
+Both resets are asserted asynchronously at their pins and pass two-stage
+synchronizers in their own domains, so the internal resets are asserted and
+released at clock edges (DR-2). The core flops use the synchronized reset on
+their asynchronous reset pin. ``u_axi`` sees the core reset through its own
+``aclk`` synchronizer, closes its channels at an ``aclk`` edge and answers a
+beat taken before the reset with SLVERR. Flops whose outputs cross to the
+other clock are reset synchronously.
+
+Each reset must be held for at least 8 ``clk`` cycles, which is 4 ``aclk``
+cycles. A pin held low that long is sampled low at three or more ``aclk``
+edges, whatever its phase, so the ``aclk`` side of either reset stays
+asserted for at least three ``aclk`` cycles. That covers the two ``aclk``
+edges that a request and its response need to cross and return, so every
+crossing register is cleared on both sides in one reset. The ``clk`` side
+alone would need half as long. Internal resets end 2 cycles of their own
+clock after the pin is released.
+
+Test
+----
+
+Scan replaces every flop and is stitched by location after the first global
+placement, into chains of at most 700 flops (DR-12). The first estimate of
+12,900 to 14,400 flops needs 21 chains on ``clk``. We provide 23, which hold
+16,100 flops, 12% above the high estimate, and one chain for the ``aclk``
+flops of ``u_axi`` (about 150, estimate). The final count is set from the
+flop count at first synthesis. The scan ports are in the RTL from the start,
+with ``scan_out`` tied low until stitching.
+
+- ``scan_mode`` holds both internal resets released.
+- Every clock gate takes ``scan_en`` on its test enable.
+- Clock, reset and test ports have no pin register and are in no chain
+  (DR-18).
+- No chain ends on a synchronizer's first stage.
+
+The shift mode holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks
+at 40 ns.
+
+Internal interfaces
+-------------------
+
+Every module runs in one clock domain. Core modules run on ``clk``, and only
+``axi_lite_slave`` runs on ``aclk``. Port ``rst_n`` of a core module is the
+synchronized core reset, used on the flops' asynchronous reset. Every flop
+whose state can be seen at an output or a register is reset. ``scan_en``
+goes to the test enable of every clock gate.
+
+Cycle ``k`` is the period that begins at edge ``k``. A register loaded at edge
+``k`` is high during cycle ``k``, and an event at edge ``k`` is carried inside
+the block as a registered signal high during cycle ``k``. All units keep this
+convention, so the edge rules of "Stowage-EQ interface" hold across them.
+
+Sample stream
+~~~~~~~~~~~~~
+
+The top drives the sample stream to both channels and to capture. Every
+signal is valid in the cycle ``V`` of its sample.
+
+==================================  =====  ===============================================
+signal                              width  meaning
+==================================  =====  ===============================================
+``smp_valid``                       1      a sample on both branches (pin register)
+``smp_marker``                      1      ``smp_valid & smp_pilot`` (pin registers)
+``smp_pair``                        1      the sample ends a pair, so this cycle is ``V_n``
+``smp0_i``, ``smp0_q``,             10     samples (pin registers)
+``smp1_i``, ``smp1_q``
+==================================  =====  ===============================================
+
+Equalizer channel
+~~~~~~~~~~~~~~~~~
+
+``eq_channel #(TAPS)`` is instantiated once per branch. Each channel gets
+``smp_i`` and ``smp_q`` of its own branch.
+
+=================================  =====  =====================  ===========================================================
+port                               dir    width                  meaning
+=================================  =====  =====================  ===========================================================
+``clk``, ``rst_n``, ``scan_en``    in     1
+``smp_valid``, ``smp_pair``        in     1                      sample stream
+``smp_i``, ``smp_q``               in     10                     branch samples
+``order``                          in     4                      from the CSR, sampled in cycle ``V``
+``mu_shift``                       in     5                      from the CSR, sampled in cycle ``V``
+``lms_en``                         in     1                      this symbol's update is applied
+``dec_pilot``                      in     1                      use the pilot decision for this symbol
+``pilot_i``, ``pilot_q``           in     12                     pilot decision values
+``copy_en``                        in     1                      this symbol's update slot carries the copy, with no LMS update
+``copy_rd``                        out    1                      one cycle before each of the six group writes of a copy
+``copy_group``                     out    3                      group read
+``copy_data``                      in     ``LANES*48``           RLS weights, valid in the cycle after ``copy_rd``
+``y_valid``                        out    1                      one pulse a symbol, ``LY`` cycles after ``V``
+``y_i``, ``y_q``                   out    12                     filter output
+=================================  =====  =====================  ===========================================================
+
+The inputs from ``order`` to ``copy_en`` are sampled in cycle ``V`` of the
+symbol. In ``copy_data``, lane ``l``'s weight for tap ``6l + copy_group`` sits at
+bits ``[48l+23:48l]`` (real) and ``[48l+47:48l+24]`` (imaginary). Taps at or
+above ``TAPS`` read as 0 and are not written. The channel must keep the
+visibility rule and the loop budget above.
+
+Capture and RLS engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pilot_capture`` and ``rls_engine`` are designed together, with the port
+between them left to their owner. Towards the top they have:
+
+========================================================  ======  =====================================================================
+port                                                      dir     meaning
+========================================================  ======  =====================================================================
+``clk``, ``rst_n``, ``scan_en``                           in
+``smp_valid``, ``smp_marker``, ``smp0_*``, ``smp1_*``     in      sample stream (capture)
+``train_start``                                           in      pulse in cycle ``X``, the training's start edge
+``train_branch``                                          in      target branch, valid with ``train_start``
+``train_abort``                                           in      pulse that stops capture and training, engine back to idle
+``lambda_m``, ``delta_exp``, ``blocks``, ``pilot_amp``,   in      raw CSR values, latched at ``train_start`` (``lambda_m`` clamped
+``pilot``                                                         to 4 to 12)
+``meas_clear``                                            in      pulse that clears the four measurement registers
+``train_done``                                            out     pulse in cycle ``T_end``
+``captured``                                              out     level, at least one block captured in this training
+``overrun``                                               out     pulse for each overrun marker
+``copy_rd``, ``copy_group``, ``copy_data``                in/out  the RLS weights, read as by the channel (one registered cycle)
+``meas_interval``, ``meas_turnaround``, ``meas_wait``,    out     16 bits each, saturating
+``meas_ropass``
+========================================================  ======  =====================================================================
+
+The engine timing is exact as in "Stowage-EQ interface", sections Capture and
+Engine timing. The training's start edge ``A_0`` is ``X``.
+
+Top side
+~~~~~~~~
+
+- ``stowage_eq`` holds the pin registers, the pairing and slip logic, the
+  pilot symbol counter (pairs since the marker, with ``dec_pilot`` for pairs
+  ``D`` to ``D+63``), the reset synchronizers and the scan ports.
+- ``crossfade`` keeps the roles and the state machine, the held strobes and
+  ``ACQUIRED``, aligns the handover (``copy_en`` to the target for symbol
+  ``h``, its LMS enabled from symbol ``m``), drives ``lms_en`` of both channels
+  and mixes the output into the ``sym_*`` registers.
+- ``csr_block`` on ``clk`` and ``axi_lite_slave`` on ``aclk`` pass one request
+  at a time on timed paths, with the effect edge ``X = A + 1``.
+
+Verification
+------------
+
+A bit-exact Python model of the whole block, registers included, comes
+before the RTL (``model/stowage_eq_model.py``). It takes the cycle of every
+input event, so it follows the RTL's update schedule, and
+``model/cases.py`` writes the stimulus and the expected symbols and
+responses of each run into ``tests/cases/``. ``model/test_model.py`` holds
+the model's unit tests.
+
+The top-level testbench (``tb/stowage_eq_tb.sv``) is written from
+"Stowage-EQ interface" apart from the RTL. It compares every symbol and
+every AXI response with the model. Its twelve runs take under 40 s together
+in Verilator.
+
+=================  =========================================================================
+run                covers
+=================  =========================================================================
+workload           tracking on both branches, acquisition by ``TRAIN``, a branch loss
+                   through training, handover and crossfade, and the ``FIGURE`` lines
+irregular          random ``smp_valid`` spacing and one long pause, through a retrain
+reset_core         ``rst_n`` alone in mid-traffic and in each cycle of a crossing transfer,
+                   at minimum length, then a retrain
+reset_axi          ``aresetn`` alone in mid-traffic, both resets together, and an access in
+                   the first cycle after each reset
+axi                register map, byte strobes, unmapped addresses, back-to-back transfers
+                   with READY held high, and random VALID and READY
+blocks_sparse      two and four blocks at a sparse pilot period
+blocks_dense       four blocks at the shortest pilot period, with overruns
+saturation         weights driven to saturation
+orders             every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, pilot decisions
+strobes            the strobe table in every state, held strobes, both branches lost, two
+                   successive losses
+slip               markers that move the pairing
+fades              every ``FADE_LOG``, and writes during a fade
+=================  =========================================================================
+
+The workload run prints ``FIGURE taps``, ``FIGURE rls_update_cycles`` and
+``FIGURE rls_turnaround_cycles`` from the capability and measurement
+registers and checks them against the training time seen at the ports.
+
+Unit benches check the internal budgets by assertion. ``tb/unit/eq_unit_tb.sv``
+holds the LMS loop and the visibility rule, ``tb/unit/rls_unit_tb.sv`` the
+turnaround and interval, and ``tb/unit/axi_csr_tb.sv`` the crossing between
+the slave and the registers under both resets.
+
+Our own scripts cover what the sign-off command does not measure:
+
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+- the floorplan check (``scripts/check_floorplan.py``): utilization of the L,
+  keep-outs, pin sides, macro orientation, chains and routing layers
+- the weight-flop distance on the routed database
+- the DC current density from the sign-off current files
