@@ -159,7 +159,8 @@ at every order of the table, within 17%.
 LMS
 ---
 
-The error is ``e = d - y`` (13 bits a part, never saturating). With ``mu`` =
+The error is ``e = d - y`` (13 bits a part, never saturating, because
+``|d| <= 2047``). With ``mu`` =
 ``MU_SHIFT`` (0 to 31), every tap of an LMS-enabled branch is updated::
 
     w_t = sat(w_t + rnd(conj(e) * x_t, mu), 24)       # per part
@@ -221,9 +222,12 @@ CAPTURE or TRAIN (T)   ``O``, ``T = S``           ``O`` LOST
 HANDOVER or FADE       either                     held, one per branch, applied at IDLE
 =====================  =========================  ===========================================
 
-A strobe for a branch already LOST changes no role. When the state returns
-to IDLE, a held strobe for the old source is dropped (it is LOST already),
-and one for the new source acts as in IDLE. Both branches can be LOST with
+A strobe for a branch already LOST changes no role, except that a strobe
+for the source during a ``TRAIN`` of the other branch always makes it a loss
+training. Held strobes act in arrival order at the first edge after the
+fade ends (at ``V_m`` without a fade), which is then the start edge of any
+training they start. A held strobe for the old source changes nothing,
+because it is LOST already. Both branches can be LOST with
 the engine IDLE; the next strobe for the source then trains the other
 branch, and the ``TRAIN`` command trains either one.
 
@@ -387,14 +391,14 @@ offset   name             type  reset      fields
 0x004    EQ_CFG           RW    0x00000A08 [3:0] ORDER, [12:8] MU_SHIFT
 0x008    RLS_CFG          RW    0x00010A06 [3:0] LAMBDA_M, [12:8] DELTA_EXP,
                                            [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
-0x00C    PILOT_AMP        RW    0x400      [11:0]
+0x00C    PILOT_AMP        RW    0x400      [10:0]
 0x010    PILOT0           RW    0          pilots 0 to 15
 0x014    PILOT1           RW    0          pilots 16 to 31
 0x018    PILOT2           RW    0          pilots 32 to 47
 0x01C    PILOT3           RW    0          pilots 48 to 63
 0x020    CMD              WO    0          [0] TRAIN, [1] TRAIN_BRANCH, [4] CLEAR_MEAS,
                                            [5] CLEAR_COUNT; reads 0
-0x024    STATUS           RO    0          [0] ACQUIRED, [1] SOURCE, [3:2] ROLE0,
+0x024    STATUS           RO    0x3C       [0] ACQUIRED, [1] SOURCE, [3:2] ROLE0,
                                            [5:4] ROLE1, [8:6] STATE, [9] TARGET
 0x028    IRQ_STATUS       W1C   0          [0] DONE, [1] LOSS, [2] REJECT, [3] OVERRUN,
                                            [4] SLIP
@@ -417,7 +421,7 @@ are 16 bits, saturating, cleared by ``CLEAR_MEAS``. A ``TRAIN`` write
 starts a training of branch ``TRAIN_BRANCH`` at its effect edge. A
 ``CMD`` write with both a clear and ``TRAIN`` does both.
 
-IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted in
+STATUS.TARGET holds the last training's target (0 after reset). IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted in
 ``CNT_LOSS``, REJECT at a rejected ``TRAIN``, OVERRUN and SLIP with their
 counters. A set in the same cycle as a write-one-to-clear of that bit wins.
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one ``aclk`` register.
@@ -429,13 +433,17 @@ AXI transfers
 -------------
 
 The slave holds one transfer at a time. ``axi_awready``, ``axi_wready`` and
-``axi_arready`` are high while it is idle and out of reset. It takes the
+``axi_arready`` are high while it is idle and out of reset. After the B or R
+handshake at edge ``Z`` they are high again from that edge, so the next beat
+can be taken at the following ``aclk`` edge. It takes the
 address and data beats of a write in either order, or together, then lowers
 both readies until ``axi_bvalid`` has been taken. A read is taken likewise
 and answered on the R channel. When a write completes its second beat at the
 same ``aclk`` edge as a read address is taken, the write is performed first
-and the read follows. Each beat is taken exactly once, also with the
-masters' READY held high.
+and the read follows, seeing the written value. Each beat is taken exactly
+once, also with the masters' READY held high. A read returns the register
+state after edge ``X - 1`` (``X = A + 1``), with earlier writes applied. An
+address inside the map that is not word-aligned gets SLVERR.
 
 A write or read request reaches ``u_csr`` one ``clk`` edge after the
 ``aclk`` edge ``A`` at which the slave took its last beat: the register
@@ -459,6 +467,15 @@ answer. The pairing restarts from the next marker, and ``ACQUIRED`` is 0.
 without a response, and no channel takes a beat while it is asserted.
 Samples, symbols, registers and training go on. A request that reached
 ``u_csr`` before the reset is performed.
+
+The synchronizers make the timing exact. ``clk`` edge ``e`` acts as a core
+reset edge (all core state cleared after it) if ``rst_n`` was sampled low at
+edge ``e - 1`` or ``e - 2``, and the first normal edge after release is two
+edges after the first edge that samples it high. The AXI slave acts likewise
+on ``aclk`` edges for ``aresetn``. The slave takes a beat at ``aclk`` edge
+``A`` only if ``rst_n`` was high at edge ``A - 2``. A request taken at ``A``
+is answered SLVERR with read data 0 if ``A + 1`` is a core reset edge, and
+is performed otherwise.
 
 Each reset must be held for at least 8 ``clk`` cycles (4 ``aclk`` cycles),
 with both clocks running, because assertion also passes through the

@@ -1,0 +1,321 @@
+import cmath
+import math
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import stowage_eq_model as eqm  # noqa: E402
+from stowage_eq_model import rnd, sat  # noqa: E402
+
+
+# WEIGHT ROUNDING
+
+def test_saturated_weight_keeps_its_sign():
+    assert eqm.rounded_weight((2**23 - 1, -2**23)) == (8191, -8192)
+    assert eqm.rounded_weight((2**23 - 512, 2**23 - 513)) == (8191, 8191)
+    assert eqm.rounded_weight((-2**23 + 511, 1535)) == (-8192, 1)
+
+
+def test_rounding_is_half_up():
+    assert rnd(3, 1) == 2
+    assert rnd(-3, 1) == -1
+    assert rnd(-5, 2) == -1
+    assert eqm.sh(3, -2) == 12
+    assert sat(5000, 12) == 2047
+    assert sat(-5000, 12) == -2048
+
+
+# LAMBDA SERIES
+
+@pytest.mark.parametrize("m", [4, 12])
+def test_lambda_series_matches_division(m):
+    rng = random.Random(m)
+    worst = 0.0
+    values = [2**25 + 2**23 - 1, -(2**25 + 2**23), 1, -1, 0]
+    values += [rng.randint(-(2**25 + 2**23), 2**25 + 2**23) for _ in range(20000)]
+    for x in values:
+        z0 = x << 8
+        z1 = z0 + (z0 >> m)
+        z2 = z1 + (z1 >> 2 * m)
+        z3 = z2 + (z2 >> 4 * m)
+        exact = z0 * 2**m / (2**m - 1)
+        worst = max(worst, abs(z3 - exact))
+    assert worst <= 2**8 / 32
+
+
+# ENGINE TIMING
+
+def test_pass_length():
+    assert [eqm.pass_cycles(t) for t in (12, 24, 25, 26)] == [48, 192, 209, 226]
+    for taps in range(12, 27):
+        assert eqm.pass_cycles(taps) == math.ceil(taps * taps / 3)
+        assert eqm.update_interval(taps) <= taps * taps / 3 + 28
+    assert eqm.update_interval(24) == 218
+
+
+# HANDOVER COPY
+
+@pytest.mark.parametrize("taps", [12, 26])
+def test_copy_schedule(taps):
+    lanes = eqm.lanes_for(taps)
+    schedule = eqm.copy_schedule(taps)
+    assert len(schedule) == 6
+    written = [tap for group in schedule for tap in group]
+    assert sorted(written) == list(range(taps))
+    for group, taps_written in enumerate(schedule):
+        assert len(taps_written) <= lanes
+        lanes_used = [tap // 6 for tap in taps_written]
+        assert len(set(lanes_used)) == len(lanes_used)
+        assert all(tap % 6 == group for tap in taps_written)
+
+    # reads and writes walk the groups in step, so a symbol sees all or none
+    for read_start in range(-8, 9):
+        seen = [read_start + group > group for group in range(6)]
+        assert all(seen) or not any(seen)
+
+
+def random_weights(rng, taps, size=2**21):
+    return [(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(taps)]
+
+
+def reference_output(weights, window):
+    acc_re = 0
+    acc_im = 0
+    for w, (xr, xi) in zip(weights, window):
+        vr, vi = eqm.rounded_weight(w)
+        acc_re += vr * xr + vi * xi
+        acc_im += vr * xi - vi * xr
+    return (sat(rnd(acc_re, 11), 12), sat(rnd(acc_im, 11), 12))
+
+
+@pytest.mark.parametrize("taps", [12, 26])
+def test_copy_seen_whole(taps):
+    rng = random.Random(taps)
+    eq = eqm.Equalizer(taps)
+    old = random_weights(rng, taps)
+    new = random_weights(rng, taps)
+    eq.copy(0, old)
+    eq.commit(100)
+    eq.copy(200, new)
+    window = [(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(taps)]
+    for edge, expected in ((203, old), (206, old), (214, old), (215, new), (218, new)):
+        eq.commit(edge)
+        assert eq.filter(window) == reference_output(expected, window)
+
+
+def test_update_delay_follows_spacing():
+    eq = eqm.Equalizer(24)
+    window = [(100, 0)] * 24
+    edges = [0, 6, 12, 18, 23, 29]
+    seen = []
+    for index, edge in enumerate(edges):
+        eq.commit(edge)
+        seen.append(eq.weights[0][0])
+        eq.lms(edge, window, (0, 0), (1 << index, 0), 0)
+    # regular spacing gives a delay of three symbols, a 5-cycle gap gives two
+    assert seen == [0, 0, 0, 100, 100 + 200, 100 + 200 + 400]
+
+
+# SLICER
+
+def test_slicer_outer_levels():
+    outer = [1024, 1536, 1280, 1792, 1408, 1920, 1472, 1984, 1504]
+    for order, level in enumerate(outer):
+        d = eqm.slicer((-2048, -2048 if eqm.SLICER[order][2] == 0 else 0), order)
+        assert d[0] == -level
+        d = eqm.slicer((2047, 0), order)
+        assert d[0] == level
+    assert eqm.slicer((700, -5), 15) == eqm.slicer((700, -5), 8)
+
+
+def test_slicer_cross_corners():
+    assert eqm.slicer((1500, 1400), 2) == (1280, 768)
+    assert eqm.slicer((1400, 1500), 2) == (768, 1280)
+    assert eqm.slicer((-1500, 1500), 2) == (-1280, 768)
+    assert eqm.slicer((-2048, -1300), 2) == (-1280, -768)
+    assert eqm.slicer((1504, 1504), 8) == (1504, 992)
+    assert eqm.slicer((-1000, 2047), 8) == (-992, 1504)
+    assert eqm.slicer((1900, 1900), 6) == (1472, 960)
+    assert eqm.slicer((1000, 1100), 4) == (896, 1152)
+    assert eqm.slicer((1300, -1200), 4) == (1408, -896)
+    assert eqm.slicer((0, -1), 0) == (1024, -1024)
+
+
+def test_cross_constellation_sizes():
+    for order, (levels, k, s) in enumerate(eqm.SLICER):
+        points = set()
+        for ai in range(-levels + 1, levels, 2):
+            for aq in range(-levels + 1, levels, 2):
+                points.add(eqm.slicer((ai << k, aq << k), order))
+        assert len(points) == [4, 16, 32, 64, 128, 256, 512, 1024, 2048][order]
+
+
+# RECIPROCAL
+
+def test_seed_table():
+    assert eqm.SEED[0] == 130056
+    assert eqm.SEED[63] == 65793
+    for k, seed in enumerate(eqm.SEED):
+        assert seed == math.floor(2**24 / (129 + 2 * k) + 0.5)
+
+
+def test_newton_reciprocal():
+    worst = 0
+    for am in range(2**15, 2**16, 7):
+        x = eqm.SEED[(am >> 9) & 63]
+        x = (x * (2**33 - am * x) + 2**31) >> 32
+        x = (x * (2**33 - am * x) + 2**31) >> 32
+        rm = min(x >> 1, 2**16 - 1)
+        worst = max(worst, abs(rm - 2**31 / am))
+    assert worst < 2
+
+
+# LMS ROUNDING
+
+def lms_bias(rounding):
+    rng = random.Random(7)
+    taps = 4
+    true = [(rng.randint(-2**20, 2**20), rng.randint(-2**20, 2**20)) for _ in range(taps)]
+    weights = [(0, 0)] * taps
+    mu = 6
+    errors = []
+    for n in range(30000):
+        window = [(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(taps)]
+        acc_re = sum(w[0] * x[0] + w[1] * x[1] for w, x in zip(true, window))
+        acc_im = sum(w[0] * x[1] - w[1] * x[0] for w, x in zip(true, window))
+        d = (rnd(acc_re, 11 + 10), rnd(acc_im, 11 + 10))
+        y = reference_output(weights, window)
+        er, ei = d[0] - y[0], d[1] - y[1]
+        new = []
+        for w, (xr, xi) in zip(weights, window):
+            pr = er * xr + ei * xi
+            pi = er * xi - ei * xr
+            step = (rnd(pr, mu), rnd(pi, mu)) if rounding else (pr >> mu, pi >> mu)
+            new.append((sat(w[0] + step[0], 24), sat(w[1] + step[1], 24)))
+        weights = new
+        if n >= 15000:
+            errors.extend((w[0] - t[0]) / 1024 + (w[1] - t[1]) / 1024 for w, t in zip(weights, true))
+    return sum(errors) / len(errors)
+
+
+def test_lms_rounding_has_no_drift():
+    rounded = lms_bias(True)
+    floored = lms_bias(False)
+    assert abs(rounded) < 0.15
+    assert abs(floored) > 3 * abs(rounded)
+
+
+# RLS AGAINST FLOATING POINT
+
+def channel_block(rng, taps, blocks):
+    paths = [(0, 1.0), (1, 0.4 * cmath.exp(0.9j)), (3, 0.2 * cmath.exp(-2.0j))]
+    pulse = {d + 2 + delay: 0 for d in range(-6, 7) for delay, _ in paths}
+    for d in range(-6, 7):
+        t = d / 2
+        value = 1.0 if d == 0 else math.sin(math.pi * t) / (math.pi * t) * math.cos(0.3 * math.pi * t) / (
+            1 - (0.6 * t) ** 2)
+        for delay, gain in paths:
+            pulse[d + 2 + delay] += value * gain
+    history = eqm.history_for(taps)
+    delay = eqm.decision_delay(taps)
+    span = 2 * 64 + taps - 2
+    result = []
+    for _ in range(blocks):
+        symbols = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(110)]
+        samples = []
+        for j in range(-history, span - history):
+            i = j + 2 * 8
+            acc = 0j
+            for n, a in enumerate(symbols):
+                g = pulse.get(i - 2 * n)
+                if g:
+                    acc += a * g
+            acc = acc * 0.15 + complex(rng.gauss(0, 2), rng.gauss(0, 2))
+            samples.append((int(round(acc.real)), int(round(acc.imag))))
+        pilots = symbols[8 - delay:8 - delay + 64]
+        desired = [(int(a.real), int(a.imag)) for a in pilots]
+        result.append((samples, desired))
+    return result
+
+
+def float_rls(taps, blocks, lambda_m, delta_exp):
+    lam = 1 - 2.0**-lambda_m
+    p = [[(2.0**-delta_exp if i == j else 0j) for j in range(taps)] for i in range(taps)]
+    w = [0j] * taps
+    history = eqm.history_for(taps)
+    delay = eqm.decision_delay(taps)
+    for samples, desired in blocks:
+        for k in range(64):
+            base = history + 2 * (k + delay) + 1
+            u = [complex(*samples[base - j]) for j in range(taps)]
+            d = complex(*desired[k])
+            pu = [sum(p[i][j] * u[j] for j in range(taps)) for i in range(taps)]
+            alpha = lam + sum(u[j].conjugate() * pu[j] for j in range(taps)).real
+            gain = [x / alpha for x in pu]
+            e = d - sum(w[i].conjugate() * u[i] for i in range(taps))
+            w = [w[i] + gain[i] * e.conjugate() for i in range(taps)]
+            p = [[(p[i][j] - gain[i] * pu[j].conjugate()) / lam for j in range(taps)] for i in range(taps)]
+    return w
+
+
+def output_error(weights, blocks, taps, scale):
+    history = eqm.history_for(taps)
+    delay = eqm.decision_delay(taps)
+    total = 0.0
+    count = 0
+    for samples, desired in blocks:
+        for k in range(64):
+            base = history + 2 * (k + delay) + 1
+            y = sum(weights[i].conjugate() * complex(*samples[base - i]) for i in range(taps)) / scale
+            total += abs(complex(*desired[k]) - y) ** 2
+            count += 1
+    return total / count
+
+
+@pytest.mark.parametrize("taps", [12, 24])
+def test_rls_matches_float(taps):
+    rng = random.Random(taps)
+    blocks = channel_block(rng, taps, 2)
+    check = channel_block(rng, taps, 2)
+    core = eqm.RlsCore(taps, 6, 18)
+    for samples, desired in blocks:
+        core.train_block(samples, desired)
+    integer = [complex(*w) for w in core.wr]
+    reference = float_rls(taps, blocks, 6, 18)
+    mse_integer = output_error(integer, check, taps, 2**21)
+    mse_float = output_error(reference, check, taps, 1)
+    power = 2 * 1024**2
+    assert 10 * math.log10(power / mse_float) > 15
+    assert abs(10 * math.log10(mse_integer / mse_float)) < 2
+
+
+# WHOLE BLOCK
+
+def run_registers(taps):
+    model = eqm.StowageEq(taps)
+    pins = {name: 0 for name in ("rst_n", "aresetn", "smp_valid", "smp_pilot", "smp0_i", "smp0_q",
+                                  "smp1_i", "smp1_q", "loss_strobe", "loss_branch", "awvalid", "awaddr",
+                                  "wvalid", "wdata", "wstrb", "bready", "arvalid", "araddr", "rready")}
+    for _ in range(16):
+        model.step(dict(pins))
+    pins.update(rst_n=1, aresetn=1, bready=1, rready=1)
+    for _ in range(16):
+        model.step(dict(pins))
+    for address in (eqm.CAPS, eqm.STATUS, 0x050):
+        read = dict(pins, arvalid=1, araddr=address)
+        model.step(read)
+        model.step(read)
+        for _ in range(8):
+            model.step(dict(pins))
+    model.finish()
+    return [(r["resp"], r["rdata"]) for r in model.responses]
+
+
+@pytest.mark.parametrize("taps", [12, 24, 26])
+def test_caps_and_reset_values(taps):
+    caps = taps | eqm.lanes_for(taps) << 8 | (taps // 4) << 12
+    assert run_registers(taps) == [(0, caps), (0, 0x3C), (2, 0)]
