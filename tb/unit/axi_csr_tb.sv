@@ -1,0 +1,868 @@
+`timescale 1ns/1ps
+
+module axi_csr_tb;
+
+  localparam int TAPS = 24;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [31:0] STATUS_VALUE = 32'h33B;
+  localparam int RESET_CYCLES = 8;          // minimum reset length, clk cycles
+
+  // CLOCKS
+  // aclk toggles on every clk rising edge, so its rising edges fall on every
+  // other clk edge. cycle holds the number of the latest clk edge.
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  int   cycle = 0;
+
+  initial begin
+    forever begin
+      #3.333;
+      cycle = cycle + 1;
+      clk   = 1'b1;
+      aclk  = ~aclk;
+      #3.333;
+      clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic        rst_pin_n = 1'b0;
+  logic        aresetn_pin = 1'b0;
+  logic        core_rst_n;
+  logic        axi_rst_n;
+
+  logic        awvalid = 1'b0;
+  logic        awready;
+  logic [11:0] awaddr = '0;
+  logic        wvalid = 1'b0;
+  logic        wready;
+  logic [31:0] wdata = '0;
+  logic [3:0]  wstrb = '0;
+  logic        bvalid;
+  logic        bready = 1'b0;
+  logic [1:0]  bresp;
+  logic        arvalid = 1'b0;
+  logic        arready;
+  logic [11:0] araddr = '0;
+  logic        rvalid;
+  logic        rready = 1'b0;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        irq;
+
+  logic        req_toggle;
+  logic        req_write;
+  logic [11:0] req_addr;
+  logic [31:0] req_wdata;
+  logic [3:0]  req_wstrb;
+  logic        rsp_err;
+  logic [31:0] rsp_rdata;
+  logic        irq_pending;
+
+  logic [3:0]   order;
+  logic [4:0]   mu_shift;
+  logic [3:0]   lambda_m;
+  logic [4:0]   delta_exp;
+  logic [1:0]   blocks;
+  logic [2:0]   fade_log;
+  logic [11:0]  pilot_amp;
+  logic [127:0] pilot;
+  logic         train_cmd;
+  logic         train_cmd_branch;
+  logic         meas_clear;
+
+  logic ev_done = 1'b0;
+  logic ev_loss = 1'b0;
+  logic ev_reject = 1'b0;
+  logic ev_overrun = 1'b0;
+  logic ev_slip = 1'b0;
+
+  reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_pin_n (rst_pin_n),
+    .scan_mode (1'b0),
+    .rst_n     (core_rst_n)
+  );
+
+  reset_sync u_axi_reset (
+    .clk       (aclk),
+    .rst_pin_n (aresetn_pin),
+    .scan_mode (1'b0),
+    .rst_n     (axi_rst_n)
+  );
+
+  axi_lite_slave u_axi (
+    .aclk        (aclk),
+    .rst_n       (axi_rst_n),
+    .core_rst_n  (core_rst_n),
+    .axi_awvalid (awvalid),
+    .axi_awready (awready),
+    .axi_awaddr  (awaddr),
+    .axi_wvalid  (wvalid),
+    .axi_wready  (wready),
+    .axi_wdata   (wdata),
+    .axi_wstrb   (wstrb),
+    .axi_bvalid  (bvalid),
+    .axi_bready  (bready),
+    .axi_bresp   (bresp),
+    .axi_arvalid (arvalid),
+    .axi_arready (arready),
+    .axi_araddr  (araddr),
+    .axi_rvalid  (rvalid),
+    .axi_rready  (rready),
+    .axi_rdata   (rdata),
+    .axi_rresp   (rresp),
+    .irq         (irq),
+    .req_toggle  (req_toggle),
+    .req_write   (req_write),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .req_wstrb   (req_wstrb),
+    .rsp_err     (rsp_err),
+    .rsp_rdata   (rsp_rdata),
+    .irq_pending (irq_pending)
+  );
+
+  csr_block #(.TAPS(TAPS)) u_csr (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .req_toggle       (req_toggle),
+    .req_write        (req_write),
+    .req_addr         (req_addr),
+    .req_wdata        (req_wdata),
+    .req_wstrb        (req_wstrb),
+    .rsp_err          (rsp_err),
+    .rsp_rdata        (rsp_rdata),
+    .irq_pending      (irq_pending),
+    .order            (order),
+    .mu_shift         (mu_shift),
+    .lambda_m         (lambda_m),
+    .delta_exp        (delta_exp),
+    .blocks           (blocks),
+    .fade_log         (fade_log),
+    .pilot_amp        (pilot_amp),
+    .pilot            (pilot),
+    .train_cmd        (train_cmd),
+    .train_cmd_branch (train_cmd_branch),
+    .meas_clear       (meas_clear),
+    .acquired         (STATUS_VALUE[0]),
+    .source           (STATUS_VALUE[1]),
+    .role0            (STATUS_VALUE[3:2]),
+    .role1            (STATUS_VALUE[5:4]),
+    .state            (STATUS_VALUE[8:6]),
+    .target           (STATUS_VALUE[9]),
+    .ev_done          (ev_done),
+    .ev_loss          (ev_loss),
+    .ev_reject        (ev_reject),
+    .ev_overrun       (ev_overrun),
+    .ev_slip          (ev_slip),
+    .meas_interval    (16'd218),
+    .meas_turnaround  (16'd26),
+    .meas_wait        (16'hBEEF),
+    .meas_ropass      (16'd7)
+  );
+
+  // CHECKS
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("BENCH ERROR at clk edge %0d: %s", cycle, text);
+  endtask
+
+  // REGISTER MODEL
+  logic [31:0] model [20];
+  logic [31:0] writable [20];
+
+  function automatic logic [31:0] reset_value(input int word);
+    case (word)
+      0:       return 32'h6418;
+      1:       return 32'h0A08;
+      2:       return 32'h10A06;
+      3:       return 32'h400;
+      9:       return STATUS_VALUE;
+      16:      return 32'd218;
+      17:      return 32'd26;
+      18:      return 32'hBEEF;
+      19:      return 32'd7;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic model_reset();
+    for (int i = 0; i < 20; i++) begin
+      model[i] = reset_value(i);
+    end
+  endtask
+
+  function automatic logic [31:0] byte_mask(input logic [3:0] strb);
+    return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+  endfunction
+
+  function automatic logic mapped(input logic [11:0] addr);
+    return addr[1:0] == 2'b00 && addr[11:2] < 10'd20;
+  endfunction
+
+  task automatic model_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    int word;
+    logic [31:0] mask;
+    if (!mapped(addr)) return;
+    word = int'(addr[11:2]);
+    mask = byte_mask(strb) & writable[word];
+    if (word == 10) begin
+      model[word] = model[word] & ~(data & mask & 32'h1F);
+    end else begin
+      model[word] = (model[word] & ~mask) | (data & mask);
+    end
+    // CMD CLEAR_COUNT
+    if (word == 8 && strb[0] && data[5]) begin
+      for (int i = 12; i < 16; i++) model[i] = 0;
+    end
+  endtask
+
+  initial begin
+    for (int i = 0; i < 20; i++) writable[i] = 0;
+    writable[1] = 32'h00001F0F;
+    writable[2] = 32'h07031F0F;
+    writable[3] = 32'h00000FFF;
+    writable[4] = 32'hFFFFFFFF;
+    writable[5] = 32'hFFFFFFFF;
+    writable[6] = 32'hFFFFFFFF;
+    writable[7] = 32'hFFFFFFFF;
+    writable[10] = 32'h1F;
+    writable[11] = 32'h1F;
+    model_reset();
+  end
+
+  // HANDSHAKE MONITOR
+  // Inputs change just after an aclk edge and outputs are registers, so the
+  // values at the falling edge of aclk are those of the next rising edge.
+  int aw_beats = 0;
+  int w_beats = 0;
+  int b_beats = 0;
+  int ar_beats = 0;
+  int r_beats = 0;
+  int last_take_edge = 0;
+  int last_bvalid_rise = 0;
+  int last_rvalid_rise = 0;
+  logic bvalid_seen = 1'b0;
+  logic rvalid_seen = 1'b0;
+  logic [1:0]  b_hold_resp;
+  logic [1:0]  r_hold_resp;
+  logic [31:0] r_hold_data;
+  logic        b_waiting = 1'b0;
+  logic        r_waiting = 1'b0;
+  int          transfers_done = 0;
+  logic        started = 1'b0;           // outputs are judged after the first reset
+  int          core_fall_edge = 0;
+  int          core_rise_edge = 0;
+  int          axi_fall_edge = 0;
+  int          axi_rise_edge = 0;
+
+  always @(negedge core_rst_n) core_fall_edge = cycle;
+  always @(posedge core_rst_n) core_rise_edge = cycle;
+  always @(negedge axi_rst_n) axi_fall_edge = cycle;
+  always @(posedge axi_rst_n) axi_rise_edge = cycle;
+
+  always @(negedge aclk) begin
+    if (axi_rst_n !== 1'b1 || !started) begin
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end else begin
+    if (awvalid && awready) begin
+      aw_beats++;
+      last_take_edge = cycle + 1;
+    end
+    if (wvalid && wready) begin
+      w_beats++;
+      last_take_edge = cycle + 1;
+    end
+    if (arvalid && arready) begin
+      ar_beats++;
+      last_take_edge = cycle + 1;
+    end
+    if (bvalid && bready) begin
+      b_beats++;
+      transfers_done++;
+    end
+    if (rvalid && rready) begin
+      r_beats++;
+      transfers_done++;
+    end
+
+    // Payload held while VALID waits.
+    if (b_waiting && axi_rst_n && (!bvalid || bresp != b_hold_resp)) fail("B payload changed before BREADY");
+    if (r_waiting && axi_rst_n && (!rvalid || rresp != r_hold_resp || rdata != r_hold_data)) fail("R payload changed before RREADY");
+    b_waiting   = bvalid & ~bready;
+    r_waiting   = rvalid & ~rready;
+    b_hold_resp = bresp;
+    r_hold_resp = rresp;
+    r_hold_data = rdata;
+
+    end
+
+    // Closed channels while the core has been in reset for a while.
+    if (core_cycles_in_reset >= 4 && (awready || wready || arready)) fail("READY high while the core is in reset");
+  end
+
+  always @(posedge aclk) begin
+    #0.1;
+    if (bvalid && !bvalid_seen) last_bvalid_rise = cycle;
+    if (rvalid && !rvalid_seen) last_rvalid_rise = cycle;
+    bvalid_seen = bvalid;
+    rvalid_seen = rvalid;
+  end
+
+  int core_cycles_in_reset = 0;
+
+  always @(posedge clk) begin
+    #0.1;
+    core_cycles_in_reset = core_rst_n ? 0 : core_cycles_in_reset + 1;
+  end
+
+  // MASTER
+  // random_mode delays VALIDs and toggles the response READYs at random;
+  // otherwise VALIDs go back to back and the response READYs stay high.
+  logic random_mode = 1'b0;
+  logic abort_master = 1'b0;
+
+  function automatic int pause();
+    return random_mode ? $urandom_range(0, 3) : 0;
+  endfunction
+
+  always @(posedge aclk) begin
+    #0.3;
+    if (random_mode) begin
+      bready = $urandom_range(0, 1) == 1;
+      rready = $urandom_range(0, 1) == 1;
+    end else begin
+      bready = 1'b1;
+      rready = 1'b1;
+    end
+  end
+
+  task automatic next_slot();
+    @(posedge aclk);
+    #0.5;
+  endtask
+
+  task automatic send_aw(input logic [11:0] addr);
+    repeat (pause()) next_slot();
+    awvalid = 1'b1;
+    awaddr  = addr;
+    while (!awready && !abort_master) next_slot();
+    next_slot();
+    awvalid = 1'b0;
+  endtask
+
+  task automatic send_w(input logic [31:0] data, input logic [3:0] strb);
+    repeat (pause()) next_slot();
+    wvalid = 1'b1;
+    wdata  = data;
+    wstrb  = strb;
+    while (!wready && !abort_master) next_slot();
+    next_slot();
+    wvalid = 1'b0;
+  endtask
+
+  task automatic send_ar(input logic [11:0] addr);
+    repeat (pause()) next_slot();
+    arvalid = 1'b1;
+    araddr  = addr;
+    while (!arready && !abort_master) next_slot();
+    next_slot();
+    arvalid = 1'b0;
+  endtask
+
+  task automatic wait_b(output logic [1:0] resp);
+    resp = 2'bxx;
+    while (!(bvalid && bready) && !abort_master) next_slot();
+    resp = bresp;
+    next_slot();
+  endtask
+
+  task automatic wait_r(output logic [1:0] resp, output logic [31:0] data);
+    resp = 2'bxx;
+    data = 'x;
+    while (!(rvalid && rready) && !abort_master) next_slot();
+    resp = rresp;
+    data = rdata;
+    next_slot();
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    fork
+      send_aw(addr);
+      send_w(data, strb);
+    join
+    wait_b(resp);
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [1:0] resp, output logic [31:0] data);
+    send_ar(addr);
+    wait_r(resp, data);
+  endtask
+
+  // Checked accesses against the model.
+  task automatic check_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp !== (mapped(addr) ? OKAY : SLVERR)) fail($sformatf("write 0x%03h response %0d", addr, resp));
+    model_write(addr, data, strb);
+  endtask
+
+  task automatic check_read(input logic [11:0] addr);
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] expected;
+    axi_read(addr, resp, data);
+    expected = mapped(addr) ? model[addr[11:2]] : 32'h0;
+    if (resp !== (mapped(addr) ? OKAY : SLVERR)) fail($sformatf("read 0x%03h response %0d", addr, resp));
+    if (data !== expected) fail($sformatf("read 0x%03h gave 0x%08h, expected 0x%08h", addr, data, expected));
+  endtask
+
+  task automatic check_all();
+    for (int i = 0; i < 20; i++) check_read(12'(4 * i));
+  endtask
+
+  task automatic clk_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #0.5;
+  endtask
+
+  task automatic settle();
+    repeat (12) next_slot();
+  endtask
+
+  task automatic pulse_event(ref logic event_line);
+    @(posedge clk);
+    #0.5;
+    event_line = 1'b1;
+    @(posedge clk);
+    #0.5;
+    event_line = 1'b0;
+  endtask
+
+  // TESTS
+  task automatic test_reset_values();
+    $display("test reset values");
+    check_all();
+    for (int i = 20; i < 24; i++) check_read(12'(4 * i));
+    check_read(12'h7FC);
+    check_read(12'hFFC);
+    check_read(12'h006);
+    check_read(12'h001);
+  endtask
+
+  task automatic test_access();
+    logic [11:0] unmapped [4] = '{12'h050, 12'h400, 12'hFFC, 12'h00B};
+    $display("test access and strobes");
+    for (int i = 0; i < 20; i++) begin
+      if (i == 8) continue;
+      check_write(12'(4 * i), 32'hFFFFFFFF, 4'hF);
+      check_read(12'(4 * i));
+      check_write(12'(4 * i), 32'h00000000, 4'hF);
+      check_read(12'(4 * i));
+      for (int b = 0; b < 4; b++) begin
+        check_write(12'(4 * i), 32'hA5C3_5A3C ^ (32'h1111_1111 << b), 4'(1 << b));
+        check_read(12'(4 * i));
+      end
+      check_write(12'(4 * i), 32'h1234_5678, 4'b0101);
+      check_read(12'(4 * i));
+      check_write(12'(4 * i), 32'h8765_4321, 4'b0000);
+      check_read(12'(4 * i));
+    end
+    foreach (unmapped[k]) begin
+      check_write(unmapped[k], 32'hFFFFFFFF, 4'hF);
+      check_read(unmapped[k]);
+    end
+    check_all();
+    // CMD reads 0 and leaves the registers alone
+    check_write(12'h020, 32'h0000_0032, 4'hF);
+    check_all();
+  endtask
+
+  task automatic test_random(input int count);
+    logic [11:0] addr;
+    $display("test random transfers, random_mode %0d", random_mode);
+    for (int n = 0; n < count; n++) begin
+      case ($urandom_range(0, 9))
+        0:       addr = 12'($urandom_range(20, 1023) * 4);
+        1:       addr = 12'($urandom_range(0, 4095));
+        default: addr = 12'($urandom_range(0, 19) * 4);
+      endcase
+      // No TRAIN or clear from this test.
+      if (addr == 12'h020) addr = 12'h024;
+      if ($urandom_range(0, 1) == 1) begin
+        check_write(addr, $urandom, 4'($urandom_range(0, 15)));
+      end else begin
+        check_read(addr);
+      end
+    end
+  endtask
+
+  task automatic test_beat_count();
+    int issued_writes;
+    int issued_reads;
+    $display("test beat counts");
+    issued_writes = aw_beats;
+    issued_reads = ar_beats;
+    if (aw_beats != w_beats || aw_beats != b_beats) fail($sformatf("write beats AW %0d W %0d B %0d", aw_beats, w_beats, b_beats));
+    if (ar_beats != r_beats) fail($sformatf("read beats AR %0d R %0d", ar_beats, r_beats));
+    if (issued_writes + issued_reads != transfers_done) fail($sformatf("transfers %0d, beats %0d", transfers_done, issued_writes + issued_reads));
+  endtask
+
+  task automatic test_write_then_read();
+    logic [1:0] wresp;
+    logic [1:0] rresp_value;
+    logic [31:0] data;
+    $display("test write and read taken at one edge");
+    random_mode = 1'b0;
+    // All three beats at one edge: the read sees the write.
+    fork
+      axi_write(12'h010, 32'hCAFE_F00D, 4'hF, wresp);
+      axi_read(12'h010, rresp_value, data);
+    join
+    model_write(12'h010, 32'hCAFE_F00D, 4'hF);
+    if (wresp !== OKAY || rresp_value !== OKAY) fail("write-then-read responses");
+    if (data !== 32'hCAFE_F00D) fail($sformatf("read after same-edge write gave 0x%08h", data));
+    // Address first, then a read, then the data: the read goes first.
+    fork
+      begin
+        send_aw(12'h014);
+        repeat (6) next_slot();
+        send_w(32'h0BAD_CAFE, 4'hF);
+        wait_b(wresp);
+      end
+      begin
+        repeat (2) next_slot();
+        axi_read(12'h014, rresp_value, data);
+      end
+    join
+    if (data !== model[5]) fail($sformatf("read between write beats gave 0x%08h", data));
+    model_write(12'h014, 32'h0BAD_CAFE, 4'hF);
+    if (wresp !== OKAY) fail("split write response");
+    check_read(12'h014);
+  endtask
+
+  task automatic test_timing();
+    int change_edge;
+    int take_edge;
+    logic [1:0] resp;
+    logic [3:0] previous_order;
+    $display("test effect edge");
+    random_mode = 1'b0;
+    settle();
+    previous_order = order;
+    change_edge = 0;
+    fork
+      axi_write(12'h004, 32'h0000_0A03, 4'hF, resp);
+      begin
+        while (order == previous_order) begin
+          @(posedge clk);
+          #0.1;
+        end
+        change_edge = cycle;
+      end
+    join
+    model_write(12'h004, 32'h0000_0A03, 4'hF);
+    take_edge = last_take_edge;
+    if (change_edge != take_edge + 1) fail($sformatf("write taken at %0d took effect at %0d", take_edge, change_edge));
+    if (last_bvalid_rise != take_edge + 2) fail($sformatf("BVALID rose at %0d for a write taken at %0d", last_bvalid_rise, take_edge));
+    $display("write taken at A = %0d, effect edge %0d, BVALID from %0d", take_edge, change_edge, last_bvalid_rise);
+    check_read(12'h004);
+    take_edge = last_take_edge;
+    if (last_rvalid_rise != take_edge + 2) fail($sformatf("RVALID rose at %0d for a read taken at %0d", last_rvalid_rise, take_edge));
+
+    // TRAIN pulse in exactly the effect cycle
+    settle();
+    fork
+      axi_write(12'h020, 32'h0000_0003, 4'h1, resp);
+      begin
+        change_edge = 0;
+        while (!train_cmd) begin
+          @(posedge clk);
+          #0.1;
+        end
+        change_edge = cycle;
+        if (!train_cmd_branch) fail("TRAIN_BRANCH not passed on");
+        @(posedge clk);
+        #0.1;
+        if (train_cmd) fail("TRAIN pulse longer than one cycle");
+      end
+    join
+    if (change_edge != last_take_edge + 1) fail($sformatf("TRAIN pulse at %0d, write taken at %0d", change_edge, last_take_edge));
+    fork
+      axi_write(12'h020, 32'h0000_0010, 4'h1, resp);
+      begin
+        while (!meas_clear) begin
+          @(posedge clk);
+          #0.1;
+        end
+        if (cycle != last_take_edge + 1) fail("CLEAR_MEAS pulse off its effect edge");
+      end
+    join
+    check_write(12'h020, 32'h0000_0013, 4'h2);
+    clk_cycles(8);
+    if (train_cmd || meas_clear) fail("command pulse from a write without byte 0");
+  endtask
+
+  // The aclk edge at which the pending write beats will be taken.
+  task automatic next_take_edge(output int edge_number);
+    do begin
+      @(posedge clk);
+      #0.2;
+    end while (!(awvalid && awready && wvalid && wready));
+    edge_number = aclk ? cycle + 2 : cycle + 1;
+  endtask
+
+  // Drive one event during the clk cycle that starts at edge target_edge.
+  task automatic event_at(input int target_edge, ref logic event_line);
+    while (cycle < target_edge) begin
+      @(posedge clk);
+    end
+    #0.5;
+    event_line = 1'b1;
+    @(posedge clk);
+    #0.5;
+    event_line = 1'b0;
+  endtask
+
+  task automatic clear_interrupts();
+    check_write(12'h02C, 32'h0, 4'hF);
+    check_write(12'h028, 32'h1F, 4'hF);
+    check_write(12'h020, 32'h20, 4'h1);
+    check_all();
+  endtask
+
+  task automatic test_counters();
+    logic [1:0] resp;
+    int take_edge;
+    $display("test counters, interrupts and clear rules");
+    random_mode = 1'b0;
+    clear_interrupts();
+    settle();
+    repeat (5) pulse_event(ev_done);
+    repeat (4) pulse_event(ev_overrun);
+    repeat (3) pulse_event(ev_slip);
+    repeat (2) pulse_event(ev_loss);
+    pulse_event(ev_reject);
+    model[12] = 5;
+    model[13] = 4;
+    model[14] = 3;
+    model[15] = 2;
+    model[10] = 32'h1F;
+    check_all();
+    if (irq) fail("irq without an enable");
+
+    // irq follows enable through one aclk register
+    fork
+      check_write(12'h02C, 32'h0000_0004, 4'h1);
+      begin
+        while (!irq) next_slot();
+        if (cycle != last_take_edge + 2 && cycle != last_take_edge + 3)
+          fail($sformatf("irq at %0d for an enable taken at %0d", cycle, last_take_edge));
+      end
+    join
+    check_write(12'h028, 32'h0000_0004, 4'h1);
+    settle();
+    if (irq) fail("irq after W1C");
+
+    // Saturation
+    @(posedge clk);
+    #0.5;
+    ev_slip = 1'b1;
+    clk_cycles(65540);
+    ev_slip = 1'b0;
+    model[14] = 32'hFFFF;
+    check_read(12'h038);
+
+    // Clear wins over an increment on the same edge, the next one counts.
+    // Set wins over W1C on the same edge.
+    settle();
+    fork
+      axi_write(12'h020, 32'h0000_0020, 4'h1, resp);
+      begin
+        next_take_edge(take_edge);
+        fork
+          event_at(take_edge, ev_overrun);
+          event_at(take_edge + 1, ev_slip);
+        join
+      end
+    join
+    model_write(12'h020, 32'h0000_0020, 4'h1);
+    model[14] = 1;
+    check_read(12'h034);
+    check_read(12'h038);
+
+    fork
+      axi_write(12'h028, 32'h0000_001F, 4'h1, resp);
+      begin
+        next_take_edge(take_edge);
+        event_at(take_edge, ev_loss);
+      end
+    join
+    model[10] = 32'h02;
+    model[15] = 1;
+    check_read(12'h028);
+    check_write(12'h028, 32'h0000_001F, 4'h1);
+    check_all();
+  endtask
+
+  // Reset tests. offset counts clk cycles after the transfer's VALIDs rise.
+  task automatic pulse_resets(input logic core, input logic axi, input int offset);
+    clk_cycles(offset);
+    if (core) rst_pin_n = 1'b0;
+    if (axi) aresetn_pin = 1'b0;
+    clk_cycles(RESET_CYCLES);
+    rst_pin_n = 1'b1;
+    aresetn_pin = 1'b1;
+    clk_cycles(12);
+    abort_master = 1'b1;
+  endtask
+
+  task automatic reset_during_write(input logic core, input logic axi, input int offset);
+    logic [1:0] resp;
+    logic [31:0] value;
+    int take_before;
+    int take_edge;
+    int b_before;
+    logic written;
+    logic answered;
+    value = $urandom;
+    b_before = b_beats;
+    take_before = last_take_edge;
+    fork
+      axi_write(12'h018, value, 4'hF, resp);
+      pulse_resets(core, axi, offset);
+    join
+    abort_master = 1'b0;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    settle();
+    take_edge = (last_take_edge != take_before) ? last_take_edge : 0;
+    answered = b_beats != b_before;
+
+    if (core) begin
+      model_reset();
+      written = take_edge > core_rise_edge;
+    end else begin
+      written = take_edge > 0 && (axi_fall_edge > take_edge || take_edge > axi_rise_edge);
+    end
+    if (written) model_write(12'h018, value, 4'hF);
+
+    if (!core && answered && !written) fail($sformatf("write taken at %0d answered after aresetn at %0d", take_edge, axi_fall_edge));
+    if (!core && written && !answered && take_edge > axi_rise_edge) fail("write after aresetn not answered");
+    if (core && !axi && answered) begin
+      if (take_edge <= core_rise_edge && core_fall_edge <= take_edge + 1 && resp !== SLVERR)
+        fail($sformatf("write taken at %0d, core reset at %0d, answered %0d", take_edge, core_fall_edge, resp));
+      if ((take_edge > core_rise_edge || core_fall_edge > take_edge + 1) && resp !== OKAY)
+        fail($sformatf("write taken at %0d, core reset at %0d, answered %0d", take_edge, core_fall_edge, resp));
+    end
+    if (core && !axi && !answered) fail("write lost across a core reset");
+    check_all();
+  endtask
+
+  task automatic reset_during_read(input logic core, input logic axi, input int offset);
+    logic [1:0] resp;
+    logic [31:0] data;
+    int r_before;
+    r_before = r_beats;
+    fork
+      axi_read(12'h00C, resp, data);
+      pulse_resets(core, axi, offset);
+    join
+    abort_master = 1'b0;
+    arvalid = 1'b0;
+    settle();
+    if (r_beats != r_before) begin
+      if (resp === SLVERR && data !== 0) fail("SLVERR read with data");
+      if (resp === OKAY && data !== model[3] && !(core && data == 32'h400)) fail("read data wrong around a reset");
+      if (resp !== OKAY && resp !== SLVERR) fail("read response unknown");
+    end
+    if (core) model_reset();
+    if (core && !axi && r_beats == r_before) fail("read lost across a core reset");
+    check_all();
+  endtask
+
+  task automatic test_resets();
+    $display("test resets in mid-transfer");
+    random_mode = 1'b0;
+    check_write(12'h00C, 32'h0000_0123, 4'hF);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        reset_during_write(kind != 1, kind != 0, offset);
+        check_write(12'h00C, 32'h0000_0123, 4'hF);
+        reset_during_read(kind != 1, kind != 0, offset);
+        check_write(12'h00C, 32'h0000_0123, 4'hF);
+      end
+    end
+  endtask
+
+  task automatic test_first_access();
+    logic [1:0] resp;
+    $display("test first access after each reset");
+    for (int kind = 0; kind < 3; kind++) begin
+      settle();
+      if (kind != 1) rst_pin_n = 1'b0;
+      if (kind != 0) aresetn_pin = 1'b0;
+      clk_cycles(RESET_CYCLES);
+      if (kind != 1) model_reset();
+      // Release on an aclk edge, VALIDs from the next one.
+      @(posedge aclk);
+      rst_pin_n = 1'b1;
+      aresetn_pin = 1'b1;
+      #0.5;
+      check_write(12'h008, 32'h0000_0705, 4'h1);
+      check_read(12'h008);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    rst_pin_n = 1'b0;
+    aresetn_pin = 1'b0;
+    clk_cycles(RESET_CYCLES);
+    rst_pin_n = 1'b1;
+    aresetn_pin = 1'b1;
+    settle();
+    started = 1'b1;
+
+    test_reset_values();
+    test_access();
+    test_write_then_read();
+    test_timing();
+    random_mode = 1'b0;
+    test_random(300);
+    random_mode = 1'b1;
+    test_random(300);
+    random_mode = 1'b0;
+    settle();
+    test_beat_count();
+    test_counters();
+    test_resets();
+    test_first_access();
+    settle();
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #20ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,304 @@
+// Unit testbench of pilot capture and the RLS engine against the reference model.
+`timescale 1ns / 1ps
+
+module rls_unit_tb #(
+  parameter int    TAPS         = 24,
+  parameter int    LAMBDA_M     = 6,
+  parameter int    DELTA_EXP    = 10,
+  parameter int    BLOCKS       = 3,
+  parameter int    SAMPLES      = 7000,
+  parameter int    ABORT_AT     = 0,      // abort the first training here and start again
+  parameter int    RESTART      = 0,
+  parameter string SAMPLES_FILE = "rls_samples_t24.hex",
+  parameter string EXPECT_FILE  = "rls_expect_t24.hex"
+);
+
+  localparam int LANES    = (TAPS + 5) / 6;
+  localparam int NC       = (TAPS * TAPS + 2) / 3;
+  localparam int UPD      = NC + 26;
+  localparam int FIRST    = 40;
+  localparam int SPACING  = 3;
+  localparam int FIRST_START = 60;
+  localparam int START    = (ABORT_AT > 0) ? RESTART : FIRST_START;
+  localparam int HEADER   = 12;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // STIMULUS AND EXPECTED VALUES
+  logic [40:0] samples [SAMPLES];
+  logic [63:0] expect_mem [HEADER + 26];
+
+  initial begin
+    $readmemh(SAMPLES_FILE, samples);
+    $readmemh(EXPECT_FILE, expect_mem);
+  end
+
+  // DUT
+  logic               smp_valid = 1'b0;
+  logic               smp_marker = 1'b0;
+  logic [9:0]         smp0_i = '0, smp0_q = '0, smp1_i = '0, smp1_q = '0;
+  logic               train_start = 1'b0;
+  logic               train_abort = 1'b0;
+  logic               meas_clear;
+  logic               clear_end = 1'b0;
+  logic               clear_restart = 1'b0;
+  logic               copy_rd = 1'b0;
+  logic [2:0]         copy_group = '0;
+  logic [LANES*48-1:0] copy_data;
+  logic               train_done, captured, overrun;
+  logic [15:0]        meas_interval, meas_turnaround, meas_wait, meas_ropass;
+  logic               block_done, buffer_free, free_buf;
+  logic [1:0]         head_ready;
+  logic               rd_req, rd_buf, rd_grant;
+  logic [7:0]         rd_idx;
+  logic [19:0]        rd_data;
+
+  pilot_capture #(.TAPS(TAPS)) u_capture (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .smp_valid    (smp_valid),
+    .smp_marker   (smp_marker),
+    .smp0_i       (smp0_i),
+    .smp0_q       (smp0_q),
+    .smp1_i       (smp1_i),
+    .smp1_q       (smp1_q),
+    .train_start  (train_start),
+    .train_branch (1'b1),
+    .train_abort  (train_abort),
+    .blocks       (2'(BLOCKS - 1)),
+    .captured     (captured),
+    .overrun      (overrun),
+    .block_done   (block_done),
+    .head_ready   (head_ready),
+    .buffer_free  (buffer_free),
+    .free_buf     (free_buf),
+    .rd_req       (rd_req),
+    .rd_buf       (rd_buf),
+    .rd_idx       (rd_idx),
+    .rd_grant     (rd_grant),
+    .rd_data      (rd_data)
+  );
+
+  rls_engine #(.TAPS(TAPS)) u_rls (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .train_start     (train_start),
+    .train_abort     (train_abort),
+    .lambda_m        (4'(LAMBDA_M)),
+    .delta_exp       (5'(DELTA_EXP)),
+    .blocks          (2'(BLOCKS - 1)),
+    .pilot_amp       (12'h400),
+    .pilot           ({expect_mem[11], expect_mem[10]}),
+    .meas_clear      (meas_clear),
+    .train_done      (train_done),
+    .copy_rd         (copy_rd),
+    .copy_group      (copy_group),
+    .copy_data       (copy_data),
+    .meas_interval   (meas_interval),
+    .meas_turnaround (meas_turnaround),
+    .meas_wait       (meas_wait),
+    .meas_ropass     (meas_ropass),
+    .block_done      (block_done),
+    .head_ready      (head_ready),
+    .buffer_free     (buffer_free),
+    .free_buf        (free_buf),
+    .cap_rd_req      (rd_req),
+    .cap_rd_buf      (rd_buf),
+    .cap_rd_idx      (rd_idx),
+    .cap_rd_grant    (rd_grant),
+    .cap_rd_data     (rd_data)
+  );
+
+  assign meas_clear = clear_end | clear_restart;
+
+  // CYCLE COUNT
+  // Inputs change on the falling edge, so a value set after rising edge c
+  // acts as high during cycle c.
+  int cyc = 0;
+  int passed = 0;
+  int failed = 0;
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+  end
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s (cycle %0d)", what, cyc);
+    end
+  endtask
+
+  // SAMPLE DRIVER
+  always @(negedge clk) begin
+    int k;
+    smp_valid   <= 1'b0;
+    smp_marker  <= 1'b0;
+    train_start <= (cyc == FIRST_START) || (ABORT_AT > 0 && cyc == RESTART);
+    train_abort <= (ABORT_AT > 0 && cyc == ABORT_AT);
+    clear_restart <= (ABORT_AT > 0 && cyc == RESTART - 1);
+    if (cyc >= FIRST && (cyc - FIRST) % SPACING == 0 && (cyc - FIRST) / SPACING < SAMPLES) begin
+      k = (cyc - FIRST) / SPACING;
+      smp_valid  <= 1'b1;
+      smp_marker <= samples[k][40];
+      smp0_i     <= samples[k][9:0];
+      smp0_q     <= samples[k][19:10];
+      smp1_i     <= samples[k][29:20];
+      smp1_q     <= samples[k][39:30];
+    end
+  end
+
+  // PASS TIMING
+  int last_read = -1;
+  int last_first = -1;
+  int reads = 0;
+  int overruns = 0;
+  int done_cycle = -1;
+  int gaps_checked = 0;
+  int kap0_cycle = -1;
+
+  always @(negedge clk) begin
+    if (ABORT_AT > 0 && cyc == RESTART) begin
+      last_read    = -1;
+      gaps_checked = 0;
+      overruns     = 0;
+    end
+    if (rst_n) begin
+      if (u_rls.rd_en) begin
+        if (u_rls.first_read) begin
+          if (last_read >= 0 && !u_rls.pass_ro) begin
+            assert (cyc - last_read - 1 <= 28) else begin
+              failed++;
+              $error("turnaround of %0d cycles exceeds 28", cyc - last_read - 1);
+            end
+            assert (cyc - last_read - 1 == 26) else begin
+              failed++;
+              $error("turnaround of %0d cycles, not 26", cyc - last_read - 1);
+            end
+            assert (cyc - last_first == UPD) else begin
+              failed++;
+              $error("update interval of %0d cycles, not %0d", cyc - last_first, UPD);
+            end
+            assert (kap0_cycle > last_read && kap0_cycle < cyc) else begin
+              failed++;
+              $error("first gain entry written at cycle %0d, pass starts at %0d", kap0_cycle, cyc);
+            end
+            passed += 4;
+            gaps_checked++;
+          end
+          if (last_read >= 0) begin
+            check(reads == NC, "reads in a pass");
+          end
+          reads      = 0;
+          last_first = cyc;
+        end
+        reads++;
+        last_read = cyc;
+      end
+      if (u_rls.kap_we && u_rls.kap_widx == 5'd0) begin
+        kap0_cycle = cyc;
+      end
+      if (overrun) begin
+        overruns++;
+      end
+      if (train_done) begin
+        done_cycle = cyc;
+      end
+    end
+  end
+
+  // TRACE
+  bit trace = 1'b0;
+
+  initial begin
+    trace = $test$plusargs("trace");
+  end
+
+  always @(negedge clk) begin
+    if (trace && u_rls.u_rows.q_done) begin
+      $display("TRACE q %0d mp-sk %0d", u_rls.u_rows.q_sum, u_rls.u_rows.sk);
+    end
+    if (trace && u_rls.recip_done) begin
+      $display("TRACE rm %0d er %0d E %0d n %0d af %0d", u_rls.rm, u_rls.er, u_rls.e_exp, u_rls.n, u_rls.u_recip.af);
+    end
+    if (trace && u_rls.first_read) begin
+      $display("TRACE pass ro %0d sc %0d sw %0d e %0d %0d", u_rls.pass_ro, u_rls.sc, u_rls.sw,
+               u_rls.u_weights.e_re, u_rls.u_weights.e_im);
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    logic [47:0] want;
+    logic [47:0] got;
+    logic [15:0] e_want;
+    int          tap;
+
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait (done_cycle >= 0);
+    check(done_cycle - START == int'(expect_mem[1]), "training end T_end");
+    check(TAPS == int'(expect_mem[0]), "expected values are for this size");
+    repeat (4) @(negedge clk);
+    check(!u_rls.busy, "engine clock gated after training");
+
+    // copy port, one group a cycle
+    for (int g = 0; g < 6; g++) begin
+      copy_rd    <= 1'b1;
+      copy_group <= 3'(g);
+      @(negedge clk);
+      copy_rd <= 1'b0;
+      @(negedge clk);
+      for (int l = 0; l < LANES; l++) begin
+        tap = 6 * l + g;
+        got = copy_data[48*l +: 48];
+        if (tap < TAPS) begin
+          want = expect_mem[HEADER + tap][47:0];
+        end else begin
+          want = '0;
+        end
+        check(got == want, $sformatf("wr[%0d] got %012h want %012h", tap, got, want));
+      end
+    end
+
+    e_want = expect_mem[2][15:0];
+    check(u_rls.u_seq.e_exp == e_want, $sformatf("block exponent E %0d want %0d", u_rls.u_seq.e_exp, $signed(e_want)));
+    check(overruns == int'(expect_mem[3]), $sformatf("overruns %0d want %0d", overruns, expect_mem[3]));
+    check(meas_wait == 16'(expect_mem[4]), $sformatf("MEAS_WAIT %0d want %0d", meas_wait, expect_mem[4]));
+    check(meas_ropass == 16'(expect_mem[5]), "MEAS_ROPASS");
+    check(meas_interval == 16'(UPD), $sformatf("MEAS_INTERVAL %0d", meas_interval));
+    check(meas_turnaround == 16'd26, $sformatf("MEAS_TURNAROUND %0d", meas_turnaround));
+    check(gaps_checked == 64 * int'(expect_mem[5]), "passes timed");
+
+    clear_end <= 1'b1;
+    @(negedge clk);
+    clear_end <= 1'b0;
+    @(negedge clk);
+    check(meas_interval == 0 && meas_turnaround == 0 && meas_wait == 0 && meas_ropass == 0, "measurement clear");
+
+    $display("FIGURE rls_update_cycles %0d", UPD);
+    $display("FIGURE rls_turnaround_cycles %0d", 26);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("RLS UNIT PASS");
+    end else begin
+      $display("RLS UNIT FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL time-out");
+    $display("RLS UNIT FAIL");
+    $finish;
+  end
+
+endmodule
