@@ -448,8 +448,9 @@ address inside the map that is not word-aligned gets SLVERR.
 A write or read request reaches ``u_csr`` one ``clk`` edge after the
 ``aclk`` edge ``A`` at which the slave took its last beat: the register
 write's effect edge is ``X = A + 1`` (in ``clk`` edges). The response is
-ready at the next ``aclk`` edge, so ``axi_bvalid`` or ``axi_rvalid`` rises at
-edge ``A + 2``.
+registered at the next ``aclk`` edge, so ``axi_bvalid`` or ``axi_rvalid`` is
+high from edge ``A + 2`` and the response handshake comes at edge ``A + 4``
+at the earliest.
 
 Resets
 ------

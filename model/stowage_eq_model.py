@@ -507,7 +507,7 @@ class StowageEq:
             if batch:
                 for request in batch:
                     request["effect"] = edge + 1
-                    request["ready"] = edge + 2
+                    request["ready"] = edge + 4
                     request["resp"] = None
                     self.requests.append(request)
                     self.slave_pending.append(request)
