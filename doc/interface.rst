@@ -374,7 +374,8 @@ Output
 ``sym_valid`` is high for one cycle for every symbol while ``ACQUIRED`` is 1
 (from symbol ``m`` of the acquiring training on). ``sym_i`` and ``sym_q``
 carry the source's ``y``, or the crossfade's ``out``. The latency from
-``V`` to ``sym_valid`` is fixed (see the specification's pipeline table).
+``V`` to ``sym_valid`` is 14 cycles: ``sym_valid`` is high in cycle
+``V + 14``. The outputs hold their values between symbols.
 
 Configuration registers
 -----------------------

@@ -98,18 +98,20 @@ pair's second sample is loaded at ``V``). Group ``g`` runs from 0 to 5.
 step                                           cycle
 =============================================  =====================
 pin register, pair end (``smp_pair``)          ``V``
-weight and sample read, group ``g``            ``V+1+g``
-rounded weight and sample registered           ``V+2+g``
+weight and sample read, group ``g``            ``V+2+g``
 product ``conj(v)*x``                          ``V+3+g``
 lane accumulator                               ``V+4+g``
-lane sum, round and saturate (``y_valid``)     ``V+10``
-crossfade product                              ``V+11``
-mix and saturate (``sym_valid``)               ``V+12``
+lane sum, round and saturate (``y_valid``)     ``V+11``
+slicer                                         ``V+11``, ``V+12``
+error ``e = d - y``                            ``V+13``
+``e* x``, group ``g``                          ``V+14+g``
+rounding shift by ``mu``, group ``g``          ``V+15+g``
 LMS write of group ``g`` takes effect          edge ``V+16+g``
+crossfade (three stages, ``sym_valid``)        ``V+14``
 =============================================  =====================
 
-The filter latency is therefore ``LY = 10`` cycles, and ``sym_valid`` is high
-in cycle ``V+12`` for every symbol that leaves the block. Both channels have
+The filter latency is therefore ``LY = 11`` cycles, and ``sym_valid`` is high
+in cycle ``V+14`` for every symbol that leaves the block. Both channels have
 the same ``LY``, so the crossfade sees both outputs in the same cycle.
 
 LMS loop
@@ -133,8 +135,9 @@ total                                13
 
 This leaves 2 cycles of the 15. The filter folds the lane sum and the
 rounding into one cycle (the rounding constant enters the adder tree), and
-the cycle gained is kept as padding so that the write offsets stay as in the
-pipeline table.
+the cycle gained goes to the rounding shift by ``mu``, which the plan did not
+count. The loop measures 13 cycles in the equalizer's unit testbench, from
+the last product (``V+8``) to the last write (``V+21``).
 
 Visibility of an update
 ~~~~~~~~~~~~~~~~~~~~~~~

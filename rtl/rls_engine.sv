@@ -323,16 +323,36 @@ module rls_engine #(
   end
 
   // LARGEST |P'|
-  always_comb begin
-    pm_mag = '0;
-    for (int l = 0; l < 3; l++) begin
-      if (bank_write[l] && lane_mag[l] > pm_mag) begin
-        pm_mag = lane_mag[l];
-      end
+  // Each lane's magnitude is registered before the three are compared, to
+  // keep the absolute value and both comparisons out of one cycle.
+  logic [23:0] lane_mag_q [3];
+  logic        mag_write_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_mag_q[0] <= '0;
+      lane_mag_q[1] <= '0;
+      lane_mag_q[2] <= '0;
+      mag_write_q   <= 1'b0;
+    end else begin
+      lane_mag_q[0] <= bank_write[0] ? lane_mag[0] : 24'd0;
+      lane_mag_q[1] <= bank_write[1] ? lane_mag[1] : 24'd0;
+      lane_mag_q[2] <= bank_write[2] ? lane_mag[2] : 24'd0;
+      mag_write_q   <= |bank_write;
     end
   end
 
-  assign pm_mag_valid = |bank_write;
+  always_comb begin
+    pm_mag = lane_mag_q[0];
+    if (lane_mag_q[1] > pm_mag) begin
+      pm_mag = lane_mag_q[1];
+    end
+    if (lane_mag_q[2] > pm_mag) begin
+      pm_mag = lane_mag_q[2];
+    end
+  end
+
+  assign pm_mag_valid = mag_write_q;
 
   // ROW SUMS
   logic               q_done;

@@ -338,7 +338,7 @@ module rls_sequencer #(
       if (pm_mag_valid && pm_mag > mag_run) begin
         mag_run <= pm_mag;
       end
-      if (state == RUN && !pass_ro && int'(tick) == NC + 10) begin
+      if (state == RUN && !pass_ro && int'(tick) == NC + 11) begin
         mag     <= mag_run;
         mag_run <= '0;
       end

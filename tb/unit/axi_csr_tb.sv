@@ -529,7 +529,7 @@ module axi_csr_tb;
     model_write(12'h010, 32'hCAFE_F00D, 4'hF);
     if (wresp !== OKAY || rresp_value !== OKAY) fail("write-then-read responses");
     if (data !== 32'hCAFE_F00D) fail($sformatf("read after same-edge write gave 0x%08h", data));
-    // Address first, then a read, then the data: the read goes first.
+    // Address first, then a read, then the data: the read waits for the write.
     fork
       begin
         send_aw(12'h014);
@@ -542,8 +542,8 @@ module axi_csr_tb;
         axi_read(12'h014, rresp_value, data);
       end
     join
-    if (data !== model[5]) fail($sformatf("read between write beats gave 0x%08h", data));
     model_write(12'h014, 32'h0BAD_CAFE, 4'hF);
+    if (data !== model[5]) fail($sformatf("read between write beats gave 0x%08h", data));
     if (wresp !== OKAY) fail("split write response");
     check_read(12'h014);
   endtask
