@@ -1,0 +1,127 @@
+# PATHS
+set repo [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $repo/build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
+set design stowage_eq
+set netlist $repo/build/synth/stowage_eq.v
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set netlist [file normalize $::env(FLOW_NETLIST)]
+}
+set sdc_file $repo/constraints/func.sdc
+set thread_count 4
+
+# LIBRARIES
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set slow_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $pdk_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_utilization 0.61
+set utilization_tolerance 0.02
+set aspect_ratio 1.5                       ;# bounding box width over height
+set notch_fraction 0.4                     ;# notch width and height over the bounding box
+set core_margin_x 10.08                    ;# die edge to core, 21 sites
+set core_margin_y 11.34                    ;# three rows
+
+# MACROS
+set macro_halo 20.0
+set bank_channel 80.0                      ;# least gap between the two banks of a pair
+set pair_gap 20.0                          ;# between the backs of neighbouring pairs
+
+# PINS
+set pin_pitch 4.0
+set notch_pin_offset 40.0                  ;# first sample pin from the inner corner
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+set signal_layers Metal2-Metal5
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 60.48
+set strap_offset 15.12
+set sram_stripe_width 2.0
+set sram_stripe_pitch 10.0
+set sram_stripe_offset 3.0
+
+# SCAN
+set scan_chains 24
+set max_chain_length 700
+
+# PLACEMENT
+set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
+set fence_density 0.55
+set place_density 0.68
+# Weight file cells, and the lane registers that its read ports feed, of branch %d.
+set weight_file_pattern {u_eq%d.u_weights.*}
+set lane_register_patterns {{u_eq%d.u_fir.coef_*} {u_eq%d.u_lms.step_*}}
+
+# STAGE DATABASES
+proc read_libraries {} {
+  foreach lef [concat $::tech_lef $::cell_lef] {
+    read_lef $lef
+  }
+  foreach master $::sram_masters {
+    read_lef $::pdk_ref/sg13g2_sram/lef/$master.lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage.odb
+  read_sdc $::sdc_file
+  set_thread_count $::thread_count
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+proc set_wire_parasitics {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
+  set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
+  set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
+  set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+  set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
+  set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.44812e-04
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The floorplan keeps the L's corners as block properties: core_x0, core_y0,
+# core_x1 and core_y1 bound the core, and notch_x, notch_y is its inner corner.
+proc set_outline {values} {
+  set block [ord::get_db_block]
+  foreach name {core_x0 core_y0 core_x1 core_y1 notch_x notch_y} value $values {
+    odb::dbDoubleProperty_create $block $name $value
+  }
+}
+
+proc outline {name} {
+  return [[odb::dbDoubleProperty_find [ord::get_db_block] $name] getValue]
+}
