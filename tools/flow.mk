@@ -1,0 +1,29 @@
+LAYPNR ?= laypnr
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/stowage_eq.v
+
+FLOW_STAGES := floorplan macros pins pdn place
+
+DIGEST_floorplan = flow/floorplan.tcl flow/settings.tcl
+DIGEST_macros = flow/macros.tcl flow/settings.tcl
+DIGEST_pins = flow/pins.tcl flow/settings.tcl
+DIGEST_pdn = flow/pdn.tcl flow/settings.tcl
+DIGEST_place = flow/place.tcl flow/settings.tcl constraints/func.sdc
+FLOW_PLACED_DEF := $(FLOW_DIR)/place.def
+
+$(FLOW_DIR)/floorplan.odb: $(DIGEST_DIR)/floorplan.sha256 $(FLOW_NETLIST)
+$(FLOW_DIR)/macros.odb: $(DIGEST_DIR)/macros.sha256 $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/pins.odb: $(DIGEST_DIR)/pins.sha256 $(FLOW_DIR)/macros.odb
+$(FLOW_DIR)/pdn.odb: $(DIGEST_DIR)/pdn.sha256 $(FLOW_DIR)/pins.odb
+$(FLOW_DIR)/place.odb: $(DIGEST_DIR)/place.sha256 $(FLOW_DIR)/pdn.odb
+
+# Each stage reads the previous stage's database and writes its own .odb and .def.
+$(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb:
+	@mkdir -p $(FLOW_DIR)
+	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -exit flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
+
+$(FLOW_STAGES:%=$(FLOW_DIR)/%.def): $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+.PHONY: $(FLOW_STAGES)
+$(FLOW_STAGES): %: $(FLOW_DIR)/%.odb

@@ -1,0 +1,56 @@
+# SETTINGS
+
+SYNTH_TOP ?= stowage_eq
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
+SYNTH_SDC ?= constraints/func.sdc
+
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_CELLS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_CELLS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_CELLS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# SYNTHESIS
+
+.PHONY: synth synth-unit equiv
+
+synth: $(SYNTH_NETLIST)
+
+DIGEST_synth = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+
+$(SYNTH_NETLIST): $(DIGEST_DIR)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/$(SYNTH_TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(SYNTH_TOP).log; exit 1; }
+	@if grep -h 'SDC-002' $(SYNTH_DIR)/$(SYNTH_TOP).log; then rm -f $@; echo "$(SYNTH_SDC) was not read cleanly"; exit 1; fi
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/$(SYNTH_TOP).log
+	@cat $(SYNTH_DIR)/$(SYNTH_TOP).counts.txt
+
+# One module alone for trial counts: make synth-unit UNIT=rls_lane
+UNIT ?= rls_lane
+UNIT_PERIOD ?= 6.666
+UNIT_FILES ?= $(RTL_FILES)
+
+synth-unit:
+	@mkdir -p $(SYNTH_DIR)/unit
+	gatesyn tools/synth.tcl $(UNIT) $(SYNTH_DIR)/unit $(UNIT_PERIOD) $(UNIT_FILES) > $(SYNTH_DIR)/unit/$(UNIT).log 2>&1 || { tail -20 $(SYNTH_DIR)/unit/$(UNIT).log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/unit/$(UNIT).log
+	@cat $(SYNTH_DIR)/unit/$(UNIT).counts.txt
+
+# EQUIVALENCE
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the resolved folder with its inputs copied one level below.
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_REMOVE_PORTS ?=
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/$(SYNTH_TOP).stages $(EQUIV_DIR)/in/stages
+	{ cat tools/equiv.yaml; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status; }
