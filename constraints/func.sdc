@@ -52,10 +52,10 @@ set_input_delay {*}$bus -min 0.0 $axi_in
 set_output_delay {*}$bus -max 6.0 $axi_out
 set_output_delay {*}$bus -min 0.0 $axi_out
 
-# scan, chains 0 to 22 on clk and chain 23 on aclk
+# scan, chains 0 to 28 on clk and chain 29 on aclk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -65,10 +65,10 @@ set_input_delay {*}$core -max 2.7 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 3.3 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$bus -max 2.7 [get_ports {scan_in[23]}]
-set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[23]}]
-set_output_delay {*}$bus -max 3.3 [get_ports {scan_out[23]}]
-set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[23]}]
+set_input_delay {*}$bus -max 2.7 [get_ports {scan_in[29]}]
+set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[29]}]
+set_output_delay {*}$bus -max 3.3 [get_ports {scan_out[29]}]
+set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[29]}]
 
 # RESETS
 

@@ -56,7 +56,7 @@ DR-13  serious   the filter used ``w x`` while LMS and     ``y = w^H x`` in RTL 
 DR-14  minor     a copy of four weights a cycle takes      the copy writes ``LANES`` weights a       run workload, model test at 12 and 26
                  seven cycles at 26 taps, so one symbol    cycle, each in its lane's write slot      taps
                  sees half a copy
-DR-15  minor     a write inside a symbol's update window   each register is taken at a defined       runs orders and fades
+DR-15  minor     a write inside a symbol's update window   each register is taken at a defined       runs orders and strobes
                  splits it, and a fade length lowered      point
                  mid-fade overshoots
 DR-16  minor     four terms of the ``lambda^-1`` series    range of ``m`` stated as 4 to 12, and     model test at ``m`` of 4 and 12
@@ -94,7 +94,7 @@ no.    severity  failing case                              fix                  
                  equalizer, so the first output came from  and ``sym_valid`` held low until the
                  zero weights                              first copy
 4      serious   a branch lost once had no way back, so a  after a fade the old branch is LOST with  runs strobes (two successive losses)
-                 second loss left no standby               its LMS held, and a later loss of the     and fades
+                 second loss left no standby               its LMS held, and a later loss of the
                                                            source always trains it
 5      serious   an asynchronous core reset assertion      both resets synchronized in assertion     runs reset_core and reset_axi,
                  could lose an AXI beat taken in the same  and release, so the slave closes its      ``tb/unit/axi_csr_tb.sv``

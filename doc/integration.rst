@@ -31,8 +31,8 @@ configuration               AXI4-Lite ``axi_aw*``, ``axi_w*``, ``axi_b*``,      
                             ``axi_ar*``, ``axi_r*``, and ``irq``                                                                      each way
 core clock and reset        ``clk``, ``rst_n``                                                 inner notch corner
 AXI clock and reset         ``aclk``, ``aresetn``                                              west
-test                        ``scan_en``, ``scan_mode``, ``scan_in[23:0]``,           both      west                                   see Scan
-                            ``scan_out[23:0]``
+test                        ``scan_en``, ``scan_mode``, ``scan_in[29:0]``,           both      west                                   see Scan
+                            ``scan_out[29:0]``
 ==========================  =======================================================  ========  =====================================  ==========
 
 All budgets hold at the slow corner (1.08 V, 125 C) with a setup uncertainty
@@ -113,8 +113,8 @@ Scan
 ----
 
 Scan replaces every flop, and the chains are stitched by location in the
-layout. There are 24 chains of at most 700 flops each. Chains 0 to 22 run on
-``clk`` and chain 23 on ``aclk``, so ``scan_in[23]`` and ``scan_out[23]``
+layout. There are 30 chains of at most 700 flops each. Chains 0 to 28 run on
+``clk`` and chain 29 on ``aclk``, so ``scan_in[29]`` and ``scan_out[29]``
 belong to the ``aclk`` domain.
 
 ==============  =====  ======  =================================================
@@ -123,8 +123,8 @@ port            dir    width   function
 ``scan_en``     in     1       shift enable, also the test enable of every clock
                                gate
 ``scan_mode``   in     1       test mode, holds both internal resets released
-``scan_in``     in     24      chain inputs
-``scan_out``    out    24      chain outputs
+``scan_in``     in     30      chain inputs
+``scan_out``    out    30      chain outputs
 ==============  =====  ======  =================================================
 
 In shift mode ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run

@@ -70,8 +70,8 @@ port                    dir    width   clock  function
 ``irq``                 out    1       aclk   level, from an ``aclk`` register
 ``scan_en``             in     1              scan shift enable
 ``scan_mode``           in     1              scan test mode, holds resets released
-``scan_in``             in     24             chain inputs (0 to 22 on ``clk``, 23 on ``aclk``)
-``scan_out``            out    24             chain outputs, tied low before stitching
+``scan_in``             in     30             chain inputs (0 to 28 on ``clk``, 29 on ``aclk``)
+``scan_out``            out    30             chain outputs, tied low before stitching
 ======================  =====  ======  =====  ==========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0.
@@ -125,7 +125,7 @@ ORDER  points  L     k    s    outer level
 =====  ======  ====  ===  ===  =================
 0      4       2     10   0    1024
 1      16      4     9    0    1536
-2      32     6     8    1    1280
+2      32      6     8    1    1280
 3      64      8     8    0    1792
 4      128     12    7    2    1408
 5      256     16    7    0    1920
@@ -385,34 +385,34 @@ access outside the map gets SLVERR, with read data 0, and changes nothing.
 A write to a read-only register is ignored with OKAY. ``axi_wstrb`` selects
 the bytes written.
 
-=======  ===============  ====  =========  ==============================================
-offset   name             type  reset      fields
-=======  ===============  ====  =========  ==============================================
-0x000    CAPS             RO    see below  [7:0] TAPS, [11:8] LANES, [15:12] D
-0x004    EQ_CFG           RW    0x00000A08 [3:0] ORDER, [12:8] MU_SHIFT
-0x008    RLS_CFG          RW    0x00010A06 [3:0] LAMBDA_M, [12:8] DELTA_EXP,
-                                           [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
-0x00C    PILOT_AMP        RW    0x400      [10:0]
-0x010    PILOT0           RW    0          pilots 0 to 15
-0x014    PILOT1           RW    0          pilots 16 to 31
-0x018    PILOT2           RW    0          pilots 32 to 47
-0x01C    PILOT3           RW    0          pilots 48 to 63
-0x020    CMD              WO    0          [0] TRAIN, [1] TRAIN_BRANCH, [4] CLEAR_MEAS,
-                                           [5] CLEAR_COUNT; reads 0
-0x024    STATUS           RO    0x3C       [0] ACQUIRED, [1] SOURCE, [3:2] ROLE0,
-                                           [5:4] ROLE1, [8:6] STATE, [9] TARGET
-0x028    IRQ_STATUS       W1C   0          [0] DONE, [1] LOSS, [2] REJECT, [3] OVERRUN,
-                                           [4] SLIP
-0x02C    IRQ_ENABLE       RW    0          same bits
-0x030    CNT_RETRAIN      RO    0          trainings completed (copy done)
-0x034    CNT_OVERRUN      RO    0          overruns
-0x038    CNT_SLIP         RO    0          marker slips
-0x03C    CNT_LOSS         RO    0          strobes received while not in reset
-0x040    MEAS_INTERVAL    RO    0          longest update interval, cycles
-0x044    MEAS_TURNAROUND  RO    0          longest turnaround, cycles
-0x048    MEAS_WAIT        RO    0          wait cycles between blocks
-0x04C    MEAS_ROPASS      RO    0          read-only passes
-=======  ===============  ====  =========  ==============================================
+=======  ===============  ====  ==========  ==============================================
+offset   name             type  reset       fields
+=======  ===============  ====  ==========  ==============================================
+0x000    CAPS             RO    0x6418      [7:0] TAPS, [11:8] LANES, [15:12] D
+0x004    EQ_CFG           RW    0x00000A08  [3:0] ORDER, [12:8] MU_SHIFT
+0x008    RLS_CFG          RW    0x00010A06  [3:0] LAMBDA_M, [12:8] DELTA_EXP,
+                                            [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
+0x00C    PILOT_AMP        RW    0x400       [10:0]
+0x010    PILOT0           RW    0           pilots 0 to 15
+0x014    PILOT1           RW    0           pilots 16 to 31
+0x018    PILOT2           RW    0           pilots 32 to 47
+0x01C    PILOT3           RW    0           pilots 48 to 63
+0x020    CMD              WO    0           [0] TRAIN, [1] TRAIN_BRANCH, [4] CLEAR_MEAS,
+                                            [5] CLEAR_COUNT; reads 0
+0x024    STATUS           RO    0x3C        [0] ACQUIRED, [1] SOURCE, [3:2] ROLE0,
+                                            [5:4] ROLE1, [8:6] STATE, [9] TARGET
+0x028    IRQ_STATUS       W1C   0           [0] DONE, [1] LOSS, [2] REJECT, [3] OVERRUN,
+                                            [4] SLIP
+0x02C    IRQ_ENABLE       RW    0           same bits
+0x030    CNT_RETRAIN      RO    0           trainings completed (copy done)
+0x034    CNT_OVERRUN      RO    0           overruns
+0x038    CNT_SLIP         RO    0           marker slips
+0x03C    CNT_LOSS         RO    0           strobes received while not in reset
+0x040    MEAS_INTERVAL    RO    0           longest update interval, cycles
+0x044    MEAS_TURNAROUND  RO    0           longest turnaround, cycles
+0x048    MEAS_WAIT        RO    0           wait cycles between blocks
+0x04C    MEAS_ROPASS      RO    0           read-only passes
+=======  ===============  ====  ==========  ==============================================
 
 CAPS reads ``TAPS | LANES << 8 | D << 12`` (0x6418 at 24 taps). Roles are
 coded ACTIVE 0, STANDBY 1, TRAINING 2, LOST 3. STATE is IDLE 0, CAPTURE 1
@@ -425,7 +425,8 @@ starts a training of branch ``TRAIN_BRANCH`` at its effect edge. A
 STATUS.TARGET holds the last training's target (0 after reset). IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted in
 ``CNT_LOSS``, REJECT at a rejected ``TRAIN``, OVERRUN and SLIP with their
 counters. A set in the same cycle as a write-one-to-clear of that bit wins.
-``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one ``aclk`` register.
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one ``aclk`` register, and
+is low while the AXI reset acts.
 
 When a counter increments in the cycle of a clear, the clear wins and the
 count is lost.

@@ -495,12 +495,12 @@ Test
 ----
 
 Scan replaces every flop and is stitched by location after the first global
-placement, into chains of at most 700 flops (DR-12). The first estimate of
-12,900 to 14,400 flops needs 21 chains on ``clk``. We provide 23, which hold
-16,100 flops, 12% above the high estimate, and one chain for the ``aclk``
-flops of ``u_axi`` (about 150, estimate). The final count is set from the
-flop count at first synthesis. The scan ports are in the RTL from the start,
-with ``scan_out`` tied low until stitching.
+placement, into chains of at most 700 flops (DR-12). The plan estimated
+12,900 to 14,400 flops. The first synthesis gave 19,444, of which about 160
+are on ``aclk``. The ``clk`` flops need 28 chains of 700, and we provide 29
+(at most 665 flops each), with chain 29 for the ``aclk`` flops of ``u_axi``,
+so ``scan_in`` and ``scan_out`` are 30 bits wide. The scan ports are in the
+RTL from the start, with ``scan_out`` tied low until stitching.
 
 - ``scan_mode`` holds both internal resets released.
 - Every clock gate takes ``scan_en`` on its test enable.
@@ -625,8 +625,8 @@ the model's unit tests.
 
 The top-level testbench (``tb/stowage_eq_tb.sv``) is written from
 "Stowage-EQ interface" apart from the RTL. It compares every symbol and
-every AXI response with the model. Its twelve runs take under 40 s together
-in Verilator.
+every AXI response with the model. Its eleven runs take under 40 s together
+in Verilator (about 3 s on this machine).
 
 =================  =========================================================================
 run                covers
@@ -643,12 +643,19 @@ axi                register map, byte strobes, unmapped addresses, back-to-back 
 blocks_sparse      two and four blocks at a sparse pilot period
 blocks_dense       four blocks at the shortest pilot period, with overruns
 saturation         weights driven to saturation
-orders             every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, pilot decisions
+orders             every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, pilot decisions,
+                   ``MU_SHIFT`` 0 to 3 on each branch as the source, ``STATUS`` at the first
+                   capture edge, a loss training with ``DELTA_EXP`` 0 and ``LAMBDA_M`` 12
 strobes            the strobe table in every state, held strobes, both branches lost, two
                    successive losses
 slip               markers that move the pairing
-fades              every ``FADE_LOG``, and writes during a fade
 =================  =========================================================================
+
+Every ``FADE_LOG`` appears in some crossfade (0 and 1 in irregular and
+strobes, 2 in workload, 4 in reset_core). Every run also checks ``irq``
+where the interface fixes it without the model: low while the AXI reset
+acts, low while ``IRQ_ENABLE`` is zero, and high after a read of an enabled
+``IRQ_STATUS`` bit.
 
 The workload run prints ``FIGURE taps``, ``FIGURE rls_update_cycles`` and
 ``FIGURE rls_turnaround_cycles`` from the capability and measurement

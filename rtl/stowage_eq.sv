@@ -47,8 +47,8 @@ module stowage_eq #(
   // TEST
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [23:0]   scan_in,
-  output logic [23:0]   scan_out
+  input  logic [29:0]   scan_in,
+  output logic [29:0]   scan_out
 );
 
   localparam int LANES = (TAPS + 5) / 6;

@@ -49,8 +49,8 @@ module stowage_eq_tb;
   logic irq;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [23:0] scan_in = '0;
-  logic [23:0] scan_out;
+  logic [29:0] scan_in = '0;
+  logic [29:0] scan_out;
 
   stowage_eq dut (
     .clk(clk),
@@ -147,6 +147,20 @@ module stowage_eq_tb;
   logic [11:0] aw_addr_taken = '0;
   logic [31:0] w_data_taken = '0;
   logic [3:0] w_strb_taken = '0;
+
+  // INTERRUPT TRACKING
+  localparam logic [11:0] IRQ_STATUS_ADDR = 12'h028;
+  localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h02C;
+  bit enable_known = 0;                  // IRQ_ENABLE value certain since a core reset
+  logic [4:0] enable_tracked = '0;
+  int enable_since = 0;                  // line from which enable_tracked holds
+  bit zero_write_open = 0;               // clearing write to IRQ_ENABLE awaits its response
+  bit aresetn_low [STIM_DEPTH];
+  bit rst_n_low [STIM_DEPTH];
+  bit irq_after [STIM_DEPTH];
+  int status_read_line = -1;
+  int irq_low_checks = 0;
+  int irq_high_checks = 0;
 
   function automatic void report(string message, bit always_show = 0);
     errors++;
@@ -348,15 +362,32 @@ module stowage_eq_tb;
     if (write_done) begin
       if (aw_addr_taken[11:2] == 10'h002 && w_strb_taken[2])
         blocks = int'(w_data_taken[17:16]) + 1;
+      if (aw_addr_taken == IRQ_ENABLE_ADDR && w_strb_taken[0])
+        track_enable_write(k, w_data_taken[4:0]);
       aw_pending = 0;
       w_pending = 0;
     end
     if (!aresetn) begin
+      // A beat held across the reset may still complete a write the bench
+      // no longer sees, so the enable is no longer known.
+      if (aw_pending || w_pending)
+        enable_known = 0;
+      zero_write_open = 0;
       aw_pending = 0;
       w_pending = 0;
     end
 
+    // A read of IRQ_STATUS taken alone, for the irq check at its response
+    if (axi_arvalid && axi_arready && !write_done)
+      status_read_line = (axi_araddr == IRQ_STATUS_ADDR) ? k : -1;
+
     if (axi_bvalid && axi_bready) begin
+      if (zero_write_open) begin
+        zero_write_open = 0;
+        enable_known = 1;
+        enable_tracked = '0;
+        enable_since = k;
+      end
       entry = expect_axi[axi_count];
       if (axi_count >= axi_total)
         report($sformatf("edge %0d: write response %0d beyond the expected list", k, axi_count));
@@ -377,6 +408,9 @@ module stowage_eq_tb;
         else if (entry[35] && entry[34:3] !== axi_rdata)
           report($sformatf("edge %0d: response %0d rdata %08h, expected %08h",
                            k, axi_count, axi_rdata, entry[34:3]));
+        else if (entry[35])
+          check_irq_pending(k, axi_rdata);
+        status_read_line = -1;
         id = int'(entry[43:36]);
         if (id >= 1 && id <= 3) begin
           figure_seen[id] = 1;
@@ -387,6 +421,62 @@ module stowage_eq_tb;
       end
       axi_count++;
     end
+  endtask
+
+  // IRQ_ENABLE TRACKING
+  // A write that sets enable bits counts from the edge its beats are taken,
+  // one that clears them only from its response, so the tracked value errs
+  // towards enabled.
+  task automatic track_enable_write(int k, logic [4:0] value);
+    if (value != '0) begin
+      enable_tracked = value;
+      enable_since = k;
+      zero_write_open = 0;
+    end else begin
+      zero_write_open = 1;
+    end
+  endtask
+
+  // IRQ AFTER ACLK EDGE
+  // irq must be low after an edge at which the AXI reset acts, and whenever
+  // the enable has been zero long enough to pass the register and the
+  // output flop. Pins low at both earlier aclk edges make the reset edge
+  // certain under either synchronizer reading.
+  task automatic check_irq(int k);
+    bit axi_reset_edge;
+    bit enable_off;
+
+    irq_after[k] = irq;
+    axi_reset_edge = k >= 4 && aresetn_low[k - 2] && aresetn_low[k - 4];
+    enable_off = enable_known && enable_tracked == '0 && k >= enable_since + 4;
+    if (!axi_reset_edge && !enable_off)
+      return;
+    irq_low_checks++;
+    if (irq !== 1'b0 && axi_reset_edge)
+      report($sformatf("edge %0d: irq %b while the AXI reset acts", k, irq));
+    else if (irq !== 1'b0)
+      report($sformatf("edge %0d: irq %b with IRQ_ENABLE zero", k, irq));
+  endtask
+
+  // A set IRQ_STATUS bit stays until cleared, so an exact read at edge A
+  // that shows an enabled bit fixes irq high after aclk edge A + 2.
+  task automatic check_irq_pending(int k, logic [31:0] rdata);
+    int a;
+    bit quiet;
+    a = status_read_line;
+    if (a < 4 || !enable_known || enable_since > a - 2 || (rdata[4:0] & enable_tracked) == '0)
+      return;
+    quiet = 1;
+    for (int line = a - 4; line <= a + 2; line++) begin
+      if (rst_n_low[line] || aresetn_low[line])
+        quiet = 0;
+    end
+    if (!quiet)
+      return;
+    irq_high_checks++;
+    if (irq_after[a + 2] !== 1'b1)
+      report($sformatf("edge %0d: irq %b, IRQ_STATUS read at edge %0d was %02h with enable %02h",
+                       a + 2, irq_after[a + 2], a, rdata[4:0], enable_tracked));
   endtask
 
   // FOUR-STATE OUTPUT CHECK
@@ -441,6 +531,16 @@ module stowage_eq_tb;
       core_started = 1;
     if (aresetn && axi_reset_seen)
       axi_started = 1;
+
+    rst_n_low[k] = !rst_n;
+    aresetn_low[k] = !aresetn;
+    if (!rst_n && !(enable_known && enable_tracked == '0)) begin
+      enable_known = 1;
+      enable_tracked = '0;
+      enable_since = k;
+    end
+    if (!rst_n)
+      zero_write_open = 0;
 
     if (!rst_n) begin
       core_reset_seen = 1;
@@ -528,6 +628,8 @@ module stowage_eq_tb;
         #(half);
         clk = 1'b0;
         check_clk_edge(k);
+        if (k % 2 == 0)
+          check_irq(k);
         if (k < last_line)
           apply_line(k + 1);
       end
@@ -555,6 +657,8 @@ module stowage_eq_tb;
 
       $display("test %s: %0d cycles, %0d symbols and %0d responses checked, AW %0d W %0d AR %0d handshakes",
                test_name, last_line + 1, sym_count, axi_count, aw_seen, w_seen, ar_seen);
+      $display("irq checked low at %0d edges and high after %0d IRQ_STATUS reads", irq_low_checks,
+               irq_high_checks);
     end
     finish_run();
   end
