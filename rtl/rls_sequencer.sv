@@ -302,6 +302,7 @@ module rls_sequencer #(
   logic [23:0] mag_run;
   logic [23:0] mag;
   logic signed [5:0] lead_mag;
+  logic signed [4:0] n_next;
   logic signed [15:0] shift_base;
   logic              shift_load;
 
@@ -313,11 +314,21 @@ module rls_sequencer #(
       end
     end
     if (6'sd21 - lead_mag > 6'sd15) begin
-      n = 5'sd15;
+      n_next = 5'sd15;
     end else if (6'sd21 - lead_mag < -6'sd1) begin
-      n = -5'sd1;
+      n_next = -5'sd1;
     end else begin
-      n = 5'(6'sd21 - lead_mag);
+      n_next = 5'(6'sd21 - lead_mag);
+    end
+  end
+
+  // The shift is registered a cycle after the largest magnitude, well ahead
+  // of the next pass, to keep the leading-one search off the lanes' paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      n <= 5'sd0;
+    end else begin
+      n <= n_next;
     end
   end
 
