@@ -54,3 +54,26 @@ equiv: $(EQUIV_NETLIST)
 	cp -r $(SYNTH_DIR)/$(SYNTH_TOP).stages $(EQUIV_DIR)/in/stages
 	{ cat tools/equiv.yaml; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status; }
+
+# FOUR-STATE RESET CHECK
+
+# The testbench fails on an X or Z at any output once both resets have acted;
+# the four-state simulator runs the reset runs on the RTL with the kit's SRAM
+# models and the clock-gate model.
+XCHECK_DIR ?= build/xcheck
+XCHECK_RUNS ?= reset_core reset_axi
+SRAM_MODELS := $(KIT_CELLS)/sg13g2_sram/verilog
+
+.PHONY: xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/unit/cells/sg13g2_slgcp_1.v tb/stowage_eq_tb.sv >> $(XCHECK_DIR)/files.f
+	@status=0; for run in $(XCHECK_RUNS); do \
+	  poppy sim -f $(XCHECK_DIR)/files.f -DFUNCTIONAL --top stowage_eq_tb --threads 4 +test=$$run +period_ns=6.666 \
+	    > $(XCHECK_DIR)/$$run.log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -n 3 $(XCHECK_DIR)/$$run.log | grep -q '^BENCH PASS'; then echo "four-state $$run: PASS"; \
+	  else echo "four-state $$run: FAIL"; grep -m 5 'ERROR\|FAIL' $(XCHECK_DIR)/$$run.log; status=1; fi; \
+	done; exit $$status
