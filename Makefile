@@ -20,7 +20,7 @@ include tools/flow.mk
 include constraints/check.mk
 
 .PHONY: all test model-test cases unit bench lint check-floorplan \
-        ci-signoff early signoff clean FORCE
+        ci-signoff early signoff picture clean FORCE
 
 all: test
 
@@ -44,6 +44,12 @@ bench:
 
 lint:
 	bash tb/unit/lint.sh
+
+# PICTURE
+
+picture: $(FLOW_PLACED_DEF)
+	IMAGE_PATH=$(abspath runs/placed.png) IMAGE_WIDTH=700 FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # SIGN-OFF
 

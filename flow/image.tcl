@@ -4,7 +4,15 @@ foreach lef [list $tech_lef $cell_lef] {
   read_lef $lef
 }
 foreach master $sram_masters {
-  read_lef $pdk_ref/sg13g2_sram/lef/$master.lef
+  read_lef [sram_lef $master]
 }
 read_def $build_dir/place.def
-save_image -width 1600 $build_dir/placed.png
+set image_path $build_dir/placed.png
+if {[info exists ::env(IMAGE_PATH)]} {
+  set image_path $::env(IMAGE_PATH)
+}
+set image_width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
+save_image -width $image_width $image_path

@@ -119,9 +119,89 @@ proc fence_members {branch} {
   return [lsort -unique $members]
 }
 
+# Loads of every output of a cell, or nothing if one of them is a port.
+proc load_insts {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [$other getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+# The read-select decode and the step logic ahead of the lane registers drive
+# only members, but the cones above stop short of them. Left outside, they and
+# their buffers land on the fence edge, and the selects cross the whole fence
+# from there. Every combinational cell whose loads are all members joins, up
+# the fan-in.
+proc add_private_fanin {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set front $members
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {![$other isOutputSignal] || [dict exists $inside $driver]
+              || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+            continue
+          }
+          set loads [load_insts $driver]
+          set private [expr {[llength $loads] > 0}]
+          foreach load $loads {
+            if {![dict exists $inside $load]} {
+              set private 0
+              break
+            }
+          }
+          if {$private} {
+            dict set inside $driver 1
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $inside]
+}
+
+proc inside_region {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach area [$region getBoundaries] {
+      if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
 # Buffers and cells that repair adds join no region, and would be legalized
 # outside the fence although they serve its nets. Each one whose neighbours all
-# lie in one region joins it.
+# lie in one region joins it, and so does one that stands in a fence and drives
+# only its members. Repeaters far out on a net into the fence stay where they are.
 proc adopt_repair_cells {} {
   set adopted 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -143,6 +223,14 @@ proc adopt_repair_cells {} {
       }
     }
     set regions [lsort -unique $regions]
+    if {([llength $regions] != 1 || [lindex $regions 0] eq "") && [inside_region $inst] ne "NULL"} {
+      set regions {}
+      foreach load [load_insts $inst] {
+        set region [$load getRegion]
+        lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
+      }
+      set regions [lsort -unique $regions]
+    }
     if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
       [[ord::get_db_block] findRegion [lindex $regions 0]] addInst $inst
       incr adopted
@@ -156,13 +244,16 @@ proc snap {value pitch origin} {
 }
 
 # Each fence is a square against its notch edge, next to the inner corner, and
-# grows along the edge where the band is too shallow for it.
+# grows along the edge where the band is too shallow for it. The box is sized
+# for the weight file and lane registers alone, and their private fan-in then
+# packs in above fence_density.
 proc make_fence {branch} {
   set insts [fence_members $branch]
   if {[llength $insts] == 0} {
     error "no weight file cells for u_eq$branch"
   }
   set area [expr {[member_area $insts] / $::fence_density}]
+  set insts [add_private_fanin $insts]
   set side [expr {sqrt($area)}]
   set x0 [outline core_x0]
   set y0 [outline core_y0]
@@ -186,22 +277,226 @@ proc make_fence {branch} {
   foreach inst $insts {
     $region addInst $inst
   }
-  puts [format "fence eq%d_weights: %d cells, %.0f um2, box %s" $branch [llength $insts] \
-          [member_area $insts] $box]
+  puts [format "fence eq%d_weights: %d cells, %.0f um2, %.0f%% of box %s" $branch [llength $insts] \
+          [member_area $insts] [expr {100.0 * [member_area $insts] / $area}] $box]
 }
 
 make_fence 0
 make_fence 1
 
+# RESET AND SCAN ENABLE TREES
+# Split a set of sink pins into count groups of equal size by cutting across
+# the wider side of their spread, so that each group stays compact.
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_sinks {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [lindex $sink 1] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index [list 1 $axis] $sinks]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+            [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Each net of the tree drives at most tree_fanout pins. A node with n sinks
+# below it gets just enough children for the levels that remain, so the leaf
+# nets come out nearly full and every sink sits at the same depth. Repair must
+# leave the tree alone, because setup repair does not see recovery checks and
+# shrinks or unbuffers it.
+proc build_tree {net sinks name} {
+  set block [ord::get_db_block]
+  set fanout $::tree_fanout
+  set count [llength $sinks]
+  if {$count <= $fanout} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  set reach $fanout
+  while {$reach * $fanout < $count} {
+    set reach [expr {$reach * $fanout}]
+  }
+  set groups [split_sinks $sinks [expr {($count + $reach - 1) / $reach}]]
+  set master [[ord::get_db] findMaster [expr {$reach == $fanout ? $::tree_leaf_buffer : $::tree_buffer}]]
+  set index 0
+  foreach group $groups {
+    set child_name ${name}_$index
+    set buffer [odb::dbInst_create $block $master $child_name]
+    set child [odb::dbNet_create $block $child_name]
+    set sum_x 0
+    set sum_y 0
+    set regions {}
+    foreach sink $group {
+      lassign [lindex $sink 1] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend regions [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set regions [lsort -unique $regions]
+    if {[llength $regions] == 1 && [lindex $regions 0] ne "NULL"} {
+      [lindex $regions 0] addInst $buffer
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $child
+    build_tree $child $group $child_name
+    $buffer setDoNotTouch 1
+    $child setDoNotTouch 1
+    incr index
+  }
+}
+
+# Timing-driven placement buffers these nets on its own, with buffers and
+# inverters mixed. Those are taken out, and the pins behind them become sinks
+# of the new tree. An inverter stays as a sink where some pin behind it takes
+# the inverted signal, as logic on the reset can.
+proc repeater_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+    return NULL
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+# Whether the repeaters below a net can all go: a buffer can, an inverter
+# can where its own loads can take the flipped signal, and other pins must see
+# the root polarity or sit behind an inverter that stays.
+proc removable_below {net inverted} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [repeater_output $inst]
+    set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+    if {$output ne "NULL" && [removable_below $output [expr {$inverted ^ $flip}]]} {
+      continue
+    }
+    if {$inverted} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc unbuffer_sinks {net {inverted 0}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [repeater_output $inst]
+    set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+    if {$output ne "NULL" && [removable_below $output [expr {$inverted ^ $flip}]]} {
+      lappend sinks {*}[unbuffer_sinks $output [expr {$inverted ^ $flip}]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } elseif {$inverted} {
+      error "[$inst getName] takes [$net getName] inverted"
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc buffer_net {net name} {
+  set sinks {}
+  foreach iterm [unbuffer_sinks $net] {
+    $iterm disconnect
+    lappend sinks [list $iterm [sink_location $iterm] [[$iterm getInst] getRegion]]
+  }
+  build_tree $net $sinks $name
+  set masters [dict create]
+  foreach sink $sinks {
+    dict incr masters [[[[lindex $sink 0] getInst] getMaster] getName]
+  }
+  puts [format "%s: %d sinks under %s (%s)" $name [llength $sinks] [$net getName] $masters]
+}
+
+# The synchronizer output passes one gate (the scan_mode override) before it
+# fans out, and placement may have buffered the way to that gate.
+proc reset_net {sync_output} {
+  set front [list [[ord::get_db_block] findNet $sync_output]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        set output [repeater_output $inst]
+        if {$output ne "NULL"} {
+          lappend next $output
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  error "no reset gate behind $sync_output"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# TREES FROM PLACED SINKS
+set tree_roots [list [reset_net u_core_reset.u_sync.q] [reset_net u_axi_reset.u_sync.q] $scan_enable]
+foreach net $tree_roots name {core_reset_tree axi_reset_tree scan_enable_tree} {
+  buffer_net $net $name
+}
+
 # REPAIR
+# The root net of each tree stays free, so repair_design puts repeaters on the
+# long run from the synchronizer to the first level.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
 # DETAILED PLACEMENT
+adopt_repair_cells
+detailed_placement
+
+# REPAIR AFTER LEGALIZATION
+# Legalization moves cells by up to a few hundred microns (out of macro halos
+# and fences), which leaves small gates driving long wires. A second setup
+# repair on the legal placement sizes or buffers them.
+estimate_parasitics -placement
+repair_timing -setup
 adopt_repair_cells
 detailed_placement
 optimize_mirroring
@@ -231,6 +526,7 @@ set report $build_dir/place_timing.rpt
 report_worst_slack -max -digits 3 > $report
 report_tns -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 report_worst_slack -max -digits 3
 report_tns -digits 3

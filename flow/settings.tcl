@@ -13,10 +13,21 @@ set sdc_file $repo/constraints/func.sdc
 set thread_count 4
 
 # LIBRARIES
+# The layout views are those that sign-off reads, from the OpenROAD flow's
+# platform where it has them. The PDK's own technology LEF names the TopVia1
+# generate rule viaTop1Array, and a DEF written with it fails to load there.
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+proc sram_lef {master} {
+  set lef $::platform_lef/$master.lef
+  if {![file exists $lef]} {
+    set lef $::pdk_ref/sg13g2_sram/lef/$master.lef
+  }
+  return $lef
+}
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set slow_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -58,13 +69,16 @@ set sram_stripe_pitch 10.0
 set sram_stripe_offset 3.0
 
 # SCAN
-set scan_chains 24
+set scan_chains 30
 set max_chain_length 700
 
 # PLACEMENT
 set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
 set fence_density 0.55
 set place_density 0.68
+set tree_fanout 8                          ;# Liberty's fanout limit
+set tree_buffer sg13g2_buf_16              ;# upper levels, nets up to about 1 mm
+set tree_leaf_buffer sg13g2_buf_8
 # Weight file cells, and the lane registers that its read ports feed, of branch %d.
 set weight_file_pattern {u_eq%d.u_weights.*}
 set lane_register_patterns {{u_eq%d.u_fir.coef_*} {u_eq%d.u_lms.step_*}}
@@ -75,7 +89,7 @@ proc read_libraries {} {
     read_lef $lef
   }
   foreach master $::sram_masters {
-    read_lef $::pdk_ref/sg13g2_sram/lef/$master.lef
+    read_lef [sram_lef $master]
   }
   foreach lib $::slow_libs {
     read_liberty $lib
