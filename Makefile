@@ -17,9 +17,10 @@ FORCE:
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/scan.mk
 include constraints/check.mk
 
-.PHONY: all test model-test cases unit bench lint check-floorplan \
+.PHONY: all test model-test cases unit bench lint check-floorplan check-scan \
         ci-signoff early signoff picture clean FORCE
 
 all: test
@@ -45,6 +46,9 @@ bench:
 lint:
 	bash tb/unit/lint.sh
 
+check-distance: $(FLOW_PLACED_DEF)
+	$(PYTHON) scripts/check_distance.py $(FLOW_PLACED_DEF)
+
 # PICTURE
 
 picture: $(FLOW_PLACED_DEF)
@@ -58,6 +62,10 @@ ci-signoff:
 
 check-floorplan: $(FLOW_PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --before-stitch --placed $(FLOW_PLACED_DEF)
+
+check-scan: scan-sim
+	$(PYTHON) scripts/check_scan.py --chains $(FLOW_DIR)/scan_chains.txt --log $(SCAN_LOG)
+	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_DIR)/scan.def --chains $(FLOW_DIR)/scan_chains.txt
 
 early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF)

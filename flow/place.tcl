@@ -92,23 +92,39 @@ proc cone {iterm direction} {
   return $found
 }
 
-# A fence holds the weight registers and the lane registers that they feed, and
-# also the read selects and the update adders between them. Fencing the
-# registers alone pushes that logic outside, and every update then crosses the
-# fence edge twice.
-proc fence_members {branch} {
+# A fence holds one lane of a branch: the weight registers of its taps, the
+# lane registers that they feed, and the read selects and update adders
+# between them. Fencing the registers alone pushes that logic outside, and
+# every update then crosses the fence edge twice.
+proc index_of {name position} {
+  set indices [regexp -all -inline {\\?\[(\d+)\\?\]} $name]
+  return [lindex $indices [expr {2 * $position + 1}]]
+}
+
+proc lane_registers {branch lane} {
   set registers {}
   foreach cell [get_cells -quiet [format $::weight_file_pattern $branch]] {
-    lappend registers [sta::sta_to_db_inst $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    set tap [index_of [$inst getName] 0]
+    if {$tap ne "" && $tap / $::taps_per_lane == $lane} {
+      lappend registers $inst
+    }
   }
+  # Controls with a single index (step_group, coef_group) serve every lane and
+  # stay outside.
   foreach pattern $::lane_register_patterns {
     foreach cell [get_cells -quiet [format $pattern $branch]] {
       set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isSequential]} {
+      if {[[$inst getMaster] isSequential] && [index_of [$inst getName] 1] ne ""
+          && [index_of [$inst getName] 0] == $lane} {
         lappend registers $inst
       }
     }
   }
+  return $registers
+}
+
+proc fence_members {registers} {
   set members $registers
   foreach inst $registers {
     if {![string match "*.weight*" [$inst getName]] || [$inst findITerm D] eq "NULL"} {
@@ -243,46 +259,84 @@ proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
-# Each fence is a square against its notch edge, next to the inner corner, and
-# grows along the edge where the band is too shallow for it. The box is sized
-# for the weight file and lane registers alone, and their private fan-in then
-# packs in above fence_density.
-proc make_fence {branch} {
-  set insts [fence_members $branch]
-  if {[llength $insts] == 0} {
-    error "no weight file cells for u_eq$branch"
+# The lanes of a branch form a 2x2 block of equal squares in the inner corner
+# against its notch edge, lane 0 at the corner. The box is sized for the
+# weight registers, lane registers and their cones alone, and private fan-in
+# then packs in above fence_density. A square of side s keeps every weight
+# flop within 2s (Manhattan) of its lane registers, so the side may not pass
+# half of weight_distance_limit.
+proc make_lane_fences {branch} {
+  set lanes {}
+  set owner [dict create]
+  for {set lane 0} {$lane < $::lane_count} {incr lane} {
+    set registers [lane_registers $branch $lane]
+    if {[llength $registers] == 0} {
+      error "no weight registers for lane $lane of u_eq$branch"
+    }
+    set members [fence_members $registers]
+    foreach inst $members {
+      dict lappend owner $inst $lane
+    }
+    lappend lanes $members
   }
-  set area [expr {[member_area $insts] / $::fence_density}]
-  set insts [add_private_fanin $insts]
-  set side [expr {sqrt($area)}]
+
+  # Decode and control logic reached from several lanes stays outside.
+  set shared 0
+  dict for {inst owners} $owner {
+    if {[llength [lsort -unique $owners]] > 1} {
+      incr shared
+    }
+  }
+  set side 0.0
+  set fenced {}
+  for {set lane 0} {$lane < $::lane_count} {incr lane} {
+    set members {}
+    foreach inst [lindex $lanes $lane] {
+      if {[llength [lsort -unique [dict get $owner $inst]]] == 1} {
+        lappend members $inst
+      }
+    }
+    set side [expr {max($side, sqrt([member_area $members] / $::fence_density))}]
+    lappend fenced [add_private_fanin $members]
+  }
+  set side [expr {ceil($side / $::row_height) * $::row_height}]
+  if {2 * $side > $::weight_distance_limit} {
+    error [format "lane fences of u_eq%d need %.0f um squares, too large for the weight distance" $branch $side]
+  }
+
   set x0 [outline core_x0]
   set y0 [outline core_y0]
   set notch_x [outline notch_x]
   set notch_y [outline notch_y]
-  if {$branch == 0} {
-    set height [expr {min($side, [outline core_y1] - $notch_y)}]
-    set width [expr {$area / $height}]
-    set box [list [snap [expr {$notch_x - $width}] $::site_width $x0] $notch_y \
-               $notch_x [snap [expr {$notch_y + $height}] $::row_height $y0]]
-  } else {
-    set height [expr {min($side, $notch_y - $y0)}]
-    set width [expr {$area / $height}]
-    set box [list $notch_x [snap [expr {$notch_y - $height}] $::row_height $y0] \
-               [snap [expr {$notch_x + $width}] $::site_width $x0] $notch_y]
+  for {set lane 0} {$lane < $::lane_count} {incr lane} {
+    set column [expr {$lane % 2}]
+    set row [expr {$lane / 2}]
+    if {$branch == 0} {
+      set box [list [expr {$notch_x - ($column + 1) * $side}] [expr {$notch_y + $row * $side}] \
+                 [expr {$notch_x - $column * $side}] [expr {$notch_y + ($row + 1) * $side}]]
+    } else {
+      set box [list [expr {$notch_x + $column * $side}] [expr {$notch_y - ($row + 1) * $side}] \
+                 [expr {$notch_x + ($column + 1) * $side}] [expr {$notch_y - $row * $side}]]
+    }
+    lassign $box left bottom right top
+    set box [list [snap $left $::site_width $x0] [snap $bottom $::row_height $y0] \
+               [snap $right $::site_width $x0] [snap $top $::row_height $y0]]
+    set insts [lindex $fenced $lane]
+    # The placer keeps other cells out of an inclusive region as well.
+    set region [odb::dbRegion_create [ord::get_db_block] eq${branch}_lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    foreach inst $insts {
+      $region addInst $inst
+    }
+    puts [format "fence eq%d_lane%d: %d cells, %.0f um2, %.0f%% of box %s" $branch $lane [llength $insts] \
+            [member_area $insts] [expr {100.0 * [member_area $insts] / ($side * $side)}] $box]
   }
-  # The placer keeps other cells out of an inclusive region as well.
-  set region [odb::dbRegion_create [ord::get_db_block] eq${branch}_weights]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
-  foreach inst $insts {
-    $region addInst $inst
-  }
-  puts [format "fence eq%d_weights: %d cells, %.0f um2, %.0f%% of box %s" $branch [llength $insts] \
-          [member_area $insts] [expr {100.0 * [member_area $insts] / $area}] $box]
+  puts "u_eq$branch: $shared cells shared between lanes left outside the fences"
 }
 
-make_fence 0
-make_fence 1
+make_lane_fences 0
+make_lane_fences 1
 
 # RESET AND SCAN ENABLE TREES
 # Split a set of sink pins into count groups of equal size by cutting across
@@ -503,11 +557,11 @@ optimize_mirroring
 check_placement -verbose
 
 # WEIGHT DISTANCE
-# Farthest Manhattan distance between any two fenced cells of one branch, an
-# upper bound for the distance from a weight flop to the lane registers.
-foreach branch {0 1} {
+# Farthest Manhattan distance between any two cells of one lane fence, an
+# upper bound for the distance from a weight flop to its lane registers.
+foreach region [$block getRegions] {
   set sum_min 1e18; set sum_max -1e18; set diff_min 1e18; set diff_max -1e18
-  foreach inst [[$block findRegion eq${branch}_weights] getRegionInsts] {
+  foreach inst [$region getRegionInsts] {
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -516,7 +570,7 @@ foreach branch {0 1} {
     set diff_min [expr {min($diff_min, $x - $y)}]
     set diff_max [expr {max($diff_max, $x - $y)}]
   }
-  puts [format "u_eq%d fenced cells span %.1f um" $branch \
+  puts [format "%s cells span %.1f um" [$region getName] \
           [expr {max($sum_max - $sum_min, $diff_max - $diff_min)}]]
 }
 

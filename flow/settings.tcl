@@ -71,6 +71,7 @@ set sram_stripe_offset 3.0
 # SCAN
 set scan_chains 30
 set max_chain_length 700
+set synchronizer_pattern {*.u_sync.*}        ;# never the last flop of a chain
 
 # PLACEMENT
 set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
@@ -80,8 +81,12 @@ set tree_fanout 8                          ;# Liberty's fanout limit
 set tree_buffer sg13g2_buf_16              ;# upper levels, nets up to about 1 mm
 set tree_leaf_buffer sg13g2_buf_8
 # Weight file cells, and the lane registers that its read ports feed, of branch %d.
+# Tap t belongs to lane t / taps_per_lane, and lane registers are indexed [lane][bit].
 set weight_file_pattern {u_eq%d.u_weights.*}
 set lane_register_patterns {{u_eq%d.u_fir.coef_*} {u_eq%d.u_lms.step_*}}
+set lane_count 4
+set taps_per_lane 6
+set weight_distance_limit 500.0           ;# Manhattan, weight flop to its lane registers
 
 # STAGE DATABASES
 proc read_libraries {} {
