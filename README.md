@@ -19,7 +19,7 @@ mode are the next work (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz (6.666 ns) | placed WNS +0.415 ns, TNS 0 (ideal clocks) | runs/04_placement_closed.rst |
+| core clock, slow corner | 150 MHz (6.666 ns) | placed WNS +0.343 ns, TNS 0 (ideal clocks) | runs/05_lane_fences.rst |
 | AXI clock | 75 MHz, divided, synchronous | placed slack +2.44 ns | runs/04_placement_closed.rst |
 | port budgets, exceptions | as the specification | early sign-off: sdc, constrained, exceptions pass | runs/04_placement_closed.rst |
 | RLS update interval | 220 cycles or fewer at 24 taps | 218 | bench workload |
@@ -30,10 +30,10 @@ mode are the next work (see Status).
 | synthesized cells | about 105,000 planned | 210,476; planned size corrected to 210,000 | runs/01_first_count.rst |
 | setup and hold, both modes, routed | no negative slack | not yet run | |
 | static IR drop | 3% per rail | not yet run | |
-| weight flop to lane registers | 500 µm, routed | not yet run; about 640 and 820 µm estimated at placement | runs/04_placement_closed.rst |
+| weight flop to lane registers | 500 µm, routed | 414 µm at placement; routed not yet run | runs/05_lane_fences.rst |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants (27 of 30) pass; the rest not yet run | runs/03_function_checks.rst |
 
-Figures come from commit `00a281b` and the runs named.
+Figures come from commit `24ec544` and the runs named.
 
 ## Build and test
 
@@ -100,8 +100,8 @@ Open:
 
 - scan stitching and the shift simulation of every chain
 - clock trees, routing, GDS, and the whole sign-off run in both modes
-- the weight-file distance (DR-10), which placement does not meet yet, and
-  the IR drop and current density checks on the routed design
+- the weight-file distance (DR-10) on the routed database (met at
+  placement), and the IR drop and current density checks
 - the hand-off views (abstract LEF, Liberty, SPEF)
 
 The block is one level, so no flat-timing script across a hierarchy is
