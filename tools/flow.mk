@@ -2,13 +2,14 @@ LAYPNR ?= laypnr
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/stowage_eq.v
 
-FLOW_STAGES := floorplan macros pins pdn place
+FLOW_STAGES := floorplan macros pins pdn place scan
 
 DIGEST_floorplan = flow/floorplan.tcl flow/settings.tcl
 DIGEST_macros = flow/macros.tcl flow/settings.tcl
 DIGEST_pins = flow/pins.tcl flow/settings.tcl
 DIGEST_pdn = flow/pdn.tcl flow/settings.tcl
 DIGEST_place = flow/place.tcl flow/settings.tcl constraints/func.sdc
+DIGEST_scan = flow/scan.tcl flow/settings.tcl
 FLOW_PLACED_DEF := $(FLOW_DIR)/place.def
 
 $(FLOW_DIR)/floorplan.odb: $(DIGEST_DIR)/floorplan.sha256 $(FLOW_NETLIST)
@@ -16,6 +17,7 @@ $(FLOW_DIR)/macros.odb: $(DIGEST_DIR)/macros.sha256 $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/pins.odb: $(DIGEST_DIR)/pins.sha256 $(FLOW_DIR)/macros.odb
 $(FLOW_DIR)/pdn.odb: $(DIGEST_DIR)/pdn.sha256 $(FLOW_DIR)/pins.odb
 $(FLOW_DIR)/place.odb: $(DIGEST_DIR)/place.sha256 $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/scan.odb: $(DIGEST_DIR)/scan.sha256 $(FLOW_DIR)/place.odb
 
 # Each stage reads the previous stage's database and writes its own .odb and .def.
 $(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb:
