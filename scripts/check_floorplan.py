@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -59,11 +60,14 @@ class Def:
                             place.group(4))
             self.components[match.group(1)] = (match.group(2), location)
         self.pins = {}
+        self.inputs = set()
         for record in self.section(text, "PINS").split(";"):
             match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", record, re.S)
             if not match:
                 continue
             use = re.search(r"\+\s+USE\s+(\w+)", match.group(3))
+            if re.search(r"\+\s+DIRECTION\s+INPUT\b", match.group(3)):
+                self.inputs.add(match.group(1))
             ports = []
             for port in re.split(r"\+\s+PORT", match.group(3)):
                 layer = re.search(r"\+\s+LAYER\s+(\S+)", port)
@@ -304,64 +308,134 @@ def check_layers(report, design):
                   f"supply wiring on {sorted(design.special_layers)}")
 
 
-def check_chains(report, design, settings, before_stitch):
+OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "GCLK", "L_LO", "L_HI")
+PASSING = re.compile(r"sg13g2_(buf_\d+|inv_\d+|slgcp_1|lgcp_1)$")   # buffers, inverters, clock gates
+INVERTING = re.compile(r"sg13g2_inv_\d+$")
+
+
+class Netlist:
+    """Drivers and pin connections of the DEF's nets, for walking through buffers and clock gates."""
+
+    def __init__(self, design):
+        self.masters = {name: master for name, (master, _) in design.components.items()}
+        self.net_of = {}
+        self.driver = {}
+        for net, terms in design.nets.items():
+            for component, pin in terms:
+                self.net_of[(component, pin)] = net
+                if (component == "PIN" and pin in design.inputs) or (component != "PIN" and pin in OUTPUT_PINS):
+                    self.driver.setdefault(net, (component, pin))
+
+    # Follow a net back through buffers, inverters and clock gates until a
+    # cell in stops, a port or any other cell drives it. Repair may leave an
+    # inverter pair on a scan link; an odd number of inversions is no link.
+    def source(self, net, stops, limit=64):
+        inverted = False
+        for _ in range(limit):
+            component, pin = self.driver.get(net, (None, None))
+            if component is None or component == "PIN" or component in stops \
+                    or not PASSING.match(self.masters.get(component, "")):
+                return (None, None) if inverted else (component, pin)
+            if INVERTING.match(self.masters.get(component, "")):
+                inverted = not inverted
+            upstream = self.net_of.get((component, "A")) or self.net_of.get((component, "CLK"))
+            if upstream is None:
+                return component, pin
+            net = upstream
+        return None, None
+
+
+def check_chains(report, design, settings, before_stitch, chain_map=None):
     flops = {name for name, (master, _) in design.components.items() if master.startswith("sg13g2_sdf")}
     plain = [name for name, (master, _) in design.components.items() if re.match(r"sg13g2_df", master)]
     report.result("scan flops", not plain and bool(flops),
                   f"{len(flops)} scan flops, {len(plain)} flops without scan {plain[:3]}")
-    scan_data, drivers, loads = {}, {}, {}
-    for net, terms in design.nets.items():
-        for component, pin in terms:
-            if component in flops and pin == "SCD":
-                scan_data[component] = net
-            elif component == "PIN" or pin in ("Q", "Q_N", "X", "Y"):
-                drivers.setdefault(net, []).append((component, pin))
-            if component not in flops or pin == "SCD":
-                loads.setdefault(net, []).append((component, pin))
-    output_of = {}
-    for net, terms in design.nets.items():
-        for component, pin in terms:
-            if component in flops and pin in ("Q", "Q_N"):
-                output_of.setdefault(component, set()).add(net)
-    self_looped = [f for f in flops if scan_data.get(f) in output_of.get(f, set())]
+    netlist = Netlist(design)
+    self_looped = [f for f in flops if netlist.net_of.get((f, "SCD")) is not None
+                   and netlist.net_of.get((f, "SCD")) == netlist.net_of.get((f, "Q"))]
     if self_looped and before_stitch:
         print(f"INFO chains: not stitched, {len(self_looped)} flops take SCD from their own output")
         return
     if self_looped:
         report.result("scan chains", False, f"not stitched: {len(self_looped)} flops take SCD from their own output")
         return
-    next_flops = {}
-    for flop, net in scan_data.items():
-        source = net
-        for _ in range(8):
-            driver = drivers.get(source, [])
-            if not driver:
-                break
-            component, pin = driver[0]
-            if component == "PIN" or component in flops:
-                next_flops.setdefault((component, pin), []).append(flop)
-                break
-            inputs = [n for n, terms in design.nets.items() if (component, "A") in terms]
-            if not inputs:
-                break
-            source = inputs[0]
-    chains = []
-    for name, (use, _) in design.pins.items():
-        if re.match(r"scan_in\[\d+\]$", name):
-            length, current, seen = 0, ("PIN", name), set()
-            while current in next_flops and current not in seen:
-                seen.add(current)
-                flop = next_flops[current][0]
-                length += 1
-                current = (flop, "Q")
-            chains.append((name, length))
+
+    # Each flop's scan input comes from a port or from the flop before it.
+    next_flop, unlinked = {}, []
+    for flop in flops:
+        net = netlist.net_of.get((flop, "SCD"))
+        source = netlist.source(net, flops) if net else (None, None)
+        if source[0] is None or source in next_flop or (source[0] != "PIN" and source[1] != "Q"):
+            unlinked.append(flop)
+        else:
+            next_flop[source] = flop
+
+    # Each chain runs from scan_in[k] to the flop that drives scan_out[k].
+    chains = {}
+    for name in design.pins:
+        match = re.match(r"scan_in\[(\d+)\]$", name)
+        if not match:
+            continue
+        order, current = [], ("PIN", name)
+        while current in next_flop and len(order) <= len(flops):
+            order.append(next_flop[current])
+            current = (order[-1], "Q")
+        chains[int(match.group(1))] = order
+    ends = {}
+    for name in design.pins:
+        match = re.match(r"scan_out\[(\d+)\]$", name)
+        if match:
+            net = netlist.net_of.get(("PIN", name))
+            ends[int(match.group(1))] = netlist.source(net, flops)[0] if net else None
+
     limit = int(settings["max_chain_length"])
     expected = int(settings["scan_chains"])
-    on_chains = sum(length for _, length in chains)
-    longest = max((length for _, length in chains), default=0)
-    report.result("scan chains", len(chains) == expected and longest <= limit and on_chains == len(flops),
-                  f"{len(chains)} chains (expected {expected}), longest {longest} (at most {limit}), "
-                  f"{on_chains} of {len(flops)} flops on a chain")
+    lengths = [len(order) for order in chains.values()]
+    on_chains = sum(lengths)
+    longest = max(lengths, default=0)
+    shortest = min(lengths, default=0)
+    report.result("scan chains", len(chains) == expected and shortest > 0 and longest <= limit
+                  and on_chains == len(flops) and not unlinked,
+                  f"{len(chains)} chains (expected {expected}), {shortest} to {longest} flops (at most {limit}), "
+                  f"{on_chains} of {len(flops)} flops on a chain, {len(unlinked)} without a link {unlinked[:3]}")
+    open_ends = [k for k, order in sorted(chains.items()) if not order or ends.get(k) != order[-1]]
+    report.result("scan outputs", not open_ends,
+                  f"{len(chains) - len(open_ends)} of {len(chains)} scan_out ports driven by their chain's last flop"
+                  f", wrong {open_ends[:5]}")
+    if chain_map:
+        mapped = {}
+        for line in Path(chain_map).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                chain, _, instance, _ = line.split()
+                mapped.setdefault(int(chain), []).append(instance)
+        differ = [k for k in sorted(set(chains) | set(mapped)) if chains.get(k) != mapped.get(k)]
+        report.result("chain map", not differ,
+                      f"{chain_map.name} lists {len(mapped)} chains, {len(differ)} differ from the layout {differ[:5]}")
+    pattern = settings["synchronizer_pattern"]
+    synchronizer_ends = [order[-1] for order in chains.values() if order and fnmatch.fnmatchcase(order[-1], pattern)]
+    report.result("chain ends", not synchronizer_ends,
+                  f"{len(synchronizer_ends)} chains end on a synchronizer flop ({pattern}) {synchronizer_ends[:3]}")
+
+    # A flop's clock is the port found back through the tree and clock gates.
+    clock_cache = {}
+
+    def clock_of(flop):
+        net = netlist.net_of.get((flop, "CLK"))
+        if net not in clock_cache:
+            component, pin = netlist.source(net, ()) if net else (None, None)
+            clock_cache[net] = pin if component == "PIN" else None
+        return clock_cache[net]
+
+    mixed = []
+    clocks_used = {}
+    for chain, order in sorted(chains.items()):
+        clocks = {clock_of(flop) for flop in order}
+        clocks_used[chain] = clocks
+        if len(clocks) != 1 or None in clocks:
+            mixed.append(f"chain {chain}: {sorted(map(str, clocks))}")
+    summary = ", ".join(f"{clock} {sum(1 for c in clocks_used.values() if c == {clock})}"
+                        for clock in sorted({c for cs in clocks_used.values() for c in cs if c}))
+    report.result("chain clocks", not mixed, f"chains by clock: {summary}, mixed or unknown {mixed[:3]}")
 
 
 def main():
@@ -369,6 +443,7 @@ def main():
     parser.add_argument("--floorplan", default=REPO / "build/flow/floorplan.def", type=Path)
     parser.add_argument("--placed", default=REPO / "build/flow/place.def", type=Path)
     parser.add_argument("--settings", default=REPO / "flow/settings.tcl", type=Path)
+    parser.add_argument("--chains", type=Path, help="chain map to compare with the stitched layout")
     parser.add_argument("--before-stitch", action="store_true",
                         help="accept scan flops whose chains are not stitched yet")
     args = parser.parse_args()
@@ -389,7 +464,7 @@ def main():
     check_macros(report, placed, settings, outline, macro_boxes)
     check_pins(report, placed, settings, outline)
     check_layers(report, placed)
-    check_chains(report, placed, settings, args.before_stitch)
+    check_chains(report, placed, settings, args.before_stitch, args.chains)
 
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
     return 1 if report.failed else 0
