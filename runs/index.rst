@@ -13,6 +13,7 @@ run  stage reached               netlist     WNS (ns)    TNS (ns)   hold  overfl
 3    function sign-off           RTL         n/a         n/a        n/a   n/a       n/a    n/a         function checks
 4    placement                   210,476     +0.415      0          n/a   n/a       n/a    3.77        placement within the period
 5    placement, lane fences      210,476     +0.343      0          n/a   n/a       n/a    3.77        lane fences
+6    scan stitching              210,476     +0.288      0          n/a   n/a       n/a    3.78        scan stitching
 ===  ==========================  ==========  ==========  =========  ====  ========  =====  ==========  ===========================
 
 The slack of run 1 is the synthesis tool's layout estimate. Areas are cells

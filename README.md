@@ -19,13 +19,14 @@ mode are the next work (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz (6.666 ns) | placed WNS +0.343 ns, TNS 0 (ideal clocks) | runs/05_lane_fences.rst |
+| core clock, slow corner | 150 MHz (6.666 ns) | placed and stitched WNS +0.288 ns, TNS 0 (ideal clocks) | runs/06_scan.rst |
 | AXI clock | 75 MHz, divided, synchronous | placed slack +2.44 ns | runs/04_placement_closed.rst |
 | port budgets, exceptions | as the specification | early sign-off: sdc, constrained, exceptions pass | runs/04_placement_closed.rst |
 | RLS update interval | 220 cycles or fewer at 24 taps | 218 | bench workload |
 | RLS turnaround | 28 cycles or fewer | 26 | bench workload |
 | LMS loop | 15 cycles or fewer | 13 | equalizer unit testbench |
 | retrain bit-exact to the model | every run | 11 of 11 runs | bench |
+| scan chains | at most 700 flops | 30 chains, at most 666; shift simulation 30 of 30 | runs/06_scan.rst |
 | utilization at the floorplan | 61% of the L | 61.0% | floorplan check |
 | synthesized cells | about 105,000 planned | 210,476; planned size corrected to 210,000 | runs/01_first_count.rst |
 | setup and hold, both modes, routed | no negative slack | not yet run | |
@@ -51,6 +52,8 @@ top-level testbench and the four-state reset check. Other targets:
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make place` | floorplan, macros, pins, grid and placement in `build/flow/` |
 | `make check-floorplan` | the placed design held to the floorplan targets |
+| `make check-distance` | every weight flop within 500 µm of its lane registers |
+| `make scan`, `make check-scan` | scan stitching, shift simulation and chain check |
 | `make early` | early sign-off on the placed design |
 | `make ci-signoff` | sign-off's lock, design, bench, coverage and mutants |
 | `make picture` | the layout picture in `runs/` |
@@ -94,11 +97,11 @@ Closed:
 - sign-off's lock, design, bench, coverage and mutant checks
 - constraints for both modes, synthesis, equivalence of the synthesized
   netlist to the RTL, placement on the designed floorplan within the period,
-  early sign-off on the placed design
+  early sign-off on the placed design, scan chains stitched by location
+  with a shift simulation of every chain
 
 Open:
 
-- scan stitching and the shift simulation of every chain
 - clock trees, routing, GDS, and the whole sign-off run in both modes
 - the weight-file distance (DR-10) on the routed database (met at
   placement), and the IR drop and current density checks
