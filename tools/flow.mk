@@ -10,6 +10,9 @@ DIGEST_pins = flow/pins.tcl flow/settings.tcl
 DIGEST_pdn = flow/pdn.tcl flow/settings.tcl
 DIGEST_place = flow/place.tcl flow/settings.tcl constraints/func.sdc
 DIGEST_scan = flow/scan.tcl flow/settings.tcl
+DIGEST_cts = flow/cts.tcl flow/stages.tcl flow/settings.tcl constraints/func.sdc tools/hooks/clock_tree.tcl
+DIGEST_route = flow/route.tcl flow/stages.tcl flow/settings.tcl constraints/func.sdc tools/hooks/routed_repair.tcl
+DIGEST_gds = flow/gds.py
 FLOW_PLACED_DEF := $(FLOW_DIR)/place.def
 
 $(FLOW_DIR)/floorplan.odb: $(DIGEST_DIR)/floorplan.sha256 $(FLOW_NETLIST)
@@ -29,3 +32,28 @@ $(FLOW_STAGES:%=$(FLOW_DIR)/%.def): $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 .PHONY: $(FLOW_STAGES)
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
+
+# CLOCK TREE, ROUTING, GDS
+
+FLOW_HOOKS ?= tools/hooks
+PYTHON_EXE ?= python3
+
+$(FLOW_DIR)/cts.odb: $(DIGEST_DIR)/cts.sha256 $(FLOW_DIR)/scan.odb
+	FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+
+$(FLOW_DIR)/final.odb: $(DIGEST_DIR)/route.sha256 $(FLOW_DIR)/cts.odb
+	FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -h 'worst slack\|tns max\|Number of violations' $(FLOW_DIR)/route.log | tail -4
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+$(FLOW_DIR)/final.gds: $(DIGEST_DIR)/gds.sha256 $(FLOW_DIR)/final.odb
+	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+.PHONY: cts route gds
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
