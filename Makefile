@@ -49,6 +49,9 @@ lint:
 check-distance: $(FLOW_PLACED_DEF)
 	$(PYTHON) scripts/check_distance.py $(FLOW_PLACED_DEF)
 
+check-distance-routed: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_distance.py $(FLOW_DIR)/final.def
+
 # PICTURE
 
 picture: $(FLOW_PLACED_DEF)

@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+load_corners scan
+set block [ord::get_db_block]
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use
+
+# CLOCK TREE
+# Leaves drive eight sinks at most, the library's fanout limit.
+if {![run_hook clock_tree]} {
+  clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 100
+}
+report_clock_latency -digits 3
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean register arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic, and the
+# placed database has none. The buffers are marked dont_touch, because setup
+# repair otherwise takes some out again (rst_n lost its own).
+buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# REPAIR
+# The functional constraints hold scan_en at 0, and a net under case analysis
+# keeps its 19,000 loads on one driver. The case is lifted for the design
+# repair alone, so that scan_en gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_corners $build_dir/cts_timing.rpt
+report_clock_skew -digits 3
+
+save_stage cts

@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+# The port budgets follow the built tree from the first read of the SDC on.
+set ::clock_tree_built 1
+load_corners cts
+set block [ord::get_db_block]
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Crowding Metal2 slows detailed routing most, so it gives up the largest
+# share. The tracks from the floorplan already sit on the cells' grid.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR ON GLOBAL ROUTES
+# A setup margin here made the result worse, so none is asked for.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_corners $build_dir/groute_timing.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $build_dir/antenna.rpt
+
+# FILL
+# Filler cells only, because the decap cells break Metal1 spacing (M1.b).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+save_stage groute
+
+# DETAILED ROUTE
+set_thread_count 8
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+
+# REPAIR ON EXTRACTED WIRES
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+run_hook routed_repair
+set_thread_count $thread_count
+check_placement -verbose
+check_antennas -report_file $build_dir/antenna_routed.rpt
+
+# The extraction below drops the router's patches, so the layout is written
+# first.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_corners $build_dir/route_timing.rpt
