@@ -54,8 +54,8 @@ check-distance-routed: $(FLOW_DIR)/final.def
 
 # PICTURE
 
-picture: $(FLOW_PLACED_DEF)
-	IMAGE_PATH=$(abspath runs/placed.png) IMAGE_WIDTH=700 FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
+picture: $(FLOW_DIR)/final.def
+	IMAGE_DEF=$(abspath $(FLOW_DIR)/final.def) IMAGE_PATH=$(abspath runs/layout.png) IMAGE_WIDTH=700 FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # SIGN-OFF

@@ -6,7 +6,11 @@ foreach lef [list $tech_lef $cell_lef] {
 foreach master $sram_masters {
   read_lef [sram_lef $master]
 }
-read_def $build_dir/place.def
+set image_def $build_dir/place.def
+if {[info exists ::env(IMAGE_DEF)]} {
+  set image_def $::env(IMAGE_DEF)
+}
+read_def $image_def
 set image_path $build_dir/placed.png
 if {[info exists ::env(IMAGE_PATH)]} {
   set image_path $::env(IMAGE_PATH)

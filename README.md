@@ -9,17 +9,17 @@ into the standby's weight file and crossfades the output over to it. The block
 is one flat level on IHP SG13G2 at 150 MHz with eight SRAM macros, configured
 over AXI4-Lite at 75 MHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been synthesized and placed on its
-L-shaped floorplan; clock trees, routing, GDS and the sign-off run in every
-mode are the next work (see Status).
+The design is **not signed off**. It has been synthesized, placed on its
+L-shaped floorplan, scan-stitched, routed and streamed to GDS; the whole
+sign-off run in both modes is the next work (see Status).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz (6.666 ns) | placed and stitched WNS +0.288 ns, TNS 0 (ideal clocks) | runs/06_scan.rst |
+| core clock, slow corner | 150 MHz (6.666 ns) | routed WNS +0.179 ns, TNS 0 (extracted, flow's own timing) | runs/07_routed.rst |
 | AXI clock | 75 MHz, divided, synchronous | placed slack +2.44 ns | runs/04_placement_closed.rst |
 | port budgets, exceptions | as the specification | early sign-off: sdc, constrained, exceptions pass | runs/04_placement_closed.rst |
 | RLS update interval | 220 cycles or fewer at 24 taps | 218 | bench workload |
@@ -29,12 +29,13 @@ mode are the next work (see Status).
 | scan chains | at most 700 flops | 30 chains, at most 666; shift simulation 30 of 30 | runs/06_scan.rst |
 | utilization at the floorplan | 61% of the L | 61.0% | floorplan check |
 | synthesized cells | about 105,000 planned | 210,476; planned size corrected to 210,000 | runs/01_first_count.rst |
-| setup and hold, both modes, routed | no negative slack | not yet run | |
+| hold, fast corner | no negative slack | routed +0.100 ns (flow's own timing, func mode) | runs/07_routed.rst |
+| router DRC | none | 46 markers at the notch-edge pins, listed open | runs/07_routed.rst |
 | static IR drop | 3% per rail | not yet run | |
-| weight flop to lane registers | 500 µm, routed | 414 µm at placement; routed not yet run | runs/05_lane_fences.rst |
+| weight flop to lane registers | 500 µm, routed | 414 µm on the routed DEF | runs/07_routed.rst |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants (27 of 30) pass; the rest not yet run | runs/03_function_checks.rst |
 
-Figures come from commit `24ec544` and the runs named.
+Figures come from commit `ab85069` and the runs named.
 
 ## Build and test
 
@@ -51,12 +52,13 @@ top-level testbench and the four-state reset check. Other targets:
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make place` | floorplan, macros, pins, grid and placement in `build/flow/` |
+| `make gds` | scan, clock trees, routing and the merged GDS in `build/flow/` |
 | `make check-floorplan` | the placed design held to the floorplan targets |
 | `make check-distance` | every weight flop within 500 µm of its lane registers |
 | `make scan`, `make check-scan` | scan stitching, shift simulation and chain check |
 | `make early` | early sign-off on the placed design |
 | `make ci-signoff` | sign-off's lock, design, bench, coverage and mutants |
-| `make picture` | the layout picture in `runs/` |
+| `make picture` | the routed layout picture in `runs/` |
 | `make signoff` | the whole sign-off run |
 
 `build/` should be a link to a folder outside the checkout (for example under
@@ -98,14 +100,17 @@ Closed:
 - constraints for both modes, synthesis, equivalence of the synthesized
   netlist to the RTL, placement on the designed floorplan within the period,
   early sign-off on the placed design, scan chains stitched by location
-  with a shift simulation of every chain
+  with a shift simulation of every chain, clock trees, routing and GDS, and
+  the weight-file distance on the routed design
 
 Open:
 
-- clock trees, routing, GDS, and the whole sign-off run in both modes
-- the weight-file distance (DR-10) on the routed database (met at
-  placement), and the IR drop and current density checks
-- the hand-off views (abstract LEF, Liberty, SPEF)
+- the whole sign-off run in both modes (DRC, LVS, equivalence of the routed
+  netlist, power, IR drop) and the current density check
+- 46 router markers where the notch-edge pins meet the notch
+- hold on the scan shift paths, and the shift simulation after the clock tree
+- the hand-off views (abstract LEF, Liberty, SPEF), RTL freeze and coverage
+  in CI from freeze on
 
 The block is one level, so no flat-timing script across a hierarchy is
 needed.
