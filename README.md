@@ -19,7 +19,7 @@ sign-off run in both modes is the next work (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz (6.666 ns) | routed WNS +0.179 ns, TNS 0 (extracted, flow's own timing) | runs/07_routed.rst |
+| setup, both modes, slow corner | 150 MHz (6.666 ns) | +0.434 ns, routed, sign-off's slack check | runs/08_routed_checks.rst |
 | AXI clock | 75 MHz, divided, synchronous | placed slack +2.44 ns | runs/04_placement_closed.rst |
 | port budgets, exceptions | as the specification | early sign-off: sdc, constrained, exceptions pass | runs/04_placement_closed.rst |
 | RLS update interval | 220 cycles or fewer at 24 taps | 218 | bench workload |
@@ -29,13 +29,15 @@ sign-off run in both modes is the next work (see Status).
 | scan chains | at most 700 flops | 30 chains, at most 666; shift simulation 30 of 30 | runs/06_scan.rst |
 | utilization at the floorplan | 61% of the L | 61.0% | floorplan check |
 | synthesized cells | about 105,000 planned | 210,476; planned size corrected to 210,000 | runs/01_first_count.rst |
-| hold, fast corner | no negative slack | routed +0.100 ns (flow's own timing, func mode) | runs/07_routed.rst |
+| hold, both modes, fast corner | no negative slack | +0.128 ns, routed, sign-off's slack check | runs/08_routed_checks.rst |
+| slew, capacitance, fanout, antennas, routing | sign-off | pass on the routed design | runs/08_routed_checks.rst |
+| port skew | 0.5 ns at ports | 0.575 ns on two scan-out registers, listed open | runs/08_routed_checks.rst |
 | router DRC | none | 46 markers at the notch-edge pins, listed open | runs/07_routed.rst |
 | static IR drop | 3% per rail | not yet run | |
 | weight flop to lane registers | 500 µm, routed | 414 µm on the routed DEF | runs/07_routed.rst |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants (27 of 30) pass; the rest not yet run | runs/03_function_checks.rst |
 
-Figures come from commit `ab85069` and the runs named.
+Figures come from commit `ab85069` (the routed design) and the runs named.
 
 ## Build and test
 
@@ -108,6 +110,7 @@ Open:
 - the whole sign-off run in both modes (DRC, LVS, equivalence of the routed
   netlist, power, IR drop) and the current density check
 - 46 router markers where the notch-edge pins meet the notch
+- port skew on two scan chain ends behind weight clock gates
 - hold on the scan shift paths, and the shift simulation after the clock tree
 - the hand-off views (abstract LEF, Liberty, SPEF), RTL freeze and coverage
   in CI from freeze on
