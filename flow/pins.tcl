@@ -53,8 +53,11 @@ proc spread_pins {names direction x y step} {
 set corner_ports [port_names {clk loss_strobe loss_branch smp_valid smp_pilot}]
 set branch0 [port_names {smp0_i* smp0_q*}]
 set branch1 [port_names {rst_n smp1_i* smp1_q*}]
-spread_pins [concat $corner_ports $branch0] up [expr {$notch_x - $inset}] [expr {$notch_y + $notch_pin_offset}] $pin_pitch
-spread_pins $branch1 right [expr {$notch_x + $notch_pin_offset}] [expr {$notch_y - $inset}] $pin_pitch
+# The router takes the notch for an obstruction, so these pins stand one
+# spacing inside the notch edges.
+set notch_inset [expr {$inset + $notch_pin_clearance}]
+spread_pins [concat $corner_ports $branch0] up [expr {$notch_x - $notch_inset}] [expr {$notch_y + $notch_pin_offset}] $pin_pitch
+spread_pins $branch1 right [expr {$notch_x + $notch_pin_offset}] [expr {$notch_y - $notch_inset}] $pin_pitch
 
 # SOUTH EDGE
 # Symbols leave under the east half of the L, towards carrier recovery.

@@ -392,7 +392,7 @@ proc build_tree {net sinks name} {
   foreach group $groups {
     set child_name ${name}_$index
     set buffer [odb::dbInst_create $block $master $child_name]
-    set child [odb::dbNet_create $block $child_name]
+    set child [odb::dbNet_create $block ${child_name}_net]
     set sum_x 0
     set sum_y 0
     set regions {}

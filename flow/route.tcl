@@ -56,6 +56,7 @@ check_antennas -report_file $build_dir/antenna_routed.rpt
 
 # The extraction below drops the router's patches, so the layout is written
 # first.
+check_names
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 

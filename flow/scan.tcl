@@ -90,6 +90,83 @@ set core_chains [expr {$scan_chains - 1}]
 set regions [bisect $core_flops $core_chains]
 lappend regions $bus_flops
 
+# Flops whose clock passes a clock gate.
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net NULL
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return 0
+}
+
+proc can_end {flop} {
+  set inst [lindex $flop 0]
+  return [expr {![string match $::synchronizer_pattern [$inst getName]] && ![behind_gate $inst]}]
+}
+
+# ENDING FLOPS
+# Some regions lie wholly inside gated weight files. Each such region takes
+# the free-running flop nearest to it from a region that has several.
+set candidates {}
+foreach region $regions {
+  lappend candidates [lmap flop $region {expr {[can_end $flop] ? $flop : [continue]}}]
+}
+for {set index 0} {$index < [llength $regions]} {incr index} {
+  if {[llength [lindex $candidates $index]] > 0} {
+    continue
+  }
+  set xs [lsort -integer [lmap flop [lindex $regions $index] {lindex $flop 1}]]
+  set ys [lsort -integer [lmap flop [lindex $regions $index] {lindex $flop 2}]]
+  set best {}
+  set best_distance 1e18
+  for {set other 0} {$other < [llength $regions]} {incr other} {
+    if {[llength [lindex $candidates $other]] < 2 || ($other == $scan_chains - 1) != ($index == $scan_chains - 1)} {
+      continue
+    }
+    foreach flop [lindex $candidates $other] {
+      lassign [lrange $flop 1 2] x y
+      set gap [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end]) + max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+      if {$gap < $best_distance} {
+        set best [list $other $flop]
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free-running flop for region $index"
+  }
+  lassign $best other flop
+  set region [lindex $regions $other]
+  lset regions $other [lreplace $region [lsearch -exact $region $flop] [lsearch -exact $region $flop]]
+  set pool [lindex $candidates $other]
+  lset candidates $other [lreplace $pool [lsearch -exact $pool $flop] [lsearch -exact $pool $flop]]
+  lset regions $index [concat [lindex $regions $index] [list $flop]]
+  lset candidates $index [list $flop]
+  puts [format "region %d takes %s, %.0f um away" $index [[lindex $flop 0] getName] [microns $best_distance]]
+}
+
 # SERPENTINE ORDER
 # A region is cut into stripes along its longer side, walked alternately
 # forwards and backwards. For n flops over a stripe length L and a total
@@ -159,16 +236,20 @@ proc chain_order {flops chain} {
 }
 
 # A chain must not end on a synchronizer, whose first stage would then drive
-# a port besides its second stage. Of the last few flops, the one with the
-# lightest Q net moves to the end, because it also drives the long link to
-# the scan output.
+# a port besides its second stage, nor on a flop behind a clock gate, whose
+# late clock would skew the scan output against the other ports. Of the last
+# few flops, the one with the lightest Q net moves to the end, because it
+# also drives the long link to the scan output.
 proc choose_chain_end {order} {
   set best -1
   set best_loads 1e9
   set first [expr {max(0, [llength $order] - 8)}]
-  for {set index $first} {$index < [llength $order]} {incr index} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {$index < $first && $best >= 0} {
+      break
+    }
     set inst [lindex $order $index 0]
-    if {[string match $::synchronizer_pattern [$inst getName]]} {
+    if {![can_end [lindex $order $index]]} {
       continue
     }
     set net [[$inst findITerm Q] getNet]

@@ -55,6 +55,7 @@ set pair_gap 20.0                          ;# between the backs of neighbouring 
 # PINS
 set pin_pitch 4.0
 set notch_pin_offset 40.0                  ;# first sample pin from the inner corner
+set notch_pin_clearance 0.21               ;# Metal2, Metal3 spacing to the notch
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
 set signal_layers Metal2-Metal5
@@ -72,6 +73,7 @@ set sram_stripe_offset 3.0
 set scan_chains 30
 set max_chain_length 700
 set synchronizer_pattern {*.u_sync.*}        ;# never the last flop of a chain
+set clock_gate_pattern {sg13g2_*lgcp_*}      ;# nor one behind a clock gate
 
 # PLACEMENT
 set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
@@ -108,7 +110,25 @@ proc load_stage {stage} {
   set_thread_count $::thread_count
 }
 
+# A netlist may not give a net and an instance the same name.
+proc check_names {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] 1
+  }
+  set clashes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+      lappend clashes [$inst getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    error "[llength $clashes] instances share a net's name: [lrange $clashes 0 9]"
+  }
+}
+
 proc save_stage {stage} {
+  check_names
   file mkdir $::build_dir
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
