@@ -57,3 +57,65 @@ $(FLOW_DIR)/final.gds: $(DIGEST_DIR)/gds.sha256 $(FLOW_DIR)/final.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
+
+# ROUTED NETLIST AND ITS EQUIVALENCE
+
+DIGEST_netlist = flow/netlist.tcl flow/settings.tcl
+ROUTED_NETLIST ?= $(FLOW_DIR)/final.v
+EQUIV_ROUTED_DIR ?= $(FLOW_DIR)/equiv
+
+$(ROUTED_NETLIST): $(DIGEST_DIR)/netlist.sha256 $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	NETLIST_PATH=$(abspath $@) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -exit flow/netlist.tcl > $(dir $@)netlist.log 2>&1 \
+	  || { tail -20 $(dir $@)netlist.log; exit 1; }
+
+# The proof runs in two jobs. equiv proves the synthesized netlist against the
+# RTL, and the job below proves the routed netlist against that same netlist,
+# register by register. A single job from the RTL stalls, because the layout's
+# repair leaves some net names on the complement of their synthesized value,
+# which misleads the synthesis stages that guide it. The chains drive
+# scan_out, which synthesis ties low, so the port comes off both copies.
+.PHONY: equiv-routed
+equiv-routed: equiv $(ROUTED_NETLIST)
+	rm -rf $(EQUIV_ROUTED_DIR)
+	mkdir -p $(EQUIV_ROUTED_DIR)/in
+	$(PYTHON) scripts/remove_outputs.py --top $(SYNTH_TOP) $(EQUIV_NETLIST) $(EQUIV_ROUTED_DIR)/in/synth.v scan_out
+	$(PYTHON) scripts/remove_outputs.py --top $(SYNTH_TOP) $(ROUTED_NETLIST) $(EQUIV_ROUTED_DIR)/in/routed.v scan_out
+	{ cat tools/equiv_routed.yaml; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $(EQUIV_ROUTED_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_ROUTED_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status; }
+
+# HAND-OFF VIEWS
+
+VIEWS_DIR ?= build/views
+VIEWS_WORK_DIR ?= build/views_work
+VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK_DIR=$(abspath $(VIEWS_WORK_DIR)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR))
+
+DIGEST_abstract = flow/views.tcl flow/settings.tcl
+DIGEST_views = flow/views.tcl flow/settings.tcl constraints/func.sdc
+DIGEST_outline = scripts/abstract_outline.py
+
+$(VIEWS_DIR)/stowage_eq.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_WORK_DIR)/abstract.lef $(VIEWS_DIR)/stowage_eq.v &: $(DIGEST_DIR)/abstract.sha256 $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_WORK_DIR)
+	$(VIEWS_ENV) VIEWS_STEP=abstract $(LAYPNR) -exit flow/views.tcl > $(VIEWS_WORK_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/stowage_eq.lef: $(DIGEST_DIR)/outline.sha256 $(VIEWS_WORK_DIR)/abstract.lef $(FLOW_DIR)/final.def
+	$(PYTHON_EXE) scripts/abstract_outline.py --def $(FLOW_DIR)/final.def --out $@ $(VIEWS_WORK_DIR)/abstract.lef
+
+# One session for each corner, one after another.
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib): $(VIEWS_DIR)/stowage_eq_%.lib: $(DIGEST_DIR)/views.sha256 $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_WORK_DIR)
+	$(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(VIEWS_WORK_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/stowage_eq.sdc: $(VIEWS_DIR)/stowage_eq_slow_1p08V_125C.lib
+	cp $(VIEWS_WORK_DIR)/slow_1p08V_125C.func.sdc $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/stowage_eq.gds $(VIEWS_DIR)/stowage_eq.lef $(VIEWS_DIR)/stowage_eq.v \
+       $(VIEWS_DIR)/stowage_eq.sdc $(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib)

@@ -1,8 +1,8 @@
 # SCAN SHIFT SIMULATION
 
-# The four-state simulator runs the stitched netlist on the kit's cell and
-# SRAM models, with specify blocks off.
-SCAN_NETLIST ?= $(FLOW_DIR)/scan.v
+# The four-state simulator runs the routed netlist, clock trees and repair
+# buffers included, on the kit's cell and SRAM models, with specify blocks off.
+SCAN_NETLIST ?= $(ROUTED_NETLIST)
 SCAN_SIM_DIR ?= build/scan/sim
 SCAN_LOG ?= $(SCAN_SIM_DIR)/shift.log
 SCAN_CYCLES ?= 800
