@@ -20,8 +20,8 @@ include tools/flow.mk
 include tools/scan.mk
 include constraints/check.mk
 
-.PHONY: all test model-test cases unit bench lint check-floorplan check-scan \
-        ci-signoff early signoff picture clean FORCE
+.PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views \
+        ci-signoff ci-routed early signoff picture clean FORCE
 
 all: test
 
@@ -52,6 +52,12 @@ check-distance: $(FLOW_PLACED_DEF)
 check-distance-routed: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/check_distance.py $(FLOW_DIR)/final.def
 
+# HAND-OFF VIEWS
+
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK_DIR) \
+	  --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds
+
 # PICTURE
 
 picture: $(FLOW_DIR)/final.def
@@ -70,11 +76,39 @@ check-scan: scan-sim
 	$(PYTHON) scripts/check_scan.py --chains $(FLOW_DIR)/scan_chains.txt --log $(SCAN_LOG)
 	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_DIR)/scan.def --chains $(FLOW_DIR)/scan_chains.txt
 
+# Routed design: placement, macros, supplies, routes, slack and constraints.
+ROUTED_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
+
+ci-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) --only $(ROUTED_CHECKS) -j 4 \
+	  --out build/signoff/routed
+
 early: $(FLOW_PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
+
+# SUPPLY
+
+# The feed points follow the routed straps, so CI compares the committed
+# file with the layout. Neither target makes the layout, to avoid a flow run.
+# The density check reads the layout that the sign-off run exported beside
+# its ir folder, unless IR_DEF names another.
+POWER_SOURCES := signoff/power_sources.toml
+IR_DIR ?= build/signoff/stowage_eq/ir
+IR_DEF ?=
+
+.PHONY: power-sources check-power-sources check-current-density
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def -o $(POWER_SOURCES)
+
+check-power-sources:
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def -o $(POWER_SOURCES) --check
+
+check-current-density:
+	$(PYTHON) scripts/check_current_density.py $(IR_DIR) $(if $(IR_DEF),--def $(IR_DEF))
 
 clean:
 	rm -rf build/*

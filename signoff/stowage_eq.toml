@@ -1,12 +1,15 @@
-include = "signoff/stowage_eq.limits.toml"
+include = ["signoff/stowage_eq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+flow = "flow"
+
 [files]
 synth = "build/synth/stowage_eq.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/$flow/final.def"
+gds = "build/$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -33,12 +36,6 @@ scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both resets enter two-stage synchronizers on their own clock, in assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "scan_mode holds both internal resets released in shift mode"
 
 [decks]
 extra_rules = false
