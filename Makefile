@@ -86,8 +86,24 @@ ci-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole run rebuilds what is out of date, from synthesis to GDS, then
+# runs the sign-off command and our own checks. Every check runs, and any
+# failure fails the target.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := build/signoff/stowage_eq
+OWN_CHECKS := xcheck check-floorplan check-distance-routed check-scan equiv-routed \
+              check-power-sources check-views check-current-density
+
+signoff: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check IR_DIR=$(SIGNOFF_OUT)/ir || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # SUPPLY
 
