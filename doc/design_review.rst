@@ -38,18 +38,20 @@ DR-7   serious   the last update of a block waits for the  the last update write
                                                            overrun
 DR-8   serious   RREADY held high behind a pin register    AXI channel inputs go straight into the   run axi, ``tb/unit/axi_csr_tb.sv``
                  sends every response twice                handshake logic
-DR-9   serious   ``irq`` launched on ``clk`` leaves 0.47   ``irq`` is driven by an ``aclk``          sign-off timing, func mode, output
-                 ns of its 6.0 ns budget                   register                                  budget on ``irq``
-DR-10  serious   a 650 um equalizer region sits near 75%   each equalizer gets 0.55 mm2 or more,     placement run and the weight-distance
-                 and collides with the capture buffers     only the weight file and lane registers   script (first full pass, not yet run)
-                                                           are fenced, and the capture buffers
+DR-9   serious   ``irq`` launched on ``clk`` leaves 0.47   ``irq`` is driven by an ``aclk``          sign-off slack and sdc checks, func
+                 ns of its 6.0 ns budget                   register                                  mode, 6.0 ns output budget on ``irq``
+                                                                                                     (runs 8, 11)
+DR-10  serious   a 650 um equalizer region sits near 75%   each equalizer gets 0.55 mm2 or more,     lane fences (run 5), ``make
+                 and collides with the capture buffers     only the weight file and lane registers   check-distance-routed`` on the routed
+                                                           are fenced, and the capture buffers       DEF, 427 um worst against 500 (run 10)
                                                            stand above the P column
-DR-11  serious   with no adder cells the multipliers       estimate raised to 113,000, lanes         first synthesis: cell count by unit
-                 bring the count to 130,000 to 150,000     synthesized alone, products with three    and the ``TAPS`` decision (not yet
-                 cells                                     multiplications, shared multipliers,      run)
+DR-11  serious   with no adder cells the multipliers       estimate raised to 113,000, lanes         first synthesis, cell count by unit
+                 bring the count to 130,000 to 150,000     synthesized alone, products with three    and the ``TAPS`` decision (run 1),
+                 cells                                     multiplications, shared multipliers,      sign-off size check
                                                            ``TAPS`` set from the count
-DR-12  serious   12,900 to 14,400 flops do not fit 16      chains of at most 700 flops, their count  scan stitch and shift simulation
-                 chains of 800                             set at first synthesis                    (first full pass, not yet run)
+DR-12  serious   12,900 to 14,400 flops do not fit 16      chains of at most 700 flops, their count  30 chains of at most 667 (run 10),
+                 chains of 800                             set at first synthesis                    ``make check-scan``, shift simulation
+                                                                                                     of every chain (runs 6, 10)
 DR-13  serious   the filter used ``w x`` while LMS and     ``y = w^H x`` in RTL and model            run workload, model test
                  RLS assume ``w^H x``, and the LMS
                  diverges
@@ -64,14 +66,16 @@ DR-16  minor     four terms of the ``lambda^-1`` series    range of ``m`` stated
 DR-17  minor     a sample arriving during a symbol's       a symbol's reads and its LMS update use   runs irregular and workload,
                  reads shifts groups 3 to 5 by one sample  its own window                            ``tb/unit/eq_unit_tb.sv`` (LMS loop
                                                                                                      assertion)
-DR-18  minor     a pin register on ``scan_en`` would       clock, reset and test ports have no pin   scan stitch and shift simulation
-                 toggle it during shift                    register and are in no chain              (first full pass, not yet run)
-DR-19  minor     the P column needs 993 um of the lower    minimum ``H`` stated, and the top pair    ``scripts/check_floorplan.py``
-                 band                                      moves up if the outline is smaller
-DR-20  minor     the whole 3% drop was given to the        none. The block is one level and 3% is    sign-off ir, "Stowage-EQ integration
-                 block, though the drops of stacked        its own limit. The integration notes      notes"
-                 levels add                                give the assumed feed pattern and the
-                                                           measured drop.
+DR-18  minor     a pin register on ``scan_en`` would       clock, reset and test ports have no pin   ``scripts/check_floorplan.py --chains``
+                 toggle it during shift                    register and are in no chain              (no port register in a chain),
+                                                                                                     sign-off crossings (no chain ends on
+                                                                                                     a synchronizer), runs 10 and 11
+DR-19  minor     the P column needs 993 um of the lower    minimum ``H`` stated, and the top pair    ``make check-floorplan`` on the placed
+                 band                                      moves up if the outline is smaller        design (runs 2, 10)
+DR-20  minor     the whole 3% drop was given to the        none. The block is one level and 3% is    sign-off ir at the assumed feed
+                 block, though the drops of stacked        its own limit. The integration notes      points, ``make check-power-sources``,
+                 levels add                                give the assumed feed pattern and the     "Stowage-EQ integration notes",
+                                                           measured drop.                            Supply (run 11)
 =====  ========  ========================================  ========================================  ======================================
 
 Second review

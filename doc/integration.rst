@@ -132,3 +132,51 @@ at 25 MHz (40 ns), with a budget of 10 ns each way on every port. The scan
 ports have no pin register and are in no chain, and no chain ends on a
 synchronizer's first stage. There is no memory BIST, and the SRAMs' BIST
 pins are tied off inside the block.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from the routed database into
+``build/views`` (``FLOW_DIR`` and ``VIEWS_DIR`` choose other folders), and
+``make check-views`` checks them against the routed DEF. A view is written
+again only when its scripts, the func constraints or the layout change.
+
+===============================  ==================================================================
+file                             content
+===============================  ==================================================================
+``stowage_eq.gds``               the streamed layout
+``stowage_eq.lef``               abstract with the L as its outline
+``stowage_eq.v``                 netlist without filler and decap cells
+``stowage_eq_CORNER.lib``        timing model of one corner
+``stowage_eq_CORNER.spef``       parasitics of one corner
+``stowage_eq.sdc``               the func mode's constraints
+===============================  ==================================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The SRAMs' fast view is characterized at -55 C, and the fast timing model
+uses it.
+
+- The abstract's SIZE is the bounding box, 3116.16 by 2086.56 um. The
+  router's abstract blocks every layer over the notch, so we cut those
+  obstructions back to the L and give the exact outline as a polygon on the
+  OVERLAP layer, equal to the DEF's DIEAREA. The notch is free on every
+  layer. The signal pins are on Metal2 and Metal3, and VDD and VSS are
+  POWER and GROUND pins made of the TopMetal1 straps.
+- Each timing model is written in a session with only its corner loaded.
+  With two corners loaded, the fast model took the slow corner's minimum
+  period (6.75 ns for 2.83 ns on ``clk``), and a tool may also mix the
+  corners' clock-to-output, which hides hold misses at the chip.
+- The models are made from the func mode without its input driving cells,
+  because the model would count the ``sg13g2_buf_2`` into every arc and the
+  chip adds its own drivers. All other constraints are those of the func
+  mode.
+- The models contain the block's clock tree latency, so the chip must time
+  them with propagated clocks.
+- The kit's extraction rules hold one nominal model. As in sign-off, the
+  slow SPEF carries 12% more capacitance and the fast SPEF 12% less, set by
+  its capacitance unit. Resistance is nominal at every corner.
+- The netlist keeps the antenna diodes, because they hang on signal nets
+  that the SPEF describes and the layout contains them.
+- ``stowage_eq.sdc`` is the func mode as the slow corner's session writes it,
+  with the driving cells. Its port budgets refer to a register clock pin
+  inside the block, so it is read with the block's netlist.
