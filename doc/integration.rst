@@ -102,12 +102,17 @@ We analyse the drop with an assumed chip feed pattern:
 A chip whose feed is sparser than this must repeat the analysis with its
 own pattern.
 
-=======  ======  =================
-rail     limit   measured drop
-=======  ======  =================
-VDD      3%      not yet measured
-VSS      3%      not yet measured
-=======  ======  =================
+=======  ======  =======================
+rail     limit   measured drop (run 11)
+=======  ======  =======================
+VDD      3%      0.169% (2.03 mV)
+VSS      3%      0.153% (1.83 mV)
+=======  ======  =======================
+
+The figures are at 253.3 mW, the typical corner's power on the workload
+run. Fed only over the block's own TopMetal1 pins, the drop is within
+0.03 mV of these, because TopMetal1 adds little resistance. Most of the
+drop lies in the Metal1 rails and their via stacks.
 
 Scan
 ----

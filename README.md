@@ -11,33 +11,57 @@ over AXI4-Lite at 75 MHz.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been synthesized, placed on its
-L-shaped floorplan, scan-stitched, routed and streamed to GDS; the whole
-sign-off run in both modes is the next work (see Status).
+The whole sign-off run in both modes passes on the routed design
+(`SIGNOFF PASS`, run 11), and the RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, both modes, slow corner | 150 MHz (6.666 ns) | +0.434 ns, routed, sign-off's slack check | runs/08_routed_checks.rst |
-| AXI clock | 75 MHz, divided, synchronous | placed slack +2.44 ns | runs/04_placement_closed.rst |
-| port budgets, exceptions | as the specification | early sign-off: sdc, constrained, exceptions pass | runs/04_placement_closed.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes | runs/11_whole_signoff.rst |
+| setup, both modes, slow corner | 150 MHz (6.666 ns) | +0.323 ns, routed | runs/11_whole_signoff.rst |
+| hold, both modes, fast corner | no negative slack | +0.131 ns, routed | runs/11_whole_signoff.rst |
+| AXI clock | 75 MHz, divided, synchronous | met in the same run | runs/11_whole_signoff.rst |
+| port budgets, exceptions | as the specification | sdc, constrained, exceptions pass | runs/11_whole_signoff.rst |
+| port skew | 0.5 ns at ports | 0.324 ns (`clk`), 0.008 ns (`aclk`) | runs/11_whole_signoff.rst |
+| static IR drop | 3% per rail | VDD 0.169%, VSS 0.153% at the assumed feed points | runs/11_whole_signoff.rst |
+| DC current density | technology LEF limits | smallest margin 56% (Metal1 cell pin) | runs/11_whole_signoff.rst |
+| power | none set | 253.3 mW, typical corner, workload run | runs/11_whole_signoff.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/11_whole_signoff.rst |
+| router DRC | none | 0 markers | runs/10_layout_fixes.rst |
 | RLS update interval | 220 cycles or fewer at 24 taps | 218 | bench workload |
 | RLS turnaround | 28 cycles or fewer | 26 | bench workload |
 | LMS loop | 15 cycles or fewer | 13 | equalizer unit testbench |
 | retrain bit-exact to the model | every run | 11 of 11 runs | bench |
-| scan chains | at most 700 flops | 30 chains, at most 666; shift simulation 30 of 30 | runs/06_scan.rst |
+| coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | runs/11_whole_signoff.rst |
+| mutants | 85%, control 70% | 90% (27 of 30), control 95% (19 of 20) | runs/11_whole_signoff.rst |
+| scan chains | at most 700 flops | 30 chains, at most 667; shift simulation of the routed netlist 30 of 30 | runs/10_layout_fixes.rst |
 | utilization at the floorplan | 61% of the L | 61.0% | floorplan check |
+| weight flop to lane registers | 500 µm, routed | 427 µm | runs/10_layout_fixes.rst |
 | synthesized cells | about 105,000 planned | 210,476; planned size corrected to 210,000 | runs/01_first_count.rst |
-| hold, both modes, fast corner | no negative slack | +0.128 ns, routed, sign-off's slack check | runs/08_routed_checks.rst |
-| slew, capacitance, fanout, antennas, routing | sign-off | pass on the routed design | runs/08_routed_checks.rst |
-| port skew | 0.5 ns at ports | 0.575 ns on two scan-out registers, listed open | runs/08_routed_checks.rst |
-| router DRC | none | 46 markers at the notch-edge pins, listed open | runs/07_routed.rst |
-| static IR drop | 3% per rail | not yet run | |
-| weight flop to lane registers | 500 µm, routed | 414 µm on the routed DEF | runs/07_routed.rst |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants (27 of 30) pass; the rest not yet run | runs/03_function_checks.rst |
 
-Figures come from commit `ab85069` (the routed design) and the runs named.
+Figures come from the runs named. The block is one level, so no
+flat-timing script across a hierarchy is needed.
+
+## RTL freeze
+
+The RTL is frozen at commit `21442df` (the last change to `rtl/`), which
+every run from run 4 on has used. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+| figure | value |
+|---|---|
+| synthesized cells | 210,476 (19,449 registers) |
+| cell and SRAM area at synthesis | 3,275,004 µm² |
+| L-shaped core at 61% utilization | 5,369,281 µm² |
+| core bounding box | 3,096.00 × 2,063.88 µm, 6,389,772 µm² |
+| notch (upper right) | 1,238.40 × 824.04 µm, inner corner at (1,867.68, 1,251.18) |
+| die bounding box | 3,116.16 × 2,086.56 µm, 6,502,055 µm² |
+
+The core box is 1.5 times as wide as it is high, the notch takes 40% of
+each side, and the die adds 10.08 µm on each side and 11.34 µm at top and
+bottom. Sign-off's utilization figure (60.8%) counts the core bounding box
+after scan, the clock trees and repair; our floorplan check counts the L.
 
 ## Build and test
 
@@ -61,7 +85,13 @@ top-level testbench and the four-state reset check. Other targets:
 | `make early` | early sign-off on the placed design |
 | `make ci-signoff` | sign-off's lock, design, bench, coverage and mutants |
 | `make picture` | the routed layout picture in `runs/` |
-| `make signoff` | the whole sign-off run |
+| `make views`, `make check-views` | hand-off views (GDS, abstract LEF, netlist, Liberty and SPEF per corner, SDC) in `build/views/`, and their check |
+| `make equiv-routed` | the routed netlist proved equal to the RTL |
+| `make ci-routed` | sign-off's layout, slack and constraint checks on the routed design |
+| `make check-distance-routed` | the weight-file distance on the routed design |
+| `make power-sources`, `make check-power-sources` | the assumed chip feed points for the drop analysis, and a check that they match the layout |
+| `make check-current-density` | supply current density against the technology LEF, from the sign-off run's current files |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and every own check |
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`), because databases are large.
@@ -92,28 +122,22 @@ the team's tools, whose versions, commands and the steps they run are in
 
 ## Status
 
-Closed:
+Closed: specification, interface and review table; reference model and
+eleven bench runs; full-size RTL passing every run bit for bit and the
+four-state reset check; synthesis proved equal to the RTL; floorplan,
+placement, scan, clock trees, routing and GDS; the whole sign-off run in both
+modes (`SIGNOFF PASS`); own checks for utilization, weight-file distance,
+scan shift, feed points, current density and hand-off views; RTL freeze.
 
-- specification, interface and design review table (`doc/`)
-- reference model with unit tests, and eleven generated bench runs
-- full-size RTL at 24 taps, passing every bench run bit for bit and the
-  four-state reset check
-- sign-off's lock, design, bench, coverage and mutant checks
-- constraints for both modes, synthesis, equivalence of the synthesized
-  netlist to the RTL, placement on the designed floorplan within the period,
-  early sign-off on the placed design, scan chains stitched by location
-  with a shift simulation of every chain, clock trees, routing and GDS, and
-  the weight-file distance on the routed design
+Weaknesses and items not checked:
 
-Open:
-
-- the whole sign-off run in both modes (DRC, LVS, equivalence of the routed
-  netlist, power, IR drop) and the current density check
-- 46 router markers where the notch-edge pins meet the notch
-- port skew on two scan chain ends behind weight clock gates
-- hold on the scan shift paths, and the shift simulation after the clock tree
-- the hand-off views (abstract LEF, Liberty, SPEF), RTL freeze and coverage
-  in CI from freeze on
-
-The block is one level, so no flat-timing script across a hierarchy is
-needed.
+- The flow's own routed timing reads about 0.13 ns worse than sign-off's at
+  the slow corner, and we have not found where the two extractions differ.
+  The flow therefore repairs with a 0.2 ns setup margin.
+- One mutant survivor (a constant bit of `u_rls.lane_mag_q`) has no test and
+  no argument yet (run 11).
+- DRC ran without the kit's extra rules and without density rules, and the
+  SRAMs are black boxes to DRC and LVS.
+- Current density uses the typical corner's average currents, without
+  temperature derating, RMS or peak currents.
+- The cell count is twice the first plan's, and the die is 6.5 mm².
