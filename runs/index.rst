@@ -17,14 +17,13 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 6    scan stitching            210,476  +0.288      0         n/a        n/a         n/a  3.78        scan stitching
 7    detailed route, GDS       210,476  +0.179      0         +0.100     see record  46   n/a         first routed design
 8    sign-off timing on run 7  210,476  +0.434      0         +0.128     n/a         46   n/a         routed checks
-9    whole sign-off on run 7   210,476  +0.434      0         +0.128     n/a         0    3.37        first whole sign-off
+9    whole sign-off on run 7   210,476  +0.434      0         +0.128     n/a         0    3.89        first whole sign-off
 10   layout rebuilt, GDS       210,476  +0.217      0         +0.100     see record  0    3.88        layout fixes
-11   whole sign-off on run 10  210,476  +0.323      0         +0.131     n/a         0    3.36        whole sign-off
+11   whole sign-off on run 10  210,476  +0.323      0         +0.131     n/a         0    3.88        whole sign-off
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
 The slack of run 1 is the synthesis tool's layout estimate. Areas are cells
-and the 0.524 mm² of SRAM macros together, as the tools report them; the
-router's figure (run 10) counts filler cells too. Runs 9 and 11 give
+and the 0.524 mm² of SRAM macros together, as the tools report them. Runs 9 and 11 give
 sign-off's own figures, and run 9's slack is not judged on the 5,852 nets
 that had no parasitics. Run 10's WNS is the flow's, at nominal RC.
