@@ -80,7 +80,7 @@ check-scan: scan-sim
 ROUTED_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
 ci-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) --only $(ROUTED_CHECKS) -j 4 \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) --only $(ROUTED_CHECKS) -j 8 \
 	  --out build/signoff/routed
 
 early: $(FLOW_PLACED_DEF)

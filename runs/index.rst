@@ -20,6 +20,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 9    whole sign-off on run 7   210,476  +0.434      0         +0.128     n/a         0    3.89        first whole sign-off
 10   layout rebuilt, GDS       210,476  +0.217      0         +0.100     see record  0    3.88        layout fixes
 11   whole sign-off on run 10  210,476  +0.323      0         +0.131     n/a         0    3.88        whole sign-off
+12   make signoff, clean       210,476  +0.323      0         +0.131     n/a         0    3.88        release rebuild
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 

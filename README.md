@@ -12,7 +12,8 @@ over AXI4-Lite at 75 MHz.
 ![Routed layout](runs/layout.png)
 
 The whole sign-off run in both modes passes on the routed design
-(`SIGNOFF PASS`, run 11), and the RTL is frozen (see RTL freeze).
+(`SIGNOFF PASS`, run 11), and again after `make signoff` rebuilt everything
+from a clean checkout (run 12). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
