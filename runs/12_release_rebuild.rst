@@ -4,8 +4,9 @@ Run 12: make signoff from a clean checkout, RTL freeze
 We cloned the repository at commit ``c74a02d`` into an empty folder, with
 ``build/`` linked to an empty folder, and ran ``make signoff``. It
 synthesized the RTL, built the layout from the floorplan to the GDS, ran the
-whole sign-off (8 cores) and then every own check. Later commits change only documents and the core
-count of CI's routed checks.
+whole sign-off (8 cores) and then every own check. Later commits change
+only documents, the CI script's file mode and the core count of CI's
+routed checks.
 
 The first attempt was stopped by the machine's memory limit during DRC and
 LVS, because a CI trial ran beside it. We ran ``make signoff`` again in the
