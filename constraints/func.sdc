@@ -52,10 +52,11 @@ set_input_delay {*}$bus -min 0.0 $axi_in
 set_output_delay {*}$bus -max 6.0 $axi_out
 set_output_delay {*}$bus -min 0.0 $axi_out
 
-# scan, chains 0 to 28 on clk and chain 29 on aclk
+# scan, the last chain on aclk and the others on clk
+set bus_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 29} {incr chain} {
+for {set chain 0} {$chain < $bus_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -65,10 +66,10 @@ set_input_delay {*}$core -max 2.7 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 3.3 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$bus -max 2.7 [get_ports {scan_in[29]}]
-set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[29]}]
-set_output_delay {*}$bus -max 3.3 [get_ports {scan_out[29]}]
-set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[29]}]
+set_input_delay {*}$bus -max 2.7 [get_ports "scan_in\[$bus_chain\]"]
+set_input_delay {*}$bus -min 0.0 [get_ports "scan_in\[$bus_chain\]"]
+set_output_delay {*}$bus -max 3.3 [get_ports "scan_out\[$bus_chain\]"]
+set_output_delay {*}$bus -min 0.0 [get_ports "scan_out\[$bus_chain\]"]
 
 # RESETS
 

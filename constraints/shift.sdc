@@ -34,10 +34,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival aclk]
 
-# chains 0 to 28 and the clk data ports
+# the clk chains and data ports
+set bus_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_in {}
 set core_out {}
-for {set chain 0} {$chain < 29} {incr chain} {
+for {set chain 0} {$chain < $bus_chain} {incr chain} {
   lappend core_in "scan_in\[$chain\]"
   lappend core_out "scan_out\[$chain\]"
 }
@@ -48,9 +49,9 @@ set_input_delay {*}$core -min 0.0 $core_in
 set_output_delay {*}$core -max 10.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-# chain 23 and the AXI ports
-set bus_in [get_ports {scan_in[29] axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
-set bus_out [get_ports {scan_out[29] axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* irq}]
+# the aclk chain and the AXI ports
+set bus_in [get_ports [list "scan_in\[$bus_chain\]" axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready]]
+set bus_out [get_ports [list "scan_out\[$bus_chain\]" axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* irq]]
 set_input_delay {*}$bus -max 10.0 $bus_in
 set_input_delay {*}$bus -min 0.0 $bus_in
 set_output_delay {*}$bus -max 10.0 $bus_out

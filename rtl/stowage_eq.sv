@@ -1,6 +1,7 @@
 // Dual-branch fast-retrain equalizer, top level.
 module stowage_eq #(
-  parameter int TAPS = 24
+  parameter int TAPS        = 12,
+  parameter int SCAN_CHAINS = 22   // 21 on clk, the last on aclk
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -47,8 +48,8 @@ module stowage_eq #(
   // TEST
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [29:0]   scan_in,
-  output logic [29:0]   scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int LANES = (TAPS + 5) / 6;
