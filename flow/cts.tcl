@@ -50,6 +50,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+remove_unloaded
 
 # DETAILED PLACEMENT
 detailed_placement

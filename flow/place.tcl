@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 load_stage pdn
 set block [ord::get_db_block]
@@ -99,6 +100,33 @@ proc cone {iterm direction} {
 proc index_of {name position} {
   set indices [regexp -all -inline {\\?\[(\d+)\\?\]} $name]
   return [lindex $indices [expr {2 * $position + 1}]]
+}
+
+# Taps and lanes of a branch, counted from the weight registers' tap index
+# and the lane registers' first index. Tap t belongs to lane t / taps_per_lane.
+proc count_lanes {branch} {
+  set taps 0
+  foreach cell [get_cells -quiet [format $::weight_file_pattern $branch]] {
+    if {[regexp {g_tap\\?\[(\d+)\\?\]} [get_full_name $cell] -> tap]
+        && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      set taps [expr {max($taps, $tap + 1)}]
+    }
+  }
+  set lanes {}
+  foreach pattern $::lane_register_patterns {
+    foreach cell [get_cells -quiet [format $pattern $branch]] {
+      if {[index_of [get_full_name $cell] 1] ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+        lappend lanes [index_of [get_full_name $cell] 0]
+      }
+    }
+  }
+  set lane_count [llength [lsort -unique $lanes]]
+  if {$taps == 0 || $lane_count == 0} {
+    error "no weight or lane registers in u_eq$branch"
+  }
+  set ::lane_count $lane_count
+  set ::taps_per_lane [expr {($taps + $lane_count - 1) / $lane_count}]
+  puts "u_eq$branch: $taps taps in $lane_count lanes of $::taps_per_lane"
 }
 
 proc lane_registers {branch lane} {
@@ -259,13 +287,14 @@ proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
-# The lanes of a branch form a 2x2 block of equal squares in the inner corner
-# against its notch edge, lane 0 at the corner. The box is sized for the
+# The lanes of a branch form a block of equal squares, two wide, in the inner
+# corner against its notch edge, lane 0 at the corner. The box is sized for the
 # weight registers, lane registers and their cones alone, and private fan-in
 # then packs in above fence_density. A square of side s keeps every weight
 # flop within 2s (Manhattan) of its lane registers, so the side may not pass
 # half of weight_distance_limit.
 proc make_lane_fences {branch} {
+  count_lanes $branch
   set lanes {}
   set owner [dict create]
   for {set lane 0} {$lane < $::lane_count} {incr lane} {
@@ -528,11 +557,34 @@ proc reset_net {sync_output} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# TIE CELLS
+# Synthesis ties the reset pins of the flops without reset, about 220, to one
+# cell, which repair would then buffer like a signal. Any repeaters on a tie
+# net go, and each load gets a tie cell of its own beside it.
+set ties [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} ? $inst : [continue]}
+}]
+foreach inst $ties {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      foreach sink [unbuffer_sinks $net] {
+        $sink disconnect
+        $sink connect $net
+      }
+    }
+  }
+}
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 # TREES FROM PLACED SINKS
 set tree_roots [list [reset_net u_core_reset.u_sync.q] [reset_net u_axi_reset.u_sync.q] $scan_enable]
 foreach net $tree_roots name {core_reset_tree axi_reset_tree scan_enable_tree} {
   buffer_net $net $name
 }
+
+place_spare_groups
 
 # REPAIR
 # The root net of each tree stays free, so repair_design puts repeaters on the
@@ -551,6 +603,7 @@ detailed_placement
 # repair on the legal placement sizes or buffers them.
 estimate_parasitics -placement
 repair_timing -setup
+remove_unloaded
 adopt_repair_cells
 detailed_placement
 optimize_mirroring

@@ -26,6 +26,7 @@ report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+remove_unloaded
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build_dir/congestion.rpt

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage place
 set block [ord::get_db_block]
+
+# One chain for each scan_in port, the last on aclk.
+set scan_chains [llength [lsearch -all [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
@@ -56,7 +59,7 @@ proc center {inst} {
 
 set domains [dict create clk {} aclk {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -68,27 +71,6 @@ foreach inst [$block getInsts] {
 set core_flops [dict get $domains clk]
 set bus_flops [dict get $domains aclk]
 puts "scan flops: [llength $core_flops] on clk, [llength $bus_flops] on aclk"
-
-# CHAIN REGIONS
-# The clk flops are cut into equal groups across the wider side of their
-# spread, again and again, so that every chain covers one compact region.
-proc bisect {flops count} {
-  if {$count <= 1} {
-    return [list $flops]
-  }
-  set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
-  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
-  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $flops]
-  set first [expr {$count / 2}]
-  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-            [bisect [lrange $sorted $cut end] [expr {$count - $first}]]]
-}
-
-set core_chains [expr {$scan_chains - 1}]
-set regions [bisect $core_flops $core_chains]
-lappend regions $bus_flops
 
 # Flops whose clock passes a clock gate.
 proc behind_gate {inst} {
@@ -126,9 +108,83 @@ proc can_end {flop} {
   return [expr {![string match $::synchronizer_pattern [$inst getName]] && ![behind_gate $inst]}]
 }
 
+# CHAIN REGIONS
+# The clk flops are cut into groups across their spread, again and again, so
+# that every chain covers one compact region. A chain must end on a flop that
+# can end it, and the RLS engine and the weight files are wholly gated. Each
+# cut therefore runs along the axis on which the fewest one-chain slices lack
+# such a flop, and leaves every part at least one per chain, moving from the
+# equal split as little as it must.
+set free_flops [dict create]
+foreach flop $core_flops {
+  if {[can_end $flop]} {
+    dict set free_flops [lindex $flop 0] 1
+  }
+}
+
+proc bisect {flops count} {
+  if {$count <= 1} {
+    return [list $flops]
+  }
+  set first [expr {$count / 2}]
+  set second [expr {$count - $first}]
+  set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set wider [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set best {}
+  foreach index [list $wider [expr {3 - $wider}]] {
+    set sorted [lsort -integer -index $index $flops]
+    set total [llength $sorted]
+    set before [list 0]
+    foreach flop $sorted {
+      lappend before [expr {[lindex $before end] + [dict exists $::free_flops [lindex $flop 0]]}]
+    }
+    # Slices of one chain each along this axis that hold no free-running flop.
+    set empty 0
+    for {set slice 0} {$slice < $count} {incr slice} {
+      set low [expr {$total * $slice / $count}]
+      set high [expr {$total * ($slice + 1) / $count}]
+      if {[lindex $before $high] == [lindex $before $low]} {
+        incr empty
+      }
+    }
+    set equal [expr {round(double($total) * $first / $count)}]
+    set found ""
+    for {set shift 0} {$shift < $total && $found eq ""} {incr shift} {
+      foreach cut [list [expr {$equal - $shift}] [expr {$equal + $shift}]] {
+        if {$cut < $first || $total - $cut < $second
+            || $cut > $first * $::max_chain_length || $total - $cut > $second * $::max_chain_length} {
+          continue
+        }
+        set free_first [lindex $before $cut]
+        if {$free_first >= $first && [lindex $before end] - $free_first >= $second} {
+          set found $cut
+          break
+        }
+      }
+    }
+    set cost [list $empty $shift]
+    if {$found ne "" && ($best eq {} || [lindex $cost 0] < [lindex $best 0 0]
+                         || ([lindex $cost 0] == [lindex $best 0 0] && $shift < [lindex $best 0 1]))} {
+      set best [list $cost $sorted $found]
+    }
+  }
+  if {$best eq {}} {
+    set sorted [lsort -integer -index $wider $flops]
+    set best [list {} $sorted [expr {round(double([llength $sorted]) * $first / $count)}]]
+  }
+  lassign $best cost sorted cut
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+            [bisect [lrange $sorted $cut end] $second]]
+}
+
+set core_chains [expr {$scan_chains - 1}]
+set regions [bisect $core_flops $core_chains]
+lappend regions $bus_flops
+
 # ENDING FLOPS
-# Some regions lie wholly inside gated weight files. Each such region takes
-# the free-running flop nearest to it from a region that has several.
+# A region that the cuts above could not give a free-running flop takes the
+# one nearest to it from a region that has several.
 set candidates {}
 foreach region $regions {
   lappend candidates [lmap flop $region {expr {[can_end $flop] ? $flop : [continue]}}]
@@ -173,7 +229,7 @@ for {set index 0} {$index < [llength $regions]} {incr index} {
 # width W, about sqrt(n W / 3 L) stripes give the shortest path. The count is
 # rounded to an even number so that a chain ends on the side where it
 # starts, which keeps both port links short.
-proc serpentine {flops flip_stripes flip_walk} {
+proc serpentine {flops flip_stripes flip_walk {extra_stripe 0}} {
   set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
   set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
   set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
@@ -184,7 +240,7 @@ proc serpentine {flops flip_stripes flip_walk} {
     set along 2; set across 1; set length $height; set span $width; set low [lindex $xs 0]
   }
   set count [llength $flops]
-  set stripes [expr {2 * max(1, round(sqrt(double($count) * $span / (3.0 * $length)) / 2.0))}]
+  set stripes [expr {2 * max(1, round(sqrt(double($count) * $span / (3.0 * $length)) / 2.0)) + $extra_stripe}]
   set bins [dict create]
   foreach flop $flops {
     set stripe [expr {min($stripes - 1, int(double([lindex $flop $across] - $low) * $stripes / ($span + 1)))}]
@@ -212,27 +268,6 @@ proc port_center {name} {
 
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# Of the four ways to walk a region, the one whose ends lie nearest the
-# chain's ports is kept.
-proc chain_order {flops chain} {
-  set input [port_center "scan_in\[$chain\]"]
-  set output [port_center "scan_out\[$chain\]"]
-  set best {}
-  set best_cost 1e18
-  foreach flip_stripes {0 1} {
-    foreach flip_walk {0 1} {
-      set order [serpentine $flops $flip_stripes $flip_walk]
-      set cost [expr {[distance $input [lrange [lindex $order 0] 1 2]]
-                      + [distance $output [lrange [lindex $order end] 1 2]]}]
-      if {$cost < $best_cost} {
-        set best $order
-        set best_cost $cost
-      }
-    }
-  }
-  return $best
 }
 
 # A chain must not end on a synchronizer, whose first stage would then drive
@@ -265,6 +300,33 @@ proc choose_chain_end {order} {
   return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
 }
 
+# Of the eight ways to walk a region (either end first, either side first,
+# ending on the side where the walk starts or across), the one whose ends lie
+# nearest the chain's ports, counting the jump to the flop that ends it, is
+# kept. Where a region's free-running flops lie on its far side, the walk can
+# then end there.
+proc chain_order {flops chain} {
+  set input [port_center "scan_in\[$chain\]"]
+  set output [port_center "scan_out\[$chain\]"]
+  set best {}
+  set best_cost 1e18
+  foreach extra_stripe {0 1} {
+    foreach flip_stripes {0 1} {
+      foreach flip_walk {0 1} {
+        set order [choose_chain_end [serpentine $flops $flip_stripes $flip_walk $extra_stripe]]
+        set cost [expr {[distance $input [lrange [lindex $order 0] 1 2]]
+                        + [distance $output [lrange [lindex $order end] 1 2]]
+                        + [distance [lrange [lindex $order end-1] 1 2] [lrange [lindex $order end] 1 2]]}]
+        if {$cost < $best_cost} {
+          set best $order
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # Regions go to chains from the bottom up, like the scan ports on the west edge.
 set by_height {}
 for {set index 0} {$index < $core_chains} {incr index} {
@@ -281,13 +343,17 @@ foreach region [lsort -integer -index 1 $by_height] port [lsort -integer -index 
 }
 
 set chains [dict create]
+set end_jumps {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $regions [dict get $chain_region $chain]]
   if {[llength $flops] == 0 || [llength $flops] > $max_chain_length} {
     error "chain $chain would hold [llength $flops] flops"
   }
-  dict set chains $chain [choose_chain_end [chain_order $flops $chain]]
+  dict set chains $chain [chain_order $flops $chain]
+  set order [dict get $chains $chain]
+  lappend end_jumps [microns [distance [lrange [lindex $order end-1] 1 2] [lrange [lindex $order end] 1 2]]]
 }
+puts [format "chain ends: longest jump to the end flop %.0f um" [tcl::mathfunc::max {*}$end_jumps]]
 
 # STITCHING
 # A link loads the Q net and slows the functional paths from that flop (one

@@ -70,7 +70,6 @@ set sram_stripe_pitch 10.0
 set sram_stripe_offset 3.0
 
 # SCAN
-set scan_chains 30
 set max_chain_length 700
 set synchronizer_pattern {*.u_sync.*}        ;# never the last flop of a chain
 set clock_gate_pattern {sg13g2_*lgcp_*}      ;# nor one behind a clock gate
@@ -78,16 +77,17 @@ set clock_gate_pattern {sg13g2_*lgcp_*}      ;# nor one behind a clock gate
 # PLACEMENT
 set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
 set fence_density 0.55
+set spare_pattern {spare_*}                ;# spare cells, never removed
+set spare_pitch 200.0                      ;# grid of spare groups
+set spare_group {sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
 set place_density 0.68
 set tree_fanout 8                          ;# Liberty's fanout limit
 set tree_buffer sg13g2_buf_16              ;# upper levels, nets up to about 1 mm
 set tree_leaf_buffer sg13g2_buf_8
 # Weight file cells, and the lane registers that its read ports feed, of branch %d.
-# Tap t belongs to lane t / taps_per_lane, and lane registers are indexed [lane][bit].
+# Lane registers are indexed [lane][bit]; the place stage counts taps and lanes.
 set weight_file_pattern {u_eq%d.u_weights.*}
 set lane_register_patterns {{u_eq%d.u_fir.coef_*} {u_eq%d.u_lms.step_*}}
-set lane_count 4
-set taps_per_lane 6
 set weight_distance_limit 500.0           ;# Manhattan, weight flop to its lane registers
 
 # STAGE DATABASES
@@ -125,6 +125,57 @@ proc check_names {} {
   if {[llength $clashes] > 0} {
     error "[llength $clashes] instances share a net's name: [lrange $clashes 0 9]"
   }
+}
+
+# Repair can leave a buffer whose loads all moved to another driver, and a
+# chain of them behind it. Such repeaters and tie cells go with their nets.
+set repeater_pattern {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1|tiehi|tielo)$}
+proc remove_unloaded {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![regexp $::repeater_pattern [[$inst getMaster] getName]] || [string match $::spare_pattern [$inst getName]]} {
+        continue
+      }
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set loaded 1
+        }
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            set loaded 1
+          }
+        }
+      }
+      if {!$loaded} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach inst $found {
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "unloaded repeaters removed: $removed"
 }
 
 proc save_stage {stage} {

@@ -10,7 +10,6 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parent.parent
 LIMIT = 500.0
 BRANCHES = (0, 1)
-TAPS_PER_LANE = 6                          # tap = 6 * lane + group
 # Lane registers of the filter and the LMS are arrays indexed [lane][bit].
 # Shared controls (step_valid, step_group) are reached too but not measured.
 LANE_REGISTER = re.compile(r"^u_eq(\d)\.u_(?:fir|lms)\.\w+\[(\d+)\]\[\d+\]")
@@ -229,6 +228,15 @@ def main():
     netlist = Netlist(options.netlist, cells)
     centres = read_centres(options.def_file, sizes)
 
+    # Tap t belongs to lane t // taps_per_lane, with the taps and lanes
+    # counted from the weight and lane register names.
+    taps = 1 + max((int(match.group(2)) for match in map(WEIGHT.match, netlist.masters) if match), default=-1)
+    lanes = len({match.group(2) for match in map(LANE_REGISTER.match, netlist.masters) if match})
+    if taps == 0 or lanes == 0:
+        raise SystemExit(f"error: no weight or lane registers in {options.netlist}")
+    taps_per_lane = -(-taps // lanes)
+    print(f"{taps} taps in {lanes} lanes of {taps_per_lane}")
+
     worst = {}
     weight_count = defaultdict(int)
     reached_groups = defaultdict(int)
@@ -239,7 +247,7 @@ def main():
         if not match or not netlist.masters[name].sequential:
             continue
         branch, tap = int(match.group(1)), int(match.group(2))
-        lane = tap // TAPS_PER_LANE
+        lane = tap // taps_per_lane
         weight_count[branch] += 1
         fanout = netlist.fanout_registers(name)
         fanin = netlist.fanin_registers(name)

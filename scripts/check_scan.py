@@ -5,7 +5,6 @@ import sys
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-CHAINS = 30
 MARGIN = 8                                   # cycles beyond the longest chain
 
 
@@ -25,13 +24,17 @@ def read_chain_lengths(path):
 
 
 # Each line holds the cycle, the bits about to be shifted in and the bits
-# seen at the outputs, both written with chain 29 first.
+# seen at the outputs, both written with the last chain first, one bit for
+# each scan port.
 def read_log(path):
     inputs, outputs = [], []
+    width = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
+        if width is None and len(words) == 3:
+            width = len(words[1])
         if len(words) != 3 or not words[0].isdigit() or int(words[0]) != len(inputs) \
-                or len(words[1]) != CHAINS or len(words[2]) != CHAINS:
+                or len(words[1]) != width or len(words[2]) != width:
             raise ValueError(f"{path}:{number}: unexpected line {line!r}")
         inputs.append(words[1][::-1].lower())
         outputs.append(words[2][::-1].lower())
@@ -65,8 +68,9 @@ def main():
     lengths = read_chain_lengths(args.chains)
     inputs, outputs = read_log(args.log)
     passed = failed = 0
-    if sorted(lengths) != list(range(CHAINS)):
-        print(f"FAIL chain map: chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
+    chains = len(inputs[0]) if inputs else 0
+    if sorted(lengths) != list(range(chains)):
+        print(f"FAIL chain map: chains {sorted(lengths)}, expected 0 to {chains - 1} from the scan ports")
         failed += 1
     longest = max(lengths.values(), default=0)
     if len(inputs) < longest + MARGIN:
