@@ -58,6 +58,14 @@ cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
+# GCELL USAGE AFTER GLOBAL ROUTING
+
+DIGEST_gcells = flow/congestion.tcl flow/settings.tcl
+
+$(FLOW_DIR)/groute_gcells.txt: $(DIGEST_DIR)/gcells.sha256 $(FLOW_DIR)/final.odb
+	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -exit flow/congestion.tcl > $(FLOW_DIR)/groute_gcells.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/groute_gcells.log; exit 1; }
+
 # ROUTED NETLIST AND ITS EQUIVALENCE
 
 DIGEST_netlist = flow/netlist.tcl flow/settings.tcl
