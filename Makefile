@@ -21,7 +21,7 @@ include tools/scan.mk
 include constraints/check.mk
 
 .PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views \
-        ci-signoff ci-routed early signoff picture clean FORCE
+        ci-signoff ci-routed early signoff picture cell-growth clean FORCE
 
 all: test
 
@@ -58,11 +58,16 @@ check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK_DIR) \
 	  --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds
 
-# PICTURE
+# PICTURES AND CELL GROWTH
 
-picture: $(FLOW_DIR)/final.def
-	IMAGE_DEF=$(abspath $(FLOW_DIR)/final.def) IMAGE_PATH=$(abspath runs/layout.png) IMAGE_WIDTH=700 FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1
+picture: $(FLOW_DIR)/final.def $(FLOW_DIR)/groute_gcells.txt
+	$(PYTHON_EXE) flow/image.py layout --def $(FLOW_DIR)/final.def \
+	  --out $(FLOW_DIR)/layout.png --small runs/layout.png > $(FLOW_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/image.py congestion --def $(FLOW_DIR)/groute.def --grid $(FLOW_DIR)/groute_gcells.txt \
+	  --out $(FLOW_DIR)/congestion.png --small runs/congestion.png >> $(FLOW_DIR)/picture.log 2>&1
+
+cell-growth: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/cell_growth.py --flow $(FLOW_DIR)
 
 # SIGN-OFF
 
