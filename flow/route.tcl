@@ -62,7 +62,12 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # TIMING ON EXTRACTED WIRES
+# The rules hold one nominal model. As in sign-off, the slow corner takes 12%
+# more wire capacitance and the fast corner 12% less, by the SPEF's unit.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  scale_spef $build_dir/final.spef $build_dir/final_$corner.spef $scale
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
 report_corners $build_dir/route_timing.rpt

@@ -30,7 +30,13 @@ proc sram_lef {master} {
 }
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
-set slow_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+
+# Sign-off times the standard cells with the platform's Liberty, a revision
+# older than the PDK's, whose slow corner reads about 0.25 ns slower on the
+# worst paths. The SRAMs keep the PDK's views, because the platform's 256x48
+# view gives its output pins' capacitance limit in farads, which reads as 0.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set slow_libs [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs $pdk_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
@@ -82,8 +88,10 @@ set spare_pitch 200.0                      ;# grid of spare groups
 set spare_group {sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
 set place_density 0.68
 set tree_fanout 8                          ;# Liberty's fanout limit
-set tree_buffer sg13g2_buf_16              ;# upper levels, nets up to about 1 mm
-set tree_leaf_buffer sg13g2_buf_8
+# Reset and scan_en tree buffers, sized for their load: a leaf drives eight
+# pins close by, an upper buffer eight leaves up to about 1 mm away.
+set tree_buffer sg13g2_buf_8
+set tree_leaf_buffer sg13g2_buf_2
 # Weight file cells, and the lane registers that its read ports feed, of branch %d.
 # Lane registers are indexed [lane][bit]; the place stage counts taps and lanes.
 set weight_file_pattern {u_eq%d.u_weights.*}
@@ -193,6 +201,28 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
   set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
   set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.44812e-04
+}
+
+# A copy of a nominal SPEF whose capacitance unit carries a corner's scale.
+proc scale_spef {nominal scaled scale} {
+  set in [open $nominal r]
+  set out [open $scaled w]
+  fconfigure $in -translation binary
+  fconfigure $out -translation binary
+  set unit_found 0
+  while {!$unit_found && [gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF} $line]} {
+      set line "*C_UNIT $scale PF"
+      set unit_found 1
+    }
+    puts $out $line
+  }
+  chan copy $in $out
+  close $in
+  close $out
+  if {!$unit_found} {
+    error "no *C_UNIT 1 PF line in $nominal"
+  }
 }
 
 proc microns {dbu} {

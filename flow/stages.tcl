@@ -3,7 +3,7 @@
 # Both corners must be named before the first Liberty file is read, so the
 # stages from the clock tree on load their libraries here and not through
 # read_libraries.
-set fast_libs [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_libs [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   lappend fast_libs $pdk_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }

@@ -43,7 +43,7 @@ set corner_views {
   fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
 lassign [dict get $corner_views $corner] cell_corner sram_corner capacitance_scale
-read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform_lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $pdk_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
@@ -56,25 +56,7 @@ read_db $build_dir/final.odb
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $work_dir/$corner.nominal.spef
-
-set nominal [open $work_dir/$corner.nominal.spef r]
-set scaled [open $views_dir/${design}_$corner.spef w]
-fconfigure $nominal -translation binary
-fconfigure $scaled -translation binary
-set unit_found 0
-while {!$unit_found && [gets $nominal line] >= 0} {
-  if {[regexp {^\*C_UNIT 1 PF} $line]} {
-    set line "*C_UNIT $capacitance_scale PF"
-    set unit_found 1
-  }
-  puts $scaled $line
-}
-chan copy $nominal $scaled
-close $nominal
-close $scaled
-if {!$unit_found} {
-  error "no *C_UNIT 1 PF line in $work_dir/$corner.nominal.spef"
-}
+scale_spef $work_dir/$corner.nominal.spef $views_dir/${design}_$corner.spef $capacitance_scale
 file delete $work_dir/$corner.nominal.spef
 read_spef $views_dir/${design}_$corner.spef
 
