@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/scan.mk
 include constraints/check.mk
 
-.PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views \
+.PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views check-repeaters \
         ci-signoff ci-routed early signoff picture cell-growth clean FORCE
 
 all: test
@@ -51,6 +51,9 @@ check-distance: $(FLOW_PLACED_DEF)
 
 check-distance-routed: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/check_distance.py $(FLOW_DIR)/final.def
+
+check-repeaters: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_repeaters.py $(FLOW_DIR)/final.def
 
 # HAND-OFF VIEWS
 
@@ -97,7 +100,7 @@ early: $(FLOW_PLACED_DEF)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/stowage_eq
-OWN_CHECKS := xcheck check-floorplan check-distance-routed check-scan equiv-routed \
+OWN_CHECKS := xcheck check-floorplan check-distance-routed check-repeaters check-scan equiv-routed \
               check-power-sources check-views check-current-density
 
 signoff: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds

@@ -62,7 +62,7 @@ proc place_spare_groups {} {
       for {set index 0} {$index < $count} {incr index} {
         set inst [odb::dbInst_create $block $master ${name}_${master_name}_$index]
         foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
             continue
           }
           switch [$mterm getName] {
