@@ -17,7 +17,7 @@ report_clock_latency -digits 3
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean register arrival once the tree exists.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

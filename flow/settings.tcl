@@ -114,8 +114,18 @@ proc read_libraries {} {
 proc load_stage {stage} {
   read_libraries
   read_db $::build_dir/$stage.odb
-  read_sdc $::sdc_file
+  read_constraints
   set_thread_count $::thread_count
+}
+
+# The library allows 2.5 ns of slew, and a weak gate on a long wire then
+# meets timing on nominal wires but not with the slow corner's 12% more
+# capacitance (1.5 ns edges into an SRAM enable lost 0.37 ns so). Repair
+# in the flow keeps every edge under layout_max_slew.
+set layout_max_slew 1.0
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  set_max_transition $::layout_max_slew [current_design]
 }
 
 # A netlist may not give a net and an instance the same name.

@@ -23,7 +23,7 @@ proc load_corners {stage} {
     read_liberty -corner fast $lib
   }
   read_db $::build_dir/$stage.odb
-  read_sdc $::sdc_file
+  read_constraints
   set_thread_count $::thread_count
 }
 
