@@ -4,9 +4,9 @@ Stowage-EQ interface
 Stowage-EQ equalizes two diversity branches and hands the output over to the
 standby branch when the front end reports the active branch lost. This note
 gives what is seen at the ports and registers, with every rule that a
-testbench or reference model needs. The design parameter is ``TAPS`` (24),
-from which ``LANES = ceil(TAPS/6)`` (4) and the decision delay
-``D = floor(TAPS/4)`` (6) follow.
+testbench or reference model needs. The design parameter is ``TAPS`` (12),
+from which ``LANES = ceil(TAPS/6)`` (2) and the decision delay
+``D = floor(TAPS/4)`` (3) follow.
 
 Notation
 --------
@@ -70,8 +70,8 @@ port                    dir    width   clock  function
 ``irq``                 out    1       aclk   level, from an ``aclk`` register
 ``scan_en``             in     1              scan shift enable
 ``scan_mode``           in     1              scan test mode, holds resets released
-``scan_in``             in     30             chain inputs (0 to 28 on ``clk``, 29 on ``aclk``)
-``scan_out``            out    30             chain outputs, tied low before stitching
+``scan_in``             in     22             chain inputs (0 to 20 on ``clk``, 21 on ``aclk``)
+``scan_out``            out    22             chain outputs, tied low before stitching
 ======================  =====  ======  =====  ==========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0.
@@ -154,7 +154,9 @@ Pilots
 on. For pilot ``p``, bit ``2p`` gives the real part and bit ``2p+1`` the
 imaginary part: 0 is ``+PILOT_AMP``, 1 is ``-PILOT_AMP``. The pilot amplitude
 is the transmitter's, in the slicer's units. For equal mean power it is 1024
-at every order of the table, within 17%.
+at every order of the table, within 17%. It must not exceed 2047, the
+slicer's largest level, because the tracking equalizers carry the pilot
+decision in 12 bits and a larger value wraps there.
 
 LMS
 ---
@@ -179,13 +181,12 @@ Gaps that lengthen two consecutive pair spacings by three cycles or more
 together make it two, and a long pause makes it one.
 
 A handover copy into a branch behaves exactly as an LMS update whose result
-is the RLS weight vector (below). When an LMS write and a copy write meet on
-one weight in one cycle, the copy wins. This cannot happen in operation,
-because the target's LMS is held during training and the copy.
+is the RLS weight vector (below).
 
-``ORDER``, ``MU_SHIFT`` and ``PILOT_AMP`` for symbol ``n`` are the values
-held after edge ``V_n``. A register write takes effect at an edge ``X``
-(see Configuration) and is seen by symbol ``n`` if ``X <= V_n``.
+``ORDER``, ``MU_SHIFT``, ``PILOT_AMP`` and the ``PILOT`` words for symbol
+``n`` are the values held after edge ``V_n``. A register write takes effect
+at an edge ``X`` (see AXI transfers) and is seen by symbol ``n`` if
+``X <= V_n``.
 
 Roles and handover
 ------------------
@@ -213,7 +214,7 @@ the other:
 =====================  =========================  ===========================================
 state                  strobe for                 outcome
 =====================  =========================  ===========================================
-not acquired           either                     ignored apart from ``CNT_LOSS``
+not acquired           either                     counted only (``CNT_LOSS``, ``LOSS``)
 IDLE                   ``S``                      ``S`` LOST, loss training of ``O`` starts
 IDLE                   ``O``                      ``O`` LOST
 CAPTURE or TRAIN (T)   ``T``                      training aborted, ``T`` LOST, state IDLE
@@ -224,12 +225,13 @@ HANDOVER or FADE       either                     held, one per branch, applied 
 
 A strobe for a branch already LOST changes no role, except that a strobe
 for the source during a ``TRAIN`` of the other branch always makes it a loss
-training. Held strobes act in arrival order at the first edge after the
-fade ends (at ``V_m`` without a fade), which is then the start edge of any
-training they start. A held strobe for the old source changes nothing,
-because it is LOST already. Both branches can be LOST with
-the engine IDLE; the next strobe for the source then trains the other
-branch, and the ``TRAIN`` command trains either one.
+training. Held strobes act at the first edge after the fade ends (at ``V_m``
+without a fade), which is then the start edge of any training they start.
+They act as IDLE strobes, the one for the other branch first and then the
+one for the source, whatever their arrival order. After a fade the old
+source is LOST already, so a held strobe for it changes nothing. Both
+branches can be LOST with the engine IDLE. The next strobe for the source
+then trains the other branch, and the ``TRAIN`` command trains either one.
 
 A change of role or state caused at edge ``X`` (a strobe's pin edge, or a
 ``TRAIN`` command's effect edge) is seen by symbol ``n`` if ``X < V_n``. A symbol
@@ -247,15 +249,13 @@ A training ends with the copy into the target's weight file. Then:
   becomes ACTIVE and the source, ``ACQUIRED`` is set, no crossfade.
 - ``TRAIN`` of the other branch while acquired: the target becomes STANDBY.
 
-``TRAIN`` is rejected (``IRQ_STATUS.REJECT``) unless the engine is IDLE.
-
 Capture
 -------
 
 A training captures ``BLOCKS`` pilot blocks of the target branch. Block
 ``b`` holds the samples ``s_j`` of its marker's block, ``s_0`` the marker
 sample, for ``j`` from ``-H`` to ``2*(63 + D) + 1`` with
-``H = TAPS - 2 - 2*D`` (10), which is ``2*64 + TAPS - 2`` samples (150).
+``H = TAPS - 2 - 2*D`` (4), which is ``2*64 + TAPS - 2`` samples (138).
 
 Block ``b`` goes into buffer ``b mod 2``. Capture arms it at edge ``A_b``:
 the training's start edge for ``b = 0`` and ``max(C_{b-1}, F_{b-2})`` after
@@ -265,7 +265,8 @@ at least ``H`` target samples arrived after ``A_b`` and before the marker.
 A marker after ``C_{b-1}`` and not after ``A_b``, while blocks remain, is an overrun
 (``CNT_OVERRUN``). A marker with a buffer armed but too little history is
 passed over without count. Markers inside a block being captured are
-ignored by capture. The pilot period must be at least 70 symbols.
+ignored by capture. The pilot period must be at least ``64 + D`` symbols
+(67).
 
 The block's capture edge ``C_b`` is the pin edge of its last sample.
 
@@ -275,7 +276,8 @@ RLS engine
 Training runs exponentially weighted RLS with ``m = LAMBDA_M`` (4 to 12,
 smaller values act as 4, larger as 12), ``lambda = 1 - 2**-m``, and
 ``P = 2**-DELTA_EXP * I`` at the start. ``m``, ``DELTA_EXP``, ``BLOCKS``,
-``PILOT_AMP`` and the pilot words are taken at the training's start edge.
+``PILOT_AMP`` and the ``PILOT`` words of a training are the values held after
+its start edge, and a later write is used from the next training on.
 
 For pilot ``p`` of a block, the regressor is ``u_j = s_{2(p+D)+1-j}``
 (``j`` = 0 to ``TAPS-1``) and the desired value ``d_p`` is pilot ``p``.
@@ -336,12 +338,12 @@ last block ``wr`` is copied into the target's weight file.
 Engine timing
 -------------
 
-A pass reads ``ceil(TAPS**2/3)`` matrix entries a cycle for three lanes
-(192 cycles), and 26 cycles without a matrix read separate passes, so an
-update interval is 218 cycles. Block ``b``'s read-only pass starts at
+A pass reads three matrix entries a cycle and takes ``ceil(TAPS**2/3)``
+cycles (48), and 26 cycles without a matrix read separate passes, so an
+update interval is 74 cycles. Block ``b``'s read-only pass starts at
 ``S_b = max(C_b + 4, F_{b-1})``, with ``F_{-1}`` the training's start edge.
-Its 64 updates follow at intervals of 218 cycles, and the engine and the
-block's buffer are free again at ``F_b = S_b + 65*218``. The last block ends
+Its 64 updates follow at intervals of 74 cycles, and the engine and the
+block's buffer are free again at ``F_b = S_b + 65*74``. The last block ends
 the training at ``T_end = F_last``.
 
 The handover is aligned to symbol ``h``, the first symbol with
@@ -350,7 +352,7 @@ is the first to use the copied weights, the first with ``V_m - V_h >= 15``.
 The target's LMS is enabled from symbol ``m`` on.
 
 ``MEAS_INTERVAL`` holds the longest number of cycles between the first
-matrix reads of consecutive passes of one block (218). ``MEAS_TURNAROUND``
+matrix reads of consecutive passes of one block (74). ``MEAS_TURNAROUND``
 holds the longest number of cycles without a matrix read between two passes
 of one block (26). Waits between blocks count only in ``MEAS_WAIT``, which
 adds ``S_b - F_{b-1}`` for every block, and read-only passes only in
@@ -359,8 +361,9 @@ adds ``S_b - F_{b-1}`` for every block, and read-only passes only in
 Crossfade
 ---------
 
-``N = 16 << FADE_LOG`` (``FADE_LOG`` 0 to 4, larger values act as 4), taken
-at ``V_h``. For symbols ``m + k - 1`` with ``k`` from 1 to ``N``, each part is::
+``N = 16 << FADE_LOG`` (``FADE_LOG`` 0 to 4, larger values act as 4), with
+the value held after edge ``V_h``. For symbols ``m + k - 1`` with ``k`` from
+1 to ``N``, each part is::
 
     out = sat(y_old + rnd((y_new - y_old) * k, 4 + FADE_LOG), 12)
 
@@ -388,11 +391,11 @@ the bytes written.
 =======  ===============  ====  ==========  ==============================================
 offset   name             type  reset       fields
 =======  ===============  ====  ==========  ==============================================
-0x000    CAPS             RO    0x6418      [7:0] TAPS, [11:8] LANES, [15:12] D
+0x000    CAPS             RO    0x320C      [7:0] TAPS, [11:8] LANES, [15:12] D
 0x004    EQ_CFG           RW    0x00000A08  [3:0] ORDER, [12:8] MU_SHIFT
 0x008    RLS_CFG          RW    0x00010A06  [3:0] LAMBDA_M, [12:8] DELTA_EXP,
                                             [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
-0x00C    PILOT_AMP        RW    0x400       [10:0]
+0x00C    PILOT_AMP        RW    0x400       [11:0], at most 2047 in use (Pilots)
 0x010    PILOT0           RW    0           pilots 0 to 15
 0x014    PILOT1           RW    0           pilots 16 to 31
 0x018    PILOT2           RW    0           pilots 32 to 47
@@ -414,7 +417,7 @@ offset   name             type  reset       fields
 0x04C    MEAS_ROPASS      RO    0           read-only passes
 =======  ===============  ====  ==========  ==============================================
 
-CAPS reads ``TAPS | LANES << 8 | D << 12`` (0x6418 at 24 taps). Roles are
+CAPS reads ``TAPS | LANES << 8 | D << 12`` (0x320C at 12 taps). Roles are
 coded ACTIVE 0, STANDBY 1, TRAINING 2, LOST 3. STATE is IDLE 0, CAPTURE 1
 (no block captured yet), TRAIN 2, HANDOVER 3, FADE 4. Counters are 16 bits
 wide, saturate at 0xFFFF, and are cleared by ``CLEAR_COUNT``; measurements
@@ -422,14 +425,13 @@ are 16 bits, saturating, cleared by ``CLEAR_MEAS``. A ``TRAIN`` write
 starts a training of branch ``TRAIN_BRANCH`` at its effect edge. A
 ``CMD`` write with both a clear and ``TRAIN`` does both.
 
-STATUS.TARGET holds the last training's target (0 after reset). IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted in
-``CNT_LOSS``, REJECT at a rejected ``TRAIN``, OVERRUN and SLIP with their
-counters. A set in the same cycle as a write-one-to-clear of that bit wins.
-``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one ``aclk`` register, and
-is low while the AXI reset acts.
-
-When a counter increments in the cycle of a clear, the clear wins and the
-count is lost.
+STATUS.TARGET holds the last training's target (0 after reset).
+IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted
+in ``CNT_LOSS``, REJECT at a rejected ``TRAIN``, OVERRUN and SLIP with their
+counters. A counter or an IRQ_STATUS bit changes at the edge after its event
+(the pin edge of a strobe or marker, ``V_h`` for the copy, the effect edge
+of a rejected ``TRAIN``). ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` through
+one ``aclk`` register, and is low while the AXI reset acts.
 
 AXI transfers
 -------------
@@ -437,15 +439,13 @@ AXI transfers
 The slave holds one transfer at a time. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are high while it is idle and out of reset. After the B or R
 handshake at edge ``Z`` they are high again from that edge, so the next beat
-can be taken at the following ``aclk`` edge. It takes the
-address and data beats of a write in either order, or together, then lowers
-both readies until ``axi_bvalid`` has been taken. A read is taken likewise
-and answered on the R channel. When a write completes its second beat at the
-same ``aclk`` edge as a read address is taken, the write is performed first
-and the read follows, seeing the written value. Each beat is taken exactly
-once, also with the masters' READY held high. A read returns the register
-state after edge ``X - 1`` (``X = A + 1``), with earlier writes applied. An
-address inside the map that is not word-aligned gets SLVERR.
+can be taken at the following ``aclk`` edge. It takes the address and data
+beats of a write in either order, or together, then lowers all three
+readies until ``axi_bvalid`` has been taken. A read is taken likewise and
+answered on the R channel. Each beat is taken exactly once, also with the
+masters' READY held high. A read returns the register state after edge
+``X - 1`` (``X = A + 1``), with earlier writes applied. An address inside
+the map that is not word-aligned gets SLVERR.
 
 A write or read request reaches ``u_csr`` one ``clk`` edge after the
 ``aclk`` edge ``A`` at which the slave took its last beat: the register
@@ -453,6 +453,67 @@ write's effect edge is ``X = A + 1`` (in ``clk`` edges). The response is
 registered at the next ``aclk`` edge, so ``axi_bvalid`` or ``axi_rvalid`` is
 high from edge ``A + 2`` and the response handshake comes at edge ``A + 4``
 at the earliest.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, weight or resource, the
+outcome is as below. ``A`` is the ``aclk`` edge at which the slave takes the
+last beat of a request, and ``X = A + 1`` the ``clk`` edge at which the
+request takes effect.
+
+==========================================  ==========================================================
+requests                                    outcome
+==========================================  ==========================================================
+AXI write completed and read address        The write takes effect at ``A + 1`` and the read at
+taken at the same edge ``A``                ``A + 3``, so the read returns the written value.
+                                            ``axi_bvalid`` is high from ``A + 2`` and ``axi_rvalid``
+                                            from ``A + 4``.
+read address taken at the same edge as      The read goes first. The other beat of the write is
+only one beat of a write                    taken after the R handshake.
+read address while one beat of a write is   Not taken: ``axi_arready`` stays low until the B
+held                                        handshake.
+AXI read with effect edge ``X`` and a       The read returns the value before the change.
+change of that register at ``X``
+``CLEAR_COUNT`` at ``X`` and an event at    The clear wins and the count is lost.
+``X - 1``, which would count at ``X``
+write-one-to-clear of an IRQ_STATUS bit at  The set wins and the bit stays 1.
+``X`` and an event at ``X - 1`` that sets
+it
+``CLEAR_MEAS`` at ``X``                     The measurements are cleared at ``X + 1``, and a change
+                                            due at that edge is lost. With ``TRAIN`` in the same
+                                            write, ``MEAS_WAIT`` therefore misses the first cycle of
+                                            the new training.
+register write during a training            The training keeps the values held after its start
+                                            edge (RLS engine) and after ``V_h`` (Crossfade).
+                                            Symbols use the new ``ORDER``, ``MU_SHIFT``,
+                                            ``PILOT_AMP`` and ``PILOT`` from the first
+                                            ``V_n >= X``.
+``TRAIN`` while the state is not IDLE,      Rejected. IRQ_STATUS.REJECT is set and nothing else
+the last edge of a fade included            changes.
+``TRAIN`` and a strobe at the same edge     The strobe acts first. ``TRAIN`` is rejected if the state
+                                            was not IDLE or the strobe starts a loss training, and
+                                            otherwise acts on the roles that the strobe left, so it
+                                            can train a branch that the strobe has just made LOST.
+strobe or ``TRAIN`` at ``T_end`` or at      The change of state at that edge acts first. At
+``V_m``                                     ``T_end`` the strobe is held and ``TRAIN`` is rejected.
+                                            At ``V_m`` with a fade the same holds, and without one
+                                            both act on the new roles in IDLE, after any held
+                                            strobes.
+strobe during a training or retrain         As in the strobe table (Roles and handover).
+two or more strobes held over a handover    One per branch is kept. They act together at the first
+or fade                                     IDLE edge, the other branch's first.
+copy write and LMS write on one weight in   The copy wins. This cannot happen in operation, because
+one cycle                                   the target's LMS is held during training and the copy.
+copy of the RLS weights and a new training  They cannot meet, because from ``T_end`` to the end of
+                                            the handover ``TRAIN`` is rejected and strobes are held.
+filter read and LMS write of one weight     By the visibility rule (Weight update timing).
+register write at ``X`` and the symbol      The symbol uses the new value.
+with ``V_n = X``
+role change caused at ``X`` and the symbol  The symbol sees the old role, and the next symbol the
+with ``V_n = X``                            new one.
+request and a reset of either domain        As in Resets.
+==========================================  ==========================================================
 
 Resets
 ------

@@ -13,11 +13,13 @@ at 150 MHz and an AXI4-Lite configuration slave on ``aclk`` at 75 MHz.
 The behaviour at the ports and registers, with its exact arithmetic and cycle
 rules, is given in "Stowage-EQ interface". This note gives the architecture
 behind it, the budgets and how we derived them, and the physical plan.
-Findings DR-1 to DR-20 are those of "Stowage-EQ design review".
+Findings DR-1 to DR-21 are those of "Stowage-EQ design review".
 
-The design parameter is ``TAPS`` (24 planned, 12 to 26 accepted), from which
-``LANES = ceil(TAPS/6)`` (4) and the decision delay ``D = floor(TAPS/4)`` (6)
-follow. We fix ``TAPS`` from the cell count of the first full synthesis.
+The design parameter is ``TAPS``, from which ``LANES = ceil(TAPS/6)`` and the
+decision delay ``D = floor(TAPS/4)`` follow. The requirements plan 24 taps and
+accept 12 to 26 after trial synthesis. The block is built at ``TAPS = 12``,
+with ``LANES = 2`` and ``D = 3`` (see Units for the choice). Where the
+requirements state a figure at 24 taps, we derive it at 24 taps as well.
 
 Data flow
 ---------
@@ -48,30 +50,42 @@ SRAMs, clock gates and synchronizers sit behind wrappers (``sram_256x48``,
 module per file.
 
 ==================  ================================  ================================================  ==============
-instance            module                            contents                                          cells (est.)
+instance            module                            contents                                          flops
 ==================  ================================  ================================================  ==============
-``u_eq0``,          ``eq_channel``                    ``eq_delay_line``, ``eq_fir`` (LANES MAC lanes),  24,000 each
+``u_eq0``,          ``eq_channel``                    ``eq_delay_line``, ``eq_fir`` (LANES MAC lanes),  1,740 each
 ``u_eq1``                                             ``eq_weight_file``, ``eq_lms`` (LANES lanes),
                                                       ``eq_slicer``
-``u_rls``           ``rls_engine``                    three ``rls_lane``, ``rls_vector_file``,          60,000
+``u_rls``           ``rls_engine``                    three ``rls_lane``, ``rls_vector_file``,          9,794
                                                       ``rls_recip``, weight unit, sequencer,
                                                       six ``pmatrix_bank``
-``u_capture``       ``pilot_capture``                 two ``sram_256x32`` buffers and their control     1,000
-``u_fade``          ``crossfade``                     roles, handover control, output mixer             1,500
-``u_axi``,          ``axi_lite_slave`` (``aclk``),    handshake, registers, counters, interrupt         2,500
+``u_capture``       ``pilot_capture``                 two ``sram_256x32`` buffers and their control     95
+``u_fade``          ``crossfade``                     roles, handover control, output mixer             237
+``u_axi``,          ``axi_lite_slave`` (``aclk``),    handshake, registers, counters, interrupt         160, 274
 ``u_csr``           ``csr_block`` (``clk``)
 ==================  ================================  ================================================  ==============
 
-The estimates add up to about 113,000 cells, against the 105,000 of the
-requirements. The excess comes from the multipliers, because the IHP library
-has no adder cells and a 24 by 24 array multiplier costs about 2,200 cells
-(DR-11). To keep the count down we synthesize ``rls_lane`` and the ``eq_fir``
-lanes alone first, form the wide complex products of the RLS lanes with three
-real multiplications, use Booth recoding where synthesis shows a gain, and
-let the reciprocal and the weight unit share one multiplier. If no ``TAPS``
-in range comes near 105,000 cells, the planned size is corrected and no
-function is cut. The pin registers, pairing logic and reset synchronizers
-of the top are small and lie within the rounding of the table.
+The flop counts are those of the synthesized netlist of run 13 at 12 taps.
+The pin registers, pairing logic, pilot counter and reset synchronizers of
+the top hold the other 57 of its 14,097 flops.
+
+The requirements plan about 105,000 cells at 24 taps. The first synthesis
+(run 1) counted 207,935 cells at 24 taps, 182,326 at 16 and 162,067 at 12.
+The IHP library has no adder cells, so each lane multiplier of the RLS
+engine costs 2,000 to 3,000 cells (DR-11). The three matrix lanes and the
+reciprocal do not depend on ``TAPS`` and hold about 75,000 cells even at
+12 taps, so no length in the accepted range comes near 105,000 cells. By the
+requirements' own rule we took the accepted length nearest the planned size,
+``TAPS = 12`` (DR-21), and no function was cut. The planned size is
+corrected to the count at 12 taps (run 13):
+
+=========================  ===============
+item                       run 13
+=========================  ===============
+cells                      162,564
+registers                  14,097
+standard-cell area         2,100,970 um2
+SRAM macro area            524,076 um2
+=========================  ===============
 
 Equalizer
 ---------
@@ -163,26 +177,29 @@ Accumulator width
 
 A complex term ``conj(v)*x`` is the sum of two products of a 14-bit weight
 and a 10-bit sample. Each product reaches ``2^22`` in magnitude, so their sum
-reaches ``2^23`` and a term needs 25 bits. Adding ``TAPS`` terms grows the word by ``ceil(log2 TAPS)``
-bits, 5 at 24 taps, which gives 30 bits for the lane sum. A lane adds only
-six terms and its accumulator needs 28 bits. This is the worst-case form of
+reaches ``2^23`` and a term needs 25 bits. Adding ``TAPS`` terms grows the
+word by ``ceil(log2 TAPS)`` bits, 4 at 12 taps and 5 at 24, which gives
+29 bits for the sum of the lanes (30 at 24 taps). A lane adds only six terms
+and its accumulator needs 28 bits. This is the worst-case form of
 the word-length growth of an accumulated partial sum in "Tap
 Delay-and-Accumulate Cost Aware Coefficient Synthesis Algorithm for the
 Design of Area-Power Efficient FIR Filters", Section II. We do not use the
 statistical narrowing discussed there, because the weights adapt and nothing
 bounds their distribution. The RTL sizes the sum by the padded tap count
-``6*LANES``, which gives the same width at 24 taps and never less elsewhere.
+``6*LANES``, which gives the same width at 12 and 24 taps and never less
+elsewhere.
 The output keeps the bits from 11 up and saturates them to 12 bits.
 
 Weight file
 ~~~~~~~~~~~
 
-The weight file holds ``TAPS`` weights of 24+24 bits in flops. It has eight
-read ports (four filter lanes and four LMS lanes), and each port selects
-only within its own lane's six taps, so every weight drives exactly two read
-multiplexers. It is written by the LMS lanes and by the handover copy, and a
-copy write wins when both meet on one weight. Each weight has its own clock
-gate, since it changes at most once a symbol.
+The weight file holds ``TAPS`` weights of 24+24 bits in flops. It has a
+read port for each filter lane and each LMS lane, four at 12 taps and the
+eight of the requirements at 24. Each port selects only within its own
+lane's six taps, so every weight drives exactly two read multiplexers. It
+is written by the LMS lanes and by the handover copy, and a copy write wins
+when both meet on one weight. Each weight has its own clock gate, since it
+changes at most once a symbol.
 
 Slicer and LMS
 ~~~~~~~~~~~~~~
@@ -216,11 +233,11 @@ one row (DR-6). In each cycle each lane:
   the next update, whose input vector is already captured
 - tracks the largest part of ``P'`` for the next block exponent
 
-A pass is ``ceil(TAPS^2/3)`` cycles at every size: 192 at 24 taps, 48 at 12
-and 226 at 26. Each bank holds that many entries of its lane and parity, 192
-of its 256 words at 24 taps. When ``TAPS`` is not a multiple of three, a
-cycle can straddle two rows and the last cycle holds fewer than three
-entries. The first pass of a training reads the scaled identity as a
+A pass is ``ceil(TAPS^2/3)`` cycles at every size: 48 at 12 taps, 192 at 24
+and 226 at 26. Each bank holds that many entries of its lane and parity, 48
+of its 256 words at 12 taps and 192 at 24. When ``TAPS`` is not a multiple
+of three, a cycle can straddle two rows and the last cycle holds fewer than
+three entries. The first pass of a training reads the scaled identity as a
 generated pattern instead of the banks.
 
 Turnaround and interval
@@ -241,25 +258,30 @@ bank address                                       2
 total                                              26
 =================================================  ======
 
-The update interval is then 192 + 26 = 218 cycles at 24 taps, 2 under the
-220 of the requirements. At 26 taps it is 226 + 26 = 252 cycles, within the
-limit of ``TAPS^2/3 + 28`` (253.3). A block takes one read-only pass and 64
-updates, ``65 * 218 = 14,170`` cycles (94.5 us), so a training of four
-blocks needs at least 56,680 cycles (378 us) of engine time.
+The update interval is then 48 + 26 = 74 cycles at 12 taps, within the
+limit of ``TAPS^2/3 + 28`` (76). The requirements state the interval at
+24 taps, 220 cycles or fewer, and there it is 192 + 26 = 218 cycles. At
+26 taps it is 226 + 26 = 252 cycles, within 253.3. The RLS engine's unit
+bench measures the interval and the turnaround at 12 taps and also at 24 and
+26 taps. A block takes one read-only pass and 64 updates,
+``65 * 74 = 4,810`` cycles (32.1 us) at 12 taps, so a training of four
+blocks needs at least 19,240 cycles (128.3 us) of engine time.
 
 The seed table gives about 8 correct bits of ``1/alpha`` and each Newton step
 doubles them, so two steps reach the 16-bit mantissa of the reciprocal.
 
 The weight unit updates ``w += k e*`` and forms the next a priori error
-``e' = d' - w^H u'`` during the pass. It needs ``2*TAPS`` cycles (48), well
-inside the pass, and shares its multiplier with the reciprocal.
+``e' = d' - w^H u'`` during the pass. It needs ``2*TAPS`` cycles (24 at
+12 taps), inside the pass at every size, and has its own four multipliers.
+Sharing one multiplier among the reciprocal, the gain and the weight unit
+would save about 5,000 cells and was not done (run 1).
 
 The vector file holds, in flops, the input window of ``TAPS+2`` samples (from
 which both ``u`` and ``u'`` are read), the gain ``k``, ``P u`` for this update
 and the next (``pi`` and ``pi'``) and the RLS weights, each of ``TAPS``
 entries. Each lane reads its own ``pi_j`` and ``u'_j``, and all three share
-``k_i``. Every entry has its own clock gate, and the engine's clock is gated
-off while it is idle.
+``k_i``. The whole engine, vector file included, runs on one gated clock,
+which is off while the engine is idle.
 
 Forgetting factor
 ~~~~~~~~~~~~~~~~~
@@ -292,12 +314,12 @@ training pairs pilot ``p`` with the window that ends at pair ``p + D``.
 
 The regressor of pilot ``p`` is ``u_j = s_{2(p+D)+1-j}`` for ``j`` from 0 to
 ``TAPS-1``, with ``s_0`` the marker sample. The oldest sample used is
-``s_{2D+2-TAPS} = s_{-H}`` with ``H = TAPS - 2 - 2D`` (10), and the newest is
-``s_{2(63+D)+1}`` (139). A block is therefore
-``H + 2(64 + D) = 2*64 + TAPS - 2`` samples: 150 at 24 taps and 152 at 26,
+``s_{2D+2-TAPS} = s_{-H}`` with ``H = TAPS - 2 - 2D`` (4 at 12 taps), and the
+newest is ``s_{2(63+D)+1}`` (133). A block is therefore
+``H + 2(64 + D) = 2*64 + TAPS - 2`` samples, 138 at 12 taps and 152 at 26,
 one sample (10+10 bits) a word of a 256-word buffer. The last sample is the
 second of pair ``63 + D``, so the pilot period must be at least ``64 + D``
-symbols (70).
+symbols (67).
 
 Capture arms a buffer, waits for a marker with at least ``H`` samples of
 history, and writes the block. The next block goes into the other buffer
@@ -363,17 +385,35 @@ which belongs to the digital front end. We size it so that cells and macros
 fill 61% of the L, and the notch has no rows, no power and a routing
 blockage on every layer.
 
-For the estimate we assume an average cell area of 17 um2, from about 14,000
-scan flops at 69 um2 and the rest near 10 um2 (estimate). Then:
+The floorplan script sizes the L from the areas in the netlist. For the
+netlist of run 13:
 
-- 113,000 cells of 17 um2 take 1.92 mm2, and 2.45 mm2 with the macros
-- at 61% the L must be 2.45 / 0.61 = 4.01 mm2
-- the L is ``0.84 W H`` with ``W = 1.5 H``, so ``H = sqrt(4.01 / 1.26) = 1.78`` mm
-  and ``W = 2.68`` mm
-- the notch lies at ``x >= 0.6 W`` (1.61 mm) and ``y >= 0.6 H`` (1.07 mm)
+- cells and macros take 2,100,970 + 524,076 = 2,625,046 um2
+- at 61% the L must be 2,625,046 / 0.61 = 4.303 mm2
+- the L is ``0.84 W H`` with ``W = 1.5 H``, so ``H = sqrt(4.303 / 1.26) = 1.848`` mm
+- ``H`` is rounded to whole rows (3.78 um) and ``W`` to whole sites (0.48 um),
+  and so is the notch at ``x >= 0.6 W`` and ``y >= 0.6 H``
 
-These are core dimensions. The final outline is set at first synthesis from
-the real count and frozen at RTL freeze.
+This gives the outline of run 13:
+
+=============================================  ==================================================
+item                                           run 13
+=============================================  ==================================================
+core bounding box                              2,772.48 x 1,848.42 um (5,776 sites, 489 rows)
+core notch corner, from the core's origin      1,663.68 um (3,466 sites), 1,107.54 um (293 rows)
+core notch corner, in die coordinates          x 1,673.76 um, y 1,118.88 um
+core L area                                    4,303,220 um2
+utilization of the L                           61.0%
+die margin on each side                        10.08 um (x), 11.34 um (y)
+die bounding box                               2,792.64 x 1,871.10 um
+die notch corner                               x 1,683.84 um, y 1,130.22 um
+=============================================  ==================================================
+
+The lower band is the part of the L below the notch, 1,107.54 um tall. The
+die is the L itself, so the notch edges are block edges. The outline is
+fixed at RTL freeze. After routing the block holds 180,159 instances, fill
+and decap left out and the eight SRAMs included, which fill 69.5% of the L
+(run 14).
 
 P column
 ~~~~~~~~
@@ -386,10 +426,16 @@ least 80 um between its banks for the bank registers, and pair backs are
 ``3 x (2 x 118.78 + 80) + 2 x 20 = 992.7`` um
 
 tall. With the 20 um macro halo at the south core edge and at the band's top,
-the lower band must be 1,032.7 um, which holds while ``H >= 1.72`` mm. At the
-estimated 1.78 mm the band is 1,070 um, 37 um to spare (DR-19). If the
-outline comes out lower, the top pair moves to the upper band, east of the
-capture buffers. ``scripts/check_floorplan.py`` checks the condition at
+the lower band must be 1,032.7 um, which holds while ``H >= 1.72`` mm
+(DR-19). If the outline comes out lower, the top pair moves to the upper
+band, east of the capture buffers.
+
+As placed, the upper bank of each pair and the next pair start on a row
+boundary, which makes the column 999.52 um (run 13). The bottom pair stands
+on the south core edge, so its halo lies outside the core, and the column
+with the halo at its top needs 1,019.52 um. The lower band is 1,107.54 um, so
+the column fits with 88 um to spare, and the band is 74.8 um above the
+1,032.7 um minimum. ``scripts/check_floorplan.py`` checks the condition at
 every placement.
 
 Macros and regions
@@ -408,11 +454,12 @@ to the symbol pins.
   sequencer east of the lanes, between the lanes and both equalizers.
 - ``u_eq0`` fills the east part of the upper band against the west-facing
   notch edge and its sample pins. ``u_eq1`` lies under the north-facing notch
-  edge and its pins. Each gets at least 0.55 mm2, which at 60% holds
-  0.33 mm2 of cells (estimate). The area is raised if first synthesis gives
-  an equalizer more.
-- Only each weight file and its lane registers are fenced, so that every
-  weight flop lies within 500 um of the lane registers it feeds (DR-10).
+  edge and its pins.
+- Each lane's weight registers, the lane registers that they feed and the
+  selects and adders between them are fenced in a square at the inner notch
+  corner, two squares side by side at 12 taps, so that every weight flop lies
+  within 500 um of the lane registers it feeds (DR-10). The rest of each
+  equalizer is not fenced.
 - ``u_fade`` and the symbol output registers lie on the south edge under
   ``u_eq1``.
 
@@ -470,17 +517,19 @@ request and response between ``u_axi`` and ``u_csr`` cross on timed paths of
 one ``clk`` period. A request taken at ``aclk`` edge ``A`` reaches ``u_csr`` at
 ``clk`` edge ``A+1``, and the response is taken at ``aclk`` edge ``A+2``.
 
-The ``clk`` tree has about 14,000 sinks (estimate) and respects the library's
-fanout of 8. Each weight, each vector-file entry and the whole RLS engine
-have a clock gate (``sg13g2_slgcp_1``).
+Each weight, each equalizer's delay line and the whole RLS engine have a
+clock gate (``sg13g2_slgcp_1``), 27 in all at 12 taps. The built ``clk``
+tree has 14,035 sinks (13,935 flops, 92 spare flops and eight SRAMs, run 14)
+and respects the library's fanout of 8.
 
 Both resets are asserted asynchronously at their pins and pass two-stage
 synchronizers in their own domains, so the internal resets are asserted and
 released at clock edges (DR-2). The core flops use the synchronized reset on
-their asynchronous reset pin. ``u_axi`` sees the core reset through its own
-``aclk`` synchronizer, closes its channels at an ``aclk`` edge and answers a
-beat taken before the reset with SLVERR. Flops whose outputs cross to the
-other clock are reset synchronously.
+their asynchronous reset pin. ``u_axi`` takes the synchronized core reset
+from the ``clk`` side on a path of one ``clk`` period, like the requests,
+closes its channels at an ``aclk`` edge and answers a beat taken before the
+reset with SLVERR. ``u_csr`` likewise takes the synchronized AXI reset.
+Flops whose outputs cross to the other clock are reset synchronously.
 
 Each reset must be held for at least 8 ``clk`` cycles, which is 4 ``aclk``
 cycles. A pin held low that long is sampled low at three or more ``aclk``
@@ -495,12 +544,20 @@ Test
 ----
 
 Scan replaces every flop and is stitched by location after the first global
-placement, into chains of at most 700 flops (DR-12). The plan estimated
-12,900 to 14,400 flops. The first synthesis gave 19,444, of which about 160
-are on ``aclk``. The ``clk`` flops need 28 chains of 700, and we provide 29
-(at most 665 flops each), with chain 29 for the ``aclk`` flops of ``u_axi``,
-so ``scan_in`` and ``scan_out`` are 30 bits wide. The scan ports are in the
-RTL from the start, with ``scan_out`` tied low until stitching.
+placement, into chains of at most 700 flops (DR-12). No chain mixes clocks.
+The netlist of run 13 has 14,097 flops. Traced from their clock pins, 162 are
+on ``aclk`` (the 160 of ``u_axi`` and the two of the AXI reset
+synchronizer), so 14,097 - 162 = 13,935 are on ``clk``.
+
+- ``13,935 / 700 = 19.9``, so 20 ``clk`` chains would do, but at 697 flops
+  each they leave 3 flops of margin.
+- We use 21 ``clk`` chains of 663 or 664 flops, and one chain of 162 for the
+  ``aclk`` flops.
+- ``scan_in`` and ``scan_out`` are therefore 22 bits wide (``SCAN_CHAINS``
+  in the top), with chains 0 to 20 on ``clk`` and chain 21 on ``aclk``.
+
+The scan ports are in the RTL from the start, with ``scan_out`` tied low
+until stitching.
 
 - ``scan_mode`` holds both internal resets released.
 - Every clock gate takes ``scan_en`` on its test enable.
