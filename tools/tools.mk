@@ -55,6 +55,19 @@ equiv: $(EQUIV_NETLIST)
 	{ cat tools/equiv.yaml; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status; }
 
+# MUTANT PROOFS
+
+# Sign-off mutants that no input can show are proved equal to the RTL here:
+# each mutant's netlist against the mutated and the original RTL.
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOFS ?=
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	python3 tools/mutants/prove.py --out $(MUTANT_PROOF_DIR) $(MUTANT_PROOFS)
+
 # FOUR-STATE RESET CHECK
 
 # The testbench fails on an X or Z at any output once both resets have acted;
