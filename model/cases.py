@@ -303,7 +303,7 @@ class Master:
 # BENCH
 
 class Bench:
-    def __init__(self, name, seed, paths, order=0, period=(100, 300), taps=24):
+    def __init__(self, name, seed, paths, order=0, period=(100, 300), taps=eqm.TAPS):
         self.name = name
         self.rng = random.Random(seed)
         self.pilot_words = [self.rng.getrandbits(32) for _ in range(4)]
@@ -945,6 +945,12 @@ def case_saturation(bench):
     bench.write(EQ_CFG, eq_cfg(8, 14))
     bench.source.gain = [1.0, 1.0]
     bench.source.order = 8
+    yield symbols(200)
+
+    # Gain on branch 0 pushes 2048-QAM points with a negative I into the cut
+    # corners, and the small step lets each corner decision reach the output.
+    bench.write(EQ_CFG, eq_cfg(8, 3))
+    bench.source.gain = [1.6, 1.0]
     yield symbols(200)
     yield from read_counters(bench)
     yield from drain(bench)

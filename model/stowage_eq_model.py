@@ -36,6 +36,7 @@ def rounded_weight(w):
 
 SEED = [(2**25 + 129 + 2 * k) // (258 + 4 * k) for k in range(64)]
 
+TAPS = 12
 TURNAROUND = 26
 FILTER_SEEN = 15  # update of n is seen by m when V_m - V_n >= 15
 
@@ -390,7 +391,7 @@ class Training:
 # MODEL
 
 class StowageEq:
-    def __init__(self, taps=24):
+    def __init__(self, taps=TAPS):
         self.taps = taps
         self.lanes = lanes_for(taps)
         self.delay = decision_delay(taps)

@@ -54,7 +54,8 @@ def test_pass_length():
     for taps in range(12, 27):
         assert eqm.pass_cycles(taps) == math.ceil(taps * taps / 3)
         assert eqm.update_interval(taps) <= taps * taps / 3 + 28
-    assert eqm.update_interval(24) == 218
+    assert [eqm.update_interval(t) for t in (12, 24, 26)] == [74, 218, 252]
+    assert eqm.StowageEq().taps == 12
 
 
 # HANDOVER COPY

@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 30;
+  localparam int CHAINS = 22;
   localparam real HALF_PERIOD = 20.0;        // both clocks at 40 ns in shift mode
 
   logic clk = 1'b0;

@@ -49,8 +49,8 @@ module stowage_eq_tb;
   logic irq;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [29:0] scan_in = '0;
-  logic [29:0] scan_out;
+  logic [21:0] scan_in = '0;
+  logic [21:0] scan_out;
 
   stowage_eq dut (
     .clk(clk),

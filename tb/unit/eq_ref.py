@@ -289,7 +289,7 @@ def write_hex(path, words, digits):
 
 def main():
     parser = argparse.ArgumentParser(description='Equalizer channel reference and unit test vectors.')
-    parser.add_argument('--taps', type=int, default=24)
+    parser.add_argument('--taps', type=int, default=12)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
     args = parser.parse_args()

@@ -3,7 +3,7 @@
 
 module eq_unit_tb;
 
-  parameter int TAPS = 24;
+  parameter int TAPS = 12;
 
   localparam int LANES       = (TAPS + 5) / 6;
   localparam int LATENCY_Y   = 11;            // V to y_valid

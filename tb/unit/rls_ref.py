@@ -246,7 +246,7 @@ def simulate(args):
 
 def main():
     ap = argparse.ArgumentParser()
-    ap.add_argument("--taps", type=int, default=24)
+    ap.add_argument("--taps", type=int, default=12)
     ap.add_argument("--blocks", type=int, default=3)
     ap.add_argument("--lambda-m", type=int, default=6)
     ap.add_argument("--delta-exp", type=int, default=10)

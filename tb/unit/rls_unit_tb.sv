@@ -2,20 +2,21 @@
 `timescale 1ns / 1ps
 
 module rls_unit_tb #(
-  parameter int    TAPS         = 24,
+  parameter int    TAPS         = 12,
   parameter int    LAMBDA_M     = 6,
   parameter int    DELTA_EXP    = 10,
   parameter int    BLOCKS       = 3,
   parameter int    SAMPLES      = 7000,
   parameter int    ABORT_AT     = 0,      // abort the first training here and start again
   parameter int    RESTART      = 0,
-  parameter string SAMPLES_FILE = "rls_samples_t24.hex",
-  parameter string EXPECT_FILE  = "rls_expect_t24.hex"
+  parameter int    INTERVAL     = 74,     // update interval of the specification at TAPS
+  parameter int    TURNAROUND   = 26,
+  parameter string SAMPLES_FILE = "rls_samples_t12.hex",
+  parameter string EXPECT_FILE  = "rls_expect_t12.hex"
 );
 
   localparam int LANES    = (TAPS + 5) / 6;
   localparam int NC       = (TAPS * TAPS + 2) / 3;
-  localparam int UPD      = NC + 26;
   localparam int FIRST    = 40;
   localparam int SPACING  = 3;
   localparam int FIRST_START = 60;
@@ -178,19 +179,23 @@ module rls_unit_tb #(
               failed++;
               $error("turnaround of %0d cycles exceeds 28", cyc - last_read - 1);
             end
-            assert (cyc - last_read - 1 == 26) else begin
+            assert (cyc - last_read - 1 == TURNAROUND) else begin
               failed++;
-              $error("turnaround of %0d cycles, not 26", cyc - last_read - 1);
+              $error("turnaround of %0d cycles, not %0d", cyc - last_read - 1, TURNAROUND);
             end
-            assert (cyc - last_first == UPD) else begin
+            assert (cyc - last_first == INTERVAL) else begin
               failed++;
-              $error("update interval of %0d cycles, not %0d", cyc - last_first, UPD);
+              $error("update interval of %0d cycles, not %0d", cyc - last_first, INTERVAL);
+            end
+            assert (3 * (cyc - last_first) - TAPS * TAPS <= 3 * 28) else begin
+              failed++;
+              $error("update interval of %0d cycles exceeds TAPS^2/3 + 28", cyc - last_first);
             end
             assert (kap0_cycle > last_read && kap0_cycle < cyc) else begin
               failed++;
               $error("first gain entry written at cycle %0d, pass starts at %0d", kap0_cycle, cyc);
             end
-            passed += 4;
+            passed += 5;
             gaps_checked++;
           end
           if (last_read >= 0) begin
@@ -210,6 +215,65 @@ module rls_unit_tb #(
       end
       if (train_done) begin
         done_cycle = cyc;
+      end
+    end
+  end
+
+  // MEASUREMENT COUNTER
+  // Every update starts an even number of cycles after the pass before it,
+  // so a fault in since_first can hide from MEAS_INTERVAL. The counter is
+  // therefore followed cycle by cycle.
+  logic [15:0] since_model = '0;
+  int          counter_errors = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_model <= '0;
+    end else if (u_rls.first_read) begin
+      since_model <= 16'd1;
+    end else if (since_model != 16'hFFFF) begin
+      since_model <= since_model + 16'd1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && u_rls.since_first !== since_model) begin
+      counter_errors++;
+      if (counter_errors <= 5) begin
+        $display("FAIL since_first %0d, %0d cycles since the last first read (cycle %0d)",
+                 u_rls.since_first, since_model, cyc);
+      end
+    end
+  end
+
+  // LARGEST |P'| FROM WRITTEN LANES
+  // A lane that writes nothing in a cycle must offer a magnitude of zero.
+  // With TAPS^2 a multiple of three the lanes write all together or not at all.
+  int         gclk_edges = 0;
+  int         gclk_checked = 0;
+  int         mag_errors = 0;
+  logic [2:0] write_before = '0;
+
+  always @(posedge u_rls.gclk) begin
+    write_before <= u_rls.bank_write;
+    gclk_edges   <= gclk_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && gclk_edges != gclk_checked) begin
+      gclk_checked = gclk_edges;
+      for (int l = 0; l < 3; l++) begin
+        if (!write_before[l] && u_rls.lane_mag_q[l] != 24'd0) begin
+          mag_errors++;
+          if (mag_errors <= 5) begin
+            $display("FAIL lane %0d magnitude %0d after a cycle without a write (cycle %0d)",
+                     l, u_rls.lane_mag_q[l], cyc);
+          end
+        end
+      end
+      if ((TAPS * TAPS) % 3 == 0 && write_before != 3'b000 && write_before != 3'b111) begin
+        mag_errors++;
+        $display("FAIL lanes write %b at %0d taps (cycle %0d)", write_before, TAPS, cyc);
       end
     end
   end
@@ -240,6 +304,8 @@ module rls_unit_tb #(
     logic [47:0] got;
     logic [15:0] e_want;
     int          tap;
+    int          interval_seen;
+    int          turnaround_seen;
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -273,9 +339,13 @@ module rls_unit_tb #(
     check(overruns == int'(expect_mem[3]), $sformatf("overruns %0d want %0d", overruns, expect_mem[3]));
     check(meas_wait == 16'(expect_mem[4]), $sformatf("MEAS_WAIT %0d want %0d", meas_wait, expect_mem[4]));
     check(meas_ropass == 16'(expect_mem[5]), "MEAS_ROPASS");
-    check(meas_interval == 16'(UPD), $sformatf("MEAS_INTERVAL %0d", meas_interval));
-    check(meas_turnaround == 16'd26, $sformatf("MEAS_TURNAROUND %0d", meas_turnaround));
+    check(meas_interval == 16'(INTERVAL), $sformatf("MEAS_INTERVAL %0d want %0d", meas_interval, INTERVAL));
+    check(meas_turnaround == 16'(TURNAROUND), $sformatf("MEAS_TURNAROUND %0d want %0d", meas_turnaround, TURNAROUND));
     check(gaps_checked == 64 * int'(expect_mem[5]), "passes timed");
+    check(counter_errors == 0, $sformatf("since_first wrong in %0d cycles", counter_errors));
+    check(mag_errors == 0, $sformatf("lane magnitudes wrong in %0d cycles", mag_errors));
+    interval_seen   = meas_interval;
+    turnaround_seen = meas_turnaround;
 
     clear_end <= 1'b1;
     @(negedge clk);
@@ -283,8 +353,9 @@ module rls_unit_tb #(
     @(negedge clk);
     check(meas_interval == 0 && meas_turnaround == 0 && meas_wait == 0 && meas_ropass == 0, "measurement clear");
 
-    $display("FIGURE rls_update_cycles %0d", UPD);
-    $display("FIGURE rls_turnaround_cycles %0d", 26);
+    $display("FIGURE taps %0d", TAPS);
+    $display("FIGURE rls_update_cycles %0d", interval_seen);
+    $display("FIGURE rls_turnaround_cycles %0d", turnaround_seen);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("RLS UNIT PASS");

@@ -18,14 +18,14 @@ rtl="rtl/eq_channel.sv rtl/eq_delay_line.sv rtl/eq_fir.sv rtl/eq_weight_file.sv 
 cell=tb/unit/cells/sg13g2_slgcp_1.v
 
 # COMMITTED VECTORS
-python3 tb/unit/eq_ref.py --taps 24 --out "$build/vectors24" > "$build/ref24.log" 2>&1 \
-  || fail "reference model at 24 taps"
-diff -r -q "$vectors" "$build/vectors24" > /dev/null \
+python3 tb/unit/eq_ref.py --taps 12 --out "$build/vectors12" > "$build/ref12.log" 2>&1 \
+  || fail "reference model at 12 taps"
+diff -r -q "$vectors" "$build/vectors12" > /dev/null \
   || fail "tb/unit/vectors differs from the reference model's output"
 
 # LINT
 # The cell model is a behavioural latch, so its own warnings are left out.
-for taps in 24 12 26; do
+for taps in 12 24 26; do
   verilator --lint-only -Wall -Wno-fatal -GTAPS=$taps --top-module eq_channel $rtl $cell \
     > "$build/lint$taps.log" 2>&1
   status=$?
@@ -36,9 +36,9 @@ for taps in 24 12 26; do
 done
 
 # SIMULATION
-for taps in 24 12 26; do
+for taps in 12 24 26; do
   case_vectors=$vectors
-  if [ "$taps" != 24 ]; then
+  if [ "$taps" != 12 ]; then
     case_vectors=$build/vectors$taps
     python3 tb/unit/eq_ref.py --taps $taps --out "$case_vectors" > "$build/ref$taps.log" 2>&1 \
       || { fail "reference model at $taps taps"; continue; }

@@ -9,14 +9,19 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # taps lambda_m delta_exp blocks pilot_period samples [abort_cycle restart_cycle];
 # the first case uses the committed files
 cases=(
+  "12 6 10 3 160 7000"
+  "12 6 10 2 160 8000 7000 7500"
+  "12 1 0 1 140 2000"
+  "12 15 31 4 400 7000"
+  "12 9 4 2 140 7000"
   "24 6 10 3 160 7000"
   "24 6 10 2 160 12000 20000 20500"
-  "24 1 0 1 140 2000"
-  "24 15 31 4 400 21000"
-  "24 9 4 2 140 7000"
-  "12 6 10 3 160 7000"
   "26 6 10 3 160 7000"
 )
+
+# update interval and turnaround of the specification, in cycles
+declare -A interval=([12]=74 [24]=218 [26]=252)
+turnaround=26
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -52,6 +57,11 @@ for spec in "${cases[@]}"; do
   if [ "$abort" -gt 0 ]; then
     start=$restart
   fi
+  if [ -z "${interval[$taps]:-}" ]; then
+    echo "no update interval given for $taps taps"
+    status=1
+    continue
+  fi
   name=t${taps}_m${lambda}_d${delta}_b${blocks}_p${period}_a${abort}
   work=$build/$name
   mkdir -p "$work"
@@ -63,19 +73,20 @@ for spec in "${cases[@]}"; do
   samples_file=$work/samples.hex
   expect_file=$work/expect.hex
   if [ "$spec" = "${cases[0]}" ] && [ $# -eq 0 ]; then
-    if ! cmp -s "$work/samples.hex" "$here/rls_samples_t24.hex" || ! cmp -s "$work/expect.hex" "$here/rls_expect_t24.hex"; then
+    if ! cmp -s "$work/samples.hex" "$here/rls_samples_t12.hex" || ! cmp -s "$work/expect.hex" "$here/rls_expect_t12.hex"; then
       echo "committed reference files differ from rls_ref.py output"
       status=1
       continue
     fi
-    samples_file=$here/rls_samples_t24.hex
-    expect_file=$here/rls_expect_t24.hex
+    samples_file=$here/rls_samples_t12.hex
+    expect_file=$here/rls_expect_t12.hex
   fi
 
   rm -rf "$work/obj"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
       --top-module rls_unit_tb -GTAPS="$taps" -GLAMBDA_M="$lambda" -GDELTA_EXP="$delta" \
       -GBLOCKS="$blocks" -GSAMPLES="$samples" -GABORT_AT="$abort" -GRESTART="$restart" \
+      -GINTERVAL="${interval[$taps]}" -GTURNAROUND="$turnaround" \
       -GSAMPLES_FILE="\"$samples_file\"" -GEXPECT_FILE="\"$expect_file\"" \
       --Mdir "$work/obj" -o rls_unit_tb \
       "$here/rls_unit_tb.sv" "${models[@]}" > "$work/build.log" 2>&1; then
@@ -88,7 +99,7 @@ for spec in "${cases[@]}"; do
   if ! "$work/obj/rls_unit_tb" > "$work/run.log" 2>&1; then
     status=1
   fi
-  grep -E "FAIL|passed|%Error" "$work/run.log" | head -20
+  grep -E "FAIL|FIGURE|passed|%Error" "$work/run.log" | head -20
   if ! grep -q "^RLS UNIT PASS" "$work/run.log"; then
     status=1
   fi
