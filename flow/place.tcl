@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 load_stage pdn
 set block [ord::get_db_block]

@@ -84,8 +84,9 @@ set clock_gate_pattern {sg13g2_*lgcp_*}      ;# nor one behind a clock gate
 set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
 set fence_density 0.55
 set spare_pattern {spare_*}                ;# spare cells, never removed
-set spare_pitch 200.0                      ;# grid of spare groups
-set spare_group {sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
+set spare_group {sg13g2_inv_2 4 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 2}
+set spare_cells_per_group 1500             ;# placed cells for each spare group
+set spare_tie_fanout 8                     ;# Liberty's fanout limit
 set place_density 0.68
 set tree_fanout 8                          ;# Liberty's fanout limit
 # Reset and scan_en tree buffers, sized for their load: a leaf drives eight
