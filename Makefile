@@ -18,6 +18,7 @@ FORCE:
 include tools/tools.mk
 include tools/flow.mk
 include tools/scan.mk
+include tools/eco.mk
 include constraints/check.mk
 
 .PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views check-repeaters \
