@@ -3,9 +3,12 @@ Stowage-EQ design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding comes with the case that fails, and
-the plan was fixed before the specification was written. Runs are those of
-the top-level testbench, model tests are in ``model/test_model.py``, and unit
-benches are in ``tb/unit/``.
+the plan was fixed before the specification was written. A later review of
+the first count and of the 24-tap layout added the third table. Runs are
+those of the top-level testbench, model tests are in ``model/test_model.py``,
+and unit benches are in ``tb/unit/``. Every bench run and model test named
+here runs at 12 taps and passes in run 15, and the numbered runs are those
+of the run table.
 
 First review
 ------------
@@ -14,8 +17,8 @@ First review
 id     severity  failing case                              fix                                       covered by
 =====  ========  ========================================  ========================================  ======================================
 DR-1   serious   one long ``smp_valid`` gap shortens the   the model takes the cycle of every        runs irregular and workload
-                 LMS update delay, and a model with a      ``smp_valid`` and applies the
-                 fixed delay in symbols diverges           ``V_m - V_n >= 15`` rule
+                 LMS update delay, and a model with a      ``smp_valid`` and applies the ``V_m -
+                 fixed delay in symbols diverges           V_n >= 15`` rule
 DR-2   serious   a reset edge between clock edges          both resets synchronized in assertion     runs reset_core and reset_axi,
                  half-clears a crossing request, or lets   and release, crossing flops reset         ``tb/unit/axi_csr_tb.sv``
                  the slave take a beat into a core in      synchronously, the slave closes its
@@ -26,11 +29,12 @@ DR-4   serious   after ``rst_n`` the first sample can be   every marker sets the
                  a second one, so no retrain can start     move is counted as a slip
 DR-5   serious   a saturated weight rounds to -8192 in 14  the rounded weight is saturated to 14     run saturation, model test
                  bits and the tap changes sign             bits
-DR-6   serious   rows dealt to lanes give                  lanes take entries ``3c+l``, so a pass    run workload
-                 ``ceil(TAPS/3)*TAPS`` cycles a pass, an   is ``ceil(TAPS^2/3)`` cycles              (``FIGURE rls_update_cycles``), model
-                 interval of 260 at 26 taps against 253.3                                            test at 12, 25 and 26 taps,
-                                                                                                     ``tb/unit/rls_unit_tb.sv`` (turnaround
-                                                                                                     assertion)
+DR-6   serious   rows dealt to lanes give                  lanes take entries ``3c+l``, so a pass    run workload (``FIGURE
+                 ``ceil(TAPS/3)*TAPS`` cycles a pass, an   is ``ceil(TAPS^2/3)`` cycles              rls_update_cycles`` 74 at 12 taps),
+                 interval of 260 at 26 taps against 253.3                                            model test at 12, 25 and 26 taps,
+                                                                                                     ``tb/unit/rls_unit_tb.sv`` at 12, 24
+                                                                                                     and 26 taps (interval 74, 218 and 252,
+                                                                                                     turnaround 26, asserted)
 DR-7   serious   the last update of a block waits for the  the last update writes P without          runs blocks_sparse and blocks_dense
                  next block, so interval and turnaround    ``pi'``, a read-only pass starts the
                  read far above their limits, and dense    next block, waits are counted apart, and
@@ -40,18 +44,18 @@ DR-8   serious   RREADY held high behind a pin register    AXI channel inputs go
                  sends every response twice                handshake logic
 DR-9   serious   ``irq`` launched on ``clk`` leaves 0.47   ``irq`` is driven by an ``aclk``          sign-off slack and sdc checks, func
                  ns of its 6.0 ns budget                   register                                  mode, 6.0 ns output budget on ``irq``
-                                                                                                     (runs 8, 11)
-DR-10  serious   a 650 um equalizer region sits near 75%   each equalizer gets 0.55 mm2 or more,     lane fences (run 5), ``make
-                 and collides with the capture buffers     only the weight file and lane registers   check-distance-routed`` on the routed
-                                                           are fenced, and the capture buffers       DEF, 427 um worst against 500 (run 10)
-                                                           stand above the P column
-DR-11  serious   with no adder cells the multipliers       estimate raised to 113,000, lanes         first synthesis, cell count by unit
-                 bring the count to 130,000 to 150,000     synthesized alone, products with three    and the ``TAPS`` decision (run 1),
-                 cells                                     multiplications, shared multipliers,      sign-off size check
-                                                           ``TAPS`` set from the count
-DR-12  serious   12,900 to 14,400 flops do not fit 16      chains of at most 700 flops, their count  30 chains of at most 667 (run 10),
+                                                                                                     (run 16)
+DR-10  serious   a 650 um equalizer region sits near 75%   each equalizer gets 0.55 mm2 or more,     two lane fences a branch (run 13),
+                 and collides with the capture buffers     only the weight file and lane registers   ``make check-distance-routed`` on the
+                                                           are fenced, and the capture buffers       routed DEF, 367 um worst against 500
+                                                           stand above the P column                  (run 16)
+DR-11  serious   with no adder cells the multipliers       lanes synthesized alone, products with    first synthesis, cell count by unit
+                 bring the count to 130,000 to 150,000     three multiplications where smaller,      (run 1), count at 12 taps (run 13),
+                 cells                                     ``TAPS`` set from the count               sign-off size check (run 16)
+DR-12  serious   12,900 to 14,400 flops do not fit 16      chains of at most 700 flops, their count  22 chains of at most 664 (run 14),
                  chains of 800                             set at first synthesis                    ``make check-scan``, shift simulation
-                                                                                                     of every chain (runs 6, 10)
+                                                                                                     of every chain on the routed netlist
+                                                                                                     (runs 14, 16)
 DR-13  serious   the filter used ``w x`` while LMS and     ``y = w^H x`` in RTL and model            run workload, model test
                  RLS assume ``w^H x``, and the LMS
                  diverges
@@ -66,16 +70,18 @@ DR-16  minor     four terms of the ``lambda^-1`` series    range of ``m`` stated
 DR-17  minor     a sample arriving during a symbol's       a symbol's reads and its LMS update use   runs irregular and workload,
                  reads shifts groups 3 to 5 by one sample  its own window                            ``tb/unit/eq_unit_tb.sv`` (LMS loop
                                                                                                      assertion)
-DR-18  minor     a pin register on ``scan_en`` would       clock, reset and test ports have no pin   ``scripts/check_floorplan.py --chains``
-                 toggle it during shift                    register and are in no chain              (no port register in a chain),
-                                                                                                     sign-off crossings (no chain ends on
-                                                                                                     a synchronizer), runs 10 and 11
+DR-18  minor     a pin register on ``scan_en`` would       clock, reset and test ports have no pin   ``scripts/check_floorplan.py
+                 toggle it during shift                    register and are in no chain              --chains`` (no port register in a
+                                                                                                     chain), sign-off crossings (no chain
+                                                                                                     ends on a synchronizer), runs 14 and
+                                                                                                     16
 DR-19  minor     the P column needs 993 um of the lower    minimum ``H`` stated, and the top pair    ``make check-floorplan`` on the placed
-                 band                                      moves up if the outline is smaller        design (runs 2, 10)
+                 band                                      moves up if the outline is smaller        design: a 999.52 um column in the
+                                                                                                     lower band of 1,107.54 um (run 13)
 DR-20  minor     the whole 3% drop was given to the        none. The block is one level and 3% is    sign-off ir at the assumed feed
                  block, though the drops of stacked        its own limit. The integration notes      points, ``make check-power-sources``,
-                 levels add                                give the assumed feed pattern and the     "Stowage-EQ integration notes",
-                                                           measured drop.                            Supply (run 11)
+                 levels add                                give the assumed feed pattern and the     "Stowage-EQ integration notes", Supply
+                                                           measured drop.                            (run 16)
 =====  ========  ========================================  ========================================  ======================================
 
 Second review
@@ -88,22 +94,58 @@ fixes are in "Stowage-EQ interface".
 no.    severity  failing case                              fix                                       covered by
 =====  ========  ========================================  ========================================  ======================================
 1      serious   RLS training paired each pilot with the   decision delay ``D = TAPS/4``, pilot      runs workload, blocks_sparse and
-                 window ending at its own pair, so a       ``p`` trained on the window ending at     blocks_dense, model test
+                 window ending at its own pair, so a       ``p`` trained on the window ending at     blocks_dense, model test (run 15)
                  filter centred ``TAPS/4`` symbols back    pair ``p + D``, capture range moved
                  could not be trained                      ``2D`` samples later
-2      serious   the tracking LMS sliced the QPSK pilots   pairs ``D`` to ``D+63`` use the pilot     run orders
+2      serious   the tracking LMS sliced the QPSK pilots   pairs ``D`` to ``D+63`` use the pilot     run orders (run 15)
                  at the data order and pulled the weights  decision from the ``PILOT`` words, with
                  off                                       ``PILOT_AMP`` in the slicer's units
-3      serious   after reset nothing trained the active    ``TRAIN`` command, ``STATUS.ACQUIRED``,   runs workload and reset_core
+3      serious   after reset nothing trained the active    ``TRAIN`` command, ``STATUS.ACQUIRED``,   runs workload and reset_core (run 15)
                  equalizer, so the first output came from  and ``sym_valid`` held low until the
                  zero weights                              first copy
-4      serious   a branch lost once had no way back, so a  after a fade the old branch is LOST with  runs strobes (two successive losses)
-                 second loss left no standby               its LMS held, and a later loss of the
+4      serious   a branch lost once had no way back, so a  after a fade the old branch is LOST with  run strobes, two successive losses
+                 second loss left no standby               its LMS held, and a later loss of the     (run 15)
                                                            source always trains it
 5      serious   an asynchronous core reset assertion      both resets synchronized in assertion     runs reset_core and reset_axi,
-                 could lose an AXI beat taken in the same  and release, so the slave closes its      ``tb/unit/axi_csr_tb.sv``
+                 could lose an AXI beat taken in the same  and release, so the slave closes its      ``tb/unit/axi_csr_tb.sv`` (run 15)
                  ``aclk`` cycle                            channels at an ``aclk`` edge and answers
                                                            a taken beat with SLVERR
 6      serious   the truncating LMS shift biased every     ``conj(e)*x`` is rounded half up before   model test of the mean weight error,
-                 weight by half a step an update           the add                                   run orders
+                 weight by half a step an update           the add                                   run orders (run 15)
 =====  ========  ========================================  ========================================  ======================================
+
+Review of the first count and the 24-tap layout
+-----------------------------------------------
+
+DR-21 concerns the plan. L-1 to L-8 concern the 24-tap layout of runs 10 to
+12, and each was fixed at its cause when the block was rebuilt at 12 taps.
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+DR-21  serious   the plan read as keeping 24 taps when no  ``TAPS`` is the accepted length whose     first count by ``TAPS`` (run 1), count
+                 length came near 105,000 cells, so the    count is nearest the planned size (12),   at 12 taps and sign-off size check
+                 block was built at 207,935 cells while    and the planned size is corrected to      (runs 13, 16), rebuilt layout at 12
+                 12 taps gave 162,067                      that count                                taps (runs 14, 16)
+L-1    serious   the flow's routed timing read 0.13 ns     the flow times with sign-off's            before and after on the 24-tap layout,
+                 worse than sign-off's, covered by a 0.2   standard-cell views and corner scaling,   endpoint by endpoint (run 14), flow
+                 ns repair margin                          edges kept under 1.0 ns, margin 0.3 ns    against sign-off on the final layout
+                                                           from the measured correlation             (run 16)
+L-2    minor     a buffer chain drove a constant reset     a tie cell for each load, unloaded        ``make check-repeaters``, failing on
+                 pin, and 33 repair buffers drove nothing  repeaters removed after each repair       the 24-tap layout and passing on the
+                                                                                                     12-tap one (runs 14, 16)
+L-3    minor     the layout grew the cell area by 22% of   cell growth by class, tree buffers sized  ``make cell-growth`` (run 14)
+                 synthesis, to 72% of the L                for their load
+L-4    minor     a mutant survivor had neither a test nor  a test for each survivor, or an           ``make mutant-proofs``, unit-bench
+                 an argument                               equivalence proof                         checks, sign-off mutants (run 15)
+L-5    minor     the layout picture did not show the       pictures by unit and of congestion        ``make picture`` (run 14)
+                 floorplan
+L-6    minor     the specification planned with estimates  as-built figures with their runs          "Stowage-EQ specification" (runs 13,
+                 after they were measured                                                            14)
+L-7    minor     ten chain regions borrowed an end flop    regions cut so that each holds a          scan stage log and shift simulation
+                 up to 775 um away                         free-running flop                         (runs 14, 16)
+L-8    minor     no spare cells for a metal-only ECO       spare groups by unit                      sign-off structure and equiv, ``make
+                                                                                                     equiv-routed``, functional ECO trial
+                                                                                                     (runs 16, 18)
+=====  ========  ========================================  ========================================  ======================================
+

@@ -411,8 +411,8 @@ die notch corner                               x 1,683.84 um, y 1,130.22 um
 
 The lower band is the part of the L below the notch, 1,107.54 um tall. The
 die is the L itself, so the notch edges are block edges. The outline is
-fixed at RTL freeze. After routing the block holds 180,159 instances, fill
-and decap left out and the eight SRAMs included, which fill 69.5% of the L
+fixed at RTL freeze. After routing the block holds 180,395 instances, fill
+and decap left out and the eight SRAMs included, which fill 69.7% of the L
 (run 14).
 
 P column
@@ -519,7 +519,7 @@ one ``clk`` period. A request taken at ``aclk`` edge ``A`` reaches ``u_csr`` at
 
 Each weight, each equalizer's delay line and the whole RLS engine have a
 clock gate (``sg13g2_slgcp_1``), 27 in all at 12 taps. The built ``clk``
-tree has 14,035 sinks (13,935 flops, 92 spare flops and eight SRAMs, run 14)
+tree has 14,169 sinks (13,935 flops, 226 spare flops and eight SRAMs, run 14)
 and respects the library's fanout of 8.
 
 Both resets are asserted asynchronously at their pins and pass two-stage

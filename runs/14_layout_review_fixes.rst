@@ -3,8 +3,8 @@ Run 14: findings on the 24-tap layout, fixed at 12 taps
 
 The review of the 24-tap layout (runs 10 to 12) raised eight findings. Each
 was fixed at its cause in the flow, and the flow was run again from the
-floorplan at 12 taps. The final layout of this run (``flow_b``) is the one
-that run 15 signs off. Figures are at the slow corner with sign-off's wire
+floorplan at 12 taps. The final layout of this run is the one that run 16
+signs off. Figures are at the slow corner with sign-off's wire
 scaling unless a line says otherwise.
 
 Correlation with sign-off
@@ -84,7 +84,7 @@ Synthesis tied the reset pins of the 222 flops without reset to one
 that net and 33 repair buffers that drove nothing. The place stage now
 takes the repeaters off every tie net and gives each load a tie cell of its
 own (``repair_tie_fanout``), and each stage removes repeaters and tie cells
-left without a load after its repairs (46 after the clock tree's repairs in
+left without a load after its repairs (34 after the clock tree's repairs in
 this run). ``make check-repeaters`` reads the routed DEF and fails on a
 repeater or tie cell without a load, or a repeater behind a tie cell:
 
@@ -94,7 +94,7 @@ repeater or tie cell without a load, or a repeater behind a tie cell:
     FAIL unloaded: 33 repeaters or tie cells drive nothing ['_201197_', ...]
     FAIL constants: 2 repeaters take a tie cell's output ['rebuffer230', 'rebuffer246']
     this run:
-    328244 instances, 1409 tie cells outside the spares, fanout of a tie cell 1 to 1
+    327954 instances, 1409 tie cells outside the spares, fanout of a tie cell 1 to 1
     PASS unloaded: every repeater and tie cell drives a load
     PASS constants: no repeater on a tie cell's output
 
@@ -145,24 +145,25 @@ The same table for this run's layout at 12 taps:
 =======================================  =======  ========  ==========
 class                                    cells    area um2  % of synth
 =======================================  =======  ========  ==========
-clock tree                               2,333    41,751    1.99
+clock tree                               2,387    42,845    2.04
 reset and scan_en trees                  4,102    44,645    2.12
-scan links and outputs                   610      4,572     0.22
-port buffers                             216      1,568     0.07
-hold buffers                             1,618    14,424    0.69
-rebuffering (placement, setup repair)    13,592   100,861   4.80
-setup repair, rebuilt logic              7,277    69,635    3.31
-design repair (fanout, slew, cap, wire)  1,936    16,070    0.76
+scan links and outputs                   583      4,309     0.21
+port buffers                             215      1,560     0.07
+hold buffers                             1,155    10,627    0.51
+rebuffering (placement, setup repair)    13,707   101,797   4.85
+setup repair, rebuilt logic              7,287    70,342    3.35
+design repair (fanout, slew, cap, wire)  1,966    15,720    0.75
 tie cells and antenna diodes             1,422    10,297    0.49
-spare cells                              920      12,853    0.61
-removed synthesized cells                -16,439  -147,099  -7.00
+spare cells                              1,824    28,544    1.36
+removed synthesized cells                -16,825  -150,317  -7.15
 scan swap (14,097 flops)                 0        204,621   9.74
-resized cells                            0        -9,517    -0.45
-total                                    17,587   364,682   17.36
+resized cells                            0        -10,592   -0.50
+total                                    17,823   374,398   17.82
 =======================================  =======  ========  ==========
 
-Layout grew the cell area by 17.4% of the synthesized area, against 22.1%
-at 24 taps, and the L is at 69.5% when routed (2.990 mm2 of 4.303).
+Layout grew the cell area by 17.8% of the synthesized area, spares
+included, against 22.1% at 24 taps, and the L is at 69.7% when routed
+(2.999 mm2 of 4.303).
 
 Scan chain ends
 ---------------
@@ -182,7 +183,7 @@ figure                                      before      after
 ==========================================  ==========  ==========
 regions that borrow an end flop             4           0
 farthest borrowed end flop (um)             748         none
-longest link to a chain's end flop (um)     n/a         285
+longest link to a chain's end flop (um)     n/a         283
 ``clk`` chain length (flops)                662 to 665  663 to 664
 ==========================================  ==========  ==========
 
@@ -192,15 +193,26 @@ and so does the chain check.
 Spare cells
 -----------
 
-The place stage puts a spare group on a 200 um grid over the L, off the
-notch and the macro halos, after global placement. A group holds two
-``inv_2``, two ``nand2_1``, two ``nor2_1``, a ``mux2_1`` and an
-``sdfrbpq_1``, with a ``tielo`` and a ``tiehi`` of its own on every input.
-The gates are dont_touch, and the flop takes its clock from ``clk``, so
-that the tree builder balances it, and stays off the chains. This run has
-92 groups, 920 cells and 12,853 um2, 0.30% of the L. The first try left
-the flops' clock pins open, which sign-off's structure and constraint
-checks found, and the layout was built again.
+The place stage adds spare groups after global placement, one for every
+1,500 placed cells. Only the registers keep their unit's name in the flat
+netlist, so the groups are shared among the units by register count, and
+each unit's registers are cut into sets of equal size, with a group at the
+register nearest the middle of each set. A group holds four ``inv_2``, two
+``nand2_1``, two ``nor2_1``, two ``mux2_1`` and two ``sdfrbpq_1``, and
+every input is tied by the group's own tie cells of at most eight loads.
+The gates and ties are dont_touch. The flops take their unit's clock, so
+that the tree builder balances them (a tied clock pin reads as an
+unclocked register), and stay off the chains.
+
+::
+
+    spare groups by unit: u_axi 1 u_capture 1 u_csr 2 u_eq0 14 u_eq1 14 u_fade 2 u_rls 80
+    spare cells: 1368 in 114 groups, 25235 um2, and 456 tie cells, 3309 um2
+
+The spares take 28,544 um2, 0.66% of the L. An earlier try in this run put
+92 groups on a 200 um grid, with the flops all on ``clk`` and 16 loads on a
+tie cell, and left the flops' clock pins open, which sign-off's structure
+and constraint checks found.
 
 Pictures
 --------
@@ -209,9 +221,9 @@ Pictures
 SRAMs, the cells coloured by unit from their instance names, the lane
 fences and the pin edges, with rows, straps and wires left out. It also
 draws ``runs/congestion.png``, the global routing's usage of each gcell.
-Clear of the macros, 175 gcells are over 100%, the fullest 136%, all along
-the lane-2 SRAM channel and the notch corner, and detailed routing ends
-with 0 markers.
+Clear of the macros, 113 of 73,717 gcells are over 100% and the fullest is
+at 132%, most of them on Metal2 along the SRAM channels and at the notch
+corner. Detailed routing ends with 0 markers.
 
 Not done
 --------

@@ -223,7 +223,8 @@ def growth(options):
     # The reference must be the netlist that the layout was built from, so
     # the registers on both sides must match by name.
     registers = {name for name, master in reference.items() if FLOP_MASTER.match(master)}
-    placed = {name for name, master in final.items() if SCAN_FLOP_MASTER.match(master) or FLOP_MASTER.match(master)}
+    placed = {name for name, master in final.items() if (SCAN_FLOP_MASTER.match(master) or FLOP_MASTER.match(master))
+              and not re.match(SPARE_RULE[1], name)}
     lost, new = registers - placed, placed - registers
     if not registers or len(lost) + len(new) > 0.01 * len(registers):
         sys.exit(f"{options.synth}: {len(lost):,} of its {len(registers):,} registers are missing from the layout "
