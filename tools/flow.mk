@@ -101,6 +101,8 @@ VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK_DIR=$(abspath $(VIEWS_W
 
 DIGEST_abstract = flow/views.tcl flow/settings.tcl
 DIGEST_views = flow/views.tcl flow/settings.tcl constraints/func.sdc
+DIGEST_views_rcx = flow/views.tcl flow/settings.tcl
+DIGEST_views_sdc = flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 DIGEST_outline = scripts/abstract_outline.py
 
 $(VIEWS_DIR)/stowage_eq.gds: $(FLOW_DIR)/final.gds
@@ -115,15 +117,39 @@ $(VIEWS_WORK_DIR)/abstract.lef $(VIEWS_DIR)/stowage_eq.v &: $(DIGEST_DIR)/abstra
 $(VIEWS_DIR)/stowage_eq.lef: $(DIGEST_DIR)/outline.sha256 $(VIEWS_WORK_DIR)/abstract.lef $(FLOW_DIR)/final.def
 	$(PYTHON_EXE) scripts/abstract_outline.py --def $(FLOW_DIR)/final.def --out $@ $(VIEWS_WORK_DIR)/abstract.lef
 
+# OpenROAD extracts, since the router's own extraction differs from sign-off's.
+$(VIEWS_WORK_DIR)/extracted.spef: $(DIGEST_DIR)/views_rcx.sha256 $(FLOW_DIR)/final.def
+	@mkdir -p $(VIEWS_WORK_DIR)
+	$(VIEWS_ENV) VIEWS_STEP=extract openroad -no_init -no_splash -exit flow/views.tcl > $(VIEWS_WORK_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK_DIR)/extract.log; exit 1; }
+
 # One session for each corner, one after another.
-$(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib): $(VIEWS_DIR)/stowage_eq_%.lib: $(DIGEST_DIR)/views.sha256 $(FLOW_DIR)/final.odb
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib): $(VIEWS_DIR)/stowage_eq_%.lib: $(DIGEST_DIR)/views.sha256 $(FLOW_DIR)/final.odb \
+    $(VIEWS_WORK_DIR)/extracted.spef
 	@mkdir -p $(VIEWS_WORK_DIR)
 	$(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(VIEWS_WORK_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/stowage_eq.sdc: $(VIEWS_DIR)/stowage_eq_slow_1p08V_125C.lib
-	cp $(VIEWS_WORK_DIR)/slow_1p08V_125C.func.sdc $@
+# Each mode's SDC on the slow corner's SPEF, in a session of its own.
+VIEWS_MODES := func shift
+
+$(VIEWS_MODES:%=$(VIEWS_DIR)/stowage_eq_%.sdc): $(VIEWS_DIR)/stowage_eq_%.sdc: $(DIGEST_DIR)/views_sdc.sha256 $(VIEWS_DIR)/stowage_eq_slow_1p08V_125C.lib
+	$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_CORNER=slow_1p08V_125C $(LAYPNR) -exit flow/views.tcl > $(VIEWS_WORK_DIR)/$*.sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK_DIR)/$*.sdc.log; exit 1; }
 
 .PHONY: views
 views: $(VIEWS_DIR)/stowage_eq.gds $(VIEWS_DIR)/stowage_eq.lef $(VIEWS_DIR)/stowage_eq.v \
-       $(VIEWS_DIR)/stowage_eq.sdc $(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib)
+       $(VIEWS_MODES:%=$(VIEWS_DIR)/stowage_eq_%.sdc) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib)
+
+# The check compares the views with a sign-off run of the same layout, and
+# times its ports on that run's SPEF.
+VIEWS_SIGNOFF ?= build/signoff/stowage_eq
+DIGEST_views_ports = flow/check_views_routed.tcl flow/settings.tcl constraints/func.sdc
+VIEWS_SIGNOFF_PORTS := $(VIEWS_CORNERS:%=$(VIEWS_WORK_DIR)/%.signoff_ports.txt)
+
+$(VIEWS_SIGNOFF_PORTS): $(VIEWS_WORK_DIR)/%.signoff_ports.txt: $(DIGEST_DIR)/views_ports.sha256 $(FLOW_DIR)/final.odb \
+    $(VIEWS_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(VIEWS_WORK_DIR)
+	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) VIEWS_CORNER=$* SIGNOFF_SPEF=$(abspath $(VIEWS_SIGNOFF))/parasitics/$*.spef \
+	  PORTS_OUT=$(abspath $@) $(LAYPNR) -exit flow/check_views_routed.tcl > $(VIEWS_WORK_DIR)/$*.signoff_ports.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK_DIR)/$*.signoff_ports.log; exit 1; }
