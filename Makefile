@@ -58,9 +58,9 @@ check-repeaters: $(FLOW_DIR)/final.def
 
 # HAND-OFF VIEWS
 
-check-views: views
+check-views: views $(VIEWS_SIGNOFF_PORTS)
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK_DIR) \
-	  --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds
+	  --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --signoff $(VIEWS_SIGNOFF)
 
 # PICTURES AND CELL GROWTH
 

@@ -8,7 +8,9 @@ foreach terminal [$master getMTerms] {
   set layers {}
   foreach pin [$terminal getMPins] {
     foreach box [$pin getGeometry] {
-      lappend layers [[$box getTechLayer] getName]
+      set layer [[$box getTechLayer] getName]
+      lappend layers $layer
+      puts "shape [$terminal getName] $layer [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}] [expr {[$box xMax] / double($microns)}] [expr {[$box yMax] / double($microns)}]"
     }
   }
   puts "pin [$terminal getName] [$terminal getSigType] [lsort -unique $layers]"

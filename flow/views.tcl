@@ -33,6 +33,16 @@ if {$::env(VIEWS_STEP) eq "abstract"} {
   exit
 }
 
+# EXTRACTION
+# Run in OpenROAD on the routed DEF, because the router's own extraction moved
+# port slacks by up to 55 ps against sign-off's OpenRCX at the slow corner.
+if {$::env(VIEWS_STEP) eq "extract"} {
+  read_def $build_dir/final.def
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $work_dir/extracted.spef
+  exit
+}
+
 # CORNER
 # One corner a session, because with two loaded the fast model took the slow
 # corner's minimum periods. The SRAMs' fast view is characterized at -55 C.
@@ -49,15 +59,28 @@ foreach master $sram_masters {
 }
 read_db $build_dir/final.odb
 
+# MODE CONSTRAINTS
+# Each mode's SDC as the integrator reads it, with its port budgets resolved
+# on the corner's SPEF. It is read whole, driving cells included, so that the
+# reference pins are chosen on the clock arrivals that sign-off sees.
+set ::clock_tree_built 1
+if {$::env(VIEWS_STEP) eq "sdc"} {
+  set mode $::env(VIEWS_MODE)
+  read_spef $views_dir/${design}_$corner.spef
+  read_sdc $repo/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  check_setup -verbose
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  write_sdc $views_dir/${design}_$mode.sdc
+  exit
+}
+
 # PARASITICS
 # The extraction rules hold one nominal model. As in sign-off, the slow
 # corner takes 12% more capacitance and the fast corner 12% less, the spread
 # of the kit's other rule sets, by the SPEF's capacitance unit.
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $work_dir/$corner.nominal.spef
-scale_spef $work_dir/$corner.nominal.spef $views_dir/${design}_$corner.spef $capacitance_scale
-file delete $work_dir/$corner.nominal.spef
+scale_spef $work_dir/extracted.spef $views_dir/${design}_$corner.spef $capacitance_scale
 read_spef $views_dir/${design}_$corner.spef
 
 # CONSTRAINTS
@@ -69,30 +92,24 @@ set func [open $sdc_file r]
 set func_text [read $func]
 close $func
 set kept ""
-set drivers ""
+set drivers 0
 set command ""
 foreach line [split $func_text \n] {
   append command $line \n
   if {![info complete $command]} continue
   if {[regexp {^\s*set_driving_cell\s} $command]} {
-    append drivers $command
+    incr drivers
   } else {
     append kept $command
   }
   set command ""
 }
-if {$drivers eq ""} {
+if {!$drivers} {
   error "$sdc_file has no set_driving_cell command to leave out"
 }
 set copy [open $work_dir/$corner.views_in.sdc w]
 puts -nonewline $copy $kept
 close $copy
-set copy [open $work_dir/$corner.drivers.sdc w]
-puts -nonewline $copy $drivers
-close $copy
-
-# The port budgets follow the built tree.
-set ::clock_tree_built 1
 read_sdc $work_dir/$corner.views_in.sdc
 set_propagated_clock [all_clocks]
 check_setup -verbose
@@ -103,7 +120,3 @@ report_parasitic_annotation
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 write_sdc $work_dir/$corner.views.sdc
-
-# The func mode as the integrator reads it, drivers included.
-read_sdc $work_dir/$corner.drivers.sdc
-write_sdc $work_dir/$corner.func.sdc
