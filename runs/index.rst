@@ -21,10 +21,20 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 10   layout rebuilt, GDS       210,476  +0.217      0         +0.100     see record  0    3.88        layout fixes
 11   whole sign-off on run 10  210,476  +0.323      0         +0.131     n/a         0    3.88        whole sign-off
 12   make signoff, clean       210,476  +0.323      0         +0.131     n/a         0    3.88        release rebuild
+13   detailed route, 12 taps   162,564  +0.220      0         +0.104     n/a         0    3.06        the block at 12 taps
+14   detailed route, GDS       162,564  +0.236      0         +0.101     see record  0    3.00        layout review fixes
+15   function sign-off         RTL      n/a         n/a       n/a        n/a         n/a  n/a         mutants at 12 taps
+16   whole sign-off on run 14  162,564  +0.293      0         +0.103     n/a         0    3.00        whole sign-off
+17   power by unit and state   162,564  n/a         n/a       n/a        n/a         n/a  n/a         power by state
+18   ECO trials on run 14      162,564  +0.242      0         +0.101     n/a         0    3.00        ECO trials
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
 The slack of run 1 is the synthesis tool's layout estimate. Areas are cells
 and the 0.524 mm² of SRAM macros together, as the tools report them. Runs 9 and 11 give
 sign-off's own figures, and run 9's slack is not judged on the 5,852 nets
-that had no parasitics. Run 10's WNS is the flow's, at nominal RC.
+that had no parasitics. Run 10's WNS is the flow's, at nominal RC. Runs 1
+to 12 are at 24 taps, runs 13 on at 12 taps. Run 13's WNS is the flow's at
+nominal RC with the kit's Liberty, and runs 14 and 18 give the flow's own
+figures with sign-off's Liberty and wire scaling (run 14 explains the
+change). Run 16 gives sign-off's figures.
