@@ -699,7 +699,8 @@ axi                register map, byte strobes, unmapped addresses, back-to-back 
                    with READY held high, and random VALID and READY
 blocks_sparse      two and four blocks at a sparse pilot period
 blocks_dense       four blocks at the shortest pilot period, with overruns
-saturation         weights driven to saturation
+saturation         weights driven to saturation, then 200 symbols of 2048-QAM at ``MU_SHIFT``
+                   3 and a gain of 1.6 on branch 0, which reach the slicer's corner levels
 orders             every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, pilot decisions,
                    ``MU_SHIFT`` 0 to 3 on each branch as the source, ``STATUS`` at the first
                    capture edge, a loss training with ``DELTA_EXP`` 0 and ``LAMBDA_M`` 12
