@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/scan.mk
 include tools/eco.mk
+include tools/power.mk
 include constraints/check.mk
 
 .PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views check-repeaters \

@@ -1,126 +1,283 @@
 Stowage-EQ integration notes
 ============================
 
-Stowage-EQ is hardened as one flat block on IHP SG13G2. Its outline is an L,
-a 3:2 bounding box less the north-east 40% by 40%, where the digital front
-end that drives the samples is placed. The samples and the branch-loss
-strobe enter on the two notch edges, symbols leave on the south edge towards
-carrier recovery, and the configuration bus sits on the west edge. The
-functions of the ports and registers are given in "Stowage-EQ interface".
+Stowage-EQ is hardened as one flat block on IHP SG13G2 at ``TAPS = 12``.
+Its outline is an L, a 3:2 bounding box less the north-east 40% by 40%,
+where the digital front end that drives the samples is placed. The samples
+and the branch-loss strobe enter on the two notch edges, symbols leave on the
+south edge towards carrier recovery, and the configuration bus and the test
+ports sit on the west edge. The functions of the ports and registers are
+given in "Stowage-EQ interface".
 
-Ports and budgets
------------------
+The layout described here is the final one of run 14, which run 16 signs
+off. The power by operating state (run 17) was measured on the layout just
+before it, which differs only in its spare cells. Coordinates are in um from the south-west
+corner of the die.
 
-Every data input passes a register at its pin, and every output is driven by
-a register of its own clock. The AXI channel inputs are the exception, as
-they go straight into the slave's handshake logic. The budgets below are the
-specification's. An input budget is the external delay from the clock edge
-at the block's pin to the data at the input pin, and an output budget is the
-time that the chip needs after the output pin.
+Outline
+-------
 
-==========================  =======================================================  ========  =====================================  ==========
-interface                   ports                                                    clock     edge                                   func
-==========================  =======================================================  ========  =====================================  ==========
-samples, branch 0           ``smp0_i[9:0]``, ``smp0_q[9:0]``                         ``clk``   west-facing notch edge                 in 2.7 ns
-samples, branch 1           ``smp1_i[9:0]``, ``smp1_q[9:0]``                         ``clk``   north-facing notch edge                in 2.7 ns
-sample control              ``smp_valid``, ``smp_pilot``                             ``clk``   inner notch corner                     in 2.7 ns
-branch loss                 ``loss_strobe``, ``loss_branch``                         ``clk``   inner notch corner                     in 3.0 ns
-symbols                     ``sym_valid``, ``sym_i[11:0]``, ``sym_q[11:0]``,         ``clk``   south                                  out 3.3 ns
-                            ``sym_branch``, ``sym_fade``
-configuration               AXI4-Lite ``axi_aw*``, ``axi_w*``, ``axi_b*``,           ``aclk``  west                                   6.0 ns
-                            ``axi_ar*``, ``axi_r*``, and ``irq``                                                                      each way
-core clock and reset        ``clk``, ``rst_n``                                                 inner notch corner
-AXI clock and reset         ``aclk``, ``aresetn``                                              west
-test                        ``scan_en``, ``scan_mode``, ``scan_in[29:0]``,           both      west                                   see Scan
-                            ``scan_out[29:0]``
-==========================  =======================================================  ========  =====================================  ==========
+The die is the L itself, so the notch edges are block edges. The rows fill
+the core, which keeps 10.08 um from the die on the west and east edges and
+11.34 um on the south and north edges, notch edges included.
 
-All budgets hold at the slow corner (1.08 V, 125 C) with a setup uncertainty
-of 200 ps and a hold uncertainty of 50 ps. Hold is checked with an external
-delay of 0. The block was timed with every input driven by an
-``sg13g2_buf_2`` and every output loaded with 20 fF. A chip driver that is
-weaker, or a load that is larger, must be checked with the block's timing
-model.
+====================  =====================  =====================
+corner                die                    core
+====================  =====================  =====================
+south-west            (0, 0)                 (10.08, 11.34)
+south-east            (2792.64, 0)           (2782.56, 11.34)
+notch, east           (2792.64, 1130.22)     (2782.56, 1118.88)
+notch, inner          (1683.84, 1130.22)     (1673.76, 1118.88)
+notch, north          (1683.84, 1871.10)     (1673.76, 1859.76)
+north-west            (0, 1871.10)           (10.08, 1859.76)
+====================  =====================  =====================
+
+The bounding box is 2792.64 by 1871.10 um, and the L covers 4,403,821 um2
+(the DEF's DIEAREA polygon). The notch is 1108.80 by 740.88 um.
+
+Ports
+-----
+
+Every signal pin is a rectangle of 0.72 by 0.20 um, its long side across the
+edge. Pins on the west and south edges touch the die edge. Pins on the two
+notch edges end 0.21 um inside the L, to keep Metal2 and Metal3 spacing to
+the notch, so a chip wire must reach 0.21 um into the outline. Bit 0 of every
+bus is its southernmost or westernmost pin.
+
+==========================================  ===================  ======  ================================
+ports                                       edge                 layer   span of pin centres
+==========================================  ===================  ======  ================================
+``aclk``, ``aresetn``                       west                 Metal3  y 1134.84 to 1139.88
+``axi_ar*``, ``axi_aw*``, ``axi_b*``,       west                 Metal3  y 1144.50 to 1643.04
+``axi_r*``, ``axi_w*``
+``irq``                                     west                 Metal3  y 1648.08
+``scan_en``, ``scan_in[21:0]``,             west                 Metal3  y 1652.70 to 1866.48
+``scan_mode``, ``scan_out[21:0]``
+``clk``, ``loss_branch``, ``loss_strobe``,  notch, facing west   Metal3  x 1683.27, y 1170.12 to 1186.08
+``smp_pilot``, ``smp_valid``
+``smp0_i[9:0]``, ``smp0_q[9:0]``            notch, facing west   Metal3  x 1683.27, y 1190.28 to 1266.30
+``rst_n``                                   notch, facing north  Metal2  x 1723.68, y 1129.65
+``smp1_i[9:0]``, ``smp1_q[9:0]``            notch, facing north  Metal2  x 1728.00 to 1803.84, y 1129.65
+``sym_branch``, ``sym_fade``,               south                Metal2  x 1446.24 to 2742.72
+``sym_i[11:0]``, ``sym_q[11:0]``,
+``sym_valid``
+==========================================  ===================  ======  ================================
+
+On every edge the ports follow one another in alphabetical order, from south
+to north or from west to east. Pins are 4.62 to 5.04 um apart on the west
+edge, 3.78 to 4.32 um on the notch edges and about 50 um on the south edge.
+The exact positions are those of the DEF's PINS section and of the abstract.
+
+Layers and blockages
+--------------------
+
+- Signal wires run on Metal2 to Metal5. On Metal1 they only drop vias onto
+  the cells' pins, and Metal1 otherwise holds the cells and the supply rails.
+- TopMetal1 carries only the supply straps, which are the block's supply
+  pins.
+- TopMetal2 is not used anywhere over the block and is left to the chip.
+- The eight SRAMs block Metal1 to Metal4 over their area. Metal5 signal
+  wires and Metal5 supply stripes run over them.
+- The DEF holds a placement blockage over the notch and routing blockages on
+  Metal1 to TopMetal2 that stop 1 um short of the notch edges. The notch
+  lies outside the die polygon in any case, and the block puts nothing there.
+
+The abstract gives the bounding box as its SIZE and the L as an OVERLAP
+polygon equal to the DIEAREA. Its obstructions cover the L on Metal1 to
+Metal5 and TopMetal1 and are cut back to the L, so the notch is free on
+every layer.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are POWER and GROUND pins made of the TopMetal1 straps:
+
+==========================================  =====================  =====================
+figure                                      ``VDD``                ``VSS``
+==========================================  =====================  =====================
+straps, running north to south              46                     46
+width                                       2.2 um                 2.2 um
+pitch                                       60.48 um               60.48 um
+x of the first and last strap               25.20 and 2746.80 um   55.44 and 2777.04 um
+straps west of the notch, y 11 to 1860 um   28                     27
+straps below the notch, y 11 to 1129 um     18                     19
+==========================================  =====================  =====================
+
+Each ``VSS`` strap lies 30.24 um east of a ``VDD`` strap. Under the straps
+the grid has Metal1 rails along the rows and Metal5 stripes over each SRAM.
+The notch has no grid.
+
+The static drop limit of 3% on each rail is the block's own. The chip's drop
+down to the TopMetal1 straps adds to it, so the chip must share its own budget
+between its grid and the block's measured drop. We analyse the block's drop
+with an assumed chip feed (``signoff/power_sources.toml``, generated by
+``scripts/power_sources.py`` from the routed DEF):
+
+- TopMetal2 straps run east to west over the L.
+- ``VDD`` straps lie at ``y = 25 + 100k`` um and ``VSS`` straps at
+  ``y = 75 + 100k`` um (``k = 0, 1, ...``).
+- Every crossing of a chip strap with a block strap of the same net is an
+  ideal source at the nominal supply, 748 points on ``VDD`` and 695 on
+  ``VSS``.
+
+=======  ======  ==================
+rail     limit   static drop
+=======  ======  ==================
+VDD      3%      0.124% (1.48 mV)
+VSS      3%      0.099% (1.19 mV)
+=======  ======  ==================
+
+Sign-off computed this drop in run 16 at 156.3 mW, the typical corner's
+power on the testbench's workload run. A chip whose feed is sparser than
+this pattern must repeat the analysis with its own.
 
 Clocks
 ------
 
 ``clk`` runs at 150 MHz (6.666 ns) and ``aclk`` at 75 MHz (13.332 ns). The chip
-must derive ``aclk`` from the same source as ``clk`` by division by two, so
-that every rising edge of ``aclk`` coincides with a rising edge of ``clk`` at
-the block's pins. The block is timed with both edges at their pins at the
-same instant, and the request and response between the two domains cross on
-paths of one ``clk`` period. Any offset that the chip adds between the two
-pins therefore comes off those paths and must be checked at chip level.
+must derive ``aclk`` from the source of ``clk`` by division by two, so that
+every rising edge of ``aclk`` falls on a rising edge of ``clk`` at the block's
+pins. The block times both clocks as one family with their edges at the pins
+at the same instant, and the requests and responses between ``u_axi`` and
+``u_csr`` cross on paths of one ``clk`` period. On the routed layout of
+run 14 these crossing paths leave the following margin, so the ``aclk`` edge
+at its pin may lead the ``clk`` edge by at most 0.20 ns and lag it by at most
+0.60 ns:
 
-The AXI ports and ``irq`` are timed against ``aclk``. A master clocked by
-``clk`` must launch and capture them only at the ``clk`` edges that coincide
-with ``aclk`` rises.
+=====================  ============  ===========  ==================================
+paths                  setup, slow   hold, fast   bound on the ``aclk`` edge
+=====================  ============  ===========  ==================================
+``clk`` to ``aclk``    +1.072 ns     +0.601 ns    leads by 1.07 ns, lags by 0.60 ns
+``aclk`` to ``clk``    +1.227 ns     +0.206 ns    leads by 0.20 ns, lags by 1.22 ns
+=====================  ============  ===========  ==================================
 
-``clk`` enters at the inner notch corner, near the centre of mass of the L,
-and ``aclk`` on the west edge. Both trees are built inside the block.
+These slacks were timed in the router on run 14's database with its scaled
+extraction. The uncertainty of 200 ps (setup) and 50 ps (hold) is already
+taken off.
 
-Resets
-------
+Both trees are built inside the block from their pins. ``clk`` drives 14,169
+sinks through 2,344 clock nets in up to 14 levels, and ``aclk`` 164 sinks
+through 43 nets in 6 levels (run 14). The tree builder put the insertion delay
+at 1.70 to 2.43 ns for ``clk`` and 0.81 to 0.83 ns for ``aclk`` at the slow
+corner. On the routed layout it is:
+
+==============================================  ==================  ==================
+figure                                          ``clk``             ``aclk``
+==============================================  ==================  ==================
+all sinks, slow corner, routed (run 14)         1.507 to 2.306 ns   0.846 to 0.957 ns
+all sinks, fast corner, routed (run 14)         0.636 to 0.972 ns   0.375 to 0.436 ns
+mean at the port registers, slow (run 16)       1.907 ns            0.895 ns
+mean at the port registers, typical (run 16)    1.217 ns            0.582 ns
+mean at the port registers, fast (run 16)       0.828 ns            0.404 ns
+==============================================  ==================  ==================
+
+The first two rows carry the 5% early and late derates, and the SRAM clock
+pins are the earliest ``clk`` sinks, because the macro branch is built early.
+The mean is the arrival to which sign-off refers the port budgets. Sign-off's
+clock check passes in run 16 at every corner, so every register on a port
+path lies within 0.5 ns of that mean (0.114 ns at most, slow corner).
+
+Port budgets
+------------
+
+Every data input passes a register at its pin, and every output is driven
+by a register of its own clock. The AXI channel inputs are the exception, as
+they go straight into the slave's handshake logic. The budgets below are the
+specification's. Each counts from the mean clock arrival at the block's port
+registers given above, not from the clock pin. An input budget is the
+latest arrival of the data at the input pin after that instant, and an
+output budget is the time that the chip needs after the output pin before
+the next such instant. The minimum is 0 everywhere, so the chip must hold
+its inputs up to that instant and can rely on the outputs until it.
+
+=================================================  ========  ==========  ===========
+ports                                              clock     input max   output max
+=================================================  ========  ==========  ===========
+``smp_valid``, ``smp_pilot``, ``smp0_*``,          ``clk``   2.7 ns
+``smp1_*``
+``loss_strobe``, ``loss_branch``                   ``clk``   3.0 ns
+``sym_*``                                          ``clk``               3.3 ns
+``axi_*`` inputs                                   ``aclk``  6.0 ns
+``axi_*`` outputs, ``irq``                         ``aclk``              6.0 ns
+``scan_in[20:0]``, ``scan_en``, ``scan_mode``      ``clk``   2.7 ns
+``scan_out[20:0]``                                 ``clk``               3.3 ns
+``scan_in[21]``                                    ``aclk``  2.7 ns
+``scan_out[21]``                                   ``aclk``              3.3 ns
+=================================================  ========  ==========  ===========
+
+For example, at the slow corner a sample that the block takes at a ``clk``
+edge must reach its pin no later than 4.72 ns after the previous edge at the
+clock pin (2.02 + 2.7 ns) and stay until 2.02 ns after the edge itself. A chip
+that clocks the front end and carrier recovery from a tree balanced to the
+block's port registers meets this directly. Otherwise the chip must time the
+ports with the block's timing model, which contains the insertion delay.
+
+All budgets hold at the slow corner (1.08 V, 125 C) with a setup uncertainty
+of 200 ps and a hold uncertainty of 50 ps. The block was timed with every
+input driven by an ``sg13g2_buf_2`` and every output loaded with 20 fF. A
+weaker driver or a larger load must be checked with the timing model.
+
+``rst_n`` and ``aresetn`` are asynchronous. The block bounds the wire from
+each pin to its synchronizer to half a period of its own clock and has no
+hold requirement on them. In functional mode ``scan_en`` and ``scan_mode``
+must be held at 0.
+
+Resets and start-up
+-------------------
 
 ``rst_n`` and ``aresetn`` are active low and may be asserted and released
 asynchronously at the pins. Each passes a two-stage synchronizer in its own
-domain, so both clocks must run while a reset is asserted, or the reset is
-not seen.
+domain, in assertion as in release, so both clocks must run while a reset is
+asserted, or the reset is not seen.
 
-- Each reset must be held low for at least 8 ``clk`` cycles (4 ``aclk``
-  cycles), alone or together with the other.
+- Each reset must be held low for at least 8 ``clk`` cycles (53.3 ns, 4
+  ``aclk`` cycles), alone or together with the other. That length lets the
+  ``aclk`` side of either reset act at three ``aclk`` edges at least, which
+  clears every register of the crossing between the domains.
 - The internal resets end 2 cycles of their own clock after the pin is
   released.
 - The first AXI access may start at the first ``aclk`` edge after release,
   and is taken once the slave shows READY.
 - ``rst_n`` alone clears the whole block and closes the AXI channels.
-  ``aresetn`` alone resets only the AXI slave, and samples, symbols,
+  ``aresetn`` alone resets only the AXI slave, while samples, symbols,
   registers and training go on.
 
-In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+After ``rst_n`` the block is not acquired (``STATUS.ACQUIRED`` is 0), both
+branches are LOST and no symbol leaves. A training started by the ``TRAIN``
+command is the only way to acquire. The chip's start-up sequence is:
 
-Power
------
+1. Run both clocks, hold both resets low for at least 8 ``clk`` cycles and
+   release them.
+2. Deliver samples, with pilot markers on ``smp_pilot`` at least 67 symbols
+   apart.
+3. Write ``PILOT0`` to ``PILOT3``, ``PILOT_AMP``, ``EQ_CFG`` and ``RLS_CFG``,
+   and ``IRQ_ENABLE`` with DONE set if the interrupt is used.
+4. Write ``CMD`` with TRAIN set and TRAIN_BRANCH naming the branch.
+5. Wait for DONE (``irq``) or poll ``STATUS.ACQUIRED``. The trained branch is
+   then the source, and symbols leave from the first symbol that uses the
+   copied weights.
+6. A second ``TRAIN`` of the other branch makes it STANDBY, ready for a
+   handover on a branch loss.
 
-The block's supply pins are its VDD and VSS straps on TopMetal1, which run
-north to south over the whole L. TopMetal2 is left free over the block for
-the chip's power and routing. The notch has no power.
-
-The static drop limit is 3% on each rail and belongs to the block alone.
-The chip's own drop down to the TopMetal1 straps adds to it, so the chip
-must budget its share above the block's measured figure.
-
-We analyse the drop with an assumed chip feed pattern:
-
-- TopMetal2 straps run east to west over the L.
-- VDD straps lie at ``y = 25 + 100k`` um and VSS straps at ``y = 75 + 100k`` um
-  (``k = 0, 1, ...``), measured from the block's south edge.
-- Every crossing of a chip strap with a block TopMetal1 strap of the same net
-  is an ideal source at the nominal supply.
-
-A chip whose feed is sparser than this must repeat the analysis with its
-own pattern.
-
-=======  ======  =======================
-rail     limit   measured drop (run 11)
-=======  ======  =======================
-VDD      3%      0.169% (2.03 mV)
-VSS      3%      0.153% (1.83 mV)
-=======  ======  =======================
-
-The figures are at 253.3 mW, the typical corner's power on the workload
-run. Fed only over the block's own TopMetal1 pins, the drop is within
-0.03 mV of these, because TopMetal1 adds little resistance. Most of the
-drop lies in the Metal1 rails and their via stacks.
+A training of ``BLOCKS`` pilot blocks needs at least ``BLOCKS`` x 4,810
+``clk`` cycles (32.1 us a block) of engine time, and each block waits for its
+marker. In the testbench's workload run one block took 35.7 us from the
+``TRAIN`` command's effect edge to the handover, at a pilot period of 100 to
+300 symbols (run 17). ``TRAIN`` is rejected while a training, handover or
+crossfade is running (IRQ_STATUS.REJECT).
 
 Scan
 ----
 
-Scan replaces every flop, and the chains are stitched by location in the
-layout. There are 30 chains of at most 700 flops each. Chains 0 to 28 run on
-``clk`` and chain 29 on ``aclk``, so ``scan_in[29]`` and ``scan_out[29]``
-belong to the ``aclk`` domain.
+Scan replaces every flop by a mux-D scan flop, and the chains are stitched
+by location after the first global placement.
+
+========  ==========  ========  =======================================
+chains    flops       clock     ports
+========  ==========  ========  =======================================
+0 to 20   663 or 664  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
+21        162         ``aclk``  ``scan_in[21]``, ``scan_out[21]``
+========  ==========  ========  =======================================
 
 ==============  =====  ======  =================================================
 port            dir    width   function
@@ -128,23 +285,89 @@ port            dir    width   function
 ``scan_en``     in     1       shift enable, also the test enable of every clock
                                gate
 ``scan_mode``   in     1       test mode, holds both internal resets released
-``scan_in``     in     30      chain inputs
-``scan_out``    out    30      chain outputs
+``scan_in``     in     22      chain inputs
+``scan_out``    out    22      chain outputs, each from a buffer beside the
+                               chain's last flop
 ==============  =====  ======  =================================================
 
 In shift mode ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run
-at 25 MHz (40 ns), with a budget of 10 ns each way on every port. The scan
-ports have no pin register and are in no chain, and no chain ends on a
-synchronizer's first stage. There is no memory BIST, and the SRAMs' BIST
+at 25 MHz (40 ns) with aligned rising edges, with a budget of 10 ns each way
+on every port. Shifting is not inverting. The scan ports have no pin
+register and are in no chain, and no chain ends on a synchronizer's first
+stage or behind a clock gate. There is no memory BIST, and the SRAMs' BIST
 pins are tied off inside the block.
+
+The flow writes the chain map as ``scan_chains.txt`` beside the routed
+layout (``build/flow``), one line a flop: chain, position, instance and
+clock, with position 0 next to ``scan_in``. The shift simulation of every
+chain on the routed netlist passes (22 of 22, runs 14 and 16).
+
+Power
+-----
+
+We give the power at the typical corner (1.2 V, 25 C) for two operating
+states, each a window of the testbench's workload run simulated on the
+routed netlist (run 17):
+
+- tracking: both equalizers ACTIVE or STANDBY with LMS on, the RLS engine
+  idle, samples at the regular spacing (18.0 us)
+- retrain: from the loss strobe of the source branch through capture of two
+  pilot blocks, training, handover and a crossfade of 64 symbols, until the
+  state is IDLE again (72.6 us)
+
+=====================  ========  ========
+unit                   tracking  retrain
+=====================  ========  ========
+``u_eq0``              20.17     18.25
+``u_eq1``              18.96     18.51
+``u_rls.g_lane[0]``    0.00      22.03
+``u_rls.g_lane[1]``    0.07      22.69
+``u_rls.g_lane[2]``    0.00      21.14
+``u_rls.u_vec``        0.05      11.33
+``u_rls``, the rest    0.77      18.39
+``u_capture``          0.47      0.53
+``u_fade``             1.02      1.03
+``u_axi``, ``u_csr``   1.18      1.18
+clock tree             10.17     31.25
+other                  0.14      0.14
+total                  53.00     166.48
+of which leakage       0.033     0.033
+=====================  ========  ========
+
+Figures are in mW. Each unit holds the cells named by its path and the unnamed
+cells that most of their neighbours assign to it. The RLS lanes include their
+two P banks each, and ``u_capture`` its two buffers, so the eight SRAMs take
+0.08 mW while tracking and 12.6 mW in a retrain. The clock tree is the buffers
+that the tree builder added. Other is the rest: the reset and ``scan_en``
+trees, the reset synchronizers, port buffers and spare cells. The engine's
+gated clock is off while it is idle, which leaves the RLS units and most of
+the clock tree quiet while tracking.
+
+A retrain of two blocks therefore draws about 113 mW above tracking for about
+73 us (12.1 uJ over the window), and the block returns to the tracking figure
+when the crossfade ends.
+
+Sign-off's power check put the whole workload run at 154.6 mW on that
+layout (156.3 mW on the final one, run 16). That run spends 73% of its 198 us in trainings (two acquisitions by ``TRAIN`` and
+the retrain above), so its average lies between the two states. The same
+session as above gives 128.6 mW on the whole run. Its switching power agrees
+with sign-off's within 2% (49.5 against 48.7 mW), and all cells other than
+flops agree within 0.4%, clock tree included. The flops read 26.3 mW lower in
+our session, a small amount on every flop, also on the spare flops, whose only
+moving pin is the clock. Until that is settled we take the table as up to 20%
+low, so the chip should plan on 64 mW while tracking and 200 mW during a
+retrain. At 24 taps sign-off reported 253.3 mW on its workload run (run 11),
+with four equalizer lanes instead of two and 19,449 flops instead of 14,097.
 
 Hand-off views
 --------------
 
 ``make views`` writes the block's views from the routed database into
 ``build/views`` (``FLOW_DIR`` and ``VIEWS_DIR`` choose other folders), and
-``make check-views`` checks them against the routed DEF. A view is written
-again only when its scripts, the func constraints or the layout change.
+``make check-views`` checks them against the routed DEF and against the
+sign-off run in ``VIEWS_SIGNOFF``: pins, layers and positions, each port
+group's boundary timing within 30 ps of sign-off's at each corner (4 ps at
+most in run 16), and each SDC against sign-off's constraints.
 
 ===============================  ==================================================================
 file                             content
@@ -154,34 +377,54 @@ file                             content
 ``stowage_eq.v``                 netlist without filler and decap cells
 ``stowage_eq_CORNER.lib``        timing model of one corner
 ``stowage_eq_CORNER.spef``       parasitics of one corner
-``stowage_eq.sdc``               the func mode's constraints
+``stowage_eq_func.sdc``          the func mode's constraints, as sign-off reads them
+``stowage_eq_shift.sdc``         the shift mode's constraints
 ===============================  ==================================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 The SRAMs' fast view is characterized at -55 C, and the fast timing model
 uses it.
 
-- The abstract's SIZE is the bounding box, 3116.16 by 2086.56 um. The
-  router's abstract blocks every layer over the notch, so we cut those
-  obstructions back to the L and give the exact outline as a polygon on the
-  OVERLAP layer, equal to the DEF's DIEAREA. The notch is free on every
-  layer. The signal pins are on Metal2 and Metal3, and VDD and VSS are
-  POWER and GROUND pins made of the TopMetal1 straps.
-- Each timing model is written in a session with only its corner loaded.
-  With two corners loaded, the fast model took the slow corner's minimum
-  period (6.75 ns for 2.83 ns on ``clk``), and a tool may also mix the
-  corners' clock-to-output, which hides hold misses at the chip.
-- The models are made from the func mode without its input driving cells,
-  because the model would count the ``sg13g2_buf_2`` into every arc and the
-  chip adds its own drivers. All other constraints are those of the func
-  mode.
-- The models contain the block's clock tree latency, so the chip must time
+- Each timing model is written in a session with only its corner loaded,
+  and from the func mode without its input driving cells, because the chip
+  adds its own drivers.
+- The models contain the block's insertion delay, so the chip must time
   them with propagated clocks.
 - The kit's extraction rules hold one nominal model. As in sign-off, the
-  slow SPEF carries 12% more capacitance and the fast SPEF 12% less, set by
-  its capacitance unit. Resistance is nominal at every corner.
-- The netlist keeps the antenna diodes, because they hang on signal nets
-  that the SPEF describes and the layout contains them.
-- ``stowage_eq.sdc`` is the func mode as the slow corner's session writes it,
-  with the driving cells. Its port budgets refer to a register clock pin
-  inside the block, so it is read with the block's netlist.
+  slow SPEF carries 12% more capacitance and the fast SPEF 12% less.
+  Resistance is nominal at every corner.
+- ``stowage_eq_func.sdc`` and ``stowage_eq_shift.sdc`` refer their port
+  budgets to a register clock pin inside the block, so they are read with
+  the block's netlist.
+
+What the chip must check
+------------------------
+
+The block's sign-off leaves these to the chip:
+
+- DRC ran the kit's deck without its extra rules, and density was not
+  checked. The block has filler cells but no metal fill, so the chip must
+  fill and run the full deck with density over the block.
+- DRC and LVS treat the eight SRAMs as black boxes and check only their
+  edges. The kit's macro views are taken as they are.
+- The drop analysis is static, at the assumed feed and at the typical
+  corner's average power. Peak and RMS currents, the dynamic drop and the
+  drop at the chip's real feed were not analysed. The block has no decap
+  cells, because they break Metal1 spacing (M1.b), so a retrain's step from
+  about 53 mW to 166 mW must be covered by the chip's decoupling.
+- Our current density check of the grid uses the typical corner's average
+  currents only, against the technology LEF's average limits (1 mA/um on
+  Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a via
+  cut, 1.4 mA a TopVia1 cut). These equal the maximum current densities of
+  the SG13G2 process specification (section 2.15), which hold for 11 years
+  at 105 C. Neither the LEF nor the kit gives a derating to 125 C, so we
+  state no margin there. At the LEF limits the smallest margin is 66.4%, on
+  a Metal1 cell pin (run 16). The specification also caps Metal1 lines of
+  0.16 to 0.36 um at 0.36 mA, and the worst such pin carries 0.087 mA.
+  Signal nets and RMS or peak currents were not checked for
+  electromigration.
+- Scan shift is timed and simulated. The capture cycle (``scan_mode`` 1,
+  ``scan_en`` 0) is not a timed mode, no test patterns were generated and no
+  fault coverage was measured.
+- The offset between the ``clk`` and ``aclk`` pins, the port budgets against
+  the chip's real drivers and loads, and the chip's share of the 3% drop.
