@@ -91,3 +91,13 @@ utilization of the L            71.1%
 The placed design passed the floorplan check and the weight-file distance
 check (worst 410 um against 500). Its area grew from 61.0% to 71.1% of the
 L, as at 24 taps, and run 14 treats that growth by class.
+
+RTL freeze
+----------
+
+The RTL is frozen again, at commit ``44d4031`` and 12 taps, and the freeze
+of run 12 at 24 taps (commit ``21442df``) is history. At this netlist the
+block has 162,564 cells (14,097 registers), and 61% utilization of the L
+gives a core bounding box of 2,772.48 by 1,848.42 um (5,124,707 um2) with
+an L of 4,303,220 um2, and a die of 2,792.64 by 1,871.10 um (5,225,309 um2)
+whose L is 4,403,821 um2. Runs 14 to 20 use this RTL.
