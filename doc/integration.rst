@@ -402,8 +402,8 @@ What the chip must check
 
 The block's sign-off leaves these to the chip:
 
-- DRC ran the kit's deck without its extra rules, and density was not
-  checked. The block has filler cells but no metal fill, so the chip must
+- DRC ran the kit's deck, and its extra rules once on the release layout
+  with no marker (run 19). Density was not checked. The block has filler cells but no metal fill, so the chip must
   fill and run the full deck with density over the block.
 - DRC and LVS treat the eight SRAMs as black boxes and check only their
   edges. The kit's macro views are taken as they are.

@@ -27,6 +27,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 16   whole sign-off on run 14  162,564  +0.293      0         +0.103     n/a         0    3.00        whole sign-off
 17   power by unit and state   162,564  n/a         n/a       n/a        n/a         n/a  n/a         power by state
 18   ECO trials on run 14      162,564  +0.242      0         +0.101     n/a         0    3.00        ECO trials
+19   extra DRC rules, run 16   162,564  n/a         n/a       n/a        n/a         0    n/a         extra DRC rules
 20   release 1.0, clean        162,564  +0.293      0         +0.103     n/a         0    3.00        release 1.0
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
