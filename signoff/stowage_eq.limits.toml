@@ -74,3 +74,7 @@ max = 28.0
 [[goal]]
 figure = "bench_rls_turnaround_cycles"
 max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5225309.0
