@@ -75,7 +75,8 @@
       "+test=saturation",
       "+test=orders",
       "+test=strobes",
-      "+test=slip"
+      "+test=slip",
+      "+test=pilot_amp"
     ]
   },
   "spec": "doc/specification.rst",

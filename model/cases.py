@@ -68,8 +68,9 @@ def clip10(x):
 
 class SampleSource:
     def __init__(self, rng, paths, order=0, pilot_words=(0, 0, 0, 0), period=(100, 300),
-                 first_block=40, noise=2.0):
+                 first_block=40, noise=2.0, pilot_amp=1024):
         self.rng = rng
+        self.pilot_amp = pilot_amp
         self.channels = [Channel(p, cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for p in paths]
         self.order = order
         self.pilot_words = list(pilot_words)
@@ -109,7 +110,7 @@ class SampleSource:
                 low, high = self.period
                 self.next_block = n + self.rng.randint(low, high)
             if self.block_left:
-                re, im = eqm.pilot_value(self.pilot_words, 1024, self.block_pilot)
+                re, im = eqm.pilot_value(self.pilot_words, self.pilot_amp, self.block_pilot)
                 self.tx.append(complex(re, im))
                 self.block_pilot += 1
                 self.block_left -= 1
@@ -303,11 +304,11 @@ class Master:
 # BENCH
 
 class Bench:
-    def __init__(self, name, seed, paths, order=0, period=(100, 300), taps=eqm.TAPS):
+    def __init__(self, name, seed, paths, order=0, period=(100, 300), taps=eqm.TAPS, pilot_amp=1024):
         self.name = name
         self.rng = random.Random(seed)
         self.pilot_words = [self.rng.getrandbits(32) for _ in range(4)]
-        self.source = SampleSource(self.rng, paths, order, self.pilot_words, period)
+        self.source = SampleSource(self.rng, paths, order, self.pilot_words, period, pilot_amp=pilot_amp)
         self.model = eqm.StowageEq(taps)
         self.master = Master(self)
         self.line = 0
@@ -1093,6 +1094,60 @@ def case_slip(bench):
     yield from drain(bench)
 
 
+def case_pilot_amp(bench):
+    yield from power_on(bench)
+    yield from configure(bench, order=0, mu=6, rls=rls_cfg(blocks=1, fade_log=1))
+
+    # merge, then limit, from each old value
+    # The old value 4095 is written in full and held as 2047, which puts the
+    # byte 0 writes that follow on top of a held limit.
+    for old in (0x400, 0x000, 0x0A5, 0x6E1, 4095):
+        for strb in range(16):
+            for data in (2048, 3000, 4095):
+                bench.write(PILOT_AMP, old)
+                bench.read(PILOT_AMP)
+                bench.write(PILOT_AMP, data, strb=strb)
+                bench.read(PILOT_AMP)
+        yield bench.axi_idle()
+
+    # bits above the field
+    for data, strb in ((0xFFFFF0A5, 0xF), (0x00010005, 0x7), (0xA5A50BB8, 0xD), (0xFFFFF800, 0xC)):
+        bench.write(PILOT_AMP, 0x400)
+        bench.write(PILOT_AMP, data, strb=strb)
+        bench.read(PILOT_AMP)
+    yield bench.axi_idle()
+
+    # Pilots go out at 2047 with the received level scaled down, so the trained
+    # equalizer keeps QPSK data near 1024 and its outputs clear of saturation.
+    bench.source.gain = [0.6, 0.6]
+    bench.write(PILOT_AMP, 0x0A5)
+    bench.write(PILOT_AMP, 0xB00, strb=0x2)
+    bench.read(PILOT_AMP)
+    yield bench.axi_idle()
+
+    # acquire and track with the held limit
+    yield from train(bench, 0)
+    yield bench.idle_and_acquired()
+    yield symbols(300)
+    yield from train(bench, 1)
+    yield bench.idle_and_acquired()
+    yield symbols(200)
+
+    # loss training, handover and crossfade
+    bench.write(PILOT_AMP, 0x7FF)
+    bench.write(PILOT_AMP, 0xFFF, strb=0x3)
+    bench.read(PILOT_AMP)
+    yield bench.axi_idle()
+    bench.source.gain[0] = 0.03
+    bench.strobe(0)
+    yield 10
+    yield bench.idle_and_acquired()
+    yield symbols(300)
+    bench.read(PILOT_AMP)
+    yield from read_counters(bench)
+    yield from drain(bench)
+
+
 CASE_LIST = [
     ("axi", dict(seed=5, paths=PATHS_A, order=1), case_axi),
     ("workload", dict(seed=1, paths=PATHS_A, order=3), case_workload),
@@ -1105,6 +1160,7 @@ CASE_LIST = [
     ("orders", dict(seed=9, paths=PATHS_A, order=0), case_orders),
     ("strobes", dict(seed=10, paths=PATHS_B, order=1), case_strobes),
     ("slip", dict(seed=11, paths=PATHS_A, order=1), case_slip),
+    ("pilot_amp", dict(seed=12, paths=PATHS_A, order=0, pilot_amp=2047), case_pilot_amp),
 ]
 
 

@@ -339,6 +339,10 @@ RW_RESET = {
     PILOT3: 0,
     IRQ_ENABLE: 0,
 }
+# A write that would leave PILOT_AMP above the slicer's largest level leaves
+# 2047, because the equalizers carry the pilot decision in 12 signed bits.
+PILOT_AMP_LIMIT = 2047
+
 COUNTERS = (CNT_RETRAIN, CNT_OVERRUN, CNT_SLIP, CNT_LOSS)
 MEASURES = (MEAS_INTERVAL, MEAS_TURNAROUND, MEAS_WAIT, MEAS_ROPASS)
 VOLATILE = (STATUS, IRQ_STATUS) + COUNTERS + MEASURES
@@ -354,6 +358,22 @@ OKAY, SLVERR = 0, 2
 # A read is compared only where the model puts no change of its register
 # within this many edges of the read, because internal latencies are free.
 READ_GUARD = 48
+
+
+def byte_mask(strb):
+    mask = 0
+    for byte in range(4):
+        if strb >> byte & 1:
+            mask |= 0xFF << (8 * byte)
+    return mask
+
+
+def written_value(address, old, data, strb):
+    mask = byte_mask(strb)
+    value = ((old & ~mask) | (data & mask)) & RW_MASK[address]
+    if address == PILOT_AMP:
+        value = min(value, PILOT_AMP_LIMIT)
+    return value
 
 
 # TRAINING
@@ -611,13 +631,9 @@ class StowageEq:
             return
         data = request["data"]
         strb = request["strb"]
-        mask = 0
-        for byte in range(4):
-            if strb >> byte & 1:
-                mask |= 0xFF << (8 * byte)
+        mask = byte_mask(strb)
         if address in RW_MASK:
-            old = self.regs[address]
-            self.regs[address] = ((old & ~mask) | (data & mask)) & RW_MASK[address]
+            self.regs[address] = written_value(address, self.regs[address], data, strb)
         elif address == IRQ_STATUS:
             self.irq_status &= ~(data & mask & 0x1F)
         elif address == CMD and strb & 1:

@@ -294,24 +294,78 @@ def test_rls_matches_float(taps):
     assert abs(10 * math.log10(mse_integer / mse_float)) < 2
 
 
+# PILOT AMPLITUDE
+
+def merged_amplitude(old, data, strb):
+    low = data & 0x0FF if strb & 1 else old & 0x0FF
+    high = data & 0xF00 if strb & 2 else old & 0xF00
+    return min(high | low, 2047)
+
+
+AMPLITUDE_OLD = [0x000, 0x0A5, 0x400, 0x6E1, 0x7FF]
+AMPLITUDE_DATA = [2048, 3000, 4095, 0x7FF, 0x0A5, 0xFFFFF0A5]
+
+
+@pytest.mark.parametrize("strb", range(16))
+def test_pilot_amp_merge_then_limit(strb):
+    for old in AMPLITUDE_OLD:
+        for data in AMPLITUDE_DATA:
+            value = eqm.written_value(eqm.PILOT_AMP, old, data, strb)
+            assert value == merged_amplitude(old, data, strb)
+            if not strb & 3:
+                assert value == old
+
+
+def test_pilot_amp_cases():
+    cases = [
+        (0x0A5, 0x800, 0b0010, 0x7FF),
+        (0x0A5, 0xBB8, 0b0010, 0x7FF),
+        (0x0A5, 0x7FF, 0b0010, 0x7A5),
+        (0x7FF, 0xFFF, 0b0001, 0x7FF),
+        (0x7FF, 0x800, 0b0001, 0x700),
+        (0x7FF, 0xBB8, 0b0001, 0x7B8),
+        (0x400, 0xBB8, 0b0011, 0x7FF),
+        (0x400, 0x800, 0b1111, 0x7FF),
+        (0x400, 0xFFF, 0b1100, 0x400),
+        (0x400, 0xFFF, 0b0000, 0x400),
+        (0x000, 0xFFFFF0A5, 0b1111, 0x0A5),
+        (0x000, 0x7FF, 0b0011, 0x7FF),
+    ]
+    for old, data, strb, expected in cases:
+        assert eqm.written_value(eqm.PILOT_AMP, old, data, strb) == expected
+    assert eqm.written_value(eqm.EQ_CFG, 0, 0xFFFFFFFF, 0xF) == 0x1F0F
+    assert eqm.written_value(eqm.PILOT0, 0x11223344, 0xFFFFFFFF, 0b0110) == 0x11FFFF44
+
+
 # WHOLE BLOCK
 
-def run_registers(taps):
+IDLE_PINS = ("rst_n", "aresetn", "smp_valid", "smp_pilot", "smp0_i", "smp0_q", "smp1_i", "smp1_q",
+             "loss_strobe", "loss_branch", "awvalid", "awaddr", "wvalid", "wdata", "wstrb", "bready",
+             "arvalid", "araddr", "rready")
+
+
+def released_model(taps=eqm.TAPS):
     model = eqm.StowageEq(taps)
-    pins = {name: 0 for name in ("rst_n", "aresetn", "smp_valid", "smp_pilot", "smp0_i", "smp0_q",
-                                  "smp1_i", "smp1_q", "loss_strobe", "loss_branch", "awvalid", "awaddr",
-                                  "wvalid", "wdata", "wstrb", "bready", "arvalid", "araddr", "rready")}
+    pins = {name: 0 for name in IDLE_PINS}
     for _ in range(16):
         model.step(dict(pins))
     pins.update(rst_n=1, aresetn=1, bready=1, rready=1)
     for _ in range(16):
         model.step(dict(pins))
+    return model, pins
+
+
+def access(model, pins, beat):
+    for _ in range(2):
+        model.step(dict(pins, **beat))
+    for _ in range(8):
+        model.step(dict(pins))
+
+
+def run_registers(taps):
+    model, pins = released_model(taps)
     for address in (eqm.CAPS, eqm.STATUS, 0x050):
-        read = dict(pins, arvalid=1, araddr=address)
-        model.step(read)
-        model.step(read)
-        for _ in range(8):
-            model.step(dict(pins))
+        access(model, pins, dict(arvalid=1, araddr=address))
     model.finish()
     return [(r["resp"], r["rdata"]) for r in model.responses]
 
@@ -320,3 +374,20 @@ def run_registers(taps):
 def test_caps_and_reset_values(taps):
     caps = taps | eqm.lanes_for(taps) << 8 | (taps // 4) << 12
     assert run_registers(taps) == [(0, caps), (0, 0x3C), (2, 0)]
+
+
+@pytest.mark.parametrize("strb", range(16))
+def test_pilot_amp_through_the_slave(strb):
+    model, pins = released_model()
+    expected = []
+    for old in (0x0A5, 0xFFF):
+        for data in (2048, 3000, 4095):
+            access(model, pins, dict(awvalid=1, awaddr=eqm.PILOT_AMP, wvalid=1, wdata=old, wstrb=0xF))
+            access(model, pins, dict(awvalid=1, awaddr=eqm.PILOT_AMP, wvalid=1, wdata=data, wstrb=strb))
+            access(model, pins, dict(arvalid=1, araddr=eqm.PILOT_AMP))
+            expected.append(merged_amplitude(min(old, 2047), data, strb))
+    model.finish()
+    reads = [r["rdata"] for r in model.responses if r["kind"] == "read"]
+    assert all(r["resp"] == eqm.OKAY for r in model.responses)
+    assert len(model.responses) == 18
+    assert reads == expected

@@ -142,6 +142,8 @@ module stowage_eq_tb;
   int strobe_blocks = 0;
   int fade_edge = -1;
   int blocks = 2;
+  int sample_edge = -3;                  // pin edge of the last smp_valid
+  int closest_samples = 0;
   bit aw_pending = 0;
   bit w_pending = 0;
   logic [11:0] aw_addr_taken = '0;
@@ -523,6 +525,20 @@ module stowage_eq_tb;
       fade_edge = k;
   endtask
 
+  // SAMPLE SPACING
+  // The interface allows smp_valid in at most one cycle of any three. The
+  // tag queue of the crossfade is four symbols deep and relies on it.
+  task automatic check_sample_spacing(int k);
+    if (smp_valid !== 1'b1)
+      return;
+    if (k - sample_edge < 3)
+      report($sformatf("edge %0d: smp_valid %0d cycles after the sample at edge %0d, at most one in three cycles allowed",
+                       k, k - sample_edge, sample_edge));
+    if (sample_edge >= 0 && (closest_samples == 0 || k - sample_edge < closest_samples))
+      closest_samples = k - sample_edge;
+    sample_edge = k;
+  endtask
+
   // RESET AND STROBE TRACKING
   task automatic track_pins(int k);
     // Outputs are judged only once each reset has been applied, because
@@ -620,6 +636,7 @@ module stowage_eq_tb;
       for (int k = 0; k <= last_line && !finished; k++) begin
         #(half);
         track_pins(k);
+        check_sample_spacing(k);
         if (k % 2 == 0 && axi_started)
           check_axi_edge(k);
         clk = 1'b1;
@@ -659,6 +676,7 @@ module stowage_eq_tb;
                test_name, last_line + 1, sym_count, axi_count, aw_seen, w_seen, ar_seen);
       $display("irq checked low at %0d edges and high after %0d IRQ_STATUS reads", irq_low_checks,
                irq_high_checks);
+      $display("samples at least %0d cycles apart", closest_samples);
     end
     finish_run();
   end
