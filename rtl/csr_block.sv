@@ -23,7 +23,7 @@ module csr_block #(
   output logic [4:0]    delta_exp,
   output logic [1:0]    blocks,
   output logic [2:0]    fade_log,
-  output logic [11:0]   pilot_amp,
+  output logic [10:0]   pilot_amp,          // bit 11 is always 0
   output logic [127:0]  pilot,
   output logic          train_cmd,
   output logic          train_cmd_branch,
@@ -78,6 +78,7 @@ module csr_block #(
   logic        write;
   logic [9:0]  word;
   logic        mapped;
+  logic        amp_over;
   logic [31:0] read_data;
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
@@ -108,7 +109,7 @@ module csr_block #(
       A_CAPS:        read_data = CAPS;
       A_EQ_CFG:      read_data = {19'd0, mu_shift, 4'd0, order};
       A_RLS_CFG:     read_data = {5'd0, fade_log, 6'd0, blocks, 3'd0, delta_exp, 4'd0, lambda_m};
-      A_PILOT_AMP:   read_data = {20'd0, pilot_amp};
+      A_PILOT_AMP:   read_data = {21'd0, pilot_amp};
       A_PILOT0:      read_data = pilot_word[0];
       A_PILOT1:      read_data = pilot_word[1];
       A_PILOT2:      read_data = pilot_word[2];
@@ -141,6 +142,12 @@ module csr_block #(
     end
   end
 
+  // PILOT AMPLITUDE LIMIT
+  // A write that would leave more than 2047 leaves 2047, because the
+  // tracking equalizers carry the pilot decision in 12 signed bits. The held
+  // bit 11 is always 0, so only a written bit 11 can exceed the limit.
+  assign amp_over = req_wstrb[1] & req_wdata[11];
+
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,7 +157,7 @@ module csr_block #(
       delta_exp  <= 5'd10;
       blocks     <= 2'd1;
       fade_log   <= 3'd0;
-      pilot_amp  <= 12'h400;
+      pilot_amp  <= 11'h400;
       for (int i = 0; i < 4; i++) begin
         pilot_word[i] <= '0;
       end
@@ -166,8 +173,8 @@ module csr_block #(
         if (req_wstrb[3]) fade_log <= req_wdata[26:24];
       end
       if (word == A_PILOT_AMP) begin
-        if (req_wstrb[0]) pilot_amp[7:0] <= req_wdata[7:0];
-        if (req_wstrb[1]) pilot_amp[11:8] <= req_wdata[11:8];
+        if (req_wstrb[0] || amp_over) pilot_amp[7:0] <= amp_over ? 8'hFF : req_wdata[7:0];
+        if (req_wstrb[1]) pilot_amp[10:8] <= amp_over ? 3'h7 : req_wdata[10:8];
       end
       for (int i = 0; i < 4; i++) begin
         if (word == A_PILOT0 + 10'(i)) begin

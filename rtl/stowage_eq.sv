@@ -155,6 +155,8 @@ module stowage_eq #(
     end
   end
 
+  assign pilot_amp[11] = 1'b0;
+
   assign dec_pilot     = (pair_index >= 7'(D)) & (pair_index < 7'(PAIR_END));
   assign pilot_number  = 6'(pair_index - 7'(D));
   assign pilot_i       = pilot_bits[{pilot_number, 1'b0}] ? -pilot_amp : pilot_amp;
@@ -427,7 +429,7 @@ module stowage_eq #(
     .delta_exp        (delta_exp),
     .blocks           (blocks),
     .fade_log         (fade_log),
-    .pilot_amp        (pilot_amp),
+    .pilot_amp        (pilot_amp[10:0]),
     .pilot            (pilot_bits),
     .train_cmd        (train_cmd),
     .train_cmd_branch (train_cmd_branch),
