@@ -1,5 +1,6 @@
 LAYPNR ?= laypnr
 FLOW_DIR ?= build/flow
+FINAL_DIR ?= $(FLOW_DIR)
 FLOW_NETLIST ?= build/synth/stowage_eq.v
 
 FLOW_STAGES := floorplan macros pins pdn place scan
@@ -49,9 +50,10 @@ $(FLOW_DIR)/final.odb: $(DIGEST_DIR)/route.sha256 $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
-$(FLOW_DIR)/final.gds: $(DIGEST_DIR)/gds.sha256 $(FLOW_DIR)/final.odb
-	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+# The GDS of the flow's layout and of an ECO's.
+%/final.gds: $(DIGEST_DIR)/gds.sha256 %/final.odb
+	FLOW_BUILD_DIR=$(abspath $*) $(PYTHON_EXE) flow/gds.py > $*/gds.log 2>&1 \
+	  || { tail -20 $*/gds.log; exit 1; }
 
 .PHONY: cts route gds
 cts: $(FLOW_DIR)/cts.odb
@@ -69,13 +71,12 @@ $(FLOW_DIR)/groute_gcells.txt: $(DIGEST_DIR)/gcells.sha256 $(FLOW_DIR)/final.odb
 # ROUTED NETLIST AND ITS EQUIVALENCE
 
 DIGEST_netlist = flow/netlist.tcl flow/settings.tcl
-ROUTED_NETLIST ?= $(FLOW_DIR)/final.v
-EQUIV_ROUTED_DIR ?= $(FLOW_DIR)/equiv
+ROUTED_NETLIST ?= $(FINAL_DIR)/final.v
+EQUIV_ROUTED_DIR ?= $(FINAL_DIR)/equiv
 
-$(ROUTED_NETLIST): $(DIGEST_DIR)/netlist.sha256 $(FLOW_DIR)/final.odb
-	@mkdir -p $(dir $@)
-	NETLIST_PATH=$(abspath $@) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) $(LAYPNR) -exit flow/netlist.tcl > $(dir $@)netlist.log 2>&1 \
-	  || { tail -20 $(dir $@)netlist.log; exit 1; }
+%/final.v: $(DIGEST_DIR)/netlist.sha256 %/final.odb
+	NETLIST_PATH=$(abspath $@) FLOW_BUILD_DIR=$(abspath $*) $(LAYPNR) -exit flow/netlist.tcl > $*/netlist.log 2>&1 \
+	  || { tail -20 $*/netlist.log; exit 1; }
 
 # The proof runs in two jobs. equiv proves the synthesized netlist against the
 # RTL, and the job below proves the routed netlist against that same netlist,
@@ -97,7 +98,7 @@ equiv-routed: equiv $(ROUTED_NETLIST)
 VIEWS_DIR ?= build/views
 VIEWS_WORK_DIR ?= build/views_work
 VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
-VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK_DIR=$(abspath $(VIEWS_WORK_DIR)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR))
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK_DIR=$(abspath $(VIEWS_WORK_DIR)) FLOW_BUILD_DIR=$(abspath $(FINAL_DIR))
 
 DIGEST_abstract = flow/views.tcl flow/settings.tcl
 DIGEST_views = flow/views.tcl flow/settings.tcl constraints/func.sdc
@@ -105,26 +106,26 @@ DIGEST_views_rcx = flow/views.tcl flow/settings.tcl
 DIGEST_views_sdc = flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 DIGEST_outline = scripts/abstract_outline.py
 
-$(VIEWS_DIR)/stowage_eq.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/stowage_eq.gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_WORK_DIR)/abstract.lef $(VIEWS_DIR)/stowage_eq.v &: $(DIGEST_DIR)/abstract.sha256 $(FLOW_DIR)/final.odb
+$(VIEWS_WORK_DIR)/abstract.lef $(VIEWS_DIR)/stowage_eq.v &: $(DIGEST_DIR)/abstract.sha256 $(FINAL_DIR)/final.odb
 	@mkdir -p $(VIEWS_WORK_DIR)
 	$(VIEWS_ENV) VIEWS_STEP=abstract $(LAYPNR) -exit flow/views.tcl > $(VIEWS_WORK_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/stowage_eq.lef: $(DIGEST_DIR)/outline.sha256 $(VIEWS_WORK_DIR)/abstract.lef $(FLOW_DIR)/final.def
-	$(PYTHON_EXE) scripts/abstract_outline.py --def $(FLOW_DIR)/final.def --out $@ $(VIEWS_WORK_DIR)/abstract.lef
+$(VIEWS_DIR)/stowage_eq.lef: $(DIGEST_DIR)/outline.sha256 $(VIEWS_WORK_DIR)/abstract.lef $(FINAL_DIR)/final.def
+	$(PYTHON_EXE) scripts/abstract_outline.py --def $(FINAL_DIR)/final.def --out $@ $(VIEWS_WORK_DIR)/abstract.lef
 
 # OpenROAD extracts, since the router's own extraction differs from sign-off's.
-$(VIEWS_WORK_DIR)/extracted.spef: $(DIGEST_DIR)/views_rcx.sha256 $(FLOW_DIR)/final.def
+$(VIEWS_WORK_DIR)/extracted.spef: $(DIGEST_DIR)/views_rcx.sha256 $(FINAL_DIR)/final.def
 	@mkdir -p $(VIEWS_WORK_DIR)
 	$(VIEWS_ENV) VIEWS_STEP=extract openroad -no_init -no_splash -exit flow/views.tcl > $(VIEWS_WORK_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK_DIR)/extract.log; exit 1; }
 
 # One session for each corner, one after another.
-$(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib): $(VIEWS_DIR)/stowage_eq_%.lib: $(DIGEST_DIR)/views.sha256 $(FLOW_DIR)/final.odb \
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib): $(VIEWS_DIR)/stowage_eq_%.lib: $(DIGEST_DIR)/views.sha256 $(FINAL_DIR)/final.odb \
     $(VIEWS_WORK_DIR)/extracted.spef
 	@mkdir -p $(VIEWS_WORK_DIR)
 	$(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(VIEWS_WORK_DIR)/$*.log 2>&1 \
@@ -147,9 +148,9 @@ VIEWS_SIGNOFF ?= build/signoff/stowage_eq
 DIGEST_views_ports = flow/check_views_routed.tcl flow/settings.tcl constraints/func.sdc
 VIEWS_SIGNOFF_PORTS := $(VIEWS_CORNERS:%=$(VIEWS_WORK_DIR)/%.signoff_ports.txt)
 
-$(VIEWS_SIGNOFF_PORTS): $(VIEWS_WORK_DIR)/%.signoff_ports.txt: $(DIGEST_DIR)/views_ports.sha256 $(FLOW_DIR)/final.odb \
+$(VIEWS_SIGNOFF_PORTS): $(VIEWS_WORK_DIR)/%.signoff_ports.txt: $(DIGEST_DIR)/views_ports.sha256 $(FINAL_DIR)/final.odb \
     $(VIEWS_SIGNOFF)/parasitics/%.spef
 	@mkdir -p $(VIEWS_WORK_DIR)
-	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) VIEWS_CORNER=$* SIGNOFF_SPEF=$(abspath $(VIEWS_SIGNOFF))/parasitics/$*.spef \
+	FLOW_BUILD_DIR=$(abspath $(FINAL_DIR)) VIEWS_CORNER=$* SIGNOFF_SPEF=$(abspath $(VIEWS_SIGNOFF))/parasitics/$*.spef \
 	  PORTS_OUT=$(abspath $@) $(LAYPNR) -exit flow/check_views_routed.tcl > $(VIEWS_WORK_DIR)/$*.signoff_ports.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK_DIR)/$*.signoff_ports.log; exit 1; }

@@ -8,7 +8,7 @@
 POWER_DIR ?= build/power_states
 POWER_CASE ?= workload
 POWER_ACTIVITY ?= routed
-POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_NETLIST ?= $(FINAL_DIR)/final.v
 POWER_REFERENCE ?=
 
 POWER_SIM_DIR := $(POWER_DIR)/sim
@@ -31,7 +31,7 @@ $(POWER_SIM_DIR)/rtl.vcd: $(DIGEST_DIR)/power_sim.sha256
 	  && tail -n 3 $(POWER_SIM_DIR)/rtl.log | grep -q '^BENCH PASS' \
 	  || { rm -f $@; tail -20 $(POWER_SIM_DIR)/rtl.log; exit 1; }
 
-$(POWER_DIR)/rtl/windows.tcl: $(POWER_SIM_DIR)/rtl.vcd scripts/power_activity.py $(FLOW_DIR)/final.spef
+$(POWER_DIR)/rtl/windows.tcl: $(POWER_SIM_DIR)/rtl.vcd scripts/power_activity.py $(FINAL_DIR)/final.spef
 	$(PYTHON) scripts/power_activity.py $< --netlist $(POWER_NETLIST) --out $(POWER_DIR)/rtl \
 	  > $(POWER_DIR)/rtl.activity.log 2>&1 || { cat $(POWER_DIR)/rtl.activity.log; exit 1; }
 
@@ -42,7 +42,7 @@ $(POWER_DIR)/rtl/windows.tcl: $(POWER_SIM_DIR)/rtl.vcd scripts/power_activity.py
 # switching. The run only gives activity: the testbench's verdict is not
 # required, since the netlist's function is proved elsewhere, but the run must
 # reach the end of the test.
-$(POWER_SIM_DIR)/routed.vcd: $(DIGEST_DIR)/power_sim.sha256 $(FLOW_DIR)/final.spef
+$(POWER_SIM_DIR)/routed.vcd: $(DIGEST_DIR)/power_sim.sha256 $(FINAL_DIR)/final.spef
 	@mkdir -p $(POWER_SIM_DIR)
 	@printf '%s\n' 'module power_dump;' '  stowage_eq_tb bench ();' '  initial begin' \
 	  '    $$dumpfile("$(abspath $@)");' '    $$dumpvars(1, bench.dut);' '  end' 'endmodule' > $(POWER_SIM_DIR)/power_dump.sv
@@ -61,12 +61,12 @@ $(POWER_DIR)/routed/windows.tcl: $(POWER_SIM_DIR)/routed.vcd $(POWER_DIR)/rtl/wi
 
 # POWER OF EACH WINDOW
 $(POWER_RUN_DIR)/power_states.log: $(DIGEST_DIR)/power_states.sha256 $(POWER_RUN_DIR)/windows.tcl
-	POWER_DIR=$(abspath $(POWER_RUN_DIR)) POWER_NETLIST=$(abspath $(POWER_NETLIST)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
+	POWER_DIR=$(abspath $(POWER_RUN_DIR)) POWER_NETLIST=$(abspath $(POWER_NETLIST)) FLOW_BUILD_DIR=$(abspath $(FINAL_DIR)) \
 	  $(LAYPNR) -exit flow/power_states.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
 .PHONY: power-states
 power-states: $(POWER_RUN_DIR)/power_states.log
 	@cat $(POWER_DIR)/$(POWER_ACTIVITY).activity.log
-	$(PYTHON_EXE) scripts/power_by_unit.py --def $(FLOW_DIR)/final.def $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
+	$(PYTHON_EXE) scripts/power_by_unit.py --def $(FINAL_DIR)/final.def $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
 	  $(POWER_RUN_DIR)

@@ -17,14 +17,23 @@ SLOW_LIBS := $(KIT_CELLS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 
 synth: $(SYNTH_NETLIST)
 
-DIGEST_synth = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+# One synthesis a netlist: name, folder and sources. Each is redone when the
+# content of its sources changes.
+define synthesis
+DIGEST_$(1) = tools/synth.tcl $(SYNTH_SDC) $(3)
 
-$(SYNTH_NETLIST): $(DIGEST_DIR)/synth.sha256
-	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/$(SYNTH_TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(SYNTH_TOP).log; exit 1; }
-	@if grep -h 'SDC-002' $(SYNTH_DIR)/$(SYNTH_TOP).log; then rm -f $@; echo "$(SYNTH_SDC) was not read cleanly"; exit 1; fi
-	@grep -h 'FLOW-040' $(SYNTH_DIR)/$(SYNTH_TOP).log
-	@cat $(SYNTH_DIR)/$(SYNTH_TOP).counts.txt
+$(2)/$(SYNTH_TOP).v: $(DIGEST_DIR)/$(1).sha256
+	@mkdir -p $(2)
+	gatesyn tools/synth.tcl $(SYNTH_TOP) $(2) $(SYNTH_SDC) $(3) > $(2)/$(SYNTH_TOP).log 2>&1 || { tail -20 $(2)/$(SYNTH_TOP).log; exit 1; }
+	@if grep -h 'SDC-002' $(2)/$(SYNTH_TOP).log; then rm -f $$@; echo "$(SYNTH_SDC) was not read cleanly"; exit 1; fi
+	@grep -h 'FLOW-040' $(2)/$(SYNTH_TOP).log
+	@cat $(2)/$(SYNTH_TOP).counts.txt
+endef
+
+$(eval $(call synthesis,synth,$(SYNTH_DIR),$(RTL_FILES)))
+ifdef BASE_SYNTH_DIR
+$(eval $(call synthesis,synth_base,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES)))
+endif
 
 # One module alone for trial counts: make synth-unit UNIT=rls_lane
 UNIT ?= rls_lane
