@@ -15,6 +15,20 @@ $(DIGEST_DIR)/%.sha256: FORCE
 
 FORCE:
 
+# RELEASES
+# Release 1.1 is release 1.0's layout changed by a metal-only functional ECO.
+# The base layout is rebuilt exactly from release 1.0's RTL, which is rtl/
+# with the files that 1.1 changed taken from release/1_0. Sign-off and the
+# own checks judge the ECO layout in FINAL_DIR.
+BASE_SYNTH_DIR := build/synth_1_0
+BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(firstword $(wildcard release/1_0/$(notdir $(file))) $(file)))
+FLOW_NETLIST := $(BASE_SYNTH_DIR)/stowage_eq.v
+ECO_KIND := function
+ECO_DIR := build/eco_1_1
+ECO_CHANGES := eco/pilot_amp_limit.changes
+ECO_REFERENCE = $(SYNTH_NETLIST)
+FINAL_DIR := $(ECO_DIR)
+
 include tools/tools.mk
 include tools/flow.mk
 include tools/scan.mk
@@ -22,6 +36,8 @@ include tools/eco.mk
 include tools/power.mk
 include constraints/check.mk
 
+PHONY_RELEASE := bench-1-0 gatesim-1-0
+.PHONY: $(PHONY_RELEASE)
 .PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views check-repeaters \
         ci-signoff ci-routed early signoff picture cell-growth clean FORCE
 
@@ -45,29 +61,39 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
+# Release 1.0's RTL under the current testbench. The pilot_amp run and one
+# read of the axi run fail there, on the defect that release 1.1 mends.
+bench-1-0:
+	BENCH_RTL="$(BASE_RTL_FILES)" BENCH_BUILD=build/bench/release_1_0 bash tb/run_bench.sh
+
+# Sign-off's gate-level runs of the current testbench on release 1.0's
+# routed netlist, where the same runs fail.
+gatesim-1-0: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) --only gatesim -j 4 --out build/signoff/gatesim_1_0
+
 lint:
 	bash tb/unit/lint.sh
 
 check-distance: $(FLOW_PLACED_DEF)
 	$(PYTHON) scripts/check_distance.py $(FLOW_PLACED_DEF)
 
-check-distance-routed: $(FLOW_DIR)/final.def
-	$(PYTHON) scripts/check_distance.py $(FLOW_DIR)/final.def
+check-distance-routed: $(FINAL_DIR)/final.def
+	$(PYTHON) scripts/check_distance.py $(FINAL_DIR)/final.def
 
-check-repeaters: $(FLOW_DIR)/final.def
-	$(PYTHON) scripts/check_repeaters.py $(FLOW_DIR)/final.def
+check-repeaters: $(FINAL_DIR)/final.def
+	$(PYTHON) scripts/check_repeaters.py $(FINAL_DIR)/final.def
 
 # HAND-OFF VIEWS
 
 check-views: views $(VIEWS_SIGNOFF_PORTS)
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK_DIR) \
-	  --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --signoff $(VIEWS_SIGNOFF)
+	  --def $(FINAL_DIR)/final.def --gds $(FINAL_DIR)/final.gds --signoff $(VIEWS_SIGNOFF)
 
 # PICTURES AND CELL GROWTH
 
-picture: $(FLOW_DIR)/final.def $(FLOW_DIR)/groute_gcells.txt
-	$(PYTHON_EXE) flow/image.py layout --def $(FLOW_DIR)/final.def \
-	  --out $(FLOW_DIR)/layout.png --small runs/layout.png > $(FLOW_DIR)/picture.log 2>&1
+picture: $(FINAL_DIR)/final.def $(FLOW_DIR)/groute_gcells.txt
+	$(PYTHON_EXE) flow/image.py layout --def $(FINAL_DIR)/final.def \
+	  --out $(FINAL_DIR)/layout.png --small runs/layout.png > $(FLOW_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) flow/image.py congestion --def $(FLOW_DIR)/groute.def --grid $(FLOW_DIR)/groute_gcells.txt \
 	  --out $(FLOW_DIR)/congestion.png --small runs/congestion.png >> $(FLOW_DIR)/picture.log 2>&1
 
@@ -86,11 +112,12 @@ check-scan: scan-sim
 	$(PYTHON) scripts/check_scan.py --chains $(FLOW_DIR)/scan_chains.txt --log $(SCAN_LOG)
 	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_DIR)/scan.def --chains $(FLOW_DIR)/scan_chains.txt
 
-# Routed design: placement, macros, supplies, routes, slack and constraints.
-ROUTED_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
+# Routed design: the frozen base layers, equivalence with the synthesized
+# RTL, placement, macros, supplies, routes, slack and constraints.
+ROUTED_CHECKS := frozen,equiv,placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
-ci-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) --only $(ROUTED_CHECKS) -j 8 \
+ci-routed: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FINAL_DIR)) --only $(ROUTED_CHECKS) -j 8 \
 	  --out build/signoff/routed
 
 early: $(FLOW_PLACED_DEF)
@@ -102,12 +129,12 @@ early: $(FLOW_PLACED_DEF)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/stowage_eq
-OWN_CHECKS := xcheck check-floorplan check-distance-routed check-repeaters check-scan equiv-routed \
+OWN_CHECKS := xcheck check-floorplan check-distance-routed check-repeaters check-scan \
               check-power-sources check-views check-current-density
 
-signoff: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(ECO_DIR)/paths.txt
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_DIR)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FINAL_DIR)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
@@ -128,10 +155,10 @@ IR_DEF ?=
 .PHONY: power-sources check-power-sources check-current-density
 
 power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def -o $(POWER_SOURCES)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DIR)/final.def -o $(POWER_SOURCES)
 
 check-power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def -o $(POWER_SOURCES) --check
+	$(PYTHON) scripts/power_sources.py $(FINAL_DIR)/final.def -o $(POWER_SOURCES) --check
 
 check-current-density:
 	$(PYTHON) scripts/check_current_density.py $(IR_DIR) $(if $(IR_DEF),--def $(IR_DEF))

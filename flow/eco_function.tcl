@@ -72,7 +72,10 @@ proc rewire {iterm net} {
     lappend ::touched [$old getName]
   }
   if {$net ne "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_held
     lappend ::touched [$net getName]
   }
   $inst setDoNotTouch $held
