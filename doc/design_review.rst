@@ -149,3 +149,52 @@ L-8    minor     no spare cells for a metal-only ECO       spare groups by unit 
                                                                                                      (runs 16, 18)
 =====  ========  ========================================  ========================================  ======================================
 
+Release 1.1
+-----------
+
+R-1 was found in release 1.0 after RTL freeze, and it is the reason for the
+change that release 1.1 makes with metal and vias only.
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+R-1    serious   ``PILOT_AMP`` took 2048 to 4095 as        a write whose merged value exceeds 2047   run pilot_amp and one read of run axi,
+                 written, so the RLS engine trained at     leaves 2047, and bit 11 reads 0           failing on release 1.0's RTL and
+                 that amplitude while the equalizers                                                 routed netlist and passing on 1.1's
+                 read it with the sign flipped, and after                                            (run 21), model tests, sign-off equiv,
+                 a handover the tracking LMS steered                                                 frozen and gatesim on the ECO layout
+                 against the trained weights                                                         (runs 21, 22)
+=====  ========  ========================================  ========================================  ======================================
+
+Mutant survivors
+----------------
+
+Sign-off's mutant bars pass (27 of 30 and 18 of 20 in run 21), and three
+survivors remain that the top-level testbench does not catch. None of them
+changes a port under an input that the interface allows, for the reasons
+below. The testbench may not look inside the block, so only the RLS unit
+testbench catches 1 and 109, and 99 rests on the testbench's own check of
+the input rule.
+
+=====  ==========================================  ====================================================================
+id     change                                      argument
+=====  ==========================================  ====================================================================
+1      ``rtl/rls_engine.sv:340``, the magnitude    At 12 taps lane ``l`` reads entry ``3t+l`` at tick ``t``, and
+       that lane 2 offers after a cycle without    ``3*47+2 = 143`` is below 144, so the three lanes write together or
+       a write reads 4 in place of 0               not at all, and a restart or read-only pass clears all three
+                                                   together. The magnitude is used only in the cycle after a write.
+109    ``rtl/rls_engine.sv:459``, bit 12 of        ``MEAS_INTERVAL`` changes only at the first read of an updating
+       ``since_first`` inverted                    pass, which starts at the end of the pass before, 74 cycles after
+                                                   its first read. Resets, aborts and ``TRAIN`` lead to a read-only
+                                                   pass 0. The count is therefore always 74, which is even, and
+                                                   the inverted bit reads right at every even count.
+99     ``rtl/crossfade.sv:295``, the tag queue     The crossfade queues each symbol's tag at its pair edge in a queue
+       written in every cycle                      of four, and ``y_valid`` follows 11 cycles after ``smp_pair``. With
+                                                   the fault the slot at ``tag_wr`` is rewritten until the next pair,
+                                                   and it still holds the tag of the symbol four pairs back. That tag
+                                                   has been read whenever three pair spacings add up to 10 cycles or
+                                                   more. The interface allows a sample at most once in three cycles,
+                                                   so a pair spacing is at least 6 cycles and three take 18. Every
+                                                   run of the testbench asserts that rule on its own stimulus, and
+                                                   fails on a sample two cycles after the one before.
+=====  ==========================================  ====================================================================

@@ -9,8 +9,9 @@ south edge towards carrier recovery, and the configuration bus and the test
 ports sit on the west edge. The functions of the ports and registers are
 given in "Stowage-EQ interface".
 
-The layout described here is the final one of run 14, which run 16 signs
-off. The power by operating state (run 17) was measured on the layout just
+The layout described here is release 1.1 (run 21): the final layout of
+run 14, which run 16 signs off as release 1.0, changed in metal and vias
+only (see "Release 1.1" below). The power by operating state (run 17) was measured on the layout just
 before it, which differs only in its spare cells. Coordinates are in um from the south-west
 corner of the die.
 
@@ -362,8 +363,8 @@ with four equalizer lanes instead of two and 19,449 flops instead of 14,097.
 Hand-off views
 --------------
 
-``make views`` writes the block's views from the routed database into
-``build/views`` (``FLOW_DIR`` and ``VIEWS_DIR`` choose other folders), and
+``make views`` writes the block's views from the released layout into
+``build/views`` (``FINAL_DIR`` and ``VIEWS_DIR`` choose other folders), and
 ``make check-views`` checks them against the routed DEF and against the
 sign-off run in ``VIEWS_SIGNOFF``: pins, layers and positions, each port
 group's boundary timing within 30 ps of sign-off's at each corner (4 ps at
@@ -396,6 +397,24 @@ uses it.
 - ``stowage_eq_func.sdc`` and ``stowage_eq_shift.sdc`` refer their port
   budgets to a register clock pin inside the block, so they are read with
   the block's netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 holds ``PILOT_AMP`` at most 2047 ("Stowage-EQ interface",
+Pilots). A chip that has taken release 1.0 needs new masks for Metal1 to
+Metal5 and Via1 to Via4 only:
+
+- the cells, their places, the fill, the pins and their order, the outline,
+  the ports, the clock tree and ``TopMetal1`` with ``TopVia1`` are those of
+  release 1.0, as sign-off's ``frozen`` check shows (run 21)
+- 21 spare cells join the write logic of ``PILOT_AMP``, and 47 nets are
+  rerouted, all inside the block near the configuration registers
+- the views of release 1.1 replace those of 1.0, with the same pins, and
+  their port timing is held to sign-off's on the 1.1 layout (run 21)
+
+Software that wrote a value above 2047 now reads 2047 back, and the block
+trains and tracks at that amplitude.
 
 What the chip must check
 ------------------------

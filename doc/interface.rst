@@ -154,9 +154,15 @@ Pilots
 on. For pilot ``p``, bit ``2p`` gives the real part and bit ``2p+1`` the
 imaginary part: 0 is ``+PILOT_AMP``, 1 is ``-PILOT_AMP``. The pilot amplitude
 is the transmitter's, in the slicer's units. For equal mean power it is 1024
-at every order of the table, within 17%. It must not exceed 2047, the
-slicer's largest level, because the tracking equalizers carry the pilot
-decision in 12 bits and a larger value wraps there.
+at every order of the table, within 17%. It is at most 2047, the slicer's
+largest level, because the tracking equalizers carry the pilot decision in
+12 signed bits. A write is merged with the held value by its byte strobes
+first, and a merged value above 2047 leaves 2047, so bit 11 always reads 0.
+For example, 2048 written with ``axi_wstrb`` 0001 on top of a held 0x7FF
+leaves 0x700, and 0xB00 with 0010 on top of 0x0A5 leaves 0x7FF. The write
+gets OKAY either way. Release 1.0 held the written bits as they came, so 2048
+to 4095 trained the RLS engine at that amplitude while the equalizers read it
+with the sign flipped.
 
 LMS
 ---
@@ -395,7 +401,7 @@ offset   name             type  reset       fields
 0x004    EQ_CFG           RW    0x00000A08  [3:0] ORDER, [12:8] MU_SHIFT
 0x008    RLS_CFG          RW    0x00010A06  [3:0] LAMBDA_M, [12:8] DELTA_EXP,
                                             [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
-0x00C    PILOT_AMP        RW    0x400       [11:0], at most 2047 in use (Pilots)
+0x00C    PILOT_AMP        RW    0x400       [11:0], held at most 2047 (Pilots)
 0x010    PILOT0           RW    0           pilots 0 to 15
 0x014    PILOT1           RW    0           pilots 16 to 31
 0x018    PILOT2           RW    0           pilots 32 to 47

@@ -670,6 +670,49 @@ Top side
 - ``csr_block`` on ``clk`` and ``axi_lite_slave`` on ``aclk`` pass one request
   at a time on timed paths, with the effect edge ``X = A + 1``.
 
+Releases
+--------
+
+A release is a commit from which ``make signoff SIGNOFF_FLAGS=--release``
+rebuilds the layout in a clean checkout and passes. Release 1.1 keeps
+release 1.0's base layers, so the chip can take it on metal masks alone.
+
+=======  ========  ======================================================  ==========
+release  commit    change                                                  runs
+=======  ========  ======================================================  ==========
+1.0      0080a92   first release at 12 taps                                16, 20
+1.1      see run   ``PILOT_AMP`` held at most 2047 (review item R-1), by   21, 22
+                   a metal-only functional ECO on release 1.0's layout
+=======  ========  ======================================================  ==========
+
+Release 1.0 let ``PILOT_AMP`` take 2048 to 4095, which the RLS engine read
+unsigned and the equalizers read with the sign flipped. The RTL now holds
+11 bits, and a write whose merged value exceeds 2047 leaves 2047 (see
+"Stowage-EQ interface", Pilots). This is the only change to ``rtl/`` after
+the RTL freeze.
+
+Release 1.0's RTL is ``rtl/`` with ``csr_block.sv`` and ``stowage_eq.sv``
+taken from ``release/1_0``. Its synthesis gives run 16's netlist byte for
+byte, and the flow rebuilds run 16's layout from it. The ECO stage then
+rewires spare cells on that routed database by the change list
+``eco/pilot_amp_limit.changes``:
+
+- ``amp_over``, the byte-1 strobe AND ``wdata[11]``, is ORed into the write
+  data of each of bits 10 to 0 and into the byte-0 strobe of the byte-0
+  write enable. Only early nets from the AXI request registers change, and
+  the late write enables keep their paths.
+- the loads of the held bit 11 move to a spare tie-low net. Its register
+  stays in the layout and in its scan chain, without functional loads.
+- 21 spare cells of four groups are used (a NAND and two inverters for
+  ``amp_over``, 6 muxes and 6 NOR-inverter pairs for the ORs), 27 to 207 um
+  from the cells that they join, out of 1,824 spares. No cell is added,
+  removed, resized or moved.
+
+The synthesized netlist of the changed RTL is the reference for sign-off's
+equivalence check, and the base layers, placement, pins, outline, ports,
+clock tree and ``TopMetal1`` are held to release 1.0's routed database by
+sign-off's ``frozen`` check.
+
 Verification
 ------------
 
@@ -682,8 +725,9 @@ the model's unit tests.
 
 The top-level testbench (``tb/stowage_eq_tb.sv``) is written from
 "Stowage-EQ interface" apart from the RTL. It compares every symbol and
-every AXI response with the model. Its eleven runs take under 40 s together
-in Verilator (about 3 s on this machine).
+every AXI response with the model. Its twelve runs take under 40 s together
+in Verilator (about 3 s on this machine). Every run also checks that its own
+stimulus keeps the input rule of at most one sample in three cycles.
 
 =================  =========================================================================
 run                covers
@@ -707,6 +751,9 @@ orders             every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, p
 strobes            the strobe table in every state, held strobes, both branches lost, two
                    successive losses
 slip               markers that move the pairing
+pilot_amp          ``PILOT_AMP`` written with 2048, 3000 and 4095 under all 16 byte strobes
+                   from five old values, a held 2047 among them, and read back after each
+                   write, then acquisition, tracking and a loss training at the held 2047
 =================  =========================================================================
 
 Every ``FADE_LOG`` appears in some crossfade (0 and 1 in irregular and

@@ -10,9 +10,9 @@ stowage_eq,exceptions,12
 stowage_eq,hold_slack_ns,0.103064
 stowage_eq,max_delays_ns,9.999
 stowage_eq,period_ns,6.666
-stowage_eq,power_mw,156.293
+stowage_eq,power_mw,156.297
 stowage_eq,rls_interval_over_pass,26
-stowage_eq,setup_slack_ns,0.292937
-stowage_eq,synth_cells,162564
+stowage_eq,setup_slack_ns,0.294033
+stowage_eq,synth_cells,162595
 stowage_eq,timed_endpoints,71327
-stowage_eq,wire_length_um,7.58605e+06
+stowage_eq,wire_length_um,7.59107e+06
