@@ -30,6 +30,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 19   extra DRC rules, run 16   162,564  n/a         n/a       n/a        n/a         0    n/a         extra DRC rules
 20   release 1.0, clean        162,564  +0.293      0         +0.103     n/a         0    3.00        release 1.0
 21   release 1.1, metal ECO    162,595  +0.294      0         +0.103     n/a         0    3.00        release 1.1 ECO
+22   release 1.1, clean        162,595  +0.294      0         +0.103     n/a         0    3.00        release 1.1
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
@@ -40,6 +41,6 @@ that had no parasitics. Run 10's WNS is the flow's, at nominal RC. Runs 1
 to 12 are at 24 taps, runs 13 on at 12 taps. Run 13's WNS is the flow's at
 nominal RC with the kit's Liberty, and runs 14 and 18 give the flow's own
 figures with sign-off's Liberty and wire scaling (run 14 explains the
-change). Runs 16, 20 and 21 give sign-off's figures. From run 21 the
+change). Runs 16 and 20 to 22 give sign-off's figures. From run 21 the
 netlist column gives the synthesized reference, and the layout is release
 1.0's with a metal-only change.

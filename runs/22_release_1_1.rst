@@ -1,0 +1,73 @@
+Run 22: release 1.1
+===================
+
+Release 1.1 of Stowage-EQ is built from commit ``46f3ab7``. We cloned the
+repository at that commit into an empty folder beside the project's, linked
+``build/`` to an empty folder, and ran:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized the RTL of 1.1 and release 1.0's RTL, built release 1.0's
+layout from the floorplan to the GDS, ran the metal-only ECO of
+``eco/pilot_amp_limit.changes`` on it with its GDS and changed paths, ran
+the whole sign-off with the release bars on the ECO layout, and then every
+own check. It took 48 min 44 s with eight sign-off threads, beside a
+five-minute layout build of release 1.0 (below), and exited 0.
+
+::
+
+    PASS  frozen       9 of 9 items passed, 724 s
+    PASS  equiv        6 of 6 items passed, 428 s
+    PASS  gatesim      24 of 24 items passed, 897 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone outside the project folder, as in
+run 20. It passed in run 21 on the same files.
+
+=====================================  ==========================================
+item rebuilt                           against run 21
+=====================================  ==========================================
+1.1 synthesized netlist                equal byte for byte
+release 1.0's layout (``final.def``)   equal byte for byte, and to run 16's
+ECO layout (``final.def``)             equal byte for byte
+ECO GDS                                differs only in structure time stamps
+sign-off figures                       ``record`` 19 of 19 within 2%
+=====================================  ==========================================
+
+The own checks passed as in run 21: four-state reset, floorplan,
+weight-flop distance, repeaters, scan shift of the ECO netlist (22 of 22
+chains), feed points, hand-off views and current density.
+
+Release 1.0 from its own commit
+-------------------------------
+
+Beside it, a clone at release 1.0's commit ``0080a92`` ran ``make gds``
+with that commit's Makefile in 5 min 17 s. Its ``final.def`` equals
+run 16's and the base of release 1.1 byte for byte. Its sign-off was not
+repeated, since run 20 signed it off and the locked limits have gained the
+die-area goal since.
+
+Delivered
+---------
+
+=============================  =======================================================
+item                           where
+=============================  =======================================================
+RTL 1.1                        ``rtl/``, 27 modules, ``TAPS = 12``
+release 1.0's RTL              ``rtl/`` with ``release/1_0/``
+ECO change list                ``eco/pilot_amp_limit.changes``
+signed-off layout              ``build/eco_1_1/final.gds`` and ``final.def``
+release 1.0's layout           ``build/flow/``, the ECO's base and ``frozen`` start
+hand-off views                 ``make views``, from ``build/eco_1_1``
+=============================  =======================================================
+
+Not done
+--------
+
+- The CI dry run of this commit is recorded in the README, not here.
+- Power by operating state (run 17) and the kit's extra DRC rules (run 19)
+  were not repeated on 1.1. The extra rules ran on release 1.0's GDS, whose
+  base layers 1.1 keeps.
