@@ -39,7 +39,7 @@ while the 1.1 synthesized netlist passes all twelve::
     fail final/test=axi: fails from seed1, seed2, seed3, ones: BENCH FAIL 1 errors
     fail final/test=pilot_amp: fails from seed1, seed2, seed3, ones: BENCH FAIL 2812 errors
 
-On the changed RTL all twelve runs pass (``make test``), and so do both
+On the changed RTL all twelve runs pass (``make bench``), and so do both
 netlists in the whole sign-off below.
 
 RTL change

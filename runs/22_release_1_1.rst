@@ -67,7 +67,13 @@ hand-off views                 ``make views``, from ``build/eco_1_1``
 Not done
 --------
 
-- The CI dry run of this commit is recorded in the README, not here.
+- At ``46f3ab7`` the AXI unit testbench (``make unit``, which sign-off does
+  not run) still modelled ``PILOT_AMP`` as 12 raw bits and failed on the
+  1.1 RTL. A CI dry run found it, and the next commit gives that
+  testbench the interface's rule, which fails on release 1.0's CSR
+  (``read 0x00c gave 0x00000fff, expected 0x000007ff``) and passes on 1.1's.
+  It changes no input of synthesis, layout or sign-off, so the release
+  rebuild was not repeated.
 - Power by operating state (run 17) and the kit's extra DRC rules (run 19)
   were not repeated on 1.1. The extra rules ran on release 1.0's GDS, whose
   base layers 1.1 keeps.

@@ -66,7 +66,7 @@ module axi_csr_tb;
   logic [4:0]   delta_exp;
   logic [1:0]   blocks;
   logic [2:0]   fade_log;
-  logic [11:0]  pilot_amp;
+  logic [10:0]  pilot_amp;
   logic [127:0] pilot;
   logic         train_cmd;
   logic         train_cmd_branch;
@@ -201,6 +201,9 @@ module axi_csr_tb;
     return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
   endfunction
 
+  localparam logic [31:0] PILOT_AMP_LIMIT = 32'd2047;
+  int amp_limited = 0;                      // model writes that hit the limit
+
   function automatic logic mapped(input logic [11:0] addr);
     return addr[1:0] == 2'b00 && addr[11:2] < 10'd20;
   endfunction
@@ -216,6 +219,13 @@ module axi_csr_tb;
     end else begin
       model[word] = (model[word] & ~mask) | (data & mask);
     end
+
+    // PILOT_AMP limit after the merge
+    if (word == 3 && model[word] > PILOT_AMP_LIMIT) begin
+      model[word] = PILOT_AMP_LIMIT;
+      amp_limited++;
+    end
+
     // CMD CLEAR_COUNT
     if (word == 8 && strb[0] && data[5]) begin
       for (int i = 12; i < 16; i++) model[i] = 0;
@@ -487,6 +497,8 @@ module axi_csr_tb;
 
   task automatic test_random(input int count);
     logic [11:0] addr;
+    int limited_before;
+    limited_before = amp_limited;
     $display("test random transfers, random_mode %0d", random_mode);
     for (int n = 0; n < count; n++) begin
       case ($urandom_range(0, 9))
@@ -502,6 +514,7 @@ module axi_csr_tb;
         check_read(addr);
       end
     end
+    if (amp_limited == limited_before) fail("no random PILOT_AMP write above 2047");
   endtask
 
   task automatic test_beat_count();
