@@ -161,9 +161,9 @@ id     severity  failing case                              fix                  
 R-1    serious   ``PILOT_AMP`` took 2048 to 4095 as        a write whose merged value exceeds 2047   run pilot_amp and one read of run axi,
                  written, so the RLS engine trained at     leaves 2047, and bit 11 reads 0           failing on release 1.0's RTL and
                  that amplitude while the equalizers                                                 routed netlist and passing on 1.1's
-                 read it with the sign flipped, and after                                            (run 21), model tests, sign-off equiv,
-                 a handover the tracking LMS steered                                                 frozen and gatesim on the ECO layout
-                 against the trained weights                                                         (runs 21, 22)
+                 read it with the sign flipped, and after                                            (run 21), model tests, AXI unit
+                 a handover the tracking LMS steered                                                 testbench, sign-off equiv, frozen and
+                 against the trained weights                                                         gatesim on the ECO layout (runs 21, 22)
 =====  ========  ========================================  ========================================  ======================================
 
 Mutant survivors
