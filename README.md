@@ -96,7 +96,7 @@ The test command, run by CI:
 It runs the model's unit tests, the unit testbenches, every run of the
 top-level testbench and the four-state reset check. CI (`.ci/run`) then
 runs the full-size flow through routing and GDS with the checks on each
-stage, in about 23 minutes on 15 cores. Other targets:
+stage, in about 27 minutes on 15 cores (dry run of `8bb73b3` in a fresh clone with an empty HOME). Other targets:
 
 | command | result |
 |---|---|
