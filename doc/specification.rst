@@ -681,7 +681,7 @@ release 1.0's base layers, so the chip can take it on metal masks alone.
 release  commit    change                                                  runs
 =======  ========  ======================================================  ==========
 1.0      0080a92   first release at 12 taps                                16, 20
-1.1      46f3ab7   ``PILOT_AMP`` held at most 2047 (review item R-1), by   21, 22
+1.1      6a83d8b   ``PILOT_AMP`` held at most 2047 (review item R-1), by   21, 22
                    a metal-only functional ECO on release 1.0's layout
 =======  ========  ======================================================  ==========
 

@@ -23,7 +23,7 @@ rebuild from a clean checkout is run 22, and release 1.0's is run 20.
 | release | built from | how | layout | runs |
 |---|---|---|---|---|
 | 1.0 | commit `0080a92` | `make signoff` in a checkout of that commit | the flow's, in `build/flow/` | 16, 20 |
-| 1.1 | commit `46f3ab7` | `make signoff`: release 1.0's RTL (`rtl/` with `release/1_0/`) is synthesized and laid out exactly as 1.0 in `build/flow/`, then the metal-only ECO of `eco/pilot_amp_limit.changes` writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22 |
+| 1.1 | commit `6a83d8b` | `make signoff`: release 1.0's RTL (`rtl/` with `release/1_0/`) is synthesized and laid out exactly as 1.0 in `build/flow/`, then the metal-only ECO of `eco/pilot_amp_limit.changes` writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22 |
 
 The RTL in `rtl/` is release 1.1's, and its synthesized netlist
 (`build/synth/`) is the reference for sign-off's equivalence check. The
