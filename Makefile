@@ -15,6 +15,11 @@ $(DIGEST_DIR)/%.sha256: FORCE
 
 FORCE:
 
+# SPEED GRADE
+# The first clock's period in the design file, which the benches run at. The
+# constraints carry the same figure as their default (core_period).
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 # RELEASES
 # Release 1.2 is laid out from its own synthesized netlist, and sign-off and
 # the own checks judge the flow's layout (FINAL_DIR is FLOW_DIR). Releases

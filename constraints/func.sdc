@@ -1,10 +1,20 @@
 # CLOCKS
 
-create_clock -name clk -period 6.666 [get_ports clk]
+# Core period of the speed grade: 6.0 ns (release 1.3), 6.666 ns (release 1.2).
+# CORE_PERIOD_NS in the environment, or core_period set beforehand, picks the
+# grade; every other clock figure below follows from it.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} elseif {![info exists core_period]} {
+  set core_period 6.0
+}
+set bus_period [expr {2.0 * $core_period}]
+
+create_clock -name clk -period $core_period [get_ports clk]
 
 # aclk is clk divided by two at the source, so its rising edges fall on every other clk edge.
 # Both are timed as one synchronous family, and no clock groups are set.
-create_clock -name aclk -period 13.332 -waveform {0 6.666} [get_ports aclk]
+create_clock -name aclk -period $bus_period -waveform [list 0 $core_period] [get_ports aclk]
 
 set_clock_uncertainty -setup 0.2 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk aclk}]
@@ -78,10 +88,10 @@ set_output_delay {*}$bus -min 0.0 [get_ports "scan_out\[$bus_chain\]"]
 # first stage is bounded to half a period of its own clock, and hold is cut
 # because the pin changes at no particular edge.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 3.333 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Same as rst_n, on the AXI side.
 set_input_delay 0.0 -clock aclk [get_ports aresetn]
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay [expr {$bus_period / 2.0}] -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]

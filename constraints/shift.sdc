@@ -59,14 +59,21 @@ set_output_delay {*}$bus -min 0.0 $bus_out
 
 # RESETS
 
+# Functional core period of the speed grade, as in the functional constraints.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} elseif {![info exists core_period]} {
+  set core_period 6.0
+}
+
 # rst_n and aresetn are asynchronous and go straight into two-stage
 # synchronizers, which stay in place during shift. They keep the bounds of
 # functional mode, and hold is cut because the pin changes at no particular edge.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 3.333 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Same as rst_n, on the AXI side.
 set_input_delay 0.0 -clock aclk [get_ports aresetn]
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]

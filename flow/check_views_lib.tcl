@@ -25,8 +25,9 @@ foreach arc_set [$cell timing_arc_sets] {
 # arrives after the model's own clock latency and clock-to-output delay.
 read_verilog $::env(WRAPPER)
 link_design check_top
-create_clock -name clk -period 6.666 [get_ports clk]
-create_clock -name aclk -period 13.332 [get_ports aclk]
+lassign $::env(CLOCK_PERIODS) clk_period aclk_period
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_propagated_clock [all_clocks]
 foreach port [all_outputs] {
   set name [get_name $port]

@@ -2,6 +2,7 @@
 
 import argparse
 import filecmp
+import json
 import os
 import re
 import subprocess
@@ -16,7 +17,8 @@ DESIGN = "stowage_eq"
 CORNERS = ["fast_1p32V_m40C", "typ_1p20V_25C", "slow_1p08V_125C"]  # fastest first
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
-CLOCK_PERIODS = [6.666, 13.332]  # clk, aclk
+# Functional periods of clk and aclk, the speed grade's, from the design file.
+CLOCK_PERIODS = [float(clock["period_ns"]) for clock in json.loads((REPO / "design.json").read_text())["clocks"]]
 MODE_PERIODS = {"func": CLOCK_PERIODS, "shift": [40.0, 40.0]}
 SLACK_TOLERANCE = 0.030  # ns, model against sign-off
 REPRODUCTION_TOLERANCE = 0.002  # ns, sign-off's port slacks timed again
@@ -213,7 +215,7 @@ def check_liberty(report, views, pins, work):
             report.check(f"lib_reads_{corner}", False, f"{lib} is missing")
             continue
         status, output, faults = run(["sta", "-no_init", "-no_splash", "-exit", str(REPO / "flow/check_views_lib.tcl")],
-                                     {"LIBERTY": str(lib), "WRAPPER": str(wrapper)}, work / f"{corner}.lib.log")
+                                     {"LIBERTY": str(lib), "WRAPPER": str(wrapper), "CLOCK_PERIODS": " ".join(map(str, CLOCK_PERIODS))}, work / f"{corner}.lib.log")
         lines = [line.split(maxsplit=3) for line in output.splitlines()]
         cell = next((words[1] for words in lines if words[:1] == ["cell"]), "")
         report.check(f"lib_reads_{corner}", status == 0 and not faults and cell == f"{DESIGN}_{corner}/{DESIGN}",

@@ -41,5 +41,9 @@ reason = "both resets enter two-stage synchronizers on their own clock, in asser
 extra_rules = false
 
 [[goal]]
+figure = "period_ns"
+max = 6.0
+
+[[goal]]
 figure = "power_mw"
-max = 133.0
+max = 148.0

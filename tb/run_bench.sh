@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench/verilator}
 cases=${BENCH_CASES:-tests/cases}
-period_ns=6.666
+# The first clock's period from the design file, as sign-off runs it.
+period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # RTL FILE LIST
 # BENCH_RTL replaces the design's file list, for a stand-in top.
