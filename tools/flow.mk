@@ -167,3 +167,20 @@ $(VIEWS_SIGNOFF_PORTS): $(VIEWS_WORK_DIR)/%.signoff_ports.txt: $(DIGEST_DIR)/vie
 	FLOW_BUILD_DIR=$(abspath $(FINAL_DIR)) VIEWS_CORNER=$* SIGNOFF_SPEF=$(abspath $(VIEWS_SIGNOFF))/parasitics/$*.spef \
 	  PORTS_OUT=$(abspath $@) $(LAYPNR) -exit flow/check_views_routed.tcl > $(VIEWS_WORK_DIR)/$*.signoff_ports.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK_DIR)/$*.signoff_ports.log; exit 1; }
+
+# FAILING SETUP ENDPOINTS
+# Sign-off's timing table of the functional mode at the slow corner, grouped
+# by unit and register group, with the worst path of each group timed again
+# on the layout (ENDPOINT_SIGNOFF: a sign-off output folder).
+ENDPOINT_SIGNOFF ?= build/signoff/stowage_eq
+ENDPOINT_DIR ?= $(FINAL_DIR)/endpoints
+ENDPOINT_TSV = $(ENDPOINT_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv
+
+.PHONY: endpoint-table
+endpoint-table:
+	@mkdir -p $(ENDPOINT_DIR)
+	$(PYTHON) scripts/endpoint_table.py $(ENDPOINT_TSV) --period $(CORE_PERIOD_NS) --endpoints $(ENDPOINT_DIR)/endpoints.txt > /dev/null
+	ENDPOINTS=$(abspath $(ENDPOINT_DIR)/endpoints.txt) PATHS=$(abspath $(ENDPOINT_DIR)/paths.rpt) FLOW_BUILD_DIR=$(abspath $(FINAL_DIR)) \
+	  $(LAYPNR) -exit flow/endpoint_paths.tcl > $(ENDPOINT_DIR)/paths.log 2>&1 || { tail -20 $(ENDPOINT_DIR)/paths.log; exit 1; }
+	$(PYTHON) scripts/endpoint_table.py $(ENDPOINT_TSV) --period $(CORE_PERIOD_NS) --paths $(ENDPOINT_DIR)/paths.rpt > $(ENDPOINT_DIR)/table.rst
+	@cat $(ENDPOINT_DIR)/table.rst

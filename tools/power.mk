@@ -13,7 +13,7 @@ POWER_REFERENCE ?=
 
 POWER_SIM_DIR := $(POWER_DIR)/sim
 POWER_RUN_DIR := $(POWER_DIR)/$(POWER_ACTIVITY)
-POWER_SIM = poppy sim -f $(POWER_SIM_DIR)/$(1).f -DFUNCTIONAL --threads 4 +test=$(POWER_CASE) +period_ns=6.666
+POWER_SIM = poppy sim -f $(POWER_SIM_DIR)/$(1).f -DFUNCTIONAL --threads 4 +test=$(POWER_CASE) +period_ns=$(CORE_PERIOD_NS)
 
 DIGEST_power_sim = design.json tb/stowage_eq_tb.sv tests/cases/$(POWER_CASE)/stim.hex $(RTL_FILES)
 DIGEST_power_states = flow/power_states.tcl flow/settings.tcl constraints/func.sdc scripts/power_activity.py

@@ -25,7 +25,7 @@ equiv-release:
 	  dir=$(RELEASE_EQUIV_DIR)/$$unit; mkdir -p $$dir/in; \
 	  gatesyn ref --top $$unit $(addprefix --lib ,$(SLOW_LIBS)) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
 	    $$(ls $(RELEASE_EQUIV_DIR)/previous/rtl/*.sv | sort) > $$dir/ref.log 2>&1 || { tail -5 $$dir/ref.log; status=1; continue; }; \
-	  gatesyn tools/synth.tcl $$unit $$dir/synth 6.666 $(RTL_FILES) > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; status=1; continue; }; \
+	  gatesyn tools/synth.tcl $$unit $$dir/synth $(CORE_PERIOD_NS) $(RTL_FILES) > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; status=1; continue; }; \
 	  $(PYTHON) scripts/release_names.py --top $$unit --keep-suffix $$dir/synth/$$unit.v $$dir/in/net.v > /dev/null || { status=1; continue; }; \
 	  cp -r $$dir/synth/$$unit.stages $$dir/in/stages; \
 	  { sed "s/@TOP@/$$unit/" tools/equiv_release.yaml; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $$dir/job.yaml; \

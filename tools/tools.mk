@@ -37,7 +37,7 @@ endif
 
 # One module alone for trial counts: make synth-unit UNIT=rls_lane
 UNIT ?= rls_lane
-UNIT_PERIOD ?= 6.666
+UNIT_PERIOD ?= $(CORE_PERIOD_NS)
 UNIT_FILES ?= $(RTL_FILES)
 
 synth-unit:
@@ -94,7 +94,7 @@ xcheck:
 	@printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/unit/cells/sg13g2_slgcp_1.v tb/stowage_eq_tb.sv >> $(XCHECK_DIR)/files.f
 	@status=0; for run in $(XCHECK_RUNS); do \
-	  poppy sim -f $(XCHECK_DIR)/files.f -DFUNCTIONAL --top stowage_eq_tb --threads 4 +test=$$run +period_ns=6.666 \
+	  poppy sim -f $(XCHECK_DIR)/files.f -DFUNCTIONAL --top stowage_eq_tb --threads 4 +test=$$run +period_ns=$(CORE_PERIOD_NS) \
 	    > $(XCHECK_DIR)/$$run.log 2>&1; \
 	  if [ $$? -eq 0 ] && tail -n 3 $(XCHECK_DIR)/$$run.log | grep -q '^BENCH PASS'; then echo "four-state $$run: PASS"; \
 	  else echo "four-state $$run: FAIL"; grep -m 5 'ERROR\|FAIL' $(XCHECK_DIR)/$$run.log; status=1; fi; \
