@@ -1,7 +1,7 @@
 # SRAM CLOCK LEAD
 # The SRAMs take their clock about 0.3 ns before the registers that they feed,
-# because A_DOUT needs 5.26 ns of the 6.666 ns cycle at the slow corner while
-# their address and enable inputs have slack to spare. laypnr's tree builder
+# because A_DOUT needs 5.26 ns of the 6.0 ns cycle at the slow corner while
+# their address and enable inputs have slack to spare (1.05 ns at 6.0 ns). laypnr's tree builder
 # turns the negative pin latency into real skew under -latency_as_skew and
 # then removes the latency (CTS-9357).
 set sram_lead 0.3
