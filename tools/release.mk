@@ -21,6 +21,7 @@ equiv-release:
 	mkdir -p $(RELEASE_EQUIV_DIR)/previous
 	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/previous
 	for file in $(RELEASE_EQUIV_DIR)/previous/rtl/*.sv; do \
+	  grep -q scan_en rtl/$$(basename $$file) 2>/dev/null || continue; \
 	  grep -q scan_en $$file || sed -i '0,/^\(\s*input\s\+logic\s\+rst_n,\)$$/s//\1\n  input  logic scan_en,/' $$file; \
 	done
 	@status=0; \
@@ -33,7 +34,8 @@ equiv-release:
 	    $(PYTHON) scripts/release_names.py --top $$unit --keep-suffix $$dir/synth/$$unit.v $$dir/in/net.v > /dev/null || { status=1; continue; }; \
 	  else cp $$dir/synth/$$unit.v $$dir/in/net.v; fi; \
 	  cp -r $$dir/synth/$$unit.stages $$dir/in/stages; \
-	  { sed "s/@TOP@/$$unit/" tools/equiv_release.yaml; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $$dir/job.yaml; \
+	  job=tools/equiv_release.yaml; grep -q scan_en rtl/$$unit.sv || job=tools/equiv_release_aclk.yaml; \
+	  { sed "s/@TOP@/$$unit/" $$job; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $$dir/job.yaml; \
 	  ( cd $$(realpath $$dir) && eqcheck --config job.yaml > run.log 2>&1 ); result=$$?; \
 	  echo "$$unit: $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-60)"; \
 	  [ $$result -eq 0 ] || status=1; \
