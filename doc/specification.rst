@@ -126,7 +126,9 @@ crossfade (three stages, ``sym_valid``)        ``V+14``
 =============================================  =====================
 
 The filter latency is therefore ``LY = 11`` cycles, and ``sym_valid`` is high
-in cycle ``V+14`` for every symbol that leaves the block. Both channels have
+in cycle ``V+14`` for every symbol that leaves the block. The table holds at
+both speed grades: release 1.3 keeps every stage's contents and cycle
+(section Timing at 6.0 ns). Both channels have
 the same ``LY``, so the crossfade sees both outputs in the same cycle.
 
 LMS loop
@@ -152,7 +154,8 @@ This leaves 2 cycles of the 15. The filter folds the lane sum and the
 rounding into one cycle (the rounding constant enters the adder tree), and
 the cycle gained goes to the rounding shift by ``mu``, which the plan did not
 count. The loop measures 13 cycles in the equalizer's unit testbench, from
-the last product (``V+8``) to the last write (``V+21``).
+the last product (``V+8``) to the last write (``V+21``), in release 1.3 as
+before.
 
 Visibility of an update
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,6 +262,9 @@ bank address                                       2
 total                                              26
 =================================================  ======
 
+Release 1.3 keeps this table at 6.0 ns: 26 of the 28 cycles, and every
+step in the cycles above.
+
 The update interval is then 48 + 26 = 74 cycles at 12 taps, within the
 limit of ``TAPS^2/3 + 28`` (76). The requirements state the interval at
 24 taps, 220 cycles or fewer, and there it is 192 + 26 = 218 cycles. At
@@ -358,22 +364,27 @@ BIST pins are tied off and ``A_BM`` is all ones. There is no memory BIST.
 
 The read cycle binds the placement of the banks:
 
-==============================================================  ==========
-item                                                            ns
-==============================================================  ==========
-``clk`` period                                                  6.666
-clock to ``A_DOUT``, slow corner (1.08 V, 125 C), light load    5.26
-setup uncertainty                                               0.20
-left before the capturing flop                                  1.21
-5% late derate on the macro arc                                 0.26
-setup of the scan flop (``sg13g2_sdfrbp_1``, sharp slews)       0.32
-left for the wire and the clock skew                            0.62
-==============================================================  ==========
+==============================================================  ==========  ==========
+item                                                            6.666 ns    6.0 ns
+==============================================================  ==========  ==========
+``clk`` period                                                  6.666       6.000
+clock to ``A_DOUT``, slow corner (1.08 V, 125 C), light load    5.26        5.26
+setup uncertainty                                               0.20        0.20
+left before the capturing flop                                  1.21        0.54
+5% late derate on the macro arc                                 0.26        0.26
+setup of the scan flop (``sg13g2_sdfrbp_1``, sharp slews)       0.32        0.32
+left for the wire and the clock skew                            0.62        -0.04
+SRAM clock lead (macro branch early)                            0.30        0.30
+left with the lead                                              0.92        0.26
+==============================================================  ==========  ==========
 
 ``A_DOUT`` therefore goes straight into a flop placed at the macro's pins,
 with no logic in front of it, and the macro clock branch is built early
 rather than late. The setup figure is read from the library table at the
-sharpest slews and is an estimate.
+sharpest slews and is an estimate. At 6.0 ns the read cycle closes only
+with the lead: the macros take their clock 0.3 ns before the flops that they
+feed, which their address and enable inputs afford (1.05 ns of slack at
+6.0 ns, run 32). Routed at 6.0 ns the worst read path has +0.161 ns (run 32).
 
 Floorplan
 ---------
@@ -465,7 +476,10 @@ to the symbol pins.
   ``u_eq1``.
 
 Macros keep a 20 um halo, and the channels get soft blockages at their mouths
-if global routing shows overflow there. Signals use Metal1 to Metal5, and
+if global routing shows overflow there. Release 1.3 keeps release 1.2's macro
+places and lane fences: on 1.2's layout at 6.0 ns no failing group's worst
+path spent more than 0.10 ns in wires (run 31), so no move would shorten a
+binding path. Signals use Metal1 to Metal5, and
 Metal5 is the only signal layer over the macros.
 
 Pins
@@ -505,12 +519,17 @@ the technology LEF's limits from the current files of the sign-off run.
 Clocks and resets
 -----------------
 
-=========  ==========  ===========  ===============================================
-clock      func        shift        source
-=========  ==========  ===========  ===============================================
-``clk``    6.666 ns    40 ns        pin at the inner notch corner
-``aclk``   13.332 ns   40 ns        pin on the west edge, ``clk``/2 from the same source
-=========  ==========  ===========  ===============================================
+=========  ==================  ==================  ===========  ===============================================
+clock      func, release 1.3   func, release 1.2   shift        source
+=========  ==================  ==================  ===========  ===============================================
+``clk``    6.0 ns              6.666 ns            40 ns        pin at the inner notch corner
+``aclk``   12.0 ns             13.332 ns           40 ns        pin on the west edge, ``clk``/2 from the same source
+=========  ==================  ==================  ===========  ===============================================
+
+Release 1.3 is the 6.0 ns speed grade (166.7 MHz, 27.8 MBaud at six clocks
+a symbol), release 1.2 the 6.666 ns grade. The constraints take every clock
+figure from one variable, ``core_period``, which is 6.0 unless set, so both
+grades are timed from the same files. Port budgets stay in ns at both grades.
 
 ``aclk`` is divided from the source of ``clk`` and its rising edges are
 aligned with every other ``clk`` edge. The two clocks are related, so the
@@ -664,6 +683,88 @@ edges that a request and its response need to cross and return, so every
 crossing register is cleared on both sides in one reset. The ``clk`` side
 alone would need half as long. Internal resets end 2 cycles of their own
 clock after the pin is released.
+
+Timing at 6.0 ns
+----------------
+
+Release 1.3 is the 6.0 ns grade of the block, with release 1.2's function,
+cycles, ports, registers and outline.
+
+Measured first
+~~~~~~~~~~~~~~
+
+Release 1.2's routed layout, timed by sign-off with the functional
+constraints at 6.0 and 12.0 ns (run 31), misses 1,101 of 28,741 setup
+endpoints at the slow corner, by -0.379 ns at worst and -136.4 ns in all.
+Hold, the shift mode and the typical and fast corners pass. Each failing
+register group's worst path, timed again on the layout
+(``make endpoint-table``), gives the group's cause by rule: an SRAM start,
+a gate's enable pin or a port first, then a capture clock more than
+0.15 ns earlier than the launch clock after pessimism removal (clock
+arrival), wires 35% or more of the data path, a fanout above 8, xor, xnor
+and carry cells a quarter or more of the logic stages (wide operator), and
+logic depth otherwise.
+
+=================  =========  ==========  ========  =================================================
+cause              endpoints  worst (ns)  TNS (ns)  groups
+=================  =========  ==========  ========  =================================================
+clock arrival      340        -0.379      -60.85    sequencer to lane coefficients ``c_re``, ``c_im``
+                                                    and operands ``op1_b``; weight unit ``step``;
+                                                    both channels' products; crossfade symbol
+wide operator      447        -0.359      -49.79    lane multipliers' partial sums (``u_mult*``),
+                                                    lane products, weight unit and gain multipliers,
+                                                    reciprocal, row sums
+logic depth        313        -0.291      -25.76    vector file ``kap`` entries, reciprocal ``af``,
+                                                    lanes' ``pm_new`` and ``prod_rr``
+clock gate enable  1          -0.038      -0.04     ``u_csr`` retrain gate, from the AXI request
+                                                    register (``aclk`` to ``clk``, one period)
+SRAM clock to Q    0          n/a         0         read paths pass with the 0.3 ns lead
+port budget        0          n/a         0         pin registers at every port
+wire length        0          n/a         0         no group's worst path has over 0.10 ns of wire
+fanout             0          n/a         0
+=================  =========  ==========  ========  =================================================
+
+Every failing path spends 5.4 to 5.8 ns in cells and at most 0.10 ns in
+wires, and the deepest lacks 0.379 ns, 6.3% of the period. The layout of
+release 1.2 was synthesized, placed and repaired against 6.666 ns, where
+its worst path had 0.29 ns to spare, so none of these cones was ever made
+faster than that. Release 1.2's layout at 6.0 ns reads 141.3 mW on the
+workload (run 31), 127.2 mW times 6.666 / 6.0: sign-off's power takes the
+frequency from the workload run, whose period comes from the design file.
+
+Plan by class
+~~~~~~~~~~~~~
+
+==================  ===================================================  ==========================================
+class               fix, at its cause                                    stage contents and cycles
+==================  ===================================================  ==========================================
+wide operator,      synthesis at the 6.0 ns target, read from the        unchanged: every register stays, in its
+logic depth         functional constraints, which chooses faster adder   cycle, so the LMS loop stays 13 of 15
+                    and multiplier structures in these cones; timing-    cycles and the RLS turnaround 26 of 28
+                    driven placement and repair at 6.0 ns
+clock arrival       the tree is built again for the 6.0 ns netlist and   unchanged
+                    the repair after it reads propagated clocks, OCV
+                    and pessimism removal at 6.0 ns; the engine keeps
+                    its two gate levels, which release 1.2's power needs
+clock gate enable   repair at 6.0 ns; the path is one ``clk`` period at  unchanged
+                    both grades
+SRAM clock to Q     the 0.3 ns macro clock lead stays (table in          unchanged
+                    Memories); the read flop stays at the macro's pins
+routed repair       setup margin 5% of the period (0.3 ns at 6.0 ns),    none
+                    hold margin 0.1 ns, as in release 1.2
+floorplan           unchanged: no class is wire-bound                    none
+==================  ===================================================  ==========================================
+
+Retiming inside the existing cycles is held in reserve for a group that
+placement leaves more than 5% of the period short. Run 32 measured the flow
+at 6.0 ns with release 1.2's RTL before any such change, and no group
+needed one, so the 1.3 RTL is release 1.2's and no cycle moves at the ports
+or inside.
+
+The power goal is at most 148 mW, release 1.2's 133 mW budget at the same
+energy a cycle. The plan spends it only on what repair at 6.0 ns adds
+(upsized cells, buffers, hold cells and clock buffers), recorded by class
+against release 1.2 in run 32.
 
 Test
 ----

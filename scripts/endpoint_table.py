@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--paths", help="path report of flow/endpoint_paths.tcl")
     parser.add_argument("--endpoints", help="write the worst endpoint pin of each group here")
     parser.add_argument("--groups", type=int, default=30, help="register groups listed, by total negative slack")
+    parser.add_argument("--after", help="a later sign-off timing table: the same endpoints' slack there, by cause")
     args = parser.parse_args()
 
     rows = read_slacks(args.sta_tsv, "setup")
@@ -233,10 +234,24 @@ def main():
             rest = [members for _, members in ranked[args.groups:]]
             print(f"\n{len(rest)} more groups, {sum(len(m) for m in rest)} endpoints, "
                   f"TNS {sum(r[0] for m in rest for r in m):.2f} ns")
-    if causes:
+    if causes and not args.after:
         print()
         print(table(["cause", "endpoints", "worst (ns)", "TNS (ns)"],
                     [[reason, count, f"{worst:+.3f}", f"{total:.2f}"] for reason, (count, worst, total)
+                     in sorted(causes.items(), key=lambda item: item[1][2])]))
+    if causes and args.after:
+        later = {pin: slack for slack, pin, _ in read_slacks(args.after, "setup")}
+        after = defaultdict(list)
+        for (unit, register), members in ranked:
+            reason = cause(paths[min(members)[1]], min(members)[2], min(members)[1], args.period)
+            for _, pin, _ in members:
+                if pin not in later:
+                    sys.exit(f"{args.after}: no setup slack for {pin}")
+                after[reason].append(later[pin])
+        print()
+        print(table(["cause", "endpoints", "worst before (ns)", "TNS before (ns)", "missing after", "worst after (ns)"],
+                    [[reason, count, f"{worst:+.3f}", f"{total:.2f}", sum(v < 0 for v in after[reason]),
+                      f"{min(after[reason]):+.3f}"] for reason, (count, worst, total)
                      in sorted(causes.items(), key=lambda item: item[1][2])]))
 
 
