@@ -46,12 +46,13 @@ proc arrival {pin_name} {
 
 foreach port {clk aclk} {
   set net [[$block findBTerm $port] getNet]
-  set front [list [list $net 0]]
+  set front [list [list $net 0 -]]
   set buffers 0
   set gates 0
   set sinks {}
+  set gate_pins {}
   while {[llength $front] > 0} {
-    lassign [lindex $front 0] net level
+    lassign [lindex $front 0] net level owner
     set front [lrange $front 1 end]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -62,18 +63,21 @@ foreach port {clk aclk} {
       set pin [[$iterm getMTerm] getName]
       if {[tree_cell $master] && $pin in {A CLK}} {
         set gate [string match sg13g2_*lgcp_* [$master getName]]
+        set below $owner
         if {$gate} {
           incr gates
+          set below "[$inst getName]/$pin"
+          lappend gate_pins $below
         } else {
           incr buffers
         }
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend front [list [$output getNet] [expr {$level + $gate}]]
+            lappend front [list [$output getNet] [expr {$level + $gate}] $below]
           }
         }
       } else {
-        lappend sinks [list "[$inst getName]/$pin" $level]
+        lappend sinks [list "[$inst getName]/$pin" $level $owner]
       }
     }
   }
@@ -83,9 +87,14 @@ foreach port {clk aclk} {
   }
 
   set by_level [dict create]
+  set by_gate [dict create]
   foreach sink $sinks {
-    lassign $sink name level
-    dict lappend by_level $level [arrival $name]
+    lassign $sink name level owner
+    set value [arrival $name]
+    dict lappend by_level $level $value
+    if {$owner ne "-"} {
+      dict lappend by_gate $owner $value
+    }
   }
   puts $report "clock $port: [llength $sinks] sinks, $buffers buffers and inverters, $gates gates"
   set all {}
@@ -100,6 +109,21 @@ foreach port {clk aclk} {
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   puts $report [format "  all sinks: insertion %.3f min %.3f mean %.3f max, spread %.3f ns" \
     [lindex $all 0] $mean [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+
+  # Subtree below each gate: its clock pin to the latest sink that no
+  # further gate separates from it.
+  set depths {}
+  foreach gate_pin $gate_pins {
+    if {![dict exists $by_gate $gate_pin]} {
+      continue
+    }
+    set values [dict get $by_gate $gate_pin]
+    lappend depths [list [expr {[lindex [lsort -real $values] end] - [arrival $gate_pin]}] $gate_pin [llength $values]]
+  }
+  foreach depth [lrange [lsort -real -decreasing -index 0 $depths] 0 9] {
+    lassign $depth value gate_pin count
+    puts $report [format "  subtree below %s: %.3f ns to the latest of %d sinks" $gate_pin $value $count]
+  }
 }
 
 # GATE ENABLES

@@ -48,9 +48,67 @@ save_stage groute
 set_thread_count 8
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 
+# CLOCKS KEPT AS BUILT
+# The routed repair may delay the clocks of late registers. Port registers
+# and synchronizers keep the tree's arrival, so that the port skew stays as
+# built (0.36 ns with the ports' clocks moved, run 32, against 0.12 ns in
+# release 1.2): their clock nets are left untouched through the repair. Port
+# registers are traced from each switching port through repeaters.
+set kept_cells [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|aclk|rst_n|aresetn|scan_)} [$bterm getName]]} {
+    continue
+  }
+  set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$outward != [$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_*df* $master]} {
+        dict set kept_cells [$inst getName] 1
+      } elseif {[regexp $repeater_pattern $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] != $outward && [$other getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set port_count [dict size $kept_cells]
+foreach inst [$block getInsts] {
+  if {[regexp {\.u_sync\.} [$inst getName]]} {
+    dict set kept_cells [$inst getName] 1
+  }
+}
+set kept_nets {}
+foreach name [dict keys $kept_cells] {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    lappend kept_nets [$clock_pin getNet]
+  }
+}
+set kept_nets [lsort -unique $kept_nets]
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+puts "clock nets kept as built: [llength $kept_nets], for $port_count port registers and [expr {[dict size $kept_cells] - $port_count}] synchronizer flops"
+
 # REPAIR ON EXTRACTED WIRES
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 run_hook routed_repair
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 set_thread_count $thread_count
 check_placement -verbose
 check_antennas -report_file $build_dir/antenna_routed.rpt
