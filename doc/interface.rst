@@ -36,7 +36,7 @@ handshake logic, and clock, reset and test ports have no register.
 ======================  =====  ======  =====  ==========================================
 port                    dir    width   clock  function
 ======================  =====  ======  =====  ==========================================
-``clk``                 in     1              core clock, 150 MHz
+``clk``                 in     1              core clock, 166.7 MHz (release 1.3), 150 MHz (1.2)
 ``rst_n``               in     1              core reset, active low
 ``aclk``                in     1              AXI clock, ``clk``/2, rising edges aligned
 ``aresetn``             in     1              AXI reset, active low

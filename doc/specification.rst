@@ -526,8 +526,11 @@ clock      func, release 1.3   func, release 1.2   shift        source
 ``aclk``   12.0 ns             13.332 ns           40 ns        pin on the west edge, ``clk``/2 from the same source
 =========  ==================  ==================  ===========  ===============================================
 
-Release 1.3 is the 6.0 ns speed grade (166.7 MHz, 27.8 MBaud at six clocks
-a symbol), release 1.2 the 6.666 ns grade. The constraints take every clock
+Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at six
+clocks a symbol), release 1.2 the 6.666 ns grade. At the requirements' 25
+MBaud and 50 MS/s a sample arrives every 3.33 ``clk`` cycles of 1.3 (3, 3, 4),
+while the workload run keeps its 3-cycle spacing, 55.6 MS/s at 6.0 ns, so
+its power is an upper bound for 25 MBaud. The constraints take every clock
 figure from one variable, ``core_period``, which is 6.0 unless set, so both
 grades are timed from the same files. Port budgets stay in ns at both grades.
 
@@ -638,17 +641,17 @@ subtree (four levels below a lane gate, about 0.7 ns at the slow corner).
 For a lane gate behind the engine gate, with a launching flop as deep as
 the lane's flops:
 
-=================================================  ======
-item                                               ns
-=================================================  ======
-period                                             6.666
-setup uncertainty                                  -0.20
-lane subtree below the gate                        -0.70
-clock to Q of the launching flop                   -0.45
-latch setup                                        -0.20
-5% derate on 3.2 ns of clock and data              -0.16
-left for the enable logic and wire                 4.96
-=================================================  ======
+=================================================  ========  ========
+item                                               6.666 ns  6.0 ns
+=================================================  ========  ========
+period                                             6.666     6.000
+setup uncertainty                                  -0.20     -0.20
+lane subtree below the gate                        -0.70     -0.70
+clock to Q of the launching flop                   -0.45     -0.45
+latch setup                                        -0.20     -0.20
+5% derate on 3.2 ns of clock and data              -0.16     -0.16
+left for the enable logic and wire                 4.96      4.29
+=================================================  ========  ========
 
 The engine's enables are built from registers through at most an index
 compare and an OR of up to 33 valid bits, about 1.5 ns. The deepest enables
@@ -656,7 +659,9 @@ are the CSR groups' write decodes, which start at the AXI request registers
 on ``aclk``, and the engine gate's own, from the crossfade's training start.
 The flow times them as ordinary setup checks at the gates' enable pins, read
 after the tree and routed (``make clock-report``). Routed, the worst has
-0.54 ns of slack and the worst hold 0.20 ns (run 28).
+0.54 ns of slack and the worst hold 0.20 ns (run 28). At 6.0 ns the worst,
+the retrain gate of ``u_csr`` behind the AXI request register, has +0.524 ns
+in sign-off and the worst hold +0.235 ns (run 32).
 
 Tree. A gate is an ordinary cell that the placer puts among its group's
 flops. The tree builder treats its clock pin as a sink of the tree above and
@@ -701,9 +706,11 @@ register group's worst path, timed again on the layout
 (``make endpoint-table``), gives the group's cause by rule: an SRAM start,
 a gate's enable pin or a port first, then a capture clock more than
 0.15 ns earlier than the launch clock after pessimism removal (clock
-arrival), wires 35% or more of the data path, a fanout above 8, xor, xnor
-and carry cells a quarter or more of the logic stages (wide operator), and
-logic depth otherwise.
+arrival), wire delay 35% or more of the data path, a fanout above 8, xor,
+xnor and and-or-invert cells (``a21o``, ``a21oi``, ``o21ai``) a quarter or
+more of the logic stages (wide operator), and logic depth otherwise. A
+wire's load shows in its driver's delay, which the wire share leaves out,
+so that share is a lower bound.
 
 =================  =========  ==========  ========  =================================================
 cause              endpoints  worst (ns)  TNS (ns)  groups
@@ -756,7 +763,12 @@ floorplan           unchanged: no class is wire-bound                    none
 ==================  ===================================================  ==========================================
 
 Retiming inside the existing cycles is held in reserve for a group that
-placement leaves more than 5% of the period short. Run 32 measured the flow
+placement leaves more than 5% of the period short, or that sign-off finds
+short after routing. It would stay inside one unit's pipeline and leave the
+port registers, the SRAM read registers (``rdata_q``), the synchronizers and
+the CSR crossing registers where they are, and the locked testbench, the
+unit testbenches (LMS loop, turnaround) and a sequential proof against
+release 1.2 would judge it. Run 32 measured the flow
 at 6.0 ns with release 1.2's RTL before any such change, and no group
 needed one, so the 1.3 RTL is release 1.2's and no cycle moves at the ports
 or inside.
