@@ -194,7 +194,7 @@ CG-4   medium    gated output registers take 0.6 ns of     port registers stay o
 CG-5   medium    gating the AXI request registers and      the AXI slave keeps no gate, and the      sign-off slack (run 25), clock report
                  the CSR write groups costs the one-       CSR gates' enables are timed as any       of gate enables (run 25)
                  period crossing about 1.4 ns              setup path
-CG-6   medium    two gates in series deepen the lanes     kept: routed, sinks behind two gates      clock report after the tree and
+CG-6   medium    two gates in series deepen the lanes      kept: routed, sinks behind two gates      clock report after the tree and
                  by about 1 ns, costing setup on lane      arrive within 0.01 ns of the free         routed (runs 24, 25), sign-off slack
                  outputs and hold on lane inputs           sinks' mean, with a spread of 0.19 ns,    and hold (run 25)
                                                            as the builder balances them
@@ -253,3 +253,58 @@ id     change                                      argument
                                                    0, stage 10 or every stage fails all 12 runs (tried on a scratch
                                                    copy), and stage 5 passes all 12.
 =====  ==========================================  ====================================================================
+
+Speed grade review
+------------------
+
+Release 1.3 closes the block at 6.0 ns (specification, Timing at 6.0 ns).
+The plan went to one reviewer with the requirements, the plan and runs 31
+and 32, after run 32 had routed the first layout. The findings and what
+became of them:
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+SG-1   high      the routed repair closed run 32 by        the plan describes the useful skew; the   count of moved clocks by register
+                 delaying the clocks of 1,191 late         routed stage keeps port registers and     group, 0 of 113 port registers
+                 registers, 20 ``sym_*`` port registers    synchronizers out of it; the port skew    (run 33); sign-off clocks, port skew
+                 among them, which the plan did not say,   of 0.36 ns comes from a scan chain's      0.360 ns against 0.5 (run 33)
+                 and the port skew rose from 0.12 to       first flop below a weight gate, not from
+                 0.36 ns                                   the moves, and stays
+SG-2   medium    ``aclk`` registers are clocked 1.44 ns    a delay of 16 buffers at the ``aclk``     clock report, crossings (run 33);
+                 before ``clk``'s, so the crossings into   pin balanced the means (run 33, trial     sign-off slack (run 33); integration
+                 ``u_csr`` carry hold cells and the        X1) but the routed repair then ended      notes, Clocks
+                 ``aclk`` edge's window shrinks            0.07 ns short in sign-off, so it was not
+                                                           kept; the notes give the new window
+                                                           (lead 0.28 ns, lag 0.22 ns)
+SG-3   medium    the enable budget was written for         rewritten for 6.0 ns with the measured    clock report, subtree below each gate
+                 6.666 ns with a 0.7 ns subtree, while     subtrees (2.01 ns below the engine        and gate enables (run 33); sign-off
+                 the engine gate's is 2.0 ns and a lane    gate, 1.46 ns below a lane gate)          slack (run 33)
+                 gate's 1.1 to 1.5 ns
+SG-4   medium    the setup margin halves (2.5% against     the margin is stated; retiming is         sign-off slack (run 33)
+                 4.3%), the routed aim of 0.3 ns is not    triggered by a sign-off shortfall too;
+                 reached, and the retiming trigger at      two trials for more (repair effort, area
+                 placement cannot fire                     price) gained nothing beyond the spread
+                                                           of single runs; the margin stays below
+                                                           release 1.2's
+SG-5   medium    the closure rested on a run of slack,     the whole sign-off and every own check    runs 33 and 35
+                 clocks, electrical and power alone        on the release layout, and the release
+                                                           from a clean clone
+SG-6   medium    the synchronized core reset reaches       the reset structure stays, as the job     sign-off setup, +0.553 ns from
+                 ``u_axi`` through the core reset tree on  asks; the path is timed every run         ``u_core_reset.u_sync.q`` to
+                 one period, +0.112 ns on release 1.2's                                              ``u_axi`` (run 33); runs reset_core
+                 layout at 6.0 ns                                                                    and reset_axi
+SG-7   medium    the SRAM lead has no window, and the      the window is stated (0.16 ns shorter,    sign-off slack on the macros' input
+                 inputs' reserve depends on the layout     1.05 ns longer), and moved read           pins and read paths (run 33)
+                 (``A_MEN`` +0.094 ns on 1.2 at 6.0 ns)    registers count into the lead
+SG-8   low       the cause rules call and-or-invert        the specification names the cells the     ``make endpoint-table`` reproduces
+                 cells carry cells, and the wire share     rule counts and calls the wire share a    run 31
+                 leaves out a wire's load                  lower bound
+SG-9   low       the retiming reserve names no register    the registers that must not move and the  not exercised: no retiming was needed
+                 it must leave                             checks are listed
+SG-10  low       documents kept 150 MHz figures, and the   documents updated; power is an upper      run irregular, at uneven sample
+                 workload's 3-cycle spacing is 55.6 MS/s   bound for 25 MBaud                        spacing
+                 at 6.0 ns, above the 50 MS/s required
+SG-11  low       the router warns of noise on the top of   not addressed in this release; listed     none
+                 the core reset tree in both releases      as a weakness
+=====  ========  ========================================  ========================================  ======================================

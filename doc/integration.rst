@@ -9,9 +9,10 @@ south edge towards carrier recovery, and the configuration bus and the test
 ports sit on the west edge. The functions of the ports and registers are
 given in "Stowage-EQ interface".
 
-The layout described here is release 1.2 (runs 28 and 29), a new layout with clock
-gates for power in release 1.1's outline, pins and macro places (see
-"Release 1.2" below). Coordinates are in um from the south-west corner of
+The layout described here is release 1.3 (runs 33 and 35), the 6.0 ns
+speed grade: release 1.2's RTL laid out again against 6.0 ns in the same
+outline, pins and macro places (see "Release 1.3" below). Release 1.2
+stays the 6.666 ns grade. Coordinates are in um from the south-west corner of
 the die.
 
 Outline
@@ -134,50 +135,58 @@ this pattern must repeat the analysis with its own.
 Clocks
 ------
 
-``clk`` runs at 150 MHz (6.666 ns) and ``aclk`` at 75 MHz (13.332 ns). The chip
+``clk`` runs at 166.7 MHz (6.0 ns) and ``aclk`` at 83.3 MHz (12.0 ns) in
+release 1.3, 150 and 75 MHz in release 1.2. The chip
 must derive ``aclk`` from the source of ``clk`` by division by two, so that
 every rising edge of ``aclk`` falls on a rising edge of ``clk`` at the block's
 pins. The block times both clocks as one family with their edges at the pins
 at the same instant, and the requests and responses between ``u_axi`` and
 ``u_csr`` cross on paths of one ``clk`` period. On the routed layout of
-run 28 these crossing paths leave the following margin, so the ``aclk`` edge
-at its pin may lead the ``clk`` edge by at most 0.23 ns and lag it by at most
-0.53 ns:
+run 33 these crossing paths leave the following margin, so the ``aclk`` edge
+at its pin may lead the ``clk`` edge by at most 0.28 ns and lag it by at most
+0.22 ns (release 1.2: 0.23 ns and 0.53 ns):
 
 =====================  ============  ===========  ==================================
 paths                  setup, slow   hold, fast   bound on the ``aclk`` edge
 =====================  ============  ===========  ==================================
-``clk`` to ``aclk``    +0.744 ns     +0.841 ns    leads by 0.74 ns, lags by 0.84 ns
-``aclk`` to ``clk``    +0.537 ns     +0.234 ns    leads by 0.23 ns, lags by 0.53 ns
+``clk`` to ``aclk``    +0.553 ns     +0.761 ns    leads by 0.55 ns, lags by 0.76 ns
+``aclk`` to ``clk``    +0.219 ns     +0.279 ns    leads by 0.28 ns, lags by 0.22 ns
 =====================  ============  ===========  ==================================
 
-These slacks were timed in the router on run 28's database with its scaled
-extraction. The same session gives run 14's figures within 4 ps on release
-1.1, whose bounds were 0.20 ns lead and 0.60 ns lag. The uncertainty of 200 ps (setup) and 50 ps (hold) is already
+These slacks are the clock report's (``make clock-report``), timed in the
+router on run 33's database with its scaled extraction. Sign-off gives the
+``aclk`` to ``clk`` setup as +0.298 ns. The ``aclk`` registers sit 1.44 ns
+earlier than ``clk``'s at the slow corner, so hold cells pad the requests
+into ``u_csr``, and the 0.666 ns that the shorter period takes comes off the
+lag. A delay at the ``aclk`` pin that balanced the two was tried and not
+kept (run 33). The uncertainty of 200 ps (setup) and 50 ps (hold) is already
 taken off.
 
-Both trees are built inside the block from their pins. ``clk`` drives 14,168
-sinks through 3,008 buffers and inverters and 131 clock gates, 9,261 of the
+Both trees are built inside the block from their pins. ``clk`` drives 14,170
+sinks through 4,518 buffers and inverters and 131 clock gates, 9,261 of the
 sinks behind two gates (the RLS engine's gate and a group's own), and
-``aclk`` drives 164 sinks through 35 buffers (run 28). On the routed layout
+``aclk`` drives 164 sinks through 31 buffers (run 33). Of the ``clk``
+buffers and inverters, 1,398 are the routed repair's useful skew in front of
+about 680 late registers, none of them a port register. On the routed layout
 the arrival is:
 
 ==============================================  ==================  ==================
 figure                                          ``clk``             ``aclk``
 ==============================================  ==================  ==================
-all sinks, slow corner, routed (run 28)         1.999 to 2.532 ns   0.813 to 0.824 ns
-mean at the port registers, slow (run 29)       2.269 ns            0.774 ns
-mean at the port registers, typical (run 29)    1.454 ns            0.488 ns
-mean at the port registers, fast (run 29)       0.996 ns            0.329 ns
+all sinks, slow corner, routed (run 33)         1.933 to 2.737 ns   0.822 to 0.832 ns
+mean at the port registers, slow (run 33)       2.220 ns            0.783 ns
+mean at the port registers, typical (run 33)    1.425 ns            0.513 ns
+mean at the port registers, fast (run 33)       0.973 ns            0.359 ns
 ==============================================  ==================  ==================
 
 The first row is the flow's own report of the flops' and SRAMs' clock pins
 on its scaled extraction, without derates. The mean is the arrival to which
-sign-off refers the port budgets. Sign-off's clock check passes in run 29
+sign-off refers the port budgets. Sign-off's clock check passes in run 33
 at every corner, so every register on a port path lies within 0.5 ns of
-that mean (0.120 ns at most, slow corner). Release 1.2 moved this mean
-0.36 ns later than release 1.1's (1.907 ns), so the port budgets of the
-timing views move with it.
+that mean (0.360 ns at most, slow corner, the first flop of scan chain 4 behind
+``scan_in[4]``; 0.120 ns in release 1.2). Release 1.3's mean lies 0.05 ns
+earlier than release 1.2's (2.269 ns), so the port budgets of the timing
+views move with it.
 
 Port budgets
 ------------
@@ -208,8 +217,8 @@ ports                                              clock     input max   output 
 =================================================  ========  ==========  ===========
 
 For example, at the slow corner a sample that the block takes at a ``clk``
-edge must reach its pin no later than 4.72 ns after the previous edge at the
-clock pin (2.02 + 2.7 ns) and stay until 2.02 ns after the edge itself. A chip
+edge must reach its pin no later than 4.92 ns after the previous edge at the
+clock pin (2.22 + 2.7 ns) and stay until 2.22 ns after the edge itself. A chip
 that clocks the front end and carrier recovery from a tree balanced to the
 block's port registers meets this directly. Otherwise the chip must time the
 ports with the block's timing model, which contains the insertion delay.
@@ -232,8 +241,8 @@ asynchronously at the pins. Each passes a two-stage synchronizer in its own
 domain, in assertion as in release, so both clocks must run while a reset is
 asserted, or the reset is not seen.
 
-- Each reset must be held low for at least 8 ``clk`` cycles (53.3 ns, 4
-  ``aclk`` cycles), alone or together with the other. That length lets the
+- Each reset must be held low for at least 8 ``clk`` cycles (48.0 ns at
+  6.0 ns, 53.3 ns at 6.666 ns, 4 ``aclk`` cycles), alone or together with the other. That length lets the
   ``aclk`` side of either reset act at three ``aclk`` edges at least, which
   clears every register of the crossing between the domains.
 - The internal resets end 2 cycles of their own clock after the pin is
@@ -262,10 +271,10 @@ command is the only way to acquire. The chip's start-up sequence is:
    handover on a branch loss.
 
 A training of ``BLOCKS`` pilot blocks needs at least ``BLOCKS`` x 4,810
-``clk`` cycles (32.1 us a block) of engine time, and each block waits for its
-marker. In the testbench's workload run one block took 35.7 us from the
+``clk`` cycles (28.9 us a block at 6.0 ns, 32.1 us at 6.666 ns) of engine time, and each block waits for its
+marker. In the testbench's workload run one block took 35.7 us at 6.666 ns from the
 ``TRAIN`` command's effect edge to the handover, at a pilot period of 100 to
-300 symbols (run 17). ``TRAIN`` is rejected while a training, handover or
+300 symbols (run 17), the same cycles as at 6.0 ns. ``TRAIN`` is rejected while a training, handover or
 crossfade is running (IRQ_STATUS.REJECT).
 
 Scan
@@ -277,7 +286,7 @@ by location after the first global placement.
 ========  ==========  ========  =======================================
 chains    flops       clock     ports
 ========  ==========  ========  =======================================
-0 to 20   663 or 664  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
+0 to 20   662 to 665  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
 21        162         ``aclk``  ``scan_in[21]``, ``scan_out[21]``
 ========  ==========  ========  =======================================
 
@@ -436,6 +445,27 @@ has taken release 1.1 needs every mask:
 - the port budgets of the timing views follow the new mean clock arrival
   (Clocks), and the bounds on the ``aclk`` edge are 0.23 ns lead and
   0.53 ns lag
+
+Release 1.3
+-----------
+
+Release 1.3 is the 6.0 ns speed grade (``clk`` 166.7 MHz, ``aclk``
+83.3 MHz). Its RTL, function, ports, registers and cycles are release 1.2's.
+It is a new layout against 6.0 ns, so a chip that has taken release 1.2
+needs every mask:
+
+- the outline, the notch, the pins and their order and the macro places are
+  release 1.2's, and the views keep the same pins
+- the cells, their places, the clock tree and all routing are new
+- the port budgets stay in ns, and the timing views carry the new mean clock
+  arrival (Clocks); the bounds on the ``aclk`` edge are 0.28 ns lead and
+  0.22 ns lag
+- sign-off's workload power is 140.1 mW at 6.0 ns (run 33), against
+  141.3 mW for release 1.2's layout at the same clock and 127.2 mW at
+  6.666 ns
+
+The 6.666 ns grade stays release 1.2, built from its own commit. Release
+1.3's layout also meets 6.666 ns (README, Targets).
 
 What the chip must check
 ------------------------

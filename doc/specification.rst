@@ -621,7 +621,7 @@ group                    flops   gates  enable
 ``u_csr`` counters       64      4      counter clear, or the event below saturation
 ``u_csr`` response       33      1      reset or a request taken
 ``u_fade`` tags          48      4      a pair edge at the tag's write slot
-``u_fade`` fade position 9       1      a fade step
+``u_fade`` fade count    9       1      a fade step
 ``u_fade`` mix, product  127     2      ``y_valid``, the mix stage's valid
 ``u_capture`` pointers   32      4      the capture unit's own write and take terms
 channel pilot registers  144     4      a pair edge, and its delayed copy
@@ -637,31 +637,35 @@ on every cycle while the equalizers track and stay on the free clock.
 Enable timing. The gate's latch samples the enable while the clock is low,
 so the enable must settle before the rising edge at the gate's clock pin.
 That pin sees the edge earlier than the group's flops by the gate's own
-subtree (four levels below a lane gate, about 0.7 ns at the slow corner).
-For a lane gate behind the engine gate, with a launching flop as deep as
-the lane's flops:
+subtree. Measured on the routed layout of release 1.3 (``make
+clock-report``), the subtree below the engine gate is 2.01 ns deep to its
+latest direct sink, below a lane gate 1.26 to 1.46 ns, below the weight,
+row-sum and reciprocal gates about 1.0 ns and below an equalizer weight
+gate 0.95 ns. For a launching flop as deep as the group's flops:
 
-=================================================  ========  ========
-item                                               6.666 ns  6.0 ns
-=================================================  ========  ========
-period                                             6.666     6.000
-setup uncertainty                                  -0.20     -0.20
-lane subtree below the gate                        -0.70     -0.70
-clock to Q of the launching flop                   -0.45     -0.45
-latch setup                                        -0.20     -0.20
-5% derate on 3.2 ns of clock and data              -0.16     -0.16
-left for the enable logic and wire                 4.96      4.29
-=================================================  ========  ========
+=================================================  ==========  ==========
+item                                               lane gate   engine gate
+=================================================  ==========  ==========
+period                                             6.000       6.000
+setup uncertainty                                  -0.20       -0.20
+subtree below the gate                             -1.46       -2.01
+clock to Q of the launching flop                   -0.45       -0.45
+latch setup                                        -0.20       -0.20
+5% derate on about 4 ns of clock and data          -0.20       -0.20
+left for the enable logic and wire                 3.49        2.94
+=================================================  ==========  ==========
 
-The engine's enables are built from registers through at most an index
-compare and an OR of up to 33 valid bits, about 1.5 ns. The deepest enables
-are the CSR groups' write decodes, which start at the AXI request registers
-on ``aclk``, and the engine gate's own, from the crossfade's training start.
-The flow times them as ordinary setup checks at the gates' enable pins, read
-after the tree and routed (``make clock-report``). Routed, the worst has
-0.54 ns of slack and the worst hold 0.20 ns (run 28). At 6.0 ns the worst,
-the retrain gate of ``u_csr`` behind the AXI request register, has +0.524 ns
-in sign-off and the worst hold +0.235 ns (run 32).
+At 6.666 ns, with the 0.7 ns lane subtree that the first plan assumed, 4.96 ns
+were left. The engine's enables are built from registers through at most an
+index compare and an OR of up to 33 valid bits, about 1.5 ns. The deepest
+enables are the CSR groups' write decodes, which start at the AXI request
+registers on ``aclk``, and the engine gate's own, from the crossfade's
+training start. The flow times them as ordinary setup checks at the gates'
+enable pins, read after the tree and routed (``make clock-report``). In
+release 1.2 the worst had 0.54 ns of slack and the worst hold 0.20 ns
+(run 28). In release 1.3 the worst, the retrain gate of ``u_csr`` behind the
+AXI request register, has +0.524 ns in sign-off and the worst hold
++0.235 ns (run 33).
 
 Tree. A gate is an ordinary cell that the placer puts among its group's
 flops. The tree builder treats its clock pin as a sink of the tree above and
@@ -752,7 +756,10 @@ logic depth         functional constraints, which chooses faster adder   cycle, 
 clock arrival       the tree is built again for the 6.0 ns netlist and   unchanged
                     the repair after it reads propagated clocks, OCV
                     and pessimism removal at 6.0 ns; the engine keeps
-                    its two gate levels, which release 1.2's power needs
+                    its two gate levels, which release 1.2's power
+                    needs; the routed repair then delays the clocks of
+                    late registers (useful skew), except those of port
+                    registers and synchronizers
 clock gate enable   repair at 6.0 ns; the path is one ``clk`` period at  unchanged
                     both grades
 SRAM clock to Q     the 0.3 ns macro clock lead stays (table in          unchanged
@@ -778,6 +785,29 @@ energy a cycle. The plan spends it only on what repair at 6.0 ns adds
 (upsized cells, buffers, hold cells and clock buffers), recorded by class
 against release 1.2 in run 32.
 
+Useful skew. The routed repair ends a narrow miss by delaying the clock of
+a late register with a pair of small inverters, which gave the first layout
+0.07 ns in the flow's figure (run 32). In release 1.3 it moves the clocks of about 680
+registers. Port registers and synchronizers are kept
+out of it (run 33): a moved port register shifts its port's timing away
+from the mean arrival that the budgets count from, and run 32 had moved 20
+of the ``sym_*`` registers. SRAM read registers may move, which adds to the
+macros' lead in their read cycle (56 of 288 in run 33).
+
+SRAM lead window. With the read path at +0.161 ns and the macros' inputs at
++1.05 ns of setup and +0.147 ns of hold (run 33), the 0.3 ns lead may shrink
+by 0.16 ns before the read path fails and grow by 1.05 ns before an input's
+setup fails. A longer lead only adds to the inputs' hold. The window
+follows the layout: on release 1.2's layout at 6.0 ns, ``A_MEN`` had only
++0.094 ns (run 31), so each layout is judged on both ends.
+
+Margins. Sign-off's setup slack at the slow corner is the release's margin,
++0.110 ns or 1.8% of the period (run 33), against +0.287 ns (4.3%) in
+release 1.2 at 6.666 ns. The routed repair's aim of 0.3 ns in the flow's own
+extraction was not reached in any layout at 6.0 ns, and single runs of the
+routed stage moved the flow's figure between -0.13 and +0.09 ns (run 33).
+Hold keeps 0.1 ns at the fast corner.
+
 Test
 ----
 
@@ -789,7 +819,7 @@ synchronizer), so 14,102 - 162 = 13,940 are on ``clk``.
 
 - ``13,940 / 700 = 19.9``, so 20 ``clk`` chains would do, but at 697 flops
   each they leave 3 flops of margin.
-- We use 21 ``clk`` chains of 663 or 664 flops, and one chain of 162 for the
+- We use 21 ``clk`` chains of 662 to 665 flops, and one chain of 162 for the
   ``aclk`` flops.
 - ``scan_in`` and ``scan_out`` are therefore 22 bits wide (``SCAN_CHAINS``
   in the top), with chains 0 to 20 on ``clk`` and chain 21 on ``aclk``.
@@ -914,8 +944,8 @@ Releases
 A release is a commit from which ``make signoff SIGNOFF_FLAGS=--release``
 rebuilds the layout in a clean checkout and passes. Release 1.1 keeps
 release 1.0's base layers, so the chip can take it on metal masks alone.
-Release 1.2 is a new layout in the same outline, with the same macro places,
-fences and pin edges, and needs every mask.
+Releases 1.2 and 1.3 are new layouts in the same outline, with the same
+macro places, fences and pin edges, and need every mask.
 
 =======  ========  ======================================================  ==========
 release  commit    change                                                  runs
@@ -925,6 +955,9 @@ release  commit    change                                                  runs
                    a metal-only functional ECO on release 1.0's layout
 1.2      2286e74   clock gates for power (Clock gating, review items       23 to 30
                    CG-1 to CG-11), a new layout from the changed RTL
+1.3      COMMIT13  the 6.0 ns speed grade (Timing at 6.0 ns, review        31 to 36
+                   items SG-1 to SG-11), a new layout from release 1.2's
+                   RTL
 =======  ========  ======================================================  ==========
 
 Release 1.0 let ``PILOT_AMP`` take 2048 to 4095, which the RLS engine read
@@ -944,6 +977,12 @@ registers and cycle behaviour do not change, and the locked top-level
 testbench passes bit-exact on it. The units with load gates alone are
 proved equal to release 1.1's RTL (``make equiv-release``), and the
 pipeline-gated units rest on the testbenches (review item CG-8).
+
+Release 1.3 changes no RTL: every unit is proved equal to release 1.2's
+(``make equiv-release``). The constraints take the 6.0 ns period, and the
+routed stage keeps the clocks of port registers and synchronizers out of
+the routed repair's useful skew. Release 1.2 stays the 6.666 ns grade,
+built from its own commit.
 
 Verification
 ------------

@@ -141,6 +141,23 @@ foreach pin $enables {
 }
 puts $report [format "gate enables: %d, worst setup %.3f ns, worst hold %.3f ns" \
   [llength $enables] $worst_setup $worst_hold]
+
+# CROSSINGS
+# Worst setup at the slow corner and hold at the fast corner between the
+# two clocks' registers, which bound the aclk edge against the clk edge.
+foreach {from to} {clk aclk aclk clk} {
+  set starts [all_registers -clock $from -clock_pins]
+  set ends [all_registers -clock $to -data_pins]
+  set slacks {}
+  foreach {delay corner} {max slow min fast} {
+    set path [find_timing_paths -from $starts -to $ends -path_delay $delay -corner $corner]
+    if {[llength $path] == 0} {
+      error "no $delay path from $from to $to"
+    }
+    lappend slacks [get_property [lindex $path 0] slack]
+  }
+  puts $report [format "crossing %s to %s: setup %.3f ns, hold %.3f ns" $from $to {*}$slacks]
+}
 close $report
 
 report_checks -to $enables -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -digits 3 >> $out

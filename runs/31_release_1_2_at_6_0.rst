@@ -112,15 +112,15 @@ so the time base of the run sets the frequency, and the SDC's period does
 not enter the activity. With the same layout and the same cycles, every
 dynamic figure scales by 6.666 / 6.0 = 1.111:
 
-=================================  ===============  ===============  =====
-figure                             6.666 ns, run 29 6.0 ns, run 31   ratio
-=================================  ===============  ===============  =====
-power, workload, typical (mW)      127.17           141.28           1.111
-of which flops (mW)                57.69            64.09            1.111
-of which clock network (mW)        20.48            22.75            1.111
-of which combinational (mW)        43.27            48.07            1.111
-leakage (mW)                       0.034            0.034            1.00
-=================================  ===============  ===============  =====
+=================================  ==================  ==================  =====
+figure                             6.666 ns, run 29    6.0 ns, run 31      ratio
+=================================  ==================  ==================  =====
+power, workload, typical (mW)      127.17              141.28              1.111
+of which flops (mW)                57.69               64.09               1.111
+of which clock network (mW)        20.48               22.75               1.111
+of which combinational (mW)        43.27               48.07               1.111
+leakage (mW)                       0.034               0.034               1.00
+=================================  ==================  ==================  =====
 
 141.28 mW is release 1.2's figure at 6.0 ns, the baseline for the goal of
 148 mW. The clock network's power rises with the frequency on the unchanged

@@ -129,26 +129,27 @@ Clock tree
 ``make clock-report`` on both routed layouts, with the 6.0 ns constraints
 and the extraction scaled to the slow corner:
 
-===========================================  =================  =================
-``clk``                                      release 1.2        run 32
-===========================================  =================  =================
-sinks                                        14,168             14,170
-buffers and inverters                        3,008              4,537 (3,120 after the tree)
-gates                                        131                131
-insertion, mean / max (ns)                   2.389 / 2.532      2.335 / 2.736
-spread, free / one gate / two gates (ns)     0.418 / 0.533 / 0.190   0.656 / 0.720 / 0.522
-spread, all sinks (ns)                       0.533              0.803
-gate enables, worst setup / hold (ns)        -0.129 / +0.201    +0.475 / +0.237
-``aclk`` insertion, spread (ns)              0.818, 0.011       0.826, 0.010
-clock network power at 6.0 ns (mW)           22.75              22.60
-sign-off clock skew, port skew (ns)          0.231, 0.120       0.502, 0.360
-===========================================  =================  =================
+===========================================  =====================  ============================
+``clk``                                      release 1.2            run 32
+===========================================  =====================  ============================
+sinks                                        14,168                 14,170
+buffers and inverters                        3,008                  4,537 (3,120 after the tree)
+gates                                        131                    131
+insertion, mean / max (ns)                   2.389 / 2.532          2.335 / 2.736
+spread, free / one gate / two gates (ns)     0.418 / 0.533 / 0.190  0.656 / 0.720 / 0.522
+spread, all sinks (ns)                       0.533                  0.803
+gate enables, worst setup / hold (ns)        -0.129 / +0.201        +0.475 / +0.237
+``aclk`` insertion, spread (ns)              0.818, 0.011           0.826, 0.010
+clock network power at 6.0 ns (mW)           22.75                  22.60
+sign-off clock skew, port skew (ns)          0.231, 0.120           0.502, 0.360
+===========================================  =====================  ============================
 
 The spread grew with the useful skew of the routed repair. The port skew
 (0.360 ns) passes sign-off's clocks check, whose bound with macros is
-500 ps, but it is three times release 1.2's. Its worst register is the last
-flop of a scan chain (``u_eq1.u_weights.g_tap[9].weight[27]``, on
-``scan_out`` in the functional mode), 0.95 ns below its weight gate.
+500 ps, but it is three times release 1.2's. Its worst register is the first
+flop of scan chain 4 (``u_eq1.u_weights.g_tap[9].weight[27]``, behind
+``scan_in[4]``, a port in the functional mode), 0.95 ns below its weight
+gate.
 
 Power
 -----

@@ -39,6 +39,9 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 28   input buffers moved       155,874  +0.287      0         +0.103     n/a         0    2.99        input buffers
 29   release 1.2, clean        155,874  +0.287      0         +0.103     n/a         0    2.99        release 1.2
 30   extra DRC rules, run 28   155,874  n/a         n/a       n/a        n/a         n/a  n/a         extra DRC rules on 1.2
+31   1.2 timed at 6.0 ns       155,874  -0.379      -136.43   +0.103     n/a         n/a  n/a         release 1.2 at 6.0 ns
+32   flow at 6.0 ns            157,845  +0.151      0         +0.102     see record  0    n/a         layout at 6.0 ns
+33   whole sign-off, 6.0 ns    157,845  +0.110      0         +0.102     n/a         0    3.01        release 1.3
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
@@ -53,4 +56,5 @@ change). Runs 16 and 20 to 22 give sign-off's figures. From run 21 the
 netlist column gives the synthesized reference; in runs 21 to 23 the layout
 is release 1.0's with a metal-only change. Run 24 gives the flow's figures
 on a layout whose outline had shrunk with its netlist, and runs 25 and 27
-to 29 sign-off's.
+to 29 sign-off's. From run 31 the clock is 6.0 ns and the figures are
+sign-off's.

@@ -6,27 +6,31 @@ adaptive-modulation microwave backhaul modem. Each diversity branch has a
 QPSK to 2048-QAM. When the front end reports the active branch lost, an RLS
 engine trains the standby branch on captured pilot blocks, copies its weights
 into the standby's weight file and crossfades the output over to it. The block
-is one flat level on IHP SG13G2 at 150 MHz with eight SRAM macros, configured
-over AXI4-Lite at 75 MHz.
+is one flat level on IHP SG13G2 with eight SRAM macros, configured over
+AXI4-Lite at half the core clock. It comes in two speed grades: 166.7 MHz
+(6.0 ns, release 1.3) and the specification's 150 MHz (6.666 ns, release
+1.2).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.2 is the current release. It is a new layout of the block from
-RTL with 104 more clock gates, in release 1.1's outline with its macro
-places, fences and pin edges, and it takes 127.2 mW on the workload run
-against release 1.1's 156.3 mW, with the same function at the ports. The
-whole sign-off run in both modes passes on it (`SIGNOFF PASS`, runs 25 and
-29) with the power goal of at most 133 mW. The `signoff` command is the
-project's sign-off, and only its `SIGNOFF PASS` counts as signed off. The
-release rebuild from a clean checkout is run 29.
+Release 1.3 is the current release, the 6.0 ns grade. It lays out release
+1.2's RTL again against a 6.0 ns core clock (83.3 MHz AXI clock), in the
+same outline with the same macro places, fences and pin edges, and with the
+same function, registers and cycles at the ports. The whole sign-off run in
+both modes passes on it (`SIGNOFF PASS`, runs 33 and 35) with its goals of a
+period of at most 6.0 ns and at most 148 mW on the workload run (140.1 mW).
+Release 1.2 stays the 150 MHz grade. The `signoff` command is the project's
+sign-off, and only its `SIGNOFF PASS` counts as signed off. The release
+rebuild from a clean checkout is run 35.
 
 ## Releases
 
 | release | built from | how | layout | runs |
 |---|---|---|---|---|
-| 1.0 | commit `0080a92` | `make signoff` in a checkout of that commit | the flow's, in `build/flow/` | 16, 20, 27 |
-| 1.1 | commit `6a83d8b` | `make signoff` in a checkout of that commit: release 1.0's RTL is laid out as 1.0 in `build/flow/`, then the metal-only ECO writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22, 23, 27 |
-| 1.2 | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29 |
+| 1.0 | commit `0080a92` | `make signoff` in a checkout of that commit | the flow's, in `build/flow/` | 16, 20, 27, 35 |
+| 1.1 | commit `6a83d8b` | `make signoff` in a checkout of that commit: release 1.0's RTL is laid out as 1.0 in `build/flow/`, then the metal-only ECO writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22, 23, 27, 35 |
+| 1.2, 150 MHz grade | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29, 35 |
+| 1.3, 166.7 MHz grade | commit `COMMIT13` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) stays for later
@@ -36,30 +40,31 @@ metal-only changes of this layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | runs/29_release_1_2.rst |
-| workload power, typical corner | at most 133 mW (release 1.2's goal) | 127.2 mW (156.3 mW in release 1.1) | runs/29_release_1_2.rst |
-| setup, both modes, slow corner | 150 MHz (6.666 ns) | +0.287 ns, routed | runs/29_release_1_2.rst |
-| hold, both modes, fast corner | no negative slack | +0.103 ns, routed | runs/29_release_1_2.rst |
-| AXI clock | 75 MHz, divided, synchronous | met in the same run | runs/29_release_1_2.rst |
-| port budgets, exceptions | as the specification | sdc, constrained, exceptions pass | runs/29_release_1_2.rst |
-| port skew | 0.5 ns at ports | 0.120 ns (`clk`), 0.005 ns (`aclk`) | runs/29_release_1_2.rst |
-| static IR drop | 3% per rail | VDD 0.098%, VSS 0.145% at the assumed feed points | runs/29_release_1_2.rst |
-| DC current density | technology LEF limits | smallest margin 68.9% (Metal1 cell pin) | runs/29_release_1_2.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules 0 markers (run 30) | runs/29_release_1_2.rst |
-| router DRC | none | 0 markers | runs/29_release_1_2.rst |
-| die area | at most 5,225,309 µm² | 5,225,309 µm² (2,792.64 × 1,871.10 µm), release 1.1's outline | runs/29_release_1_2.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and both goals | runs/33_release_1_3.rst |
+| core clock, specification | 150 MHz (6.666 ns), setup at the slow corner | +0.776 ns on release 1.3's layout; +0.287 ns on release 1.2 (run 29) | runs/33_release_1_3.rst |
+| core clock, 1.3 grade | 166.7 MHz (6.0 ns, goal `period_ns` at most 6.0), setup at the slow corner | +0.110 ns, both modes | runs/33_release_1_3.rst |
+| hold, both modes, fast corner | no negative slack | +0.102 ns | runs/33_release_1_3.rst |
+| workload power, typical corner | at most 148 mW at 6.0 ns (release 1.3's goal) | 140.1 mW; release 1.2's layout reads 141.3 mW at 6.0 ns and 127.2 mW at 6.666 ns | runs/31_release_1_2_at_6_0.rst, runs/33_release_1_3.rst |
+| AXI clock | half the core clock, divided, synchronous | 83.3 MHz (12.0 ns), met in the same run | runs/33_release_1_3.rst |
+| port budgets, exceptions | as the specification, in ns | sdc, constrained, exceptions pass | runs/33_release_1_3.rst |
+| port skew | 0.5 ns at ports | 0.360 ns (`clk`, the first flop of scan chain 4), 0.005 ns (`aclk`) | runs/33_release_1_3.rst |
+| static IR drop | 3% per rail | VDD 0.153%, VSS 0.177% at the assumed feed points | runs/33_release_1_3.rst |
+| DC current density | technology LEF limits | smallest margin 55.5% (Metal1 pin of a clock buffer) | runs/33_release_1_3.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/33_release_1_3.rst |
+| router DRC | none | 0 markers | runs/33_release_1_3.rst |
+| die area | at most 5,225,309 µm² | 5,225,309 µm² (2,792.64 × 1,871.10 µm), release 1.1's outline | runs/33_release_1_3.rst |
 | equalizer length | 24 planned, 12 to 26 accepted | 12 taps, the accepted length nearest the planned size | runs/13_twelve_taps.rst |
-| RLS update interval | `TAPS^2/3 + 28` | 74 at 12 taps (top bench, workload); 218 at 24 taps against 220 (RLS unit bench) | runs/29_release_1_2.rst |
-| RLS turnaround | 28 cycles or fewer | 26 (top bench; RLS unit bench at 12, 24 and 26 taps) | runs/29_release_1_2.rst |
+| RLS update interval | `TAPS^2/3 + 28` | 74 at 12 taps (top bench, workload); 218 at 24 taps against 220 (RLS unit bench) | runs/33_release_1_3.rst |
+| RLS turnaround | 28 cycles or fewer | 26 (top bench; RLS unit bench at 12, 24 and 26 taps) | runs/33_release_1_3.rst |
 | LMS loop | 15 cycles or fewer | 13 | equalizer unit testbench |
-| retrain bit-exact to the model | every run | 12 of 12 runs, RTL and routed netlist | runs/29_release_1_2.rst |
-| `PILOT_AMP` at most 2047 | every write | run pilot_amp passes | runs/29_release_1_2.rst |
-| coverage | 90% of lines and branches | 99.1% lines, 97.7% branches | runs/29_release_1_2.rst |
-| mutants | 85%, control 70% | 90% (27 of 30), control 90% (18 of 20) | runs/29_release_1_2.rst |
-| scan chains | at most 700 flops, every gate's test enable on `scan_en` | 22 chains, at most 665; shift simulation 22 of 22 | runs/29_release_1_2.rst |
-| utilization | 61% of the L at the floorplan | 61.0% (release 1.0, which fixed the outline); 59.5% for release 1.2 | runs/29_release_1_2.rst |
-| weight flop to lane registers | 500 µm, routed | 448 µm | runs/29_release_1_2.rst |
-| synthesized cells | about 105,000 planned | 155,874 (release 1.2); planned size corrected to release 1.0's 162,564 | runs/13_twelve_taps.rst |
+| retrain bit-exact to the model | every run | 12 of 12 runs, RTL and routed netlist | runs/33_release_1_3.rst |
+| `PILOT_AMP` at most 2047 | every write | run pilot_amp passes | runs/33_release_1_3.rst |
+| coverage | 90% of lines and branches | 99.1% lines, 97.7% branches | runs/33_release_1_3.rst |
+| mutants | 85%, control 70% | 90% (27 of 30), control 90% (18 of 20) | runs/33_release_1_3.rst |
+| scan chains | at most 700 flops, every gate's test enable on `scan_en` | 22 chains, at most 665; shift simulation 22 of 22 | runs/33_release_1_3.rst |
+| utilization | 61% of the L at the floorplan | 61.0% (release 1.0, which fixed the outline); 60.0% for release 1.3 | runs/33_release_1_3.rst |
+| weight flop to lane registers | 500 µm, routed | 455.6 µm | runs/33_release_1_3.rst |
+| synthesized cells | about 105,000 planned | 157,845 (release 1.3); planned size corrected to release 1.0's 162,564 | runs/13_twelve_taps.rst |
 
 Figures come from the runs named. The block is one level, so no
 flat-timing script across a hierarchy is needed.
