@@ -75,7 +75,9 @@ The RTL was frozen at commit `44d4031`, which every run from run 13 to run
 20 used. The 24-tap freeze of runs 4 to 12 is history (run 12). Release 1.1
 limited `PILOT_AMP` (review item R-1) by a metal-only ECO. Release 1.2's
 clock gates changed `rtl/` again for power, and its RTL froze at commit
-`a892a2c` after the first routed pass (run 25). The outline stays the one
+`a892a2c` after the first routed pass (run 25). Release 1.3 keeps that RTL
+unchanged (`make equiv-release` proves every unit equal to release 1.2's),
+so its freeze is the same commit. The outline stays the one
 fixed at the first freeze:
 
 | figure | value |
@@ -84,6 +86,8 @@ fixed at the first freeze:
 | cell and SRAM area at the floorplan, release 1.0 | 2,625,046 µm² |
 | synthesized cells, release 1.2 | 155,874 (14,102 registers, 131 clock gates) |
 | cell and SRAM area at the floorplan, release 1.2 | 2,559,675 µm², 59.5% of the L |
+| synthesized cells, release 1.3 (6.0 ns target) | 157,845 (14,102 registers, 131 clock gates) |
+| cell and SRAM area at the floorplan, release 1.3 | 2,581,972 µm², 60.0% of the L |
 | L-shaped core at 61% utilization | 4,303,220 µm² |
 | core bounding box | 2,772.48 × 1,848.42 µm, 5,124,707 µm² |
 | notch (upper right) | 1,108.80 × 740.88 µm, inner corner at (1,673.76, 1,118.88) |
@@ -93,7 +97,7 @@ fixed at the first freeze:
 The core box is 1.5 times as wide as it is high, the notch takes 40% of
 each side, and the die adds 10.08 µm on each side and 11.34 µm at top and
 bottom. After routing the cells and SRAMs fill 69.1% of the L in release
-1.2 (69.7% in 1.0). Sign-off's utilization figures count the core bounding
+1.2 and 69.9% in release 1.3 (69.7% in 1.0). Sign-off's utilization figures count the core bounding
 box; our floorplan check counts the L.
 
 ## Build and test
@@ -116,7 +120,8 @@ which failed there as in run 27 and passes since run 28). Other targets:
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make place` | floorplan, macros, pins, grid and placement of the synthesized netlist in `build/flow/` |
 | `make gds` | scan, clock trees, routing and the merged GDS in `build/flow/` |
-| `make clock-report` | each clock tree's sinks, buffers and gates, insertion delay and spread by gate depth, and the slack at every gate enable, after the tree and routed |
+| `make clock-report` | each clock tree's sinks, buffers and gates, insertion delay and spread by gate depth, the subtree below each gate, the slack at every gate enable and the worst `clk`/`aclk` crossings, after the tree and routed |
+| `make endpoint-table ENDPOINT_SIGNOFF=DIR` | failing setup endpoints of a sign-off run by unit and register group, with the cause of each group's worst path (run 31) |
 | `make check-floorplan` | the placed design held to the floorplan targets |
 | `make check-distance` | every weight flop within 500 µm of its lane registers |
 | `make scan`, `make check-scan` | scan stitching, shift simulation and chain check |
@@ -134,7 +139,7 @@ which failed there as in run 27 and passes since run 28). Other targets:
 | `make power-sources`, `make check-power-sources` | the assumed chip feed points for the drop analysis, and a check that they match the layout |
 | `make check-current-density` | supply current density against the technology LEF, from the sign-off run's current files |
 | `make flop-groups` | sign-off's power of each flop group (unit, register, clock) beside the share of workload cycles in which its clock runs and in which it loads, and a gate's saving (run 23) |
-| `make equiv-release` | each unit with only load gates proved equal to release 1.1's RTL of the unit, with gates read as enables (run 25) |
+| `make equiv-release` | each top unit proved equal to the previous release's RTL of the unit (release 1.2, `2286e74`), with gates read as enables (runs 25, 32) |
 | `make power-states` | power by unit while tracking and during a retrain, from the routed netlist's workload run (runs 17, 26) |
 | `make signoff` | rebuilds the layout from `rtl/`, runs the whole sign-off and every own check |
 
@@ -173,37 +178,50 @@ taps; synthesis and the routed netlist proved equal to the RTL; floorplan,
 placement, spares, scan, clock trees, routing and GDS; releases 1.0
 (runs 16, 20) and 1.1, a metal-only ECO (runs 21, 22); release 1.2, which
 gates the clocks of registers that load rarely and takes the workload
-power from 156.3 to 127.2 mW (runs 23 to 30); own checks for the four-state
+power from 156.3 to 127.2 mW (runs 23 to 30); release 1.3, the 6.0 ns
+grade from the same RTL (runs 31 to 36); own checks for the four-state
 reset, utilization and the frozen outline, weight-file distance, repeaters,
 scan shift, feed points, current density and hand-off views; integration
 notes. The project's own open items are also listed in `signoff/pending`.
 
 Weaknesses and items not checked:
 
-- Power by state (run 26) ran on run 25's layout, which differs from the
-  release by the 19 input buffers that run 28 moved and the tree and routes
-  rebuilt around them.
-- Sign-off's power counts each clocked flop's clock-pin energy twice (6.5
-  against the Liberty's 3.23 µW a flop at 150 MHz, run 23), so its figures
-  read about 20% high. The power goal is judged on sign-off's figure as it
-  stands.
+- Release 1.3's setup margin is +0.110 ns (1.8% of 6.0 ns) against +0.287 ns
+  (4.3%) in release 1.2. The routed repair's aim of 0.3 ns was not reached
+  at 6.0 ns, and single runs of the routed stage moved the flow's figure by
+  up to 0.2 ns (run 33).
+- The `aclk` registers are clocked 1.44 ns before `clk`'s, so the AXI
+  crossings carry hold cells and the `aclk` edge may lag the `clk` edge by
+  only 0.22 ns at the pins (0.53 ns in release 1.2). A delay at the `aclk`
+  pin that balanced them cost setup in the routed stage and was not kept
+  (review item SG-2).
+- The routed repair delays the clocks of about 680 late registers (useful
+  skew); port registers and synchronizers are kept out of it, SRAM read
+  registers are not (56 of 288), and each register's share was not tabled.
+- The router warns of noise on the top of the core reset tree, in release
+  1.2 as in 1.3 (review item SG-11); no run addressed it.
+- Sign-off's power counts each clocked flop's clock-pin energy twice (7.17
+  against the Liberty's 3.6 µW a flop at 166.7 MHz, run 31; 6.5 against
+  3.23 µW at 150 MHz, run 23), so its figures read about 20% high. The power
+  goal is judged on sign-off's figure as it stands.
+- The workload run keeps a sample every 3 cycles, 55.6 MS/s at 6.0 ns, so
+  its power is an upper bound for the 50 MS/s of the requirements.
 - The RLS engine's pipeline units (lanes, control pipeline, bank output
   registers, gain, weight, reciprocal and row-sum units) hold other values
-  than release 1.1 in idle cycles. Only the units with load gates alone are
-  proved equal to release 1.1's RTL; the others rest on the testbenches and
-  on sign-off's proof of the netlist against its own RTL. No lockstep bench
-  of both releases was built.
+  than release 1.1 in idle cycles and are not proved equal to release 1.1's
+  RTL; release 1.3 is proved equal to release 1.2 unit by unit. No lockstep
+  bench of releases 1.1 and 1.2 was built.
 - Mutant survivors 1 and 110 change no port under any legal input at 12
   taps, and 11 and 106 change only when a register loads or a gate opens
   without any effect at the ports (review table). Only the RLS unit
   testbench catches 1 and 110, and their proofs end undecided.
 - The flow's extraction gives small nets 2 to 7% more capacitance than
-  sign-off's, and we have not found why. The routed repair aims at +0.3 ns.
+  sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS. The kit's extra rules ran once on release 1.2's layout (run 30).
+  LVS.
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents.
-- Sign-off proves 42,074 of 44,058 RTL compare points by proof and leaves
-  1,984 to 20,000 random cycles (run 25).
-- The block holds 155,874 cells against the 105,000 first planned, because
+- Sign-off proves 42,067 of 44,061 RTL compare points by proof and leaves
+  1,994 to 20,000 random cycles (run 33).
+- The block holds 157,845 cells against the 105,000 first planned, because
   the RLS engine alone is larger than the plan's whole block.
