@@ -808,6 +808,30 @@ extraction was not reached in any layout at 6.0 ns, and single runs of the
 routed stage moved the flow's figure between -0.13 and +0.09 ns (run 33).
 Hold keeps 0.1 ns at the fast corner.
 
+Result
+~~~~~~
+
+Release 1.3's layout passes the whole sign-off at 6.0 ns (run 33):
+
+==================================  ===============  ===============
+figure                              release 1.2      release 1.3
+==================================  ===============  ===============
+period (ns)                         6.666            6.0
+setup, slow, at its period (ns)     +0.287           +0.110
+setup, slow, at 6.666 ns (ns)       +0.287           +0.776
+setup, slow, at 6.0 ns (ns)         -0.379           +0.110
+hold, fast (ns)                     +0.103           +0.102
+power at 6.0 ns (mW)                141.3            140.1
+power at 6.666 ns (mW)              127.2            n/a
+synthesized cells                   155,874          157,845
+cell area, routed (um2)             2,463,177        2,484,768
+==================================  ===============  ===============
+
+Release 1.2's 6.0 ns figures are those of run 31. Its worst path at 6.0 ns
+lacked 0.379 ns. The worst path of release 1.3 runs inside a lane, from the
+product ``cprod_im`` through the rounding shift to ``c_im``, so the lanes'
+arithmetic sets the period at both grades.
+
 Test
 ----
 

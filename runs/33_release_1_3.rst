@@ -202,3 +202,14 @@ Not checked here
 The kit's extra DRC rules are left out of the whole sign-off at this size
 and ran on this layout in run 36. The useful skew's share of each
 register's clock was not tabled, only the count of moved clocks.
+
+Layout picture
+--------------
+
+The layout picture and the global-route congestion map in ``runs/``
+(``make picture``) are this layout's. Clear of the macros, 106 gcells are
+over 100% of their tracks after global routing, the fullest at 132%
+(Metal2 86, Metal3 24, Metal4 17, Metal5 8 gcells over on one layer), and
+detailed routing ends with no violation. The busiest gcells lie at the
+mouths of the P banks' channels and around the lanes, as in release 1.0
+(113 over 100% in run 14).

@@ -42,6 +42,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 31   1.2 timed at 6.0 ns       155,874  -0.379      -136.43   +0.103     n/a         n/a  n/a         release 1.2 at 6.0 ns
 32   flow at 6.0 ns            157,845  +0.151      0         +0.102     see record  0    n/a         layout at 6.0 ns
 33   whole sign-off, 6.0 ns    157,845  +0.110      0         +0.102     n/a         0    3.01        release 1.3
+34   power by state, 6.0 ns    157,845  n/a         n/a       n/a        n/a         n/a  n/a         power by state at 6.0 ns
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
