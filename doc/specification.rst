@@ -979,7 +979,7 @@ release  commit    change                                                  runs
                    a metal-only functional ECO on release 1.0's layout
 1.2      2286e74   clock gates for power (Clock gating, review items       23 to 30
                    CG-1 to CG-11), a new layout from the changed RTL
-1.3      COMMIT13  the 6.0 ns speed grade (Timing at 6.0 ns, review        31 to 36
+1.3      fc03e61   the 6.0 ns speed grade (Timing at 6.0 ns, review        31 to 36
                    items SG-1 to SG-11), a new layout from release 1.2's
                    RTL
 =======  ========  ======================================================  ==========

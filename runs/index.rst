@@ -43,6 +43,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 32   flow at 6.0 ns            157,845  +0.151      0         +0.102     see record  0    n/a         layout at 6.0 ns
 33   whole sign-off, 6.0 ns    157,845  +0.110      0         +0.102     n/a         0    3.01        release 1.3
 34   power by state, 6.0 ns    157,845  n/a         n/a       n/a        n/a         n/a  n/a         power by state at 6.0 ns
+35   release 1.3, clean        157,845  +0.110      0         +0.102     n/a         0    3.01        release 1.3 rebuilt
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
@@ -58,4 +59,4 @@ netlist column gives the synthesized reference; in runs 21 to 23 the layout
 is release 1.0's with a metal-only change. Run 24 gives the flow's figures
 on a layout whose outline had shrunk with its netlist, and runs 25 and 27
 to 29 sign-off's. From run 31 the clock is 6.0 ns and the figures are
-sign-off's.
+sign-off's, but for run 32's flow figures in its record.

@@ -30,7 +30,7 @@ rebuild from a clean checkout is run 35.
 | 1.0 | commit `0080a92` | `make signoff` in a checkout of that commit | the flow's, in `build/flow/` | 16, 20, 27, 35 |
 | 1.1 | commit `6a83d8b` | `make signoff` in a checkout of that commit: release 1.0's RTL is laid out as 1.0 in `build/flow/`, then the metal-only ECO writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22, 23, 27, 35 |
 | 1.2, 150 MHz grade | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29, 35 |
-| 1.3, 166.7 MHz grade | commit `COMMIT13` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
+| 1.3, 166.7 MHz grade | commit `fc03e61` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) stays for later
