@@ -473,9 +473,10 @@ What the chip must check
 
 The block's sign-off leaves these to the chip:
 
-- DRC ran the kit's deck (run 29). Its extra rules ran once on release
-  1.0's layout with no marker (run 19), and once on release 1.2's, also
-  with no marker (run 30).
+- DRC ran the kit's deck on release 1.3's layout (run 33). Its extra
+  rules ran once each, with no marker, on release 1.0's layout (run 19),
+  1.2's (run 30) and 1.3's (run 36); release 1.1's metal-only change was
+  not run with them.
   Density was not checked. The block has filler cells but no metal
   fill, so the chip must fill and run the full deck with density over the
   block.

@@ -44,6 +44,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 33   whole sign-off, 6.0 ns    157,845  +0.110      0         +0.102     n/a         0    3.01        release 1.3
 34   power by state, 6.0 ns    157,845  n/a         n/a       n/a        n/a         n/a  n/a         power by state at 6.0 ns
 35   release 1.3, clean        157,845  +0.110      0         +0.102     n/a         0    3.01        release 1.3 rebuilt
+36   extra DRC rules, run 33   157,845  n/a         n/a       n/a        n/a         0    n/a         extra DRC rules on 1.3
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 

@@ -50,7 +50,7 @@ metal-only changes of this layout.
 | port skew | 0.5 ns at ports | 0.360 ns (`clk`, the first flop of scan chain 4), 0.005 ns (`aclk`) | runs/33_release_1_3.rst |
 | static IR drop | 3% per rail | VDD 0.153%, VSS 0.177% at the assumed feed points | runs/33_release_1_3.rst |
 | DC current density | technology LEF limits | smallest margin 55.5% (Metal1 pin of a clock buffer) | runs/33_release_1_3.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/33_release_1_3.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules 0 markers | runs/33_release_1_3.rst, runs/36_extra_drc.rst |
 | router DRC | none | 0 markers | runs/33_release_1_3.rst |
 | die area | at most 5,225,309 µm² | 5,225,309 µm² (2,792.64 × 1,871.10 µm), release 1.1's outline | runs/33_release_1_3.rst |
 | equalizer length | 24 planned, 12 to 26 accepted | 12 taps, the accepted length nearest the planned size | runs/13_twelve_taps.rst |
@@ -218,7 +218,8 @@ Weaknesses and items not checked:
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS.
+  LVS. The kit's extra rules ran once on the release layout (run 36), not in
+  every sign-off run.
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents.
 - Sign-off proves 42,067 of 44,061 RTL compare points by proof and leaves
