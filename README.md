@@ -109,9 +109,9 @@ The test command, run by CI:
 It runs the model's unit tests, the unit testbenches, every run of the
 top-level testbench and the four-state reset check. CI (`.ci/run`) then
 runs the full-size flow through routing and GDS with the checks on each
-stage, in about 24 minutes on 15 cores (dry run of `fab460f` in a fresh
-clone with an empty HOME, every step passing up to the hand-off views check,
-which failed there as in run 27 and passes since run 28). Other targets:
+stage, in about 29 minutes on 15 cores (dry run of `f2ce943` in a fresh
+clone with an empty HOME, every step passing, with sign-off's lock not
+applicable outside the project folder). Other targets:
 
 | command | result |
 |---|---|
