@@ -34,6 +34,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 set_thread_count 4
 
+# The area table's build keeps every module apart; the flow's netlist is flat.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
+  set_keep_hierarchy -all
+}
+
 # DESIGN RULES
 
 # Registers keep their names and polarity so that sign-off can pair them with
@@ -56,15 +61,24 @@ if {[string is double -strict $constraint]} {
   read_sdc -read_dir /opt/signoff $constraint
 }
 
-# Synthesis aims 5% later than layout times, which leaves room for placement.
-set_timing_derate -late 1.10 -cell_delay
+# A late derate above 1 makes synthesis aim early, which leaves room for
+# placement at the cost of area. Release 1.2 aimed 10% late.
+set late_derate 1.10
+if {[info exists ::env(SYNTH_LATE_DERATE)]} {
+  set late_derate $::env(SYNTH_LATE_DERATE)
+}
+set_timing_derate -late $late_derate -cell_delay
 
 # SYNTHESIZE
 
+set effort high
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
 if {$period ne ""} {
-  synthesize -period $period -stages $out/$top.stages
+  synthesize -effort $effort -period $period -stages $out/$top.stages
 } else {
-  synthesize -stages $out/$top.stages
+  synthesize -effort $effort -stages $out/$top.stages
 }
 
 write_netlist $out/$top.v
@@ -74,6 +88,9 @@ write_register_record $out/$top.registers.tsv
 
 report_results > $out/$top.results.txt
 report_cell_usage -flat > $out/$top.cells.txt
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
+  report_cell_usage > $out/$top.cells_hier.txt
+}
 report_estimate -path_count 4 > $out/$top.estimate.txt
 report_checks -path_count 10 > $out/$top.paths.txt
 

@@ -46,6 +46,28 @@ synth-unit:
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/unit/$(UNIT).log
 	@cat $(SYNTH_DIR)/unit/$(UNIT).counts.txt
 
+# AREA BY UNIT AND CLASS
+# A synthesis that keeps every module apart, for the area table only. With
+# AREA_COMMIT set it builds that commit's RTL; AREA_SETTINGS passes the
+# synthesis settings of the release being measured (release 1.2:
+# SYNTH_EFFORT=medium SYNTH_LATE_DERATE=1.10 CORE_PERIOD_NS=6.666).
+AREA_DIR ?= build/area
+AREA_COMMIT ?=
+AREA_SETTINGS ?=
+
+.PHONY: area-table
+area-table:
+	rm -rf $(AREA_DIR)
+	mkdir -p $(AREA_DIR)/rtl
+	if [ -n "$(AREA_COMMIT)" ]; then git archive $(AREA_COMMIT) rtl | tar -x -C $(AREA_DIR); else cp rtl/*.sv $(AREA_DIR)/rtl/; fi
+	env SYNTH_KEEP_HIERARCHY=1 $(AREA_SETTINGS) gatesyn tools/synth.tcl $(SYNTH_TOP) $(AREA_DIR)/synth $(SYNTH_SDC) \
+	  $$(ls $(AREA_DIR)/rtl/*.sv | sort) > $(AREA_DIR)/synth.log 2>&1 || { tail -20 $(AREA_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(AREA_DIR)/synth.log
+	$(PYTHON) scripts/area_table.py $(AREA_DIR)/synth/$(SYNTH_TOP).cells_hier.txt \
+	  --words $(AREA_DIR)/synth/$(SYNTH_TOP).stages/words.v --estimate $(AREA_DIR)/synth/$(SYNTH_TOP).estimate.txt \
+	  > $(AREA_DIR)/table.rst
+	@head -30 $(AREA_DIR)/table.rst
+
 # EQUIVALENCE
 
 # The checker refuses inputs in its working folder and paths through links,
