@@ -31,6 +31,7 @@ include tools/scan.mk
 include tools/eco.mk
 include tools/power.mk
 include tools/release.mk
+include tools/lockstep.mk
 include constraints/check.mk
 
 .PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views check-repeaters \

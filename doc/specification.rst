@@ -1066,6 +1066,22 @@ holds the LMS loop and the visibility rule, ``tb/unit/rls_unit_tb.sv`` the
 turnaround and interval, and ``tb/unit/axi_csr_tb.sv`` the crossing between
 the slave and the registers under both resets.
 
+The lockstep testbench (``tb/lockstep_tb.sv``) runs two versions of the RTL
+side by side on the same pins and compares every output in every ``clk``
+cycle, so that a change meant to keep the function (clock gates, a smaller
+datapath) can be checked where an equivalence proof ends undecided. It
+replays every case of ``tests/cases/`` and runs seeded random stimulus: both
+branches through a four-tap channel at every order or as full-scale noise,
+sample spacings of three cycles and more with pauses, pilot blocks at
+periods from 67 pairs and stray markers, loss strobes on either branch,
+reads and writes of every register and of random addresses (``TRAIN``,
+``PILOT_AMP`` above 2047, step sizes and orders among them), and resets of
+either domain of 8 cycles or more at random times. In two states the copies
+start from different random register values, in four states from unknown
+ones, and comparison begins once both resets have acted. The testbench
+fails its own stimulus if samples come closer than three cycles or a reset
+pulse is shorter than 8 cycles.
+
 Our own scripts cover what the sign-off command does not measure:
 
 - a scan shift simulation through every chain

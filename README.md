@@ -140,6 +140,7 @@ applicable outside the project folder). Other targets:
 | `make check-current-density` | supply current density against the technology LEF, from the sign-off run's current files |
 | `make flop-groups` | sign-off's power of each flop group (unit, register, clock) beside the share of workload cycles in which its clock runs and in which it loads, and a gate's saving (run 23) |
 | `make equiv-release` | each top unit proved equal to the previous release's RTL of the unit (release 1.2, `2286e74`), with gates read as enables (runs 25, 32) |
+| `make lockstep` | a release's RTL (`LOCKSTEP_REF`, default release 1.2, `2286e74`) and `rtl/` (or the commit in `LOCKSTEP_DUT`) side by side on the same pins, every output compared in every cycle, through every case and the random runs `LOCKSTEP_SEEDS` of `LOCKSTEP_CYCLES` cycles; `make lockstep-negative` repeats it with two one-bit RTL changes, each of which must be caught |
 | `make power-states` | power by unit while tracking and during a retrain, from the routed netlist's workload run (runs 17, 26) |
 | `make signoff` | rebuilds the layout from `rtl/`, runs the whole sign-off and every own check |
 
@@ -209,8 +210,11 @@ Weaknesses and items not checked:
 - The RLS engine's pipeline units (lanes, control pipeline, bank output
   registers, gain, weight, reciprocal and row-sum units) hold other values
   than release 1.1 in idle cycles and are not proved equal to release 1.1's
-  RTL; release 1.3 is proved equal to release 1.2 unit by unit. No lockstep
-  bench of releases 1.1 and 1.2 was built.
+  RTL; release 1.3 is proved equal to release 1.2 unit by unit. The
+  lockstep bench (`make lockstep`) finds every output of releases 1.1 and 1.2
+  equal in every cycle of the twelve cases and of random runs (2.2 million
+  cycles by default, 16 million more at one million a seed), which is
+  simulation, not proof.
 - Mutant survivors 1 and 110 change no port under any legal input at 12
   taps, and 11 and 106 change only when a register loads or a gate opens
   without any effect at the ports (review table). Only the RLS unit
