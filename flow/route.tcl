@@ -10,6 +10,46 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
+# RESET AND SCAN ENABLE TREES
+# The nets of these trees run beside switching wires, and the router warned
+# that coupling could flip reset pins (release 1.3, on upper and leaf nets).
+# Every net below the root gets twice the spacing. Sinks that later stages
+# moved away from their leaf stretch its net, so a net whose pins span more
+# than tree_long_net gets the strongest buffer as its driver.
+create_ndr -name tree_space -spacing *2 -width *1
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set tree_nets 0
+set upsized 0
+foreach net [$block getNets] {
+  if {![regexp {^(core_reset|axi_reset|scan_enable)_tree(_\d+)+_net$} [$net getName]]} {
+    continue
+  }
+  assign_ndr -ndr tree_space -net [$net getName]
+  incr tree_nets
+  set xs {}
+  set ys {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$driver ne "" && $span > $tree_long_net && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+    $driver setDoNotTouch 0
+    $driver swapMaster $strong
+    $driver setDoNotTouch 1
+    incr upsized
+  }
+}
+puts "tree nets with double spacing: $tree_nets, long ones with a stronger driver: $upsized"
+
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing most, so it gives up the largest
 # share. The tracks from the floorplan already sit on the cells' grid.
