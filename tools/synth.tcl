@@ -62,8 +62,10 @@ if {[string is double -strict $constraint]} {
 }
 
 # A late derate above 1 makes synthesis aim early, which leaves room for
-# placement at the cost of area. Release 1.2 aimed 10% late.
-set late_derate 1.10
+# placement at the cost of area. Release 1.2 aimed 10% late; release 1.4
+# aims at the period itself, which gave less area both synthesized and
+# routed, and closed as well (run 37).
+set late_derate 1.00
 if {[info exists ::env(SYNTH_LATE_DERATE)]} {
   set late_derate $::env(SYNTH_LATE_DERATE)
 }
