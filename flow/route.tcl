@@ -12,43 +12,118 @@ set_propagated_clock [all_clocks]
 
 # RESET AND SCAN ENABLE TREES
 # The nets of these trees run beside switching wires, and the router warned
-# that coupling could flip reset pins (release 1.3, on upper and leaf nets).
-# Every net below the root gets twice the spacing. Sinks that later stages
-# moved away from their leaf stretch its net, so a net whose pins span more
-# than tree_long_net gets the strongest buffer as its driver.
+# that coupling could flip reset pins in release 1.3. Every net below the
+# root gets twice the spacing. Reset pins that lie more than tree_far_sink
+# from their leaf buffer, where a leaf's sinks straddle a macro, get a buffer
+# beside them. A reset net whose pins still span more than tree_long_net
+# gets the strongest buffer as its driver, and every other reset leaf one
+# size up.
 create_ndr -name tree_space -spacing *2 -width *1
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+set far_groups {}
+set reset_nets {}
 set tree_nets 0
-set upsized 0
 foreach net [$block getNets] {
-  if {![regexp {^(core_reset|axi_reset|scan_enable)_tree(_\d+)+_net$} [$net getName]]} {
+  if {![regexp {^(core_reset|axi_reset|scan_enable)_tree(_\d+)+_net$} [$net getName] -> tree]} {
     continue
   }
   assign_ndr -ndr tree_space -net [$net getName]
   incr tree_nets
+  if {$tree eq "scan_enable"} {
+    continue
+  }
+  lappend reset_nets $net
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lassign [pin_xy $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $tree_far_sink} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  # Far pins close to each other share one buffer.
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $tree_far_sink / 2} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend far_groups $group
+    set far $rest
+  }
+}
+set index 0
+foreach group $far_groups {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $group {
+    lassign $sink iterm x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set tree_net [[lindex $group 0 0] getNet]
+  $tree_net setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $reset_leaf_buffer -load_pins $pins \
+                -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+                -buffer_name tree_far_$index -net_name tree_far_${index}_net]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set net [[$buffer findITerm X] getNet]
+  assign_ndr -ndr tree_space -net [$net getName]
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  $tree_net setDoNotTouch 1
+  incr index
+}
+detailed_placement
+set upsized 0
+foreach net $reset_nets {
   set xs {}
   set ys {}
   set driver ""
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-  if {$driver ne "" && $span > $tree_long_net && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
-    $driver setDoNotTouch 0
-    $driver swapMaster $strong
-    $driver setDoNotTouch 1
-    incr upsized
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set master [[$driver getMaster] getName]
+  if {$span > $tree_long_net && $master ne "sg13g2_buf_16"} {
+    set master sg13g2_buf_16
+  } elseif {$master eq $tree_leaf_buffer} {
+    set master $reset_leaf_buffer
+  } else {
+    continue
   }
+  $driver setDoNotTouch 0
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  $driver setDoNotTouch 1
+  incr upsized
 }
-puts "tree nets with double spacing: $tree_nets, long ones with a stronger driver: $upsized"
+puts "tree nets with double spacing: $tree_nets, buffers for far reset pins: [llength $far_groups],\
+  reset drivers upsized: $upsized"
 
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing most, so it gives up the largest

@@ -95,13 +95,13 @@ set spare_cells_per_group 1500             ;# placed cells for each spare group
 set spare_tie_fanout 8                     ;# Liberty's fanout limit
 set place_density 0.68
 set tree_fanout 8                          ;# Liberty's fanout limit
-# Reset and scan_en tree buffers: a leaf drives eight pins close by, an upper
-# buffer eight leaves up to about 1 mm away. They are one size above their
-# load, because coupling from switching neighbours could flip the reset pins
-# of weaker ones (router warnings in release 1.3).
-set tree_buffer sg13g2_buf_16
-set tree_leaf_buffer sg13g2_buf_4
-set tree_long_net 100.0                    ;# um of pin span, above which a tree net gets buf_16
+# Reset and scan_en tree buffers, sized for their load: a leaf drives eight
+# pins close by, an upper buffer eight leaves up to about 1 mm away.
+set tree_buffer sg13g2_buf_8
+set tree_leaf_buffer sg13g2_buf_2
+set tree_long_net 100.0                    ;# um of pin span, above which a reset tree net gets buf_16
+set tree_far_sink 60.0                     ;# um from its leaf, beyond which a reset pin gets a buffer
+set reset_leaf_buffer sg13g2_buf_4
 # Weight file cells, and the lane registers that its read ports feed, of branch %d.
 # Lane registers are indexed [lane][bit]; the place stage counts taps and lanes.
 set weight_file_pattern {u_eq%d.u_weights.*}
