@@ -16,7 +16,7 @@ STAGES = ["place", "scan", "cts", "groute", "final"]
 # inside timing-driven placement, so the stage columns tell those apart.
 NAME_RULES = [
     ("clock tree", r"^(clkbuf_|clkload|clkinv_|cts_)"),
-    ("reset and scan_en trees", r"^(core_reset|axi_reset|scan_enable)_tree_\d"),
+    ("reset and scan_en trees", r"^((core_reset|axi_reset|scan_enable)_tree|tree_far)_\d"),
     ("scan links and outputs", r"^scan_(hop|out)_buffer_\d"),
     ("port buffers", r"^(input|output)\d+$"),
     ("hold buffers", r"^hold\d+$"),
