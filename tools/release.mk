@@ -34,8 +34,10 @@ equiv-release:
 	    $(PYTHON) scripts/release_names.py --top $$unit --keep-suffix $$dir/synth/$$unit.v $$dir/in/net.v > /dev/null || { status=1; continue; }; \
 	  else cp $$dir/synth/$$unit.v $$dir/in/net.v; fi; \
 	  cp -r $$dir/synth/$$unit.stages $$dir/in/stages; \
-	  job=tools/equiv_release.yaml; grep -q scan_en rtl/$$unit.sv || job=tools/equiv_release_aclk.yaml; \
-	  { sed "s/@TOP@/$$unit/" $$job; echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $$dir/job.yaml; \
+	  clock=clk; grep -q '^\s*input\s\+logic\s\+aclk\b' rtl/$$unit.sv && clock=aclk; \
+	  { sed -e "s/@TOP@/$$unit/" -e "s/@CLOCK@/$$clock/" tools/equiv_release.yaml \
+	      | if grep -q scan_en rtl/$$unit.sv; then cat; else grep -v '^constants:'; fi; \
+	    echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $$dir/job.yaml; \
 	  ( cd $$(realpath $$dir) && eqcheck --config job.yaml > run.log 2>&1 ); result=$$?; \
 	  echo "$$unit: $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-60)"; \
 	  [ $$result -eq 0 ] || status=1; \
