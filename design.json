@@ -33,13 +33,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.0,
-      "target_ns": 6.0
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "aclk",
-      "period_ns": 12.0,
-      "target_ns": 12.0
+      "period_ns": 13.332,
+      "target_ns": 13.332
     }
   ],
   "reset": {

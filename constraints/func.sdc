@@ -1,12 +1,12 @@
 # CLOCKS
 
-# Core period of the speed grade: 6.0 ns (release 1.3), 6.666 ns (release 1.2).
+# Core period of the speed grade: 6.666 ns (releases 1.2 and 1.4), 6.0 ns (release 1.3).
 # CORE_PERIOD_NS in the environment, or core_period set beforehand, picks the
 # grade; every other clock figure below follows from it.
 if {[info exists ::env(CORE_PERIOD_NS)]} {
   set core_period $::env(CORE_PERIOD_NS)
 } elseif {![info exists core_period]} {
-  set core_period 6.0
+  set core_period 6.666
 }
 set bus_period [expr {2.0 * $core_period}]
 

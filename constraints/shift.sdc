@@ -63,7 +63,7 @@ set_output_delay {*}$bus -min 0.0 $bus_out
 if {[info exists ::env(CORE_PERIOD_NS)]} {
   set core_period $::env(CORE_PERIOD_NS)
 } elseif {![info exists core_period]} {
-  set core_period 6.0
+  set core_period 6.666
 }
 
 # rst_n and aresetn are asynchronous and go straight into two-stage

@@ -42,8 +42,12 @@ extra_rules = false
 
 [[goal]]
 figure = "period_ns"
-max = 6.0
+max = 6.666
 
 [[goal]]
 figure = "power_mw"
-max = 148.0
+max = 133.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4700000.0
