@@ -12,13 +12,20 @@ module rls_shift_round #(
 );
 
   localparam int WW = IW + MAX_LEFT + 1;
-  localparam logic signed [WW-1:0] MAX_OUT = WW'((2**(OW-1)) - 1);
-  localparam logic signed [WW-1:0] MIN_OUT = -WW'(2**(OW-1));
+  localparam int KW = $clog2(MAX_LEFT + MAX_RIGHT + 1);
+  localparam logic signed [OW-1:0] MAX_OUT = OW'((2**(OW-1)) - 1);
+  localparam logic signed [OW-1:0] MIN_OUT = -OW'(2**(OW-1));
 
-  logic signed [WW-1:0] wide;
-  logic signed [IW:0]   quarter;
   logic [7:0]           right;
   logic [7:0]           left;
+  logic [KW-1:0]        shift;
+  logic signed [WW-1:0] wide;
+  logic signed [WW-1:0] window;
+  logic signed [OW+1:0] kept;
+  logic signed [OW+1:0] rounded;
+  logic                 sign;
+  logic                 lost;
+  logic                 clamp;
 
   // SHIFT AMOUNTS
   // Shifts are clamped: past IW every value rounds to zero and past OW every
@@ -38,26 +45,41 @@ module rls_shift_round #(
     end
   end
 
-  // SHIFT AND ROUND
+  // x is placed MAX_LEFT + 1 bits up, so that a left shift by l and a right
+  // shift by r are both right shifts of the wide word, by MAX_LEFT - l and
+  // MAX_LEFT + r. Either leaves the rounding bit at bit 0.
+  assign shift = KW'(8'(MAX_LEFT) + right - left);
+  assign wide  = {x, (MAX_LEFT + 1)'(0)};
+  assign sign  = x[IW-1];
+
+  // SHIFT
+  // Largest step first, so that each step needs fewer bits than the last.
   always_comb begin
-    if (right != 8'd0) begin
-      quarter = (IW+1)'(x >>> (right - 8'd1)) + (IW+1)'(1);
-      wide    = WW'(quarter >>> 1);
-    end else begin
-      quarter = '0;
-      wide    = WW'(x) <<< left;
+    window = wide;
+    for (int b = KW - 1; b >= 0; b--) begin
+      if (shift[b]) begin
+        window = window >>> (2 ** b);
+      end
     end
   end
 
-  // SATURATE
+  assign kept = window[OW+1:0];
+
+  // LOST BITS
+  // The kept OW + 2 bits hold the shifted word only if every bit from bit
+  // OW + 1 of the window up equals the sign.
   always_comb begin
-    if (wide > MAX_OUT) begin
-      y = MAX_OUT[OW-1:0];
-    end else if (wide < MIN_OUT) begin
-      y = MIN_OUT[OW-1:0];
-    end else begin
-      y = wide[OW-1:0];
+    lost = 1'b0;
+    for (int i = OW + 1; i < WW; i++) begin
+      if (int'(shift) <= i - OW - 1 && wide[i] != sign) begin
+        lost = 1'b1;
+      end
     end
   end
+
+  // ROUND AND SATURATE
+  assign rounded = (kept >>> 1) + (OW+2)'($signed({1'b0, kept[0]}));
+  assign clamp   = lost || (rounded[OW+1:OW-1] != {3{rounded[OW-1]}});
+  assign y       = clamp ? (sign ? MIN_OUT : MAX_OUT) : rounded[OW-1:0];
 
 endmodule
