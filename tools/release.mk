@@ -42,3 +42,48 @@ equiv-release:
 	  echo "$$unit: $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-60)"; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
+
+# ROUNDING SHIFT AT EACH PARAMETER SET
+# rls_shift_round is proved against the previous release's at every
+# parameter set that rtl/ instantiates (IW OW MAX_RIGHT MAX_LEFT, SW 16).
+# SHIFT_EQUIV_MUTATE holds a sed expression for the new copy, for the
+# negative test: the proof must then fail.
+SHIFT_EQUIV_DIR ?= build/equiv_shift
+SHIFT_EQUIV_SETS ?= 51:26:51:26 37:24:9:7 42:26:42:26 41:24:17:7
+SHIFT_EQUIV_MUTATE ?=
+CELL_LIB := $(firstword $(SLOW_LIBS))
+
+.PHONY: equiv-shift-round
+equiv-shift-round:
+	rm -rf $(SHIFT_EQUIV_DIR)
+	mkdir -p $(SHIFT_EQUIV_DIR)/previous $(SHIFT_EQUIV_DIR)/new
+	git archive $(PREVIOUS_RELEASE) rtl/rls_shift_round.sv | tar -x -C $(SHIFT_EQUIV_DIR)/previous
+	cp rtl/rls_shift_round.sv $(SHIFT_EQUIV_DIR)/new/
+	if [ -n '$(SHIFT_EQUIV_MUTATE)' ]; then sed -i '$(SHIFT_EQUIV_MUTATE)' $(SHIFT_EQUIV_DIR)/new/rls_shift_round.sv; \
+	  ! cmp -s rtl/rls_shift_round.sv $(SHIFT_EQUIV_DIR)/new/rls_shift_round.sv || { echo "mutation changes nothing"; exit 1; }; fi
+	@status=0; \
+	for set in $(SHIFT_EQUIV_SETS); do \
+	  IFS=: read iw ow right left <<< "$$set"; \
+	  dir=$(SHIFT_EQUIV_DIR)/p_$${iw}_$${ow}_$${right}_$${left}; mkdir -p $$dir/in; \
+	  params="-G IW=$$iw -G OW=$$ow -G SW=16 -G MAX_RIGHT=$$right -G MAX_LEFT=$$left"; \
+	  gatesyn ref --top rls_shift_round $$params --lib $(CELL_LIB) -o $$dir/in/ref.v \
+	    $(SHIFT_EQUIV_DIR)/previous/rtl/rls_shift_round.sv > $$dir/ref.log 2>&1 || { tail -5 $$dir/ref.log; status=1; continue; }; \
+	  gatesyn --top rls_shift_round $$params --lib $(CELL_LIB) --same-polarity --threads 4 --stages $$dir/in/stages \
+	    -o $$dir/in/net.v $(SHIFT_EQUIV_DIR)/new/rls_shift_round.sv > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; status=1; continue; }; \
+	  { echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: 'rls_shift_round'"; \
+	    echo "verilog_design2_top: 'rls_shift_round'"; \
+	    echo "liberty_files: ['$(CELL_LIB)']"; \
+	    echo "coarse_cells: true"; \
+	    echo "golden_x: free"; \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: 4"; \
+	    echo "budget_wall_s: 1800"; \
+	    echo "report_json: 'report.json'"; \
+	    echo "log_file: 'equiv.log'"; } > $$dir/job.yaml; \
+	  ( cd $$(realpath $$dir) && eqcheck --config job.yaml > run.log 2>&1 ); result=$$?; \
+	  echo "IW $$iw OW $$ow MAX_RIGHT $$right MAX_LEFT $$left: exit $$result, $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-40)"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
