@@ -23,10 +23,15 @@ module rls_lane (
 );
 
   // GAIN TIMES CONJ(PIM), THREE MULTIPLICATIONS
+  // With kap and pim 24-bit signed, every sum of two fits in 25 bits, and
+  // cprod_re = kap_re pim_re + kap_im pim_im reaches 2^47 only when all four
+  // are -2^23, so it needs 49 bits. cprod_im = kap_im pim_re - kap_re pim_im
+  // stays within 2^47 - 2^23 and fits in 48.
   logic signed [23:0] op1_a, op2_a, op3_a;
-  logic signed [25:0] op1_b, op2_b, op3_b;
-  logic signed [49:0] t1, t2, t3;
-  logic signed [50:0] cprod_re, cprod_im;
+  logic signed [24:0] op1_b, op2_b, op3_b;
+  logic signed [48:0] t1, t2, t3;
+  logic signed [48:0] sum_re, cprod_re;
+  logic signed [47:0] sum_im, cprod_im;
   logic signed [25:0] c_re_next, c_im_next;
   logic signed [25:0] c_re, c_im;
 
@@ -40,30 +45,38 @@ module rls_lane (
       op3_b <= '0;
     end else begin
       op1_a <= pim_re;
-      op1_b <= 26'(kap_re) + 26'(kap_im);
+      op1_b <= 25'(kap_re) + 25'(kap_im);
       op2_a <= kap_re;
-      op2_b <= -26'(pim_im) - 26'(pim_re);
+      op2_b <= 25'(pim_re) + 25'(pim_im);
       op3_a <= kap_im;
-      op3_b <= 26'(pim_re) - 26'(pim_im);
+      op3_b <= 25'(pim_re) - 25'(pim_im);
     end
   end
 
-  rls_mult #(.AW(24), .BW(26)) u_mult1 (.clk(clk), .rst_n(rst_n), .a(op1_a), .b(op1_b), .p(t1));
-  rls_mult #(.AW(24), .BW(26)) u_mult2 (.clk(clk), .rst_n(rst_n), .a(op2_a), .b(op2_b), .p(t2));
-  rls_mult #(.AW(24), .BW(26)) u_mult3 (.clk(clk), .rst_n(rst_n), .a(op3_a), .b(op3_b), .p(t3));
-
+  // Each product is formed whole in one cycle, and the sums wait a cycle
+  // after they are formed to keep the lane's latency.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      t1       <= '0;
+      t2       <= '0;
+      t3       <= '0;
+      sum_re   <= '0;
+      sum_im   <= '0;
       cprod_re <= '0;
       cprod_im <= '0;
     end else begin
-      cprod_re <= 51'(t1) - 51'(t3);
-      cprod_im <= 51'(t1) + 51'(t2);
+      t1       <= op1_a * op1_b;
+      t2       <= op2_a * op2_b;
+      t3       <= op3_a * op3_b;
+      sum_re   <= t1 - t3;
+      sum_im   <= 48'(t1 - t2);
+      cprod_re <= sum_re;
+      cprod_im <= sum_im;
     end
   end
 
-  rls_shift_round #(.IW(51), .OW(26), .SW(16)) u_c_re (.x(cprod_re), .s(sc), .y(c_re_next));
-  rls_shift_round #(.IW(51), .OW(26), .SW(16)) u_c_im (.x(cprod_im), .s(sc), .y(c_im_next));
+  rls_shift_round #(.IW(51), .OW(26), .SW(16)) u_c_re (.x(51'(cprod_re)), .s(sc), .y(c_re_next));
+  rls_shift_round #(.IW(51), .OW(26), .SW(16)) u_c_im (.x(51'(cprod_im)), .s(sc), .y(c_im_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
