@@ -47,9 +47,13 @@ module rls_weight_unit #(
   end
 
   // OPERANDS
+  // The error stream takes conj(wr) u' as the update's product with real and
+  // imaginary parts swapped on both sides, so one set of products serves both.
   logic signed [15:0] e_re, e_im;
   logic signed [23:0] a_re, a_im;
-  logic signed [16:0] b_re, b_im;
+  logic signed [15:0] b_re, b_im;
+  logic signed [23:0] a_re_delay, a_im_delay;
+  logic signed [15:0] b_re_delay, b_im_delay;
   logic [47:0]        wr_old [5];
   logic [4:0]         idx_pipe [5];
   logic [4:0]         valid_pipe;
@@ -63,15 +67,29 @@ module rls_weight_unit #(
       b_re <= '0;
       b_im <= '0;
     end else if (mode_yr) begin
-      a_re <= $signed(rd_wr[23:0]);
-      a_im <= $signed(rd_wr[47:24]);
-      b_re <= 17'($signed(rd_v[9:0]));
-      b_im <= 17'($signed(rd_v[19:10]));
+      a_re <= $signed(rd_wr[47:24]);
+      a_im <= $signed(rd_wr[23:0]);
+      b_re <= 16'($signed(rd_v[19:10]));
+      b_im <= 16'($signed(rd_v[9:0]));
     end else begin
       a_re <= $signed(rd_kap[23:0]);
       a_im <= $signed(rd_kap[47:24]);
-      b_re <= 17'(e_re);
-      b_im <= -17'(e_im);
+      b_re <= e_re;
+      b_im <= e_im;
+    end
+  end
+
+  always_ff @(posedge unit_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_re_delay <= '0;
+      a_im_delay <= '0;
+      b_re_delay <= '0;
+      b_im_delay <= '0;
+    end else begin
+      a_re_delay <= a_re;
+      a_im_delay <= a_im;
+      b_re_delay <= b_re;
+      b_im_delay <= b_im;
     end
   end
 
@@ -102,25 +120,36 @@ module rls_weight_unit #(
   end
 
   // COMPLEX PRODUCT
-  logic signed [40:0] p_rr, p_ii, p_ri, p_ir;
+  // a conj(b) from three products
+  logic signed [24:0] a_sum, a_diff;
+  logic signed [16:0] b_diff;
+  logic signed [40:0] p_common, p_b_re, p_b_im;
   logic signed [41:0] prod_re, prod_im;
 
-  rls_mult #(.AW(24), .BW(17)) u_mult_rr (.clk(unit_gclk), .rst_n(rst_n), .a(a_re), .b(b_re), .p(p_rr));
-  rls_mult #(.AW(24), .BW(17)) u_mult_ii (.clk(unit_gclk), .rst_n(rst_n), .a(a_im), .b(b_im), .p(p_ii));
-  rls_mult #(.AW(24), .BW(17)) u_mult_ri (.clk(unit_gclk), .rst_n(rst_n), .a(a_re), .b(b_im), .p(p_ri));
-  rls_mult #(.AW(24), .BW(17)) u_mult_ir (.clk(unit_gclk), .rst_n(rst_n), .a(a_im), .b(b_re), .p(p_ir));
+  assign a_sum  = 25'(a_re_delay) + 25'(a_im_delay);
+  assign a_diff = 25'(a_im_delay) - 25'(a_re_delay);
+  assign b_diff = 17'(b_re_delay) - 17'(b_im_delay);
+
+  always_ff @(posedge unit_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_common  <= '0;
+      p_b_re    <= '0;
+      p_b_im    <= '0;
+    end else begin
+      p_common  <= 41'(a_re_delay) * 41'(b_diff);
+      p_b_re    <= 41'(a_diff) * 41'(b_re_delay);
+      p_b_im    <= 41'(a_sum) * 41'(b_im_delay);
+    end
+  end
 
   // k e* for the update, conj(wr) u' for the error
   always_ff @(posedge unit_gclk or negedge rst_n) begin
     if (!rst_n) begin
       prod_re <= '0;
       prod_im <= '0;
-    end else if (yr_pipe[2]) begin
-      prod_re <= 42'(p_rr) + 42'(p_ii);
-      prod_im <= 42'(p_ri) - 42'(p_ir);
     end else begin
-      prod_re <= 42'(p_rr) - 42'(p_ii);
-      prod_im <= 42'(p_ri) + 42'(p_ir);
+      prod_re <= 42'(p_common) + 42'(p_b_im);
+      prod_im <= 42'(p_common) + 42'(p_b_re);
     end
   end
 
