@@ -95,35 +95,59 @@ module rls_recip (
   end
 
   // NORMALIZE AND SEED
+  // af is shifted left until its leading one is at bit 63, and the count of
+  // leading zeros gives the leading one's position (0 for af = 0). Where the
+  // leading one is below bit 15, am is zero.
   logic [5:0]  lead_af;
+  logic [5:0]  zeros;
+  logic [63:0] norm [7];
   logic [15:0] am_next;
   logic [16:0] seed_next;
 
   always_comb begin
-    lead_af = 6'd0;
-    for (int b = 0; b < 64; b++) begin
-      if (af[b]) begin
-        lead_af = 6'(b);
+    norm[0] = af;
+    for (int level = 0; level < 6; level++) begin
+      if ((norm[level] >> (64 - (32 >> level))) == '0) begin
+        zeros[5 - level] = 1'b1;
+        norm[level + 1]  = norm[level] << (32 >> level);
+      end else begin
+        zeros[5 - level] = 1'b0;
+        norm[level + 1]  = norm[level];
       end
     end
-    am_next   = 16'(af >> (lead_af - 6'd15));
+    lead_af   = ~zeros;
+    am_next   = (af[63:15] == '0) ? 16'd0 : norm[6][63:48];
     seed_next = seed_entry(int'(am_next[14:9]));
   end
 
   // NEWTON STEPS
-  // Each step is three cycles: am * X, then X * (2^33 - am * X) in two halves.
+  // Each step is three cycles on one multiplier with x as its first operand:
+  // am * X, then X * (2^33 - am * X) in a low and a high half. The high half
+  // is added straight into the new X.
   logic [15:0] am;
   logic [17:0] x;
   logic [1:0]  step;
   logic [33:0] prod_t;
   logic [33:0] residue;
+  logic [16:0] factor;
+  logic [34:0] product;
   logic [34:0] part_low;
-  logic [34:0] part_high;
   logic [52:0] newton_sum;
   logic [17:0] x_next;
 
-  assign residue    = (34'd1 << 33) - prod_t;
-  assign newton_sum = (53'(part_high) << 17) + 53'(part_low) + (53'd1 << 31);
+  assign residue = (34'd1 << 33) - prod_t;
+
+  always_comb begin
+    factor = 17'(am);
+    if (phase[1]) begin
+      factor = residue[16:0];
+    end else if (phase[2]) begin
+      factor = residue[33:17];
+    end
+  end
+
+  assign product    = 35'(x) * 35'(factor);
+  assign newton_sum = (53'(product) << 17) + 53'(part_low) + (53'd1 << 31);
   assign x_next     = 18'(newton_sum >> 32);
 
   always_ff @(posedge unit_gclk or negedge rst_n) begin
@@ -135,7 +159,6 @@ module rls_recip (
       phase     <= '0;
       prod_t    <= '0;
       part_low  <= '0;
-      part_high <= '0;
       done      <= 1'b0;
       rm        <= '0;
     end else begin
@@ -149,11 +172,10 @@ module rls_recip (
         phase <= 3'b001;
       end
       if (phase[0]) begin
-        prod_t <= 34'(am) * 34'(x);
+        prod_t <= 34'(product);
       end
       if (phase[1]) begin
-        part_low  <= 35'(x) * 35'(residue[16:0]);
-        part_high <= 35'(x) * 35'(residue[33:17]);
+        part_low <= product;
       end
       if (phase[2] && !restart) begin
         x <= x_next;
