@@ -12,7 +12,6 @@
     "rtl/eq_lms.sv",
     "rtl/eq_slicer.sv",
     "rtl/eq_channel.sv",
-    "rtl/rls_mult.sv",
     "rtl/rls_shift_round.sv",
     "rtl/pmatrix_bank.sv",
     "rtl/rls_lane.sv",

@@ -57,7 +57,9 @@ module rls_gain #(
 
   // PRODUCT
   logic signed [23:0] a_re, a_im;
-  logic signed [16:0] b;
+  logic [15:0]        b;
+  logic signed [23:0] a_re_delay, a_im_delay;
+  logic [15:0]        b_delay;
   logic signed [40:0] p_re, p_im;
   logic [4:0]         idx_pipe [3];
 
@@ -73,7 +75,7 @@ module rls_gain #(
     end else begin
       a_re        <= $signed(rd_pim[23:0]);
       a_im        <= $signed(rd_pim[47:24]);
-      b           <= $signed({1'b0, rm});
+      b           <= rm;
       valid_pipe  <= restart ? 3'b000 : {valid_pipe[1:0], issue};
       idx_pipe[0] <= rd_idx;
       idx_pipe[1] <= idx_pipe[0];
@@ -81,8 +83,22 @@ module rls_gain #(
     end
   end
 
-  rls_mult #(.AW(24), .BW(17)) u_mult_re (.clk(unit_gclk), .rst_n(rst_n), .a(a_re), .b(b), .p(p_re));
-  rls_mult #(.AW(24), .BW(17)) u_mult_im (.clk(unit_gclk), .rst_n(rst_n), .a(a_im), .b(b), .p(p_im));
+  // The operands wait a cycle here, where they are narrower than the products.
+  always_ff @(posedge unit_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_re_delay <= '0;
+      a_im_delay <= '0;
+      b_delay    <= '0;
+      p_re       <= '0;
+      p_im       <= '0;
+    end else begin
+      a_re_delay <= a_re;
+      a_im_delay <= a_im;
+      b_delay    <= b;
+      p_re       <= 41'(a_re_delay) * 41'($signed({1'b0, b_delay}));
+      p_im       <= 41'(a_im_delay) * 41'($signed({1'b0, b_delay}));
+    end
+  end
 
   // SCALE
   logic signed [23:0] k_re, k_im;
