@@ -20,6 +20,7 @@ module gain_seen #(
   rls_gain #(.TAPS(TAPS)) u_gain (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .restart   (restart),
     .start     (start),
     .rm        (rm),

@@ -12,7 +12,7 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 CELLS = f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 SRAM48 = f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
 
-ENGINE = ["rtl/clock_gate.sv", "rtl/sram_256x48.sv", "rtl/pmatrix_bank.sv", "rtl/rls_mult.sv",
+ENGINE = ["rtl/clock_gate.sv", "rtl/sram_256x48.sv", "rtl/pmatrix_bank.sv",
           "rtl/rls_shift_round.sv", "rtl/rls_lane.sv", "rtl/rls_row_sum.sv", "rtl/rls_vector_file.sv",
           "rtl/rls_recip.sv", "rtl/rls_gain.sv", "rtl/rls_weight_unit.sv", "rtl/rls_sequencer.sv",
           "rtl/rls_engine.sv"]
@@ -22,11 +22,16 @@ ENGINE = ["rtl/clock_gate.sv", "rtl/sram_256x48.sv", "rtl/pmatrix_bank.sv", "rtl
 # to the mutated RTL and, for "equivalent", to the original RTL as well.
 # The control is a change that does show, so that a broken job cannot pass.
 #
-# The gain is proved with a stand-in multiplier that passes its operands
-# on, because the checker finds no answer through the real products. A
-# product is a function of the operands that the stand-in delivers, and with
-# RD_PIM zero and SK at -7 the gain shows the operand B whole, so equal
-# gains here mean equal operands wherever a gain is written.
+# The gain is proved with its products replaced by their operands, in the
+# original and the mutant alike, because the checker finds no answer through
+# the real products. A product is a function of the operands that take its
+# place, and with RD_PIM zero and SK at -7 the gain shows the operand B whole,
+# so equal gains here mean equal operands wherever a gain is written.
+GAIN_OPERANDS = [
+    ("41'(a_re_delay) * 41'($signed({1'b0, b_delay}))", "{a_re_delay, 1'b0, b_delay}"),
+    ("41'(a_im_delay) * 41'($signed({1'b0, b_delay}))", "{a_im_delay, 1'b0, b_delay}"),
+]
+
 PROOFS = [
     dict(name="shift_round_right",
          file="rtl/rls_shift_round.sv",
@@ -40,20 +45,24 @@ PROOFS = [
          files=["rtl/rls_shift_round.sv"], expect="different"),
     dict(name="gain_operand_reaches",
          file="rtl/rls_gain.sv",
+         stand_in=GAIN_OPERANDS,
          edits=[("      b          <= '0;\n", ""),
-                ("      b           <= $signed({1'b0, rm});\n", ""),
-                ("  rls_mult #(.AW(24), .BW(17)) u_mult_re",
-                 "  always_ff @(posedge clk) begin\n    b <= $signed({1'b0, rm});\n  end\n\n"
-                 "  rls_mult #(.AW(24), .BW(17)) u_mult_re")],
+                ("      b           <= rm;\n", ""),
+                ("  // The operands wait a cycle here",
+                 "  always_ff @(posedge clk) begin\n    b <= rm;\n  end\n\n"
+                 "  // The operands wait a cycle here")],
          top="gain_seen", params=dict(TAPS=12), sequential=True, budget=300,
-         files=["tools/mutants/mult_operands.sv", "rtl/rls_shift_round.sv", "rtl/rls_gain.sv",
-                "tools/mutants/gain_seen.sv"], expect="equivalent"),
+         files=["rtl/clock_gate.sv", "rtl/rls_shift_round.sv", "rtl/rls_gain.sv",
+                "tools/mutants/gain_seen.sv"],
+         expect="equivalent"),
     dict(name="gain_operand_control",
          file="rtl/rls_gain.sv",
-         edits=[("      b           <= $signed({1'b0, rm});", "      b           <= $signed({1'b0, rm ^ 16'd1});")],
+         stand_in=GAIN_OPERANDS,
+         edits=[("      b           <= rm;", "      b           <= rm ^ 16'd1;")],
          top="gain_seen", params=dict(TAPS=12), sequential=True, budget=300,
-         files=["tools/mutants/mult_operands.sv", "rtl/rls_shift_round.sv", "rtl/rls_gain.sv",
-                "tools/mutants/gain_seen.sv"], expect="different"),
+         files=["rtl/clock_gate.sv", "rtl/rls_shift_round.sv", "rtl/rls_gain.sv",
+                "tools/mutants/gain_seen.sv"],
+         expect="different"),
     dict(name="lane_mag_unwritten",
          file="rtl/rls_engine.sv",
          edits=[("lane_mag_q[2] <= bank_write[2] ? lane_mag[2] : 24'd0;",
@@ -75,18 +84,32 @@ def run(command, log, cwd):
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd).returncode
 
 
-def mutate(proof, work):
-    source = open(os.path.join(ROOT, proof["file"])).read()
-    text = source
-    for old, new in proof["edits"]:
+def edit(name, text, edits):
+    for old, new in edits:
         if text.count(old) != 1:
-            raise RuntimeError(f"{proof['name']}: '{old.strip()}' found {text.count(old)} times")
+            raise RuntimeError(f"{name}: '{old.strip()}' found {text.count(old)} times")
         text = text.replace(old, new)
-    path = os.path.join(work, "mutant", os.path.basename(proof["file"]))
+    return text
+
+
+def write_copy(proof, work, folder, text):
+    path = os.path.join(work, folder, os.path.basename(proof["file"]))
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w") as out:
         out.write(text)
     return [path if name == proof["file"] else os.path.join(ROOT, name) for name in proof["files"]]
+
+
+# The stand-in edits go into both copies, the mutant's edits into one.
+def mutate(proof, work):
+    source = open(os.path.join(ROOT, proof["file"])).read()
+    original = edit(proof["name"], source, proof.get("stand_in", []))
+    mutant = edit(proof["name"], original, proof["edits"])
+    if "stand_in" in proof:
+        original_files = write_copy(proof, work, "original", original)
+    else:
+        original_files = [os.path.join(ROOT, name) for name in proof["files"]]
+    return original_files, write_copy(proof, work, "mutant", mutant)
 
 
 def job(proof, golden, work, threads, budget):
@@ -125,8 +148,7 @@ def prove(proof, out, threads, budget):
     os.makedirs(os.path.join(work, "in"))
     begin = time.time()
 
-    mutant_files = mutate(proof, work)
-    original_files = [os.path.join(ROOT, name) for name in proof["files"]]
+    original_files, mutant_files = mutate(proof, work)
     params = [word for key, value in proof["params"].items() for word in ("-G", f"{key}={value}")]
     libs = [word for lib in [CELLS] + ([SRAM48] if proof.get("sram") else []) for word in ("--lib", lib)]
     top = ["--top", proof["top"]]
