@@ -39,6 +39,11 @@ module rls_engine #(
   localparam int LAT_WRITE = 9;
   localparam int LAT_SUM   = 10;
 
+  // With TAPS a multiple of three the three entries of a read share a row
+  // and are valid together.
+  localparam bit WHOLE_ROWS = (TAPS % 3 == 0);
+  localparam int VALID_BITS = WHOLE_ROWS ? 1 : 3;
+
   // ENGINE CLOCK
   logic busy;
   logic gclk;
@@ -57,11 +62,13 @@ module rls_engine #(
   // SEQUENCER
   logic               rd_en;
   logic [7:0]         rd_addr;
+  // Whole-row reads leave lanes 1 and 2's valid bits and rows unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]         lane_valid;
   logic [14:0]        lane_row;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0]        lane_col;
   logic [2:0]         lane_diag;
-  logic [2:0]         lane_close;
   logic               pass_ro;
   logic               pass_ident;
   logic               pass_par;
@@ -113,7 +120,6 @@ module rls_engine #(
     .lane_row     (lane_row),
     .lane_col     (lane_col),
     .lane_diag    (lane_diag),
-    .lane_close   (lane_close),
     .pass_ro      (pass_ro),
     .pass_ident   (pass_ident),
     .pass_par     (pass_par),
@@ -160,21 +166,23 @@ module rls_engine #(
   end
 
   // LANE CONTROL PIPELINE
-  logic [2:0]  valid_pipe [LAT_SUM+1];
-  logic [2:0]  close_pipe [LAT_SUM+1];
-  logic [14:0] row_pipe   [LAT_SUM+1];
-  logic [14:0] col_pipe   [LAT_SUM+1];
-  logic [7:0]  addr_pipe  [LAT_SUM+1];
+  // Only valid bits travel. Reads of a pass run back to back from address 0
+  // and passes lie at least a turnaround apart, so the column and address of
+  // a stage are counted there from its valid bits.
+  logic [VALID_BITS-1:0] valid_pipe [LAT_SUM+1];
+  logic [2:0]            stage_valid [LAT_SUM+1];
 
   logic        pipe_busy;
   logic        pipe_gclk;
 
+  assign valid_pipe[0] = lane_valid[VALID_BITS-1:0];
+
   always_comb begin
-    valid_pipe[0] = lane_valid;
-    close_pipe[0] = lane_close;
-    row_pipe[0]   = lane_row;
-    col_pipe[0]   = lane_col;
-    addr_pipe[0]  = rd_addr;
+    for (int s = 0; s <= LAT_SUM; s++) begin
+      for (int l = 0; l < 3; l++) begin
+        stage_valid[s][l] = valid_pipe[s][WHOLE_ROWS ? 0 : l];
+      end
+    end
   end
 
   // Entries are judged by their valid bits, so the pipeline holds while
@@ -197,27 +205,80 @@ module rls_engine #(
     if (!rst_n) begin
       for (int s = 1; s <= LAT_SUM; s++) begin
         valid_pipe[s] <= '0;
-        close_pipe[s] <= '0;
-        row_pipe[s]   <= '0;
-        col_pipe[s]   <= '0;
-        addr_pipe[s]  <= '0;
       end
     end else begin
       for (int s = 1; s <= LAT_SUM; s++) begin
-        valid_pipe[s] <= restart ? 3'b000 : valid_pipe[s-1];
-        close_pipe[s] <= close_pipe[s-1];
-        row_pipe[s]   <= row_pipe[s-1];
-        col_pipe[s]   <= col_pipe[s-1];
-        addr_pipe[s]  <= addr_pipe[s-1];
+        valid_pipe[s] <= restart ? '0 : valid_pipe[s-1];
       end
     end
   end
 
+  // ENTRY COLUMNS AND WRITE ADDRESS
+  // A stage without an entry returns to the first read of a pass. Every
+  // entry of a new pass crosses the stages before with the pipeline clock
+  // running, so each stage has returned before its first entry arrives.
+  logic [4:0] v_col [3];      // cycle R+8
+  logic [7:0] wr_addr;        // cycle R+9
+
+  if (WHOLE_ROWS) begin : g_column
+    logic [4:0] col;
+
+    always_ff @(posedge pipe_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        col <= '0;
+      end else if (!stage_valid[LAT_V][0] || int'(col) + 3 >= TAPS) begin
+        col <= '0;
+      end else begin
+        col <= col + 5'd3;
+      end
+    end
+
+    always_comb begin
+      for (int l = 0; l < 3; l++) begin
+        v_col[l] = col + 5'(l);
+      end
+    end
+  end else begin : g_columns
+    logic [4:0] col [3];
+
+    always_ff @(posedge pipe_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int l = 0; l < 3; l++) begin
+          col[l] <= 5'(l);
+        end
+      end else begin
+        for (int l = 0; l < 3; l++) begin
+          if (!stage_valid[LAT_V][0]) begin
+            col[l] <= 5'(l);
+          end else if (int'(col[l]) + 3 >= TAPS) begin
+            col[l] <= 5'(int'(col[l]) + 3 - TAPS);
+          end else begin
+            col[l] <= col[l] + 5'd3;
+          end
+        end
+      end
+    end
+
+    assign v_col = col;
+  end
+
+  always_ff @(posedge pipe_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+    end else begin
+      wr_addr <= stage_valid[LAT_WRITE][0] ? wr_addr + 8'd1 : 8'd0;
+    end
+  end
+
   // VECTOR FILE
+  logic [4:0]          pim_idx [3];
   logic [47:0]         pim_rd [3];
   logic [4:0]          v_idx [3];
   logic [19:0]         v_rd [3];
-  logic [47:0]         kap_a, kap_b;
+  logic [47:0]         kap_a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]         kap_b;            // whole-row reads take kap_a alone
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]          q_idx;
   logic [19:0]         q_v;
   logic [4:0]          gain_idx;
@@ -240,7 +301,8 @@ module rls_engine #(
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      v_idx[l]   = col_pipe[LAT_V][5*l +: 5];
+      pim_idx[l] = lane_col[5*l +: 5];
+      v_idx[l]   = v_col[l];
     end
   end
 
@@ -266,7 +328,7 @@ module rls_engine #(
     .kap_idx_b   (lane_row[4:0] + 5'd1),
     .kap_a       (kap_a),
     .kap_b       (kap_b),
-    .pim_rotate  (rd_en),
+    .pim_idx     (pim_idx),
     .pim_rd      (pim_rd),
     .v_idx       (v_idx),
     .v_rd        (v_rd),
@@ -299,28 +361,34 @@ module rls_engine #(
   // LANES AND BANKS
   logic [47:0]        bank_q [3][2];
   logic [47:0]        pm_new [3];
-  logic [23:0]        lane_mag [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]        lane_mag [3];      // the OR below reads pm_new
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [33:0] prod_rr [3];
   logic signed [33:0] prod_ii [3];
   logic signed [33:0] prod_ri [3];
   logic signed [33:0] prod_ir [3];
   logic [2:0]         bank_write;
 
-  assign bank_write = pass_ro ? 3'b000 : valid_pipe[LAT_WRITE];
+  assign bank_write = pass_ro ? 3'b000 : stage_valid[LAT_WRITE];
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
     logic [47:0] kap_sel;
     logic        lane_busy;
     logic        lane_gclk;
 
-    assign kap_sel = (lane_row[5*l +: 5] == lane_row[4:0]) ? kap_a : kap_b;
+    if (WHOLE_ROWS) begin : g_kap_shared
+      assign kap_sel = kap_a;
+    end else begin : g_kap_split
+      assign kap_sel = (lane_row[5*l +: 5] == lane_row[4:0]) ? kap_a : kap_b;
+    end
 
     // A lane is a pipeline of LAT_SUM stages with no state of its own, so
     // its clock runs only while one of its entries is in flight.
     always_comb begin
       lane_busy = 1'b0;
       for (int s = 0; s < LAT_SUM; s++) begin
-        lane_busy = lane_busy | valid_pipe[s][l];
+        lane_busy = lane_busy | stage_valid[s][l];
       end
     end
 
@@ -362,7 +430,7 @@ module rls_engine #(
         .rd_en   (rd_en && !pass_ident && (pass_par == p[0])),
         .rd_addr (rd_addr),
         .wr_en   (bank_write[l] && (pass_par != p[0])),
-        .wr_addr (addr_pipe[LAT_WRITE]),
+        .wr_addr (wr_addr),
         .wdata   (pm_new[l]),
         .rdata_q (bank_q[l][p])
       );
@@ -370,35 +438,38 @@ module rls_engine #(
   end
 
   // LARGEST |P'|
-  // Each lane's magnitude is registered before the three are compared, to
-  // keep the absolute value and both comparisons out of one cycle.
-  logic [23:0] lane_mag_q [3];
+  // The sequencer uses only the leading one of the largest magnitude, which
+  // the OR of both parts of every written entry has as well. The OR is
+  // registered to keep the absolute values and the leading-one search out of
+  // one cycle.
+  logic [23:0] mag_any;
+  logic [23:0] mag_any_q;
   logic        mag_write_q;
+
+  always_comb begin
+    logic signed [23:0] part_re, part_im;
+    mag_any = '0;
+    for (int l = 0; l < 3; l++) begin
+      part_re = $signed(pm_new[l][23:0]);
+      part_im = $signed(pm_new[l][47:24]);
+      if (bank_write[l]) begin
+        mag_any = mag_any | (part_re[23] ? 24'(-part_re) : 24'(part_re))
+                          | (part_im[23] ? 24'(-part_im) : 24'(part_im));
+      end
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_mag_q[0] <= '0;
-      lane_mag_q[1] <= '0;
-      lane_mag_q[2] <= '0;
-      mag_write_q   <= 1'b0;
+      mag_any_q   <= '0;
+      mag_write_q <= 1'b0;
     end else begin
-      lane_mag_q[0] <= bank_write[0] ? lane_mag[0] : 24'd0;
-      lane_mag_q[1] <= bank_write[1] ? lane_mag[1] : 24'd0;
-      lane_mag_q[2] <= bank_write[2] ? lane_mag[2] : 24'd0;
-      mag_write_q   <= |bank_write;
+      mag_any_q   <= mag_any;
+      mag_write_q <= |bank_write;
     end
   end
 
-  always_comb begin
-    pm_mag = lane_mag_q[0];
-    if (lane_mag_q[1] > pm_mag) begin
-      pm_mag = lane_mag_q[1];
-    end
-    if (lane_mag_q[2] > pm_mag) begin
-      pm_mag = lane_mag_q[2];
-    end
-  end
-
+  assign pm_mag       = mag_any_q;
   assign pm_mag_valid = mag_write_q;
 
   // ROW SUMS
@@ -411,9 +482,7 @@ module rls_engine #(
     .scan_en   (scan_en),
     .restart   (restart),
     .form_pim  (form_pim),
-    .valid     (valid_pipe[LAT_SUM]),
-    .close     (close_pipe[LAT_SUM]),
-    .row       (row_pipe[LAT_SUM]),
+    .valid     (stage_valid[LAT_SUM]),
     .prod_rr   (prod_rr),
     .prod_ii   (prod_ii),
     .prod_ri   (prod_ri),

@@ -31,7 +31,6 @@ module rls_sequencer #(
   output logic [14:0]        lane_row,
   output logic [14:0]        lane_col,
   output logic [2:0]         lane_diag,
-  output logic [2:0]         lane_close,
   output logic               pass_ro,
   output logic               pass_ident,
   output logic               pass_par,
@@ -228,7 +227,6 @@ module rls_sequencer #(
       lane_row[5*l +: 5] = row[l];
       lane_col[5*l +: 5] = col[l];
       lane_diag[l]       = (row[l] == col[l]);
-      lane_close[l]      = (int'(col[l]) == TAPS - 1);
     end
   end
 
@@ -346,8 +344,10 @@ module rls_sequencer #(
       mag     <= 24'h200000;
       e_exp   <= -16'sd21 - 16'(delta_exp);
     end else begin
-      if (pm_mag_valid && pm_mag > mag_run) begin
-        mag_run <= pm_mag;
+      // Only the leading one of the largest magnitude is used, and the OR
+      // of the magnitudes has the same leading one.
+      if (pm_mag_valid) begin
+        mag_run <= mag_run | pm_mag;
       end
       if (state == RUN && !pass_ro && int'(tick) == NC + 11) begin
         mag     <= mag_run;

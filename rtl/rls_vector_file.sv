@@ -10,10 +10,12 @@ module rls_vector_file #(
 
   // lane reads
   input  logic [4:0]            kap_idx_a,
-  input  logic [4:0]            kap_idx_b,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4:0]            kap_idx_b,     // split rows only
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [47:0]           kap_a,
   output logic [47:0]           kap_b,
-  input  logic                  pim_rotate,
+  input  logic [4:0]            pim_idx [3],
   output logic [47:0]           pim_rd [3],
   input  logic [4:0]            v_idx [3],
   output logic [19:0]           v_rd [3],
@@ -52,6 +54,11 @@ module rls_vector_file #(
   logic [47:0] pim [TAPS];
   logic [47:0] pim_next [TAPS];
   logic [47:0] wr [TAPS];
+
+  // With TAPS a multiple of three the lanes of a read take adjacent columns
+  // of one row, lane l at column 3j + l, so each lane reads only its third.
+  localparam bit WHOLE_ROWS = (TAPS % 3 == 0);
+  localparam int GROUPS     = TAPS / 3;
 
   // INPUT WINDOW
   // A shift moves every slot below TAPS, and the next pair waits in slots
@@ -152,16 +159,11 @@ module rls_vector_file #(
   end
 
   // PIM
-  // pim turns by three entries every read cycle, so that lane l finds entry
-  // 3c + l of the pass at position l without a read select.
-  logic pim_load;
   logic pim_gclk;
-
-  assign pim_load = copy_pim | pim_rotate;
 
   clock_gate u_pim_gate (
     .clk     (clk),
-    .en      (pim_load),
+    .en      (copy_pim),
     .test_en (scan_en),
     .gclk    (pim_gclk)
   );
@@ -171,13 +173,9 @@ module rls_vector_file #(
       for (int t = 0; t < TAPS; t++) begin
         pim[t] <= '0;
       end
-    end else if (copy_pim) begin
-      for (int t = 0; t < TAPS; t++) begin
-        pim[t] <= pim_next[t];
-      end
     end else begin
       for (int t = 0; t < TAPS; t++) begin
-        pim[t] <= pim[(t + 3) % TAPS];
+        pim[t] <= pim_next[t];
       end
     end
   end
@@ -205,20 +203,66 @@ module rls_vector_file #(
     return r;
   endfunction
 
-  always_comb begin
-    kap_a = pick48(kap, kap_idx_a);
-    kap_b = pick48(kap, kap_idx_b);
-    for (int l = 0; l < 3; l++) begin
-      pim_rd[l] = pim[l];
-      v_rd[l]   = pick20(window, v_idx[l]);
+  // Lane l of a whole-row read takes column idx + l, idx a multiple of three.
+  function automatic logic [47:0] third48(input logic [47:0] vec [TAPS], input logic [4:0] idx, input int lane);
+    logic [47:0] r;
+    r = '0;
+    for (int j = 0; j < GROUPS; j++) begin
+      if (int'(idx) == 3 * j) begin
+        r = vec[3 * j + lane];
+      end
     end
+    return r;
+  endfunction
+
+  function automatic logic [19:0] third20(input logic [19:0] vec [TAPS+2], input logic [4:0] idx, input int lane);
+    logic [19:0] r;
+    r = '0;
+    for (int j = 0; j < GROUPS; j++) begin
+      if (int'(idx) == 3 * j) begin
+        r = vec[3 * j + lane];
+      end
+    end
+    return r;
+  endfunction
+
+  // LANE READS
+  if (WHOLE_ROWS) begin : g_lane_thirds
+    // The three lanes share the gain entry of their row.
+    always_comb begin
+      kap_a = pick48(kap, kap_idx_a);
+      kap_b = '0;
+      for (int l = 0; l < 3; l++) begin
+        pim_rd[l] = third48(pim, pim_idx[0], l);
+        v_rd[l]   = third20(window, v_idx[0], l);
+      end
+    end
+  end else begin : g_lane_columns
+    always_comb begin
+      kap_a = pick48(kap, kap_idx_a);
+      kap_b = pick48(kap, kap_idx_b);
+      for (int l = 0; l < 3; l++) begin
+        pim_rd[l] = pick48(pim, pim_idx[l]);
+        v_rd[l]   = pick20(window, v_idx[l]);
+      end
+    end
+  end
+
+  // UNIT READS
+  // Copy lane l reads taps 6l to 6l + 7 only.
+  always_comb begin
     q_v      = pick20(window, q_idx);
     gain_pim = pick48(pim_next, gain_idx);
     wu_kap   = pick48(kap, wu_idx);
     wu_wr    = pick48(wr, wu_idx);
     wu_v     = pick20(window, wu_idx);
     for (int l = 0; l < LANES; l++) begin
-      copy_wr[48*l +: 48] = pick48(wr, 5'(6 * l) + 5'(copy_group));
+      copy_wr[48*l +: 48] = '0;
+      for (int g = 0; g < 8; g++) begin
+        if (6 * l + g < TAPS && int'(copy_group) == g) begin
+          copy_wr[48*l +: 48] = wr[6 * l + g];
+        end
+      end
     end
   end
 

@@ -247,33 +247,247 @@ module rls_unit_tb #(
   end
 
   // LARGEST |P'| FROM WRITTEN LANES
-  // A lane that writes nothing in a cycle must offer a magnitude of zero.
-  // With TAPS^2 a multiple of three the lanes write all together or not at all.
-  int         gclk_edges = 0;
-  int         gclk_checked = 0;
-  int         mag_errors = 0;
-  logic [2:0] write_before = '0;
+  // The engine passes on the OR of the written entries' part magnitudes,
+  // whose leading one must be that of the largest lane magnitude. A cycle
+  // without a write must offer zero. With TAPS^2 a multiple of three the
+  // lanes write all together or not at all.
+  int          gclk_edges = 0;
+  int          gclk_checked = 0;
+  int          mag_errors = 0;
+  logic [2:0]  write_before = '0;
+  logic [23:0] largest_before = '0;
+
+  function automatic int lead_one(input logic [23:0] x);
+    int r;
+    r = -1;
+    for (int b = 0; b < 24; b++) begin
+      if (x[b]) begin
+        r = b;
+      end
+    end
+    return r;
+  endfunction
 
   always @(posedge u_rls.gclk) begin
-    write_before <= u_rls.bank_write;
-    gclk_edges   <= gclk_edges + 1;
+    logic [23:0] largest;
+    largest = '0;
+    for (int l = 0; l < 3; l++) begin
+      if (u_rls.bank_write[l] && u_rls.lane_mag[l] > largest) begin
+        largest = u_rls.lane_mag[l];
+      end
+    end
+    write_before   <= u_rls.bank_write;
+    largest_before <= largest;
+    gclk_edges     <= gclk_edges + 1;
   end
 
   always @(negedge clk) begin
     if (rst_n && gclk_edges != gclk_checked) begin
       gclk_checked = gclk_edges;
-      for (int l = 0; l < 3; l++) begin
-        if (!write_before[l] && u_rls.lane_mag_q[l] != 24'd0) begin
-          mag_errors++;
-          if (mag_errors <= 5) begin
-            $display("FAIL lane %0d magnitude %0d after a cycle without a write (cycle %0d)",
-                     l, u_rls.lane_mag_q[l], cyc);
-          end
+      if (write_before == 3'b000 && u_rls.mag_any_q != 24'd0) begin
+        mag_errors++;
+        if (mag_errors <= 5) begin
+          $display("FAIL magnitude %0d after a cycle without a write (cycle %0d)", u_rls.mag_any_q, cyc);
+        end
+      end
+      if (lead_one(u_rls.mag_any_q) != lead_one(largest_before)) begin
+        mag_errors++;
+        if (mag_errors <= 5) begin
+          $display("FAIL magnitude OR %06h has another leading one than the largest %06h (cycle %0d)",
+                   u_rls.mag_any_q, largest_before, cyc);
         end
       end
       if ((TAPS * TAPS) % 3 == 0 && write_before != 3'b000 && write_before != 3'b111) begin
         mag_errors++;
         $display("FAIL lanes write %b at %0d taps (cycle %0d)", write_before, TAPS, cyc);
+      end
+    end
+  end
+
+  // CONTROL PIPELINE
+  // A free-running copy of the pipeline with whole control words, as the
+  // engine carried them before, against the columns, addresses and rows
+  // that the engine and the row sums count from valid bits alone.
+  logic [2:0]  ref_valid [11];
+  logic [14:0] ref_col [11];
+  logic [14:0] ref_row [11];
+  logic [7:0]  ref_addr [11];
+  int          control_errors = 0;
+  int          control_checked = 0;
+
+  always_comb begin
+    ref_valid[0] = u_rls.lane_valid;
+    ref_col[0]   = u_rls.lane_col;
+    ref_row[0]   = u_rls.lane_row;
+    ref_addr[0]  = u_rls.rd_addr;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= 10; s++) begin
+        ref_valid[s] <= '0;
+      end
+    end else begin
+      for (int s = 1; s <= 10; s++) begin
+        ref_valid[s] <= u_rls.restart ? 3'b000 : ref_valid[s-1];
+        ref_col[s]   <= ref_col[s-1];
+        ref_row[s]   <= ref_row[s-1];
+        ref_addr[s]  <= ref_addr[s-1];
+      end
+    end
+  end
+
+  task automatic control_fail(input string what);
+    control_errors++;
+    if (control_errors <= 5) begin
+      $display("FAIL %s (cycle %0d)", what, cyc);
+    end
+  endtask
+
+  // Row sums in 64 bits from the lanes' products, and Q from the row sum's.
+  longint row_acc_re = 0, row_acc_im = 0;
+  longint row_want_re = 0, row_want_im = 0;
+  int     row_want = -1;
+  longint q_acc_model = 0;
+  longint q_want = 0;
+  bit     q_pending = 1'b0;
+
+  always @(negedge clk) begin
+    logic   close;
+    logic   closed;
+    int     close_row;
+    longint head_re, head_im, tail_re, tail_im, term_re, term_im;
+    if (rst_n) begin
+      // whole-row reads: one valid bit and one row for the three lanes
+      if (TAPS % 3 == 0 && u_rls.lane_valid != 3'b000 && u_rls.lane_valid != 3'b111) begin
+        control_fail($sformatf("lane valid bits %b at %0d taps", u_rls.lane_valid, TAPS));
+      end
+      if (TAPS % 3 == 0 && u_rls.rd_en
+          && (u_rls.lane_row[9:5] != u_rls.lane_row[4:0] || u_rls.lane_row[14:10] != u_rls.lane_row[4:0])) begin
+        control_fail($sformatf("lane rows %h differ in a read at %0d taps", u_rls.lane_row, TAPS));
+      end
+
+      // v column at R+8, write address and bank writes at R+9
+      for (int l = 0; l < 3; l++) begin
+        if (ref_valid[8][l] && u_rls.v_idx[l] != ref_col[8][5*l +: 5]) begin
+          control_fail($sformatf("lane %0d v column %0d want %0d", l, u_rls.v_idx[l], ref_col[8][5*l +: 5]));
+        end
+      end
+      if (ref_valid[9] != 3'b000 && u_rls.wr_addr != ref_addr[9]) begin
+        control_fail($sformatf("bank write address %0d want %0d", u_rls.wr_addr, ref_addr[9]));
+      end
+      if (u_rls.bank_write != (u_rls.pass_ro ? 3'b000 : ref_valid[9])) begin
+        control_fail($sformatf("bank writes %b want %b", u_rls.bank_write, ref_valid[9]));
+      end
+      if (ref_valid[8] != 3'b000 || ref_valid[9] != 3'b000) begin
+        control_checked++;
+      end
+
+      // finished row of the cycle before
+      if (u_rls.u_rows.row_done) begin
+        if (int'(u_rls.u_rows.row_idx) != row_want || longint'(u_rls.u_rows.sum_re) != row_want_re
+            || longint'(u_rls.u_rows.sum_im) != row_want_im) begin
+          control_fail($sformatf("row %0d sum %0d %0d want row %0d sum %0d %0d", u_rls.u_rows.row_idx,
+                                 u_rls.u_rows.sum_re, u_rls.u_rows.sum_im, row_want, row_want_re, row_want_im));
+        end
+      end else if (row_want >= 0 && !u_rls.restart) begin
+        control_fail($sformatf("row %0d not finished", row_want));
+      end
+
+      // lane terms at R+10, split at the lane that ends its row
+      head_re   = row_acc_re;
+      head_im   = row_acc_im;
+      tail_re   = 0;
+      tail_im   = 0;
+      closed    = 1'b0;
+      close_row = -1;
+      for (int l = 0; l < 3; l++) begin
+        close = ref_valid[10][l] && int'(ref_col[10][5*l +: 5]) == TAPS - 1;
+        if (ref_valid[10][l]) begin
+          term_re = longint'(u_rls.prod_rr[l]) - longint'(u_rls.prod_ii[l]);
+          term_im = longint'(u_rls.prod_ri[l]) + longint'(u_rls.prod_ir[l]);
+          if (closed) begin
+            tail_re += term_re;
+            tail_im += term_im;
+          end else begin
+            head_re += term_re;
+            head_im += term_im;
+          end
+        end
+        if (close) begin
+          closed    = 1'b1;
+          close_row = int'(ref_row[10][5*l +: 5]);
+        end
+      end
+      if (u_rls.u_rows.closing != closed) begin
+        control_fail($sformatf("row end %0d want %0d", u_rls.u_rows.closing, closed));
+      end
+      row_want = -1;
+      if (u_rls.restart) begin
+        row_acc_re = 0;
+        row_acc_im = 0;
+      end else if (closed) begin
+        row_want    = close_row;
+        row_want_re = head_re;
+        row_want_im = head_im;
+        row_acc_re  = tail_re;
+        row_acc_im  = tail_im;
+      end else begin
+        row_acc_re = head_re;
+        row_acc_im = head_im;
+      end
+
+      // Q of the pass
+      if (q_pending && longint'(u_rls.u_rows.q_sum) != q_want) begin
+        control_fail($sformatf("Q %0d want %0d", u_rls.u_rows.q_sum, q_want));
+      end
+      q_pending = 1'b0;
+      if (u_rls.restart) begin
+        q_acc_model = 0;
+      end else if (u_rls.u_rows.q_valid) begin
+        q_acc_model += longint'(u_rls.u_rows.qp_re) + longint'(u_rls.u_rows.qp_im);
+        if (u_rls.u_rows.q_last) begin
+          q_want      = q_acc_model;
+          q_pending   = 1'b1;
+          q_acc_model = 0;
+        end
+      end
+    end
+  end
+
+  // PIM READS
+  // A copy of pim that turns by three entries on every read, as the engine
+  // held it before, against the entries read by column.
+  logic [47:0] pim_turned [TAPS];
+  int          pim_errors = 0;
+  int          pim_checked = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TAPS; t++) begin
+        pim_turned[t] <= '0;
+      end
+    end else if (u_rls.copy_pim) begin
+      for (int t = 0; t < TAPS; t++) begin
+        pim_turned[t] <= u_rls.u_vec.pim_next[t];
+      end
+    end else if (u_rls.rd_en) begin
+      for (int t = 0; t < TAPS; t++) begin
+        pim_turned[t] <= pim_turned[(t + 3) % TAPS];
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && u_rls.rd_en && !u_rls.pass_ro) begin
+      pim_checked++;
+      for (int l = 0; l < 3; l++) begin
+        if (u_rls.pim_rd[l] != pim_turned[l]) begin
+          pim_errors++;
+          if (pim_errors <= 5) begin
+            $display("FAIL lane %0d pim %012h want %012h (cycle %0d)", l, u_rls.pim_rd[l], pim_turned[l], cyc);
+          end
+        end
       end
     end
   end
@@ -344,6 +558,10 @@ module rls_unit_tb #(
     check(gaps_checked == 64 * int'(expect_mem[5]), "passes timed");
     check(counter_errors == 0, $sformatf("since_first wrong in %0d cycles", counter_errors));
     check(mag_errors == 0, $sformatf("lane magnitudes wrong in %0d cycles", mag_errors));
+    check(control_errors == 0, $sformatf("control pipeline wrong in %0d cases", control_errors));
+    check(control_checked > 0, "control pipeline checked");
+    check(pim_errors == 0, $sformatf("pim reads wrong in %0d cases", pim_errors));
+    check(pim_checked > 0, "pim reads checked");
     interval_seen   = meas_interval;
     turnaround_seen = meas_turnaround;
 
