@@ -53,11 +53,11 @@ set notch_fraction 0.4                     ;# notch width and height over the bo
 set core_margin_x 10.08                    ;# die edge to core, 21 sites
 set core_margin_y 11.34                    ;# three rows
 
-# The outline was fixed at the RTL freeze, from release 1.0's netlist at the
-# target utilization (2,625,046 um2 of cells and SRAMs), and later netlists
-# keep it.
-set outline_rows 489                       ;# 1,848.42 um of core
-set outline_sites 5776                     ;# 2,772.48 um of core
+# Release 1.4's outline, drawn by the rule of the first one from its own
+# netlist at the target utilization (2,254,120 um2 of cells and SRAMs).
+# Releases 1.0 to 1.3 keep theirs (489 rows, 5,776 sites) in their commits.
+set outline_rows 453                       ;# 1,712.34 um of core
+set outline_sites 5351                     ;# 2,568.48 um of core
 
 # MACROS
 set macro_halo 20.0
@@ -86,6 +86,19 @@ set max_chain_length 700
 set synchronizer_pattern {*.u_sync.*}        ;# never the last flop of a chain
 set clock_gate_pattern {sg13g2_*lgcp_*}      ;# nor one behind a clock gate
 
+# AXI CROSSINGS
+# aclk's tree is delayed at its pin until its registers' mean arrival meets
+# clk's, and the flow repairs the crossings between the two with wider
+# uncertainty than the SDC's 0.2 ns setup and 0.05 ns hold. That keeps the
+# bounds on the aclk edge at the pins: a lead is bounded by aclk to clk
+# hold and clk to aclk setup, a lag by clk to aclk hold and aclk to clk setup.
+set aclk_delay_buffer sg13g2_buf_8
+set aclk_delay_limit 24                    ;# buffers at most
+set aclk_delay_tolerance 0.05              ;# ns, mean arrival of aclk below clk's
+set crossing_setup_uncertainty 0.8         ;# ns, both directions
+set crossing_lead_hold_uncertainty 0.35    ;# ns, aclk to clk
+set crossing_lag_hold_uncertainty 0.7      ;# ns, clk to aclk
+
 # PLACEMENT
 set flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
 set fence_density 0.55
@@ -102,6 +115,7 @@ set tree_leaf_buffer sg13g2_buf_2
 set tree_long_net 100.0                    ;# um of pin span, above which a reset tree net gets buf_16
 set tree_far_sink 60.0                     ;# um from its leaf, beyond which a reset pin gets a buffer
 set reset_leaf_buffer sg13g2_buf_4
+set tree_wide_net 300.0                    ;# um of pin span, above which a reset tree net gets triple spacing
 # Weight file cells, and the lane registers that its read ports feed, of branch %d.
 # Lane registers are indexed [lane][bit]; the place stage counts taps and lanes.
 set weight_file_pattern {u_eq%d.u_weights.*}
@@ -136,6 +150,20 @@ set layout_max_slew 1.0
 proc read_constraints {} {
   read_sdc $::sdc_file
   set_max_transition $::layout_max_slew [current_design]
+}
+
+# Repair only: reports and views time the crossings with the SDC's uncertainty.
+proc widen_crossings {} {
+  set_clock_uncertainty -setup $::crossing_setup_uncertainty -from [get_clocks clk] -to [get_clocks aclk]
+  set_clock_uncertainty -setup $::crossing_setup_uncertainty -from [get_clocks aclk] -to [get_clocks clk]
+  set_clock_uncertainty -hold $::crossing_lead_hold_uncertainty -from [get_clocks aclk] -to [get_clocks clk]
+  set_clock_uncertainty -hold $::crossing_lag_hold_uncertainty -from [get_clocks clk] -to [get_clocks aclk]
+}
+
+proc restore_crossings {} {
+  foreach {from to} {clk aclk aclk clk} {
+    unset_clock_uncertainty -setup -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 }
 
 # A netlist may not give a net and an instance the same name.
