@@ -23,6 +23,37 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ACLK DELAY
+# aclk's 164 sinks sit about 1.5 ns ahead of clk's, so the hold cells on the
+# requests into u_csr lengthened their setup paths too and narrowed the
+# bounds on the aclk edge. Buffers at the aclk pin delay the whole tree
+# until its registers' mean arrival at the slow corner meets clk's.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set aclk_bterm [$block findBTerm aclk]
+lassign [$aclk_bterm getFirstPinLocation] found pin_x pin_y
+set aclk_location [list [expr {$pin_x / 1000.0 + 10.0}] [expr {$pin_y / 1000.0}]]
+set aclk_buffers 0
+while {[mean_arrival clk] - [mean_arrival aclk] > $aclk_delay_tolerance} {
+  if {$aclk_buffers == $aclk_delay_limit} {
+    error "aclk still [expr {[mean_arrival clk] - [mean_arrival aclk]}] ns early after $aclk_buffers buffers"
+  }
+  set buffer [insert_buffer -buffer_cell $aclk_delay_buffer -net [[$aclk_bterm getNet] getName] \
+                -location $aclk_location -buffer_name aclk_delay_$aclk_buffers -net_name aclk_delay_${aclk_buffers}_net]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  incr aclk_buffers
+  estimate_parasitics -placement
+}
+puts [format "aclk delay: %d buffers, mean arrival clk %.3f ns, aclk %.3f ns" \
+        $aclk_buffers [mean_arrival clk] [mean_arrival aclk]]
+
 # BUFFERS OF LONG INPUT NETS
 # The scan stage buffers the long nets from the scan inputs to their chains
 # and puts the first buffer anywhere along the way. The block's timing model
@@ -78,8 +109,10 @@ foreach bterm [$block getBTerms] {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+widen_crossings
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+restore_crossings
 remove_unloaded
 
 # DETAILED PLACEMENT

@@ -17,8 +17,10 @@ set_propagated_clock [all_clocks]
 # from their leaf buffer, where a leaf's sinks straddle a macro, get a buffer
 # beside them. A reset net whose pins still span more than tree_long_net
 # gets the strongest buffer as its driver, and every other reset leaf one
-# size up.
+# size up. Reset nets whose pins span more than tree_wide_net get triple
+# spacing, since the router warned on such a net with double spacing.
 create_ndr -name tree_space -spacing *2 -width *1
+create_ndr -name tree_wide -spacing *3 -width *1
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -95,6 +97,7 @@ foreach group $far_groups {
 }
 detailed_placement
 set upsized 0
+set widened 0
 foreach net $reset_nets {
   set xs {}
   set ys {}
@@ -109,6 +112,10 @@ foreach net $reset_nets {
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $tree_wide_net} {
+    assign_ndr -ndr tree_wide -net [$net getName]
+    incr widened
+  }
   set master [[$driver getMaster] getName]
   if {$span > $tree_long_net && $master ne "sg13g2_buf_16"} {
     set master sg13g2_buf_16
@@ -123,7 +130,7 @@ foreach net $reset_nets {
   incr upsized
 }
 puts "tree nets with double spacing: $tree_nets, buffers for far reset pins: [llength $far_groups],\
-  reset drivers upsized: $upsized"
+  reset drivers upsized: $upsized, reset nets at triple spacing: $widened"
 
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing most, so it gives up the largest
@@ -138,9 +145,11 @@ report_worst_slack -min -digits 3
 
 # REPAIR ON GLOBAL ROUTES
 # A setup margin here made the result worse, so none is asked for.
+widen_crossings
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+restore_crossings
 remove_unloaded
 detailed_placement
 check_placement -verbose
@@ -220,7 +229,9 @@ puts "clock nets kept as built: [llength $kept_nets], for $port_count port regis
 
 # REPAIR ON EXTRACTED WIRES
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+widen_crossings
 run_hook routed_repair
+restore_crossings
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
