@@ -50,4 +50,4 @@ max = 133.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 4700000.0
+max = 4491343.0
