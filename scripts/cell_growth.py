@@ -15,7 +15,7 @@ STAGES = ["place", "scan", "cts", "groute", "final"]
 # nets get the same names from setup repair and from the design repair
 # inside timing-driven placement, so the stage columns tell those apart.
 NAME_RULES = [
-    ("clock tree", r"^(clkbuf_|clkload|clkinv_|cts_)"),
+    ("clock tree", r"^(clkbuf_|clkload|clkinv_|cts_|aclk_delay_)"),
     ("reset and scan_en trees", r"^((core_reset|axi_reset|scan_enable)_tree|tree_far)_\d"),
     ("scan links and outputs", r"^scan_(hop|out)_buffer_\d"),
     ("port buffers", r"^(input|output)\d+$"),
