@@ -427,6 +427,32 @@ fixed at RTL freeze. After routing the block holds 180,395 instances, fill
 and decap left out and the eight SRAMs included, which fill 69.7% of the L
 (run 14).
 
+Release 1.4 has its own outline, drawn by the same rule from its own
+netlist (Area at 150 MHz):
+
+- cells and macros take 1,730,615 + 524,076 = 2,254,691 um2 at the floorplan
+- at 61% the L must be 2,254,691 / 0.61 = 3.696 mm2
+- ``H = sqrt(3.696 / 1.26) = 1.713`` mm, so 453 rows, and ``W = 1.5 H``
+  gives 5,351 sites
+
+=============================================  ==================================================
+item                                           release 1.4
+=============================================  ==================================================
+core bounding box                              2,568.48 x 1,712.34 um (5,351 sites, 453 rows)
+core notch corner, from the core's origin      1,541.28 um (3,211 sites), 1,028.16 um (272 rows)
+core L area                                    3,695,321 um2
+utilization of the L                           61.0%
+die bounding box                               2,588.64 x 1,735.02 um
+die area                                       4,491,342 um2, 14.0% below release 1.2's
+=============================================  ==================================================
+
+The lower band is 1,028.16 um, which holds the P column's 1,019.52 um with
+8.6 um to spare. The column, the capture pair, the pin edges and the grid
+keep their rules, so every macro keeps its place relative to the core's
+south-west corner and the capture pair stands above the column in the upper
+band. The routed cells and SRAMs fill 72.6% of the L, against 69.4% in
+release 1.2, and the router leaves no violation (run 39).
+
 P column
 ~~~~~~~~
 
@@ -608,6 +634,15 @@ measurement counters (96) on the free ``clk``. The copy port is on the free
 ``clk``, with its own gate, because the copy runs after the engine has gone
 idle. Each bank's output register adds one flop for the read of the cycle
 before, so the engine holds 9,800 flops.
+
+Release 1.4 keeps every gate and enable but changes the groups' sizes in
+the engine (Area at 150 MHz), by unit synthesis at 12 taps: matrix lanes
+3,333 flops (1,111 a lane), control pipeline 23, gain unit 234, weight
+unit 938, reciprocal 194 and row sums 355. ``pi`` now loads only on
+``copy_pim``, since the lanes read it by column, and the three
+largest-magnitude registers became one 24-bit OR register, so the readers
+of stale registers are the row sums, the bank writes and that OR, masked
+by the bank writes. The block has 12,869 flops (run 38).
 
 Outside the engine, register groups of at least 8 flops with one load
 condition get load gates, 593 flops behind 37 gates:
@@ -832,6 +867,119 @@ lacked 0.379 ns. The worst path of release 1.3 runs inside a lane, from the
 product ``cprod_im`` through the rounding shift to ``c_im``, so the lanes'
 arithmetic sets the period at both grades.
 
+Area at 150 MHz
+---------------
+
+Release 1.4 is the compact derivative of the 150 MHz grade. It keeps
+release 1.2's function, ports, cycles and memories in less standard-cell
+area, and is laid out in a smaller L drawn by the rule of the first outline.
+
+Measured first
+~~~~~~~~~~~~~~
+
+Release 1.2 synthesizes to 2,036,999 um2 of cells with every module kept
+apart (run 37). The RLS engine holds 74% of it and its three lanes 39%.
+Registers are a third of the area, since every flop of the library has a
+reset. The largest operators are the 18 halves of ``rls_mult`` (24 x 13,
+radix 4, built for speed) in the lanes and the weight unit, 193,247 um2
+as synthesis planned them, and the rounding shifts, whose saturation
+compares a word of ``IW + MAX_LEFT + 1`` bits.
+
+Layout adds 427,578 um2 (21%) to the netlist at the floorplan, half of it
+in the scan flops that every release pays alike. Repair buffers and
+rebuilt logic are 6.8%, the clock tree 2.5% and the reset and ``scan_en``
+trees 2.2% (run 37).
+
+Plan by class
+~~~~~~~~~~~~~
+
+Each class below was changed in one step and measured by a synthesis of
+the changed unit alone at 6.666 ns, against release 1.2's unit synthesized
+the same way. Every unit still meets the period by the synthesis estimate.
+
+====================  ==================================================  ==========  ====================
+class                 change                                              saving um2  proof or stand-in
+====================  ==================================================  ==========  ====================
+synthesis settings    effort high, late derate 1.00, so that synthesis    65,095      whole block (run 37)
+                      aims at the period and not 10% below it
+multiplier structure  lanes: gain times conj(pim) as three whole          89,031      lockstep; operand
+and rounding shift    24 x 25 products in the cycle of the old partial    (3 lanes)   ranges by solver;
+                      products, operands of 25 bits, sums of 49 and 48                shift proved
+                      bits; the rounding shift as below
+                      weight unit: three whole products (24 x 17,         30,923      lockstep
+                      25 x 16, 25 x 16) for four two-stage ones, the
+                      error stream swapping parts instead of a select
+                      gain: whole products, ``rm`` as 16 bits unsigned    8,155       lockstep
+rounding shift        one right shift of the input placed above the       7,100       proved at all four
+                      kept window serves both directions, saturation      (weight     parameter sets
+                      read from the bits above it                         unit, gain)
+shared operators      reciprocal: one 18 x 17 multiplier for the three    25,012      lockstep
+                      cycles of a Newton step, and a normalizing shift
+                      gives af's leading one and ``am`` together
+registers and widths  engine: valid bits only in the control pipeline;    50,296      lockstep, RLS unit
+                      with whole rows one 39-bit row accumulator and no               bench checks
+                      row registers, the lanes read their third of pim
+                      and v, one gain read port, and one OR for the
+                      three largest-magnitude registers
+layout repair         reset and ``scan_en`` trees changed for review      -27,880     trial layout
+                      item SG-11 cost area; repair is left to the flow                (run 37)
+====================  ==================================================  ==========  ====================
+
+The classes add up to 275,612 um2 at synthesis, 13.5% of release 1.2's
+2,036,999 um2, before the trees' cost in layout. The rounding shift has 16
+instances: six at 51/26 bits and six at 37/24 in the lanes, two at 42/26 in
+the weight unit and two at 41/24 in the gain. At 51/26 bits it shrinks from
+9,979 to 6,158 um2. The lanes' figure holds their rounding shifts, and the
+weight unit's and gain's figures were taken with the old shift, so the
+shift row holds only their four instances. The settings gave 3.2% at
+synthesis on release 1.2's RTL, but only 1.5% routed (run 37).
+
+Every changed unit keeps its outputs on their cycles, so the engine's
+turnaround (26 cycles) and interval, the LMS loop and every port's cycle
+stay as in release 1.2. No width, rounding, saturation or table visible at
+the ports changes. Where a register's width or removal rests on a range or
+on the engine's order of reads, the RLS unit bench checks the claim in
+every cycle against a copy of the old logic:
+
+- the control pipeline's write address, column, bank writes and row ends
+- the row sums and Q against a 64-bit model
+- pim read by column against a copy that still turns by three
+- equal lane valid bits and rows at ``TAPS`` a multiple of three
+- the leading one of the magnitude OR against the largest lane magnitude
+
+A unit whose registers changed in structure can't be proved equal by the
+checker, which pairs registers one to one. There the lockstep bench stands
+in: release 1.2's RTL and the new RTL run side by side on the same pins,
+every output port is compared in every cycle, through every case and
+seeded random runs.
+
+Result
+~~~~~~
+
+Release 1.4 passes sign-off in both modes at 6.666 ns in its own outline
+(run 39):
+
+==================================  ===============  ===============
+figure                              release 1.2      release 1.4
+==================================  ===============  ===============
+synthesized cells                   155,874          128,651
+flops                               14,102           12,869
+cell area, synthesized, flat (um2)  2,034,842        1,730,044
+cell area, floorplan (um2)          2,035,599        1,730,615
+cell area, routed (um2)             2,463,177        2,158,220
+die (um)                            2,792.64 x       2,588.64 x
+                                    1,871.10         1,735.02
+die area (um2)                      5,225,309        4,491,342
+setup, slow (ns)                    +0.287           +0.270
+hold, fast (ns)                     +0.103           +0.106
+workload power (mW)                 127.2            113.8
+==================================  ===============  ===============
+
+The standard-cell area at the floorplan is 15.0% below release 1.2's, so the
+outline was drawn by the rule from the measured area and not from the 10%
+figure (Outline). The worst setup path runs inside lane 1, from ``pm_new``
+to ``prod_ii``, and the latest path of synthesis is a lane's whole product.
+
 Test
 ----
 
@@ -982,6 +1130,10 @@ release  commit    change                                                  runs
 1.3      fc03e61   the 6.0 ns speed grade (Timing at 6.0 ns, review        31 to 36
                    items SG-1 to SG-11), a new layout from release 1.2's
                    RTL
+1.4      see       the compact 150 MHz derivative (Area at 150 MHz,        37 to 40
+         README    review items AR-1 to AR-10): release 1.2's function
+                   in 15% less cell area, a new layout in a smaller
+                   outline
 =======  ========  ======================================================  ==========
 
 Release 1.0 let ``PILOT_AMP`` take 2048 to 4095, which the RLS engine read
@@ -1001,6 +1153,12 @@ registers and cycle behaviour do not change, and the locked top-level
 testbench passes bit-exact on it. The units with load gates alone are
 proved equal to release 1.1's RTL (``make equiv-release``), and the
 pipeline-gated units rest on the testbenches (review item CG-8).
+
+Release 1.4 changes the RLS engine's RTL for area alone, with the same
+ports, cycles, widths and rounding at the block's pins. The rounding shift
+is proved equal to release 1.2's, and the units whose registers changed in
+structure rest on the lockstep bench against release 1.2 (run 38). The
+outline is new and smaller, so release 1.4 needs every mask.
 
 Release 1.3 changes no RTL: every unit is proved equal to release 1.2's
 (``make equiv-release``). The constraints take the 6.0 ns period, and the
