@@ -201,10 +201,10 @@ CG-6   medium    two gates in series deepen the lanes      kept: routed, sinks b
 CG-7   medium    no power estimate; the goal needs the     the engine's clock runs in 72% of the     run 23 (shares), run 24 (131.4 mW
                  engine clock on in at least 62% of the    workload cycles (run 23); a trial with    with engine gates only), run 25
                  workload cycles                           the engine's gates alone read 131.4 mW    (126.7 mW), run 29 (127.2 mW)
-CG-8   medium    nothing checks the claim that load        ``make equiv-release`` proves each unit   run 25; a lockstep bench of both
-                 gates are provably equal to release 1.1   with only load gates against release      releases was not built
-                                                           1.1's RTL; pipeline units are argued
-                                                           and tested
+CG-8   medium    nothing checks the claim that load        ``make equiv-release`` proves each unit   run 25; the lockstep bench of
+                 gates are provably equal to release 1.1   with only load gates against release      release 1.1 against 1.2, equal in
+                                                           1.1's RTL; pipeline units are argued,     18.2 million cycles and every case
+                                                           tested, and run in lockstep with 1.2      (run 37)
 CG-9   medium    the release route is undefined, and the   1.2 is a new layout with its own          run 25, release table
                  frozen table of 1.1 would fail            sign-off configuration; the chip needs
                                                            all masks
@@ -217,41 +217,29 @@ CG-11  low       the flop counts left 90 flops in no       counts taken from the
 Mutant survivors
 ----------------
 
-Sign-off's mutant bars pass (27 of 30 and 18 of 20 in run 25, drawn from
-release 1.2's RTL), and four survivors remain that the top-level testbench
-does not catch. None of them changes a port under an input that the
-interface allows, for the reasons below. The testbench may not look inside
-the block, so only the RLS unit testbench catches 1 and 110. Survivors 1
-and 109 of run 21 are 1 and 110 here. Run 21's survivor 99, which rested on
-the input rule of at most one sample in three cycles, was not drawn again,
-and every testbench run still asserts that rule.
+Sign-off's mutant bars pass on release 1.4 (93.3% and 90.0% in run 39,
+drawn from release 1.4's RTL), and four survivors remain that the top-level
+testbench does not catch. Release 1.2's survivors 1, 11 and 106 lay in
+lines that release 1.4 rewrote, and its survivor 110 is 108 here.
 
 =====  ==========================================  ====================================================================
 id     change                                      argument
 =====  ==========================================  ====================================================================
-1      ``rtl/rls_engine.sv:387``, the magnitude    At 12 taps lane ``l`` reads entry ``3t+l`` at tick ``t``, and
-       that lane 2 offers after a cycle without    ``3*47+2 = 143`` is below 144, so the three lanes write together or
-       a write reads 4 in place of 0               not at all, and a restart or read-only pass clears all three
-                                                   together. The magnitude is used only in the cycle after a write.
-110    ``rtl/rls_engine.sv:519``, bit 12 of        ``MEAS_INTERVAL`` changes only at the first read of an updating
+12     ``rtl/rls_shift_round.sv:74``, bit 0 of     The lost-bit test then skips one bit after an even right shift, so
+       the shift read as 1 in lane 2's ``c_re``    a value just out of range can pass unsaturated. No run of the
+                                                   testbench saturates lane 2's coefficient there. The rounding
+                                                   shift's own proof fails on the same change (run 38). A test gap.
+17     ``rtl/rls_recip.sv:48``, bit 6 of           Every value from -64 to -1 already has bit 6 set, so the clamp
+       ``q_shift`` read as 1                       changes only for ``E + 54`` below -64. No run of the testbench
+                                                   reaches such an ``E``. A test gap.
+99     ``rtl/rls_engine.sv:204``, the control      The valid bits then start from their power-up state. Sign-off's
+       pipeline's valid bits without reset         simulator starts every register at zero, so no run can show it.
+                                                   A test gap.
+108    ``rtl/rls_engine.sv:588``, bit 12 of        ``MEAS_INTERVAL`` changes only at the first read of an updating
        ``since_first`` inverted                    pass, which starts at the end of the pass before, 74 cycles after
                                                    its first read. Resets, aborts and ``TRAIN`` lead to a read-only
                                                    pass 0. The count is therefore always 74, which is even, and
                                                    the inverted bit reads right at every even count.
-11     ``rtl/rls_vector_file.sv:99``,              Entry 6 of ``pi'`` then loads in the cycles after its write
-       ``pnext_we`` inverted in the load of        instead. The row sums change the write index and data at the same
-       entry 6                                     edge and hold both until the next row closes, so the entry takes
-                                                   the same value one cycle late, before anything reads it. In a
-                                                   block's last pass (``form_pim`` low) it also takes that pass's row
-                                                   6, but that pass starts no gain, and the next block's read-only
-                                                   pass writes the entry again before the gain reads it.
-106    ``rtl/rls_engine.sv:185``, the valid term   For a middle stage ``s`` (1 to 9) the gate then opens whenever
-       of one stage inverted in the control        stage ``s`` is empty, and closes only when stage ``s`` alone holds
-       pipeline's gate enable                      entries. A pass issues its 48 entries on consecutive cycles, so
-                                                   the later stages always hold the earlier ones, and the gate never
-                                                   closes on an entry in flight. Only power changes. Inverting stage
-                                                   0, stage 10 or every stage fails all 12 runs (tried on a scratch
-                                                   copy), and stage 5 passes all 12.
 =====  ==========================================  ====================================================================
 
 Speed grade review
@@ -273,10 +261,12 @@ SG-1   high      the routed repair closed run 32 by        the plan describes th
                  0.36 ns                                   the moves, and stays
 SG-2   medium    ``aclk`` registers are clocked 1.44 ns    a delay of 16 buffers at the ``aclk``     clock report, crossings (run 33);
                  before ``clk``'s, so the crossings into   pin balanced the means (run 33, trial     sign-off slack (run 33); integration
-                 ``u_csr`` carry hold cells and the        X1) but the routed repair then ended      notes, Clocks
-                 ``aclk`` edge's window shrinks            0.07 ns short in sign-off, so it was not
-                                                           kept; the notes give the new window
-                                                           (lead 0.28 ns, lag 0.22 ns)
+                 ``u_csr`` carry hold cells and the        X1) but the routed repair then ended      notes, Clocks. Release 1.4: lead
+                 ``aclk`` edge's window shrinks            0.07 ns short in sign-off, so it was not  0.50 ns, lag 0.85 ns (run 39)
+                                                           kept in release 1.3; release 1.4 delays
+                                                           ``aclk`` at its pin until the means meet
+                                                           and repairs the crossings with wider
+                                                           uncertainty
 SG-3   medium    the enable budget was written for         rewritten for 6.0 ns with the measured    clock report, subtree below each gate
                  6.666 ns with a 0.7 ns subtree, while     subtrees (2.01 ns below the engine        and gate enables (run 33); sign-off
                  the engine gate's is 2.0 ns and a lane    gate, 1.46 ns below a lane gate)          slack (run 33)
@@ -305,6 +295,55 @@ SG-9   low       the retiming reserve names no register    the registers that mu
 SG-10  low       documents kept 150 MHz figures, and the   documents updated; power is an upper      run irregular, at uneven sample
                  workload's 3-cycle spacing is 55.6 MS/s   bound for 25 MBaud                        spacing
                  at 6.0 ns, above the 50 MS/s required
-SG-11  low       the router warns of noise on the top of   not addressed in this release; listed     none
-                 the core reset tree in both releases      as a weakness
+SG-11  low       the router warns of noise on the top of   release 1.4: double spacing on every      no noise warning on any tree in the
+                 the core reset tree in both releases      tree net, triple on reset nets over       router's log of release 1.4 (run 39);
+                                                           300 um, buffers beside far reset pins     releases 1.2 and 1.3 keep theirs
+                                                           and stronger drivers on long reset nets
+=====  ========  ========================================  ========================================  ======================================
+
+Area review
+-----------
+
+Release 1.4 keeps release 1.2's function in less area (specification, Area
+at 150 MHz). The plan went to one reviewer with the requirements, the
+locked testbench, the budgets, run 37 and the changed RTL, before sign-off.
+The findings and what became of them:
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+AR-1   high      the lockstep bench stands in for the      lockstep of every case and 18 million     runs 38 and 39; the weakness is listed
+                 restructured products, but a wrong        random cycles recorded on this RTL;       in the README
+                 least significant bit of a product shows  sign-off's mutants drawn from it; the
+                 at a port only next to a rounding         low-bit gap stays open: the unit benches
+                 boundary, and the bench runs at 12 taps   that caught it were scratch benches and
+                 only                                      were not kept
+AR-2   medium    the range claims are checked by nothing   ``make lane-ranges`` runs in CI, its      CI; ``make equiv-shift-round`` and
+                 that CI or sign-off runs, and the 39-bit  controls one bit narrower are sat; the    its mutation (run 38); the row sums'
+                 row sums rest on a comment                rounding shift's proof failed once on a   bound is not in the solver file
+                                                           mutated copy; the row sums are compared
+                                                           with a 64-bit model in every cycle of
+                                                           the RLS unit bench
+AR-3   medium    the engine's mutant proof edits a         the proof goes with the register; the     sign-off mutants, 93.3% and 90.0%
+                 register that is gone, the pending rows   mutants were drawn again from release     (run 39); ``make equiv`` EQUIVALENT
+                 cite old lines, and no netlist-to-RTL     1.4's RTL and the four survivors are      (run 39); the ``since_first`` proof
+                 proof is recorded on this RTL             listed; the netlist is proved equal to    stays undecided
+                                                           the RTL
+AR-4   medium    the flat estimate meets 6.666 ns by       sign-off timing on the release layout;    sign-off setup +0.270 ns, hold
+                 0.001 ns on a whole lane product, and     splitting a product back into two stages  +0.106 ns (run 39)
+                 5% OCV is about 0.3 ns on that path       was held in reserve and not needed
+AR-5   medium    whole products in one cycle may glitch    sign-off power and power by state         113.8 mW against 127.2 mW (run 39);
+                 more, and the plan gives no power figure  against release 1.2                       power by state (run 40)
+AR-6   medium    the saving is added from unit figures of  the specification gives the measured      runs 38 and 39
+                 mixed bases, and the shift's instances    whole at synthesis, floorplan and
+                 are miscounted                            routed, and 16 instances
+AR-7   medium    the plan gives no size for the new L, and the outline is derived in the            ``make check-floorplan``, ``make
+                 the P column and weight flop distances    specification, with the P column's 8.6    check-distance-routed`` (worst 410.7
+                 have less room                            um to spare                               um), run 39
+AR-8   medium    the RLS unit bench's new checks were      each was seen to fail once on a broken    run 38 (scratch copies, not kept)
+                 never seen to fail                        copy of the RTL
+AR-9   low       the split-row branch (taps not a          not addressed: the unit bench runs 24     listed as a weakness
+                 multiple of three) runs in one unit case  and 26 taps, lockstep runs 12
+AR-10  low       documents keep release 1.2's flop         specification, integration notes and      ``make check-scan``, 21 chains of 605
+                 counts, chains and outline                README updated                            and 606 flops and one of 162 (run 39)
 =====  ========  ========================================  ========================================  ======================================
