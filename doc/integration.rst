@@ -9,11 +9,12 @@ south edge towards carrier recovery, and the configuration bus and the test
 ports sit on the west edge. The functions of the ports and registers are
 given in "Stowage-EQ interface".
 
-The layout described here is release 1.3 (runs 33 and 35), the 6.0 ns
-speed grade: release 1.2's RTL laid out again against 6.0 ns in the same
-outline, pins and macro places (see "Release 1.3" below). Release 1.2
-stays the 6.666 ns grade. Coordinates are in um from the south-west corner of
-the die.
+The layout described here is release 1.4 (runs 39 and 40), the compact
+150 MHz derivative: release 1.2's function in less area, laid out in a
+smaller L with the same edges for every port group (see "Release 1.4"
+below). Releases 1.2 (6.666 ns) and 1.3 (6.0 ns) keep the large outline.
+Where a section still gives release 1.3's figures, it says so. Coordinates
+are in um from the south-west corner of the die.
 
 Outline
 -------
@@ -26,15 +27,16 @@ the core, which keeps 10.08 um from the die on the west and east edges and
 corner                die                    core
 ====================  =====================  =====================
 south-west            (0, 0)                 (10.08, 11.34)
-south-east            (2792.64, 0)           (2782.56, 11.34)
-notch, east           (2792.64, 1130.22)     (2782.56, 1118.88)
-notch, inner          (1683.84, 1130.22)     (1673.76, 1118.88)
-notch, north          (1683.84, 1871.10)     (1673.76, 1859.76)
-north-west            (0, 1871.10)           (10.08, 1859.76)
+south-east            (2588.64, 0)           (2578.56, 11.34)
+notch, east           (2588.64, 1050.84)     (2578.56, 1039.50)
+notch, inner          (1561.44, 1050.84)     (1551.36, 1039.50)
+notch, north          (1561.44, 1735.02)     (1551.36, 1723.68)
+north-west            (0, 1735.02)           (10.08, 1723.68)
 ====================  =====================  =====================
 
-The bounding box is 2792.64 by 1871.10 um, and the L covers 4,403,821 um2
-(the DEF's DIEAREA polygon). The notch is 1108.80 by 740.88 um.
+The bounding box is 2588.64 by 1735.02 um (4,491,342 um2), and the L
+covers 3,788,552 um2 (the DEF's DIEAREA polygon). The notch is 1027.20 by
+684.18 um. Releases 1.0 to 1.3 have a box of 2792.64 by 1871.10 um.
 
 Ports
 -----
@@ -48,25 +50,25 @@ bus is its southernmost or westernmost pin.
 ==========================================  ===================  ======  ================================
 ports                                       edge                 layer   span of pin centres
 ==========================================  ===================  ======  ================================
-``aclk``, ``aresetn``                       west                 Metal3  y 1134.84 to 1139.88
-``axi_ar*``, ``axi_aw*``, ``axi_b*``,       west                 Metal3  y 1144.50 to 1643.04
+``aclk``, ``aresetn``                       west                 Metal3  y 1055.04 to 1059.66
+``axi_ar*``, ``axi_aw*``, ``axi_b*``,       west                 Metal3  y 1063.86 to 1524.60
 ``axi_r*``, ``axi_w*``
-``irq``                                     west                 Metal3  y 1648.08
-``scan_en``, ``scan_in[21:0]``,             west                 Metal3  y 1652.70 to 1866.48
+``irq``                                     west                 Metal3  y 1528.80
+``scan_en``, ``scan_in[21:0]``,             west                 Metal3  y 1533.42 to 1730.82
 ``scan_mode``, ``scan_out[21:0]``
-``clk``, ``loss_branch``, ``loss_strobe``,  notch, facing west   Metal3  x 1683.27, y 1170.12 to 1186.08
+``clk``, ``loss_branch``, ``loss_strobe``,  notch, facing west   Metal3  x 1560.87, y 1090.74 to 1106.70
 ``smp_pilot``, ``smp_valid``
-``smp0_i[9:0]``, ``smp0_q[9:0]``            notch, facing west   Metal3  x 1683.27, y 1190.28 to 1266.30
-``rst_n``                                   notch, facing north  Metal2  x 1723.68, y 1129.65
-``smp1_i[9:0]``, ``smp1_q[9:0]``            notch, facing north  Metal2  x 1728.00 to 1803.84, y 1129.65
-``sym_branch``, ``sym_fade``,               south                Metal2  x 1446.24 to 2742.72
+``smp0_i[9:0]``, ``smp0_q[9:0]``            notch, facing west   Metal3  x 1560.87, y 1110.90 to 1186.92
+``rst_n``                                   notch, facing north  Metal2  x 1601.28, y 1050.27
+``smp1_i[9:0]``, ``smp1_q[9:0]``            notch, facing north  Metal2  x 1605.60 to 1681.44, y 1050.27
+``sym_branch``, ``sym_fade``,               south                Metal2  x 1340.64 to 2542.56
 ``sym_i[11:0]``, ``sym_q[11:0]``,
 ``sym_valid``
 ==========================================  ===================  ======  ================================
 
 On every edge the ports follow one another in alphabetical order, from south
-to north or from west to east. Pins are 4.62 to 5.04 um apart on the west
-edge, 3.78 to 4.32 um on the notch edges and about 50 um on the south edge.
+to north or from west to east. Pins are 4.20 to 4.62 um apart on the west
+edge, 3.78 to 4.32 um on the notch edges and about 46 um on the south edge.
 The exact positions are those of the DEF's PINS section and of the abstract.
 
 Layers and blockages
@@ -96,12 +98,12 @@ Supply
 ==========================================  =====================  =====================
 figure                                      ``VDD``                ``VSS``
 ==========================================  =====================  =====================
-straps, running north to south              46                     46
+straps, running north to south              43                     42
 width                                       2.2 um                 2.2 um
 pitch                                       60.48 um               60.48 um
-x of the first and last strap               25.20 and 2746.80 um   55.44 and 2777.04 um
-straps west of the notch, y 11 to 1860 um   28                     27
-straps below the notch, y 11 to 1129 um     18                     19
+x of the first and last strap               25.20 and 2565.36 um   55.44 and 2535.12 um
+straps west of the notch, y 11 to 1724 um   26                     25
+straps below the notch, y 11 to 1049 um     17                     17
 ==========================================  =====================  =====================
 
 Each ``VSS`` strap lies 30.24 um east of a ``VDD`` strap. Under the straps
@@ -118,75 +120,75 @@ with an assumed chip feed (``signoff/power_sources.toml``, generated by
 - ``VDD`` straps lie at ``y = 25 + 100k`` um and ``VSS`` straps at
   ``y = 75 + 100k`` um (``k = 0, 1, ...``).
 - Every crossing of a chip strap with a block strap of the same net is an
-  ideal source at the nominal supply, 748 points on ``VDD`` and 695 on
+  ideal source at the nominal supply, 629 points on ``VDD`` and 595 on
   ``VSS``.
 
 =======  ======  ==================
 rail     limit   static drop
 =======  ======  ==================
-VDD      3%      0.153% (1.84 mV)
-VSS      3%      0.177% (2.12 mV)
+VDD      3%      0.108% (1.30 mV)
+VSS      3%      0.132% (1.59 mV)
 =======  ======  ==================
 
-Sign-off computed this drop in run 33 at 140.1 mW, the typical corner's
-power on the testbench's workload run at 6.0 ns. A chip whose feed is sparser than
+Sign-off computed this drop for release 1.4 at 113.8 mW, the typical
+corner's power on the testbench's workload run at 6.666 ns (run 39). A chip whose feed is sparser than
 this pattern must repeat the analysis with its own.
 
 Clocks
 ------
 
-``clk`` runs at 166.7 MHz (6.0 ns) and ``aclk`` at 83.3 MHz (12.0 ns) in
-release 1.3, 150 and 75 MHz in release 1.2. The chip
+``clk`` runs at 150 MHz (6.666 ns) and ``aclk`` at 75 MHz (13.332 ns) in
+releases 1.4 and 1.2, 166.7 and 83.3 MHz in release 1.3. The chip
 must derive ``aclk`` from the source of ``clk`` by division by two, so that
 every rising edge of ``aclk`` falls on a rising edge of ``clk`` at the block's
 pins. The block times both clocks as one family with their edges at the pins
 at the same instant, and the requests and responses between ``u_axi`` and
 ``u_csr`` cross on paths of one ``clk`` period. On the routed layout of
-run 33 these crossing paths leave the following margin, so the ``aclk`` edge
-at its pin may lead the ``clk`` edge by at most 0.28 ns and lag it by at most
-0.22 ns (release 1.2: 0.23 ns and 0.53 ns):
+release 1.4 these crossing paths leave the following margin, so the
+``aclk`` edge at its pin may lead the ``clk`` edge by at most 0.50 ns and
+lag it by at most 0.85 ns (release 1.2: 0.23 ns and 0.53 ns; release 1.3:
+0.28 ns and 0.22 ns):
 
 =====================  ============  ===========  ==================================
 paths                  setup, slow   hold, fast   bound on the ``aclk`` edge
 =====================  ============  ===========  ==================================
-``clk`` to ``aclk``    +0.553 ns     +0.761 ns    leads by 0.55 ns, lags by 0.76 ns
-``aclk`` to ``clk``    +0.219 ns     +0.279 ns    leads by 0.28 ns, lags by 0.22 ns
+``clk`` to ``aclk``    +0.840 ns     +0.850 ns    leads by 0.84 ns, lags by 0.85 ns
+``aclk`` to ``clk``    +0.946 ns     +0.496 ns    leads by 0.50 ns, lags by 0.95 ns
 =====================  ============  ===========  ==================================
 
 These slacks are the clock report's (``make clock-report``), timed in the
-router on run 33's database with its scaled extraction. Sign-off gives the
-``aclk`` to ``clk`` setup as +0.298 ns. The ``aclk`` registers sit 1.44 ns
-earlier than ``clk``'s at the slow corner, so hold cells pad the requests
-into ``u_csr``, and the 0.666 ns that the shorter period takes comes off the
-lag. A delay at the ``aclk`` pin that balanced the two was tried and not
-kept (run 33). The uncertainty of 200 ps (setup) and 50 ps (hold) is already
-taken off.
+router on the routed database of release 1.4 with its scaled extraction.
+The uncertainty of 200 ps (setup) and 50 ps (hold) is already taken off.
+Release 1.4 delays ``aclk`` at its pin by a chain of 18 buffers, so that
+the ``aclk`` registers' mean arrival meets the ``clk`` registers' (2.30 and
+2.23 ns at the slow corner in sign-off), and the flow repairs the crossings
+with a setup uncertainty of 0.8 ns and a hold uncertainty of 0.35 ns
+(``aclk`` to ``clk``) and 0.7 ns (``clk`` to ``aclk``), which widens both
+bounds. In releases 1.2 and 1.3 the ``aclk`` registers sat about 1.4 ns
+earlier than ``clk``'s, and the hold cells on the requests narrowed the lag.
 
-Both trees are built inside the block from their pins. ``clk`` drives 14,170
-sinks through 4,518 buffers and inverters and 131 clock gates, 9,261 of the
+Both trees are built inside the block from their pins. ``clk`` drives 12,901
+sinks through 2,823 buffers and inverters and 131 clock gates, 8,076 of the
 sinks behind two gates (the RLS engine's gate and a group's own), and
-``aclk`` drives 164 sinks through 31 buffers (run 33). Of the ``clk``
-buffers and inverters, 1,398 are the routed repair's useful skew in front of
-about 680 late registers, none of them a port register. On the routed layout
-the arrival is:
+``aclk`` drives 164 sinks through 47 buffers, the 18 of the delay chain
+among them (release 1.4). On the routed layout the arrival is:
 
 ==============================================  ==================  ==================
 figure                                          ``clk``             ``aclk``
 ==============================================  ==================  ==================
-all sinks, slow corner, routed (run 33)         1.933 to 2.737 ns   0.822 to 0.832 ns
-mean at the port registers, slow (run 33)       2.220 ns            0.783 ns
-mean at the port registers, typical (run 33)    1.425 ns            0.513 ns
-mean at the port registers, fast (run 33)       0.973 ns            0.359 ns
+all sinks, slow corner, routed                  1.953 to 2.841 ns   2.414 to 2.428 ns
+mean at the port registers, slow (run 39)       2.229 ns            2.299 ns
+mean at the port registers, typical (run 39)    1.423 ns            1.450 ns
+mean at the port registers, fast (run 39)       0.965 ns            1.000 ns
 ==============================================  ==================  ==================
 
 The first row is the flow's own report of the flops' and SRAMs' clock pins
 on its scaled extraction, without derates. The mean is the arrival to which
-sign-off refers the port budgets. Sign-off's clock check passes in run 33
-at every corner, so every register on a port path lies within 0.5 ns of
-that mean (0.360 ns at most, slow corner, the first flop of scan chain 4 behind
-``scan_in[4]``; 0.120 ns in release 1.2). Release 1.3's mean lies 0.05 ns
-earlier than release 1.2's (2.269 ns), so the port budgets of the timing
-views move with it.
+sign-off refers the port budgets. Sign-off's clock check passes at every
+corner, so every register on a port path lies within 0.5 ns of that mean
+(0.378 ns at most, slow corner, an equalizer weight flop of ``u_eq1``;
+0.009 ns on ``aclk``). The ``aclk`` mean lies 1.5 ns later than in releases
+1.2 and 1.3, and the port budgets of the timing views move with it.
 
 Port budgets
 ------------
@@ -217,8 +219,8 @@ ports                                              clock     input max   output 
 =================================================  ========  ==========  ===========
 
 For example, at the slow corner a sample that the block takes at a ``clk``
-edge must reach its pin no later than 4.92 ns after the previous edge at the
-clock pin (2.22 + 2.7 ns) and stay until 2.22 ns after the edge itself. A chip
+edge must reach its pin no later than 4.93 ns after the previous edge at the
+clock pin (2.23 + 2.7 ns) and stay until 2.23 ns after the edge itself. A chip
 that clocks the front end and carrier recovery from a tree balanced to the
 block's port registers meets this directly. Otherwise the chip must time the
 ports with the block's timing model, which contains the insertion delay.
@@ -286,7 +288,7 @@ by location after the first global placement.
 ========  ==========  ========  =======================================
 chains    flops       clock     ports
 ========  ==========  ========  =======================================
-0 to 20   662 to 665  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
+0 to 20   605 to 606  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
 21        162         ``aclk``  ``scan_in[21]``, ``scan_out[21]``
 ========  ==========  ========  =======================================
 
@@ -311,38 +313,40 @@ pins are tied off inside the block.
 The flow writes the chain map as ``scan_chains.txt`` beside the routed
 layout (``build/flow``), one line a flop: chain, position, instance and
 clock, with position 0 next to ``scan_in``. The shift simulation of every
-chain on the routed netlist passes (22 of 22, runs 14 and 16).
+chain on the routed netlist passes (22 of 22, runs 14, 16 and 39). Release
+1.4 has 12,869 flops, so 19 ``clk`` chains would do, but the chain count is
+the width of ``scan_in`` and ``scan_out`` and stays 22.
 
 Power
 -----
 
 We give the power at the typical corner (1.2 V, 25 C) for two operating
-states, each a window of the testbench's workload run simulated at 6.0 ns on
-the routed netlist of release 1.3 (run 34):
+states, each a window of the testbench's workload run simulated at 6.666 ns
+on the routed netlist of release 1.4 (run 40):
 
 - tracking: both equalizers ACTIVE or STANDBY with LMS on, the RLS engine
-  idle, samples at the regular spacing (16.2 us)
+  idle, samples at the regular spacing (18.0 us)
 - retrain: from the loss strobe of the source branch through capture of two
   pilot blocks, training, handover and a crossfade of 64 symbols, until the
-  state is IDLE again (65.3 us)
+  state is IDLE again (72.6 us)
 
 =====================  ========  ========
 unit                   tracking  retrain
 =====================  ========  ========
-``u_eq0``              20.85     18.71
-``u_eq1``              20.81     20.30
-``u_rls.g_lane[0]``    0.00      22.44
-``u_rls.g_lane[1]``    0.00      22.74
-``u_rls.g_lane[2]``    0.00      21.41
-``u_rls.u_vec``        0.30      5.83
-``u_rls``, the rest    0.90      15.30
-``u_capture``          0.42      0.50
-``u_fade``             0.62      0.63
-``u_axi``, ``u_csr``   0.52      0.52
-clock tree             11.86     26.23
-other                  0.36      0.36
-total                  56.66     154.98
-of which leakage       0.033     0.034
+``u_eq0``              18.99     17.15
+``u_eq1``              18.81     18.31
+``u_rls.g_lane[0]``    0.00      18.48
+``u_rls.g_lane[1]``    0.00      18.98
+``u_rls.g_lane[2]``    0.00      18.35
+``u_rls.u_vec``        0.44      3.12
+``u_rls``, the rest    0.79      10.25
+``u_capture``          0.34      0.40
+``u_fade``             0.61      0.58
+``u_axi``, ``u_csr``   0.46      0.47
+clock tree             10.32     19.32
+other                  0.43      0.43
+total                  51.20     125.84
+of which leakage       0.029     0.030
 =====================  ========  ========
 
 Figures are in mW. Each unit holds the cells named by its path and the unnamed
@@ -354,24 +358,21 @@ synchronizers, port buffers and spare cells. The engine's clock is off while
 it is idle, and inside it each group's clock runs only while the group
 loads or holds an entry in flight.
 
-A retrain of two blocks therefore draws about 98 mW above tracking for about
-65 us (6.4 uJ over the window), and the block returns to the tracking figure
-when the crossfade ends. The dynamic power follows the clock: release 1.2 at
-6.666 ns drew 53.1 mW while tracking and 140.1 mW in the retrain (run 26),
-and release 1.1 54.2 and 167.9 mW.
+A retrain of two blocks therefore draws about 75 mW above tracking for about
+73 us (5.4 uJ over the window), and the block returns to the tracking figure
+when the crossfade ends. Release 1.2 drew 53.1 mW while tracking and
+140.1 mW in the retrain (run 26), release 1.3 at 6.0 ns 56.7 and 155.0 mW
+(run 34).
 
-Sign-off's power check puts the whole workload run at 140.1 mW on release
-1.3 (run 33), against 119.7 mW from the same session as the table. The
+Sign-off's power check puts the whole workload run at 113.8 mW on release
+1.4 (run 39), against 97.7 mW from the same session as the table. The
 difference is in the flops: sign-off adds each clocked flop's default
 clock-pin table on top of the table for its state and so counts the
 clock-pin energy twice (run 23), while the table above follows the
 Liberty's conditions, which a transistor-level run of the flop confirmed.
 The chip can plan on the table's figures with the usual margin, and on
-sign-off's 140.1 mW as an upper bound for the workload's average. The
-workload delivers a sample every 3 cycles (55.6 MS/s at 6.0 ns), more than
-the 50 MS/s of the requirements, so both figures are upper bounds there.
-At 24 taps sign-off reported 253.3 mW on its workload run at 6.666 ns
-(run 11).
+sign-off's 113.8 mW as an upper bound for the workload's average. The
+workload delivers a sample every 3 cycles (50 MS/s at 6.666 ns).
 
 Hand-off views
 --------------
@@ -468,15 +469,35 @@ needs every mask:
 The 6.666 ns grade stays release 1.2, built from its own commit. Release
 1.3's layout also meets 6.666 ns (README, Targets).
 
+Release 1.4
+-----------
+
+Release 1.4 is the compact derivative of the 150 MHz grade (``clk``
+150 MHz, ``aclk`` 75 MHz). Its function, ports, cycles, port budgets and
+memories are release 1.2's, in 15% less cell area (specification, Area at
+150 MHz). It is a new layout in a smaller outline, so a chip that has taken
+release 1.2 or 1.3 needs every mask and a new place for the block:
+
+- the die is 2588.64 by 1735.02 um (Outline), with every port group on the
+  same edge and in the same order as before, at the positions of Ports
+- the supply straps keep their width, pitch and offset, fewer of them
+  (Supply)
+- the ``aclk`` tree is delayed inside the block to meet ``clk``'s, so the
+  ``aclk`` edge may lead by 0.50 ns and lag by 0.85 ns at the pins, and the
+  ``aclk`` ports' timing views carry a mean arrival 1.5 ns later than
+  release 1.2's (Clocks)
+- sign-off's workload power is 113.8 mW at 6.666 ns (run 39), against
+  127.2 mW for release 1.2
+
 What the chip must check
 ------------------------
 
 The block's sign-off leaves these to the chip:
 
-- DRC ran the kit's deck on release 1.3's layout (run 33). Its extra
+- DRC ran the kit's deck on release 1.4's layout (run 39). Its extra
   rules ran once each, with no marker, on release 1.0's layout (run 19),
-  1.2's (run 30) and 1.3's (run 36); release 1.1's metal-only change was
-  not run with them.
+  1.2's (run 30) and 1.3's (run 36); release 1.1's metal-only change and
+  release 1.4's layout were not run with them.
   Density was not checked. The block has filler cells but no metal
   fill, so the chip must fill and run the full deck with density over the
   block.
@@ -486,7 +507,7 @@ The block's sign-off leaves these to the chip:
   corner's average power. Peak and RMS currents, the dynamic drop and the
   drop at the chip's real feed were not analysed. The block has no decap
   cells, because they break Metal1 spacing (M1.b), so a retrain's step from
-  about 57 mW to 155 mW must be covered by the chip's decoupling.
+  about 51 mW to 126 mW must be covered by the chip's decoupling.
 - Our current density check of the grid uses the typical corner's average
   currents only, against the technology LEF's average limits (1 mA/um on
   Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a via
