@@ -231,7 +231,8 @@ id     change                                      argument
                                                    shift's own proof fails on the same change (run 38). A test gap.
 17     ``rtl/rls_recip.sv:48``, bit 6 of           Every value from -64 to -1 already has bit 6 set, so the clamp
        ``q_shift`` read as 1                       changes only for ``E + 54`` below -64. No run of the testbench
-                                                   reaches such an ``E``. A test gap.
+                                                   reaches such an ``E``, nor do the lockstep
+                                                   bench's 16 runs with the change (run 39). A test gap.
 99     ``rtl/rls_engine.sv:204``, the control      The valid bits then start from their power-up state. Sign-off's
        pipeline's valid bits without reset         simulator starts every register at zero, so no run can show it.
                                                    A test gap.
@@ -337,9 +338,9 @@ AR-5   medium    whole products in one cycle may glitch    sign-off power and po
 AR-6   medium    the saving is added from unit figures of  the specification gives the measured      runs 38 and 39
                  mixed bases, and the shift's instances    whole at synthesis, floorplan and
                  are miscounted                            routed, and 16 instances
-AR-7   medium    the plan gives no size for the new L, and the outline is derived in the            ``make check-floorplan``, ``make
-                 the P column and weight flop distances    specification, with the P column's 8.6    check-distance-routed`` (worst 410.7
-                 have less room                            um to spare                               um), run 39
+AR-7   medium    the plan gives no size for the new L,     the outline is derived in the             ``make check-floorplan``, ``make
+                 and the P column and weight flop          specification, with the P column's 8.6    check-distance-routed`` (worst 410.7
+                 distances have less room                  um to spare                               um), run 39
 AR-8   medium    the RLS unit bench's new checks were      each was seen to fail once on a broken    run 38 (scratch copies, not kept)
                  never seen to fail                        copy of the RTL
 AR-9   low       the split-row branch (taps not a          not addressed: the unit bench runs 24     listed as a weakness

@@ -911,8 +911,8 @@ and rounding shift    24 x 25 products in the cycle of the old partial    (3 lan
                       error stream swapping parts instead of a select
                       gain: whole products, ``rm`` as 16 bits unsigned    8,155       lockstep
 rounding shift        one right shift of the input placed above the       7,100       proved at all four
-                      kept window serves both directions, saturation      (weight     parameter sets
-                      read from the bits above it                         unit, gain)
+                      kept window serves both directions, saturation      (4 uses)    parameter sets
+                      read from the bits above it
 shared operators      reciprocal: one 18 x 17 multiplier for the three    25,012      lockstep
                       cycles of a Newton step, and a normalizing shift
                       gives af's leading one and ``am`` together

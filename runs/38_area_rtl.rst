@@ -39,21 +39,21 @@ multiplier column counts only ``rls_mult``, which release 1.4 no longer
 has, and the lane, weight unit, gain and reciprocal products fall into
 other logic. The operator census below compares them directly.
 
-===================  ==========  ==========  ==========  ========
-unit (um2)           release 1.2 release 1.4 change      change %
-===================  ==========  ==========  ==========  ========
-stowage_eq           2,036,999   1,754,478   -282,521    -13.9
-  rls_engine         1,506,170   1,227,892   -278,278    -18.5
-    rls_lane x3      267,341     223,280     -44,061     -16.5
-    rls_vector_file  190,797     173,747     -17,050     -8.9
-    rls_weight_unit  177,658     135,198     -42,460     -23.9
-    rls_row_sum      88,940      74,824      -14,116     -15.9
-    rls_recip        82,962      49,747      -33,215     -40.0
-    rls_gain         67,567      51,007      -16,560     -24.5
-    rls_sequencer    21,387      19,836      -1,551      -7.3
-  eq_channel x2      227,276     225,338     -1,938      -0.9
-  crossfade          30,351      29,798      -553        -1.8
-===================  ==========  ==========  ==========  ========
+===================  ===========  ===========  ==========  ========
+unit (um2)           release 1.2  release 1.4  change      change %
+===================  ===========  ===========  ==========  ========
+stowage_eq           2,036,999    1,754,478    -282,521    -13.9
+  rls_engine         1,506,170    1,227,892    -278,278    -18.5
+    rls_lane x3      267,341      223,280      -44,061     -16.5
+    rls_vector_file  190,797      173,747      -17,050     -8.9
+    rls_weight_unit  177,658      135,198      -42,460     -23.9
+    rls_row_sum      88,940       74,824       -14,116     -15.9
+    rls_recip        82,962       49,747       -33,215     -40.0
+    rls_gain         67,567       51,007       -16,560     -24.5
+    rls_sequencer    21,387       19,836       -1,551      -7.3
+  eq_channel x2      227,276      225,338      -1,938      -0.9
+  crossfade          30,351       29,798       -553        -1.8
+===================  ===========  ===========  ==========  ========
 
 =====================================  ===========  ===========
 class (um2)                            release 1.2  release 1.4
@@ -71,7 +71,7 @@ halves of ``rls_mult`` (24 x 13, 193,247 um2) and release 1.4 has nine whole
 25 x 24 products (182,263 um2) in the lanes, two 25 x 16 and one 24 x 17 in
 the weight unit, two 24 x 16 in the gain and one 18 x 17 in the reciprocal,
 in place of three. The three lanes' half-products became three whole
-products each, and the three lanes together lost 44,061 um2.
+products each, and each lane lost 44,061 um2 with its modules kept apart (a repeated unit shows one copy).
 
 Equivalence with release 1.2
 ----------------------------
@@ -92,7 +92,8 @@ rls_weight_unit
 ``make equiv-release`` rls_gain     INCONCLUSIVE (2)    whole against split products
 ``make equiv-release`` rls_engine   INCONCLUSIVE (2)    control words, row registers and pim removed
                                                         (751 registers without partner) and the above
-``make equiv-release`` pmatrix_bank EQUIVALENT          unchanged
+``make equiv-release``              EQUIVALENT          unchanged
+pmatrix_bank
 ``make equiv`` (RTL to netlist)     EQUIVALENT          registers free, scan_en held at 0
 ==================================  ==================  ================================================
 
@@ -106,12 +107,12 @@ Lockstep with release 1.2
 ``make lockstep`` runs release 1.2's RTL (``2286e74``) and release 1.4's
 side by side on the same pins and compares every output in every cycle:
 
-====================================================  ===========================
-run                                                   result
-====================================================  ===========================
-every case (12) and seeds 1 to 8, 250,000 cycles each 20 passed, 0 failed
-seeds 101 to 116, 1,000,000 cycles each               16 passed, 0 failed
-====================================================  ===========================
+======================================================  ===========================
+run                                                     result
+======================================================  ===========================
+every case (12) and seeds 1 to 8, 250,000 cycles each   20 passed, 0 failed
+seeds 101 to 116, 1,000,000 cycles each                 16 passed, 0 failed
+======================================================  ===========================
 
 So 18 million random cycles and every case agree, with the two copies
 started from different register values. The bench sees a change in a

@@ -93,3 +93,70 @@ Layout adds as much area as in release 1.2 to a smaller netlist, because the
 reset trees' fixes for SG-11 cost 20,000 um2 more and repair works harder
 on a netlist synthesized at the period. The 10% goal is met at synthesis
 and at the floorplan, where the outline rule measures it.
+
+Sign-off
+--------
+
+The first whole run on the second pass failed two checks, both set up for
+the old outline or the old netlist rather than faults of the layout:
+
+- ir: the assumed chip feed points (``signoff/power_sources.toml``) were
+  still those of the large outline, so two of them lay on no strap.
+  ``make power-sources`` wrote 629 and 595 points for the new straps, and
+  the drop came to 0.108% on ``VDD`` and 0.132% on ``VSS``.
+- rtl: 3,600 registers' next states differed from the RTL, all of them fed
+  by the engine's new column and row-group counters, read registers and
+  valid bits, which the check's RTL reader recodes or names by the engine's
+  nets and so pairs with nothing. The synthesized netlist keeps them by name,
+  and ``make equiv`` proves it equal to the RTL with registers free. Listed
+  as retimed, the check passes with 1,566 of 40,358 compare points left to
+  20,000 random cycles (release 1.2: 1,994 of 44,061, run 33).
+
+Both checks passed alone on the same layout before the whole run with
+``--record``:
+
+::
+
+    PASS  ir           2 of 2 items passed
+    note: not a full proof: 1566 of 40358 compare points rest on 20000 random cycles
+    SIGNOFF PARTIAL stowage_eq (not signed off): 1 passed
+
+Worst paths in sign-off (both modes, every corner):
+
+==============================  ===========  ========================================================
+figure                          slack        path
+==============================  ===========  ========================================================
+setup, slow                     +0.270 ns    ``u_rls.g_lane[1].u_lane.pm_new[46]`` to ``prod_ii[32]``
+output setup, slow              +0.702 ns    ``u_eq1.u_fir.prod_re[1][21]`` to ``scan_out[11]``
+hold, fast                      +0.106 ns    ``u_eq1.u_weights.g_tap[7].weight[27]`` to
+                                             ``g_tap[9].weight[25]`` (scan data pin)
+output hold, fast               +0.170 ns    ``u_axi.axi_rresp[0]`` to ``axi_rresp[0]``
+gate enable, setup (flow)       +0.667 ns    ``valid_q`` to the gain unit's gate
+gate enable, hold (flow)        +0.270 ns    a bank's ``read_q`` to its gate
+port skew, ``clk`` / ``aclk``   0.378 /      at most 0.5 ns
+                                0.009 ns
+==============================  ===========  ========================================================
+
+The clock trees (flow's report on the routed layout, slow corner):
+
+=============================  ======  =======  =====  =================  ========
+clock, sinks behind            sinks   buffers  gates  insertion (ns)     spread
+=============================  ======  =======  =====  =================  ========
+``clk``, no gate               1,999   2,823    131    2.067 to 2.443     0.376
+``clk``, one gate              2,826                   1.953 to 2.841     0.888
+``clk``, two gates             8,076                   2.224 to 2.444     0.220
+``aclk``                       164     47       0      2.414 to 2.428     0.014
+=============================  ======  =======  =====  =================  ========
+
+The subtree below the engine gate is 2.006 ns deep, below a lane gate 1.13
+to 1.23 ns.
+
+At 6.0 ns, for the record and not as a goal, sign-off's slack check on the
+same layout (``CORE_PERIOD_NS=6.0``) misses setup by 0.396 ns on the same
+lane path, with 1,200 of 26,275 endpoints failing by 177.3 ns in all, and
+holds +0.106 ns. Release 1.3 meets 6.0 ns in the large outline.
+
+Mutant survivors 12, 17, 99 and 108 are argued in the review table. With
+survivor 17's change in the RTL, the lockstep bench against release 1.2
+passed all 16 runs (every case and seeds 1 to 4), so its random stimulus
+does not reach an ``E`` below -118 either.
