@@ -55,6 +55,11 @@ router noise warnings on trees         1             0
 router violations                      0             0
 =====================================  ============  ============
 
+The global-route map of the second pass (``runs/congestion.png``) has 181
+gcells over 100% of their capacity outside the macros, 121% at most, at the
+mouths of the P pairs' channels and beside the capture pair, and detailed
+routing left no violation. The layout picture is ``runs/layout.png``.
+
 Layout adds
 -----------
 
