@@ -514,11 +514,12 @@ The block's sign-off leaves these to the chip:
   cut, 1.4 mA a TopVia1 cut). These equal the maximum current densities of
   the SG13G2 process specification (section 2.15), which hold for 11 years
   at 105 C. Neither the LEF nor the kit gives a derating to 125 C, so we
-  state no margin there. At the LEF limits the smallest margin is 55.5%, on
-  a Metal1 pin of a clock buffer (run 33; 68.9% in release 1.2 at 6.666 ns,
-  66.4% in release 1.1). The specification also
+  state no margin there. At the LEF limits the smallest margin is 70.8%, on
+  a Metal1 pin of a clock buffer (run 39; 55.5% in release 1.3 at 6.0 ns,
+  68.9% in release 1.2, 66.4% in release 1.1). The specification also
   caps Metal1 lines of 0.16 to 0.36 um at 0.36 mA, and the pin with the
-  smallest margin carries 0.116 mA (release 1.2: 0.081 mA, release 1.1: 0.087 mA).
+  smallest margin carries 0.076 mA (release 1.3: 0.116 mA, release 1.2:
+  0.081 mA, release 1.1: 0.087 mA).
   Signal nets and RMS or peak currents were not checked for
   electromigration.
 - Scan shift is timed and simulated. The capture cycle (``scan_mode`` 1,

@@ -1130,8 +1130,8 @@ release  commit    change                                                  runs
 1.3      fc03e61   the 6.0 ns speed grade (Timing at 6.0 ns, review        31 to 36
                    items SG-1 to SG-11), a new layout from release 1.2's
                    RTL
-1.4      see       the compact 150 MHz derivative (Area at 150 MHz,        37 to 40
-         README    review items AR-1 to AR-10): release 1.2's function
+1.4      563a898   the compact 150 MHz derivative (Area at 150 MHz,        37 to 40
+                   review items AR-1 to AR-10): release 1.2's function
                    in 15% less cell area, a new layout in a smaller
                    outline
 =======  ========  ======================================================  ==========

@@ -165,3 +165,32 @@ Mutant survivors 12, 17, 99 and 108 are argued in the review table. With
 survivor 17's change in the RTL, the lockstep bench against release 1.2
 passed all 16 runs (every case and seeds 1 to 4), so its random stimulus
 does not reach an ``E`` below -118 either.
+
+Record and release
+------------------
+
+The whole sign-off of the second pass with ``--record`` (``make signoff
+SIGNOFF_FLAGS=--record``) passed, 36 minutes on 8 cores, and every own
+check passed after it:
+
+::
+
+    SIGNOFF PASS stowage_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: synth_cells=1.2865e+05 die_area_um2=4.4913e+06 cell_area_um2=2.1582e+06
+      power_mw=113.79 period_ns=6.666 setup_slack_ns=0.26996 hold_slack_ns=0.10625
+
+Sign-off refuses ``--release`` and ``--record`` in one run, so the release
+ran after the record was committed, from a fresh clone of commit
+``563a898`` with an empty build folder (``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=12``). The rebuild gave the same
+synthesized netlist and routed DEF as the record's layout, byte for byte,
+and passed with the record's 19 figures matched:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock was not applicable in the clone, which lies outside the project
+folder; ``signoff lock`` passes in the project. The kit's extra DRC rules
+were not run on this layout.

@@ -36,7 +36,7 @@ sign-off, and only its `SIGNOFF PASS` counts as signed off.
 | 1.1 | commit `6a83d8b` | `make signoff` in a checkout of that commit: release 1.0's RTL is laid out as 1.0 in `build/flow/`, then the metal-only ECO writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22, 23, 27, 35 |
 | 1.2, 150 MHz grade | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29, 35 |
 | 1.3, 166.7 MHz grade | commit `fc03e61` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
-| 1.4, compact 150 MHz | commit `1124bc2` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 40 |
+| 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 40 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) stays for later
@@ -51,16 +51,17 @@ release commit (run 39), unless another run is named:
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal | runs/39_release_1_4.rst |
 | core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.270 ns, both modes | runs/39_release_1_4.rst |
-| core clock, for the record | 6.0 ns, not a goal | see run 39 | runs/39_release_1_4.rst |
+| core clock, for the record | 6.0 ns, not a goal | -0.396 ns, 1,200 of 26,275 endpoints short (release 1.3 is the 6.0 ns grade) | runs/39_release_1_4.rst |
 | hold, both modes, fast corner | no negative slack | +0.106 ns | runs/39_release_1_4.rst |
 | workload power, typical corner | at most 133 mW (goal `power_mw`) | 113.8 mW; release 1.2 127.2 mW | runs/39_release_1_4.rst |
-| power by state | tracking and retrain, against release 1.2 | see run 40 | runs/40_power_by_state.rst |
+| power by state | tracking and retrain, against release 1.2 | tracking 51.2 mW, retrain 125.8 mW (release 1.2: 53.1 and 140.1 mW) | runs/40_power_by_state.rst |
 | standard-cell area | at least 10% below release 1.2 | synthesized 1,730,044 µm² (-15.0%), at the floorplan 1,730,615 µm² (-15.0%), routed 2,158,220 µm² (-12.4%) | runs/38_area_rtl.rst, runs/39_release_1_4.rst |
 | die area | at most 4,491,343 µm² (goal `die_area_um2`, the rule's die for the measured area; 4,700,000 at a 10% recovery) | 4,491,342 µm² (2,588.64 × 1,735.02 µm) | runs/39_release_1_4.rst |
 | AXI clock | half the core clock, divided, synchronous | 75 MHz (13.332 ns); the `aclk` edge may lead by 0.50 ns and lag by 0.85 ns at the pins (release 1.2: 0.23 and 0.53) | runs/39_release_1_4.rst |
 | port budgets, exceptions | as the specification, in ns | sdc, constrained, exceptions pass | runs/39_release_1_4.rst |
 | port skew | 0.5 ns at ports | 0.378 ns (`clk`), 0.009 ns (`aclk`) | runs/39_release_1_4.rst |
 | static IR drop | 3% per rail | VDD 0.108%, VSS 0.132% at the assumed feed points | runs/39_release_1_4.rst |
+| DC current density | technology LEF limits | smallest margin 70.8% (Metal1 pin of a clock buffer) | runs/39_release_1_4.rst |
 | DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/39_release_1_4.rst |
 | router DRC | none | 0 markers | runs/39_release_1_4.rst |
 | router noise on reset and clock trees | no warning (review item SG-11) | none | runs/39_release_1_4.rst |
