@@ -60,10 +60,10 @@ bench:
 lint:
 	bash tb/unit/lint.sh
 
-# Five range and identity claims of the lane products must be unsat, and the
-# two controls one bit narrower sat.
+# Five range and identity claims of the lane products and three bounds of
+# the row sums must be unsat, and the three controls one bit narrower sat.
 lane-ranges:
-	test "$$(z3 scripts/lane_ranges.smt2 | tr '\n' ' ')" = "unsat unsat unsat unsat unsat sat sat "
+	test "$$(z3 scripts/lane_ranges.smt2 | tr '\n' ' ')" = "unsat unsat unsat unsat unsat sat sat unsat unsat unsat sat "
 
 check-distance: $(FLOW_PLACED_DEF)
 	$(PYTHON) scripts/check_distance.py $(FLOW_PLACED_DEF)

@@ -14,3 +14,26 @@
 ; controls: 48 bits for re and 47 for im must fail
 (push) (assert (not (fits re 48))) (check-sat) (pop)
 (push) (assert (not (fits im 47))) (check-sat) (pop)
+; ROW SUMS, 24-BIT ENTRIES TIMES 10-BIT SAMPLES, AT MOST 26 TERMS A ROW
+(define-fun in10 ((v Int)) Bool (and (>= v (- 512)) (<= v 511)))
+(define-fun within ((v Int) (b Int)) Bool (and (>= v (- b)) (<= v b)))
+(declare-fun e () Int) (declare-fun s () Int) (declare-fun p1 () Int) (declare-fun p2 () Int)
+(push) (assert (and (in24 e) (in10 s) (not (within (* e s) (^ 2 32))))) (check-sat) (pop)
+(push) (assert (and (within p1 (^ 2 32)) (within p2 (^ 2 32)) (not (and (within (- p1 p2) (^ 2 33)) (within (+ p1 p2) (^ 2 33)))))) (check-sat) (pop)
+(declare-fun t0 () Int) (declare-fun t1 () Int) (declare-fun t2 () Int) (declare-fun t3 () Int) (declare-fun t4 () Int)
+(declare-fun t5 () Int) (declare-fun t6 () Int) (declare-fun t7 () Int) (declare-fun t8 () Int) (declare-fun t9 () Int)
+(declare-fun t10 () Int) (declare-fun t11 () Int) (declare-fun t12 () Int) (declare-fun t13 () Int) (declare-fun t14 () Int)
+(declare-fun t15 () Int) (declare-fun t16 () Int) (declare-fun t17 () Int) (declare-fun t18 () Int) (declare-fun t19 () Int)
+(declare-fun t20 () Int) (declare-fun t21 () Int) (declare-fun t22 () Int) (declare-fun t23 () Int) (declare-fun t24 () Int)
+(declare-fun t25 () Int)
+(define-fun row () Int (+ t0 t1 t2 t3 t4 t5 t6 t7 t8 t9 t10 t11 t12 t13 t14 t15 t16 t17 t18 t19 t20 t21 t22 t23 t24 t25))
+(assert (and (within t0 (^ 2 33)) (within t1 (^ 2 33)) (within t2 (^ 2 33)) (within t3 (^ 2 33)) (within t4 (^ 2 33))
+             (within t5 (^ 2 33)) (within t6 (^ 2 33)) (within t7 (^ 2 33)) (within t8 (^ 2 33)) (within t9 (^ 2 33))
+             (within t10 (^ 2 33)) (within t11 (^ 2 33)) (within t12 (^ 2 33)) (within t13 (^ 2 33)) (within t14 (^ 2 33))
+             (within t15 (^ 2 33)) (within t16 (^ 2 33)) (within t17 (^ 2 33)) (within t18 (^ 2 33)) (within t19 (^ 2 33))
+             (within t20 (^ 2 33)) (within t21 (^ 2 33)) (within t22 (^ 2 33)) (within t23 (^ 2 33)) (within t24 (^ 2 33))
+             (within t25 (^ 2 33))))
+; a partial row sets the rest of its terms to zero; the rounding adds 8192
+(push) (assert (not (and (fits row 39) (fits (+ row 8192) 39)))) (check-sat) (pop)
+; control: 38 bits must fail
+(push) (assert (not (fits row 38))) (check-sat) (pop)
