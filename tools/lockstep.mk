@@ -5,7 +5,9 @@
 # version under test from rtl/ or from LOCKSTEP_DUT. Each run is a case of
 # tests/cases/ or a random seed of LOCKSTEP_CYCLES cycles. The two copies
 # start from different register values (see BUILD), and only the resets
-# bring them together.
+# bring them together. Both copies are built at LOCKSTEP_TAPS, each tap
+# count in a folder of its own.
+LOCKSTEP_TAPS ?= 12
 LOCKSTEP_REF ?= 2286e74
 LOCKSTEP_DUT ?=
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -13,7 +15,7 @@ LOCKSTEP_CYCLES ?= 250000
 LOCKSTEP_CASES ?= $(notdir $(patsubst %/stim.hex,%,$(wildcard tests/cases/*/stim.hex)))
 LOCKSTEP_MUTATE ?=
 LOCKSTEP_JOBS ?= 4
-LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_DIR ?= build/lockstep$(if $(filter-out 12,$(LOCKSTEP_TAPS)),_taps$(LOCKSTEP_TAPS))
 
 LOCKSTEP_SRAM := $(KIT_CELLS)/sg13g2_sram/verilog
 LOCKSTEP_MODELS := $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -22,7 +24,7 @@ LOCKSTEP_BIN := $(LOCKSTEP_DIR)/sim/lockstep_tb
 LOCKSTEP_RUNS := $(addprefix case-,$(LOCKSTEP_CASES)) $(addprefix seed-,$(LOCKSTEP_SEEDS))
 LOCKSTEP_LOGS := $(addprefix $(LOCKSTEP_DIR)/logs/,$(addsuffix .log,$(LOCKSTEP_RUNS)))
 
-.PHONY: lockstep lockstep-sources lockstep-build lockstep-runs lockstep-negative
+.PHONY: lockstep lockstep-sources lockstep-build lockstep-runs lockstep-negative lockstep-taps
 
 lockstep: lockstep-build
 	@rm -rf $(LOCKSTEP_DIR)/logs
@@ -40,7 +42,7 @@ lockstep: lockstep-build
 	  echo "$$verdict ($$(sed -n 's/^exit [0-9]* seconds //p' $$log) s)"; \
 	  grep -h '^activity\|^MISMATCH' $$log | sed 's/^/    /'; \
 	done; \
-	echo "lockstep $(LOCKSTEP_REF) against $(if $(LOCKSTEP_DUT),$(LOCKSTEP_DUT),rtl/)$(if $(LOCKSTEP_MUTATE), with $(LOCKSTEP_MUTATE)): $$passed passed, $$failed failed"; \
+	echo "lockstep $(LOCKSTEP_REF) against $(if $(LOCKSTEP_DUT),$(LOCKSTEP_DUT),rtl/) at $(LOCKSTEP_TAPS) taps$(if $(LOCKSTEP_MUTATE), with $(LOCKSTEP_MUTATE)): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # SOURCES
@@ -71,7 +73,10 @@ endif
 # In two states (LOCKSTEP_SIM=verilate), --x-initial unique with
 # +verilator+rand+reset+2 at run time gives every register a random start
 # value. In four states (LOCKSTEP_SIM=four-state) registers start unknown,
-# each run compiles on its own, and an unknown output fails the run.
+# each run compiles on its own, and an unknown output fails the run. The
+# tap count goes into the file list as a parameter of the bench. The bench
+# counts the split row sums of the copy under test only where that copy has
+# them, so that an older release can still be the copy under test.
 LOCKSTEP_SIM ?= verilate
 
 ifeq ($(LOCKSTEP_SIM),verilate)
@@ -84,8 +89,9 @@ endif
 
 lockstep-build: lockstep-sources
 	@mkdir -p $(LOCKSTEP_DIR)/sim
-	@printf '%s\n' $(LOCKSTEP_MODELS) $(LOCKSTEP_DIR)/dut/rtl/*.sv $(LOCKSTEP_DIR)/ref/rtl/*.sv tb/lockstep_tb.sv \
-	  > $(LOCKSTEP_DIR)/sim/files.f
+	@probe=$$(grep -q 'begin : g_split' $(LOCKSTEP_DIR)/dut/rtl/rls_row_sum.sv && echo 1 || echo 0); \
+	printf '%s\n' -GTAPS=$(LOCKSTEP_TAPS) -GSPLIT_PROBE=$$probe $(LOCKSTEP_MODELS) $(LOCKSTEP_DIR)/dut/rtl/*.sv \
+	  $(LOCKSTEP_DIR)/ref/rtl/*.sv tb/lockstep_tb.sv > $(LOCKSTEP_DIR)/sim/files.f
 ifeq ($(LOCKSTEP_SIM),verilate)
 	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --x-initial unique \
 	  -j 4 --threads 1 --top-module lockstep_tb --Mdir $(LOCKSTEP_DIR)/sim -o lockstep_tb \
@@ -111,8 +117,15 @@ $(LOCKSTEP_DIR)/logs/seed-%.log: FORCE
 # NEGATIVE TEST
 # Each change below is applied alone to a copy of rtl/, and the lockstep must
 # report a mismatch in at least one run: one bit of the initial P diagonal
-# in the RLS lanes, and the round-half-up bit of the LMS step.
-LOCKSTEP_NEGATIVE ?= rls_lane.sv:s/_200000/_200001/ eq_lms.sv:s/scaled.24:1.[^;]*;/scaled[24:1];/
+# in the RLS lanes, and the round-half-up bit of the LMS step. Where TAPS is
+# not a multiple of three, two changes to the split-row branch of the row
+# sums follow: lane 2 kept in the row that lane 1 closes, and one added to
+# each term of a row that opens inside a read (the least significant bit
+# of the sum, 14 bits below pim).
+LOCKSTEP_NEGATIVE_SPLIT := rls_row_sum.sv:s/first\[2\]\s=\s~close\[0\]\s&\s~close\[1\];/first[2]=~close[0];/ \
+                           rls_row_sum.sv:s/tail_re\s=\stail_re\s+\sterm_re\[l\];/tail_re=tail_re+term_re[l]+1;/
+LOCKSTEP_NEGATIVE ?= rls_lane.sv:s/_200000/_200001/ eq_lms.sv:s/scaled.24:1.[^;]*;/scaled[24:1];/ \
+                     $(if $(filter-out 0,$(shell expr $(LOCKSTEP_TAPS) % 3)),$(LOCKSTEP_NEGATIVE_SPLIT))
 LOCKSTEP_NEGATIVE_RUNS := $(words $(LOCKSTEP_CASES) 1)
 
 define lockstep_negative
@@ -131,4 +144,21 @@ endef
 lockstep-negative:
 	@status=0; \
 	$(foreach index,$(shell seq $(words $(LOCKSTEP_NEGATIVE))),$(call lockstep_negative,$(index),$(word $(index),$(LOCKSTEP_NEGATIVE)))) \
+	exit $$status
+
+# OTHER TAP COUNTS
+# A short run of every case and a few seeds at each of LOCKSTEP_TAPS_LIST,
+# outside make test. The cases were made at 12 taps, where a block trains
+# three times as fast, so at 24 and 26 taps only some of them finish a
+# retrain.
+LOCKSTEP_TAPS_LIST ?= 24 26
+LOCKSTEP_TAPS_SEEDS ?= 1 2 3 4
+LOCKSTEP_TAPS_CYCLES ?= 500000
+
+lockstep-taps:
+	@status=0; \
+	for taps in $(LOCKSTEP_TAPS_LIST); do \
+	  $(MAKE) --no-print-directory lockstep LOCKSTEP_TAPS=$$taps LOCKSTEP_SEEDS='$(LOCKSTEP_TAPS_SEEDS)' \
+	    LOCKSTEP_CYCLES=$(LOCKSTEP_TAPS_CYCLES) || status=1; \
+	done; \
 	exit $$status
