@@ -1231,7 +1231,7 @@ datapath) can be checked where an equivalence proof ends undecided. It
 replays every case of ``tests/cases/`` and runs seeded random stimulus: both
 branches through a four-tap channel at every order or as full-scale noise,
 sample spacings of three cycles and more with pauses, pilot blocks at
-periods from 67 pairs and stray markers, loss strobes on either branch,
+periods from ``64 + D`` pairs and stray markers, loss strobes on either branch,
 reads and writes of every register and of random addresses (``TRAIN``,
 ``PILOT_AMP`` above 2047, step sizes and orders among them), and resets of
 either domain of 8 cycles or more at random times. In two states the copies
@@ -1239,6 +1239,16 @@ start from different random register values, in four states from unknown
 ones, and comparison begins once both resets have acted. The testbench
 fails its own stimulus if samples come closer than three cycles or a reset
 pulse is shorter than 8 cycles.
+
+Both copies are built at one ``TAPS``, 12 unless ``LOCKSTEP_TAPS`` gives
+another. A training then lasts longer by the ratio of the update intervals
+(252 against 74 cycles at 26 taps), so the random core resets, strobes and
+``TRAIN`` commands come less often by the same ratio, and about the same
+share of trainings finishes as at 12 taps. The cases were made at 12 taps
+and are replayed unchanged, which is legal at every accepted length because
+their pilot periods are 74 pairs or more. Where ``TAPS`` is not a multiple
+of three, the testbench counts the row sums of the copy under test that
+close inside a read, to show that the split-row branch ran.
 
 Our own scripts cover what the sign-off command does not measure:
 

@@ -1,11 +1,26 @@
 // Two versions of the block run side by side on the same pins, every output compared in every cycle.
 `timescale 1ns/1ps
 
-module lockstep_tb;
+module lockstep_tb #(
+  parameter int TAPS = 12,
+  parameter bit SPLIT_PROBE = 1          // count the split row sums of the copy under test
+);
 
   localparam int STIM_DEPTH = 300_000;
   localparam int RESET_EDGES = 3;        // own edges low before a reset counts as applied
   localparam int PREAMBLE = 4;           // cycles with both resets high before the run
+
+  // ENGINE TIMING
+  // The decision delay sets the shortest pilot period. The rates of core
+  // resets, strobes and TRAIN commands were set for the update interval at
+  // 12 taps (74 cycles) and are stretched by the interval at other tap
+  // counts, so that about the same share of trainings finishes.
+  localparam int D = TAPS / 4;
+  localparam int INTERVAL = (TAPS * TAPS + 2) / 3 + 26;
+
+  function automatic int stretched(int cycles);
+    return int'(longint'(cycles) * INTERVAL / 74);
+  endfunction
 
   // SHARED INPUTS
   logic clk = 1'b0;
@@ -67,7 +82,7 @@ module lockstep_tb;
   logic ref_irq;
   logic [21:0] ref_scan_out;
 
-  stowage_eq u_dut (
+  stowage_eq #(.TAPS(TAPS)) u_dut (
     .clk(clk),
     .rst_n(rst_n),
     .aclk(aclk),
@@ -109,7 +124,7 @@ module lockstep_tb;
     .scan_out(dut_scan_out)
   );
 
-  ref_stowage_eq u_ref (
+  ref_stowage_eq #(.TAPS(TAPS)) u_ref (
     .clk(clk),
     .rst_n(rst_n),
     .aclk(aclk),
@@ -318,6 +333,12 @@ module lockstep_tb;
   int reads_error = 0;
   longint lms_symbols [9] = '{default: 0};
   bit last_fade = 0;
+  longint passes = 0;
+  longint update_passes = 0;
+  longint straddling_reads = 0;
+  longint split_rows = 0;
+  longint short_reads = 0;
+  bit last_first_read = 0;
 
   // Reference internals, read for these counts only
   task automatic count_activity();
@@ -343,6 +364,17 @@ module lockstep_tb;
       overruns++;
     if (u_ref.smp_pair && (u_ref.lms_en0 || u_ref.lms_en1))
       lms_symbols[u_ref.order > 4'd8 ? 8 : int'(u_ref.order)]++;
+
+    // Engine passes and reads, once the resets have cleared the engine
+    if (armed && u_ref.u_rls.first_read && !last_first_read) begin
+      passes++;
+      if (!u_ref.u_rls.pass_ro)
+        update_passes++;
+    end
+    last_first_read = u_ref.u_rls.first_read;
+    if (armed && ((u_ref.u_rls.lane_valid[1] && u_ref.u_rls.lane_row[9:5] != u_ref.u_rls.lane_row[4:0])
+                  || (u_ref.u_rls.lane_valid[2] && u_ref.u_rls.lane_row[14:10] != u_ref.u_rls.lane_row[4:0])))
+      straddling_reads++;
     if (loss_strobe && rst_n)
       strobes++;
     if (!rst_n && last_rst_n)
@@ -362,6 +394,23 @@ module lockstep_tb;
         reads_error++;
     end
   endtask
+
+  // SPLIT ROW SUMS
+  // Where TAPS is not a multiple of three, the row sums of the copy under
+  // test take the split-row branch. Its row ends are counted at the falling
+  // edge, when they are stable: a row that closes in lane 0 or 1 with a
+  // later lane in the next row, and a read of fewer than three entries.
+  if (SPLIT_PROBE && TAPS % 3 != 0) begin : g_split_probe
+    always @(negedge clk) begin
+      if (armed) begin
+        if ((u_dut.u_rls.u_rows.g_split.close[0] && u_dut.u_rls.u_rows.valid[1])
+            || (u_dut.u_rls.u_rows.g_split.close[1] && u_dut.u_rls.u_rows.valid[2]))
+          split_rows++;
+        if (u_dut.u_rls.u_rows.valid != 3'b000 && u_dut.u_rls.u_rows.valid != 3'b111)
+          short_reads++;
+      end
+    end
+  end
 
   // CASE STIMULUS
   // The case's pin words, one a clk cycle, as the top-level testbench reads them.
@@ -442,13 +491,13 @@ module lockstep_tb;
   // specification's 8 clk cycles.
   int core_reset_left = 16;
   int axi_reset_left = 16;
-  int core_reset_rate = 70_000;          // mean cycles between core resets
+  int core_reset_rate = stretched(70_000); // mean cycles between core resets
   int axi_reset_rate = 40_000;
   int train_due = -1;                    // cycles to the next TRAIN command
 
   task automatic random_resets();
     int length;
-    if (core_reset_left == 0 && axi_reset_left == 0 && $urandom_range(300_000, 1) == 1) begin
+    if (core_reset_left == 0 && axi_reset_left == 0 && $urandom_range(stretched(300_000), 1) == 1) begin
       length = chance(30) ? 8 : $urandom_range(48, 8);
       core_reset_left = length;
       axi_reset_left = length + $urandom_range(6, 0);
@@ -491,10 +540,10 @@ module lockstep_tb;
   logic [127:0] pilot_shadow = '0;
   logic [11:0] amp_shadow = 12'h400;
   logic [3:0] order_shadow = 4'd8;
-  localparam int MIN_PERIOD = 67;        // pairs, 64 + D
+  localparam int MIN_PERIOD = 64 + D;    // pairs
   int since_marker = 2 * MIN_PERIOD;     // samples since the last marker
   int marker_rate = 20_000;
-  int strobe_rate = 12_000;
+  int strobe_rate = stretched(12_000);
 
   // Slicer table: levels per part and the level step
   function automatic void order_levels(int order, output int levels, output int shift, output int corner);
@@ -570,7 +619,7 @@ module lockstep_tb;
     end
     block_period = chance(25) ? MIN_PERIOD : int'($urandom_range(240, MIN_PERIOD));
     marker_rate = chance(20) ? 2_000 : 40_000;
-    strobe_rate = chance(25) ? 2_000 : 12_000;
+    strobe_rate = chance(25) ? stretched(2_000) : stretched(12_000);
     tx_order = chance(80) ? int'(order_shadow) : int'($urandom_range(8, 0));
   endtask
 
@@ -924,7 +973,7 @@ module lockstep_tb;
     random_strobes();
     if (train_due > 0)
       train_due--;
-    else if (train_due < 0 && $urandom_range(40_000, 1) == 1)
+    else if (train_due < 0 && $urandom_range(stretched(40_000), 1) == 1)
       train_due = 0;
   endtask
 
@@ -939,6 +988,11 @@ module lockstep_tb;
     $display("activity %s: LMS symbols by order 0..8:%s", run_name, lms);
     $display("activity %s: %0d strobes, %0d slips, %0d overruns, %0d core resets, %0d AXI resets, writes %0d OKAY %0d SLVERR, reads %0d OKAY %0d SLVERR",
              run_name, strobes, slips, overruns, core_resets, axi_resets, writes_okay, writes_error, reads_okay, reads_error);
+    $display("activity %s: %0d taps, %0d RLS passes (%0d updates), %0d reads straddling two rows",
+             run_name, TAPS, passes, update_passes, straddling_reads);
+    if (SPLIT_PROBE && TAPS % 3 != 0)
+      $display("activity %s: split-row sums of the copy under test, %0d rows closed inside a read, %0d short reads",
+               run_name, split_rows, short_reads);
     if (failed && fail_point == "in the stimulus")
       $display("LOCKSTEP FAIL %s: stimulus breaks an input rule at cycle %0d, %s", run_name, fail_cycle, first_port);
     else if (failed)
