@@ -34,8 +34,9 @@ include tools/release.mk
 include tools/lockstep.mk
 include constraints/check.mk
 
-.PHONY: all test model-test cases unit bench lint check-floorplan check-scan check-views check-repeaters \
-        ci-signoff ci-routed early signoff picture cell-growth clean FORCE
+.PHONY: all test model-test cases unit unit-lockstep-long unit-lockstep-negative release-sources \
+        check-release-sources bench lint check-floorplan \
+        check-scan check-views check-repeaters ci-signoff ci-routed early signoff picture cell-growth clean FORCE
 
 all: test
 
@@ -52,7 +53,53 @@ cases:
 unit:
 	bash tb/unit/run_eq.sh
 	bash tb/unit/run_rls.sh
+	bash tb/unit/run_engine_lockstep.sh short
 	bash tb/unit/run_axi.sh
+	bash tb/unit/run_unit_lockstep.sh --units "$(UNIT_LOCKSTEP_UNITS)"
+
+# RELEASE 1.2 SOURCES
+# Release 1.2's RLS engine (2286e74) is kept in tests/ for the lockstep
+# benches and the cut proofs, so that they run without the history.
+RELEASE_1_2 := 2286e74
+RELEASE_1_2_FILES := clock_gate.sv pmatrix_bank.sv sram_256x48.sv rls_engine.sv rls_gain.sv rls_lane.sv \
+  rls_mult.sv rls_recip.sv rls_row_sum.sv rls_sequencer.sv rls_shift_round.sv rls_vector_file.sv rls_weight_unit.sv
+
+release-sources:
+	rm -rf tests/release_1_2/rtl
+	mkdir -p tests/release_1_2
+	git archive $(RELEASE_1_2) $(addprefix rtl/,$(RELEASE_1_2_FILES)) | tar -x -C tests/release_1_2
+
+check-release-sources:
+	rm -rf build/release_1_2
+	mkdir -p build/release_1_2
+	git archive $(RELEASE_1_2) $(addprefix rtl/,$(RELEASE_1_2_FILES)) | tar -x -C build/release_1_2
+	diff -r build/release_1_2/rtl tests/release_1_2/rtl
+
+# Release 1.4's restructured RLS units against release 1.2's in lockstep:
+# short runs in the unit tests, long runs and the negative test on demand.
+UNIT_LOCKSTEP_UNITS ?= lane weight gain recip recip-sweep shift
+UNIT_LOCKSTEP_SEEDS ?= 1 2 3 4
+UNIT_LOCKSTEP_CYCLES ?= 2000000
+
+unit-lockstep-long:
+	BUILD_DIR=build/unit/lockstep_long bash tb/unit/run_unit_lockstep.sh --units "$(UNIT_LOCKSTEP_UNITS)" \
+	  --seeds "$(UNIT_LOCKSTEP_SEEDS)" --cycles $(UNIT_LOCKSTEP_CYCLES)
+
+unit-lockstep-negative:
+	bash tb/unit/run_unit_lockstep.sh --negative
+
+# ENGINE LOCKSTEP
+# Release 1.2's RLS engine and rtl/'s run side by side at 12, 24 and 26 taps
+# on random legal engine traffic, and every output is compared in every
+# cycle. The long runs take about half an hour on two threads, and the negative
+# test checks that changed copies of the engine are caught.
+.PHONY: engine-lockstep-long engine-lockstep-negative
+
+engine-lockstep-long:
+	bash tb/unit/run_engine_lockstep.sh long
+
+engine-lockstep-negative:
+	bash tb/unit/run_engine_lockstep.sh negative
 
 bench:
 	bash tb/run_bench.sh

@@ -1,0 +1,552 @@
+// RLS fast-start engine: three matrix lanes on six P banks, gain, reciprocal and weights.
+module rls_engine #(
+  parameter int TAPS  = 24,
+  parameter int LANES = (TAPS + 5) / 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 train_start,
+  input  logic                 train_abort,
+  input  logic [3:0]           lambda_m,
+  input  logic [4:0]           delta_exp,
+  input  logic [1:0]           blocks,
+  input  logic [11:0]          pilot_amp,
+  input  logic [127:0]         pilot,
+  input  logic                 meas_clear,
+  output logic                 train_done,
+  input  logic                 copy_rd,
+  input  logic [2:0]           copy_group,
+  output logic [LANES*48-1:0]  copy_data,
+  output logic [15:0]          meas_interval,
+  output logic [15:0]          meas_turnaround,
+  output logic [15:0]          meas_wait,
+  output logic [15:0]          meas_ropass,
+
+  // capture
+  input  logic                 block_done,
+  input  logic [1:0]           head_ready,
+  output logic                 buffer_free,
+  output logic                 free_buf,
+  output logic                 cap_rd_req,
+  output logic                 cap_rd_buf,
+  output logic [7:0]           cap_rd_idx,
+  input  logic                 cap_rd_grant,
+  input  logic [19:0]          cap_rd_data
+);
+
+  localparam int LAT_V     = 8;
+  localparam int LAT_WRITE = 9;
+  localparam int LAT_SUM   = 10;
+
+  // ENGINE CLOCK
+  logic busy;
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (busy | train_start),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  logic restart;
+
+  assign restart = train_start | train_abort;
+
+  // SEQUENCER
+  logic               rd_en;
+  logic [7:0]         rd_addr;
+  logic [2:0]         lane_valid;
+  logic [14:0]        lane_row;
+  logic [14:0]        lane_col;
+  logic [2:0]         lane_diag;
+  logic [2:0]         lane_close;
+  logic               pass_ro;
+  logic               pass_ident;
+  logic               pass_par;
+  logic               form_pim;
+  logic               first_read;
+  logic               waiting;
+  logic               win_shift;
+  logic               copy_pim;
+  logic               wr_start;
+  logic               yr_start;
+  logic [5:0]         pilot_idx;
+  logic [3:0]         m;
+  logic signed [4:0]  n;
+  logic signed [15:0] e_exp;
+  logic signed [15:0] sc;
+  logic signed [15:0] sw;
+  logic signed [15:0] sk;
+  logic signed [7:0]  er;
+  logic               recip_done;
+  logic [15:0]        rm;
+  logic [23:0]        pm_mag;
+  logic               pm_mag_valid;
+  logic               win_req;
+  logic [4:0]         win_slot;
+
+  rls_sequencer #(.TAPS(TAPS)) u_seq (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .train_start  (train_start),
+    .train_abort  (train_abort),
+    .lambda_m     (lambda_m),
+    .delta_exp    (delta_exp),
+    .blocks       (blocks),
+    .busy         (busy),
+    .m            (m),
+    .block_done   (block_done),
+    .head_ready   (head_ready),
+    .buffer_free  (buffer_free),
+    .free_buf     (free_buf),
+    .cap_rd_req   (cap_rd_req),
+    .cap_rd_buf   (cap_rd_buf),
+    .cap_rd_idx   (cap_rd_idx),
+    .cap_rd_grant (cap_rd_grant),
+    .win_req      (win_req),
+    .win_slot     (win_slot),
+    .rd_en        (rd_en),
+    .rd_addr      (rd_addr),
+    .lane_valid   (lane_valid),
+    .lane_row     (lane_row),
+    .lane_col     (lane_col),
+    .lane_diag    (lane_diag),
+    .lane_close   (lane_close),
+    .pass_ro      (pass_ro),
+    .pass_ident   (pass_ident),
+    .pass_par     (pass_par),
+    .form_pim     (form_pim),
+    .first_read   (first_read),
+    .waiting      (waiting),
+    .win_shift    (win_shift),
+    .copy_pim     (copy_pim),
+    .wr_start     (wr_start),
+    .yr_start     (yr_start),
+    .pilot_idx    (pilot_idx),
+    .train_done   (train_done),
+    .pm_mag       (pm_mag),
+    .pm_mag_valid (pm_mag_valid),
+    .recip_done   (recip_done),
+    .er           (er),
+    .sk           (sk),
+    .n            (n),
+    .e_exp        (e_exp),
+    .sc           (sc),
+    .sw           (sw)
+  );
+
+  // CONFIGURATION
+  logic [11:0]  amp;
+  logic [127:0] pilot_bits;
+  logic         config_gclk;
+
+  clock_gate u_config_gate (
+    .clk     (gclk),
+    .en      (train_start),
+    .test_en (scan_en),
+    .gclk    (config_gclk)
+  );
+
+  always_ff @(posedge config_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp        <= '0;
+      pilot_bits <= '0;
+    end else begin
+      amp        <= pilot_amp;
+      pilot_bits <= pilot;
+    end
+  end
+
+  // LANE CONTROL PIPELINE
+  logic [2:0]  valid_pipe [LAT_SUM+1];
+  logic [2:0]  close_pipe [LAT_SUM+1];
+  logic [14:0] row_pipe   [LAT_SUM+1];
+  logic [14:0] col_pipe   [LAT_SUM+1];
+  logic [7:0]  addr_pipe  [LAT_SUM+1];
+
+  logic        pipe_busy;
+  logic        pipe_gclk;
+
+  always_comb begin
+    valid_pipe[0] = lane_valid;
+    close_pipe[0] = lane_close;
+    row_pipe[0]   = lane_row;
+    col_pipe[0]   = lane_col;
+    addr_pipe[0]  = rd_addr;
+  end
+
+  // Entries are judged by their valid bits, so the pipeline holds while
+  // none is in flight.
+  always_comb begin
+    pipe_busy = 1'b0;
+    for (int s = 0; s <= LAT_SUM; s++) begin
+      pipe_busy = pipe_busy | (|valid_pipe[s]);
+    end
+  end
+
+  clock_gate u_pipe_gate (
+    .clk     (gclk),
+    .en      (pipe_busy),
+    .test_en (scan_en),
+    .gclk    (pipe_gclk)
+  );
+
+  always_ff @(posedge pipe_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= LAT_SUM; s++) begin
+        valid_pipe[s] <= '0;
+        close_pipe[s] <= '0;
+        row_pipe[s]   <= '0;
+        col_pipe[s]   <= '0;
+        addr_pipe[s]  <= '0;
+      end
+    end else begin
+      for (int s = 1; s <= LAT_SUM; s++) begin
+        valid_pipe[s] <= restart ? 3'b000 : valid_pipe[s-1];
+        close_pipe[s] <= close_pipe[s-1];
+        row_pipe[s]   <= row_pipe[s-1];
+        col_pipe[s]   <= col_pipe[s-1];
+        addr_pipe[s]  <= addr_pipe[s-1];
+      end
+    end
+  end
+
+  // VECTOR FILE
+  logic [47:0]         pim_rd [3];
+  logic [4:0]          v_idx [3];
+  logic [19:0]         v_rd [3];
+  logic [47:0]         kap_a, kap_b;
+  logic [4:0]          q_idx;
+  logic [19:0]         q_v;
+  logic [4:0]          gain_idx;
+  logic [47:0]         gain_pim;
+  logic [4:0]          wu_idx;
+  logic [47:0]         wu_kap, wu_wr;
+  logic [19:0]         wu_v;
+  logic [LANES*48-1:0] copy_wr;
+  logic                kap_we;
+  logic [4:0]          kap_widx;
+  logic [47:0]         kap_wdata;
+  logic                pnext_we;
+  logic [4:0]          pnext_widx;
+  logic [47:0]         pnext_wdata;
+  logic                wr_we;
+  logic [4:0]          wr_widx;
+  logic [47:0]         wr_wdata;
+  logic [1:0]          win_pipe;
+  logic [4:0]          win_slot_pipe [2];
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      v_idx[l]   = col_pipe[LAT_V][5*l +: 5];
+    end
+  end
+
+  // Capture data comes two cycles after the granted request.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_pipe         <= '0;
+      win_slot_pipe[0] <= '0;
+      win_slot_pipe[1] <= '0;
+    end else begin
+      win_pipe         <= restart ? 2'b00 : {win_pipe[0], win_req};
+      win_slot_pipe[0] <= win_slot;
+      win_slot_pipe[1] <= win_slot_pipe[0];
+    end
+  end
+
+  rls_vector_file #(.TAPS(TAPS), .LANES(LANES)) u_vec (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clear_wr    (train_start),
+    .kap_idx_a   (lane_row[4:0]),
+    .kap_idx_b   (lane_row[4:0] + 5'd1),
+    .kap_a       (kap_a),
+    .kap_b       (kap_b),
+    .pim_rotate  (rd_en),
+    .pim_rd      (pim_rd),
+    .v_idx       (v_idx),
+    .v_rd        (v_rd),
+    .q_idx       (q_idx),
+    .q_v         (q_v),
+    .gain_idx    (gain_idx),
+    .gain_pim    (gain_pim),
+    .wu_idx      (wu_idx),
+    .wu_kap      (wu_kap),
+    .wu_wr       (wu_wr),
+    .wu_v        (wu_v),
+    .copy_group  (copy_group),
+    .copy_wr     (copy_wr),
+    .kap_we      (kap_we),
+    .kap_widx    (kap_widx),
+    .kap_wdata   (kap_wdata),
+    .pnext_we    (pnext_we),
+    .pnext_widx  (pnext_widx),
+    .pnext_wdata (pnext_wdata),
+    .copy_pim    (copy_pim),
+    .wr_we       (wr_we),
+    .wr_widx     (wr_widx),
+    .wr_wdata    (wr_wdata),
+    .win_we      (win_pipe[1]),
+    .win_widx    (win_slot_pipe[1]),
+    .win_wdata   (cap_rd_data),
+    .win_shift   (win_shift)
+  );
+
+  // LANES AND BANKS
+  logic [47:0]        bank_q [3][2];
+  logic [47:0]        pm_new [3];
+  logic [23:0]        lane_mag [3];
+  logic signed [33:0] prod_rr [3];
+  logic signed [33:0] prod_ii [3];
+  logic signed [33:0] prod_ri [3];
+  logic signed [33:0] prod_ir [3];
+  logic [2:0]         bank_write;
+
+  assign bank_write = pass_ro ? 3'b000 : valid_pipe[LAT_WRITE];
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
+    logic [47:0] kap_sel;
+    logic        lane_busy;
+    logic        lane_gclk;
+
+    assign kap_sel = (lane_row[5*l +: 5] == lane_row[4:0]) ? kap_a : kap_b;
+
+    // A lane is a pipeline of LAT_SUM stages with no state of its own, so
+    // its clock runs only while one of its entries is in flight.
+    always_comb begin
+      lane_busy = 1'b0;
+      for (int s = 0; s < LAT_SUM; s++) begin
+        lane_busy = lane_busy | valid_pipe[s][l];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk     (gclk),
+      .en      (lane_busy),
+      .test_en (scan_en),
+      .gclk    (lane_gclk)
+    );
+
+    rls_lane u_lane (
+      .clk      (lane_gclk),
+      .rst_n    (rst_n),
+      .bypass   (pass_ro),
+      .ident    (pass_ident),
+      .m        (m),
+      .n        (n),
+      .sc       (sc),
+      .kap_re   (kap_sel[23:0]),
+      .kap_im   (kap_sel[47:24]),
+      .pim_re   (pim_rd[l][23:0]),
+      .pim_im   (pim_rd[l][47:24]),
+      .diag     (lane_diag[l]),
+      .pm_rdata (pass_par ? bank_q[l][1] : bank_q[l][0]),
+      .v        (v_rd[l]),
+      .pm_new   (pm_new[l]),
+      .pm_mag   (lane_mag[l]),
+      .prod_rr  (prod_rr[l]),
+      .prod_ii  (prod_ii[l]),
+      .prod_ri  (prod_ri[l]),
+      .prod_ir  (prod_ir[l])
+    );
+
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      pmatrix_bank u_bank (
+        .clk     (gclk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .rd_en   (rd_en && !pass_ident && (pass_par == p[0])),
+        .rd_addr (rd_addr),
+        .wr_en   (bank_write[l] && (pass_par != p[0])),
+        .wr_addr (addr_pipe[LAT_WRITE]),
+        .wdata   (pm_new[l]),
+        .rdata_q (bank_q[l][p])
+      );
+    end
+  end
+
+  // LARGEST |P'|
+  // Each lane's magnitude is registered before the three are compared, to
+  // keep the absolute value and both comparisons out of one cycle.
+  logic [23:0] lane_mag_q [3];
+  logic        mag_write_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_mag_q[0] <= '0;
+      lane_mag_q[1] <= '0;
+      lane_mag_q[2] <= '0;
+      mag_write_q   <= 1'b0;
+    end else begin
+      lane_mag_q[0] <= bank_write[0] ? lane_mag[0] : 24'd0;
+      lane_mag_q[1] <= bank_write[1] ? lane_mag[1] : 24'd0;
+      lane_mag_q[2] <= bank_write[2] ? lane_mag[2] : 24'd0;
+      mag_write_q   <= |bank_write;
+    end
+  end
+
+  always_comb begin
+    pm_mag = lane_mag_q[0];
+    if (lane_mag_q[1] > pm_mag) begin
+      pm_mag = lane_mag_q[1];
+    end
+    if (lane_mag_q[2] > pm_mag) begin
+      pm_mag = lane_mag_q[2];
+    end
+  end
+
+  assign pm_mag_valid = mag_write_q;
+
+  // ROW SUMS
+  logic               q_done;
+  logic signed [40:0] q_sum;
+
+  rls_row_sum #(.TAPS(TAPS)) u_rows (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .restart   (restart),
+    .form_pim  (form_pim),
+    .valid     (valid_pipe[LAT_SUM]),
+    .close     (close_pipe[LAT_SUM]),
+    .row       (row_pipe[LAT_SUM]),
+    .prod_rr   (prod_rr),
+    .prod_ii   (prod_ii),
+    .prod_ri   (prod_ri),
+    .prod_ir   (prod_ir),
+    .q_idx     (q_idx),
+    .q_v       (q_v),
+    .pim_we    (pnext_we),
+    .pim_widx  (pnext_widx),
+    .pim_wdata (pnext_wdata),
+    .q_done    (q_done),
+    .q_sum     (q_sum),
+    .sk        (sk)
+  );
+
+  // RECIPROCAL AND GAIN
+  rls_recip u_recip (
+    .clk     (gclk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .restart (restart),
+    .start (q_done),
+    .q_sum (q_sum),
+    .e_exp (e_exp),
+    .m     (m),
+    .done  (recip_done),
+    .rm    (rm),
+    .er    (er)
+  );
+
+  rls_gain #(.TAPS(TAPS)) u_gain (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .restart   (restart),
+    .start     (recip_done),
+    .rm        (rm),
+    .sk        (sk),
+    .rd_idx    (gain_idx),
+    .rd_pim    (gain_pim),
+    .kap_we    (kap_we),
+    .kap_widx  (kap_widx),
+    .kap_wdata (kap_wdata)
+  );
+
+  // WEIGHTS
+  logic signed [12:0] d_re, d_im;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_re <= '0;
+      d_im <= '0;
+    end else begin
+      d_re <= pilot_bits[2*pilot_idx] ? -13'(amp) : 13'(amp);
+      d_im <= pilot_bits[2*pilot_idx + 1] ? -13'(amp) : 13'(amp);
+    end
+  end
+
+  rls_weight_unit #(.TAPS(TAPS)) u_weights (
+    .clk      (gclk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .restart  (restart),
+    .wr_start (wr_start),
+    .yr_start (yr_start),
+    .sw       (sw),
+    .d_re     (d_re),
+    .d_im     (d_im),
+    .rd_idx   (wu_idx),
+    .rd_kap   (wu_kap),
+    .rd_wr    (wu_wr),
+    .rd_v     (wu_v),
+    .wr_we    (wr_we),
+    .wr_widx  (wr_widx),
+    .wr_wdata (wr_wdata)
+  );
+
+  // COPY PORT
+  logic copy_gclk;
+
+  clock_gate u_copy_gate (
+    .clk     (clk),
+    .en      (copy_rd),
+    .test_en (scan_en),
+    .gclk    (copy_gclk)
+  );
+
+  always_ff @(posedge copy_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_data <= '0;
+    end else begin
+      copy_data <= copy_wr;
+    end
+  end
+
+  // MEASUREMENTS
+  logic [15:0] since_first;
+  logic [15:0] since_read;
+
+  function automatic logic [15:0] inc_sat(input logic [15:0] x);
+    return (x == 16'hFFFF) ? x : x + 16'd1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_first     <= '0;
+      since_read      <= '0;
+      meas_interval   <= '0;
+      meas_turnaround <= '0;
+      meas_wait       <= '0;
+      meas_ropass     <= '0;
+    end else begin
+      since_first <= first_read ? 16'd1 : inc_sat(since_first);
+      since_read  <= rd_en ? 16'd0 : inc_sat(since_read);
+      if (meas_clear) begin
+        meas_interval   <= '0;
+        meas_turnaround <= '0;
+        meas_wait       <= '0;
+        meas_ropass     <= '0;
+      end else begin
+        if (first_read && !pass_ro && since_first > meas_interval) begin
+          meas_interval <= since_first;
+        end
+        if (first_read && !pass_ro && since_read > meas_turnaround) begin
+          meas_turnaround <= since_read;
+        end
+        if (waiting) begin
+          meas_wait <= inc_sat(meas_wait);
+        end
+        if (first_read && pass_ro) begin
+          meas_ropass <= inc_sat(meas_ropass);
+        end
+      end
+    end
+  end
+
+endmodule
