@@ -87,3 +87,87 @@ equiv-shift-round:
 	  echo "IW $$iw OW $$ow MAX_RIGHT $$right MAX_LEFT $$left: exit $$result, $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-40)"; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
+
+# EQUIVALENCE ACROSS CUT PIPELINES
+# Release 1.4 forms the lane, gain and weight-unit products with other
+# pipeline registers than release 1.2. Both releases' units are cut where
+# their registers part: tests/cuts/previous.patch and current.patch turn the
+# product pipeline registers into wires and feed the weight unit's cut cone
+# from new ports, and the cut units are proved equal from reset with
+# registers free. The current lane's sums are widened to 51 bits in the
+# patch, which the range claims of make lane-ranges allow. Release 1.2 comes
+# from tests/release_1_2. EQUIV_CUT_MUTATE holds FILE:SED for the current
+# copy, for the negative test: the proof must then fail.
+EQUIV_CUT_DIR ?= build/equiv_cut
+EQUIV_CUT_UNITS ?= rls_lane rls_gain rls_weight_unit
+EQUIV_CUT_MUTATE ?=
+EQUIV_CUT_BUDGET ?= 1200
+
+.PHONY: equiv-cut
+equiv-cut:
+	rm -rf $(EQUIV_CUT_DIR)
+	mkdir -p $(EQUIV_CUT_DIR)/previous/rtl $(EQUIV_CUT_DIR)/current/rtl
+	cp tests/release_1_2/rtl/*.sv $(EQUIV_CUT_DIR)/previous/rtl/
+	cp rtl/*.sv $(EQUIV_CUT_DIR)/current/rtl/
+	patch -s -d $(EQUIV_CUT_DIR)/previous -p1 < tests/cuts/previous.patch
+	patch -s -d $(EQUIV_CUT_DIR)/current -p1 < tests/cuts/current.patch
+	@if [ -n '$(EQUIV_CUT_MUTATE)' ]; then \
+	  file=$(EQUIV_CUT_DIR)/current/rtl/$(word 1,$(subst :, ,$(EQUIV_CUT_MUTATE))); cp $$file $$file.orig; \
+	  sed -i '$(patsubst $(word 1,$(subst :, ,$(EQUIV_CUT_MUTATE))):%,%,$(EQUIV_CUT_MUTATE))' $$file; \
+	  ! cmp -s $$file $$file.orig || { echo "mutation changes nothing"; exit 1; }; diff $$file.orig $$file; rm $$file.orig; fi
+	@status=0; \
+	for unit in $(EQUIV_CUT_UNITS); do \
+	  dir=$(EQUIV_CUT_DIR)/$$unit; mkdir -p $$dir/in; start=$$(date +%s); \
+	  gatesyn ref --top $$unit --lib $(CELL_LIB) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
+	    $$(ls $(EQUIV_CUT_DIR)/previous/rtl/*.sv | sort) > $$dir/ref.log 2>&1 || { tail -5 $$dir/ref.log; status=1; continue; }; \
+	  gatesyn --top $$unit --lib $(CELL_LIB) --same-polarity --registers keep --threads 4 --stages $$dir/in/stages \
+	    -o $$dir/in/net.v $$(ls $(EQUIV_CUT_DIR)/current/rtl/*.sv | sort) > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; status=1; continue; }; \
+	  { echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: '$$unit'"; \
+	    echo "verilog_design2_top: '$$unit'"; \
+	    echo "liberty_files: ['$(CELL_LIB)']"; \
+	    echo "mode: reset"; \
+	    echo "reset: {rst_n: 0}"; \
+	    echo "reset_cycles: 1"; \
+	    echo "clock: ['clk']"; \
+	    echo "clock_gates: as_enables"; \
+	    echo "coarse_cells: true"; \
+	    echo "golden_x: free"; \
+	    if grep -q scan_en rtl/$$unit.sv; then echo "constants: {scan_en: 0}"; fi; \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: 4"; \
+	    echo "budget_wall_s: $(EQUIV_CUT_BUDGET)"; \
+	    echo "report_json: 'report.json'"; \
+	    echo "log_file: 'equiv.log'"; } > $$dir/job.yaml; \
+	  ( cd $$(realpath $$dir) && eqcheck --config job.yaml > run.log 2>&1 ); result=$$?; \
+	  echo "$$unit: exit $$result, $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-40), $$(( $$(date +%s) - start )) s"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+# A flipped least significant bit of each product of the current copy must
+# make its unit's proof fail, with a difference found (exit 1).
+EQUIV_CUT_NEGATIVE ?= \
+  rls_lane:rls_lane.sv:s/=\sop1_a\s\*\sop1_b;/=(op1_a*op1_b)^49\x27sd1;/ \
+  rls_lane:rls_lane.sv:s/=\sop2_a\s\*\sop2_b;/=(op2_a*op2_b)^49\x27sd1;/ \
+  rls_lane:rls_lane.sv:s/=\sop3_a\s\*\sop3_b;/=(op3_a*op3_b)^49\x27sd1;/ \
+  rls_gain:rls_gain.sv:s/p_re\s*=\s41\x27(a_re_delay)/p_re=41\x27sd1^41\x27(a_re_delay)/ \
+  rls_gain:rls_gain.sv:s/p_im\s*=\s41\x27(a_im_delay)/p_im=41\x27sd1^41\x27(a_im_delay)/ \
+  rls_weight_unit:rls_weight_unit.sv:s/p_common\s*=\s41\x27(a_re_delay)/p_common=41\x27sd1^41\x27(a_re_delay)/ \
+  rls_weight_unit:rls_weight_unit.sv:s/p_b_re\s*=\s41\x27(a_diff)/p_b_re=41\x27sd1^41\x27(a_diff)/ \
+  rls_weight_unit:rls_weight_unit.sv:s/p_b_im\s*=\s41\x27(a_sum)/p_b_im=41\x27sd1^41\x27(a_sum)/
+
+.PHONY: equiv-cut-negative
+equiv-cut-negative:
+	@mkdir -p $(EQUIV_CUT_DIR)_negative; status=0; count=0; \
+	for change in $(foreach change,$(EQUIV_CUT_NEGATIVE),'$(change)'); do \
+	  count=$$((count + 1)); unit=$${change%%:*}; mutate=$${change#*:}; log=$(EQUIV_CUT_DIR)_negative/$$count.log; \
+	  $(MAKE) --no-print-directory equiv-cut EQUIV_CUT_UNITS=$$unit EQUIV_CUT_MUTATE="$$mutate" \
+	    EQUIV_CUT_DIR=$(EQUIV_CUT_DIR)_negative/$$count > $$log 2>&1; \
+	  verdict=$$(grep -h "^$$unit: exit" $$log); \
+	  case "$$verdict" in \
+	    "$$unit: exit 1, NOT-EQUIVALENT"*) echo "caught: $$mutate ($${verdict##*, })";; \
+	    *) echo "NOT CAUGHT: $$mutate ($${verdict:-no verdict, see $$log})"; status=1;; \
+	  esac; \
+	done; exit $$status
