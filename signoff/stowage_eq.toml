@@ -33,7 +33,7 @@ reason = "scan chains are stitched after global placement"
 
 [[retimed]]
 registers = ["u_rls.g_column.*", "u_rls.u_rows.g_whole.*", "u_rls.lane_row*", "u_rls.rd_en", "u_rls.stage_valid*", "u_rls.valid_pipe*", "u_rls.wr_addr*", "u_rls.mag_any_q*", "u_rls.mag_write_q", "u_rls.u_seq.row*", "u_rls.u_seq.rd_en"]
-reason = "the engine's column and row-group counters, read registers and valid bits pair with nothing when the RTL is read (the reader recodes the counters and names the sequencer's rows by the engine's nets), and what they feed differs only through them; the netlist is proved equal to the RTL with registers free (make equiv, run 39)"
+reason = "the reader pairs the bits of the engine's unpacked valid_pipe array with the wrong netlist registers, so the valid bits, the counters and registers behind the gates they enable and the sequencer's reads pair with nothing (run 41); the netlist is proved equal to the RTL with registers free (make equiv, run 39)"
 
 [[crossing]]
 scheme = "synchroniser"
