@@ -35,7 +35,7 @@ include tools/lockstep.mk
 include constraints/check.mk
 
 .PHONY: all test model-test cases unit unit-lockstep-long unit-lockstep-negative release-sources \
-        check-release-sources bench lint check-floorplan \
+        check-release-sources recip-invariants bench lint check-floorplan \
         check-scan check-views check-repeaters ci-signoff ci-routed early signoff picture cell-growth clean FORCE
 
 all: test
@@ -111,6 +111,16 @@ lint:
 # the row sums must be unsat, and the three controls one bit narrower sat.
 lane-ranges:
 	test "$$(z3 scripts/lane_ranges.smt2 | tr '\n' ' ')" = "unsat unsat unsat unsat unsat sat sat unsat unsat unsat sat "
+
+# The reciprocal's phase is zero or one-hot, and phase 2 follows phase 1 with
+# x and prod_t held, in both releases, by k-induction; the cut proof of the
+# reciprocal rests on these. Each property was seen to fail on a changed copy.
+recip-invariants:
+	rm -rf build/recip_invariants
+	mkdir -p build/recip_invariants
+	cd tests/recip && sby -f -d $(CURDIR)/build/recip_invariants/previous previous.sby > $(CURDIR)/build/recip_invariants/previous.log
+	cd tests/recip && sby -f -d $(CURDIR)/build/recip_invariants/current current.sby > $(CURDIR)/build/recip_invariants/current.log
+	grep -h "DONE (PASS" build/recip_invariants/previous.log build/recip_invariants/current.log
 
 check-distance: $(FLOW_PLACED_DEF)
 	$(PYTHON) scripts/check_distance.py $(FLOW_PLACED_DEF)
