@@ -97,9 +97,11 @@ equiv-shift-round:
 # registers free. The current lane's sums are widened to 51 bits in the
 # patch, which the range claims of make lane-ranges allow. Release 1.2 comes
 # from tests/release_1_2. EQUIV_CUT_MUTATE holds FILE:SED for the current
-# copy, for the negative test: the proof must then fail.
+# copy, for the negative test: the proof must then fail. The reciprocal is no
+# pipeline: its patches drop release 1.2's part_high for the live product and
+# decode phase as one-hot in both releases, which make recip-invariants allows.
 EQUIV_CUT_DIR ?= build/equiv_cut
-EQUIV_CUT_UNITS ?= rls_lane rls_gain rls_weight_unit
+EQUIV_CUT_UNITS ?= rls_lane rls_gain rls_weight_unit rls_recip
 EQUIV_CUT_MUTATE ?=
 EQUIV_CUT_BUDGET ?= 1200
 
@@ -147,7 +149,9 @@ equiv-cut:
 	done; exit $$status
 
 # A flipped least significant bit of each product of the current copy must
-# make its unit's proof fail, with a difference found (exit 1).
+# make its unit's proof fail, with a difference found (exit 1). The
+# reciprocal's product flips bit 17, the lowest whose flip the checker decides
+# (run 41).
 EQUIV_CUT_NEGATIVE ?= \
   rls_lane:rls_lane.sv:s/=\sop1_a\s\*\sop1_b;/=(op1_a*op1_b)^49\x27sd1;/ \
   rls_lane:rls_lane.sv:s/=\sop2_a\s\*\sop2_b;/=(op2_a*op2_b)^49\x27sd1;/ \
@@ -156,7 +160,8 @@ EQUIV_CUT_NEGATIVE ?= \
   rls_gain:rls_gain.sv:s/p_im\s*=\s41\x27(a_im_delay)/p_im=41\x27sd1^41\x27(a_im_delay)/ \
   rls_weight_unit:rls_weight_unit.sv:s/p_common\s*=\s41\x27(a_re_delay)/p_common=41\x27sd1^41\x27(a_re_delay)/ \
   rls_weight_unit:rls_weight_unit.sv:s/p_b_re\s*=\s41\x27(a_diff)/p_b_re=41\x27sd1^41\x27(a_diff)/ \
-  rls_weight_unit:rls_weight_unit.sv:s/p_b_im\s*=\s41\x27(a_sum)/p_b_im=41\x27sd1^41\x27(a_sum)/
+  rls_weight_unit:rls_weight_unit.sv:s/p_b_im\s*=\s41\x27(a_sum)/p_b_im=41\x27sd1^41\x27(a_sum)/ \
+  rls_recip:rls_recip.sv:s/product\s*=\s35\x27(x)\s\*\s35\x27(factor);/product=(35\x27(x)*35\x27(factor))^(35\x27d1<<17);/
 
 .PHONY: equiv-cut-negative
 equiv-cut-negative:
