@@ -225,17 +225,23 @@ lines that release 1.4 rewrote, and its survivor 110 is 108 here.
 =====  ==========================================  ====================================================================
 id     change                                      argument
 =====  ==========================================  ====================================================================
-12     ``rtl/rls_shift_round.sv:74``, bit 0 of     The lost-bit test then skips one bit after an even right shift, so
-       the shift read as 1 in lane 2's ``c_re``    a value just out of range can pass unsaturated. No run of the
-                                                   testbench saturates lane 2's coefficient there. The rounding
-                                                   shift's own proof fails on the same change (run 38). A test gap.
+12     ``rtl/rls_shift_round.sv:74``, bit 0 of     The lost-bit test then skips one bit after an even right shift, so a
+       the shift read as 1 in lane 2's ``c_re``    value just out of range can pass unsaturated. No run of the
+                                                   testbench saturates lane 2's coefficient there. The rounding shift's
+                                                   own proof fails on the same change (run 38), and the lane lockstep
+                                                   bench catches it at cycle 249 (run 41). A test gap of the locked
+                                                   testbench.
 17     ``rtl/rls_recip.sv:48``, bit 6 of           Every value from -64 to -1 already has bit 6 set, so the clamp
        ``q_shift`` read as 1                       changes only for ``E + 54`` below -64. No run of the testbench
-                                                   reaches such an ``E``, nor do the lockstep
-                                                   bench's 16 runs with the change (run 39). A test gap.
+                                                   reaches such an ``E``, nor do the lockstep bench's 16 runs with the
+                                                   change (run 39) or the engine lockstep bench (E from -52 to 232).
+                                                   The reciprocal lockstep bench drives such an ``E`` and catches it at
+                                                   cycle 15,629 (run 41). A test gap of the locked testbench.
 99     ``rtl/rls_engine.sv:204``, the control      The valid bits then start from their power-up state. Sign-off's
-       pipeline's valid bits without reset         simulator starts every register at zero, so no run can show it.
-                                                   A test gap.
+       pipeline's valid bits without reset         simulator starts every register at zero, so no run can show it. The
+                                                   engine lockstep bench starts from random register values and does
+                                                   not catch it either, since no engine clock runs between a reset and
+                                                   ``train_start``, which clears the valid bits (run 41). A test gap.
 108    ``rtl/rls_engine.sv:588``, bit 12 of        ``MEAS_INTERVAL`` changes only at the first read of an updating
        ``since_first`` inverted                    pass, which starts at the end of the pass before, 74 cycles after
                                                    its first read. Resets, aborts and ``TRAIN`` lead to a read-only
@@ -313,18 +319,21 @@ The findings and what became of them:
 =====  ========  ========================================  ========================================  ======================================
 id     severity  failing case                              fix                                       covered by
 =====  ========  ========================================  ========================================  ======================================
-AR-1   high      the lockstep bench stands in for the      lockstep of every case and 18 million     runs 38 and 39; the weakness is listed
-                 restructured products, but a wrong        random cycles recorded on this RTL;       in the README
-                 least significant bit of a product shows  sign-off's mutants drawn from it; the
-                 at a port only next to a rounding         low-bit gap stays open: the unit benches
-                 boundary, and the bench runs at 12 taps   that caught it were scratch benches and
-                 only                                      were not kept
-AR-2   medium    the range claims are checked by nothing   ``make lane-ranges`` runs in CI, its      CI; ``make equiv-shift-round`` and
-                 that CI or sign-off runs, and the 39-bit  controls one bit narrower are sat; the    its mutation (run 38); the row sums'
-                 row sums rest on a comment                rounding shift's proof failed once on a   bound is not in the solver file
-                                                           mutated copy; the row sums are compared
-                                                           with a 64-bit model in every cycle of
-                                                           the RLS unit bench
+AR-1   high      the lockstep bench stands in for the      the lane, gain, weight unit and           ``make equiv-cut``, ``make
+                 restructured products, but a wrong least  reciprocal are proved equal to release    equiv-cut-negative``, ``make
+                 significant bit of a product shows at a   1.2's with both releases cut at the       recip-invariants``, unit and engine
+                 port only next to a rounding boundary,    registers they share, and each proof      lockstep benches (run 41); the engine
+                 and the bench runs at 12 taps only        fails on a flipped product bit; unit      rests on its bench
+                                                           lockstep benches aimed at rounding
+                                                           points are kept, and lockstep runs at 24
+                                                           and 26 taps; the engine's control stays
+                                                           undecided
+AR-2   medium    the range claims are checked by nothing   ``make lane-ranges`` runs in CI, its      CI; ``make equiv-shift-round`` and its
+                 that CI or sign-off runs, and the 39-bit  controls one bit narrower are sat; the    mutation (run 38); the row-sum bound
+                 row sums rest on a comment                row sums' bound is in the solver file     (run 41)
+                                                           with a 38-bit control; the rounding
+                                                           shift's proof failed once on a mutated
+                                                           copy
 AR-3   medium    the engine's mutant proof edits a         the proof goes with the register; the     sign-off mutants, 93.3% and 90.0%
                  register that is gone, the pending rows   mutants were drawn again from release     (run 39); ``make equiv`` EQUIVALENT
                  cite old lines, and no netlist-to-RTL     1.4's RTL and the four survivors are      (run 39); the ``since_first`` proof
@@ -341,10 +350,14 @@ AR-6   medium    the saving is added from unit figures of  the specification giv
 AR-7   medium    the plan gives no size for the new L,     the outline is derived in the             ``make check-floorplan``, ``make
                  and the P column and weight flop          specification, with the P column's 8.6    check-distance-routed`` (worst 410.7
                  distances have less room                  um to spare                               um), run 39
-AR-8   medium    the RLS unit bench's new checks were      each was seen to fail once on a broken    run 38 (scratch copies, not kept)
-                 never seen to fail                        copy of the RTL
-AR-9   low       the split-row branch (taps not a          not addressed: the unit bench runs 24     listed as a weakness
-                 multiple of three) runs in one unit case  and 26 taps, lockstep runs 12
+AR-8   medium    the RLS unit bench's new checks were      each was seen to fail once on a broken    ``make unit-lockstep-negative``, every
+                 never seen to fail                        copy of the RTL; the unit lockstep        product flip caught (run 41)
+                                                           benches that catch a flipped product bit
+                                                           are kept, with short runs in ``make
+                                                           unit``
+AR-9   low       the split-row branch (taps not a          lockstep builds both copies at 24 and 26  3,987,637 split-row closes over 80
+                 multiple of three) runs in one unit case  taps; the engine lockstep bench runs 12,  million cycles at 26 taps, and a
+                                                           24 and 26 taps                            split-row change caught (run 41)
 AR-10  low       documents keep release 1.2's flop         specification, integration notes and      ``make check-scan``, 21 chains of 605
                  counts, chains and outline                README updated                            and 606 flops and one of 162 (run 39)
 =====  ========  ========================================  ========================================  ======================================

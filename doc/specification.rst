@@ -902,19 +902,19 @@ class                 change                                              saving
 ====================  ==================================================  ==========  ====================
 synthesis settings    effort high, late derate 1.00, so that synthesis    65,095      whole block (run 37)
                       aims at the period and not 10% below it
-multiplier structure  lanes: gain times conj(pim) as three whole          89,031      lockstep; operand
+multiplier structure  lanes: gain times conj(pim) as three whole          89,031      cut proof; operand
 and rounding shift    24 x 25 products in the cycle of the old partial    (3 lanes)   ranges by solver;
                       products, operands of 25 bits, sums of 49 and 48                shift proved
                       bits; the rounding shift as below
-                      weight unit: three whole products (24 x 17,         30,923      lockstep
+                      weight unit: three whole products (24 x 17,         30,923      cut proof
                       25 x 16, 25 x 16) for four two-stage ones, the
                       error stream swapping parts instead of a select
-                      gain: whole products, ``rm`` as 16 bits unsigned    8,155       lockstep
+                      gain: whole products, ``rm`` as 16 bits unsigned    8,155       cut proof
 rounding shift        one right shift of the input placed above the       7,100       proved at all four
                       kept window serves both directions, saturation      (4 uses)    parameter sets
                       read from the bits above it
-shared operators      reciprocal: one 18 x 17 multiplier for the three    25,012      lockstep
-                      cycles of a Newton step, and a normalizing shift
+shared operators      reciprocal: one 18 x 17 multiplier for the three    25,012      cut proof on two
+                      cycles of a Newton step, and a normalizing shift                invariants
                       gives af's leading one and ``am`` together
 registers and widths  engine: valid bits only in the control pipeline;    50,296      lockstep, RLS unit
                       with whole rows one 39-bit row accumulator and no               bench checks
@@ -947,11 +947,19 @@ every cycle against a copy of the old logic:
 - equal lane valid bits and rows at ``TAPS`` a multiple of three
 - the leading one of the magnitude OR against the largest lane magnitude
 
-A unit whose registers changed in structure can't be proved equal by the
-checker, which pairs registers one to one. There the lockstep bench stands
-in: release 1.2's RTL and the new RTL run side by side on the same pins,
-every output port is compared in every cycle, through every case and
-seeded random runs.
+The checker pairs registers one to one, so a unit whose registers changed
+in structure is proved on copies of both releases cut where their registers
+part (``make equiv-cut``). In the lane, gain and weight unit the cut stages
+form a feed-forward pipeline that loads on every tick of one clock, resets
+to zero and maps zero to zero, so the uncut logic sees the same values three
+ticks later in both releases. In the reciprocal, release 1.2's ``part_high``
+is replaced by the live product and phase is decoded as one-hot, which two
+invariants proved by k-induction allow (``make recip-invariants``). The
+engine's control, row sums and vector file rest on the engine's order of
+reads and stay undecided. There the lockstep benches stand in: release 1.2's
+RTL and the new RTL run side by side, every output is compared in every
+cycle, at the block's pins (every case and seeded random runs at 12, 24 and
+26 taps) and at the engine's and each arithmetic unit's ports (run 41).
 
 Result
 ~~~~~~
@@ -1156,8 +1164,9 @@ pipeline-gated units rest on the testbenches (review item CG-8).
 
 Release 1.4 changes the RLS engine's RTL for area alone, with the same
 ports, cycles, widths and rounding at the block's pins. The rounding shift
-is proved equal to release 1.2's, and the units whose registers changed in
-structure rest on the lockstep bench against release 1.2 (run 38). The
+and the lane, gain, weight unit and reciprocal are proved equal to release
+1.2's, and the engine's control and row sums rest on lockstep benches
+against release 1.2 (runs 38 and 41). The
 outline is new and smaller, so release 1.4 needs every mask.
 
 Release 1.3 changes no RTL: every unit is proved equal to release 1.2's

@@ -49,6 +49,7 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 38   1.4 RTL, unit synthesis   128,659  +0.001 est  n/a       n/a        n/a         n/a  n/a         release 1.4's RTL and proofs
 39   release 1.4, clean        128,651  +0.270      0         +0.106     n/a         0    2.68        release 1.4 laid out
 40   power by state, 1.4       128,651  n/a         n/a       n/a        n/a         n/a  n/a         power by state of 1.4
+41   1.4 against 1.2, proofs   128,651  n/a         n/a       n/a        n/a         0    n/a         release 1.4's function against 1.2
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
@@ -66,4 +67,4 @@ on a layout whose outline had shrunk with its netlist, and runs 25 and 27
 to 29 sign-off's. From run 31 the clock is 6.0 ns and the figures are
 sign-off's, but for run 32's flow figures in its record. Run 37 gives the
 flow's figures of its last trial layout, at 6.666 ns again. Runs 39 and 40 are release 1.4 at 6.666 ns, with
-sign-off's figures.
+sign-off's figures. Run 41's DRC column is the kit's extra rules on run 39's layout.

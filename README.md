@@ -19,7 +19,9 @@ keeps release 1.2's function, ports, cycles, memories and constraints, and
 changes the RLS engine's RTL for area: whole products in place of two-stage
 ones, a shared multiplier in the reciprocal, a cheaper rounding shift, and
 fewer registers in the engine's control and row sums (specification, Area at
-150 MHz). Synthesized cell area falls from 2,034,842 to 1,730,044 µm²
+150 MHz). The lane, gain, weight unit, reciprocal and rounding shift are
+proved equal to release 1.2's; the engine's control and row sums rest on
+lockstep simulation against release 1.2 (runs 38 and 41). Synthesized cell area falls from 2,034,842 to 1,730,044 µm²
 (-15.0%), and the block is laid out in a new L drawn by the first outline's
 rule, 4,491,342 µm² of die against 5,225,309. The whole sign-off run in both
 modes passes on it (`SIGNOFF PASS`, run 39) with its goals of a period of at
@@ -36,7 +38,7 @@ sign-off, and only its `SIGNOFF PASS` counts as signed off.
 | 1.1 | commit `6a83d8b` | `make signoff` in a checkout of that commit: release 1.0's RTL is laid out as 1.0 in `build/flow/`, then the metal-only ECO writes `build/eco_1_1/` | `build/eco_1_1/` | 21, 22, 23, 27, 35 |
 | 1.2, 150 MHz grade | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29, 35 |
 | 1.3, 166.7 MHz grade | commit `fc03e61` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
-| 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 40 |
+| 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 41 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) stays for later
@@ -118,12 +120,12 @@ The test command, run by CI:
 
 It runs the model's unit tests, the unit testbenches, every run of the
 top-level testbench and the four-state reset check. CI (`.ci/run`) then
-checks the lane product ranges and runs the full-size flow through routing
-and GDS with the checks on each stage, in about 29 minutes on 15 cores (dry
-run of `f2ce943` in a fresh clone with an empty HOME, every step passing,
-with sign-off's lock not applicable outside the project folder). The CI
-script of release 1.4 was not dry-run in a fresh clone; its flow and checks
-ran in the release rebuild of run 39. Other targets:
+checks the range claims, the reciprocal's invariants and the cut proofs,
+and runs the full-size flow through routing and GDS with the checks on each
+stage, in about 35 minutes on 15 cores shared with other runs (dry run of
+`b84993b` in a fresh clone with an empty HOME, every step passing, with
+sign-off's lock not applicable outside the project folder, run 41). Other
+targets:
 
 | command | result |
 |---|---|
@@ -158,7 +160,9 @@ ran in the release rebuild of run 39. Other targets:
 | `make engine-lockstep-long`, `make engine-lockstep-negative` | release 1.2's RLS engine (from `tests/release_1_2/`, or the commit in `ENGINE_REF`) and `rtl/`'s side by side at 12, 24 and 26 taps on random legal engine traffic from a random start state, every output compared in every cycle; `make unit` runs one short seed at each size, the long target eight seeds of 20 million cycles at each size, and the negative target six changed copies of the engine, of which the lane product, row sum and split-row changes must be caught |
 | `make area-table` | standard-cell area by unit and class from a synthesis that keeps modules apart, with the word-level operator census (`AREA_COMMIT` for another commit's RTL; runs 37, 38) |
 | `make equiv-shift-round` | the rounding shift proved equal to release 1.2's at every parameter set that `rtl/` instantiates (`SHIFT_EQUIV_MUTATE` for the negative test, run 38) |
-| `make lane-ranges` | the solver's check of the lane products' operand and sum widths, with two controls that must fail |
+| `make lane-ranges` | the solver's check of the lane products' operand and sum widths and of the row sums' 39 bits, with three controls that must fail |
+| `make equiv-cut`, `make equiv-cut-negative` | the lane, gain, weight unit and reciprocal proved equal to release 1.2's with both releases cut at the registers they share (`tests/cuts/`), and each proof failing on a flipped product bit (run 41) |
+| `make recip-invariants` | the reciprocal's phase and hold invariants in both releases, by k-induction, on which its cut proof rests (run 41) |
 | `make power-states` | power by unit while tracking and during a retrain, from the routed netlist's workload run (runs 17, 26) |
 | `make signoff` | rebuilds the layout from `rtl/`, runs the whole sign-off and every own check |
 
@@ -207,25 +211,29 @@ integration notes. The project's own open items are also listed in
 
 Weaknesses and items not checked:
 
-- Release 1.4's restructured units (lanes, weight unit, gain, reciprocal,
-  engine control) are not proved equal to release 1.2's: the checker pairs
-  registers one to one and ends undecided. The lockstep bench finds every
-  output equal in every case and 18 million random cycles (run 38), which is
-  simulation, not proof, and it runs at 12 taps only. A wrong least
-  significant bit of a product shows at a port only next to a rounding
-  boundary, so the bench is weak there (review item AR-1); the unit benches
-  that caught such a bit were not kept.
-- The split-row branch of the engine (taps not a multiple of three) runs
-  only in the RLS unit bench at 26 taps (review item AR-9).
-- The 39-bit row sums rest on an argument and the unit bench's 64-bit model,
-  not on the solver file.
-- Sign-off's RTL check pairs the engine's new column and row-group
-  counters, read registers and valid bits with nothing, so they are listed
-  as retimed and what they feed rests on random cycles: 1,566 of 40,358
-  compare points (release 1.2: 1,994 of 44,061). The netlist is proved
-  equal to the RTL with registers free (`make equiv`).
-- Mutant survivors 12, 17 and 99 are test gaps of the top-level testbench,
-  and 108 changes no port under any legal input (review table).
+- Release 1.4's engine control, row sums, vector file and sequencer are not
+  proved equal to release 1.2's: they rest on the order of the sequencer's
+  reads, and the checker finds no relation between the registers (run 41).
+  The engine lockstep bench (480 million cycles at 12, 24 and 26 taps), the
+  top-level lockstep (every case and 18 million cycles at 12 taps, 80
+  million at 26 and 48 million at 24) and the RLS unit bench stand in, which
+  is simulation. The lane, gain, weight unit and reciprocal are proved equal
+  with both releases cut at the registers they share (`make equiv-cut`,
+  commit `7dbc69f`, run 41); the cut argument is checked by reading the
+  patches, and the reciprocal's proof also rests on two invariants proved by
+  k-induction. The reciprocal's negative test flips bit 17 of its product,
+  since the checker leaves a flipped bit 0 undecided.
+- Sign-off's RTL check pairs the bits of the engine's unpacked `valid_pipe`
+  array with the wrong netlist registers, so the valid bits and what sits
+  behind the gates they enable are listed as retimed, and 1,566 of 40,358
+  compare points rest on random cycles (release 1.2: 1,994 of 44,061). The
+  same logic as packed vectors passes the check without the entry (1,557 of
+  40,362 at synthesis, run 41), but it changes the netlist and waits for the
+  next layout. The netlist is proved equal to the RTL with registers free
+  (`make equiv`).
+- Mutant survivors 12, 17 and 99 are test gaps of the top-level testbench;
+  the unit lockstep benches catch 12 and 17, and no bench catches 99, and
+  108 changes no port under any legal input (review table, run 41).
 - Release 1.4's setup margin is +0.270 ns (4.1% of 6.666 ns); its layout at
   6.0 ns misses by 0.396 ns (run 39, for the record).
 - The routed repair may delay the clocks of late registers (useful skew),
@@ -237,7 +245,8 @@ Weaknesses and items not checked:
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS. The kit's extra rules did not run on release 1.4's layout.
+  LVS. The kit's extra rules pass on release 1.4's layout (862 rules, 0
+  markers, run 41).
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents.
 - The block holds 128,651 cells against the 105,000 first planned, because
