@@ -17,8 +17,8 @@ Proofs
 
 The lane, gain and weight unit are feed-forward pipelines from their
 operand registers to a register that both releases share (the lane's
-``cprod``, the weight unit's ``prod``, the gain's output after its rounding
-shift). ``make equiv-cut`` cuts both releases there: ``tests/cuts/`` turns
+``cprod``, the weight unit's ``prod``, and the gain's output port, behind
+its rounding shift). ``make equiv-cut`` cuts both releases there: ``tests/cuts/`` turns
 the product pipeline registers into wires, three stages in each release
 (operands, partial or whole products, sums or delays), and the cut units
 are proved equal from reset with registers free. The weight unit's cut cone
@@ -67,8 +67,9 @@ The lane's proof took 15 minutes and ended undecided when the cut went on
 through ``cprod`` into the rounding shift, and ended undecided again with
 release 1.4's narrow sums; keeping ``cprod`` and widening the sums took it
 to 103 s. ``make equiv-cut-negative`` flips the least significant bit of
-each of the eight products of the cut copy, and each proof then ends not
-equivalent (exit 1):
+each of the eight products of the cut lane, gain and weight unit, and bit 17
+of the reciprocal's shared product, and each proof then ends not equivalent
+(exit 1):
 
 ========================  ==========  ========
 product                   verdict     time
@@ -257,6 +258,25 @@ cut proof were added to the script after that commit and ran on their own
 (1 s and 4 s). ``signoff lock`` passes in the project folder (0 of 38
 locked files changed).
 
+Sign-off on the release's RTL
+-----------------------------
+
+``make signoff`` ran in a clean clone of ``4aaed78``, whose RTL, constraints,
+flow and sign-off configuration are release 1.4's but for the corrected
+reason of the engine's retimed entry, with release 1.4's build of run 39
+in ``build/``. Every stage's digest matched, so only sign-off and the own
+checks ran (1,810 s):
+
+::
+
+    PASS  rtl          7 of 7 items passed, 1700 s
+            note: not a full proof: 1566 of 40358 compare points rest on 20000 random cycles (...)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock is not applicable outside the project folder, and ``signoff lock``
+passes in it.
+
 Not checked
 -----------
 
@@ -266,5 +286,12 @@ Not checked
   reading the patches, not by a tool, and the candidate of each is the cut
   copy's netlist from synthesis.
 - The reciprocal's least significant product bit is not decided by the
-  negative test.
+  negative test, and its invariants take the clock gate as ideal.
 - Mutant survivor 99 is reached by no bench.
+- The unit benches drive each unit alone with inputs broader than the
+  engine's, the weight unit only at 24 taps, and its aimed rounding points
+  reach step shifts of 32 to 34 bits only.
+- The engine bench's capture side is a model of ``pilot_capture``, not the
+  unit, and it runs in two states only.
+- The 24- and 26-tap lockstep's long-run logs were overwritten by later
+  short runs; the figures above come from the saved make output.
