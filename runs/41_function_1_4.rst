@@ -250,12 +250,12 @@ clone of ``563a898`` (run 39):
 
 862 rules ran with 0 markers, and the GDS held every shape of the database.
 
-CI (``.ci/run``) was dry-run from a fresh clone of ``b84993b`` with an empty
-HOME: every step passed in 2,067 s (34 minutes) on a machine shared with
-other runs, the cut proofs in 2 minutes of it. Sign-off's lock is not
-applicable outside the project folder. The reciprocal's invariants and its
-cut proof were added to the script after that commit and ran on their own
-(1 s and 4 s). ``signoff lock`` passes in the project folder (0 of 38
+CI (``.ci/run``) was dry-run from a fresh clone with an empty HOME, twice:
+``b84993b`` passed every step in 2,067 s on a machine shared with other
+runs, and ``c537fe0``, which adds the reciprocal's invariants and cut proof,
+passed every step in 2,008 s (33 minutes), the invariants in 1 s and the
+four cut proofs in about 2 minutes of it. Sign-off's lock is not applicable
+outside the project folder, and ``signoff lock`` passes in it (0 of 38
 locked files changed).
 
 Sign-off on the release's RTL
@@ -273,9 +273,6 @@ checks ran (1,810 s):
             note: not a full proof: 1566 of 40358 compare points rest on 20000 random cycles (...)
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS stowage_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-
-The lock is not applicable outside the project folder, and ``signoff lock``
-passes in it.
 
 Not checked
 -----------

@@ -122,9 +122,9 @@ It runs the model's unit tests, the unit testbenches, every run of the
 top-level testbench and the four-state reset check. CI (`.ci/run`) then
 checks the range claims, the reciprocal's invariants and the cut proofs,
 and runs the full-size flow through routing and GDS with the checks on each
-stage, in about 35 minutes on 15 cores shared with other runs (dry run of
-`b84993b` in a fresh clone with an empty HOME, every step passing, with
-sign-off's lock not applicable outside the project folder, run 41). Other
+stage, in about 33 minutes on 15 cores (dry run of `c537fe0` in a fresh
+clone with an empty HOME, every step passing, with sign-off's lock not
+applicable outside the project folder, run 41). Other
 targets:
 
 | command | result |
