@@ -988,6 +988,174 @@ outline was drawn by the rule from the measured area and not from the 10%
 figure (Outline). The worst setup path runs inside lane 1, from ``pm_new``
 to ``prod_ii``, and the latest path of synthesis is a lane's whole product.
 
+Memories at 12 taps
+-------------------
+
+Release 1.5 is a derivative for a product that stays at 12 taps. At that
+length each P bank uses 48 of the 256 words of its macro (Fused pass), and
+the six 256x48 macros take 425,100 um2 and set the height of the lower band
+(P column). Release 1.5 takes the kit's 1P 64x64 macro wherever a bank's
+words fit in it. Function, ports, cycles, constraints, clocks and modes stay
+release 1.4's, and so does the RTL outside the bank wrapper, but for the
+engine's valid pipeline written as packed vectors. Release 1.4 stays the
+release on the 256x48 banks of Memories.
+
+Bank depth and macro
+~~~~~~~~~~~~~~~~~~~~
+
+A bank holds one pass of its lane and parity, ``ceil(TAPS^2/3)`` words, and
+the engine addresses it from 0 upward in both the read and the write
+counter (8 bits each). The bank wrapper takes its macro from that depth:
+
+=====  =====  =========  ======================
+TAPS   words  macro      words left
+=====  =====  =========  ======================
+12     48     64x64      16
+13     57     64x64      7
+14     66     256x48     190
+16     86     256x48     170
+20     134    256x48     122
+24     192    256x48     64
+26     226    256x48     30
+27     243    256x48     13
+28     262    none       elaboration stops
+=====  =====  =========  ======================
+
+The 64x64 holds up to 13 taps (``13^2/3 = 56.3``, ``14^2/3 = 65.3``). The
+requirements accept 12 to 26 taps, so every accepted length builds, and the
+wrapper stops elaboration with an error above 256 words. With the 64x64 the
+wrapper sends address bits 5:0 of the engine's counters to the macro; bits
+7:6 stay zero, since a pass ends at word 47 at 12 taps. The RLS unit bench
+checks every bank address against the depth at 12, 24 and 26 taps.
+
+==================  =======================  =======================
+item                64x64 (release 1.5)      256x48 (release 1.4)
+==================  =======================  =======================
+macro               ``RM_IHPSG13_1P_64x64``  ``RM_IHPSG13_1P_256x48``
+                    ``_c2_bm_bist``          ``_c2_bm_bist``
+size (um)           784.48 x 64.36           596.48 x 118.78
+area, one (um2)     50,489                   70,850
+area, six (um2)     302,935                  425,100
+address bits        6                        8
+data bits           64, 48 used              48
+==================  =======================  =======================
+
+The six banks save 122,165 um2 of macro area, so the eight SRAMs take
+401,912 um2 in place of 524,076.
+
+Unused bits
+~~~~~~~~~~~
+
+Data bits 63:48 of the 64x64 are never written and never read:
+
+- ``A_BM[63:48]`` is tied low, so a write leaves those bit cells as they
+  are, and ``A_BM[47:0]`` is tied high
+- ``A_DIN[63:48]`` is tied low, so those inputs never toggle
+- ``A_DOUT[63:48]`` is left open, and the bank's output register takes
+  bits 47:0 only
+
+Their content after power-up is unknown and stays unread, so no X reaches
+a flop. The bits lie at the macro's east end in its own frame (``A_DIN[48]``
+from 612 um on), which placement turns to the west (Floorplan at 12 taps).
+
+BIST and test pins
+~~~~~~~~~~~~~~~~~~
+
+As for every macro of the block (Memories): ``A_BIST_EN`` and every other
+BIST input are tied low, ``A_DLY`` is tied high, and there is no memory
+BIST. The macros stay black boxes to scan. The bank's output register and
+its gate are scan flops as before. No port is added or removed.
+
+Read cycle
+~~~~~~~~~~
+
+The 64x64 is 0.11 ns faster from clock to ``A_DOUT`` than the 256x48, with
+the same input capacitance, and its setup figures differ by less than
+0.03 ns (Liberty, slow corner):
+
+==============================================================  ==========  ==========
+item                                                            64x64       256x48
+==============================================================  ==========  ==========
+``clk`` period                                                  6.666       6.666
+clock to ``A_DOUT``, slow corner (1.08 V, 125 C), light load    5.15        5.26
+setup uncertainty                                               0.20        0.20
+left before the capturing flop                                  1.32        1.21
+5% late derate on the macro arc                                 0.26        0.26
+setup of the scan flop (``sg13g2_sdfrbp_1``, sharp slews)       0.32        0.32
+left for the wire and the clock skew                            0.74        0.62
+==============================================================  ==========  ==========
+
+``A_DOUT`` still goes straight into the output register at the pins, and
+the macro clock branch stays early (Memories).
+
+Floorplan at 12 taps
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is drawn by the rule of Outline from the netlist at the RTL
+freeze:
+
+- cells and macros take 1,726,579 + 401,912 = 2,128,491 um2 at the floorplan
+- at 61% the L must be 2,128,491 / 0.61 = 3.489 mm2
+- ``H = sqrt(3.489 / 1.26) = 1.664`` mm, so 440 rows, and ``W = 1.5 H``
+  gives 5,198 sites
+
+=============================================  ==================================================
+item                                           release 1.5
+=============================================  ==================================================
+core bounding box                              2,495.04 x 1,663.20 um (5,198 sites, 440 rows)
+core notch corner, from the core's origin      1,497.12 um (3,119 sites), 997.92 um (264 rows)
+core L area                                    3,485,854 um2
+utilization of the L                           61.1%
+die bounding box                               2,515.20 x 1,685.88 um
+die area                                       4,240,326 um2, 5.6% below release 1.4's
+=============================================  ==================================================
+
+The P column keeps three facing pairs, one a lane, lane 0 on the south core
+edge, and each pair's channel opens east onto its lane. Two things change:
+
+- The channel is 100 um in place of 80. Run 39's congestion map had its
+  overflow at the mouths of the pairs' channels, where each pair's 96 data
+  outputs, 96 data inputs and its address and enables turn east to the lane.
+  The lower band has room for the extra 60 um.
+- A 64x64 bank is turned end for end (lower bank R180, upper bank MY, pins
+  still facing across the channel). Its used data bits 0 to 47 then lie at
+  the pair's east end, from 3 to 601 um off its east edge, and the 16 unused
+  bits and their tie cells at the west end, so the data pins lie on average
+  180 um nearer the lane than in the macro's own frame.
+
+The column is
+
+``3 x (2 x 64.36 + 100) + 2 x 20 = 726.2`` um
+
+tall, and 737.20 um as placed on row boundaries. With the halo at its top
+it needs 757.20 um of the 997.92 um lower band, 240.7 um to spare, so the
+height rule of P column (DR-19) no longer binds. The column is 784.48 um
+wide, 188 um wider than before. The capture pair stays on the west edge
+at the foot of the upper band, by the AXI pins, and the rows between the
+column and the capture pair take engine logic. The lanes, the rest of the
+engine, both equalizers, their fences and the pin edges keep the rules of
+Macros and regions and Pins.
+
+Grid over the new macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of Power grid is unchanged. The 64x64's supply pins run upright on
+Metal4 as the 256x48's do: ``VDD!`` and ``VSS!`` from its pin edge up to
+38.8 um, ``VDDARRAY!`` from 45.5 um. The 2 um Metal5 stripes at a 10 um
+pitch cross both kinds in each macro, and each 784.48 um macro lies under
+12 or 13 of the TopMetal1 straps at their 60.48 um pitch, which take the
+stripes down to it. The straps stay the block's supply pins, at the same
+pitch and offset from the core's origin, and the assumed feed points are
+regenerated for them.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+The block keeps every port, and the pin edges and layers of Pins. Pin
+coordinates, strap positions, the outline and the notch corner change with
+the outline; "Stowage-EQ integration notes" give them. Static drop and
+current density are judged as before.
+
 Test
 ----
 
