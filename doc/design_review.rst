@@ -361,3 +361,49 @@ AR-9   low       the split-row branch (taps not a          lockstep builds both 
 AR-10  low       documents keep release 1.2's flop         specification, integration notes and      ``make check-scan``, 21 chains of 605
                  counts, chains and outline                README updated                            and 606 flops and one of 162 (run 39)
 =====  ========  ========================================  ========================================  ======================================
+
+Memory review
+-------------
+
+Release 1.5 puts the P banks on 64x64 macros at 12 taps (specification,
+Memories at 12 taps). The plan went to one reviewer with the requirements
+and the specification, before the RTL and the layout. The findings and what
+became of them:
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+MR-1   medium    the requirements' P matrix fills six      the plan, the README and the              README, releases table; integration
+                 256x48 banks; the plan treats the         integration notes state the departure     notes
+                 64x64 as an internal choice               and that it needs the customer's
+                                                           acceptance; release 1.4 stays the
+                                                           release on 256x48 banks
+MR-2   medium    13 taps, the deepest 64x64 case (word     the RLS unit bench runs 13 taps and       RLS unit bench at 12, 13, 24 and 26
+                 56) and the only one with split rows,     checks every bank address against the     taps; lockstep against release 1.4 at
+                 is never run, and the 6-bit address       depth; lockstep against release 1.4 at    12 and 13 taps; ``make
+                 path is tested at 12 taps only; the       12 and 13 taps; every unit outside the    equiv-release``; bank lockstep bench
+                 packed valid pipeline has no check        banks proved equal to release 1.4's       (run 42)
+                 planned
+MR-3   low       from 14 taps the 256x48 column with       the channel and orientations follow the   ``make check-floorplan`` (run 43)
+                 100 um channels needs H >= 1.794 mm,      master: a 256x48 column keeps 80 um and
+                 which the 24-tap outline need not have    R0/MX and the rule of P column
+MR-4   low       the read cycle took the table's           the budget is stated at 0.19 ns clock     sign-off timing (run 43)
+                 lightest point: at 0.19 ns clock slew     slew and 10 fF: 0.63 ns left for wire
+                 and 10 fF, ``A_DOUT`` is 5.24 ns and      and skew against 0.51 in the 256x48;
+                 the flop's setup 0.34 ns; ``A_DIN``       ``A_DIN`` setup is stated
+                 setup is 0.08 ns longer, not within
+                 0.03
+MR-5   low       ``VSS!`` runs the macro's full height,    text corrected; each macro has its own    grid stage of run 42 (128, 280 and 476
+                 ``VDDARRAY!`` is a band of 18.9 um, and   Metal5 grid at a fixed offset, so every   vias on each bank); sign-off ir (run
+                 a stripe offset tied to the core could    bank gets the same vias, counted at the   43)
+                 miss it in some rows; the average gain    grid stage; the gain is 200 um
+                 of the turn is 200 um, not 180
+=====  ========  ========================================  ========================================  ======================================
+
+The reviewer worked without a fault through the bank depths, the
+interval at 13 taps (83 against 84.3 cycles), the macro areas, the outline,
+rows, sites, notch, L and die, the column with row snapping, the pin
+sides after the turn, the unused bits against the macro's model, the BIST
+pins and ``A_DLY``, the hold figures, the strap count over each macro, the
+tracks at a channel's mouth (238 a layer for about 212 nets) and the energy
+per access.

@@ -997,8 +997,10 @@ the six 256x48 macros take 425,100 um2 and set the height of the lower band
 (P column). Release 1.5 takes the kit's 1P 64x64 macro wherever a bank's
 words fit in it. Function, ports, cycles, constraints, clocks and modes stay
 release 1.4's, and so does the RTL outside the bank wrapper, but for the
-engine's valid pipeline written as packed vectors. Release 1.4 stays the
-release on the 256x48 banks of Memories.
+engine's valid pipeline written as packed vectors. This departs from the
+requirements' memory plan, whose P matrix fills six 256x48 banks, and needs
+the customer's acceptance; release 1.4 stays the release on the 256x48
+banks of Memories.
 
 Bank depth and macro
 ~~~~~~~~~~~~~~~~~~~~
@@ -1025,8 +1027,11 @@ The 64x64 holds up to 13 taps (``13^2/3 = 56.3``, ``14^2/3 = 65.3``). The
 requirements accept 12 to 26 taps, so every accepted length builds, and the
 wrapper stops elaboration with an error above 256 words. With the 64x64 the
 wrapper sends address bits 5:0 of the engine's counters to the macro; bits
-7:6 stay zero, since a pass ends at word 47 at 12 taps. The RLS unit bench
-checks every bank address against the depth at 12, 24 and 26 taps.
+7:6 stay zero, since a pass ends at word 47 at 12 taps and word 56 at 13.
+The RLS unit bench checks every bank address against the depth at 12, 13,
+24 and 26 taps, and 13 taps is the only 64x64 length with split rows
+(``169 = 3 x 56 + 1``, so the last read holds lane 0 alone). Its interval
+is ``57 + 26 = 83`` cycles, within ``13^2/3 + 28 = 84.3``.
 
 ==================  =======================  =======================
 item                64x64 (release 1.5)      256x48 (release 1.4)
@@ -1069,21 +1074,27 @@ its gate are scan flops as before. No port is added or removed.
 Read cycle
 ~~~~~~~~~~
 
-The 64x64 is 0.11 ns faster from clock to ``A_DOUT`` than the 256x48, with
-the same input capacitance, and its setup figures differ by less than
-0.03 ns (Liberty, slow corner):
+The 64x64 is 0.11 ns faster from clock to ``A_DOUT`` than the 256x48 at
+every point of its table, with the same input capacitance. Its ``A_DIN``
+and ``A_BM`` setup is 0.08 to 0.09 ns longer, and its hold figures are at or
+below the 256x48's at every corner (Liberty). The read cycle at a clock slew
+of 0.19 ns and 10 fF on ``A_DOUT``, slow corner:
 
 ==============================================================  ==========  ==========
 item                                                            64x64       256x48
 ==============================================================  ==========  ==========
 ``clk`` period                                                  6.666       6.666
-clock to ``A_DOUT``, slow corner (1.08 V, 125 C), light load    5.15        5.26
+clock to ``A_DOUT``, slow corner (1.08 V, 125 C)                5.24        5.35
 setup uncertainty                                               0.20        0.20
-left before the capturing flop                                  1.32        1.21
-5% late derate on the macro arc                                 0.26        0.26
-setup of the scan flop (``sg13g2_sdfrbp_1``, sharp slews)       0.32        0.32
-left for the wire and the clock skew                            0.74        0.62
+left before the capturing flop                                  1.23        1.12
+5% late derate on the macro arc                                 0.26        0.27
+setup of the scan flop (``sg13g2_sdfrbp_1``, 0.08 ns slew)      0.34        0.34
+left for the wire and the clock skew                            0.63        0.51
 ==============================================================  ==========  ==========
+
+The input side, address and enables from the sequencer and data from the
+lane, had 1.05 ns of slack even at 6.0 ns (run 32), so the longer data
+setup does not bind.
 
 ``A_DOUT`` still goes straight into the output register at the pins, and
 the macro clock branch stays early (Memories).
@@ -1121,9 +1132,11 @@ edge, and each pair's channel opens east onto its lane. Two things change:
   still facing across the channel). Its used data bits 0 to 47 then lie at
   the pair's east end, from 3 to 601 um off its east edge, and the 16 unused
   bits and their tie cells at the west end, so the data pins lie on average
-  180 um nearer the lane than in the macro's own frame.
+  200 um nearer the lane than in the macro's own frame (292 against 492 um
+  from the east edge).
 
-The column is
+A column of 256x48 banks, at 14 taps and more, keeps its 80 um channels and
+its orientations (R0, MX) and the rule of P column. The column is
 
 ``3 x (2 x 64.36 + 100) + 2 x 20 = 726.2`` um
 
@@ -1140,11 +1153,15 @@ Grid over the new macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid of Power grid is unchanged. The 64x64's supply pins run upright on
-Metal4 as the 256x48's do: ``VDD!`` and ``VSS!`` from its pin edge up to
-38.8 um, ``VDDARRAY!`` from 45.5 um. The 2 um Metal5 stripes at a 10 um
-pitch cross both kinds in each macro, and each 784.48 um macro lies under
-12 or 13 of the TopMetal1 straps at their 60.48 um pitch, which take the
-stripes down to it. The straps stay the block's supply pins, at the same
+Metal4 as the 256x48's do: ``VSS!`` over the whole height, ``VDD!`` from its
+pin edge up to 38.8 um, and ``VDDARRAY!`` only from 45.5 to 64.4 um, a band
+of 18.9 um against 73.3 um in the 256x48. The 2 um Metal5 stripes at a 10 um
+pitch belong to each macro's own grid and start at the same offset in every
+macro, whatever its row, so each bank gets the same vias. As built at the
+grid stage of the first pass (run 42), each bank's ``VDDARRAY!`` pins meet
+128 Metal4-to-Metal5 vias, its ``VDD!`` pins 280 and its ``VSS!`` pins 476.
+Each 784.48 um macro lies under 12 or 13 of the TopMetal1 straps at their
+60.48 um pitch, which take the stripes down to it. The straps stay the block's supply pins, at the same
 pitch and offset from the core's origin, and the assumed feed points are
 regenerated for them.
 
