@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x32.sv",
+    "rtl/sram_64x64.sv",
     "rtl/sram_256x48.sv",
     "rtl/eq_delay_line.sv",
     "rtl/eq_fir.sv",
@@ -81,6 +82,7 @@
   "spec": "doc/specification.rst",
   "model": "model/stowage_eq_model.py",
   "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

@@ -39,6 +39,9 @@ module rls_engine #(
   localparam int LAT_WRITE = 9;
   localparam int LAT_SUM   = 10;
 
+  // Words of a bank: one pass, ceil(TAPS^2/3) reads.
+  localparam int BANK_WORDS = (TAPS * TAPS + 2) / 3;
+
   // With TAPS a multiple of three the three entries of a read share a row
   // and are valid together.
   localparam bit WHOLE_ROWS = (TAPS % 3 == 0);
@@ -168,31 +171,28 @@ module rls_engine #(
   // LANE CONTROL PIPELINE
   // Only valid bits travel. Reads of a pass run back to back from address 0
   // and passes lie at least a turnaround apart, so the column and address of
-  // a stage are counted there from its valid bits.
-  logic [VALID_BITS-1:0] valid_pipe [LAT_SUM+1];
-  logic [2:0]            stage_valid [LAT_SUM+1];
+  // a stage are counted there from its valid bits. Stage s of the pipeline
+  // holds [s*VALID_BITS +: VALID_BITS], and stage 0 is the sequencer's.
+  logic [(LAT_SUM+1)*VALID_BITS-1:VALID_BITS] valid_pipe;
+  logic [(LAT_SUM+1)*3-1:0]                   stage_valid;   // stage s, lane l at 3*s + l
 
   logic        pipe_busy;
   logic        pipe_gclk;
 
-  assign valid_pipe[0] = lane_valid[VALID_BITS-1:0];
-
   always_comb begin
-    for (int s = 0; s <= LAT_SUM; s++) begin
+    for (int l = 0; l < 3; l++) begin
+      stage_valid[l] = lane_valid[WHOLE_ROWS ? 0 : l];
+    end
+    for (int s = 1; s <= LAT_SUM; s++) begin
       for (int l = 0; l < 3; l++) begin
-        stage_valid[s][l] = valid_pipe[s][WHOLE_ROWS ? 0 : l];
+        stage_valid[3*s + l] = valid_pipe[s*VALID_BITS + (WHOLE_ROWS ? 0 : l)];
       end
     end
   end
 
   // Entries are judged by their valid bits, so the pipeline holds while
   // none is in flight.
-  always_comb begin
-    pipe_busy = 1'b0;
-    for (int s = 0; s <= LAT_SUM; s++) begin
-      pipe_busy = pipe_busy | (|valid_pipe[s]);
-    end
-  end
+  assign pipe_busy = (|lane_valid[VALID_BITS-1:0]) | (|valid_pipe);
 
   clock_gate u_pipe_gate (
     .clk     (gclk),
@@ -203,13 +203,9 @@ module rls_engine #(
 
   always_ff @(posedge pipe_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= LAT_SUM; s++) begin
-        valid_pipe[s] <= '0;
-      end
+      valid_pipe <= '0;
     end else begin
-      for (int s = 1; s <= LAT_SUM; s++) begin
-        valid_pipe[s] <= restart ? '0 : valid_pipe[s-1];
-      end
+      valid_pipe <= restart ? '0 : {valid_pipe[LAT_SUM*VALID_BITS-1:VALID_BITS], lane_valid[VALID_BITS-1:0]};
     end
   end
 
@@ -226,7 +222,7 @@ module rls_engine #(
     always_ff @(posedge pipe_gclk or negedge rst_n) begin
       if (!rst_n) begin
         col <= '0;
-      end else if (!stage_valid[LAT_V][0] || int'(col) + 3 >= TAPS) begin
+      end else if (!stage_valid[3*LAT_V] || int'(col) + 3 >= TAPS) begin
         col <= '0;
       end else begin
         col <= col + 5'd3;
@@ -248,7 +244,7 @@ module rls_engine #(
         end
       end else begin
         for (int l = 0; l < 3; l++) begin
-          if (!stage_valid[LAT_V][0]) begin
+          if (!stage_valid[3*LAT_V]) begin
             col[l] <= 5'(l);
           end else if (int'(col[l]) + 3 >= TAPS) begin
             col[l] <= 5'(int'(col[l]) + 3 - TAPS);
@@ -266,7 +262,7 @@ module rls_engine #(
     if (!rst_n) begin
       wr_addr <= '0;
     end else begin
-      wr_addr <= stage_valid[LAT_WRITE][0] ? wr_addr + 8'd1 : 8'd0;
+      wr_addr <= stage_valid[3*LAT_WRITE] ? wr_addr + 8'd1 : 8'd0;
     end
   end
 
@@ -370,7 +366,7 @@ module rls_engine #(
   logic signed [33:0] prod_ir [3];
   logic [2:0]         bank_write;
 
-  assign bank_write = pass_ro ? 3'b000 : stage_valid[LAT_WRITE];
+  assign bank_write = pass_ro ? 3'b000 : stage_valid[3*LAT_WRITE +: 3];
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
     logic [47:0] kap_sel;
@@ -388,7 +384,7 @@ module rls_engine #(
     always_comb begin
       lane_busy = 1'b0;
       for (int s = 0; s < LAT_SUM; s++) begin
-        lane_busy = lane_busy | stage_valid[s][l];
+        lane_busy = lane_busy | stage_valid[3*s + l];
       end
     end
 
@@ -423,7 +419,7 @@ module rls_engine #(
     );
 
     for (genvar p = 0; p < 2; p++) begin : g_parity
-      pmatrix_bank u_bank (
+      pmatrix_bank #(.WORDS(BANK_WORDS)) u_bank (
         .clk     (gclk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
@@ -482,7 +478,7 @@ module rls_engine #(
     .scan_en   (scan_en),
     .restart   (restart),
     .form_pim  (form_pim),
-    .valid     (stage_valid[LAT_SUM]),
+    .valid     (stage_valid[3*LAT_SUM +: 3]),
     .prod_rr   (prod_rr),
     .prod_ii   (prod_ii),
     .prod_ri   (prod_ri),

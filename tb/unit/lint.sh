@@ -10,7 +10,7 @@ if ! command -v verilator > /dev/null; then
 fi
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-            "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+            "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
             "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
             tb/unit/cells/sg13g2_slgcp_1.v; do
   if [ ! -f "$file" ]; then
@@ -22,7 +22,7 @@ done
 verilator --lint-only -Wall -DFUNCTIONAL --top-module stowage_eq \
   tb/unit/lint.vlt \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   tb/unit/cells/sg13g2_slgcp_1.v \
   rtl/*.sv

@@ -31,9 +31,9 @@ mkdir -p "$build"
 
 models=(
   "$here/cells/sg13g2_slgcp_1.v"
-  "$root"/rtl/clock_gate.sv "$root"/rtl/sram_256x32.sv "$root"/rtl/sram_256x48.sv
+  "$root"/rtl/clock_gate.sv "$root"/rtl/sram_256x32.sv "$root"/rtl/sram_64x64.sv "$root"/rtl/sram_256x48.sv
   "$root"/rtl/pilot_capture.sv "$root"/rtl/pmatrix_bank.sv "$root"/rtl/rls_*.sv
-  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
