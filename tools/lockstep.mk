@@ -18,7 +18,7 @@ LOCKSTEP_JOBS ?= 4
 LOCKSTEP_DIR ?= build/lockstep$(if $(filter-out 12,$(LOCKSTEP_TAPS)),_taps$(LOCKSTEP_TAPS))
 
 LOCKSTEP_SRAM := $(KIT_CELLS)/sg13g2_sram/verilog
-LOCKSTEP_MODELS := $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+LOCKSTEP_MODELS := $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                    $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/unit/cells/sg13g2_slgcp_1.v
 LOCKSTEP_BIN := $(LOCKSTEP_DIR)/sim/lockstep_tb
 LOCKSTEP_RUNS := $(addprefix case-,$(LOCKSTEP_CASES)) $(addprefix seed-,$(LOCKSTEP_SEEDS))

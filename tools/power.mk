@@ -25,7 +25,7 @@ DIGEST_power_states = flow/power_states.tcl flow/settings.tcl constraints/func.s
 $(POWER_SIM_DIR)/rtl.vcd: $(DIGEST_DIR)/power_sim.sha256
 	@mkdir -p $(POWER_SIM_DIR)
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(POWER_SIM_DIR)/rtl.f
-	@printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	@printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/unit/cells/sg13g2_slgcp_1.v tb/stowage_eq_tb.sv >> $(POWER_SIM_DIR)/rtl.f
 	$(call POWER_SIM,rtl) --top stowage_eq_tb -vcd $@ +vcd_arrays > $(POWER_SIM_DIR)/rtl.log 2>&1 \
 	  && tail -n 3 $(POWER_SIM_DIR)/rtl.log | grep -q '^BENCH PASS' \
@@ -47,7 +47,7 @@ $(POWER_SIM_DIR)/routed.vcd: $(DIGEST_DIR)/power_sim.sha256 $(FINAL_DIR)/final.s
 	@printf '%s\n' 'module power_dump;' '  stowage_eq_tb bench ();' '  initial begin' \
 	  '    $$dumpfile("$(abspath $@)");' '    $$dumpvars(1, bench.dut);' '  end' 'endmodule' > $(POWER_SIM_DIR)/power_dump.sv
 	@printf '%s\n' $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(abspath $(POWER_NETLIST)) tb/stowage_eq_tb.sv \
 	  $(POWER_SIM_DIR)/power_dump.sv > $(POWER_SIM_DIR)/routed.f
 	-$(call POWER_SIM,routed) -nospecify -initreg 0 --top power_dump > $(POWER_SIM_DIR)/routed.log 2>&1

@@ -15,7 +15,7 @@ $(FLOW_DIR)/scan.v: $(FLOW_DIR)/scan.odb ;
 scan-sim: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_SIM_DIR)
 	@printf '%s\n' $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
 	rm -f $(SCAN_LOG)
 	poppy sim -f $(SCAN_SIM_DIR)/files.f -DFUNCTIONAL -nospecify --top scan_shift_tb --threads 4 \

@@ -11,11 +11,13 @@ set sram $kit/sg13g2_sram
 
 # The standard cells come first because the first library sets the units.
 read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 read_lef -tech $stdcell/lef/sg13g2_tech.lef
 read_lef $stdcell/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 

@@ -8,6 +8,7 @@ SYNTH_SDC ?= constraints/func.sdc
 
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT_CELLS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_CELLS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT_CELLS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT_CELLS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -113,7 +114,7 @@ SRAM_MODELS := $(KIT_CELLS)/sg13g2_sram/verilog
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(XCHECK_DIR)/files.f
-	@printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	@printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/unit/cells/sg13g2_slgcp_1.v tb/stowage_eq_tb.sv >> $(XCHECK_DIR)/files.f
 	@status=0; for run in $(XCHECK_RUNS); do \
 	  poppy sim -f $(XCHECK_DIR)/files.f -DFUNCTIONAL --top stowage_eq_tb --threads 4 +test=$$run +period_ns=$(CORE_PERIOD_NS) \
