@@ -171,11 +171,15 @@ targets:
 
 ## Tools
 
-The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Verilator, Python 3 with
-pytest, OpenROAD, and the `signoff` command, which is the project's sign-off.
-Synthesis, placement and routing, simulation and equivalence checking run on
-the team's tools, whose versions, commands and the steps they run are in
-[tools/README.rst](tools/README.rst).
+The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow's
+platforms in `$FLOW_HOME`, Verilator, Python 3 with pytest and KLayout's
+module, OpenROAD and OpenSTA, Yosys with `read_slang`, SBY with Yices, Z3,
+and the `signoff` command, which is the project's sign-off. Synthesis,
+placement and routing, simulation and equivalence checking run on the team's
+tools, whose versions, commands and the steps they run are in
+[tools/README.rst](tools/README.rst) with those of the open tools. CI stops
+at its start, naming the tool, when a program or module listed in
+`tools/required.txt` is missing.
 
 ## Layout of the repository
 
