@@ -6,9 +6,10 @@
 # tests/cases/ or a random seed of LOCKSTEP_CYCLES cycles. The two copies
 # start from different register values (see BUILD), and only the resets
 # bring them together. Both copies are built at LOCKSTEP_TAPS, each tap
-# count in a folder of its own.
+# count in a folder of its own. The reference is release 1.4 (563a898);
+# LOCKSTEP_REF=2286e74 runs against release 1.2.
 LOCKSTEP_TAPS ?= 12
-LOCKSTEP_REF ?= 2286e74
+LOCKSTEP_REF ?= 563a898
 LOCKSTEP_DUT ?=
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CYCLES ?= 250000
@@ -93,7 +94,7 @@ lockstep-build: lockstep-sources
 	printf '%s\n' -GTAPS=$(LOCKSTEP_TAPS) -GSPLIT_PROBE=$$probe $(LOCKSTEP_MODELS) $(LOCKSTEP_DIR)/dut/rtl/*.sv \
 	  $(LOCKSTEP_DIR)/ref/rtl/*.sv tb/lockstep_tb.sv > $(LOCKSTEP_DIR)/sim/files.f
 ifeq ($(LOCKSTEP_SIM),verilate)
-	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --x-initial unique \
+	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERERROR -DFUNCTIONAL --x-initial unique \
 	  -j 4 --threads 1 --top-module lockstep_tb --Mdir $(LOCKSTEP_DIR)/sim -o lockstep_tb \
 	  -f $(LOCKSTEP_DIR)/sim/files.f > $(LOCKSTEP_DIR)/sim/build.log 2>&1 || { tail -n 20 $(LOCKSTEP_DIR)/sim/build.log; exit 1; }
 endif

@@ -1,53 +1,98 @@
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
-# Each unit is synthesized alone from rtl/ and proved against the previous
-# release's RTL of the same unit, taken from its commit, with clock gates
-# read as enables. A previous unit without scan_en gets that input, unused,
-# since the proof holds it at 0 and the ports must agree. Each unit is built
-# at its own default parameters.
+# Each unit is synthesized alone from a copy of rtl/ and proved against the
+# previous release's RTL of the same unit, taken from its commit, with clock
+# gates read as enables. A previous unit without scan_en gets that input,
+# unused, since the proof holds it at 0 and the ports must agree. A unit is
+# built at its own default parameters, or at those given after a colon
+# (rls_engine:TAPS=12, several joined by commas).
 #
-# Release 1.3 is proved against release 1.2, unit by unit, the engine
-# included. For a proof against release 1.1 (6a83d8b), set RELEASE_NAMES=1,
+# Release 1.5 is proved against release 1.4 (563a898). Its P banks pick
+# another macro at 12 taps, so the modules of RELEASE_EQUIV_BOXES are black
+# boxes in both copies and compared at their pins. The checker reads no
+# parameters on an instance, so they are taken off the boxes in the copy of
+# the netlist; the bank's WORDS only picks the macro inside the box.
+#
+# PREVIOUS_RELEASE=2286e74 gives the proof of release 1.3 against release
+# 1.2. For a proof against release 1.1 (6a83d8b), set RELEASE_NAMES=1,
 # which gives storage that release 1.2 moved into generate blocks its old
 # name (scripts/release_names.py), and leave out the units with pipeline
 # gates, which hold other values in idle cycles (run 25).
-PREVIOUS_RELEASE ?= 2286e74
+PREVIOUS_RELEASE ?= 563a898
 RELEASE_NAMES ?=
 RELEASE_EQUIV_DIR ?= build/equiv_release
-RELEASE_EQUIV_UNITS ?= csr_block crossfade pilot_capture eq_channel rls_engine axi_lite_slave
+RELEASE_EQUIV_UNITS ?= csr_block csr_block:TAPS=12 crossfade pilot_capture pilot_capture:TAPS=12 \
+                       eq_channel eq_channel:TAPS=12 rls_engine rls_engine:TAPS=12 axi_lite_slave
+RELEASE_EQUIV_BOXES ?= pmatrix_bank
+RELEASE_EQUIV_THREADS ?= 2
+RELEASE_EQUIV_MUTATE ?=
 
-.PHONY: equiv-release
+.PHONY: equiv-release equiv-release-negative
 equiv-release:
 	rm -rf $(RELEASE_EQUIV_DIR)
-	mkdir -p $(RELEASE_EQUIV_DIR)/previous
+	mkdir -p $(RELEASE_EQUIV_DIR)/previous $(RELEASE_EQUIV_DIR)/current/rtl
 	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/previous
 	for file in $(RELEASE_EQUIV_DIR)/previous/rtl/*.sv; do \
 	  grep -q scan_en rtl/$$(basename $$file) 2>/dev/null || continue; \
 	  grep -q scan_en $$file || sed -i '0,/^\(\s*input\s\+logic\s\+rst_n,\)$$/s//\1\n  input  logic scan_en,/' $$file; \
 	done
+	cp $(RTL_FILES) $(RELEASE_EQUIV_DIR)/current/rtl/
+	@if [ -n '$(RELEASE_EQUIV_MUTATE)' ]; then \
+	  file=$(RELEASE_EQUIV_DIR)/current/rtl/$(word 1,$(subst :, ,$(RELEASE_EQUIV_MUTATE))); cp $$file $$file.orig; \
+	  sed -i '$(patsubst $(word 1,$(subst :, ,$(RELEASE_EQUIV_MUTATE))):%,%,$(RELEASE_EQUIV_MUTATE))' $$file; \
+	  ! cmp -s $$file $$file.orig || { echo "mutation changes nothing"; exit 1; }; diff $$file.orig $$file; rm $$file.orig; fi
 	@status=0; \
-	for unit in $(RELEASE_EQUIV_UNITS); do \
-	  dir=$(RELEASE_EQUIV_DIR)/$$unit; mkdir -p $$dir/in; \
-	  gatesyn ref --top $$unit $(addprefix --lib ,$(SLOW_LIBS)) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
+	for spec in $(RELEASE_EQUIV_UNITS); do \
+	  unit=$${spec%%:*}; parameters=; [ "$$unit" = "$$spec" ] || parameters=$${spec#*:}; parameters=$${parameters//,/ }; \
+	  dir=$(RELEASE_EQUIV_DIR)/$${spec//[:=,]/_}; mkdir -p $$dir/in; start=$$(date +%s); \
+	  gatesyn ref --top $$unit $$(for parameter in $$parameters; do echo -G $$parameter; done) $(addprefix --blackbox ,$(RELEASE_EQUIV_BOXES)) \
+	    $(addprefix --lib ,$(SLOW_LIBS)) --threads $(RELEASE_EQUIV_THREADS) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
 	    $$(ls $(RELEASE_EQUIV_DIR)/previous/rtl/*.sv | sort) > $$dir/ref.log 2>&1 || { tail -5 $$dir/ref.log; status=1; continue; }; \
-	  gatesyn tools/synth.tcl $$unit $$dir/synth $(CORE_PERIOD_NS) $(RTL_FILES) > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; status=1; continue; }; \
+	  SYNTH_PARAMETERS="$$parameters" SYNTH_BLACKBOXES="$(RELEASE_EQUIV_BOXES)" SYNTH_THREADS=$(RELEASE_EQUIV_THREADS) \
+	    gatesyn tools/synth.tcl $$unit $$dir/synth $(CORE_PERIOD_NS) $$(ls $(RELEASE_EQUIV_DIR)/current/rtl/*.sv | sort) \
+	    > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; status=1; continue; }; \
 	  if [ -n "$(RELEASE_NAMES)" ]; then \
 	    $(PYTHON) scripts/release_names.py --top $$unit --keep-suffix $$dir/synth/$$unit.v $$dir/in/net.v > /dev/null || { status=1; continue; }; \
 	  else cp $$dir/synth/$$unit.v $$dir/in/net.v; fi; \
+	  for box in $(RELEASE_EQUIV_BOXES); do sed -i -E "s/^(\s*$$box) #\(.*\)\) /\1 /" $$dir/in/net.v; done; \
 	  cp -r $$dir/synth/$$unit.stages $$dir/in/stages; \
 	  clock=clk; grep -q '^\s*input\s\+logic\s\+aclk\b' rtl/$$unit.sv && clock=aclk; \
-	  { sed -e "s/@TOP@/$$unit/" -e "s/@CLOCK@/$$clock/" tools/equiv_release.yaml \
+	  { sed -e "s/@TOP@/$$unit/" -e "s/@CLOCK@/$$clock/" -e "s/@THREADS@/$(RELEASE_EQUIV_THREADS)/" tools/equiv_release.yaml \
 	      | if grep -q scan_en rtl/$$unit.sv; then cat; else grep -v '^constants:'; fi; \
 	    echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; } > $$dir/job.yaml; \
 	  ( cd $$(realpath $$dir) && eqcheck --config job.yaml > run.log 2>&1 ); result=$$?; \
-	  echo "$$unit: $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-60)"; \
+	  echo "$$spec: exit $$result, $$(grep -h 'Verdict' $$dir/run.log | sed 's/.*Verdict: //' | cut -c1-60), $$(( $$(date +%s) - start )) s"; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
+# A one-bit change in the engine's own logic, outside the banks, must make
+# each engine proof fail with a difference found (exit 1): the step of the
+# bank write address (1 to 3), and a bank written in read-only passes.
+RELEASE_EQUIV_NEGATIVE ?= \
+  rls_engine.sv:s/wr_addr\s+\s8\x27d1\s:/wr_addr+8\x27d3:/ \
+  rls_engine.sv:s/pass_ro\s?\s3\x27b000\s:/pass_ro?3\x27b001:/
+RELEASE_EQUIV_NEGATIVE_UNITS ?= rls_engine:TAPS=12 rls_engine
+
+equiv-release-negative:
+	@mkdir -p $(RELEASE_EQUIV_DIR)_negative; status=0; count=0; \
+	for change in $(foreach change,$(RELEASE_EQUIV_NEGATIVE),'$(change)'); do \
+	  count=$$((count + 1)); log=$(RELEASE_EQUIV_DIR)_negative/$$count.log; \
+	  $(MAKE) --no-print-directory equiv-release RELEASE_EQUIV_UNITS='$(RELEASE_EQUIV_NEGATIVE_UNITS)' \
+	    RELEASE_EQUIV_MUTATE="$$change" RELEASE_EQUIV_DIR=$(RELEASE_EQUIV_DIR)_negative/$$count > $$log 2>&1; \
+	  for spec in $(RELEASE_EQUIV_NEGATIVE_UNITS); do \
+	    verdict=$$(grep -h "^$$spec: exit" $$log); \
+	    case "$$verdict" in \
+	      "$$spec: exit 1, NOT-EQUIVALENT"*) echo "caught at $$spec: $${change#*:} ($${verdict##*, })";; \
+	      *) echo "NOT CAUGHT at $$spec: $${change#*:} ($${verdict:-no verdict, see $$log})"; status=1;; \
+	    esac; \
+	  done; \
+	done; exit $$status
+
 # ROUNDING SHIFT AT EACH PARAMETER SET
-# rls_shift_round is proved against the previous release's at every
+# rls_shift_round is proved against release 1.2's at every
 # parameter set that rtl/ instantiates (IW OW MAX_RIGHT MAX_LEFT, SW 16).
 # SHIFT_EQUIV_MUTATE holds a sed expression for the new copy, for the
 # negative test: the proof must then fail.
+SHIFT_EQUIV_RELEASE ?= 2286e74
 SHIFT_EQUIV_DIR ?= build/equiv_shift
 SHIFT_EQUIV_SETS ?= 51:26:51:26 37:24:9:7 42:26:42:26 41:24:17:7
 SHIFT_EQUIV_MUTATE ?=
@@ -57,7 +102,7 @@ CELL_LIB := $(firstword $(SLOW_LIBS))
 equiv-shift-round:
 	rm -rf $(SHIFT_EQUIV_DIR)
 	mkdir -p $(SHIFT_EQUIV_DIR)/previous $(SHIFT_EQUIV_DIR)/new
-	git archive $(PREVIOUS_RELEASE) rtl/rls_shift_round.sv | tar -x -C $(SHIFT_EQUIV_DIR)/previous
+	git archive $(SHIFT_EQUIV_RELEASE) rtl/rls_shift_round.sv | tar -x -C $(SHIFT_EQUIV_DIR)/previous
 	cp rtl/rls_shift_round.sv $(SHIFT_EQUIV_DIR)/new/
 	if [ -n '$(SHIFT_EQUIV_MUTATE)' ]; then sed -i '$(SHIFT_EQUIV_MUTATE)' $(SHIFT_EQUIV_DIR)/new/rls_shift_round.sv; \
 	  ! cmp -s rtl/rls_shift_round.sv $(SHIFT_EQUIV_DIR)/new/rls_shift_round.sv || { echo "mutation changes nothing"; exit 1; }; fi

@@ -34,7 +34,11 @@ set_dont_use -quiet {
 }
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-set_thread_count 4
+set threads 4
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # The area table's build keeps every module apart; the flow's netlist is flat.
 if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
@@ -51,7 +55,20 @@ set_keep_registers
 
 # READ
 
-read_rtl -top $top {*}$sources
+# A unit proof may set parameters and keep modules as black boxes, which the
+# top's synthesis leaves unset.
+set read_options {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend read_options -parameter $parameter
+  }
+}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend read_options -blackbox $module
+  }
+}
+read_rtl -top $top {*}$read_options {*}$sources
 link_design $top
 
 # CONSTRAINTS

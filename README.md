@@ -153,8 +153,8 @@ targets:
 | `make power-sources`, `make check-power-sources` | the assumed chip feed points for the drop analysis, and a check that they match the layout |
 | `make check-current-density` | supply current density against the technology LEF, from the sign-off run's current files |
 | `make flop-groups` | sign-off's power of each flop group (unit, register, clock) beside the share of workload cycles in which its clock runs and in which it loads, and a gate's saving (run 23) |
-| `make equiv-release` | each top unit proved equal to the previous release's RTL of the unit (release 1.2, `2286e74`), with gates read as enables (runs 25, 32) |
-| `make lockstep` | a release's RTL (`LOCKSTEP_REF`, default release 1.2, `2286e74`) and `rtl/` (or the commit in `LOCKSTEP_DUT`) side by side on the same pins, every output compared in every cycle, through every case and the random runs `LOCKSTEP_SEEDS` of `LOCKSTEP_CYCLES` cycles, both built at `LOCKSTEP_TAPS` (12); `make lockstep-negative` repeats it with two one-bit RTL changes, and two more in the split-row sums where the tap count is not a multiple of three, each of which must be caught; `make lockstep-taps` is a short run at 24 and 26 taps |
+| `make equiv-release` | each top unit proved equal to the previous release's RTL of the unit (`PREVIOUS_RELEASE`, default release 1.4, `563a898`; release 1.2 is `2286e74`), with gates read as enables and the P banks compared at their pins, at the units' own tap count and at 12 taps (runs 25, 32); `make equiv-release-negative` changes one bit of the engine's own logic, and each engine proof must then fail |
+| `make lockstep` | a release's RTL (`LOCKSTEP_REF`, default release 1.4, `563a898`; release 1.2 is `2286e74`) and `rtl/` (or the commit in `LOCKSTEP_DUT`) side by side on the same pins, every output compared in every cycle, through every case and the random runs `LOCKSTEP_SEEDS` of `LOCKSTEP_CYCLES` cycles, both built at `LOCKSTEP_TAPS` (12); `make lockstep-negative` repeats it with two one-bit RTL changes, and two more in the split-row sums where the tap count is not a multiple of three, each of which must be caught; `make lockstep-taps` is a short run at 24 and 26 taps |
 | `make unit-lockstep-long`, `make unit-lockstep-negative` | release 1.2's lane, weight unit, gain, reciprocal and rounding shift (from `tests/release_1_2/`, or the commit in `UNIT_LOCKSTEP_REF`) and `rtl/`'s side by side, with random operands and operands aimed at rounding points, full scale, every shift and every reciprocal mantissa, every output compared in every cycle; `make unit` runs two short seeds of each, the long target four seeds of 2 million cycles, and the negative target flips the least significant bit of every product and must catch each |
 | `make release-sources`, `make check-release-sources` | writes release 1.2's RLS sources into `tests/release_1_2/` from `2286e74`, and checks the copy against the commit |
 | `make engine-lockstep-long`, `make engine-lockstep-negative` | release 1.2's RLS engine (from `tests/release_1_2/`, or the commit in `ENGINE_REF`) and `rtl/`'s side by side at 12, 24 and 26 taps on random legal engine traffic from a random start state, every output compared in every cycle; `make unit` runs one short seed at each size, the long target eight seeds of 20 million cycles at each size, and the negative target six changed copies of the engine, of which the lane product, row sum and split-row changes must be caught |
