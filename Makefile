@@ -54,6 +54,7 @@ unit:
 	bash tb/unit/run_eq.sh
 	bash tb/unit/run_rls.sh
 	bash tb/unit/run_engine_lockstep.sh short
+	bash tb/unit/run_bank_lockstep.sh short
 	bash tb/unit/run_axi.sh
 	bash tb/unit/run_unit_lockstep.sh --units "$(UNIT_LOCKSTEP_UNITS)"
 
@@ -100,6 +101,21 @@ engine-lockstep-long:
 
 engine-lockstep-negative:
 	bash tb/unit/run_engine_lockstep.sh negative
+
+# BANK LOCKSTEP
+# Release 1.4's P bank with its 256x48 macro and rtl/'s bank at 48 and 57
+# words, where it takes the 64x64 macro, run side by side on random legal
+# bank traffic, and rdata_q is compared in every cycle. The long runs give
+# 80 million cycles in about half a minute on two threads. The negative test
+# checks that changed copies of the bank are caught and that the word limit
+# stops the build at 257 words and at 28 taps.
+.PHONY: bank-lockstep-long bank-lockstep-negative
+
+bank-lockstep-long:
+	bash tb/unit/run_bank_lockstep.sh long
+
+bank-lockstep-negative:
+	bash tb/unit/run_bank_lockstep.sh negative
 
 bench:
 	bash tb/run_bench.sh

@@ -117,6 +117,22 @@ module rls_unit_tb #(
 
   assign meas_clear = clear_end | clear_restart;
 
+  // BANK PROBES
+  // Every P bank must use the macro that the run expects (+bank_macro) and
+  // keep its reads and writes below ceil(TAPS^2/3) words, or below
+  // +bank_word_limit where given.
+  bind RM_IHPSG13_1P_64x64_c2_bm_bist macro_probe #(.KIND("64x64")) u_probe ();
+  bind RM_IHPSG13_1P_256x48_c2_bm_bist macro_probe #(.KIND("256x48")) u_probe ();
+  bind pmatrix_bank bank_probe #(.WORDS(WORDS)) u_probe (.*);
+
+  string bank_macro = "";
+
+  initial begin
+    int limit;
+    void'($value$plusargs("bank_macro=%s", bank_macro));
+    macro_probe_pkg::word_limit = $value$plusargs("bank_word_limit=%d", limit) ? limit : NC;
+  end
+
   // CYCLE COUNT
   // Inputs change on the falling edge, so a value set after rising edge c
   // acts as high during cycle c.
@@ -570,6 +586,25 @@ module rls_unit_tb #(
     clear_end <= 1'b0;
     @(negedge clk);
     check(meas_interval == 0 && meas_turnaround == 0 && meas_wait == 0 && meas_ropass == 0, "measurement clear");
+
+    // banks and their macros
+    check(bank_macro != "", "expected bank macro given");
+    check(macro_probe_pkg::bank_path.size() == 6, $sformatf("%0d P banks, want 6", macro_probe_pkg::bank_path.size()));
+    foreach (macro_probe_pkg::bank_path[b]) begin
+      int    count;
+      string kinds;
+      kinds = macro_probe_pkg::macros_below(macro_probe_pkg::bank_path[b], count);
+      $display("BANK %s words %0d macro %s reads %0d writes %0d highest read %0d highest write %0d",
+               macro_probe_pkg::bank_path[b], macro_probe_pkg::bank_words[b], kinds, macro_probe_pkg::bank_reads[b],
+               macro_probe_pkg::bank_writes[b], macro_probe_pkg::bank_top_read[b], macro_probe_pkg::bank_top_write[b]);
+      check(count == 1 && kinds == bank_macro, $sformatf("bank %0d macro '%s', want %s", b, kinds, bank_macro));
+      check(macro_probe_pkg::bank_words[b] == NC, $sformatf("bank %0d of %0d words, want %0d", b,
+                                                            macro_probe_pkg::bank_words[b], NC));
+      check(macro_probe_pkg::bank_reads[b] > 0 && macro_probe_pkg::bank_writes[b] > 0,
+            $sformatf("bank %0d read and written", b));
+    end
+    check(macro_probe_pkg::address_errors == 0,
+          $sformatf("%0d bank accesses at or above %0d words", macro_probe_pkg::address_errors, macro_probe_pkg::word_limit));
 
     $display("FIGURE taps %0d", TAPS);
     $display("FIGURE rls_update_cycles %0d", interval_seen);

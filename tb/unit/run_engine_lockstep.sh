@@ -25,14 +25,17 @@ mutants=(
   "lane_product_lsb|12|rls_lane.sv|s/t1       <= op1_a \* op1_b;/t1       <= (op1_a * op1_b) ^ 49'sd1;/|caught"
   "row_sum_lsb|24|rls_row_sum.sv|s/acc_re <= base_re + term_re\[0\] + term_re\[1\] + term_re\[2\];/acc_re <= base_re + term_re[0] + term_re[1] + term_re[2] + 1;/|caught"
   "split_row_tail|26|rls_row_sum.sv|s/assign first\[2\] = ~close\[0\] \& ~close\[1\];/assign first[2] = ~close[0];/|caught"
-  "valid_pipe_no_reset|12|rls_engine.sv|/^ *valid_pipe\[s\] <= '0;\$/d|report"
-  "valid_pipe_no_reset|26|rls_engine.sv|/^ *valid_pipe\[s\] <= '0;\$/d|report"
+  "valid_pipe_no_reset|12|rls_engine.sv|/^ *valid_pipe <= '0;\$/d|report"
+  "valid_pipe_no_reset|26|rls_engine.sv|/^ *valid_pipe <= '0;\$/d|report"
   "q_shift_bit6|24|rls_recip.sv|s/end else if (q_shift <= -16'sd41) begin/end else if (\$signed({q_shift[15:7], 1'b1, q_shift[5:0]}) <= -16'sd41) begin/|report"
 )
 
-engine_files=(clock_gate.sv sram_256x48.sv pmatrix_bank.sv)
+# Releases before 1.5 have no 64x64 wrapper.
+engine_files=(clock_gate.sv sram_64x64.sv sram_256x48.sv pmatrix_bank.sv)
+optional_files=(sram_64x64.sv)
 models=(
   "$here/cells/sg13g2_slgcp_1.v"
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
@@ -57,7 +60,9 @@ reference_sources() {
 engine_sources() {
   local dir=$1 file
   for file in "${engine_files[@]}"; do
-    echo "$dir/$file"
+    if [ -f "$dir/$file" ] || [[ " ${optional_files[*]} " != *" $file "* ]]; then
+      echo "$dir/$file"
+    fi
   done
   ls "$dir"/rls_*.sv
 }
@@ -69,7 +74,8 @@ build() {
   local work=$build/$name
   rm -rf "$work/obj"
   mkdir -p "$work"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR -DFUNCTIONAL \
+      --x-initial unique \
       --top-module engine_lockstep_tb -GTAPS="$taps" --Mdir "$work/obj" -o engine_lockstep_tb \
       "${models[@]}" $(engine_sources "$rtl") $(engine_sources "$build/ref/rtl") \
       "$here/engine_lockstep_tb.sv" > "$work/build.log" 2>&1; then

@@ -14,14 +14,18 @@ cases=(
   "12 1 0 1 140 2000"
   "12 15 31 4 400 7000"
   "12 9 4 2 140 7000"
+  "13 6 10 3 160 7000"
   "24 6 10 3 160 7000"
   "24 6 10 2 160 12000 20000 20500"
   "26 6 10 3 160 7000"
 )
 
-# update interval and turnaround of the specification, in cycles
-declare -A interval=([12]=74 [24]=218 [26]=252)
+# update interval and turnaround of the specification, in cycles, and the
+# macro of every P bank; RLS_RUN_ARGS goes to every run ahead of these
+declare -A interval=([12]=74 [13]=83 [24]=218 [26]=252)
 turnaround=26
+declare -A bank_macro=([12]=64x64 [13]=64x64 [24]=256x48 [26]=256x48)
+run_args=${RLS_RUN_ARGS:-}
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -38,7 +42,7 @@ models=(
 )
 
 # LINT
-for taps in 12 24 26; do
+for taps in 12 13 24 26; do
   for top in rls_engine pilot_capture; do
     if ! verilator --lint-only -Wall -DFUNCTIONAL -GTAPS="$taps" --top-module "$top" \
         "$here/rls_lint.vlt" "${models[@]}" > "$build/lint_${top}_$taps.log" 2>&1; then
@@ -57,8 +61,8 @@ for spec in "${cases[@]}"; do
   if [ "$abort" -gt 0 ]; then
     start=$restart
   fi
-  if [ -z "${interval[$taps]:-}" ]; then
-    echo "no update interval given for $taps taps"
+  if [ -z "${interval[$taps]:-}" ] || [ -z "${bank_macro[$taps]:-}" ]; then
+    echo "no update interval or bank macro given for $taps taps"
     status=1
     continue
   fi
@@ -83,23 +87,23 @@ for spec in "${cases[@]}"; do
   fi
 
   rm -rf "$work/obj"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR -DFUNCTIONAL \
       --top-module rls_unit_tb -GTAPS="$taps" -GLAMBDA_M="$lambda" -GDELTA_EXP="$delta" \
       -GBLOCKS="$blocks" -GSAMPLES="$samples" -GABORT_AT="$abort" -GRESTART="$restart" \
       -GINTERVAL="${interval[$taps]}" -GTURNAROUND="$turnaround" \
       -GSAMPLES_FILE="\"$samples_file\"" -GEXPECT_FILE="\"$expect_file\"" \
       --Mdir "$work/obj" -o rls_unit_tb \
-      "$here/rls_unit_tb.sv" "${models[@]}" > "$work/build.log" 2>&1; then
+      "$here/macro_probe.sv" "$here/bank_probe.sv" "$here/rls_unit_tb.sv" "${models[@]}" > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     echo "$name: build failed"
     status=1
     continue
   fi
 
-  if ! "$work/obj/rls_unit_tb" > "$work/run.log" 2>&1; then
+  if ! "$work/obj/rls_unit_tb" $run_args +bank_macro="${bank_macro[$taps]}" > "$work/run.log" 2>&1; then
     status=1
   fi
-  grep -E "FAIL|FIGURE|passed|%Error" "$work/run.log" | head -20
+  grep -E "FAIL|FIGURE|passed|%Error|^BANK" "$work/run.log" | head -20
   if ! grep -q "^RLS UNIT PASS" "$work/run.log"; then
     status=1
   fi

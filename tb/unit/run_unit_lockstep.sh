@@ -52,7 +52,7 @@ sources() {
 
 build() {
   local dir=$1
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR --x-assign unique --x-initial unique \
     --timescale 1ns/1ps --top-module unit_lockstep_tb --Mdir "$dir/obj" -o unit_lockstep_tb \
     tb/unit/cells/sg13g2_slgcp_1.v "$dir"/new/*.sv "$dir"/ref/*.sv tb/unit/unit_lockstep_tb.sv \
     > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; return 1; }

@@ -157,6 +157,7 @@ targets:
 | `make lockstep` | a release's RTL (`LOCKSTEP_REF`, default release 1.4, `563a898`; release 1.2 is `2286e74`) and `rtl/` (or the commit in `LOCKSTEP_DUT`) side by side on the same pins, every output compared in every cycle, through every case and the random runs `LOCKSTEP_SEEDS` of `LOCKSTEP_CYCLES` cycles, both built at `LOCKSTEP_TAPS` (12); `make lockstep-negative` repeats it with two one-bit RTL changes, and two more in the split-row sums where the tap count is not a multiple of three, each of which must be caught; `make lockstep-taps` is a short run at 24 and 26 taps |
 | `make unit-lockstep-long`, `make unit-lockstep-negative` | release 1.2's lane, weight unit, gain, reciprocal and rounding shift (from `tests/release_1_2/`, or the commit in `UNIT_LOCKSTEP_REF`) and `rtl/`'s side by side, with random operands and operands aimed at rounding points, full scale, every shift and every reciprocal mantissa, every output compared in every cycle; `make unit` runs two short seeds of each, the long target four seeds of 2 million cycles, and the negative target flips the least significant bit of every product and must catch each |
 | `make release-sources`, `make check-release-sources` | writes release 1.2's RLS sources into `tests/release_1_2/` from `2286e74`, and checks the copy against the commit |
+| `make bank-lockstep-long`, `make bank-lockstep-negative` | release 1.4's P bank (256x48 macro, from `tests/release_1_2/`, the same files) and `rtl/`'s at 48 and 57 words (64x64 macro) side by side on random legal bank traffic, `rdata_q` compared in every cycle; `make unit` runs one short seed of each, the long target eight seeds of 5 million cycles at each depth, and the negative target four changed copies of the new bank (an address bit, a data bit) that must be caught, and builds at 257 words and at 28 taps that must stop |
 | `make engine-lockstep-long`, `make engine-lockstep-negative` | release 1.2's RLS engine (from `tests/release_1_2/`, or the commit in `ENGINE_REF`) and `rtl/`'s side by side at 12, 24 and 26 taps on random legal engine traffic from a random start state, every output compared in every cycle; `make unit` runs one short seed at each size, the long target eight seeds of 20 million cycles at each size, and the negative target six changed copies of the engine, of which the lane product, row sum and split-row changes must be caught |
 | `make area-table` | standard-cell area by unit and class from a synthesis that keeps modules apart, with the word-level operator census (`AREA_COMMIT` for another commit's RTL; runs 37, 38) |
 | `make equiv-shift-round` | the rounding shift proved equal to release 1.2's at every parameter set that `rtl/` instantiates (`SHIFT_EQUIV_MUTATE` for the negative test, run 38) |
