@@ -9,7 +9,7 @@ design = "stowage_eq"
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 cells = os.path.join(kit, "libs.ref", "sg13g2_stdcell")
 memories = os.path.join(kit, "libs.ref", "sg13g2_sram")
-sram_masters = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+sram_masters = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 # LIBRARIES
 # The LEF views are those that the layout was made with, the OpenROAD flow's

@@ -18,16 +18,19 @@ proc instances_of {master_name} {
   return $sorted
 }
 
-set banks [instances_of $bank_master]
+set banks {}
+foreach master $bank_masters {
+  set banks [concat $banks [instances_of $master]]
+}
 set buffers [instances_of $capture_master]
 if {[llength $banks] != 6} {
-  error "expected 6 $bank_master, found [llength $banks]"
+  error "expected 6 P banks of [join $bank_masters { or }], found [llength $banks]"
 }
 
 # Lane and parity come from the generate indices in the name. Sorting by name
 # gives the same order (lane 0 parity 0 first) when they are missing.
 proc bank_key {inst} {
-  if {[regexp {g_lane\[(\d+)\].*g_parity\[(\d+)\]} [$inst getName] -> lane parity]} {
+  if {[regexp {g_lane\[(\d+)\].*g_parity\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> lane parity]} {
     return [list $lane $parity]
   }
   return {}
@@ -47,11 +50,19 @@ proc snap_row {y} {
   return [expr {$y0 + ceil(($y - $y0) / $::row_height - 1e-9) * $::row_height}]
 }
 
+# Pins face each other across the channel. A 64x64 bank is also turned end
+# for end, which puts its data bits 0 to 47 at the east end, by the lane, and
+# the 16 unused ones at the west.
 proc place_pair {lower upper x y} {
   set height [microns [[$lower getMaster] getHeight]]
-  set upper_y [snap_row [expr {$y + $height + $::bank_channel}]]
-  place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
-  place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
+  set channel [dict get $::bank_channels [[$lower getMaster] getName]]
+  set upper_y [snap_row [expr {$y + $height + $channel}]]
+  set orients {MX R0}
+  if {[[$lower getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set orients {R180 MY}
+  }
+  place_macro -macro_name [$lower getName] -location [list $x $y] -orientation [lindex $orients 0] -exact
+  place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation [lindex $orients 1] -exact
   foreach inst [list $lower $upper] {
     $inst setPlacementStatus FIRM
     set_macro_halo -macro_name [$inst getName] -halo [list $::macro_halo $::macro_halo]
@@ -62,7 +73,9 @@ proc place_pair {lower upper x y} {
 # P BANK COLUMN
 # One facing pair a lane, lane 0 at the bottom. The even bank is mirrored so that
 # its pins face up into the channel, and the odd bank above it keeps its pins
-# on the bottom edge facing down.
+# on the bottom edge facing down. Pair backs stand within each other's halo,
+# so no rows lie between pairs, only in the channels.
+set lower_band [expr {[outline notch_y] - [outline core_y0]}]
 set x [outline core_x0]
 set y [outline core_y0]
 foreach lane {0 1 2} {
@@ -73,7 +86,6 @@ set column_top $top
 
 # Minimum height of the lower band. Where the column is taller, its top pair
 # stands in the upper band and the capture pair moves up with it.
-set lower_band [expr {[outline notch_y] - [outline core_y0]}]
 set column [expr {$column_top - [outline core_y0]}]
 if {$column + $macro_halo <= $lower_band} {
   puts [format "P column %.2f um fits the lower band of %.2f um" $column $lower_band]

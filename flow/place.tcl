@@ -367,6 +367,78 @@ proc make_lane_fences {branch} {
 make_lane_fences 0
 make_lane_fences 1
 
+# P BANK CHANNELS
+# Each pair's channel holds its banks' output registers, next to the A_DOUT
+# pins, and a soft blockage keeps the global placer's logic out of it, so
+# that its tracks carry the pair's own wires to the lane. Ties, repair and
+# clock buffers may still stand in it.
+proc make_bank_channels {} {
+  set block [ord::get_db_block]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::bank_masters
+        && [regexp {g_lane\[(\d+)\].*g_parity\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> lane parity]} {
+      dict set banks $lane $parity $inst
+    }
+  }
+  dict for {lane pair} $banks {
+    set lower [[dict get $pair 0] getBBox]
+    set upper [[dict get $pair 1] getBBox]
+    set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    $blockage setSoft
+    puts [format "channel of lane %d: soft blockage %.2f to %.2f um" $lane \
+            [microns [$lower yMax]] [microns [$upper yMin]]]
+    place_bank_registers [dict get $pair 0]
+    place_bank_registers [dict get $pair 1]
+  }
+}
+
+# A_DOUT's read path leaves about 0.6 ns for wire and skew, so each output
+# register stands at its own pin, in the two channel rows next to the bank,
+# even bits in the nearer row. They are fixed for the placer.
+proc place_bank_registers {macro} {
+  set block [ord::get_db_block]
+  set box [$macro getBBox]
+  set y0 [dbu [outline core_y0]]
+  set x0 [dbu [outline core_x0]]
+  set pitch [dbu $::row_height]
+  set site [dbu $::site_width]
+  set halo [dbu $::macro_halo]
+  if {[$macro getOrient] in {R180 MX}} {
+    set near [expr {$y0 + int(ceil(double([$box yMax] + $halo - $y0) / $pitch)) * $pitch}]
+    set rows [list $near [expr {$near + $pitch}]]
+  } else {
+    set near [expr {$y0 + int(floor(double([$box yMin] - $halo - $y0) / $pitch)) * $pitch - $pitch}]
+    set rows [list $near [expr {$near - $pitch}]]
+  }
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set placed 0
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $macro || [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set flop [$load getInst]
+      set pin [$iterm getBBox]
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+      set x [expr {$x0 + round(double($centre - $x0) / $site) * $site}]
+      set y [lindex $rows [expr {$bit % 2}]]
+      $flop setOrient [dict get $orients $y]
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts "[$macro getName]: $placed output registers at their pins"
+}
+make_bank_channels
+
 # RESET AND SCAN ENABLE TREES
 # Split a set of sink pins into count groups of equal size by cutting across
 # the wider side of their spread, so that each group stays compact.
@@ -511,13 +583,54 @@ proc unbuffer_sinks {net {inverted 0}} {
   return $sinks
 }
 
+# Sinks in the channel of a macro pair get a subtree of their own under a
+# buffer at the channel's east mouth, which is a sink of the tree outside; a
+# tree net with pins on both sides of a macro would run out round the mouth
+# and back. The subtrees take the numbers 9 and up, above those of a node's
+# children.
 proc buffer_net {net name} {
+  set block [ord::get_db_block]
+  set channels [macro_channel_boxes]
   set sinks {}
+  set channel_sinks {}
   foreach iterm [unbuffer_sinks $net] {
     $iterm disconnect
-    lappend sinks [list $iterm [sink_location $iterm] [[$iterm getInst] getRegion]]
+    set sink [list $iterm [sink_location $iterm] [[$iterm getInst] getRegion]]
+    lassign [lindex $sink 1] x y
+    set zone -1
+    foreach box $channels index [lsearch -all $channels *] {
+      lassign $box x0 y0 x1 y1
+      if {[microns $x] >= $x0 && [microns $x] <= $x1 && [microns $y] >= $y0 && [microns $y] <= $y1} {
+        set zone $index
+      }
+    }
+    if {$zone < 0} {
+      lappend sinks $sink
+    } else {
+      dict lappend channel_sinks $zone $sink
+    }
+  }
+  set master [[ord::get_db] findMaster $::tree_buffer]
+  set subtrees {}
+  dict for {zone group} $channel_sinks {
+    lassign [lindex $channels $zone] x0 y0 x1 y1
+    set sub ${name}_[expr {9 + $zone}]
+    set buffer [odb::dbInst_create $block $master $sub]
+    set child [odb::dbNet_create $block ${sub}_net]
+    set x [expr {[dbu [expr {$x1 - $::macro_halo}]] - [$master getWidth]}]
+    set y [dbu [expr {($y0 + $y1) / 2}]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $child
+    build_tree $child $group $sub
+    $child setDoNotTouch 1
+    lappend sinks [list [$buffer findITerm A] [list $x $y] NULL]
+    lappend subtrees $buffer
   }
   build_tree $net $sinks $name
+  foreach buffer $subtrees {
+    $buffer setDoNotTouch 1
+  }
   set masters [dict create]
   foreach sink $sinks {
     dict incr masters [[[[lindex $sink 0] getInst] getMaster] getName]

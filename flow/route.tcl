@@ -96,18 +96,41 @@ foreach group $far_groups {
   incr index
 }
 detailed_placement
+# A net with pins both inside and outside a macro pair's channel runs out
+# through the channel's east mouth, which its span then includes.
+set channels [macro_channel_boxes]
+proc channel_of {x y} {
+  set index 0
+  foreach box $::channels {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
 set upsized 0
 set widened 0
 foreach net $reset_nets {
   set xs {}
   set ys {}
   set driver ""
+  set inside {}
   foreach iterm [$net getITerms] {
     lassign [pin_xy $iterm] x y
     lappend xs $x
     lappend ys $y
+    lappend inside [channel_of $x $y]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    }
+  }
+  foreach channel [lsort -unique $inside] {
+    if {$channel >= 0 && [llength [lsort -unique $inside]] > 1} {
+      lassign [lindex $channels $channel] x0 y0 x1 y1
+      lappend xs [expr {$x1 + $macro_halo}]
+      lappend ys [expr {($y0 + $y1) / 2}]
     }
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \

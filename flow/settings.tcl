@@ -20,7 +20,7 @@ set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lef $platform_lef/sg13g2_stdcell.lef
-set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 proc sram_lef {master} {
   set lef $::platform_lef/$master.lef
   if {![file exists $lef]} {
@@ -28,7 +28,8 @@ proc sram_lef {master} {
   }
   return $lef
 }
-set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+# The P bank wrapper takes the 64x64 macro up to 13 taps, the 256x48 above.
+set bank_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Sign-off times the standard cells with the platform's Liberty, a revision
@@ -53,15 +54,18 @@ set notch_fraction 0.4                     ;# notch width and height over the bo
 set core_margin_x 10.08                    ;# die edge to core, 21 sites
 set core_margin_y 11.34                    ;# three rows
 
-# Release 1.4's outline, drawn by the rule of the first one from its own
-# netlist at the target utilization (2,254,120 um2 of cells and SRAMs).
-# Releases 1.0 to 1.3 keep theirs (489 rows, 5,776 sites) in their commits.
-set outline_rows 453                       ;# 1,712.34 um of core
-set outline_sites 5351                     ;# 2,568.48 um of core
+# Release 1.5's outline, drawn by the rule of the first one from its own
+# netlist at the target utilization (2,128,491 um2 of cells and SRAMs at the
+# floorplan). Releases 1.0 to 1.3 keep 489 rows and 5,776 sites, and release
+# 1.4 453 rows and 5,351 sites, in their commits.
+set outline_rows 440                       ;# 1,663.20 um of core
+set outline_sites 5198                     ;# 2,495.04 um of core
 
 # MACROS
 set macro_halo 20.0
-set bank_channel 80.0                      ;# least gap between the two banks of a pair
+# Least gap between the two macros of a pair, by master. A 64x64 pair has
+# room for a wider channel in the lower band; a 256x48 column keeps 80 um.
+set bank_channels {RM_IHPSG13_1P_64x64_c2_bm_bist 100.0 RM_IHPSG13_1P_256x48_c2_bm_bist 80.0 RM_IHPSG13_1P_256x32_c2_bm_bist 80.0}
 set pair_gap 20.0                          ;# between the backs of neighbouring pairs
 
 # PINS
@@ -292,4 +296,26 @@ proc set_outline {values} {
 
 proc outline {name} {
   return [[odb::dbDoubleProperty_find [ord::get_db_block] $name] getValue]
+}
+
+# The channel between the two macros of each facing pair, in microns: the
+# P pairs in lane order, then the capture pair.
+proc macro_channel_boxes {} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {$master in $::bank_masters && [regexp {g_lane\[(\d+)\].*g_parity\[(\d+)\]} $name -> lane parity]} {
+      dict set pairs $lane $parity [$inst getBBox]
+    } elseif {$master eq $::capture_master && [regexp {g_buf\[(\d+)\]} $name -> index]} {
+      dict set pairs capture $index [$inst getBBox]
+    }
+  }
+  set boxes {}
+  foreach key [lsort -dictionary [dict keys $pairs]] {
+    set lower [dict get $pairs $key 0]
+    set upper [dict get $pairs $key 1]
+    lappend boxes [list [microns [$lower xMin]] [microns [$lower yMax]] [microns [$lower xMax]] [microns [$upper yMin]]]
+  }
+  return $boxes
 }

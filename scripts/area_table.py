@@ -127,7 +127,7 @@ def walk(modules, name, depth, max_depth, memo, rows, number=1):
         if sub not in modules:
             continue
         key = base_name(sub)
-        if key in UNIT_CLASS or key in ("clock_gate", "sram_256x48", "sram_256x32", "sync_2ff"):
+        if key in UNIT_CLASS or key in ("clock_gate", "sram_64x64", "sram_256x48", "sram_256x32", "sync_2ff"):
             continue
         merged.setdefault(key, []).append((sub, count_sub))
     for key in sorted(merged, key=lambda k: -sum(sum(inclusive(modules, s, memo)[0].values()) * c

@@ -55,7 +55,7 @@ def default_lefs():
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
     lefs = [platform / "sg13g2_stdcell.lef"]
-    for master in ("RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"):
+    for master in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"):
         lefs.append(platform / f"{master}.lef" if (platform / f"{master}.lef").exists() else kit / f"{master}.lef")
     return lefs
 

@@ -124,8 +124,9 @@ def placed_box(location, size):
     return (x, y, x + w, y + h)
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, eps=1e-6):
+    # abutting boxes do not overlap, whatever the rounding of their sums
+    return a[0] < b[2] - eps and b[0] < a[2] - eps and a[1] < b[3] - eps and b[1] < a[3] - eps
 
 
 # CHECKS
@@ -201,15 +202,17 @@ def check_keepouts(report, design, sizes, settings, outline):
 
 
 def check_macros(report, design, settings, outline, macro_boxes):
-    bank_master = settings["bank_master"]
+    bank_masters = settings["bank_masters"].split()
     capture_master = settings["capture_master"]
-    channel, gap, halo = settings["bank_channel"], settings["pair_gap"], settings["macro_halo"]
+    words = settings["bank_channels"].split()
+    channels = {master: float(width) for master, width in zip(words[::2], words[1::2])}
+    gap, halo = settings["pair_gap"], settings["macro_halo"]
 
-    def sorted_instances(master):
-        names = [n for n, (m, _) in design.components.items() if m == master]
+    def sorted_instances(*masters):
+        names = [n for n, (m, _) in design.components.items() if m in masters]
         return sorted(names, key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
 
-    banks = sorted_instances(bank_master)
+    banks = sorted_instances(*bank_masters)
     buffers = sorted_instances(capture_master)
     report.result("macro count", len(banks) == 6 and len(buffers) == 2,
                   f"{len(banks)} P banks, {len(buffers)} capture buffers (6 and 2 expected)")
@@ -220,10 +223,13 @@ def check_macros(report, design, settings, outline, macro_boxes):
             report.result(label, False, "pair not placed")
             return None
         orients = (design.components[lower][1][2], design.components[upper][1][2])
+        # pins face each other; a 64x64 bank also turned end for end, data bits 0-47 east
+        expected = ("S", "FN") if design.components[lower][0] == "RM_IHPSG13_1P_64x64_c2_bm_bist" else ("FS", "N")
         spacing = upper_box[1] - lower_box[3]
-        ok = (orients == ("FS", "N") and lower_box[0] == upper_box[0] == outline.core[0]
+        channel = channels[design.components[lower][0]]
+        ok = (orients == expected and lower_box[0] == upper_box[0] == outline.core[0]
               and spacing >= channel)
-        report.result(label, ok, f"orientations {orients[0]}/{orients[1]} (FS/N: pins face each other), "
+        report.result(label, ok, f"orientations {orients[0]}/{orients[1]} ({expected[0]}/{expected[1]} expected), "
                       f"x {lower_box[0]:.2f}, channel {spacing:.2f} um (at least {channel:.0f})")
         return lower_box, upper_box
 
