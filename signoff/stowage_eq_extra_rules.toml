@@ -23,6 +23,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
