@@ -220,7 +220,11 @@ Mutant survivors
 Sign-off's mutant bars pass on release 1.4 (93.3% and 90.0% in run 39,
 drawn from release 1.4's RTL), and four survivors remain that the top-level
 testbench does not catch. Release 1.2's survivors 1, 11 and 106 lay in
-lines that release 1.4 rewrote, and its survivor 110 is 108 here.
+lines that release 1.4 rewrote, and its survivor 110 is 108 here. On
+release 1.5 the bars pass at 93.3% and 95.0% (run 43), and three of these
+survive again: 12, 17 as number 19, and 108 as number 107 at
+``rtl/rls_engine.sv:584``. Survivor 99 was not drawn, and no bench catches
+its change (runs 41, 42), so it stays listed.
 
 =====  ==========================================  ====================================================================
 id     change                                      argument
@@ -393,7 +397,7 @@ MR-4   low       the read cycle took the table's           the budget is stated 
                  the flop's setup 0.34 ns; ``A_DIN``       ``A_DIN`` setup is stated
                  setup is 0.08 ns longer, not within
                  0.03
-MR-5   low       ``VSS!`` runs the macro's full height,    text corrected; each macro has its own    grid stage of run 42 (128, 280 and 476
+MR-5   low       ``VSS!`` runs the macro's full height,    text corrected; each macro has its own    grid stage of run 43 (128, 280 and 476
                  ``VDDARRAY!`` is a band of 18.9 um, and   Metal5 grid at a fixed offset, so every   vias on each bank); sign-off ir (run
                  a stripe offset tied to the core could    bank gets the same vias, counted at the   43)
                  miss it in some rows; the average gain    grid stage; the gain is 200 um

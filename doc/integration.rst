@@ -9,34 +9,43 @@ south edge towards carrier recovery, and the configuration bus and the test
 ports sit on the west edge. The functions of the ports and registers are
 given in "Stowage-EQ interface".
 
-The layout described here is release 1.4 (runs 39 and 40), the compact
-150 MHz derivative: release 1.2's function in less area, laid out in a
-smaller L with the same edges for every port group (see "Release 1.4"
-below). Releases 1.2 (6.666 ns) and 1.3 (6.0 ns) keep the large outline.
-Where a section still gives release 1.3's figures, it says so. Coordinates
-are in um from the south-west corner of the die.
+The layout described here is release 1.5 (run 43), the 150 MHz derivative
+for a product that stays at 12 taps. It has release 1.4's ports, function,
+cycles, constraints, clocks and modes, and its six P banks are the kit's
+1P 64x64 macro (``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 by 64.36 um) in
+place of the 256x48 (specification, Memories at 12 taps). It is laid out in
+a smaller L with the same edges for every port group (see "Release 1.5"
+below). The 64x64 banks depart from the requirements' memory plan, whose P
+matrix fills six 256x48 banks, and need the customer's acceptance. Release
+1.4 (commit ``563a898``, runs 39 and 40) stays the release on 256x48 banks,
+and releases 1.2 (6.666 ns) and 1.3 (6.0 ns) keep the large outline. Where a
+section still gives the figures of an earlier release, it names that
+release. Coordinates are in um from the south-west corner of the die.
 
 Outline
 -------
 
 The die is the L itself, so the notch edges are block edges. The rows fill
 the core, which keeps 10.08 um from the die on the west and east edges and
-11.34 um on the south and north edges, notch edges included.
+11.34 um on the south and north edges, notch edges included. The core is
+440 rows high and 5,198 sites wide, with 264 rows below the notch and 176
+rows of 3,119 sites beside it.
 
 ====================  =====================  =====================
 corner                die                    core
 ====================  =====================  =====================
 south-west            (0, 0)                 (10.08, 11.34)
-south-east            (2588.64, 0)           (2578.56, 11.34)
-notch, east           (2588.64, 1050.84)     (2578.56, 1039.50)
-notch, inner          (1561.44, 1050.84)     (1551.36, 1039.50)
-notch, north          (1561.44, 1735.02)     (1551.36, 1723.68)
-north-west            (0, 1735.02)           (10.08, 1723.68)
+south-east            (2515.20, 0)           (2505.12, 11.34)
+notch, east           (2515.20, 1020.60)     (2505.12, 1009.26)
+notch, inner          (1517.28, 1020.60)     (1507.20, 1009.26)
+notch, north          (1517.28, 1685.88)     (1507.20, 1674.54)
+north-west            (0, 1685.88)           (10.08, 1674.54)
 ====================  =====================  =====================
 
-The bounding box is 2588.64 by 1735.02 um (4,491,342 um2), and the L
-covers 3,788,552 um2 (the DEF's DIEAREA polygon). The notch is 1027.20 by
-684.18 um. Releases 1.0 to 1.3 have a box of 2792.64 by 1871.10 um.
+The bounding box is 2515.20 by 1685.88 um (4,240,325 um2), and the L
+covers 3,576,429 um2 (the DEF's DIEAREA polygon). The notch is 997.92 by
+665.28 um. Release 1.4 has a box of 2588.64 by 1735.02 um and releases 1.0
+to 1.3 one of 2792.64 by 1871.10 um.
 
 Ports
 -----
@@ -50,26 +59,28 @@ bus is its southernmost or westernmost pin.
 ==========================================  ===================  ======  ================================
 ports                                       edge                 layer   span of pin centres
 ==========================================  ===================  ======  ================================
-``aclk``, ``aresetn``                       west                 Metal3  y 1055.04 to 1059.66
-``axi_ar*``, ``axi_aw*``, ``axi_b*``,       west                 Metal3  y 1063.86 to 1524.60
+``aclk``, ``aresetn``                       west                 Metal3  y 1024.80 to 1029.00
+``axi_ar*``, ``axi_aw*``, ``axi_b*``,       west                 Metal3  y 1033.20 to 1481.34
 ``axi_r*``, ``axi_w*``
-``irq``                                     west                 Metal3  y 1528.80
-``scan_en``, ``scan_in[21:0]``,             west                 Metal3  y 1533.42 to 1730.82
+``irq``                                     west                 Metal3  y 1485.54
+``scan_en``, ``scan_in[21:0]``,             west                 Metal3  y 1489.74 to 1681.68
 ``scan_mode``, ``scan_out[21:0]``
-``clk``, ``loss_branch``, ``loss_strobe``,  notch, facing west   Metal3  x 1560.87, y 1090.74 to 1106.70
+``clk``, ``loss_branch``, ``loss_strobe``,  notch, facing west   Metal3  x 1516.71, y 1060.50 to 1076.46
 ``smp_pilot``, ``smp_valid``
-``smp0_i[9:0]``, ``smp0_q[9:0]``            notch, facing west   Metal3  x 1560.87, y 1110.90 to 1186.92
-``rst_n``                                   notch, facing north  Metal2  x 1601.28, y 1050.27
-``smp1_i[9:0]``, ``smp1_q[9:0]``            notch, facing north  Metal2  x 1605.60 to 1681.44, y 1050.27
-``sym_branch``, ``sym_fade``,               south                Metal2  x 1340.64 to 2542.56
+``smp0_i[9:0]``, ``smp0_q[9:0]``            notch, facing west   Metal3  x 1516.71, y 1080.66 to 1156.68
+``rst_n``                                   notch, facing north  Metal2  x 1557.12, y 1020.03
+``smp1_i[9:0]``, ``smp1_q[9:0]``            notch, facing north  Metal2  x 1561.44 to 1637.28, y 1020.03
+``sym_branch``, ``sym_fade``,               south                Metal2  x 1302.72 to 2470.08
 ``sym_i[11:0]``, ``sym_q[11:0]``,
 ``sym_valid``
 ==========================================  ===================  ======  ================================
 
 On every edge the ports follow one another in alphabetical order, from south
-to north or from west to east. Pins are 4.20 to 4.62 um apart on the west
-edge, 3.78 to 4.32 um on the notch edges and about 46 um on the south edge.
-The exact positions are those of the DEF's PINS section and of the abstract.
+to north or from west to east, in the same order and on the same layers as
+in release 1.4. Pins are 4.20 to 4.62 um apart on the west edge, 3.78 to
+4.32 um on the notch edges and 44.64 to 45.12 um on the south edge (about
+46 um in release 1.4). The exact positions are those of the DEF's PINS
+section and of the abstract.
 
 Layers and blockages
 --------------------
@@ -98,17 +109,18 @@ Supply
 ==========================================  =====================  =====================
 figure                                      ``VDD``                ``VSS``
 ==========================================  =====================  =====================
-straps, running north to south              43                     42
+straps, running north to south              42                     41
 width                                       2.2 um                 2.2 um
 pitch                                       60.48 um               60.48 um
-x of the first and last strap               25.20 and 2565.36 um   55.44 and 2535.12 um
-straps west of the notch, y 11 to 1724 um   26                     25
-straps below the notch, y 11 to 1049 um     17                     17
+x of the first and last strap               25.20 and 2504.88 um   55.44 and 2474.64 um
+straps west of the notch, y 11 to 1675 um   25                     25
+straps below the notch, y 11 to 1019 um     17                     16
 ==========================================  =====================  =====================
 
-Each ``VSS`` strap lies 30.24 um east of a ``VDD`` strap. Under the straps
-the grid has Metal1 rails along the rows and Metal5 stripes over each SRAM.
-The notch has no grid.
+Each ``VSS`` strap lies 30.24 um east of a ``VDD`` strap. The pitch and the
+offset from the core's origin are release 1.4's, which has 43 and 42 straps
+in its wider outline. Under the straps the grid has Metal1 rails along the
+rows and Metal5 stripes over each SRAM. The notch has no grid.
 
 The static drop limit of 3% on each rail is the block's own. The chip's drop
 down to the TopMetal1 straps adds to it, so the chip must share its own budget
@@ -120,75 +132,83 @@ with an assumed chip feed (``signoff/power_sources.toml``, generated by
 - ``VDD`` straps lie at ``y = 25 + 100k`` um and ``VSS`` straps at
   ``y = 75 + 100k`` um (``k = 0, 1, ...``).
 - Every crossing of a chip strap with a block strap of the same net is an
-  ideal source at the nominal supply, 629 points on ``VDD`` and 595 on
-  ``VSS``.
+  ideal source at the nominal supply, 595 points on ``VDD`` and 585 on
+  ``VSS`` (release 1.4: 629 and 595).
 
 =======  ======  ==================
 rail     limit   static drop
 =======  ======  ==================
-VDD      3%      0.108% (1.30 mV)
-VSS      3%      0.132% (1.59 mV)
+VDD      3%      0.130% (1.57 mV)
+VSS      3%      0.124% (1.49 mV)
 =======  ======  ==================
 
-Sign-off computed this drop for release 1.4 at 113.8 mW, the typical
-corner's power on the testbench's workload run at 6.666 ns (run 39). A chip whose feed is sparser than
-this pattern must repeat the analysis with its own.
+Sign-off computed this drop for release 1.5 at 114.5 mW, the typical
+corner's power on the testbench's workload run at 6.666 ns (run 43).
+Release 1.4 had 0.108% (1.30 mV) on ``VDD`` and 0.132% (1.59 mV) on ``VSS``
+at its own feed points and 113.8 mW (run 39). A chip whose feed is sparser
+than this pattern must repeat the analysis with its own.
 
 Clocks
 ------
 
 ``clk`` runs at 150 MHz (6.666 ns) and ``aclk`` at 75 MHz (13.332 ns) in
-releases 1.4 and 1.2, 166.7 and 83.3 MHz in release 1.3. The chip
+releases 1.5, 1.4 and 1.2, 166.7 and 83.3 MHz in release 1.3. The chip
 must derive ``aclk`` from the source of ``clk`` by division by two, so that
 every rising edge of ``aclk`` falls on a rising edge of ``clk`` at the block's
 pins. The block times both clocks as one family with their edges at the pins
 at the same instant, and the requests and responses between ``u_axi`` and
 ``u_csr`` cross on paths of one ``clk`` period. On the routed layout of
-release 1.4 these crossing paths leave the following margin, so the
-``aclk`` edge at its pin may lead the ``clk`` edge by at most 0.50 ns and
-lag it by at most 0.85 ns (release 1.2: 0.23 ns and 0.53 ns; release 1.3:
-0.28 ns and 0.22 ns):
+release 1.5 these crossing paths leave the following margin, so the
+``aclk`` edge at its pin may lead the ``clk`` edge by at most 0.51 ns and
+lag it by at most 1.00 ns (release 1.4: 0.50 and 0.85 ns, release 1.2:
+0.23 and 0.53 ns, release 1.3: 0.28 and 0.22 ns):
 
 =====================  ============  ===========  ==================================
 paths                  setup, slow   hold, fast   bound on the ``aclk`` edge
 =====================  ============  ===========  ==================================
-``clk`` to ``aclk``    +0.840 ns     +0.850 ns    leads by 0.84 ns, lags by 0.85 ns
-``aclk`` to ``clk``    +0.946 ns     +0.496 ns    leads by 0.50 ns, lags by 0.95 ns
+``clk`` to ``aclk``    +0.848 ns     +0.997 ns    leads by 0.85 ns, lags by 1.00 ns
+``aclk`` to ``clk``    +1.262 ns     +0.514 ns    leads by 0.51 ns, lags by 1.26 ns
 =====================  ============  ===========  ==================================
 
 These slacks are the clock report's (``make clock-report``), timed in the
-router on the routed database of release 1.4 with its scaled extraction.
+router on the routed database of release 1.5 with its scaled extraction.
 The uncertainty of 200 ps (setup) and 50 ps (hold) is already taken off.
-Release 1.4 delays ``aclk`` at its pin by a chain of 18 buffers, so that
-the ``aclk`` registers' mean arrival meets the ``clk`` registers' (2.30 and
-2.23 ns at the slow corner in sign-off), and the flow repairs the crossings
-with a setup uncertainty of 0.8 ns and a hold uncertainty of 0.35 ns
-(``aclk`` to ``clk``) and 0.7 ns (``clk`` to ``aclk``), which widens both
-bounds. In releases 1.2 and 1.3 the ``aclk`` registers sat about 1.4 ns
-earlier than ``clk``'s, and the hold cells on the requests narrowed the lag.
+Release 1.5 delays ``aclk`` at its pin by a chain of 16 buffers (release
+1.4: 18), so that the ``aclk`` registers' mean arrival meets the ``clk``
+registers' (2.13 and 2.05 ns at the slow corner in sign-off, run 43), and
+the flow repairs the crossings with a setup uncertainty of 0.8 ns and a hold
+uncertainty of 0.35 ns (``aclk`` to ``clk``) and 0.7 ns (``clk`` to
+``aclk``), which widens both bounds. In releases 1.2 and 1.3 the ``aclk``
+registers sat about 1.4 ns earlier than ``clk``'s, and the hold cells on the
+requests narrowed the lag.
 
-Both trees are built inside the block from their pins. ``clk`` drives 12,901
-sinks through 2,823 buffers and inverters and 131 clock gates, 8,076 of the
+Both trees are built inside the block from their pins. ``clk`` drives 12,891
+sinks through 2,716 buffers and inverters and 131 clock gates, 8,074 of the
 sinks behind two gates (the RLS engine's gate and a group's own), and
-``aclk`` drives 164 sinks through 47 buffers, the 18 of the delay chain
-among them (release 1.4). On the routed layout the arrival is:
+``aclk`` drives 164 sinks through 45 buffers, the 16 of the delay chain
+among them (release 1.5). Release 1.4's ``clk`` tree had 12,901 sinks and
+2,823 buffers and inverters, and its ``aclk`` tree 47 buffers. On the routed
+layout of release 1.5 the arrival is:
 
 ==============================================  ==================  ==================
 figure                                          ``clk``             ``aclk``
 ==============================================  ==================  ==================
-all sinks, slow corner, routed                  1.953 to 2.841 ns   2.414 to 2.428 ns
-mean at the port registers, slow (run 39)       2.229 ns            2.299 ns
-mean at the port registers, typical (run 39)    1.423 ns            1.450 ns
-mean at the port registers, fast (run 39)       0.965 ns            1.000 ns
+all sinks, slow corner, routed                  1.798 to 2.349 ns   2.239 to 2.248 ns
+mean at the port registers, slow (run 43)       2.053 ns            2.128 ns
+mean at the port registers, typical (run 43)    1.310 ns            1.337 ns
+mean at the port registers, fast (run 43)       0.888 ns            0.917 ns
 ==============================================  ==================  ==================
 
 The first row is the flow's own report of the flops' and SRAMs' clock pins
 on its scaled extraction, without derates. The mean is the arrival to which
 sign-off refers the port budgets. Sign-off's clock check passes at every
 corner, so every register on a port path lies within 0.5 ns of that mean
-(0.378 ns at most, slow corner, an equalizer weight flop of ``u_eq1``;
-0.009 ns on ``aclk``). The ``aclk`` mean lies 1.5 ns later than in releases
-1.2 and 1.3, and the port budgets of the timing views move with it.
+(0.124 ns at most, slow corner, an equalizer weight flop of ``u_eq1``,
+and 0.005 ns on ``aclk``, run 43). The ``aclk`` mean lies 1.35 ns later
+than in releases 1.2 and 1.3 (0.774 and 0.783 ns at the slow corner, runs
+29 and 33), and the port budgets of the timing views move with it. In release 1.4 the spread was
+0.378 ns on ``clk`` and 0.009 ns on ``aclk``, and the ``aclk`` mean lay
+1.5 ns later than in releases 1.2 and 1.3 (run 39).
 
 Port budgets
 ------------
@@ -219,8 +239,8 @@ ports                                              clock     input max   output 
 =================================================  ========  ==========  ===========
 
 For example, at the slow corner a sample that the block takes at a ``clk``
-edge must reach its pin no later than 4.93 ns after the previous edge at the
-clock pin (2.23 + 2.7 ns) and stay until 2.23 ns after the edge itself. A chip
+edge must reach its pin no later than 4.75 ns after the previous edge at the
+clock pin (2.05 + 2.7 ns) and stay until 2.05 ns after the edge itself. A chip
 that clocks the front end and carrier recovery from a tree balanced to the
 block's port registers meets this directly. Otherwise the chip must time the
 ports with the block's timing model, which contains the insertion delay.
@@ -288,7 +308,7 @@ by location after the first global placement.
 ========  ==========  ========  =======================================
 chains    flops       clock     ports
 ========  ==========  ========  =======================================
-0 to 20   605 to 606  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
+0 to 20   604 to 605  ``clk``   ``scan_in[20:0]``, ``scan_out[20:0]``
 21        162         ``aclk``  ``scan_in[21]``, ``scan_out[21]``
 ========  ==========  ========  =======================================
 
@@ -313,16 +333,20 @@ pins are tied off inside the block.
 The flow writes the chain map as ``scan_chains.txt`` beside the routed
 layout (``build/flow``), one line a flop: chain, position, instance and
 clock, with position 0 next to ``scan_in``. The shift simulation of every
-chain on the routed netlist passes (22 of 22, runs 14, 16 and 39). Release
-1.4 has 12,869 flops, so 19 ``clk`` chains would do, but the chain count is
-the width of ``scan_in`` and ``scan_out`` and stays 22.
+chain on the routed netlist passes (22 of 22, runs 14, 16, 39 and 43).
+Release 1.5 has 12,865 flops, 12,703 of them on ``clk``, so 19 ``clk``
+chains would do, but the chain count is the width of ``scan_in`` and
+``scan_out`` and stays 22. Release 1.4's ``clk`` chains held 605 to 606 of
+its 12,869 flops.
 
 Power
 -----
 
 We give the power at the typical corner (1.2 V, 25 C) for two operating
 states, each a window of the testbench's workload run simulated at 6.666 ns
-on the routed netlist of release 1.4 (run 40):
+on the routed netlist of release 1.4 (run 40). The states were not simulated
+on release 1.5, so the table and the retrain figures below are release
+1.4's:
 
 - tracking: both equalizers ACTIVE or STANDBY with LMS on, the RLS engine
   idle, samples at the regular spacing (18.0 us)
@@ -364,15 +388,17 @@ when the crossfade ends. Release 1.2 drew 53.1 mW while tracking and
 140.1 mW in the retrain (run 26), release 1.3 at 6.0 ns 56.7 and 155.0 mW
 (run 34).
 
-Sign-off's power check puts the whole workload run at 113.8 mW on release
-1.4 (run 39), against 97.7 mW from the same session as the table. The
-difference is in the flops: sign-off adds each clocked flop's default
-clock-pin table on top of the table for its state and so counts the
-clock-pin energy twice (run 23), while the table above follows the
-Liberty's conditions, which a transistor-level run of the flop confirmed.
-The chip can plan on the table's figures with the usual margin, and on
-sign-off's 113.8 mW as an upper bound for the workload's average. The
-workload delivers a sample every 3 cycles (50 MS/s at 6.666 ns).
+Sign-off's power check puts the whole workload run at 114.5 mW on release
+1.5 (run 43) and at 113.8 mW on release 1.4 (run 39), against 97.7 mW for
+release 1.4 from the same session as the table. The difference is in the
+flops: sign-off adds each clocked flop's default clock-pin table on top of
+the table for its state and so counts the clock-pin energy twice (run 23),
+while the table above follows the Liberty's conditions, which a
+transistor-level run of the flop confirmed.
+For release 1.4 the chip can plan on the table's figures with the usual
+margin, and on sign-off's 113.8 mW as an upper bound for the workload's
+average. For release 1.5 that bound is sign-off's 114.5 mW. The workload
+delivers a sample every 3 cycles (50 MS/s at 6.666 ns).
 
 Hand-off views
 --------------
@@ -382,10 +408,11 @@ Hand-off views
 ``make check-views`` checks them against the routed DEF and against the
 sign-off run in ``VIEWS_SIGNOFF``: pins, layers and positions, each port
 group's boundary timing within 30 ps of sign-off's at each corner, and each
-SDC against sign-off's constraints. Every group passes on release 1.2
-(run 29). A long net from an input pin to its first cell made the model
-pessimistic by up to 44 ps, because the model lumps it into one pin
-capacitance, so the tree stage puts that buffer beside the pin (run 28).
+SDC against sign-off's constraints. Every group passes on release 1.5
+(run 43) and on release 1.2 (run 29). A long net from an input pin to its
+first cell made the model pessimistic by up to 44 ps, because the model
+lumps it into one pin capacitance, so the tree stage puts that buffer beside
+the pin (run 28).
 
 ===============================  ==================================================================
 file                             content
@@ -478,26 +505,63 @@ memories are release 1.2's, in 15% less cell area (specification, Area at
 150 MHz). It is a new layout in a smaller outline, so a chip that has taken
 release 1.2 or 1.3 needs every mask and a new place for the block:
 
-- the die is 2588.64 by 1735.02 um (Outline), with every port group on the
-  same edge and in the same order as before, at the positions of Ports
-- the supply straps keep their width, pitch and offset, fewer of them
-  (Supply)
-- the ``aclk`` tree is delayed inside the block to meet ``clk``'s, so the
-  ``aclk`` edge may lead by 0.50 ns and lag by 0.85 ns at the pins, and the
-  ``aclk`` ports' timing views carry a mean arrival 1.5 ns later than
-  release 1.2's (Clocks)
+- the die is 2588.64 by 1735.02 um with the notch corner at (1561.44,
+  1050.84) and an L of 3,788,552 um2, with every port group on the same
+  edge and in the same order as before, at the positions of release 1.4's
+  own DEF and abstract (commit ``563a898``)
+- the supply straps keep their width, pitch and offset, fewer of them (43
+  on ``VDD`` and 42 on ``VSS``), and at 629 and 595 assumed feed points the
+  static drop is 0.108% on ``VDD`` and 0.132% on ``VSS`` (run 39)
+- the ``aclk`` tree is delayed inside the block by 18 buffers to meet
+  ``clk``'s, so the ``aclk`` edge may lead by 0.50 ns and lag by 0.85 ns at
+  the pins, and the ``aclk`` ports' timing views carry a mean arrival 1.5 ns
+  later than release 1.2's (2.299 ns at the slow corner, against 2.229 ns
+  on ``clk``, run 39)
 - sign-off's workload power is 113.8 mW at 6.666 ns (run 39), against
   127.2 mW for release 1.2
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the six P banks on the kit's 1P 64x64
+macro (``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 by 64.36 um) in place of
+the 256x48 (specification, Memories at 12 taps). Its ports, function,
+cycles, constraints, clocks and modes are release 1.4's. In lockstep
+simulation against release 1.4 at 12 taps (12 cases and 8 random seeds)
+every output is equal in every cycle, and every unit outside the P banks is
+proved equivalent to release 1.4's (run 42). It is a new layout in a
+smaller outline, so a chip that has taken release 1.4 needs every mask and
+a new place for the block:
+
+- the die is 2515.20 by 1685.88 um in place of 2588.64 by 1735.02 um, and
+  the notch corner moves from (1561.44, 1050.84) to (1517.28, 1020.60)
+  (Outline)
+- every pin moves, though it stays on its edge and layer and in its order
+  (Ports)
+- the supply straps keep their width, pitch and offset from the core's
+  origin, 42 on ``VDD`` and 41 on ``VSS`` within the new outline (Supply),
+  and the assumed feed has 595 and 585 points, so a chip that repeats the
+  drop analysis must place its feed against the new straps
+- the timing views are new and carry the mean clock arrival of Clocks, and
+  the ``aclk`` edge may lead by 0.51 ns and lag by 1.00 ns at the pins
+- sign-off's workload power is 114.5 mW at 6.666 ns (run 43), against
+  113.8 mW for release 1.4
+
+The 64x64 banks depart from the requirements' memory plan, whose P matrix
+fills six 256x48 banks, so a chip can take release 1.5 only once the
+customer has accepted the departure. Release 1.4, built from commit
+``563a898``, stays the release on 256x48 banks.
 
 What the chip must check
 ------------------------
 
 The block's sign-off leaves these to the chip:
 
-- DRC ran the kit's deck on release 1.4's layout (run 39). Its extra
-  rules ran once each, with no marker, on release 1.0's layout (run 19),
-  1.2's (run 30) and 1.3's (run 36); release 1.1's metal-only change and
-  release 1.4's layout were not run with them.
+- DRC ran the kit's deck on release 1.5's layout (run 43) and on release
+  1.4's (run 39). Its extra rules ran once each, with no marker, on release
+  1.0's layout (run 19), 1.2's (run 30) and 1.3's (run 36). Release 1.1's
+  metal-only change and the layouts of releases 1.4 and 1.5 were not run
+  with them.
   Density was not checked. The block has filler cells but no metal
   fill, so the chip must fill and run the full deck with density over the
   block.
@@ -507,19 +571,21 @@ The block's sign-off leaves these to the chip:
   corner's average power. Peak and RMS currents, the dynamic drop and the
   drop at the chip's real feed were not analysed. The block has no decap
   cells, because they break Metal1 spacing (M1.b), so a retrain's step from
-  about 51 mW to 126 mW must be covered by the chip's decoupling.
+  about 51 mW to 126 mW (release 1.4, run 40) must be covered by the chip's
+  decoupling.
 - Our current density check of the grid uses the typical corner's average
   currents only, against the technology LEF's average limits (1 mA/um on
   Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a via
   cut, 1.4 mA a TopVia1 cut). These equal the maximum current densities of
   the SG13G2 process specification (section 2.15), which hold for 11 years
   at 105 C. Neither the LEF nor the kit gives a derating to 125 C, so we
-  state no margin there. At the LEF limits the smallest margin is 70.8%, on
-  a Metal1 pin of a clock buffer (run 39; 55.5% in release 1.3 at 6.0 ns,
-  68.9% in release 1.2, 66.4% in release 1.1). The specification also
-  caps Metal1 lines of 0.16 to 0.36 um at 0.36 mA, and the pin with the
-  smallest margin carries 0.076 mA (release 1.3: 0.116 mA, release 1.2:
-  0.081 mA, release 1.1: 0.087 mA).
+  state no margin there. At the LEF limits the smallest margin is 75.9%, on
+  a Metal1 pin of a clock buffer (run 43; 70.8% in release 1.4, 55.5% in
+  release 1.3 at 6.0 ns, 68.9% in release 1.2, 66.4% in release 1.1). The
+  specification also caps Metal1 lines of 0.16 to 0.36 um at 0.36 mA, and
+  the pin with the smallest margin carries 0.063 mA (release 1.4:
+  0.076 mA, release 1.3: 0.116 mA, release 1.2: 0.081 mA, release 1.1:
+  0.087 mA).
   Signal nets and RMS or peak currents were not checked for
   electromigration.
 - Scan shift is timed and simulated. The capture cycle (``scan_mode`` 1,

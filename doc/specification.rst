@@ -361,6 +361,8 @@ pilot capture              ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2      416.64 x 
 A P bank covers 70,850 um2 and a capture buffer 49,488 um2, so the macros
 take ``6 * 0.07085 + 2 * 0.04949 = 0.524`` mm2. ``A_DLY`` is tied high, the
 BIST pins are tied off and ``A_BM`` is all ones. There is no memory BIST.
+Release 1.5 puts the P banks on 64x64 macros up to 13 taps, with the unused
+bits masked (Memories at 12 taps); from 14 taps it builds this table.
 
 The read cycle binds the placement of the banks:
 
@@ -1118,7 +1120,7 @@ core notch corner, from the core's origin      1,497.12 um (3,119 sites), 997.92
 core L area                                    3,485,854 um2
 utilization of the L                           61.1%
 die bounding box                               2,515.20 x 1,685.88 um
-die area                                       4,240,326 um2, 5.6% below release 1.4's
+die area                                       4,240,325 um2, 5.6% below release 1.4's
 =============================================  ==================================================
 
 The P column keeps three facing pairs, one a lane, lane 0 on the south core
@@ -1136,7 +1138,21 @@ edge, and each pair's channel opens east onto its lane. Two things change:
   from the east edge).
 
 A column of 256x48 banks, at 14 taps and more, keeps its 80 um channels and
-its orientations (R0, MX) and the rule of P column. The column is
+its orientations (R0, MX) and the rule of P column. - Each bank's 48 output registers stand at their ``A_DOUT`` pins, even bits
+  in the channel row next to the bank and odd bits in the row behind, fixed
+  before global placement, and a soft blockage over each channel keeps the
+  global placer's logic out of it. Tie cells, repair and clock buffers may
+  still stand there. The first routed trial without the blockage filled the
+  channels with lane logic and overflowed at their east ends (1,544 gcell
+  edges over capacity, the worst 14 tracks over, run 42); a trial with the
+  channels as hard regions left the clock and repair buffers outside them,
+  and the registers missed hold by 1.5 ns.
+- A reset or ``scan_en`` tree net with pins both inside and outside a
+  channel runs out through the channel's east mouth, so its span for the
+  reset trees' spacing and driver rules (run 39) counts the mouth. Without
+  that, two such nets drew the router's noise warning (review item SG-11).
+
+The column is
 
 ``3 x (2 x 64.36 + 100) + 2 x 20 = 726.2`` um
 
@@ -1158,7 +1174,7 @@ pin edge up to 38.8 um, and ``VDDARRAY!`` only from 45.5 to 64.4 um, a band
 of 18.9 um against 73.3 um in the 256x48. The 2 um Metal5 stripes at a 10 um
 pitch belong to each macro's own grid and start at the same offset in every
 macro, whatever its row, so each bank gets the same vias. As built at the
-grid stage of the first pass (run 42), each bank's ``VDDARRAY!`` pins meet
+grid stage of the first pass (run 43), each bank's ``VDDARRAY!`` pins meet
 128 Metal4-to-Metal5 vias, its ``VDD!`` pins 280 and its ``VSS!`` pins 476.
 Each 784.48 um macro lies under 12 or 13 of the TopMetal1 straps at their
 60.48 um pitch, which take the stripes down to it. The straps stay the block's supply pins, at the same
@@ -1172,6 +1188,30 @@ The block keeps every port, and the pin edges and layers of Pins. Pin
 coordinates, strap positions, the outline and the notch corner change with
 the outline; "Stowage-EQ integration notes" give them. Static drop and
 current density are judged as before.
+
+Result at 12 taps
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 passes sign-off in both modes at 6.666 ns in its own outline
+(run 43):
+
+==================================  ===============  ===============
+figure                              release 1.4      release 1.5
+==================================  ===============  ===============
+SRAM area (um2)                     524,076          401,912
+cell area, floorplan (um2)          1,730,615        1,726,579
+cell area, routed (um2)             2,158,220        2,137,202
+die (um)                            2,588.64 x       2,515.20 x
+                                    1,735.02         1,685.88
+die area (um2)                      4,491,342        4,240,325
+setup, slow (ns)                    +0.270           +0.264
+hold, fast (ns)                     +0.106           +0.111
+workload power (mW)                 113.8            114.5
+==================================  ===============  ===============
+
+The die is 5.6% smaller. Power rises by 0.7 mW, since the 64x64 takes a
+little more energy per access (SRAMs 6.41 against 5.74 mW). The worst
+setup path runs in the row sums, and no bank path binds.
 
 Test
 ----
@@ -1323,9 +1363,13 @@ release  commit    change                                                  runs
 1.3      fc03e61   the 6.0 ns speed grade (Timing at 6.0 ns, review        31 to 36
                    items SG-1 to SG-11), a new layout from release 1.2's
                    RTL
-1.4      563a898   the compact 150 MHz derivative (Area at 150 MHz,        37 to 40
+1.4      563a898   the compact 150 MHz derivative (Area at 150 MHz,        37 to 41
                    review items AR-1 to AR-10): release 1.2's function
                    in 15% less cell area, a new layout in a smaller
+                   outline
+1.5      see       the 12-tap derivative (Memories at 12 taps, review      42, 43
+         README    items MR-1 to MR-5): P banks on 64x64 macros, the
+                   valid pipeline packed, a new layout in a 5.6% smaller
                    outline
 =======  ========  ======================================================  ==========
 
@@ -1353,6 +1397,13 @@ and the lane, gain, weight unit and reciprocal are proved equal to release
 1.2's, and the engine's control and row sums rest on lockstep benches
 against release 1.2 (runs 38 and 41). The
 outline is new and smaller, so release 1.4 needs every mask.
+
+Release 1.5 changes the P bank wrapper and writes the engine's valid
+pipeline as packed vectors. Every unit outside the banks is proved equal to
+release 1.4's, the engine with the banks as black boxes, and the banks rest
+on lockstep benches against release 1.4's (run 42). It departs from the
+requirements' memory plan, and release 1.4 stays the release on 256x48
+banks. The outline is new and smaller, so release 1.5 needs every mask.
 
 Release 1.3 changes no RTL: every unit is proved equal to release 1.2's
 (``make equiv-release``). The constraints take the 6.0 ns period, and the

@@ -7,28 +7,31 @@ QPSK to 2048-QAM. When the front end reports the active branch lost, an RLS
 engine trains the standby branch on captured pilot blocks, copies its weights
 into the standby's weight file and crossfades the output over to it. The block
 is one flat level on IHP SG13G2 with eight SRAM macros, configured over
-AXI4-Lite at half the core clock. It comes in two speed grades and a
-compact derivative: 166.7 MHz (6.0 ns, release 1.3), the specification's
-150 MHz (6.666 ns, release 1.2), and release 1.4, the 150 MHz grade in 15%
-less cell area and a smaller outline.
+AXI4-Lite at half the core clock.
 
 ![Routed layout](runs/layout.png)
 
-Release 1.4 is the current release, the compact 150 MHz derivative. It
-keeps release 1.2's function, ports, cycles, memories and constraints, and
-changes the RLS engine's RTL for area: whole products in place of two-stage
-ones, a shared multiplier in the reciprocal, a cheaper rounding shift, and
-fewer registers in the engine's control and row sums (specification, Area at
-150 MHz). The lane, gain, weight unit, reciprocal and rounding shift are
-proved equal to release 1.2's; the engine's control and row sums rest on
-lockstep simulation against release 1.2 (runs 38 and 41). Synthesized cell area falls from 2,034,842 to 1,730,044 µm²
-(-15.0%), and the block is laid out in a new L drawn by the first outline's
-rule, 4,491,342 µm² of die against 5,225,309. The whole sign-off run in both
-modes passes on it (`SIGNOFF PASS`, run 39) with its goals of a period of at
-most 6.666 ns, at most 133 mW on the workload run (113.8 mW) and a die of at
-most 4,491,343 µm². Release 1.3 stays the 6.0 ns grade and release 1.2 the
-150 MHz grade in the large outline. The `signoff` command is the project's
-sign-off, and only its `SIGNOFF PASS` counts as signed off.
+Release 1.5 is the current release: a derivative of the 150 MHz grade for a
+product that stays at 12 taps. Its six P banks are the kit's 1P 64x64
+macros, which hold the 48 words a bank uses at 12 taps, in place of the
+256x48 macros of the specification's memory plan. That departs from the
+requirements' memory plan (the P matrix in six 256x48 banks) and needs the
+customer's acceptance; release 1.4 stays the release on 256x48 banks and
+rebuilds from its commit. The bank wrapper picks its macro by the depth that
+`TAPS` needs, so the block still builds with 256x48 banks from 14 taps on.
+Function, ports, cycles, constraints, clocks, modes and locked limits are
+release 1.4's. Every unit outside the banks is proved equal to release
+1.4's, and the banks rest on lockstep benches against release 1.4 (run 42).
+The SRAMs shrink from 524,076 to 401,912 µm², and the outline, drawn by the
+first outline's rule, from 4,491,342 to 4,240,325 µm² of die (-5.6%). The
+whole sign-off run in both modes passes (`SIGNOFF PASS`, run 43) with its
+goals of a period of at most 6.666 ns, at most 133 mW on the workload run
+(114.5 mW) and a die of at most 4,240,326 µm². The `signoff` command is the
+project's sign-off, and only its `SIGNOFF PASS` counts as signed off.
+
+The other grades: release 1.4 is the compact 150 MHz derivative on 256x48
+banks, release 1.3 the 166.7 MHz grade (6.0 ns) and release 1.2 the 150 MHz
+grade in the large outline.
 
 ## Releases
 
@@ -39,6 +42,7 @@ sign-off, and only its `SIGNOFF PASS` counts as signed off.
 | 1.2, 150 MHz grade | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29, 35 |
 | 1.3, 166.7 MHz grade | commit `fc03e61` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
 | 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 41 |
+| 1.5, 12-tap derivative on 64x64 banks | this commit, named in the next | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) stays for later
@@ -46,40 +50,40 @@ metal-only changes of this layout.
 
 ## Targets and results
 
-Release 1.4's figures, from its whole sign-off run from a clean clone of the
-release commit (run 39), unless another run is named:
+Release 1.5's figures, from its whole sign-off run (run 43), unless another
+run is named:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal | runs/39_release_1_4.rst |
-| core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.270 ns, both modes | runs/39_release_1_4.rst |
-| core clock, for the record | 6.0 ns, not a goal | -0.396 ns, 1,200 of 26,275 endpoints short (release 1.3 is the 6.0 ns grade) | runs/39_release_1_4.rst |
-| hold, both modes, fast corner | no negative slack | +0.106 ns | runs/39_release_1_4.rst |
-| workload power, typical corner | at most 133 mW (goal `power_mw`) | 113.8 mW; release 1.2 127.2 mW | runs/39_release_1_4.rst |
-| power by state | tracking and retrain, against release 1.2 | tracking 51.2 mW, retrain 125.8 mW (release 1.2: 53.1 and 140.1 mW) | runs/40_power_by_state.rst |
-| standard-cell area | at least 10% below release 1.2 | synthesized 1,730,044 µm² (-15.0%), at the floorplan 1,730,615 µm² (-15.0%), routed 2,158,220 µm² (-12.4%) | runs/38_area_rtl.rst, runs/39_release_1_4.rst |
-| die area | at most 4,491,343 µm² (goal `die_area_um2`, the rule's die for the measured area; 4,700,000 at a 10% recovery) | 4,491,342 µm² (2,588.64 × 1,735.02 µm) | runs/39_release_1_4.rst |
-| AXI clock | half the core clock, divided, synchronous | 75 MHz (13.332 ns); the `aclk` edge may lead by 0.50 ns and lag by 0.85 ns at the pins (release 1.2: 0.23 and 0.53) | runs/39_release_1_4.rst |
-| port budgets, exceptions | as the specification, in ns | sdc, constrained, exceptions pass | runs/39_release_1_4.rst |
-| port skew | 0.5 ns at ports | 0.378 ns (`clk`), 0.009 ns (`aclk`) | runs/39_release_1_4.rst |
-| static IR drop | 3% per rail | VDD 0.108%, VSS 0.132% at the assumed feed points | runs/39_release_1_4.rst |
-| DC current density | technology LEF limits | smallest margin 70.8% (Metal1 pin of a clock buffer) | runs/39_release_1_4.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/39_release_1_4.rst |
-| router DRC | none | 0 markers | runs/39_release_1_4.rst |
-| router noise on reset and clock trees | no warning (review item SG-11) | none | runs/39_release_1_4.rst |
-| equalizer length | 24 planned, 12 to 26 accepted | 12 taps, the accepted length nearest the planned size | runs/13_twelve_taps.rst |
-| RLS update interval | `TAPS^2/3 + 28` | 74 at 12 taps (top bench, workload) | runs/39_release_1_4.rst |
-| RLS turnaround | 28 cycles or fewer | 26 (top bench; RLS unit bench at 12, 24 and 26 taps) | runs/39_release_1_4.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal | runs/43_release_1_5.rst |
+| core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.264 ns, both modes | runs/43_release_1_5.rst |
+| hold, both modes, fast corner | no negative slack | +0.111 ns | runs/43_release_1_5.rst |
+| workload power, typical corner | at most 133 mW (goal `power_mw`) | 114.5 mW; release 1.4 113.8 mW | runs/43_release_1_5.rst |
+| die area | at most 4,240,326 µm² (goal `die_area_um2`, the rule's die for the measured area; at most 4,300,000) | 4,240,325 µm² (2,515.20 × 1,685.88 µm), release 1.4 4,491,342 µm² | runs/43_release_1_5.rst |
+| SRAM area | six P banks and two capture buffers | 401,912 µm² (six 64x64 and two 256x32), release 1.4 524,076 µm² | runs/42_function_1_5.rst |
+| standard-cell area | not above release 1.4's | at the floorplan 1,726,579 µm² (release 1.4: 1,730,615), routed 2,137,202 µm² (2,158,220) | runs/43_release_1_5.rst |
+| same function as release 1.4 | every port in every cycle | every unit outside the P banks proved equal (`make equiv-release`, the engine at 12 and 24 taps with the banks boxed); lockstep with release 1.4 at 12 taps (every case, 20 million random cycles) and 13 taps (every case, 10 million); bank lockstep 80 million cycles | runs/42_function_1_5.rst |
+| same function as release 1.2 (release 1.4) | every port in every cycle | lane, gain, weight unit and reciprocal proved equal on cut copies, rounding shift proved; engine control held by lockstep benches (480 million engine cycles, top-level at 12, 24 and 26 taps) | runs/38_area_rtl.rst, runs/41_function_1_4.rst |
+| AXI clock | half the core clock, divided, synchronous | 75 MHz (13.332 ns); the `aclk` edge may lead by 0.51 ns and lag by 1.00 ns at the pins (release 1.4: 0.50 and 0.85) | runs/43_release_1_5.rst |
+| port budgets, exceptions | as the specification, in ns | sdc, constrained, exceptions pass | runs/43_release_1_5.rst |
+| port skew | 0.5 ns at ports | 0.124 ns (`clk`), 0.005 ns (`aclk`) | runs/43_release_1_5.rst |
+| static IR drop | 3% per rail | VDD 0.130%, VSS 0.124% at the assumed feed points | runs/43_release_1_5.rst |
+| DC current density | technology LEF limits | smallest margin 75.9% (Metal1 pin of a clock buffer) | runs/43_release_1_5.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/43_release_1_5.rst |
+| router DRC | none | 0 markers | runs/43_release_1_5.rst |
+| router noise on reset and clock trees | no warning (review item SG-11) | none | runs/43_release_1_5.rst |
+| equalizer length | 24 planned, 12 to 26 accepted | 12 taps; the bank wrapper builds 12 and 13 taps on 64x64 macros and 14 to 27 on 256x48 | runs/13_twelve_taps.rst, runs/42_function_1_5.rst |
+| RLS update interval | `TAPS^2/3 + 28` | 74 at 12 taps (top bench, workload); RLS unit bench 74, 83, 218 and 252 at 12, 13, 24 and 26 taps | runs/43_release_1_5.rst, runs/42_function_1_5.rst |
+| RLS turnaround | 28 cycles or fewer | 26 (top bench; RLS unit bench at 12, 13, 24 and 26 taps) | runs/43_release_1_5.rst |
 | LMS loop | 15 cycles or fewer | 13 | equalizer unit testbench |
-| retrain bit-exact to the model | every run | 12 of 12 runs, RTL and routed netlist | runs/39_release_1_4.rst |
-| same function as release 1.2 | every port in every cycle | lockstep with release 1.2: every case and 18 million random cycles equal; rounding shift proved; restructured units undecided | runs/38_area_rtl.rst |
-| `PILOT_AMP` at most 2047 | every write | run pilot_amp passes | runs/39_release_1_4.rst |
-| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | runs/39_release_1_4.rst |
-| mutants | 85%, control 70% | 93.3%, control 90.0% | runs/39_release_1_4.rst |
-| scan chains | at most 700 flops, every gate's test enable on `scan_en` | 22 chains, at most 606; shift simulation 22 of 22 | runs/39_release_1_4.rst |
-| utilization | 61% of the L at the floorplan | 61.0% in release 1.4's own outline | runs/39_release_1_4.rst |
-| weight flop to lane registers | 500 µm, routed | 410.7 µm | runs/39_release_1_4.rst |
-| synthesized cells | about 105,000 planned | 128,651 (release 1.4); 155,874 in release 1.2 | runs/38_area_rtl.rst |
+| retrain bit-exact to the model | every run | 12 of 12 runs, RTL and routed netlist | runs/43_release_1_5.rst |
+| `PILOT_AMP` at most 2047 | every write | run pilot_amp passes | runs/43_release_1_5.rst |
+| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | runs/43_release_1_5.rst |
+| mutants | 85%, control 70% | 93.3%, control 95.0% | runs/43_release_1_5.rst |
+| scan chains | at most 700 flops, every gate's test enable on `scan_en` | 22 chains, at most 605; shift simulation 22 of 22 | runs/43_release_1_5.rst |
+| utilization | 61% of the L at the floorplan | 61.1% in release 1.5's own outline | runs/43_release_1_5.rst |
+| weight flop to lane registers | 500 µm, routed | 455.2 µm | runs/43_release_1_5.rst |
+| synthesized cells | about 105,000 planned | 127,783 (release 1.5); 128,651 in release 1.4 | runs/42_function_1_5.rst |
 
 Figures come from the runs named. The block is one level, so no
 flat-timing script across a hierarchy is needed.
@@ -92,19 +96,21 @@ limited `PILOT_AMP` (review item R-1) by a metal-only ECO. Release 1.2's
 clock gates changed `rtl/` again for power, and its RTL froze at commit
 `a892a2c` after the first routed pass (run 25). Release 1.3 keeps that RTL
 unchanged. Release 1.4 changes the RLS engine for area, and its RTL froze
-at commit `385b474` after the first routed pass (run 39). Releases 1.0 to
-1.3 keep the outline fixed at the first freeze, and release 1.4 has its own,
-drawn by the same rule:
+at commit `385b474` after the first routed pass (run 39). Release 1.5
+changes the P bank wrapper and the engine's valid pipeline, and its RTL
+froze at commit `a6da927`, which every layout pass of run 43 used. Releases
+1.0 to 1.3 keep the outline fixed at the first freeze, and releases 1.4 and
+1.5 have their own, drawn by the same rule:
 
-| figure | releases 1.0 to 1.3 | release 1.4 |
-|---|---|---|
-| synthesized cells | 162,564 (1.0), 155,874 (1.2), 157,845 (1.3) | 128,651 (12,869 registers, 131 clock gates) |
-| cell and SRAM area at the floorplan | 2,625,046 µm² (1.0), 2,559,675 µm² (1.2) | 2,254,691 µm² |
-| L-shaped core at 61% utilization | 4,303,220 µm² | 3,695,321 µm² |
-| core bounding box | 2,772.48 × 1,848.42 µm | 2,568.48 × 1,712.34 µm |
-| notch (upper right), die | 1,108.80 × 740.88 µm, inner corner at (1,683.84, 1,130.22) | 1,027.20 × 684.18 µm, inner corner at (1,561.44, 1,050.84) |
-| die bounding box | 2,792.64 × 1,871.10 µm, 5,225,309 µm² | 2,588.64 × 1,735.02 µm, 4,491,342 µm² |
-| cells and SRAMs routed, share of the L | 69.7% (1.0), 69.4% (1.2), 69.9% (1.3) | 72.6% |
+| figure | releases 1.0 to 1.3 | release 1.4 | release 1.5 |
+|---|---|---|---|
+| synthesized cells | 162,564 (1.0), 155,874 (1.2), 157,845 (1.3) | 128,651 (12,869 registers, 131 clock gates) | 127,783 (12,865 registers, 131 clock gates) |
+| cell and SRAM area at the floorplan | 2,625,046 µm² (1.0), 2,559,675 µm² (1.2) | 2,254,691 µm² | 2,128,491 µm² |
+| L-shaped core at 61% utilization | 4,303,220 µm² | 3,695,321 µm² | 3,485,854 µm² |
+| core bounding box | 2,772.48 × 1,848.42 µm | 2,568.48 × 1,712.34 µm | 2,495.04 × 1,663.20 µm |
+| notch (upper right), die | 1,108.80 × 740.88 µm, inner corner at (1,683.84, 1,130.22) | 1,027.20 × 684.18 µm, inner corner at (1,561.44, 1,050.84) | 997.92 × 665.28 µm, inner corner at (1,517.28, 1,020.60) |
+| die bounding box | 2,792.64 × 1,871.10 µm, 5,225,309 µm² | 2,588.64 × 1,735.02 µm, 4,491,342 µm² | 2,515.20 × 1,685.88 µm, 4,240,325 µm² |
+| cells and SRAMs routed, share of the L | 69.7% (1.0), 69.4% (1.2), 69.9% (1.3) | 72.6% | 72.8% |
 
 The core box is 1.5 times as wide as it is high, the notch takes 40% of
 each side, and the die adds 10.08 µm on each side and 11.34 µm at top and
@@ -201,58 +207,64 @@ at its start, naming the tool, when a program or module listed in
 ## Status
 
 Closed: specification, interface and review table at 12 taps; reference
-model and twelve bench runs bit for bit; RLS unit bench at 12, 24 and 26
+model and twelve bench runs bit for bit; RLS unit bench at 12, 13, 24 and 26
 taps; synthesis and the routed netlist proved equal to the RTL; floorplan,
 placement, spares, scan, clock trees, routing and GDS; releases 1.0
 (runs 16, 20) and 1.1, a metal-only ECO (runs 21, 22); release 1.2, which
 gates the clocks of registers that load rarely and takes the workload
 power from 156.3 to 127.2 mW (runs 23 to 30); release 1.3, the 6.0 ns
 grade from the same RTL (runs 31 to 36); release 1.4, the same function in
-15% less cell area and a 14% smaller die (runs 37 to 40); own checks for the
-four-state reset, utilization and the frozen outline, weight-file distance,
-repeaters, scan shift, feed points, current density and hand-off views;
-integration notes. The project's own open items are also listed in
-`signoff/pending`.
+15% less cell area and a 14% smaller die (runs 37 to 41); release 1.5, the
+P banks on 64x64 macros and a die 5.6% smaller again (runs 42, 43); own
+checks for the four-state reset, utilization and the frozen outline,
+weight-file distance, repeaters, scan shift, feed points, current density
+and hand-off views; integration notes. The project's own open items are
+also listed in `signoff/pending`.
 
 Weaknesses and items not checked:
 
+- Release 1.5 departs from the requirements' memory plan: its P banks are
+  64x64 macros, not 256x48, and this needs the customer's acceptance.
+  Release 1.4 is the release on 256x48 banks.
+- The 64x64 bank is not proved equal to release 1.4's 256x48 bank, since
+  the two are different memories: the bank lockstep bench (80 million
+  cycles at 48 and 57 words) and the top-level lockstep at 12 and 13 taps
+  stand in, which is simulation (run 42). The bank bench drives address bits
+  7:6 only as zero, and reads words written before a reset as well.
 - Release 1.4's engine control, row sums, vector file and sequencer are not
   proved equal to release 1.2's: they rest on the order of the sequencer's
   reads, and the checker finds no relation between the registers (run 41).
   The engine lockstep bench (480 million cycles at 12, 24 and 26 taps), the
-  top-level lockstep (every case and 18 million cycles at 12 taps, 80
-  million at 26 and 48 million at 24) and the RLS unit bench stand in, which
-  is simulation. The lane, gain, weight unit and reciprocal are proved equal
-  with both releases cut at the registers they share (`make equiv-cut`,
-  commit `7dbc69f`, run 41); the cut argument is checked by reading the
-  patches, and the reciprocal's proof also rests on two invariants proved by
-  k-induction. The reciprocal's negative test flips bit 17 of its product,
-  since the checker leaves a flipped bit 0 undecided.
-- Sign-off's RTL check pairs the bits of the engine's unpacked `valid_pipe`
-  array with the wrong netlist registers, so the valid bits and what sits
-  behind the gates they enable are listed as retimed, and 1,566 of 40,358
-  compare points rest on random cycles (release 1.2: 1,994 of 44,061). The
-  same logic as packed vectors passes the check without the entry (1,557 of
-  40,362 at synthesis, run 41), but it changes the netlist and waits for the
-  next layout. The netlist is proved equal to the RTL with registers free
-  (`make equiv`).
-- Mutant survivors 12, 17 and 99 are test gaps of the top-level testbench;
-  the unit lockstep benches catch 12 and 17, and no bench catches 99, and
-  108 changes no port under any legal input (review table, run 41).
-- Release 1.4's setup margin is +0.270 ns (4.1% of 6.666 ns); its layout at
-  6.0 ns misses by 0.396 ns (run 39, for the record).
+  top-level lockstep and the RLS unit bench stand in, which is simulation.
+  The lane, gain, weight unit and reciprocal are proved equal with both
+  releases cut at the registers they share (`make equiv-cut`, run 41); the
+  cut argument is checked by reading the patches, and the reciprocal's proof
+  also rests on two invariants proved by k-induction. The reciprocal's
+  negative test flips bit 17 of its product, since the checker leaves a
+  flipped bit 0 undecided.
+- Sign-off's RTL check leaves 1,570 of 40,710 compare points to 20,000
+  random cycles (run 43). The engine is no longer listed as retimed, since
+  its valid pipeline is now packed.
+- Mutant survivors 12 and 19 are test gaps of the top-level testbench that
+  the unit lockstep benches catch; 107 changes no port under any legal
+  input; the valid pipeline's missing reset (survivor 99 of run 39) was not
+  drawn in run 43, and no bench catches it (review table, runs 41 to 43).
+- Release 1.5's setup margin is +0.264 ns (4.0% of 6.666 ns).
+- The RLS lanes are not fenced: their median rows follow their P pairs,
+  but each lane spreads beyond its pair's rows (run 43).
 - The routed repair may delay the clocks of late registers (useful skew),
-  port registers and synchronizers excepted; release 1.4's moved clocks were
-  not counted.
-- Sign-off's power counts each clocked flop's clock-pin energy twice (6.5
-  against 3.23 µW at 150 MHz, run 23), so its figures read about 15% high.
+  port registers and synchronizers excepted; the moved clocks were not
+  counted.
+- Sign-off's power counts each clocked flop's clock-pin energy twice (7.16
+  against 3.23 µW at 150 MHz, run 43), so its figures read about 15% high.
   The power goal is judged on sign-off's figure as it stands.
+- Power by state was not run on release 1.5; run 40's figures are release
+  1.4's.
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS. The kit's extra rules pass on release 1.4's layout (862 rules, 0
-  markers, run 41).
+  LVS.
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents.
-- The block holds 128,651 cells against the 105,000 first planned, because
+- The block holds 127,783 cells against the 105,000 first planned, because
   the RLS engine alone is about the plan's whole block.
