@@ -1367,8 +1367,8 @@ release  commit    change                                                  runs
                    review items AR-1 to AR-10): release 1.2's function
                    in 15% less cell area, a new layout in a smaller
                    outline
-1.5      see       the 12-tap derivative (Memories at 12 taps, review      42, 43
-         README    items MR-1 to MR-5): P banks on 64x64 macros, the
+1.5      ec9c1da   the 12-tap derivative (Memories at 12 taps, review      42, 43
+                   items MR-1 to MR-5): P banks on 64x64 macros, the
                    valid pipeline packed, a new layout in a 5.6% smaller
                    outline
 =======  ========  ======================================================  ==========

@@ -148,3 +148,32 @@ scan link in ``u_eq1``'s weight file; no path of the banks binds. The
 ``aclk`` crossings were taken from the flow's clock report (``make
 clock-report``): ``aclk`` to ``clk`` setup +1.262 and hold +0.514 ns,
 ``clk`` to ``aclk`` setup +0.848 and hold +0.997 ns.
+
+Release run
+-----------
+
+Commit ``ec9c1da`` was cloned afresh into the project's folder with an
+empty ``build/``, and ``make signoff SIGNOFF_FLAGS=--release`` synthesized
+and laid it out again: the netlist and the routed DEF are byte for byte
+those above, and the GDS differs only in its date stamps. The first attempt's
+sign-off was killed for memory at its power check, because the CI dry run
+and the extra rules below ran beside it; the same command again, alone
+beside the extra rules, reused the layout by its digests and passed in 35
+minutes, with every own check:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+- The kit's extra DRC rules on this layout (``signoff/stowage_eq_extra_rules.toml``,
+  ``--only drc``): 862 rules, 0 markers, 3,395 s.
+- CI dry run of ``ec9c1da`` in a fresh clone with an empty HOME: every step
+  passed in 37 minutes, the tool check first (22 of 22 present), with
+  sign-off's lock not applicable outside the project folder.
+- Release 1.4 rebuilt from ``563a898`` in a fresh clone (``make gds``, 4.5
+  minutes): its netlist and routed DEF equal those of its release run byte
+  for byte, and its GDS differs only in date stamps. Its sign-off was not
+  run again.

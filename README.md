@@ -24,8 +24,8 @@ release 1.4's. Every unit outside the banks is proved equal to release
 1.4's, and the banks rest on lockstep benches against release 1.4 (run 42).
 The SRAMs shrink from 524,076 to 401,912 µm², and the outline, drawn by the
 first outline's rule, from 4,491,342 to 4,240,325 µm² of die (-5.6%). The
-whole sign-off run in both modes passes (`SIGNOFF PASS`, run 43) with its
-goals of a period of at most 6.666 ns, at most 133 mW on the workload run
+whole sign-off run in both modes passes (`SIGNOFF PASS`, run 43), also with
+`--release` from a fresh clone of commit `ec9c1da`, with its goals of a period of at most 6.666 ns, at most 133 mW on the workload run
 (114.5 mW) and a die of at most 4,240,326 µm². The `signoff` command is the
 project's sign-off, and only its `SIGNOFF PASS` counts as signed off.
 
@@ -42,7 +42,7 @@ grade in the large outline.
 | 1.2, 150 MHz grade | commit `2286e74` | `make signoff`: `rtl/` is synthesized and laid out in `build/flow/` | `build/flow/` | 25, 28, 29, 35 |
 | 1.3, 166.7 MHz grade | commit `fc03e61` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
 | 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 41 |
-| 1.5, 12-tap derivative on 64x64 banks | this commit, named in the next | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
+| 1.5, 12-tap derivative on 64x64 banks | commit `ec9c1da` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) stays for later
@@ -55,7 +55,7 @@ run is named:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal | runs/43_release_1_5.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; `--release` from a fresh clone of `ec9c1da`, record 19 of 19 | runs/43_release_1_5.rst |
 | core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.264 ns, both modes | runs/43_release_1_5.rst |
 | hold, both modes, fast corner | no negative slack | +0.111 ns | runs/43_release_1_5.rst |
 | workload power, typical corner | at most 133 mW (goal `power_mw`) | 114.5 mW; release 1.4 113.8 mW | runs/43_release_1_5.rst |
@@ -69,7 +69,7 @@ run is named:
 | port skew | 0.5 ns at ports | 0.124 ns (`clk`), 0.005 ns (`aclk`) | runs/43_release_1_5.rst |
 | static IR drop | 3% per rail | VDD 0.130%, VSS 0.124% at the assumed feed points | runs/43_release_1_5.rst |
 | DC current density | technology LEF limits | smallest margin 75.9% (Metal1 pin of a clock buffer) | runs/43_release_1_5.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/43_release_1_5.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules 0 markers (862 rules) | runs/43_release_1_5.rst |
 | router DRC | none | 0 markers | runs/43_release_1_5.rst |
 | router noise on reset and clock trees | no warning (review item SG-11) | none | runs/43_release_1_5.rst |
 | equalizer length | 24 planned, 12 to 26 accepted | 12 taps; the bank wrapper builds 12 and 13 taps on 64x64 macros and 14 to 27 on 256x48 | runs/13_twelve_taps.rst, runs/42_function_1_5.rst |
@@ -126,11 +126,13 @@ The test command, run by CI:
 
 It runs the model's unit tests, the unit testbenches, every run of the
 top-level testbench and the four-state reset check. CI (`.ci/run`) then
-checks the range claims, the reciprocal's invariants and the cut proofs,
-and runs the full-size flow through routing and GDS with the checks on each
-stage, in about 33 minutes on 15 cores (dry run of `c537fe0` in a fresh
-clone with an empty HOME, every step passing, with sign-off's lock not
-applicable outside the project folder, run 41). Other
+checks at its start that every tool it calls is present
+(`tools/required.txt`), checks the range claims, the reciprocal's
+invariants and the cut proofs, and runs the full-size flow through routing
+and GDS with the checks on each stage, in about 37 minutes on 15 cores (dry
+run of `ec9c1da` in a fresh clone with an empty HOME, every step passing,
+with sign-off's lock not applicable outside the project folder, run 43).
+Other
 targets:
 
 | command | result |
@@ -263,7 +265,8 @@ Weaknesses and items not checked:
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS.
+  LVS. The kit's extra rules pass on release 1.5's layout (862 rules, 0
+  markers, run 43).
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents.
 - The block holds 127,783 cells against the 105,000 first planned, because
