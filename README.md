@@ -25,8 +25,9 @@ release 1.4's. Every unit outside the banks is proved equal to release
 The SRAMs shrink from 524,076 to 401,912 µm², and the outline, drawn by the
 first outline's rule, from 4,491,342 to 4,240,325 µm² of die (-5.6%). The
 whole sign-off run in both modes passes (`SIGNOFF PASS`, run 43), also with
-`--release` from a fresh clone of commit `ec9c1da`, with its goals of a period of at most 6.666 ns, at most 133 mW on the workload run
-(114.5 mW) and a die of at most 4,240,326 µm². The `signoff` command is the
+`--release` from a fresh clone of commit `ec9c1da`, with its goals of a
+period of at most 6.666 ns, at most 133 mW on the workload run (114.5 mW)
+and a die of at most 4,240,326 µm². The `signoff` command is the
 project's sign-off, and only its `SIGNOFF PASS` counts as signed off.
 
 The other grades: release 1.4 is the compact 150 MHz derivative on 256x48
