@@ -67,16 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=irregular",
-      "+test=reset_core",
+      "+test=reset_core,reset_edges",
       "+test=reset_axi",
       "+test=axi",
-      "+test=blocks_sparse",
-      "+test=blocks_dense",
+      "+test=blocks_sparse,blocks_dense",
       "+test=saturation",
       "+test=orders",
-      "+test=strobes",
+      "+test=strobes,copy_overlap",
       "+test=slip",
-      "+test=pilot_amp"
+      "+test=pilot_amp",
+      "+test=training_table,training_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,3 +1,4 @@
+import bisect
 import heapq
 from collections import deque
 
@@ -159,15 +160,23 @@ class Equalizer:
 
 # RLS ARITHMETIC
 
+# Forgetting stops while P's largest part is at or above 2**-FORGET_BOUND,
+# the start value at the smallest DELTA_EXP, so that the spread of P fits
+# the 24-bit mantissa.
+FORGET_BOUND = 10
+DELTA_EXP_LOW = 10
+
+
 class RlsCore:
     def __init__(self, taps, lambda_m, delta_exp):
         self.taps = taps
         self.m = min(max(lambda_m, 4), 12)
+        self.delta_exp = max(delta_exp, DELTA_EXP_LOW)
         self.pr = [0] * (taps * taps)
         self.pi = [0] * (taps * taps)
         for i in range(taps):
             self.pr[i * taps + i] = 1 << 21
-        self.exponent = -delta_exp - 21
+        self.exponent = -self.delta_exp - 21
         self.largest = 1 << 21
         self.wr = [(0, 0)] * taps
         self.pim = [(0, 0)] * taps
@@ -224,9 +233,10 @@ class RlsCore:
         taps = self.taps
         m = self.m
         kap, er, sk = self.gain(u)
-        sc = -(er + self.exponent + 28 + sk)
+        sc = -(er + self.exponent + 36 + sk)
         sw = -(er + self.exponent + 35 + sk)
         n = min(max(21 - lead(self.largest), -1), 15)
+        forget = lead(self.largest) + self.exponent < -FORGET_BOUND
 
         # weights
         e_re, e_im = self.error
@@ -242,8 +252,8 @@ class RlsCore:
         m4 = 4 * m
         sc_half = (1 << (sc - 1)) if sc >= 1 else 0
         out_half = (1 << (out_shift - 1)) if out_shift >= 1 else 0
-        c_high = (1 << 25) - 1
-        c_low = -(1 << 25)
+        c_high = (1 << 33) - 1
+        c_low = -(1 << 33)
         p_high = (1 << 23) - 1
         p_low = -(1 << 23)
         largest = 0
@@ -264,14 +274,15 @@ class RlsCore:
                 cr = c_high if cr > c_high else c_low if cr < c_low else cr
                 ci = c_high if ci > c_high else c_low if ci < c_low else ci
                 index = row + j
-                zr = (pr[index] - cr) << 8
-                zi = (pi[index] - ci) << 8
-                zr += zr >> m
-                zi += zi >> m
-                zr += zr >> m2
-                zi += zi >> m2
-                zr += zr >> m4
-                zi += zi >> m4
+                zr = (pr[index] << 8) - cr
+                zi = (pi[index] << 8) - ci
+                if forget:
+                    zr += zr >> m
+                    zi += zi >> m
+                    zr += zr >> m2
+                    zi += zi >> m2
+                    zr += zr >> m4
+                    zi += zi >> m4
                 if out_shift >= 1:
                     zr = (zr + out_half) >> out_shift
                     zi = (zi + out_half) >> out_shift
@@ -355,6 +366,14 @@ IDLE, CAPTURE, TRAIN, HANDOVER, FADE = 0, 1, 2, 3, 4
 
 OKAY, SLVERR = 0, 2
 
+# Edge e is a core reset edge if rst_n was sampled low at e - 4 or e - 5, and
+# the slave takes a beat at aclk edge A only if rst_n was sampled high at
+# A - 7 to A - 4, so every beat is taken before the first core reset edge.
+CORE_RESET_BACK = (4, 5)
+SLAVE_OPEN_BACK = (4, 5, 6, 7)
+SLAVE_OUTPUTS = ("awready", "wready", "arready", "bvalid", "rvalid")
+IRQ_GUARD = 8    # edges around an IRQ_STATUS event in which irq is free
+
 # A read is compared only where the model puts no change of its register
 # within this many edges of the read, because internal latencies are free.
 READ_GUARD = 48
@@ -418,7 +437,7 @@ class StowageEq:
         self.history = history_for(taps)
         self.interval = update_interval(taps)
         self.edge = -1
-        self.rst_pins = deque([0, 0], maxlen=2)
+        self.rst_pins = deque([0] * 5, maxlen=5)
         self.arst_pins = deque([0, 0], maxlen=2)
         self.symbols = []
         self.responses = []
@@ -427,8 +446,14 @@ class StowageEq:
         self.warnings = []
         self.command_edge = False
         self.in_reset = True
+        self.reset_edge_count = 0
         self.last_symbol_edge = None
         self.requests = []
+        self.ports = []
+        self.irq_events = []
+        self.irq_source = 0
+        self.irq_out = 0
+        self.irq_reset = True
         self.reset_core()
         self.reset_axi()
 
@@ -462,11 +487,17 @@ class StowageEq:
     def reset_axi(self):
         self.slave_aw = None
         self.slave_w = None
-        self.slave_busy = False
-        self.slave_pending = []
+        self.first_beat_resets = None
+        self.pending_b = None
+        self.pending_r = None
+        self.slave_out = dict.fromkeys(SLAVE_OUTPUTS, 0)
 
-    def core_reset_edge(self, edge):
-        return self.rst_pins[0] == 0 or self.rst_pins[1] == 0
+    def core_reset_edge(self):
+        return any(self.rst_pins[-back] == 0 for back in CORE_RESET_BACK)
+
+    def slave_open(self):
+        # readies set at edge A open the beat at A + 2
+        return all(self.rst_pins[2 - back] == 1 for back in SLAVE_OPEN_BACK)
 
     # STEP
 
@@ -475,18 +506,19 @@ class StowageEq:
         edge = self.edge
         report = {"taken": [], "responses": []}
 
-        # core reset synchronizer: pins of lines edge-2 and edge-1
-        in_reset = self.rst_pins[0] == 0 or self.rst_pins[1] == 0
-        if in_reset and not self.in_reset:
+        in_reset = self.core_reset_edge()
+        first_reset_edge = in_reset and not self.in_reset
+        if first_reset_edge:
             if self.last_symbol_edge is not None and edge - self.last_symbol_edge < 64:
                 self.warnings.append(f"edge {edge}: core reset {edge - self.last_symbol_edge} edges after a symbol")
             self.reset_core()
+        if in_reset:
+            self.reset_edge_count += 1
         self.in_reset = in_reset
 
         if edge % 2 == 0:
-            axi_reset = self.arst_pins[0] == 0 or self.arst_pins[1] == 0
-            core_ready = self.rst_pins[0] == 1
-            self.slave_edge(edge, pins, axi_reset, core_ready, report)
+            axi_reset = self.arst_pins[-1] == 0 or self.arst_pins[-2] == 0
+            self.slave_edge(edge, pins, axi_reset, report)
             self.arst_pins.append(pins["aresetn"])
 
         if not in_reset:
@@ -494,59 +526,79 @@ class StowageEq:
         else:
             self.requests = [r for r in self.requests if not self.fail_request(r, edge)]
         self.rst_pins.append(pins["rst_n"])
+
+        # IRQ_STATUS and IRQ_ENABLE clear one edge after the core state
+        if not first_reset_edge:
+            self.irq_source = int(bool(self.irq_status & self.regs[IRQ_ENABLE]))
         return report
 
     # AXI SLAVE
 
-    def slave_edge(self, edge, pins, axi_reset, core_ready, report):
+    def slave_edge(self, edge, pins, axi_reset, report):
+        seen = dict(self.slave_out, irq=self.irq_out)
+        entry = {"edge": edge, "seen": seen, "irq_from": edge - 3, "taken": report["taken"],
+                 "answered": []}
+        self.ports.append(entry)
+        entry["irq_reset"] = self.irq_reset
+        self.irq_reset = axi_reset
         if axi_reset:
             self.reset_axi()
+            self.irq_out = 0
             return
-        if not self.slave_busy and core_ready:
-            had_partial = self.slave_aw is not None or self.slave_w is not None
-            if pins["awvalid"] and self.slave_aw is None:
-                self.slave_aw = pins["awaddr"]
-                report["taken"].append("aw")
-            if pins["wvalid"] and self.slave_w is None:
-                self.slave_w = (pins["wdata"], pins["wstrb"])
-                report["taken"].append("w")
-            batch = []
-            write_done = self.slave_aw is not None and self.slave_w is not None
-            if write_done:
-                batch.append({"kind": "write", "addr": self.slave_aw,
-                              "data": self.slave_w[0], "strb": self.slave_w[1]})
-                self.slave_aw = None
-                self.slave_w = None
-            if pins["arvalid"]:
-                if had_partial and not write_done:
-                    raise ValueError(f"edge {edge}: read address offered while a write is partial")
-                if self.slave_aw is not None or self.slave_w is not None:
-                    raise ValueError(f"edge {edge}: read address offered with a half write")
-                batch.append({"kind": "read", "addr": pins["araddr"]})
-                report["taken"].append("ar")
-            report["requests"] = batch
-            if batch:
-                for request in batch:
-                    request["effect"] = edge + 1
-                    request["ready"] = edge + 4
-                    request["resp"] = None
-                    self.requests.append(request)
-                    self.slave_pending.append(request)
-                self.slave_busy = True
+        self.irq_out = self.irq_source
+
+        # beats
+        batch = []
+        if pins["awvalid"] and seen["awready"]:
+            self.slave_aw = pins["awaddr"]
+            report["taken"].append("aw")
+        if pins["wvalid"] and seen["wready"]:
+            self.slave_w = (pins["wdata"], pins["wstrb"])
+            report["taken"].append("w")
+        # a write with one beat taken before a core reset and one after fails
+        if report["taken"] and self.first_beat_resets is None:
+            self.first_beat_resets = self.reset_edge_count
+        if self.slave_aw is not None and self.slave_w is not None:
+            batch.append({"kind": "write", "addr": self.slave_aw,
+                          "data": self.slave_w[0], "strb": self.slave_w[1],
+                          "split": self.first_beat_resets != self.reset_edge_count})
+            self.slave_aw = None
+            self.slave_w = None
+            self.first_beat_resets = None
+        if pins["arvalid"] and seen["arready"]:
+            batch.append({"kind": "read", "addr": pins["araddr"]})
+            report["taken"].append("ar")
+            if self.slave_aw is None and self.slave_w is None:
+                self.first_beat_resets = None
+        report["requests"] = batch
+        for index, request in enumerate(batch):
+            request["effect"] = edge + 1
+            request["valid_from"] = edge + 2 + 2 * index
+            request["resp"] = None
+            self.requests.append(request)
+            if request["kind"] == "read":
+                self.pending_r = request
+            else:
+                self.pending_b = request
 
         # responses
-        while self.slave_pending:
-            request = self.slave_pending[0]
-            if request["resp"] is None or request["ready"] > edge:
-                break
-            ready = pins["rready"] if request["kind"] == "read" else pins["bready"]
-            if not ready:
-                break
-            self.slave_pending.pop(0)
-            self.responses.append(request)
-            report["responses"].append(request)
-        if self.slave_busy and not self.slave_pending:
-            self.slave_busy = False
+        for channel, ready in (("b", "bready"), ("r", "rready")):
+            request = getattr(self, "pending_" + channel)
+            if request is not None and seen[channel + "valid"] and pins[ready]:
+                setattr(self, "pending_" + channel, None)
+                self.responses.append(request)
+                report["responses"].append(request)
+                entry["answered"].append(channel)
+
+        # outputs after this edge
+        idle = self.pending_b is None and self.pending_r is None and self.slave_open()
+        out = self.slave_out
+        out["awready"] = int(idle and self.slave_aw is None)
+        out["wready"] = int(idle and self.slave_w is None)
+        out["arready"] = int(idle and self.slave_aw is None and self.slave_w is None)
+        for channel in ("b", "r"):
+            request = getattr(self, "pending_" + channel)
+            out[channel + "valid"] = int(request is not None and request["valid_from"] <= edge)
 
     def fail_request(self, request, edge):
         if request["effect"] != edge:
@@ -563,7 +615,9 @@ class StowageEq:
         commands = []
         remaining = []
         for request in self.requests:
-            if request["effect"] == edge:
+            if request["effect"] == edge and request.get("split"):
+                self.fail_request(request, edge)
+            elif request["effect"] == edge:
                 self.perform(request, edge, commands)
             else:
                 remaining.append(request)
@@ -681,6 +735,7 @@ class StowageEq:
             self.touch(address, edge)
 
     def set_irq(self, bit, edge):
+        self.irq_events.append(edge)
         if not self.irq_status & bit:
             self.irq_status |= bit
             self.touch(IRQ_STATUS, edge)
@@ -908,6 +963,34 @@ class StowageEq:
         self.set_status(edge, state=HANDOVER)
 
     # OUTPUT FILES
+
+    def port_words(self):
+        # Outputs are fixed from the edge after the slave first opens, so that
+        # a start from random register values is never judged. irq is left
+        # uncompared next to an event that sets IRQ_STATUS, since internal
+        # latencies are free, but not where a reset fixes it.
+        events = sorted(set(self.irq_events))
+        words = []
+        opened = False
+        for entry in self.ports:
+            seen = entry["seen"]
+            word = 0
+            for bit, name in enumerate(SLAVE_OUTPUTS + ("irq",)):
+                word |= seen[name] << bit
+            care = (1 << len(SLAVE_OUTPUTS)) - 1
+            source = entry["irq_from"]
+            low = bisect.bisect_left(events, source - IRQ_GUARD)
+            if entry["irq_reset"] or low == len(events) or events[low] > source + IRQ_GUARD:
+                care |= 1 << len(SLAVE_OUTPUTS)
+            if opened:
+                word |= care << 6
+            opened = opened or seen["awready"] == 1
+            for bit, name in enumerate(("aw", "w", "ar")):
+                word |= int(name in entry["taken"]) << (12 + bit)
+            for bit, name in enumerate(("b", "r")):
+                word |= int(name in entry["answered"]) << (15 + bit)
+            words.append(word)
+        return words
 
     def finish(self):
         for request in self.reads:

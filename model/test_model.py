@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import cases  # noqa: E402
 import stowage_eq_model as eqm  # noqa: E402
 from stowage_eq_model import rnd, sat  # noqa: E402
 
@@ -294,6 +295,103 @@ def test_rls_matches_float(taps):
     assert abs(10 * math.log10(mse_integer / mse_float)) < 2
 
 
+# RLS LEGAL RANGE
+
+MILD_CHANNEL = [0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j]
+
+
+def mild_samples(rng, symbols, sigma):
+    samples = []
+    for j in range(2 * len(symbols)):
+        acc = sum(h * symbols[(j - t) // 2] for t, h in enumerate(MILD_CHANNEL) if j >= t and (j - t) % 2 == 0)
+        acc = acc * 340 / 1024 + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        samples.append((min(max(round(acc.real), -512), 511), min(max(round(acc.imag), -512), 511)))
+    return samples
+
+
+def mild_training(rng, taps, blocks, sigma):
+    history = eqm.history_for(taps)
+    delay = eqm.decision_delay(taps)
+    pilots = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(64)]
+    desired = [(int(a.real), int(a.imag)) for a in pilots]
+    result = []
+    for _ in range(blocks):
+        symbols = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(8)]
+        symbols += pilots + [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(16)]
+        samples = mild_samples(rng, symbols, sigma)
+        result.append((samples[16 - history:16 - history + 2 * 64 + taps - 2], desired))
+    return result
+
+
+def mild_symbols(rng, taps, sigma, count=300):
+    delay = eqm.decision_delay(taps)
+    symbols = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(count + 16)]
+    samples = mild_samples(rng, symbols, sigma)
+    return [([samples[2 * (k + delay) + 1 - j + 16] for j in range(taps)], symbols[k + 8]) for k in range(count)]
+
+
+def symbol_snr(weights, sent, block):
+    equalizer = eqm.Equalizer(len(weights))
+    if block:
+        equalizer.rounded = [eqm.rounded_weight(w) for w in weights]
+    error = 0.0
+    wrong = 0
+    for window, a in sent:
+        if block:
+            y = complex(*equalizer.filter(window))
+        else:
+            y = sum(w.conjugate() * complex(*x) for w, x in zip(weights, window))
+        error += abs(y - a) ** 2
+        wrong += (y.real > 0) != (a.real > 0) or (y.imag > 0) != (a.imag > 0)
+    return 10 * math.log10(2 * 1024**2 * len(sent) / error), wrong
+
+
+@pytest.mark.parametrize("delta_exp", [0, 4, 9, 10, 11, 31])
+def test_delta_exp_acts_from_ten(delta_exp):
+    core = eqm.RlsCore(12, 6, delta_exp)
+    assert core.exponent == -max(delta_exp, 10) - 21
+    assert core.largest == 2**21
+
+
+@pytest.mark.parametrize("lambda_m,delta_exp", [(4, 10), (4, 11), (4, 20), (12, 14)])
+def test_forgetting_stops_at_bound(lambda_m, delta_exp):
+    # zero regressors leave only the divide by lambda
+    core = eqm.RlsCore(12, lambda_m, delta_exp)
+    zero = [(0, 0)] * 12
+    core.prepare(zero, (0, 0))
+    for _ in range(400):
+        core.update(zero, zero, (0, 0))
+    top = core.largest * 2.0**core.exponent
+    if delta_exp == 10:
+        assert core.pr[0] == 2**21 and core.exponent == -31
+    elif lambda_m == 4:
+        assert 2.0**-10 <= top < 2.0**-10 / (1 - 2.0**-lambda_m)
+    else:
+        assert top < 2.0**-10
+
+
+@pytest.mark.parametrize("lambda_m,delta_exp,blocks,sigma", [
+    (4, 10, 4, 2.0), (4, 31, 4, 0.05), (6, 10, 4, 0.05), (6, 10, 1, 2.0), (6, 0, 2, 0.6),
+    (8, 20, 2, 0.05), (12, 10, 4, 0.05), (12, 31, 1, 2.0),
+])
+def test_rls_trains_across_legal_range(lambda_m, delta_exp, blocks, sigma):
+    taps = 12
+    rng = random.Random(lambda_m * 1000 + delta_exp * 10 + blocks)
+    training = mild_training(rng, taps, blocks, sigma)
+    sent = mild_symbols(rng, taps, sigma)
+    core = eqm.RlsCore(taps, lambda_m, delta_exp)
+    for samples, desired in training:
+        core.train_block(samples, desired)
+    snr, wrong = symbol_snr(core.wr, sent, True)
+    reference, _ = symbol_snr(float_rls(taps, training, lambda_m, delta_exp), sent, False)
+    if reference < 50:
+        assert snr > reference - 1
+    else:
+        assert snr > 45
+    if reference > 20:
+        assert wrong == 0
+
+
 # PILOT AMPLITUDE
 
 def merged_amplitude(old, data, strb):
@@ -391,3 +489,182 @@ def test_pilot_amp_through_the_slave(strb):
     assert all(r["resp"] == eqm.OKAY for r in model.responses)
     assert len(model.responses) == 18
     assert reads == expected
+
+
+# RESETS
+
+READ_AMP = dict(arvalid=1, araddr=eqm.PILOT_AMP)
+WRITE_AMP = dict(awvalid=1, awaddr=eqm.PILOT_AMP, wvalid=1, wdata=0x123, wstrb=0xF)
+
+
+def run_edges(model, pins, last, drive):
+    # drive(edge) gives the pins that differ from `pins`; AXI pins are read
+    # at aclk edges only, so an odd edge repeats the even one before it
+    reports = {}
+    while model.edge < last:
+        edge = model.edge + 1
+        changes = drive(edge)
+        axi = drive(edge - edge % 2)
+        step_pins = dict(pins, **{k: v for k, v in axi.items() if k not in ("rst_n", "aresetn")})
+        for name in ("rst_n", "aresetn"):
+            if name in changes:
+                step_pins[name] = changes[name]
+        reports[edge] = model.step(step_pins)
+    return reports
+
+
+def port_seen(model, edge, name):
+    return [entry["seen"][name] for entry in model.ports if entry["edge"] == edge][0]
+
+
+@pytest.mark.parametrize("low", [40, 41])
+def test_core_reset_edges(low):
+    model, pins = released_model()
+    high = low + 10
+    resets = []
+    for edge in range(32, 80):
+        model.step(dict(pins, rst_n=int(not low <= edge < high)))
+        if model.in_reset:
+            resets.append(edge)
+    # low at e - 4 or e - 5; normal again five edges after the first high sample
+    assert resets == list(range(low + 4, high + 5))
+
+
+def offer_through_core_reset(beat, before, hold=10, later=None):
+    model, pins = released_model()
+    beat_edge = 48
+    low = beat_edge - before
+    taken = {}
+
+    def drive(edge):
+        changes = {"rst_n": int(not low <= edge < low + hold)}
+        if edge >= beat_edge and "beat" not in taken:
+            changes.update(beat)
+        if later and edge >= beat_edge + 4 and "later" not in taken:
+            changes.update(later)
+        return changes
+
+    while model.edge < 140:
+        edge = model.edge + 1
+        report = run_edges(model, pins, edge, drive)[edge]
+        for channel in report["taken"]:
+            taken.setdefault("later" if later and channel == "w" else "beat", edge)
+    model.finish()
+    return model, taken, beat_edge, low + hold - 1
+
+
+@pytest.mark.parametrize("before", range(1, 9))
+@pytest.mark.parametrize("beat", [READ_AMP, WRITE_AMP], ids=["read", "write"])
+def test_beat_around_core_reset(beat, before):
+    model, taken, beat_edge, last_low = offer_through_core_reset(beat, before)
+    first = model.responses[0]
+    rise = last_low + 6 + (last_low + 6) % 2
+    if before <= 3:
+        # taken before the first core reset edge, SLVERR if A + 1 is one
+        assert taken["beat"] == beat_edge
+        assert port_seen(model, beat_edge, "arready") == 1
+        assert first["resp"] == (eqm.SLVERR if before == 3 else eqm.OKAY)
+        if beat is READ_AMP:
+            assert first["rdata"] == (0 if before == 3 else 0x400)
+    else:
+        # readies low from A - 2, high after the first normal edge of both resets
+        assert port_seen(model, beat_edge, "arready") == 0
+        assert port_seen(model, rise, "awready") == 0
+        assert port_seen(model, rise + 2, "awready") == 1
+        assert taken["beat"] == rise + 2
+        assert first["resp"] == eqm.OKAY
+    assert len(model.responses) == 1
+
+
+def test_write_split_by_core_reset():
+    model, taken, beat_edge, last_low = offer_through_core_reset(
+        dict(awvalid=1, awaddr=eqm.PILOT_AMP), 2,
+        later=dict(wvalid=1, wdata=0x123, wstrb=0xF))
+    assert taken["beat"] == beat_edge
+    assert taken["later"] > last_low
+    assert [r["resp"] for r in model.responses] == [eqm.SLVERR]
+    assert model.regs[eqm.PILOT_AMP] == 0x400
+
+
+def irq_model():
+    model, pins = released_model()
+    run_edges(model, pins, 40, lambda edge: dict(awvalid=1, awaddr=eqm.IRQ_ENABLE, wvalid=1, wdata=eqm.IRQ_LOSS,
+                                                    wstrb=0xF) if edge == 34 else {})
+    pins_strobe = dict(pins, loss_strobe=1)
+    model.step(pins_strobe)
+    run_edges(model, pins, 60, lambda edge: {})
+    assert model.irq_out == 1
+    return model, pins
+
+
+@pytest.mark.parametrize("low", [70, 71])
+def test_irq_after_core_reset(low):
+    model, pins = irq_model()
+    falls = []
+    for edge in range(61, 100):
+        model.step(dict(pins, rst_n=int(not low <= edge < low + 10)))
+        if edge % 2 == 0:
+            falls.append((edge, model.irq_out))
+    # IRQ_STATUS and IRQ_ENABLE clear at the edge after the first core reset edge
+    first_clear = low + 6 + (low + 6) % 2
+    assert all(value == int(edge < first_clear) for edge, value in falls)
+
+
+@pytest.mark.parametrize("waiting", ["b", "r", "idle"])
+def test_axi_reset_clears_at_first_edge(waiting):
+    model, pins = irq_model() if waiting == "idle" else released_model()
+    pins = dict(pins, bready=0, rready=0)
+    if waiting != "idle":
+        beat = WRITE_AMP if waiting == "b" else READ_AMP
+        first = model.edge + 1
+        run_edges(model, pins, first + 12, lambda edge: beat if edge < first + 4 else {})
+        assert model.slave_out[waiting + "valid"] == 1
+    start = model.edge + 1 + (model.edge + 1) % 2
+    offered = dict(bready=1, rready=1, **WRITE_AMP)
+    answered = len(model.responses)
+
+    def drive(edge):
+        changes = {"aresetn": int(not start <= edge < start + 12)}
+        if edge == start + 4:
+            changes.update(offered)
+        return changes
+
+    reports = run_edges(model, pins, start + 40, drive)
+    first_reset = start + 2
+    for name in eqm.SLAVE_OUTPUTS + ("irq",):
+        assert port_seen(model, first_reset + 2, name) == 0
+    assert not any(reports[edge]["taken"] or reports[edge]["responses"] for edge in range(first_reset, start + 40))
+    # first normal AXI edge two aclk edges after the first high sample
+    normal = start + 12 + 4
+    assert port_seen(model, normal, "awready") == 0
+    assert port_seen(model, normal + 2, "awready") == 1
+    assert len(model.responses) == answered
+
+
+# HANDOVER COPY AND A NEW TRAINING
+
+@pytest.mark.parametrize("gap, kind, offset, branch", [(3, "held", 18, 0), (3, "train", 18, 1), (3, "strobe", 19, 0),
+                                                       (3, "train", 19, 0), (4, "held", 16, 0), (4, "strobe", 16, 0),
+                                                       (4, "train", 17, 0), (4, "strobe", 18, 0), (4, "train", 19, 1)])
+def test_copy_whole_when_a_training_starts_early(gap, kind, offset, branch):
+    bench = cases.Bench("copy", seed=14, paths=cases.PATHS_B, order=1, period=(70, 90))
+    seen = {}
+
+    def script(bench):
+        yield from cases.acquire(bench, order=1, mu=6, rls=cases.rls_cfg(blocks=1))
+        for wait in cases.copy_overlap_trial(bench, gap, kind, offset, branch):
+            model = bench.model
+            if model.handover is not None and model.handover["h"] is not None and "vector" not in seen:
+                seen["vector"] = list(model.training.core.wr)
+                seen["h"] = model.handover["h"]
+            if "h" in seen and model.training is not None and model.training.start > seen["h"] \
+                    and "weights" not in seen:
+                seen["weights"] = list(model.eq[0].weights)
+                seen["start"] = model.training.start
+            yield wait
+
+    bench.run(script)
+    assert seen["start"] - seen["h"] == offset
+    assert seen["weights"] == seen["vector"]
+    for group in range(6):
+        assert any(seen["vector"][tap] != (0, 0) for tap in range(group, eqm.TAPS, 6))

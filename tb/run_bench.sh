@@ -48,14 +48,35 @@ fi
 printf 'built in %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 
 # RUNS
+# The project's cases run as design.json lists them, where one run can play
+# several cases, and every case folder must be in a run. Other folders run
+# case by case.
+runs=()
+if [[ "$cases" == tests/cases && -f design.json ]]; then
+  listing=$(python3 -c '
+import json, os, sys
+listed = []
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    names = entry.split("+test=", 1)[1].split()[0]
+    listed += names.split(",")
+    print(names)
+missing = sorted(set(n for n in os.listdir("tests/cases") if os.path.isfile(f"tests/cases/{n}/stim.hex")) - set(listed))
+if missing:
+    sys.exit("cases in no run of design.json: " + " ".join(missing))
+') || { echo "0 passed, 1 failed"; exit 1; }
+  mapfile -t runs <<< "$listing"
+else
+  for folder in "$cases"/*/; do
+    [[ -f "$folder/stim.hex" ]] && runs+=("$(basename "$folder")")
+  done
+fi
+
 rm -rf "$build/logs"
 mkdir -p "$build/logs"
 passed=0
 failed=0
-for folder in "$cases"/*/; do
-  [[ -f "$folder/stim.hex" ]] || continue
-  name=$(basename "$folder")
-  log=$build/logs/$name.log
+for name in "${runs[@]}"; do
+  log=$build/logs/${name//,/+}.log
   args=("+test=$name")
   [[ "$cases" == tests/cases ]] || args+=("+cases=$cases")
   args+=("+period_ns=$period_ns")
@@ -74,7 +95,8 @@ for folder in "$cases"/*/; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-4s %-24s %6.1f s  %s\n' "$verdict" "$name" "$seconds" "$(grep -m 1 -E '^test .*cycles' "$log" || true)"
+  printf '%-4s %-26s %6.1f s\n' "$verdict" "$name" "$seconds"
+  grep -E '^test .*cycles' "$log" | sed 's/^/     /' || true
   if [[ $verdict == FAIL ]]; then
     grep -m 3 -E '^ERROR|%Error|%Fatal' "$log" | sed 's/^/     /' || true
   fi

@@ -5,9 +5,10 @@ module stowage_eq_tb;
   localparam int STIM_DEPTH = 300_000;
   localparam int SYM_DEPTH = 65_536;
   localparam int AXI_DEPTH = 150_016;
+  localparam int PORT_DEPTH = STIM_DEPTH / 2 + 1;
   localparam logic [25:0] SYM_END = 26'h3FF_FFFF;
   localparam logic [43:0] AXI_END = 44'hFFF_FFFF_FFFF;
-  localparam int REPORT_LIMIT = 20;
+  localparam logic [23:0] PORT_END = 24'hFF_FFFF;
   localparam int RESET_SETTLE = 4;       // clk edges after both resets before outputs are judged
   localparam int WATCHDOG_SLACK = 1000;  // clk periods beyond the stimulus
 
@@ -98,76 +99,138 @@ module stowage_eq_tb;
   logic [111:0] stim [STIM_DEPTH];
   logic [25:0] expect_sym [SYM_DEPTH];
   logic [43:0] expect_axi [AXI_DEPTH];
+  logic [23:0] expect_ports [PORT_DEPTH];  // per aclk edge: [5:0] outputs, [11:6] compared, [16:12] handshakes
 
+  string test_list;
   string test_name;
   string case_dir;
   real period_ns = 6.666;
-  int last_line = -1;
-  int sym_total = 0;
-  int axi_total = 0;
-
-  // RUN STATE
+  real deadline_ns = 0.0;
   int errors = 0;
-  int sym_count = 0;
-  int axi_count = 0;
-  int aw_seen = 0;
-  int w_seen = 0;
-  int ar_seen = 0;
-  int aw_expected = 0;
-  int w_expected = 0;
-  int ar_expected = 0;
-  bit aw_open_at_end = 0;
-  bit w_open_at_end = 0;
-  bit ar_open_at_end = 0;
   bit watchdog_armed = 0;
   bit finished = 0;
   bit verbose = 0;
   bit errors_hidden = 0;
+  int report_limit = 20;                 // +report_limit=N shows more mismatches
+
+  // CASE STATE
+  // A run can play several cases one after another. Each starts with both
+  // resets, and start_case sets everything below before its first edge.
+  int last_line;
+  int sym_total;
+  int axi_total;
+  int port_checks;
+  int sym_count;
+  int axi_count;
+  int aw_seen;
+  int w_seen;
+  int ar_seen;
+  int b_seen;
+  int r_seen;
+  int aw_expected;
+  int w_expected;
+  int ar_expected;
+  int b_expected;
+  int r_expected;
 
   // FIGURES
-  bit figure_seen [1:3] = '{default: 0};  // 1 taps, 2 update interval, 3 turnaround
-  longint figure_value [1:3] = '{default: 0};
+  bit figure_seen [1:3];                 // 1 taps, 2 update interval, 3 turnaround
+  longint figure_value [1:3];
 
   // RESET AND TRAINING TRACKING
-  bit core_reset_seen = 0;
-  bit axi_reset_seen = 0;
-  bit core_started = 0;
-  bit axi_started = 0;
-  int core_released = 0;
-  int axi_released = 0;
-  bit outputs_judged = 0;
-  bit symbols_since_reset = 0;
-  logic last_sym_branch = 1'b0;
-  int strobe_edge = -1;
-  int strobe_blocks = 0;
-  int fade_edge = -1;
-  int blocks = 2;
-  int sample_edge = -3;                  // pin edge of the last smp_valid
-  int closest_samples = 0;
-  bit aw_pending = 0;
-  bit w_pending = 0;
-  logic [11:0] aw_addr_taken = '0;
-  logic [31:0] w_data_taken = '0;
-  logic [3:0] w_strb_taken = '0;
+  bit core_reset_seen;
+  bit axi_reset_seen;
+  bit core_started;
+  bit axi_started;
+  int core_released;
+  int axi_released;
+  bit outputs_judged;
+  bit symbols_since_reset;
+  logic last_sym_branch;
+  int strobe_edge;
+  int strobe_blocks;
+  int fade_edge;
+  int blocks;
+  int sample_edge;                       // pin edge of the last smp_valid
+  int closest_samples;
+  bit aw_pending;
+  bit w_pending;
+  logic [11:0] aw_addr_taken;
+  logic [31:0] w_data_taken;
+  logic [3:0] w_strb_taken;
 
   // INTERRUPT TRACKING
   localparam logic [11:0] IRQ_STATUS_ADDR = 12'h028;
   localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h02C;
-  bit enable_known = 0;                  // IRQ_ENABLE value certain since a core reset
-  logic [4:0] enable_tracked = '0;
-  int enable_since = 0;                  // line from which enable_tracked holds
-  bit zero_write_open = 0;               // clearing write to IRQ_ENABLE awaits its response
+  bit enable_known;                      // IRQ_ENABLE value certain since a core reset
+  logic [4:0] enable_tracked;
+  int enable_since;                      // line from which enable_tracked holds
+  bit zero_write_open;                   // clearing write to IRQ_ENABLE awaits its response
   bit aresetn_low [STIM_DEPTH];
   bit rst_n_low [STIM_DEPTH];
   bit irq_after [STIM_DEPTH];
-  int status_read_line = -1;
-  int irq_low_checks = 0;
-  int irq_high_checks = 0;
+  int status_read_line;
+  int irq_low_checks;
+  int irq_high_checks;
+
+  task automatic start_case();
+    last_line = -1;
+    sym_total = 0;
+    axi_total = 0;
+    port_checks = 0;
+    sym_count = 0;
+    axi_count = 0;
+    aw_seen = 0;
+    w_seen = 0;
+    ar_seen = 0;
+    b_seen = 0;
+    r_seen = 0;
+    aw_expected = 0;
+    w_expected = 0;
+    ar_expected = 0;
+    b_expected = 0;
+    r_expected = 0;
+    figure_seen = '{default: 0};
+    figure_value = '{default: 0};
+    core_reset_seen = 0;
+    axi_reset_seen = 0;
+    core_started = 0;
+    axi_started = 0;
+    core_released = 0;
+    axi_released = 0;
+    outputs_judged = 0;
+    symbols_since_reset = 0;
+    last_sym_branch = 1'b0;
+    strobe_edge = -1;
+    strobe_blocks = 0;
+    fade_edge = -1;
+    blocks = 2;
+    sample_edge = -3;
+    closest_samples = 0;
+    aw_pending = 0;
+    w_pending = 0;
+    aw_addr_taken = '0;
+    w_data_taken = '0;
+    w_strb_taken = '0;
+    enable_known = 0;
+    enable_tracked = '0;
+    enable_since = 0;
+    zero_write_open = 0;
+    foreach (aresetn_low[k])
+      aresetn_low[k] = 0;
+    foreach (rst_n_low[k])
+      rst_n_low[k] = 0;
+    foreach (irq_after[k])
+      irq_after[k] = 0;
+    status_read_line = -1;
+    irq_low_checks = 0;
+    irq_high_checks = 0;
+  endtask
 
   function automatic void report(string message, bit always_show = 0);
     errors++;
-    if (errors <= REPORT_LIMIT || always_show) begin
-      $display("ERROR %s", message);
+    if (errors <= report_limit || always_show) begin
+      $display("ERROR %s: %s", test_name, message);
     end else if (!errors_hidden) begin
       $display("ERROR further mismatches not shown");
       errors_hidden = 1;
@@ -184,7 +247,7 @@ module stowage_eq_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
-      $error("test %s failed with %0d errors", test_name, errors);
+      $error("test %s failed with %0d errors", test_list, errors);
     end
     $finish;
   endfunction
@@ -240,23 +303,14 @@ module stowage_eq_tb;
   endtask
 
   // EXPECTED BEATS
-  // A beat is counted where VALID falls or its payload changes, because the
-  // master only does either after the slave has taken the beat. VALID still
-  // high on the last even line may or may not have been taken.
   task automatic count_expected_beats();
-    int last_even;
-    last_even = last_line - (last_line % 2);
-    for (int k = 0; k + 2 <= last_line; k += 2) begin
-      if (stim[k][46] && (!stim[k + 2][46] || stim[k + 2][58:47] != stim[k][58:47]))
-        aw_expected++;
-      if (stim[k][59] && (!stim[k + 2][59] || stim[k + 2][95:60] != stim[k][95:60]))
-        w_expected++;
-      if (stim[k][97] && (!stim[k + 2][97] || stim[k + 2][109:98] != stim[k][109:98]))
-        ar_expected++;
+    for (int k = 0; k <= last_line; k += 2) begin
+      aw_expected += int'(expect_ports[k / 2][12]);
+      w_expected += int'(expect_ports[k / 2][13]);
+      ar_expected += int'(expect_ports[k / 2][14]);
+      b_expected += int'(expect_ports[k / 2][15]);
+      r_expected += int'(expect_ports[k / 2][16]);
     end
-    aw_open_at_end = stim[last_even][46];
-    w_open_at_end = stim[last_even][59];
-    ar_open_at_end = stim[last_even][97];
   endtask
 
   // LOAD AND VALIDATE CASE
@@ -265,6 +319,7 @@ module stowage_eq_tb;
     string stim_path;
     string sym_path;
     string axi_path;
+    string port_path;
 
     ok = 0;
     cases_root = "tests/cases";
@@ -273,6 +328,7 @@ module stowage_eq_tb;
     stim_path = {case_dir, "/stim.hex"};
     sym_path = {case_dir, "/expect_sym.hex"};
     axi_path = {case_dir, "/expect_axi.hex"};
+    port_path = {case_dir, "/expect_ports.hex"};
 
     foreach (stim[k])
       stim[k] = '0;
@@ -280,14 +336,17 @@ module stowage_eq_tb;
       expect_sym[k] = SYM_END;
     foreach (expect_axi[k])
       expect_axi[k] = AXI_END;
+    foreach (expect_ports[k])
+      expect_ports[k] = PORT_END;
 
-    if (!file_exists(stim_path) || !file_exists(sym_path) || !file_exists(axi_path)) begin
+    if (!file_exists(stim_path) || !file_exists(sym_path) || !file_exists(axi_path) || !file_exists(port_path)) begin
       report($sformatf("case files missing in %s", case_dir));
       return;
     end
     $readmemh(stim_path, stim);
     $readmemh(sym_path, expect_sym);
     $readmemh(axi_path, expect_axi);
+    $readmemh(port_path, expect_ports);
 
     last_line = -1;
     for (int k = 0; k < STIM_DEPTH; k++) begin
@@ -319,6 +378,16 @@ module stowage_eq_tb;
       report("an expected list has no end word");
       return;
     end
+    if (last_line / 2 + 1 >= PORT_DEPTH || expect_ports[last_line / 2 + 1] !== PORT_END) begin
+      report("expect_ports.hex does not end at the last aclk edge of the stimulus");
+      return;
+    end
+    for (int k = 0; k <= last_line / 2; k++) begin
+      if ($isunknown(expect_ports[k]) || expect_ports[k] === PORT_END) begin
+        report($sformatf("expect_ports.hex has no word for aclk edge %0d", 2 * k));
+        return;
+      end
+    end
 
     // AXI fields must hold on odd lines, as aclk only rises on even ones
     for (int k = 1; k <= last_line; k += 2) begin
@@ -330,6 +399,7 @@ module stowage_eq_tb;
 
     count_expected_beats();
     ok = 1;
+    load_sent(ok);
   endtask
 
   // AXI HANDSHAKES AT ACLK EDGE
@@ -384,6 +454,7 @@ module stowage_eq_tb;
       status_read_line = (axi_araddr == IRQ_STATUS_ADDR) ? k : -1;
 
     if (axi_bvalid && axi_bready) begin
+      b_seen++;
       if (zero_write_open) begin
         zero_write_open = 0;
         enable_known = 1;
@@ -400,6 +471,7 @@ module stowage_eq_tb;
     end
 
     if (axi_rvalid && axi_rready) begin
+      r_seen++;
       entry = expect_axi[axi_count];
       if (axi_count >= axi_total) begin
         report($sformatf("edge %0d: read response %0d beyond the expected list", k, axi_count));
@@ -423,6 +495,42 @@ module stowage_eq_tb;
       end
       axi_count++;
     end
+  endtask
+
+  // PORTS AT ACLK EDGE
+  // Before edge k the slave shows what it registered at aclk edge k - 2.
+  // Readies and valids are compared at every edge once both resets have
+  // acted, irq where the model fixes it, and the handshakes of edge k with
+  // the beats and responses that the model takes there.
+  task automatic check_ports(int k);
+    localparam string OUTPUT_NAMES [6] = '{"awready", "wready", "arready", "bvalid", "rvalid", "irq"};
+    localparam string BEAT_NAMES [5] = '{"AW", "W", "AR", "B", "R"};
+    logic [23:0] entry;
+    logic [5:0] seen;
+    logic [5:0] compared;
+    logic [4:0] beats;
+    string text;
+
+    entry = expect_ports[k / 2];
+    seen = {irq, axi_rvalid, axi_bvalid, axi_arready, axi_wready, axi_awready};
+    compared = entry[11:6];
+    beats = {axi_rvalid && axi_rready, axi_bvalid && axi_bready, axi_arvalid && axi_arready,
+             axi_wvalid && axi_wready, axi_awvalid && axi_awready};
+    port_checks++;
+
+    text = "";
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if (compared[bit_index] && seen[bit_index] !== entry[bit_index])
+        text = {text, $sformatf(" %s %b (expected %b)", OUTPUT_NAMES[bit_index], seen[bit_index],
+                                entry[bit_index])};
+    end
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (beats[bit_index] !== entry[12 + bit_index])
+        text = {text, $sformatf(" %s handshake %b (expected %b)", BEAT_NAMES[bit_index], beats[bit_index],
+                                entry[12 + bit_index])};
+    end
+    if (text != "")
+      report($sformatf("edge %0d:%s", k, text));
   endtask
 
   // IRQ_ENABLE TRACKING
@@ -517,6 +625,7 @@ module stowage_eq_tb;
       report($sformatf("edge %0d: symbol %0d i %0d q %0d branch %0d fade %0d, expected i %0d q %0d branch %0d fade %0d",
                        k, sym_count, $signed(sym_i), $signed(sym_q), sym_branch, sym_fade,
                        $signed(want[11:0]), $signed(want[23:12]), want[24], want[25]));
+    judge_sent_symbol(k);
     sym_count++;
 
     symbols_since_reset = 1;
@@ -550,10 +659,12 @@ module stowage_eq_tb;
 
     rst_n_low[k] = !rst_n;
     aresetn_low[k] = !aresetn;
+
+    // IRQ_ENABLE is clear after edge k + 5, so irq is low after aclk edge k + 6
     if (!rst_n && !(enable_known && enable_tracked == '0)) begin
       enable_known = 1;
       enable_tracked = '0;
-      enable_since = k;
+      enable_since = k + 2;
     end
     if (!rst_n)
       zero_write_open = 0;
@@ -605,78 +716,299 @@ module stowage_eq_tb;
       report("training time at the ports is shorter than the update interval allows", 1);
   endtask
 
+  // SENT-SYMBOL CHECK
+  // A training case lists, for a window of output symbols from the first
+  // that uses a copy, the symbols sent and a bar from a double-precision
+  // RLS. Decisions and SNR are judged here without the model's arithmetic.
+  localparam int SENT_DEPTH = 16_384;
+  localparam int WINDOW_LIMIT = 64;
+  localparam int SHOWN_PER_WINDOW = 3;
+  localparam logic [127:0] SENT_END = '1;
+
+  logic [127:0] expect_sent [SENT_DEPTH];
+  int window_total = 0;
+  int window_now = 0;
+  logic [127:0] window_head [WINDOW_LIMIT];
+  int window_first [WINDOW_LIMIT];
+  int window_length [WINDOW_LIMIT];
+  int window_line [WINDOW_LIMIT];       // line of the window's first sent symbol
+  int window_seen [WINDOW_LIMIT];
+  int window_errors [WINDOW_LIMIT];
+  int window_foreign [WINDOW_LIMIT];    // symbols from another branch or in a fade
+  real window_signal [WINDOW_LIMIT];
+  real window_noise [WINDOW_LIMIT];
+
+  function automatic int signed12(logic [11:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int centi_db(logic [15:0] value);
+    return int'($signed(value));
+  endfunction
+
+  task automatic decide(int order, int yi, int yq, output int di, output int dq);
+    int levels;
+    int k;
+    int s;
+    int top;
+    int corner;
+    int ai;
+    int aq;
+    case (order > 8 ? 8 : order)
+      0: begin levels = 2; k = 10; s = 0; end
+      1: begin levels = 4; k = 9; s = 0; end
+      2: begin levels = 6; k = 8; s = 1; end
+      3: begin levels = 8; k = 8; s = 0; end
+      4: begin levels = 12; k = 7; s = 2; end
+      5: begin levels = 16; k = 7; s = 0; end
+      6: begin levels = 24; k = 6; s = 4; end
+      7: begin levels = 32; k = 6; s = 0; end
+      default: begin levels = 48; k = 5; s = 8; end
+    endcase
+    top = levels - 1;
+    ai = 2 * (yi >>> (k + 1)) + 1;
+    aq = 2 * (yq >>> (k + 1)) + 1;
+    ai = ai > top ? top : ai < -top ? -top : ai;
+    aq = aq > top ? top : aq < -top ? -top : aq;
+    corner = top - 2 * s;
+    if (s > 0 && (ai > corner || ai < -corner) && (aq > corner || aq < -corner)) begin
+      if ((yq < 0 ? -yq : yq) <= (yi < 0 ? -yi : yi))
+        aq = aq > 0 ? corner : -corner;
+      else
+        ai = ai > 0 ? corner : -corner;
+    end
+    di = ai * (1 << k);
+    dq = aq * (1 << k);
+  endtask
+
+  task automatic load_sent(output bit ok);
+    string path;
+    logic [127:0] word;
+    int line;
+    int length;
+    int order;
+    int di;
+    int dq;
+
+    ok = 0;
+    path = {case_dir, "/expect_sent.hex"};
+    foreach (expect_sent[k])
+      expect_sent[k] = SENT_END;
+    if (!file_exists(path)) begin
+      report($sformatf("expect_sent.hex missing in %s", case_dir));
+      return;
+    end
+    $readmemh(path, expect_sent);
+
+    window_total = 0;
+    line = 0;
+    while (line < SENT_DEPTH && expect_sent[line] !== SENT_END) begin
+      word = expect_sent[line];
+      length = int'(word[31:20]);
+      order = int'(word[80:77]);
+      if (word[127:124] !== 4'h1 || window_total == WINDOW_LIMIT || length == 0
+          || line + length >= SENT_DEPTH) begin
+        report($sformatf("expect_sent.hex line %0d is no window header", line));
+        return;
+      end
+      if (window_total > 0
+          && int'(word[19:0]) < window_first[window_total - 1] + window_length[window_total - 1]) begin
+        report($sformatf("expect_sent.hex window %0d overlaps the one before", window_total));
+        return;
+      end
+      for (int n = line + 1; n <= line + length; n++) begin
+        decide(order, signed12(expect_sent[n][11:0]), signed12(expect_sent[n][23:12]), di, dq);
+        if (expect_sent[n][127:124] !== 4'h2 || di != signed12(expect_sent[n][11:0])
+            || dq != signed12(expect_sent[n][23:12])) begin
+          report($sformatf("expect_sent.hex line %0d is no sent symbol of order %0d", n, order));
+          return;
+        end
+      end
+      window_head[window_total] = word;
+      window_first[window_total] = int'(word[19:0]);
+      window_length[window_total] = length;
+      window_line[window_total] = line + 1;
+      window_seen[window_total] = 0;
+      window_errors[window_total] = 0;
+      window_foreign[window_total] = 0;
+      window_signal[window_total] = 0.0;
+      window_noise[window_total] = 0.0;
+      window_total++;
+      line += length + 1;
+    end
+    if (line >= SENT_DEPTH) begin
+      report("expect_sent.hex has no end word");
+      return;
+    end
+    window_now = 0;
+    ok = 1;
+  endtask
+
+  // Called for every output symbol, before sym_count moves on
+  task automatic judge_sent_symbol(int k);
+    logic [127:0] word;
+    int index;
+    int yi;
+    int yq;
+    int si;
+    int sq;
+    int di;
+    int dq;
+    int w;
+
+    w = window_now;
+    if (w >= window_total || sym_count < window_first[w])
+      return;
+    index = sym_count - window_first[w];
+    word = expect_sent[window_line[w] + index];
+    si = signed12(word[11:0]);
+    sq = signed12(word[23:12]);
+    yi = signed12(sym_i);
+    yq = signed12(sym_q);
+    if (sym_branch !== window_head[w][76] || sym_fade !== 1'b0)
+      window_foreign[w]++;
+    decide(int'(window_head[w][80:77]), yi, yq, di, dq);
+    if (di != si || dq != sq) begin
+      window_errors[w]++;
+      if (window_errors[w] <= SHOWN_PER_WINDOW)
+        $display("edge %0d: training window %0d symbol %0d is %0d %0d, decided %0d %0d, sent %0d %0d",
+                 k, w, index, yi, yq, di, dq, si, sq);
+    end
+    window_signal[w] += real'(si * si + sq * sq);
+    window_noise[w] += real'((yi - si) * (yi - si) + (yq - sq) * (yq - sq));
+    window_seen[w]++;
+    if (index == window_length[w] - 1)
+      window_now++;
+  endtask
+
+  task automatic report_sent_windows();
+    logic [127:0] head;
+    real snr;
+    real bar;
+    bit good;
+
+    if (contains(test_name, "training") && window_total == 0)
+      report("training run lists no window of sent symbols", 1);
+    if (window_total == 0)
+      return;
+    $display("TRAINING  LAMBDA_M DELTA_EXP BLOCKS  sigma  symbols errors    SNR dB  double dB (errors)  bar dB");
+    for (int w = 0; w < window_total; w++) begin
+      head = window_head[w];
+      snr = window_noise[w] == 0.0 ? 99.99 : 10.0 * $log10(window_signal[w] / window_noise[w]);
+      bar = real'(centi_db(head[47:32])) / 100.0;
+      good = window_seen[w] == window_length[w] && window_errors[w] == 0 && window_foreign[w] == 0
+             && snr >= bar;
+      $display("TRAINING  %8d %9d %6d %6.2f %8d %6d %9.2f %10.2f (%4d) %8.2f  %s", head[84:81], head[89:85],
+               head[92:90], real'(head[104:93]) / 100.0, window_seen[w], window_errors[w], snr,
+               real'(centi_db(head[63:48])) / 100.0, head[75:64], bar, good ? "PASS" : "FAIL");
+      if (window_seen[w] != window_length[w])
+        report($sformatf("training window %0d saw %0d of %0d symbols", w, window_seen[w], window_length[w]), 1);
+      if (window_foreign[w] != 0)
+        report($sformatf("training window %0d has %0d symbols not from branch %0d alone", w, window_foreign[w],
+                         head[76]), 1);
+      if (window_errors[w] != 0)
+        report($sformatf("training window %0d has %0d decision errors", w, window_errors[w]), 1);
+      if (snr < bar)
+        report($sformatf("training window %0d SNR %.2f dB below the bar of %.2f dB", w, snr, bar), 1);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     wait (watchdog_armed);
-    #((last_line + WATCHDOG_SLACK) * period_ns);
-    report("watchdog time-out", 1);
-    finish_run();
-  end
-
-  // MAIN SEQUENCE
-  initial begin
-    real half;
-    bit loaded;
-
-    loaded = 0;
-    if ($value$plusargs("test=%s", test_name))
-      load_case(loaded);
-    else
-      report("no +test=NAME given");
-    void'($value$plusargs("period_ns=%f", period_ns));
-    verbose = $test$plusargs("verbose");
-    half = period_ns / 2.0;
-
-    if (loaded) begin
-      $display("test %s: %0d edges, %0d symbols and %0d responses expected", test_name,
-               last_line + 1, sym_total, axi_total);
-      watchdog_armed = 1;
-
-      apply_line(0);
-      for (int k = 0; k <= last_line && !finished; k++) begin
-        #(half);
-        track_pins(k);
-        check_sample_spacing(k);
-        if (k % 2 == 0 && axi_started)
-          check_axi_edge(k);
-        clk = 1'b1;
-        aclk = (k % 2 == 0);
-
-        #(half);
-        clk = 1'b0;
-        check_clk_edge(k);
-        if (k % 2 == 0)
-          check_irq(k);
-        if (k < last_line)
-          apply_line(k + 1);
+    while (!finished) begin
+      #(WATCHDOG_SLACK * period_ns);
+      if ($realtime > deadline_ns && !finished) begin
+        report("watchdog time-out", 1);
+        finish_run();
       end
     end
+  end
 
-    // END OF RUN
-    if (loaded && !finished) begin
-      if (sym_count < sym_total)
-        report($sformatf("%0d symbols seen, %0d expected", sym_count, sym_total), 1);
-      if (axi_count < axi_total)
-        report($sformatf("%0d responses seen, %0d expected", axi_count, axi_total), 1);
-      if (aw_seen != aw_expected && !(aw_open_at_end && aw_seen == aw_expected + 1))
-        report($sformatf("%0d AW handshakes, stimulus has %0d", aw_seen, aw_expected), 1);
-      if (w_seen != w_expected && !(w_open_at_end && w_seen == w_expected + 1))
-        report($sformatf("%0d W handshakes, stimulus has %0d", w_seen, w_expected), 1);
-      if (ar_seen != ar_expected && !(ar_open_at_end && ar_seen == ar_expected + 1))
-        report($sformatf("%0d AR handshakes, stimulus has %0d", ar_seen, ar_expected), 1);
+  // ONE CASE
+  task automatic run_case();
+    real half;
+    int errors_before;
+    half = period_ns / 2.0;
+    errors_before = errors;
+    $display("test %s: %0d edges, %0d symbols and %0d responses expected", test_name,
+             last_line + 1, sym_total, axi_total);
+    deadline_ns = $realtime + (last_line + WATCHDOG_SLACK) * period_ns;
+    watchdog_armed = 1;
 
-      for (int id = 1; id <= 3; id++) begin
-        if (figure_seen[id])
-          $display("FIGURE %s %0d", figure_name(id), figure_value[id]);
+    apply_line(0);
+    for (int k = 0; k <= last_line && !finished; k++) begin
+      #(half);
+      track_pins(k);
+      check_sample_spacing(k);
+      if (k % 2 == 0 && axi_started)
+        check_axi_edge(k);
+      if (k % 2 == 0 && outputs_judged)
+        check_ports(k);
+      clk = 1'b1;
+      aclk = (k % 2 == 0);
+
+      #(half);
+      clk = 1'b0;
+      check_clk_edge(k);
+      if (k % 2 == 0)
+        check_irq(k);
+      if (k < last_line)
+        apply_line(k + 1);
+    end
+    if (finished)
+      return;
+
+    // END OF CASE
+    if (sym_count < sym_total)
+      report($sformatf("%0d symbols seen, %0d expected", sym_count, sym_total), 1);
+    if (axi_count < axi_total)
+      report($sformatf("%0d responses seen, %0d expected", axi_count, axi_total), 1);
+    if (aw_seen != aw_expected || w_seen != w_expected || ar_seen != ar_expected || b_seen != b_expected
+        || r_seen != r_expected)
+      report($sformatf("handshakes AW %0d W %0d AR %0d B %0d R %0d, the model has %0d %0d %0d %0d %0d",
+                       aw_seen, w_seen, ar_seen, b_seen, r_seen, aw_expected, w_expected, ar_expected,
+                       b_expected, r_expected), 1);
+
+    for (int id = 1; id <= 3; id++) begin
+      if (figure_seen[id])
+        $display("FIGURE %s %0d", figure_name(id), figure_value[id]);
+    end
+    if (contains(test_name, "workload"))
+      check_training_time();
+    report_sent_windows();
+
+    $display("test %s: %0d cycles, %0d symbols and %0d responses checked, AW %0d W %0d AR %0d handshakes",
+             test_name, last_line + 1, sym_count, axi_count, aw_seen, w_seen, ar_seen);
+    $display("ports compared at %0d aclk edges, irq checked low at %0d edges and high after %0d IRQ_STATUS reads",
+             port_checks, irq_low_checks, irq_high_checks);
+    $display("samples at least %0d cycles apart", closest_samples);
+    $display("case %s: %0d errors", test_name, errors - errors_before);
+  endtask
+
+  // MAIN SEQUENCE
+  // +test=NAME or +test=NAME,NAME,... plays the cases in order.
+  initial begin
+    bit loaded;
+    int first;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("report_limit=%d", report_limit));
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_list) || test_list == "") begin
+      report("no +test=NAME given");
+    end else begin
+      first = 0;
+      for (int i = 0; i <= test_list.len() && !finished; i++) begin
+        if (i < test_list.len() && test_list[i] != ",")
+          continue;
+        test_name = test_list.substr(first, i - 1);
+        first = i + 1;
+        start_case();
+        load_case(loaded);
+        if (loaded)
+          run_case();
       end
-      if (contains(test_name, "workload"))
-        check_training_time();
-
-      $display("test %s: %0d cycles, %0d symbols and %0d responses checked, AW %0d W %0d AR %0d handshakes",
-               test_name, last_line + 1, sym_count, axi_count, aw_seen, w_seen, ar_seen);
-      $display("irq checked low at %0d edges and high after %0d IRQ_STATUS reads", irq_low_checks,
-               irq_high_checks);
-      $display("samples at least %0d cycles apart", closest_samples);
     end
     finish_run();
   end

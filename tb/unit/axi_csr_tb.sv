@@ -30,6 +30,7 @@ module axi_csr_tb;
   logic        rst_pin_n = 1'b0;
   logic        aresetn_pin = 1'b0;
   logic        core_rst_n;
+  logic        core_open_n;
   logic        axi_rst_n;
 
   logic        awvalid = 1'b0;
@@ -78,24 +79,29 @@ module axi_csr_tb;
   logic ev_overrun = 1'b0;
   logic ev_slip = 1'b0;
 
-  reset_sync u_core_reset (
+  // The reset rules below are judged at the pins, so the synchronizers must
+  // be wired to the slave and the registers exactly as the top wires them.
+  reset_sync #(.DELAY(3)) u_core_reset (
     .clk       (clk),
     .rst_pin_n (rst_pin_n),
     .scan_mode (1'b0),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .early_n   (core_open_n)
   );
 
   reset_sync u_axi_reset (
     .clk       (aclk),
     .rst_pin_n (aresetn_pin),
     .scan_mode (1'b0),
-    .rst_n     (axi_rst_n)
+    .rst_n     (axi_rst_n),
+    .early_n   ()
   );
 
   axi_lite_slave u_axi (
     .aclk        (aclk),
     .rst_n       (axi_rst_n),
     .core_rst_n  (core_rst_n),
+    .core_open_n (core_open_n),
     .axi_awvalid (awvalid),
     .axi_awready (awready),
     .axi_awaddr  (awaddr),
@@ -247,6 +253,35 @@ module axi_csr_tb;
     model_reset();
   end
 
+  // RESET PINS
+  // Bit k holds whether the pin was sampled low at clk edge cycle - k, for
+  // aresetn only at aclk edges (odd cycles). Both pins are low from power-up.
+  logic [15:0] rst_low_history = '1;
+  logic [15:0] axi_low_history = '1;
+  int          rst_first_low = 0;
+  int          rst_last_low = 0;
+  int          axi_first_low = 0;
+  int          axi_last_low = 0;
+
+  always @(posedge clk) begin
+    rst_low_history = {rst_low_history[14:0], !rst_pin_n};
+    axi_low_history = {axi_low_history[14:0], cycle % 2 == 1 && !aresetn_pin};
+    if (!rst_pin_n) begin
+      if (!rst_low_history[1]) rst_first_low = cycle;
+      rst_last_low = cycle;
+    end
+    if (cycle % 2 == 1 && !aresetn_pin) begin
+      if (!axi_low_history[2]) axi_first_low = cycle;
+      axi_last_low = cycle;
+    end
+  end
+
+  // Core reset edges run from the first low sample + 4 to the last + 5, and
+  // AXI reset edges from the first low aclk sample + 2 to the last + 4.
+  function automatic logic core_reset_edge(input int edge_number);
+    return edge_number >= rst_first_low + 4 && edge_number <= rst_last_low + 5 && rst_first_low > 0;
+  endfunction
+
   // HANDSHAKE MONITOR
   // Inputs change just after an aclk edge and outputs are registers, so the
   // values at the falling edge of aclk are those of the next rising edge.
@@ -267,18 +302,28 @@ module axi_csr_tb;
   logic        r_waiting = 1'b0;
   int          transfers_done = 0;
   logic        started = 1'b0;           // outputs are judged after the first reset
-  int          core_fall_edge = 0;
-  int          core_rise_edge = 0;
-  int          axi_fall_edge = 0;
-  int          axi_rise_edge = 0;
-
-  always @(negedge core_rst_n) core_fall_edge = cycle;
-  always @(posedge core_rst_n) core_rise_edge = cycle;
-  always @(negedge axi_rst_n) axi_fall_edge = cycle;
-  always @(posedge axi_rst_n) axi_rise_edge = cycle;
+  logic [3:0]  seen_at [int];            // irq and the three readies seen at each aclk edge
+  logic        axi_cleared;
+  logic        core_closed;
 
   always @(negedge aclk) begin
-    if (axi_rst_n !== 1'b1 || !started) begin
+    seen_at[cycle + 1] = {irq, arready, wready, awready};
+
+    // RESET RULES FOR ACLK EDGE A = cycle + 1
+    // Readies are low for A if rst_n was sampled low at A - 7 to A - 4, and
+    // every output is low if an AXI reset edge cleared the slave at A - 2.
+    // irq is low if IRQ_STATUS and IRQ_ENABLE were clear after A - 3.
+    core_closed = |rst_low_history[6:3];
+    axi_cleared = axi_low_history[3] || axi_low_history[5];
+    if (started && core_closed && (awready || wready || arready))
+      fail($sformatf("READY high for aclk edge %0d with rst_n sampled low within A - 7 to A - 4", cycle + 1));
+    if (started && axi_cleared && (awready || wready || arready || bvalid || rvalid || irq))
+      fail($sformatf("outputs %b%b%b%b%b%b (AW W AR B R irq) for aclk edge %0d after an AXI reset edge",
+                     awready, wready, arready, bvalid, rvalid, irq, cycle + 1));
+    if (started && rst_low_history[7] && irq)
+      fail($sformatf("irq high for aclk edge %0d with the IRQ registers cleared by the core reset", cycle + 1));
+
+    if (!started) begin
       b_waiting = 1'b0;
       r_waiting = 1'b0;
     end else begin
@@ -304,8 +349,8 @@ module axi_csr_tb;
     end
 
     // Payload held while VALID waits.
-    if (b_waiting && axi_rst_n && (!bvalid || bresp != b_hold_resp)) fail("B payload changed before BREADY");
-    if (r_waiting && axi_rst_n && (!rvalid || rresp != r_hold_resp || rdata != r_hold_data)) fail("R payload changed before RREADY");
+    if (b_waiting && !axi_cleared && (!bvalid || bresp != b_hold_resp)) fail("B payload changed before BREADY");
+    if (r_waiting && !axi_cleared && (!rvalid || rresp != r_hold_resp || rdata != r_hold_data)) fail("R payload changed before RREADY");
     b_waiting   = bvalid & ~bready;
     r_waiting   = rvalid & ~rready;
     b_hold_resp = bresp;
@@ -313,9 +358,6 @@ module axi_csr_tb;
     r_hold_data = rdata;
 
     end
-
-    // Closed channels while the core has been in reset for a while.
-    if (core_cycles_in_reset >= 4 && (awready || wready || arready)) fail("READY high while the core is in reset");
   end
 
   always @(posedge aclk) begin
@@ -326,18 +368,12 @@ module axi_csr_tb;
     rvalid_seen = rvalid;
   end
 
-  int core_cycles_in_reset = 0;
-
-  always @(posedge clk) begin
-    #0.1;
-    core_cycles_in_reset = core_rst_n ? 0 : core_cycles_in_reset + 1;
-  end
-
   // MASTER
   // random_mode delays VALIDs and toggles the response READYs at random;
   // otherwise VALIDs go back to back and the response READYs stay high.
   logic random_mode = 1'b0;
   logic abort_master = 1'b0;
+  logic hold_response_ready = 1'b0;       // BREADY and RREADY low
 
   function automatic int pause();
     return random_mode ? $urandom_range(0, 3) : 0;
@@ -345,7 +381,10 @@ module axi_csr_tb;
 
   always @(posedge aclk) begin
     #0.3;
-    if (random_mode) begin
+    if (hold_response_ready) begin
+      bready = 1'b0;
+      rready = 1'b0;
+    end else if (random_mode) begin
       bready = $urandom_range(0, 1) == 1;
       rready = $urandom_range(0, 1) == 1;
     end else begin
@@ -734,7 +773,7 @@ module axi_csr_tb;
     clk_cycles(RESET_CYCLES);
     rst_pin_n = 1'b1;
     aresetn_pin = 1'b1;
-    clk_cycles(12);
+    clk_cycles(20);
     abort_master = 1'b1;
   endtask
 
@@ -746,6 +785,9 @@ module axi_csr_tb;
     int b_before;
     logic written;
     logic answered;
+    logic slverr_due;
+    int axi_first_reset;
+    int axi_last_reset;
     value = $urandom;
     b_before = b_beats;
     take_before = last_take_edge;
@@ -760,21 +802,24 @@ module axi_csr_tb;
     take_edge = (last_take_edge != take_before) ? last_take_edge : 0;
     answered = b_beats != b_before;
 
+    // A write taken before the core reset is cleared by it, and one taken
+    // at or after the first AXI reset edge is dropped.
+    axi_first_reset = axi_first_low + 2;
+    axi_last_reset = axi_last_low + 4;
     if (core) begin
       model_reset();
-      written = take_edge > core_rise_edge;
+      written = take_edge > rst_last_low + 5;
     end else begin
-      written = take_edge > 0 && (axi_fall_edge > take_edge || take_edge > axi_rise_edge);
+      written = take_edge > 0 && (take_edge < axi_first_reset || take_edge > axi_last_reset);
     end
     if (written) model_write(12'h018, value, 4'hF);
 
-    if (!core && answered && !written) fail($sformatf("write taken at %0d answered after aresetn at %0d", take_edge, axi_fall_edge));
-    if (!core && written && !answered && take_edge > axi_rise_edge) fail("write after aresetn not answered");
+    if (!core && answered && !written) fail($sformatf("write taken at %0d answered after aresetn at %0d", take_edge, axi_first_reset));
+    if (!core && written && !answered && take_edge > axi_last_reset) fail("write after aresetn not answered");
     if (core && !axi && answered) begin
-      if (take_edge <= core_rise_edge && core_fall_edge <= take_edge + 1 && resp !== SLVERR)
-        fail($sformatf("write taken at %0d, core reset at %0d, answered %0d", take_edge, core_fall_edge, resp));
-      if ((take_edge > core_rise_edge || core_fall_edge > take_edge + 1) && resp !== OKAY)
-        fail($sformatf("write taken at %0d, core reset at %0d, answered %0d", take_edge, core_fall_edge, resp));
+      slverr_due = core_reset_edge(take_edge + 1);
+      if (resp !== (slverr_due ? SLVERR : OKAY))
+        fail($sformatf("write taken at %0d, rst_n sampled low from %0d, answered %0d", take_edge, rst_first_low, resp));
     end
     if (core && !axi && !answered) fail("write lost across a core reset");
     check_all();
@@ -816,6 +861,198 @@ module axi_csr_tb;
     end
   endtask
 
+  task automatic at_cycle(input int edge_number);
+    while (cycle < edge_number) @(posedge clk);
+    #0.5;
+  endtask
+
+  task automatic raise_irq();
+    check_write(12'h02C, 32'h0000_0002, 4'h1);
+    pulse_event(ev_loss);
+    model[10] = model[10] | 32'h2;
+    model[15] = model[15] + 1;
+    settle();
+    if (!irq) fail("irq low with LOSS set and enabled");
+  endtask
+
+  // The readies of an idle slave rise at the first aclk edge that is a
+  // normal edge of both resets, so they are seen high two clk edges later.
+  task automatic check_ready_rise(input int normal_edge);
+    if (seen_at[normal_edge][2:0] !== 3'b000 || seen_at[normal_edge + 2][2:0] !== 3'b111)
+      fail($sformatf("readies %b for aclk edge %0d and %b for %0d, expected 000 and 111", seen_at[normal_edge][2:0],
+                     normal_edge, seen_at[normal_edge + 2][2:0], normal_edge + 2));
+  endtask
+
+  // One transfer for aclk edge A, with rst_n first sampled low at A - ahead
+  // and held low for 10 cycles, and irq high.
+  task automatic core_reset_phase(input logic write, input int ahead);
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] held;
+    int beat_edge;
+    int low_edge;
+    int normal_edge;
+    int take_before;
+    random_mode = 1'b0;
+    raise_irq();
+    held = model[3];
+    beat_edge = cycle + 10;
+    low_edge = beat_edge - ahead;
+    normal_edge = low_edge + 9 + 6;
+    normal_edge += 1 - normal_edge % 2;
+    take_before = last_take_edge;
+    data = '0;
+    fork
+      begin
+        at_cycle(low_edge - 1);
+        rst_pin_n = 1'b0;
+        clk_cycles(10);
+        rst_pin_n = 1'b1;
+      end
+      begin
+        at_cycle(beat_edge - 2);
+        if (write) axi_write(12'h00C, 32'h0000_0155, 4'hF, resp);
+        else axi_read(12'h00C, resp, data);
+      end
+    join
+    settle();
+    model_reset();
+
+    // beat at A if rst_n was high at A - 7 to A - 4, SLVERR if A + 1 is a core reset edge
+    if (ahead <= 3) begin
+      if (last_take_edge != beat_edge) fail($sformatf("rst_n low from %0d: beat for %0d taken at %0d", low_edge, beat_edge, last_take_edge));
+      if (resp !== (ahead == 3 ? SLVERR : OKAY)) fail($sformatf("rst_n low from %0d: beat at %0d answered %0d", low_edge, beat_edge, resp));
+      if (!write && data !== (ahead == 3 ? 32'h0 : held)) fail($sformatf("rst_n low from %0d: read at %0d gave 0x%08h", low_edge, beat_edge, data));
+      check_ready_rise(normal_edge);
+    end else begin
+      if (last_take_edge != normal_edge + 2) fail($sformatf("rst_n low from %0d: beat for %0d taken at %0d, expected %0d", low_edge, beat_edge, last_take_edge, normal_edge + 2));
+      if (resp !== OKAY) fail($sformatf("rst_n low from %0d: beat after the reset answered %0d", low_edge, resp));
+      if (write) model_write(12'h00C, 32'h0000_0155, 4'hF);
+      if (!write && data !== model[3]) fail($sformatf("read after the reset gave 0x%08h", data));
+    end
+
+    // IRQ_STATUS and IRQ_ENABLE clear at the edge after the first core reset edge
+    for (int edge_number = low_edge - 4 + (low_edge % 2 == 0); edge_number < low_edge + 24; edge_number += 2) begin
+      if (seen_at[edge_number][3] !== (edge_number < low_edge + 8))
+        fail($sformatf("rst_n low from %0d: irq %b for aclk edge %0d", low_edge, seen_at[edge_number][3], edge_number));
+    end
+    check_all();
+  endtask
+
+  // The address beat is taken ahead the core reset and the data beat after it.
+  task automatic core_reset_split();
+    logic [1:0] resp;
+    int beat_edge;
+    settle();
+    beat_edge = cycle + 10;
+    fork
+      begin
+        at_cycle(beat_edge - 3);
+        rst_pin_n = 1'b0;
+        clk_cycles(10);
+        rst_pin_n = 1'b1;
+      end
+      begin
+        at_cycle(beat_edge - 2);
+        fork
+          send_aw(12'h00C);
+          begin
+            next_slot();
+            next_slot();
+            send_w(32'h0000_0123, 4'hF);
+          end
+        join
+        wait_b(resp);
+      end
+    join
+    model_reset();
+    if (resp !== SLVERR) fail($sformatf("write split by a core reset answered %0d", resp));
+    settle();
+    check_all();
+  endtask
+
+  // aresetn is first sampled low at aclk edge q, so the first AXI reset edge
+  // e is q + 2. offer_beat drives a write (1), a read (2) or nothing for
+  // aclk edge e + 2, and the held response READYs rise for that edge.
+  task automatic axi_reset_offer(input int offer_beat, input logic [3:0] irq_after);
+    int first_reset;
+    int beats_before;
+    int normal_edge;
+    aresetn_pin = 1'b0;
+    first_reset = cycle + 4;
+    beats_before = aw_beats + w_beats + ar_beats + b_beats + r_beats;
+    at_cycle(first_reset - 2);
+    hold_response_ready = 1'b0;
+    at_cycle(first_reset);
+    if (offer_beat == 1) begin
+      awvalid = 1'b1;
+      awaddr = 12'h00C;
+      wvalid = 1'b1;
+      wdata = 32'h0000_02AA;
+      wstrb = 4'hF;
+    end else if (offer_beat == 2) begin
+      arvalid = 1'b1;
+      araddr = 12'h00C;
+    end
+    at_cycle(first_reset + 2);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    clk_cycles(8);
+    aresetn_pin = 1'b1;
+    settle();
+    if (aw_beats + w_beats + ar_beats + b_beats + r_beats != beats_before)
+      fail($sformatf("handshake at or after aclk edge %0d, the first AXI reset edge", first_reset + 2));
+    if (seen_at[first_reset + 2] !== 4'b0000)
+      fail($sformatf("irq and readies %b for aclk edge %0d, after the first AXI reset edge", seen_at[first_reset + 2], first_reset + 2));
+    normal_edge = axi_last_low + 6;
+    check_ready_rise(normal_edge);
+    if (seen_at[normal_edge + 2][3] !== irq_after[0])
+      fail($sformatf("irq %b for aclk edge %0d after the AXI reset", seen_at[normal_edge + 2][3], normal_edge + 2));
+  endtask
+
+  task automatic axi_reset_waiting(input logic write);
+    logic [31:0] value;
+    value = $urandom;
+    hold_response_ready = 1'b1;
+    settle();
+    if (write) begin
+      fork
+        send_aw(12'h018);
+        send_w(value, 4'hF);
+      join
+      model_write(12'h018, value, 4'hF);
+    end else begin
+      send_ar(12'h018);
+    end
+    while (!(write ? bvalid : rvalid)) next_slot();
+    next_slot();
+    axi_reset_offer(0, 4'h0);
+    check_all();
+  endtask
+
+  task automatic test_reset_edges();
+    $display("test beats and outputs at the first edges of each reset");
+    random_mode = 1'b0;
+    for (int write = 0; write < 2; write++) begin
+      for (int ahead = 1; ahead <= 8; ahead++) begin
+        core_reset_phase(write == 1, ahead);
+      end
+    end
+    core_reset_split();
+    axi_reset_waiting(1'b1);
+    axi_reset_waiting(1'b0);
+    for (int offer_beat = 1; offer_beat <= 2; offer_beat++) begin
+      raise_irq();
+      next_slot();
+      axi_reset_offer(offer_beat, 4'h1);
+      check_all();
+    end
+    check_write(12'h028, 32'h1F, 4'h1);
+    check_write(12'h02C, 32'h0, 4'h1);
+    check_all();
+  endtask
+
   task automatic test_first_access();
     logic [1:0] resp;
     $display("test first access after each reset");
@@ -825,11 +1062,12 @@ module axi_csr_tb;
       if (kind != 0) aresetn_pin = 1'b0;
       clk_cycles(RESET_CYCLES);
       if (kind != 1) model_reset();
-      // Release on an aclk edge, VALIDs from the next one.
+      // Release just after an aclk edge, with VALIDs from then on. Pins that
+      // change on a clock edge would race the synchronizers and the monitor.
       @(posedge aclk);
+      #0.5;
       rst_pin_n = 1'b1;
       aresetn_pin = 1'b1;
-      #0.5;
       check_write(12'h008, 32'h0000_0705, 4'h1);
       check_read(12'h008);
     end
@@ -861,6 +1099,7 @@ module axi_csr_tb;
     test_beat_count();
     test_counters();
     test_resets();
+    test_reset_edges();
     test_first_access();
     settle();
 

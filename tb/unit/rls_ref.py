@@ -3,6 +3,8 @@ import argparse
 import random
 
 UPDATES = 64
+FORGET_BOUND = 10
+DELTA_EXP_LOW = 10
 
 
 def rnd(x, s):
@@ -45,7 +47,7 @@ class Rls:
         self.d = taps // 4
         self.m = min(max(m, 4), 12)
         self.pm = [[(2**21 if i == j else 0, 0) for j in range(taps)] for i in range(taps)]
-        self.e_exp = -delta_exp - 21
+        self.e_exp = -max(delta_exp, DELTA_EXP_LOW) - 21
         self.mag = 2**21
         self.wr = [(0, 0)] * taps
         self.pilot_word = pilot_word
@@ -106,10 +108,11 @@ class Rls:
             mp = max(max(abs(a), abs(b)) for a, b in self.pim)
             sk = lead(mp) - 6
             kap = [csat((sh(rm * a, sk), sh(rm * b, sk)), 24) for a, b in self.pim]
-            sc = -(er + self.e_exp + 28 + sk)
+            sc = -(er + self.e_exp + 36 + sk)
             sw = -(er + self.e_exp + 35 + sk)
             n = min(max(21 - lead(self.mag), -1), 15)
-            self.trace.append((t, q, af, rm, er, sk, sc, sw, n, self.e_exp, self.e))
+            forget = lead(self.mag) + self.e_exp < -FORGET_BOUND
+            self.trace.append((t, q, af, rm, er, sk, sc, sw, n, forget, self.e_exp, self.e))
             for i in range(taps):
                 g = cmul(kap[i], (self.e[0], -self.e[1]))
                 g = csat((sh(g[0], sw), sh(g[1], sw)), 26)
@@ -118,14 +121,15 @@ class Rls:
             for i in range(taps):
                 for j in range(taps):
                     c = cmul(kap[i], (self.pim[j][0], -self.pim[j][1]))
-                    c = csat((sh(c[0], sc), sh(c[1], sc)), 26)
+                    c = csat((sh(c[0], sc), sh(c[1], sc)), 34)
                     new = []
                     for part in range(2):
-                        z0 = (self.pm[i][j][part] - c[part]) << 8
-                        z1 = z0 + (z0 >> m)
-                        z2 = z1 + (z1 >> (2 * m))
-                        z3 = z2 + (z2 >> (4 * m))
-                        new.append(sat(sh(z3, 8 - n), 24))
+                        z = (self.pm[i][j][part] << 8) - c[part]
+                        if forget:
+                            z = z + (z >> m)
+                            z = z + (z >> (2 * m))
+                            z = z + (z >> (4 * m))
+                        new.append(sat(sh(z, 8 - n), 24))
                         mag = max(mag, abs(new[-1]))
                     self.pm[i][j] = tuple(new)
             self.e_exp -= n
