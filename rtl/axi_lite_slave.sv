@@ -3,6 +3,7 @@ module axi_lite_slave (
   input  logic          aclk,
   input  logic          rst_n,              // AXI reset, synchronized
   input  logic          core_rst_n,         // core reset, from the clk domain
+  input  logic          core_open_n,        // low from three edges ahead of the core reset to its end
 
   // AXI CHANNELS
   input  logic          axi_awvalid,
@@ -62,6 +63,7 @@ module axi_lite_slave (
   logic        issue_write;
   logic        issue_read;
   logic        core_in_reset;
+  logic        core_closed;
   logic        bvalid_next;
   logic        rvalid_next;
   logic        open_next;
@@ -70,6 +72,7 @@ module axi_lite_slave (
   // Channel inputs go straight into this logic with no pin register, so a
   // beat is taken at exactly the edge where VALID and READY are both high.
   assign core_in_reset = ~core_rst_n;
+  assign core_closed   = ~core_open_n;
   assign take_aw = axi_awvalid & axi_awready;
   assign take_w  = axi_wvalid & axi_wready;
   assign take_ar = axi_arvalid & axi_arready;
@@ -90,7 +93,7 @@ module axi_lite_slave (
   assign bvalid_next = (axi_bvalid & ~axi_bready) | (pending & pending_write);
   assign rvalid_next = (axi_rvalid & ~axi_rready) | (pending & ~pending_write);
 
-  always_ff @(posedge aclk) begin
+  always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bvalid <= 1'b0;
       axi_bresp  <= OKAY;
@@ -119,7 +122,7 @@ module axi_lite_slave (
   end
 
   // HELD BEATS
-  always_ff @(posedge aclk) begin
+  always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       aw_held    <= 1'b0;
       w_held     <= 1'b0;
@@ -148,7 +151,7 @@ module axi_lite_slave (
   // REQUEST
   // A failed transfer is not passed on but still answered after the usual
   // two edges.
-  always_ff @(posedge aclk) begin
+  always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       req_toggle    <= 1'b0;
       req_write     <= 1'b0;
@@ -180,12 +183,14 @@ module axi_lite_slave (
 
   // READY
   // All readies stay low while a request or response is open and while the
-  // core is in reset. A held write beat also closes the read address
-  // channel, so that transfers are served in the order they start.
-  assign open_next = ~core_in_reset & ~(issue_write | issue_read)
+  // core is in reset. They close on the early copy of the core reset, which
+  // leads the reset by enough edges that no beat is taken once it acts. A
+  // held write beat also closes the read address channel, so that transfers
+  // are served in the order they start.
+  assign open_next = ~core_closed & ~(issue_write | issue_read)
                    & ~bvalid_next & ~rvalid_next & ~ar_next;
 
-  always_ff @(posedge aclk) begin
+  always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
@@ -198,7 +203,7 @@ module axi_lite_slave (
   end
 
   // INTERRUPT
-  always_ff @(posedge aclk) begin
+  always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin

@@ -82,9 +82,11 @@ module rls_engine #(
   logic               copy_pim;
   logic               wr_start;
   logic               yr_start;
+  logic               wr_clear;
   logic [5:0]         pilot_idx;
   logic [3:0]         m;
   logic signed [4:0]  n;
+  logic               forget;
   logic signed [15:0] e_exp;
   logic signed [15:0] sc;
   logic signed [15:0] sw;
@@ -133,6 +135,7 @@ module rls_engine #(
     .copy_pim     (copy_pim),
     .wr_start     (wr_start),
     .yr_start     (yr_start),
+    .wr_clear     (wr_clear),
     .pilot_idx    (pilot_idx),
     .train_done   (train_done),
     .pm_mag       (pm_mag),
@@ -141,6 +144,7 @@ module rls_engine #(
     .er           (er),
     .sk           (sk),
     .n            (n),
+    .forget       (forget),
     .e_exp        (e_exp),
     .sc           (sc),
     .sw           (sw)
@@ -319,7 +323,7 @@ module rls_engine #(
     .clk         (gclk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .clear_wr    (train_start),
+    .clear_wr    (wr_clear),
     .kap_idx_a   (lane_row[4:0]),
     .kap_idx_b   (lane_row[4:0] + 5'd1),
     .kap_a       (kap_a),
@@ -402,6 +406,7 @@ module rls_engine #(
       .ident    (pass_ident),
       .m        (m),
       .n        (n),
+      .forget   (forget),
       .sc       (sc),
       .kap_re   (kap_sel[23:0]),
       .kap_im   (kap_sel[47:24]),

@@ -6,6 +6,7 @@ module rls_lane (
   input  logic               ident,        // first pass of a training
   input  logic [3:0]         m,
   input  logic signed [4:0]  n,
+  input  logic               forget,       // divide by lambda in this update
   input  logic signed [15:0] sc,
   input  logic signed [23:0] kap_re,       // cycle R
   input  logic signed [23:0] kap_im,
@@ -32,8 +33,8 @@ module rls_lane (
   logic signed [48:0] t1, t2, t3;
   logic signed [48:0] sum_re, cprod_re;
   logic signed [47:0] sum_im, cprod_im;
-  logic signed [25:0] c_re_next, c_im_next;
-  logic signed [25:0] c_re, c_im;
+  logic signed [33:0] c_re_next, c_im_next;  // 8 bits below the mantissa's LSB
+  logic signed [33:0] c_re, c_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,8 +76,8 @@ module rls_lane (
     end
   end
 
-  rls_shift_round #(.IW(51), .OW(26), .SW(16)) u_c_re (.x(51'(cprod_re)), .s(sc), .y(c_re_next));
-  rls_shift_round #(.IW(51), .OW(26), .SW(16)) u_c_im (.x(51'(cprod_im)), .s(sc), .y(c_im_next));
+  rls_shift_round #(.IW(51), .OW(34), .SW(16)) u_c_re (.x(51'(cprod_re)), .s(sc), .y(c_re_next));
+  rls_shift_round #(.IW(51), .OW(34), .SW(16)) u_c_im (.x(51'(cprod_im)), .s(sc), .y(c_im_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,18 +112,22 @@ module rls_lane (
   end
 
   // FORGETTING FACTOR SERIES
-  // The series terms are zeroed in a read-only pass, so that z3 = P << 8.
+  // c keeps 8 fraction bits, so that the divide by lambda is not lost to
+  // rounding in entries near c. The series terms are zeroed in a read-only
+  // pass, so that z3 = P << 8, and where forgetting is off.
   logic signed [36:0] z0_re, z0_im;
   logic signed [36:0] z1_re, z1_im;
   logic signed [36:0] z2_re, z2_im;
   logic signed [36:0] z3_re, z3_im;
   logic [5:0]         shift1, shift2, shift3;
+  logic               hold;
 
   assign shift1 = 6'(m);
   assign shift2 = 6'({m, 1'b0});
   assign shift3 = 6'({m, 2'b00});
-  assign z0_re  = (37'($signed(pm3[23:0])) - 37'(c_re)) <<< 8;
-  assign z0_im  = (37'($signed(pm3[47:24])) - 37'(c_im)) <<< 8;
+  assign hold   = bypass | ~forget;
+  assign z0_re  = (37'($signed(pm3[23:0])) <<< 8) - 37'(c_re);
+  assign z0_im  = (37'($signed(pm3[47:24])) <<< 8) - 37'(c_im);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,12 +138,12 @@ module rls_lane (
       z3_re <= '0;
       z3_im <= '0;
     end else begin
-      z1_re <= z0_re + (bypass ? 37'sd0 : (z0_re >>> shift1));
-      z1_im <= z0_im + (bypass ? 37'sd0 : (z0_im >>> shift1));
-      z2_re <= z1_re + (bypass ? 37'sd0 : (z1_re >>> shift2));
-      z2_im <= z1_im + (bypass ? 37'sd0 : (z1_im >>> shift2));
-      z3_re <= z2_re + (bypass ? 37'sd0 : (z2_re >>> shift3));
-      z3_im <= z2_im + (bypass ? 37'sd0 : (z2_im >>> shift3));
+      z1_re <= z0_re + (hold ? 37'sd0 : (z0_re >>> shift1));
+      z1_im <= z0_im + (hold ? 37'sd0 : (z0_im >>> shift1));
+      z2_re <= z1_re + (hold ? 37'sd0 : (z1_re >>> shift2));
+      z2_im <= z1_im + (hold ? 37'sd0 : (z1_im >>> shift2));
+      z3_re <= z2_re + (hold ? 37'sd0 : (z2_re >>> shift3));
+      z3_im <= z2_im + (hold ? 37'sd0 : (z2_im >>> shift3));
     end
   end
 

@@ -41,6 +41,7 @@ module rls_sequencer #(
   output logic               copy_pim,
   output logic               wr_start,
   output logic               yr_start,
+  output logic               wr_clear,
   output logic [5:0]         pilot_idx,
   output logic               train_done,
 
@@ -51,12 +52,19 @@ module rls_sequencer #(
   input  logic signed [7:0]  er,
   input  logic signed [15:0] sk,
   output logic signed [4:0]  n,
+  output logic               forget,
   output logic signed [15:0] e_exp,
   output logic signed [15:0] sc,
   output logic signed [15:0] sw
 );
 
   localparam int NC   = (TAPS * TAPS + 2) / 3;
+
+  // DELTA_EXP below DELTA_LOW acts as DELTA_LOW, and forgetting stops while
+  // P's largest part is at or above 2^-FORGET_BOUND. Both keep the spread of
+  // P within the 24-bit mantissa (RLS engine, Range of the arithmetic).
+  localparam logic [4:0] DELTA_LOW    = 5'd10;
+  localparam int         FORGET_BOUND = 10;
   localparam int UPD  = NC + 26;
   localparam int LAST = 64;
 
@@ -179,6 +187,11 @@ module rls_sequencer #(
       end
     end
   end
+
+  // The weights of the last training stay until the new training's first
+  // pass, because a handover copy may still be reading them when a new
+  // training starts at V_m.
+  assign wr_clear  = (state == WAIT) && (block == 3'd0) && start_block && !train_start && !train_abort;
 
   assign pass_ro   = (pass_num == 7'd0);
   assign form_pim  = (int'(pass_num) != LAST);
@@ -303,6 +316,8 @@ module rls_sequencer #(
   logic signed [4:0] n_next;
   logic signed [15:0] shift_base;
   logic              shift_load;
+  logic              forget_next;              // P below the bound
+  logic              forget_base;
 
   always_comb begin
     lead_mag = -6'sd1;
@@ -320,6 +335,8 @@ module rls_sequencer #(
     end
   end
 
+  assign forget_next = (16'(lead_mag) + e_exp) < -16'(FORGET_BOUND);
+
   // The shift is registered a cycle after the largest magnitude, well ahead
   // of the next pass, to keep the leading-one search off the lanes' paths.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,17 +349,19 @@ module rls_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mag_run    <= '0;
-      mag        <= 24'h200000;
-      e_exp      <= '0;
-      sc         <= '0;
-      sw         <= '0;
-      shift_base <= '0;
-      shift_load <= 1'b0;
+      mag_run     <= '0;
+      mag         <= 24'h200000;
+      e_exp       <= '0;
+      sc          <= '0;
+      sw          <= '0;
+      shift_base  <= '0;
+      shift_load  <= 1'b0;
+      forget_base <= 1'b0;
+      forget      <= 1'b0;
     end else if (train_start) begin
       mag_run <= '0;
       mag     <= 24'h200000;
-      e_exp   <= -16'sd21 - 16'(delta_exp);
+      e_exp   <= -16'sd21 - 16'((delta_exp < DELTA_LOW) ? DELTA_LOW : delta_exp);
     end else begin
       // Only the leading one of the largest magnitude is used, and the OR
       // of the magnitudes has the same leading one.
@@ -356,13 +375,17 @@ module rls_sequencer #(
       if (pass_end && !block_end) begin
         e_exp <= e_exp - 16'(n);
       end
+      // The next update's shifts and forgetting flag come from the E and
+      // M of the matrix that it reads, both held while the reciprocal runs.
       if (recip_done) begin
-        shift_base <= 16'(er) + e_exp + sk;
+        shift_base  <= 16'(er) + e_exp + sk;
+        forget_base <= forget_next;
       end
       shift_load <= recip_done;
       if (shift_load) begin
-        sc <= -(shift_base + 16'sd28);
-        sw <= -(shift_base + 16'sd35);
+        sc     <= -(shift_base + 16'sd36);
+        sw     <= -(shift_base + 16'sd35);
+        forget <= forget_base;
       end
     end
   end

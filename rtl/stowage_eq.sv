@@ -57,21 +57,28 @@ module stowage_eq #(
 
   // RESETS
   logic core_rst_n;
+  logic core_open_n;
   logic axi_rst_n;
 
-  reset_sync u_core_reset (
+  // The core reset acts three edges after the synchronizer, so that the
+  // slave, which sees it only at aclk edges, has closed its channels first.
+  reset_sync #(.DELAY(3)) u_core_reset (
     .clk       (clk),
     .rst_pin_n (rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .early_n   (core_open_n)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_axi_reset (
     .clk       (aclk),
     .rst_pin_n (aresetn),
     .scan_mode (scan_mode),
-    .rst_n     (axi_rst_n)
+    .rst_n     (axi_rst_n),
+    .early_n   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Chains are stitched after synthesis.
   assign scan_out = '0;
@@ -384,6 +391,7 @@ module stowage_eq #(
     .aclk        (aclk),
     .rst_n       (axi_rst_n),
     .core_rst_n  (core_rst_n),
+    .core_open_n (core_open_n),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awaddr  (axi_awaddr),
