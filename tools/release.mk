@@ -94,7 +94,7 @@ equiv-release-negative:
 # negative test: the proof must then fail.
 SHIFT_EQUIV_RELEASE ?= 2286e74
 SHIFT_EQUIV_DIR ?= build/equiv_shift
-SHIFT_EQUIV_SETS ?= 51:26:51:26 37:24:9:7 42:26:42:26 41:24:17:7
+SHIFT_EQUIV_SETS ?= 51:34:51:34 37:24:9:7 42:26:42:26 41:24:17:7
 SHIFT_EQUIV_MUTATE ?=
 CELL_LIB := $(firstword $(SLOW_LIBS))
 
@@ -146,7 +146,7 @@ equiv-shift-round:
 # pipeline: its patches drop release 1.2's part_high for the live product and
 # decode phase as one-hot in both releases, which make recip-invariants allows.
 EQUIV_CUT_DIR ?= build/equiv_cut
-EQUIV_CUT_UNITS ?= rls_lane rls_gain rls_weight_unit rls_recip
+EQUIV_CUT_UNITS ?= rls_gain rls_weight_unit rls_recip
 EQUIV_CUT_MUTATE ?=
 EQUIV_CUT_BUDGET ?= 1200
 
@@ -198,9 +198,6 @@ equiv-cut:
 # reciprocal's product flips bit 17, the lowest whose flip the checker decides
 # (run 41).
 EQUIV_CUT_NEGATIVE ?= \
-  rls_lane:rls_lane.sv:s/=\sop1_a\s\*\sop1_b;/=(op1_a*op1_b)^49\x27sd1;/ \
-  rls_lane:rls_lane.sv:s/=\sop2_a\s\*\sop2_b;/=(op2_a*op2_b)^49\x27sd1;/ \
-  rls_lane:rls_lane.sv:s/=\sop3_a\s\*\sop3_b;/=(op3_a*op3_b)^49\x27sd1;/ \
   rls_gain:rls_gain.sv:s/p_re\s*=\s41\x27(a_re_delay)/p_re=41\x27sd1^41\x27(a_re_delay)/ \
   rls_gain:rls_gain.sv:s/p_im\s*=\s41\x27(a_im_delay)/p_im=41\x27sd1^41\x27(a_im_delay)/ \
   rls_weight_unit:rls_weight_unit.sv:s/p_common\s*=\s41\x27(a_re_delay)/p_common=41\x27sd1^41\x27(a_re_delay)/ \

@@ -106,7 +106,7 @@ mutant-proofs:
 # the four-state simulator runs the reset runs on the RTL with the kit's SRAM
 # models and the clock-gate model.
 XCHECK_DIR ?= build/xcheck
-XCHECK_RUNS ?= reset_core reset_axi
+XCHECK_RUNS ?= reset_core,reset_edges reset_axi
 SRAM_MODELS := $(KIT_CELLS)/sg13g2_sram/verilog
 
 .PHONY: xcheck
