@@ -53,7 +53,6 @@ cases:
 unit:
 	bash tb/unit/run_eq.sh
 	bash tb/unit/run_rls.sh
-	bash tb/unit/run_engine_lockstep.sh short
 	bash tb/unit/run_bank_lockstep.sh short
 	bash tb/unit/run_axi.sh
 	bash tb/unit/run_unit_lockstep.sh --units "$(UNIT_LOCKSTEP_UNITS)"
@@ -78,7 +77,9 @@ check-release-sources:
 
 # Release 1.4's restructured RLS units against release 1.2's in lockstep:
 # short runs in the unit tests, long runs and the negative test on demand.
-UNIT_LOCKSTEP_UNITS ?= lane weight gain recip recip-sweep shift
+# Release 1.6 changes the lane's arithmetic, so the lane runs only at commit
+# ec9c1da (UNIT_LOCKSTEP_UNITS=lane there).
+UNIT_LOCKSTEP_UNITS ?= weight gain recip recip-sweep shift
 UNIT_LOCKSTEP_SEEDS ?= 1 2 3 4
 UNIT_LOCKSTEP_CYCLES ?= 2000000
 
@@ -93,7 +94,9 @@ unit-lockstep-negative:
 # Release 1.2's RLS engine and rtl/'s run side by side at 12, 24 and 26 taps
 # on random legal engine traffic, and every output is compared in every
 # cycle. The long runs take about half an hour on two threads, and the negative
-# test checks that changed copies of the engine are caught.
+# test checks that changed copies of the engine are caught. Release 1.6
+# changes the engine's arithmetic and the time at which it clears its
+# weights, so these targets hold for release 1.5 and run at commit ec9c1da.
 .PHONY: engine-lockstep-long engine-lockstep-negative
 
 engine-lockstep-long:
