@@ -44,6 +44,7 @@ proc arrival {pin_name} {
   return $value
 }
 
+set tree_gates [dict create]
 foreach port {clk aclk} {
   set net [[$block findBTerm $port] getNet]
   set front [list [list $net 0 -]]
@@ -85,6 +86,7 @@ foreach port {clk aclk} {
   if {$buffers == 0} {
     error "clock $port has no tree"
   }
+  dict set tree_gates $port $gate_pins
 
   set by_level [dict create]
   set by_gate [dict create]
@@ -143,21 +145,100 @@ puts $report [format "gate enables: %d, worst setup %.3f ns, worst hold %.3f ns"
   [llength $enables] $worst_setup $worst_hold]
 
 # CROSSINGS
-# Worst setup at the slow corner and hold at the fast corner between the
-# two clocks' registers, which bound the aclk edge against the clk edge.
+# Worst setup at the slow corner and hold at the fast corner from one
+# clock's registers to the other's registers and to the enables of the
+# other's clock gates. all_registers leaves the gates out, because their
+# Liberty cell has a statetable and no flop group, so their enables are
+# added from the tree walk. Together they bound the aclk edge against the
+# clk edge.
+# Database and timer names differ in the escapes of bus brackets.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc name_set {pins} {
+  set names [dict create]
+  foreach pin $pins {
+    dict set names [plain_name [get_full_name $pin]] 1
+  }
+  return $names
+}
+
+set gate_of [dict create]
+dict for {port gate_clocks} $tree_gates {
+  foreach gate_clock $gate_clocks {
+    dict set gate_of [plain_name [string map {/CLK /GATE} $gate_clock]] $port
+  }
+}
+foreach enable $enables {
+  if {![dict exists $gate_of [plain_name [get_full_name $enable]]]} {
+    error "gate enable [get_full_name $enable] is on neither clock tree"
+  }
+}
+
+set bounds [dict create]
 foreach {from to} {clk aclk aclk clk} {
   set starts [all_registers -clock $from -clock_pins]
-  set ends [all_registers -clock $to -data_pins]
+  set start_names [name_set $starts]
+  set gate_ends {}
+  foreach gate_clock [dict get $tree_gates $to] {
+    lappend gate_ends [get_pins [string map {/CLK /GATE} $gate_clock]]
+  }
+  set ends [concat [all_registers -clock $to -data_pins] $gate_ends]
+  set end_names [name_set $ends]
+
+  # Every enable of a gate off this clock's tree that a register of this
+  # clock reaches must be an end, or its slack is left out of the bounds.
+  set crossing_gates {}
+  foreach enable $enables {
+    set name [plain_name [get_full_name $enable]]
+    if {[dict get $gate_of $name] eq $from} {
+      continue
+    }
+    foreach start [get_fanin -to $enable -startpoints_only -flat] {
+      if {[dict exists $start_names [plain_name [get_full_name $start]]]} {
+        if {![dict exists $end_names $name]} {
+          error "gate enable $name is reached from $from but is no end of the crossing to $to"
+        }
+        lappend crossing_gates $enable
+        break
+      }
+    }
+  }
+
   set slacks {}
+  set gate_slacks {}
   foreach {delay corner} {max slow min fast} {
     set path [find_timing_paths -from $starts -to $ends -path_delay $delay -corner $corner]
     if {[llength $path] == 0} {
       error "no $delay path from $from to $to"
     }
     lappend slacks [get_property [lindex $path 0] slack]
+    if {[llength $crossing_gates] > 0} {
+      set path [find_timing_paths -from $starts -to $crossing_gates -path_delay $delay -corner $corner]
+      if {[llength $path] == 0} {
+        error "no $delay path from $from to the gate enables of $to"
+      }
+      lappend gate_slacks [get_property [lindex $path 0] slack]
+    }
   }
+  dict set bounds $from,$to $slacks
   puts $report [format "crossing %s to %s: setup %.3f ns, hold %.3f ns" $from $to {*}$slacks]
+  if {[llength $crossing_gates] > 0} {
+    puts $report [format "  of which %d gate enables: setup %.3f ns, hold %.3f ns" \
+      [llength $crossing_gates] {*}$gate_slacks]
+  } else {
+    puts $report "  of which 0 gate enables"
+  }
 }
+
+# ACLK WINDOW
+# A later aclk edge adds to the clk-to-aclk setup and aclk-to-clk hold
+# slacks and takes from the other two, and an earlier one the reverse.
+lassign [dict get $bounds clk,aclk] setup_to_aclk hold_to_aclk
+lassign [dict get $bounds aclk,clk] setup_to_clk hold_to_clk
+puts $report [format "aclk edge at the pins: lead at most %.3f ns, lag at most %.3f ns" \
+  [expr {min($setup_to_aclk, $hold_to_clk)}] [expr {min($hold_to_aclk, $setup_to_clk)}]]
 close $report
 
 report_checks -to $enables -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -digits 3 >> $out

@@ -692,7 +692,7 @@ repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
 # TREES FROM PLACED SINKS
-set tree_roots [list [reset_net u_core_reset.u_sync.q] [reset_net u_axi_reset.u_sync.q] $scan_enable]
+set tree_roots [list [reset_net u_core_reset.g_delay.q] [reset_net u_axi_reset.u_sync.q] $scan_enable]
 foreach net $tree_roots name {core_reset_tree axi_reset_tree scan_enable_tree} {
   buffer_net $net $name
 }
