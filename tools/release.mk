@@ -6,22 +6,26 @@
 # built at its own default parameters, or at those given after a colon
 # (rls_engine:TAPS=12, several joined by commas).
 #
-# Release 1.5 is proved against release 1.4 (563a898). Its P banks pick
-# another macro at 12 taps, so the modules of RELEASE_EQUIV_BOXES are black
-# boxes in both copies and compared at their pins. The checker reads no
-# parameters on an instance, so they are taken off the boxes in the copy of
-# the netlist; the bank's WORDS only picks the macro inside the box.
+# Release 1.6 is proved against release 1.5 (ec9c1da) in every unit that its
+# repairs leave alone; the engine, sequencer, lane, slave, reset synchronizer
+# and top change on purpose. Release 1.5 was proved against release 1.4
+# (563a898) with PREVIOUS_RELEASE=563a898 and the units of its commit: its P
+# banks pick another macro at 12 taps, so the modules of RELEASE_EQUIV_BOXES
+# are black boxes in both copies and compared at their pins. The checker
+# reads no parameters on an instance, so they are taken off the boxes in the
+# copy of the netlist; the bank's WORDS only picks the macro inside the box.
 #
 # PREVIOUS_RELEASE=2286e74 gives the proof of release 1.3 against release
 # 1.2. For a proof against release 1.1 (6a83d8b), set RELEASE_NAMES=1,
 # which gives storage that release 1.2 moved into generate blocks its old
 # name (scripts/release_names.py), and leave out the units with pipeline
 # gates, which hold other values in idle cycles (run 25).
-PREVIOUS_RELEASE ?= 563a898
+PREVIOUS_RELEASE ?= ec9c1da
 RELEASE_NAMES ?=
 RELEASE_EQUIV_DIR ?= build/equiv_release
 RELEASE_EQUIV_UNITS ?= csr_block csr_block:TAPS=12 crossfade pilot_capture pilot_capture:TAPS=12 \
-                       eq_channel eq_channel:TAPS=12 rls_engine rls_engine:TAPS=12 axi_lite_slave
+                       eq_channel eq_channel:TAPS=12 rls_gain rls_recip rls_row_sum rls_vector_file \
+                       rls_weight_unit
 RELEASE_EQUIV_BOXES ?= pmatrix_bank
 RELEASE_EQUIV_THREADS ?= 2
 RELEASE_EQUIV_MUTATE ?=
@@ -64,13 +68,15 @@ equiv-release:
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
-# A one-bit change in the engine's own logic, outside the banks, must make
-# each engine proof fail with a difference found (exit 1): the step of the
-# bank write address (1 to 3), and a bank written in read-only passes.
+# A one-bit change must make the proof fail with a difference found (exit
+# 1): the settle count of the handover switch (15 to 14), and the first
+# crossfade weight (1 to 3). Release 1.5's test changed the engine
+# (wr_addr step, read-only pass write) with the units rls_engine:TAPS=12 and
+# rls_engine.
 RELEASE_EQUIV_NEGATIVE ?= \
-  rls_engine.sv:s/wr_addr\s+\s8\x27d1\s:/wr_addr+8\x27d3:/ \
-  rls_engine.sv:s/pass_ro\s?\s3\x27b000\s:/pass_ro?3\x27b001:/
-RELEASE_EQUIV_NEGATIVE_UNITS ?= rls_engine:TAPS=12 rls_engine
+  crossfade.sv:s/(settle\s==\s4\x27d15)/(settle==4\x27d14)/ \
+  crossfade.sv:s/switch_now\s?\s9\x27d1\s:/switch_now?9\x27d3:/
+RELEASE_EQUIV_NEGATIVE_UNITS ?= crossfade
 
 equiv-release-negative:
 	@mkdir -p $(RELEASE_EQUIV_DIR)_negative; status=0; count=0; \
