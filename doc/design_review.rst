@@ -224,7 +224,10 @@ lines that release 1.4 rewrote, and its survivor 110 is 108 here. On
 release 1.5 the bars pass at 93.3% and 95.0% (run 43), and three of these
 survive again: 12, 17 as number 19, and 108 as number 107 at
 ``rtl/rls_engine.sv:584``. Survivor 99 was not drawn, and no bench catches
-its change (runs 41, 42), so it stays listed.
+its change (runs 41, 42), so it stays listed. On release 1.6 the bars pass
+at 93.3% and 95.0% (run 45), and the same three survive: 12 (now in lane 2's
+34-bit ``c_re``), 17 as number 20, and 108 as number 107 at
+``rtl/rls_engine.sv:589``.
 
 =====  ==========================================  ====================================================================
 id     change                                      argument
@@ -232,9 +235,9 @@ id     change                                      argument
 12     ``rtl/rls_shift_round.sv:74``, bit 0 of     The lost-bit test then skips one bit after an even right shift, so a
        the shift read as 1 in lane 2's ``c_re``    value just out of range can pass unsaturated. No run of the
                                                    testbench saturates lane 2's coefficient there. The rounding shift's
-                                                   own proof fails on the same change (run 38), and the lane lockstep
-                                                   bench catches it at cycle 249 (run 41). A test gap of the locked
-                                                   testbench.
+                                                   own proof fails on the same change (run 38, and at release 1.6's
+                                                   51 to 34 bits in run 44), and the lane lockstep bench caught it at
+                                                   cycle 249 on release 1.5 (run 41). A test gap of the testbench.
 17     ``rtl/rls_recip.sv:48``, bit 6 of           Every value from -64 to -1 already has bit 6 set, so the clamp
        ``q_shift`` read as 1                       changes only for ``E + 54`` below -64. No run of the testbench
                                                    reaches such an ``E``, nor do the lockstep bench's 16 runs with the
@@ -411,3 +414,34 @@ sides after the turn, the unused bits against the macro's model, the BIST
 pins and ``A_DLY``, the hold figures, the strap count over each macro, the
 tracks at a channel's mouth (238 a layer for about 212 nets) and the energy
 per access.
+
+Repairs of release 1.6
+----------------------
+
+Four faults of release 1.5 were found after its release, three in the RTL
+and one in a figure of the integration notes. Release 1.6 mends them in one
+change of RTL, flow and documents, laid out and signed off once:
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+RR-1   serious   a training started from ``V_m`` to        the engine clears its weights at the      run copy_overlap (seven trainings from
+                 ``V_h + 19`` clears the engine's weights  first pass of the new training,           ``V_m`` to ``V_h + 19``, symbols 6 and
+                 while the copy still reads them, so the   ``S_0``; the row of Requests that meet    8 edges apart); fails on release 1.5,
+                 branch keeps a vector with tap groups     now states it                             every symbol from ``m`` wrong (run 44)
+                 cut to zero
+RR-2   serious   training diverges at legal settings       ``DELTA_EXP`` below 10 acts as 10,        runs training_table and training_range
+                 (``DELTA_EXP`` 0 and 4, ``LAMBDA_M`` 4    forgetting only while P's largest part    judged against the symbols sent, with
+                 and 5, four blocks at high SNR): P in     is below ``2^-10``, ``c`` with 8          a bar from double-precision RLS; RLS
+                 24-bit parts loses positive               fraction bits; the interface states the   unit bench; ``scripts/rls_study.py
+                 definiteness and the trained branch       range and its reason                      --grid``; fail on release 1.5 at 9 of
+                 gives 180 to 290 errors in 300 symbols                                              19 settings (run 44)
+RR-3   minor     the slave takes a beat at the first       the core reset acts three ``clk`` flops   run reset_edges, per-edge port compare
+                 ``aclk`` edge after the core has reset,   after its synchronizer and the slave      of the bench, AXI unit bench, four-state
+                 and keeps its readies, valids and         closes from the synchronizer; the         runs; fail on release 1.5 (run 44)
+                 ``irq`` one ``aclk`` edge after the       slave's flops reset asynchronously from
+                 first AXI reset edge                      the AXI synchronizer
+RR-4   eased     the published ``aclk`` window leaves out  the clock report adds the enables of      clock report, which stops on an enable
+                 the 22 gate enables that ``aclk``         each clock's gates to the other clock's   left out (seen to fail); window
+                 registers launch into ``clk`` gates       crossing ends and derives the window      published from run 45
+=====  ========  ========================================  ========================================  ======================================

@@ -36,7 +36,7 @@ handshake logic, and clock, reset and test ports have no register.
 ======================  =====  ======  =====  ==========================================
 port                    dir    width   clock  function
 ======================  =====  ======  =====  ==========================================
-``clk``                 in     1              core clock, 166.7 MHz (release 1.3), 150 MHz (1.2)
+``clk``                 in     1              core clock, 150 MHz (release 1.6), 166.7 MHz (1.3)
 ``rst_n``               in     1              core reset, active low
 ``aclk``                in     1              AXI clock, ``clk``/2, rising edges aligned
 ``aresetn``             in     1              AXI reset, active low
@@ -74,7 +74,9 @@ port                    dir    width   clock  function
 ``scan_out``            out    22             chain outputs, tied low before stitching
 ======================  =====  ======  =====  ==========================================
 
-In functional mode ``scan_en`` and ``scan_mode`` are held at 0.
+Each cycle with ``loss_strobe`` high is one report, and reports may come in
+consecutive cycles. In functional mode ``scan_en`` and ``scan_mode`` are held
+at 0.
 
 Samples and pairing
 -------------------
@@ -112,7 +114,9 @@ Each branch holds ``TAPS`` complex weights ``w_t`` of 24+24 bits. For a symbol::
     acc = sum over t of conj(v_t) * x_t
     y   = sat(rnd(acc, 11), 12)                      # per part
 
-A weight of ``2**22`` is a gain of two from sample to output.
+A weight of ``2**22`` is a gain of two from sample to output. A tap's gain is
+at most 8191/2048, about 4, so through one dominant tap the outer points of
+``ORDER`` 3, 5 and 7 need samples of 448, 480 and 496.
 
 Slicer
 ------
@@ -220,7 +224,9 @@ the other:
 =====================  =========================  ===========================================
 state                  strobe for                 outcome
 =====================  =========================  ===========================================
-not acquired           either                     counted only (``CNT_LOSS``, ``LOSS``)
+not acquired, the      either                     counted only (``CNT_LOSS``, ``LOSS``)
+acquiring training's
+HANDOVER included
 IDLE                   ``S``                      ``S`` LOST, loss training of ``O`` starts
 IDLE                   ``O``                      ``O`` LOST
 CAPTURE or TRAIN (T)   ``T``                      training aborted, ``T`` LOST, state IDLE
@@ -245,7 +251,7 @@ updates its branch's weights if the branch's LMS is enabled for it. The
 state is CAPTURE or TRAIN from the training's start edge to ``T_end - 1``,
 HANDOVER from ``T_end`` to ``V_m - 1``, FADE from ``V_m`` to
 ``V_{m+N-1}`` where there is a crossfade, and IDLE after that, or from
-``V_m`` without one.
+``V_m`` without one. Roles, ``SOURCE`` and ``ACQUIRED`` change at ``V_m``.
 
 A training ends with the copy into the target's weight file. Then:
 
@@ -281,9 +287,11 @@ RLS engine
 
 Training runs exponentially weighted RLS with ``m = LAMBDA_M`` (4 to 12,
 smaller values act as 4, larger as 12), ``lambda = 1 - 2**-m``, and
-``P = 2**-DELTA_EXP * I`` at the start. ``m``, ``DELTA_EXP``, ``BLOCKS``,
-``PILOT_AMP`` and the ``PILOT`` words of a training are the values held after
-its start edge, and a later write is used from the next training on.
+``P = 2**-d * I`` at the start, with ``d = DELTA_EXP`` (10 to 31, smaller
+values act as 10). ``m``, ``DELTA_EXP``, ``BLOCKS``, ``PILOT_AMP`` and the
+``PILOT`` words of a training are the values held after its start edge, and
+a later write is used from the next training on. The field reads back as
+written.
 
 For pilot ``p`` of a block, the regressor is ``u_j = s_{2(p+D)+1-j}``
 (``j`` = 0 to ``TAPS-1``) and the desired value ``d_p`` is pilot ``p``.
@@ -295,7 +303,7 @@ magnitude of the stored ``Pm``.
 
 At a training's start::
 
-    Pm = 2**21 * I,  E = -DELTA_EXP - 21,  M = 2**21,  wr = 0
+    Pm = 2**21 * I,  E = -d - 21,  M = 2**21,  wr = 0
 
 A read-only pass starts each block::
 
@@ -317,29 +325,96 @@ regressor ``u'`` (none for pilot 63) is::
     mp  = largest part magnitude over all pim
     sk  = lead(mp) - 6
     kap[i] = sat(sh(rm * pim[i], sk), 24)              # rm * pim is real * complex
-    sc  = -(er + E + 28 + sk)
+    sc  = -(er + E + 36 + sk)
     sw  = -(er + E + 35 + sk)
     n   = min(max(21 - lead(M), -1), 15)
+    F   = lead(M) + E < -10                            # forgetting
 
     wr[i]  = sat(wr[i] + sat(sh(kap[i] * conj(e), sw), 26), 24)
     for every i, j:
-        c   = sat(sh(kap[i] * conj(pim[j]), sc), 26)   # plain product of kap and conj(pim)
-        z0  = (Pm[i][j] - c) << 8
-        z1  = z0 + (z0 >> m)
-        z2  = z1 + (z1 >> 2*m)
-        z3  = z2 + (z2 >> 4*m)
-        Pm'[i][j] = sat(sh(z3, 8 - n), 24)
+        c   = sat(sh(kap[i] * conj(pim[j]), sc), 34)   # plain product, 8 fraction bits
+        z   = (Pm[i][j] << 8) - c
+        if F:
+            z1  = z + (z >> m)
+            z2  = z1 + (z1 >> 2*m)
+            z   = z2 + (z2 >> 4*m)
+        Pm'[i][j] = sat(sh(z, 8 - n), 24)
     Pm = Pm',  E = E - n,  M = largest part magnitude over all Pm'
     if u' exists:
         pim[i] = sat(rnd(sum over j of Pm[i][j] * u'_j, 14), 24)
         e      = sat(d' - yr(u'), 16)
 
-``SEED[k] = (2**25 + 129 + 2*k) // (258 + 4*k)``, that is ``2**24 / (129 + 2k)``
-rounded half up. ``z3`` is within 1/32 of a least significant bit of
-``(Pm - c) * 2**8 / lambda`` for ``m`` from 4 to 12, so the shift-and-add
-series is exact to the mantissa's last bit. The last update of a block
-forms no ``pim`` or ``e``; the next block's read-only pass does. After the
-last block ``wr`` is copied into the target's weight file.
+``lead(0)`` is -1. ``SEED[k] = (2**25 + 129 + 2*k) // (258 + 4*k)``, that is
+``2**24 / (129 + 2k)`` rounded half up. With ``F`` set, ``z`` is within 1/32
+of a least significant bit of ``(Pm * 2**8 - c) / lambda`` for ``m`` from 4
+to 12, so ``Pm'`` is within one unit of the rounded exact quotient.
+``F`` and ``n`` are taken from the same ``M`` and ``E``, those of the matrix
+that the update reads. The last update of a block forms no ``pim`` or
+``e``; the next block's read-only pass does. After the last block ``wr`` is
+copied into the target's weight file.
+
+Forgetting acts only while the largest part of P is below ``2**-10``
+(``M * 2**E < 2**-10``). Otherwise the update leaves out the divide by
+lambda, and the new pilot then counts ``1/lambda`` times the old ones
+instead of the old ones being discounted. In exact arithmetic ``P`` stays
+positive definite either way.
+
+Range of the arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We hold ``P`` in 24-bit parts under one exponent, so its spread (largest
+over smallest eigenvalue) has to stay well below ``2**21``, the mantissa's
+range at the normalized ``M``. The smallest eigenvalue is set by the
+regressor energy: at the nominal sample level (main tap near 340 of 511),
+``|u|**2`` is about ``2**21.5`` at 12 taps, and the smallest eigenvalue of
+``P`` after four blocks is ``2**-24.6`` (``LAMBDA_M`` 6) to ``2**-26.5``
+(``LAMBDA_M`` 12) in double precision. The limits follow from this.
+
+- Largest part. In the weakly excited directions of a T/2 equalizer, the
+  double-precision ``P`` grows as ``lambda**-t`` (to ``2**-4.6`` after four
+  blocks at ``LAMBDA_M`` 6, a spread of ``2**20``). With exact arithmetic
+  apart from the 24-bit storage, the smallest eigenvalue is then 2.5 LSB,
+  and the first rounding makes ``P`` indefinite. The bound of
+  ``2**-10`` on the largest part keeps the spread near ``2**17``. In the
+  tightest case we traced (reset values, four blocks, sigma 0.05) the
+  smallest eigenvalue ends at 12.8 LSB, and forgetting acts in 8 of the 256
+  updates there.
+- Fraction bits of ``c``. When ``c`` is rounded to the mantissa's LSB
+  before the divide by lambda, an entry with ``|Pm - c|`` below
+  ``2**(m-1)`` LSB loses the factor ``1/lambda`` to rounding at every
+  update. The smallest eigenvalues, tens of LSB, then see lambda = 1 and
+  fall steadily (1409 to -1 LSB in 241 updates at ``LAMBDA_M`` 12,
+  ``DELTA_EXP`` 10, four blocks). Eight fraction bits make this rounding
+  unbiased, and the eigenvalue ends at 45 LSB, as in double precision.
+- ``DELTA_EXP``. The first update leaves a spread of about
+  ``Q = |u|**2 * 2**-d``, and the reciprocal's 16-bit ``rm`` is within
+  ``2**-17`` above and ``2**-15`` below ``1/alpha``. At ``d`` = 4,
+  ``Q`` is about ``2**17.5``. The smallest eigenvalue then starts at
+  11 LSB, and the error of ``1/alpha`` times ``Q`` exceeds lambda, so the
+  update over-subtracts. At ``d`` = 10, ``Q`` is at most ``2**12.6`` with
+  full-scale samples at 12 taps and ``2**13.7`` at 26 taps, so this error
+  stays below 0.1 lambda. We measured misses from ``d`` = 6 down and none
+  at 7. The limit of 10 keeps two bits of margin for full-scale samples
+  and 26 taps, and it is the reset value.
+- ``LAMBDA_M`` needs no new limit.
+
+Measured with the RLS study script (``scripts/rls_study.py --grid``) on a
+mild T/2 channel (taps 0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j,
+-0.05 + 0.05j and 0.04 + 0.015j, main tap near 340 of 511) and two
+variations of it, two seeds each,
+every ``LAMBDA_M`` of 4, 5, 6, 8, 10 and 12, ``DELTA_EXP`` 10, 11, 14, 20
+and 31, ``BLOCKS`` 1 to 4, sigma 0.05, 0.6 and 2 LSB. The bar is the
+double-precision SNR less 1 dB where that is below 50 dB, and 45 dB where
+it is above. No setting misses it at 12 taps (360 settings, six trials
+each) or at 26 taps (216 settings with ``DELTA_EXP`` 10, 14 and 31, two
+trials each). The same holds with the main tap at 400 and 440 of 511. At
+480, where the samples clip, 66 of 360 settings miss at ``LAMBDA_M`` 4 to
+6, so the range is stated for a main tap up to 440.
+
+The range is that of the arithmetic, not of a useful prior. A large
+``DELTA_EXP`` with ``LAMBDA_M`` near 12 keeps the start value in charge of
+the solution: at ``DELTA_EXP`` 31, ``LAMBDA_M`` 12 and one block, double
+precision and the block both give 0.1 dB (top-level run training).
 
 Engine timing
 -------------
@@ -355,14 +430,20 @@ the training at ``T_end = F_last``.
 The handover is aligned to symbol ``h``, the first symbol with
 ``V_h >= T_end``. The copy acts as an update of symbol ``h``, so symbol ``m``
 is the first to use the copied weights, the first with ``V_m - V_h >= 15``.
-The target's LMS is enabled from symbol ``m`` on.
+The target's LMS is enabled from symbol ``m`` on. The copy reads the engine's
+weights in cycles ``V_h + 15`` to ``V_h + 20``, and a new training clears them
+only at ``S_0``, so a training that starts at ``V_m`` or later leaves the copy
+whole.
 
 ``MEAS_INTERVAL`` holds the longest number of cycles between the first
 matrix reads of consecutive passes of one block (74). ``MEAS_TURNAROUND``
 holds the longest number of cycles without a matrix read between two passes
 of one block (26). Waits between blocks count only in ``MEAS_WAIT``, which
 adds ``S_b - F_{b-1}`` for every block, and read-only passes only in
-``MEAS_ROPASS``.
+``MEAS_ROPASS``. A training aborted at edge ``X`` while it waits for block
+``b`` adds ``X + 1 - F_{b-1}``. ``MEAS_INTERVAL``, ``MEAS_TURNAROUND`` and
+``MEAS_ROPASS`` hold a block's values from ``F_b``, and the edge at which
+each changes within the block is free.
 
 Crossfade
 ---------
@@ -431,7 +512,10 @@ are 16 bits, saturating, cleared by ``CLEAR_MEAS``. A ``TRAIN`` write
 starts a training of branch ``TRAIN_BRANCH`` at its effect edge. A
 ``CMD`` write with both a clear and ``TRAIN`` does both.
 
-STATUS.TARGET holds the last training's target (0 after reset).
+STATUS.TARGET holds the last training's target (0 after reset). STATUS shows
+a change of ``ACQUIRED``, ``SOURCE``, a role, STATE or TARGET from the edge
+after the one at which it happens, except STATE's change to TRAIN at
+``C_0`` and to IDLE at the end of a fade.
 IRQ_STATUS bits are set by: DONE at the copy, LOSS at every strobe counted
 in ``CNT_LOSS``, REJECT at a rejected ``TRAIN``, OVERRUN and SLIP with their
 counters. A counter or an IRQ_STATUS bit changes at the edge after its event
@@ -447,7 +531,8 @@ The slave holds one transfer at a time. ``axi_awready``, ``axi_wready`` and
 handshake at edge ``Z`` they are high again from that edge, so the next beat
 can be taken at the following ``aclk`` edge. It takes the address and data
 beats of a write in either order, or together, then lowers all three
-readies until ``axi_bvalid`` has been taken. A read is taken likewise and
+readies until ``axi_bvalid`` has been taken. With a write and a read open
+together, the readies return after the later of the two handshakes. A read is taken likewise and
 answered on the R channel. Each beat is taken exactly once, also with the
 masters' READY held high. A read returns the register state after edge
 ``X - 1`` (``X = A + 1``), with earlier writes applied. An address inside
@@ -495,8 +580,8 @@ register write during a training            The training keeps the values held a
                                             Symbols use the new ``ORDER``, ``MU_SHIFT``,
                                             ``PILOT_AMP`` and ``PILOT`` from the first
                                             ``V_n >= X``.
-``TRAIN`` while the state is not IDLE,      Rejected. IRQ_STATUS.REJECT is set and nothing else
-the last edge of a fade included            changes.
+``TRAIN`` while the state is not IDLE,      Rejected. IRQ_STATUS.REJECT is set, clears in the same
+the last edge of a fade included            write act, and nothing else changes.
 ``TRAIN`` and a strobe at the same edge     The strobe acts first. ``TRAIN`` is rejected if the state
                                             was not IDLE or the strobe starts a loss training, and
                                             otherwise acts on the roles that the strobe left, so it
@@ -511,8 +596,10 @@ two or more strobes held over a handover    One per branch is kept. They act tog
 or fade                                     IDLE edge, the other branch's first.
 copy write and LMS write on one weight in   The copy wins. This cannot happen in operation, because
 one cycle                                   the target's LMS is held during training and the copy.
-copy of the RLS weights and a new training  They cannot meet, because from ``T_end`` to the end of
-                                            the handover ``TRAIN`` is rejected and strobes are held.
+copy of the RLS weights and a new training  The copy delivers the whole vector. From ``T_end`` to
+                                            ``V_m - 1`` ``TRAIN`` is rejected and strobes are held,
+                                            and a training that starts at ``V_m`` or later clears
+                                            the engine's weights only at ``S_0`` (Engine timing).
 filter read and LMS write of one weight     By the visibility rule (Weight update timing).
 register write at ``X`` and the symbol      The symbol uses the new value.
 with ``V_n = X``
@@ -525,32 +612,49 @@ Resets
 ------
 
 Both resets are asserted and released through two-stage synchronizers in
-their own domains, so the internal resets change only at clock edges.
+their own domains, so the internal resets change only at clock edges. The
+core reset acts three ``clk`` edges after its synchronizer, and the AXI
+slave closes its channels from the synchronizer's output, so that it takes
+no beat once the core reset acts.
 
 ``rst_n`` alone clears every register, weight and the datapath, stops
 ``sym_valid``, stops taking samples, strobes and requests, and closes the AXI
 channels (all READY low). A request taken but not answered before the
 internal core reset gets SLVERR, with read data 0, once the slave can
-answer. The pairing restarts from the next marker, and ``ACQUIRED`` is 0.
+answer. A write with one beat taken before a core reset and the other after
+it gets SLVERR and is not performed. The pairing restarts from the next
+marker, and ``ACQUIRED`` is 0.
 
 ``aresetn`` alone resets the AXI slave only. A transfer in flight is dropped
 without a response, and no channel takes a beat while it is asserted.
 Samples, symbols, registers and training go on. A request that reached
 ``u_csr`` before the reset is performed.
 
-The synchronizers make the timing exact. ``clk`` edge ``e`` acts as a core
-reset edge (all core state cleared after it) if ``rst_n`` was sampled low at
-edge ``e - 1`` or ``e - 2``, and the first normal edge after release is two
-edges after the first edge that samples it high. The AXI slave acts likewise
-on ``aclk`` edges for ``aresetn``. The slave takes a beat at ``aclk`` edge
-``A`` only if ``rst_n`` was high at edge ``A - 2``. A request taken at ``A``
-is answered SLVERR with read data 0 if ``A + 1`` is a core reset edge, and
-is performed otherwise.
+The synchronizers make the timing exact:
+
+- ``clk`` edge ``e`` acts as a core reset edge (all core state cleared after
+  it) if ``rst_n`` was sampled low at edge ``e - 4`` or ``e - 5``, and the
+  first normal edge after release is five edges after the first edge that
+  samples it high. IRQ_STATUS and IRQ_ENABLE clear at the edge after the
+  first core reset edge, so ``irq`` falls up to one ``aclk`` edge later than
+  the rest.
+- ``aclk`` edge ``e`` acts as an AXI reset edge if ``aresetn`` was sampled low
+  at ``aclk`` edge ``e - 1`` or ``e - 2``, and the first normal ``aclk`` edge
+  after release is two ``aclk`` edges after the first that samples it high.
+  ``axi_bvalid``, ``axi_rvalid``, the readies and ``irq`` are low after the
+  first AXI reset edge, so no beat or response is taken at it or later.
+- The slave takes a beat at ``aclk`` edge ``A`` only if ``rst_n`` was sampled
+  high at ``clk`` edges ``A - 7`` to ``A - 4``, so every beat is taken before
+  the first core reset edge. A request taken at ``A`` is answered SLVERR with
+  read data 0 at the usual edge, valid from ``A + 2``, if ``A + 1`` is a core
+  reset edge, and is performed otherwise.
+- After a reset the readies rise at the first ``aclk`` edge that is a normal
+  edge of both resets, so the next beat can be taken at the ``aclk`` edge
+  after it.
 
 Each reset must be held for at least 8 ``clk`` cycles (4 ``aclk`` cycles),
 with both clocks running, because assertion also passes through the
-synchronizers.
-The first access may start at the first ``aclk`` edge after release, and is
-taken once the slave shows READY. Internal resets end 2 cycles of their own
-clock after the pin is released. With ``scan_mode`` at 1 both internal
-resets are released.
+synchronizers. The first access may start at the first ``aclk`` edge after
+release, and is taken once the slave shows READY. The internal core reset
+ends 5 ``clk`` cycles after the pin is released, and the AXI reset 2 ``aclk``
+cycles. With ``scan_mode`` at 1 both internal resets are released.

@@ -302,6 +302,18 @@ adder step", section Structural implementation. The neglected tail is below
 the result stays within 1/32 of the mantissa's last bit for ``m`` from 4 to
 12 (DR-16).
 
+The operand is ``(Pm << 8) - c``, with ``c`` kept to 8 bits below the
+mantissa's last bit (34 bits a part), so that rounding ``c`` takes no part of
+the factor from entries near ``c``. Forgetting applies only while the largest
+part of ``P`` is below ``2^-10``, and ``DELTA_EXP`` below 10 acts as 10. Both
+keep the spread of ``P`` within the 24-bit mantissa, the weakly excited
+directions of a T/2 equalizer included, so that every accepted setting
+trains to what double precision gives on the same blocks ("Stowage-EQ
+interface", section RLS engine, Range of the arithmetic; RR-2). The flag
+comes from ``E`` and the largest magnitude, which the sequencer holds
+already, and is registered with the pass's shifts, so no cycle is added.
+The wider ``c`` adds 48 flops over the three lanes.
+
 Blocks
 ~~~~~~
 
@@ -548,19 +560,20 @@ Clocks and resets
 -----------------
 
 =========  ==================  ==================  ===========  ===============================================
-clock      func, release 1.3   func, release 1.2   shift        source
+clock      func, release 1.6   func, release 1.3   shift        source
 =========  ==================  ==================  ===========  ===============================================
-``clk``    6.0 ns              6.666 ns            40 ns        pin at the inner notch corner
-``aclk``   12.0 ns             13.332 ns           40 ns        pin on the west edge, ``clk``/2 from the same source
+``clk``    6.666 ns            6.0 ns              40 ns        pin at the inner notch corner
+``aclk``   13.332 ns           12.0 ns             40 ns        pin on the west edge, ``clk``/2 from the same source
 =========  ==================  ==================  ===========  ===============================================
 
-Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at six
-clocks a symbol), release 1.2 the 6.666 ns grade. At the requirements' 25
-MBaud and 50 MS/s a sample arrives every 3.33 ``clk`` cycles of 1.3 (3, 3, 4),
-while the workload run keeps its 3-cycle spacing, 55.6 MS/s at 6.0 ns, so
-its power is an upper bound for 25 MBaud. The constraints take every clock
-figure from one variable, ``core_period``, which is 6.0 unless set, so both
-grades are timed from the same files. Port budgets stay in ns at both grades.
+Release 1.6 is delivered at 6.666 ns (150 MHz), like releases 1.2, 1.4 and
+1.5. Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at
+six clocks a symbol). At the requirements' 25 MBaud and 50 MS/s a sample
+arrives every 3.33 ``clk`` cycles of 1.3 (3, 3, 4), while the workload run
+keeps its 3-cycle spacing, 55.6 MS/s at 6.0 ns, so its power is an upper
+bound for 25 MBaud. The constraints take every clock figure from one
+variable, ``core_period``, which is 6.666 unless set, so both grades are
+timed from the same files. Port budgets stay in ns at both grades.
 
 ``aclk`` is divided from the source of ``clk`` and its rising edges are
 aligned with every other ``clk`` edge. The two clocks are related, so the
@@ -714,12 +727,18 @@ routing.
 
 Both resets are asserted asynchronously at their pins and pass two-stage
 synchronizers in their own domains, so the internal resets are asserted and
-released at clock edges (DR-2). The core flops use the synchronized reset on
-their asynchronous reset pin. ``u_axi`` takes the synchronized core reset
-from the ``clk`` side on a path of one ``clk`` period, like the requests,
-closes its channels at an ``aclk`` edge and answers a beat taken before the
-reset with SLVERR. ``u_csr`` likewise takes the synchronized AXI reset.
-Flops whose outputs cross to the other clock are reset synchronously.
+released at clock edges (DR-2). The core flops use the core reset on their
+asynchronous reset pin, three ``clk`` flops after the synchronizer.
+``u_axi`` closes its channels from the synchronizer's output, which it takes
+on a path of one ``clk`` period like the requests, and opens them only once
+the core reset has ended. It sees that signal at ``aclk`` edges only, one or
+two ``clk`` edges late, and the three flops cover that and one edge more, so
+the last beat it takes reaches ``u_csr`` at the first core reset edge at the
+latest and is answered SLVERR. The slave's own flops use the synchronized
+AXI reset on their asynchronous reset pin, so its outputs are low right
+after the first AXI reset edge. ``u_csr`` takes the synchronized AXI reset
+too, and its flops that feed ``u_axi`` are reset synchronously by the core
+reset.
 
 Each reset must be held for at least 8 ``clk`` cycles, which is 4 ``aclk``
 cycles. A pin held low that long is sampled low at three or more ``aclk``
@@ -727,8 +746,8 @@ edges, whatever its phase, so the ``aclk`` side of either reset stays
 asserted for at least three ``aclk`` cycles. That covers the two ``aclk``
 edges that a request and its response need to cross and return, so every
 crossing register is cleared on both sides in one reset. The ``clk`` side
-alone would need half as long. Internal resets end 2 cycles of their own
-clock after the pin is released.
+alone would need half as long. The internal core reset ends 5 ``clk``
+cycles after the pin is released, and the AXI reset 2 ``aclk`` cycles.
 
 Timing at 6.0 ns
 ----------------
@@ -1317,7 +1336,7 @@ port                                                      dir     meaning
 ``train_branch``                                          in      target branch, valid with ``train_start``
 ``train_abort``                                           in      pulse that stops capture and training, engine back to idle
 ``lambda_m``, ``delta_exp``, ``blocks``, ``pilot_amp``,   in      raw CSR values, latched at ``train_start`` (``lambda_m`` clamped
-``pilot``                                                         to 4 to 12)
+``pilot``                                                         to 4 to 12, ``delta_exp`` to at least 10)
 ``meas_clear``                                            in      pulse that clears the four measurement registers
 ``train_done``                                            out     pulse in cycle ``T_end``
 ``captured``                                              out     level, at least one block captured in this training
@@ -1371,6 +1390,10 @@ release  commit    change                                                  runs
                    items MR-1 to MR-5): P banks on 64x64 macros, the
                    valid pipeline packed, a new layout in a 5.6% smaller
                    outline
+1.6      current   repairs (review items RR-1 to RR-4): the whole          44, 45
+                   handover copy, RLS training at every accepted
+                   setting, the AXI slave at the first edges of a
+                   reset, a new layout in release 1.5's outline
 =======  ========  ======================================================  ==========
 
 Release 1.0 let ``PILOT_AMP`` take 2048 to 4095, which the RLS engine read
@@ -1405,6 +1428,12 @@ on lockstep benches against release 1.4's (run 42). It departs from the
 requirements' memory plan, and release 1.4 stays the release on 256x48
 banks. The outline is new and smaller, so release 1.5 needs every mask.
 
+Release 1.6 changes the RTL where release 1.5 was at fault: the edge at
+which the engine clears its weights, the RLS arithmetic, and the reset
+edges of the AXI slave (review items RR-1 to RR-3). Every other unit is
+proved equal to release 1.5's (run 44). The outline, macros, pins and grid
+are release 1.5's, but the layout is new and needs every mask.
+
 Release 1.3 changes no RTL: every unit is proved equal to release 1.2's
 (``make equiv-release``). The constraints take the 6.0 ns period, and the
 routed stage keeps the clocks of port registers and synchronizers out of
@@ -1417,42 +1446,59 @@ Verification
 A bit-exact Python model of the whole block, registers included, comes
 before the RTL (``model/stowage_eq_model.py``). It takes the cycle of every
 input event, so it follows the RTL's update schedule, and
-``model/cases.py`` writes the stimulus and the expected symbols and
-responses of each run into ``tests/cases/``. ``model/test_model.py`` holds
-the model's unit tests.
+``model/cases.py`` writes the stimulus, the expected symbols and
+responses, and the expected AXI outputs at every ``aclk`` edge of each case
+into ``tests/cases/``. ``model/test_model.py`` holds the model's unit tests.
 
 The top-level testbench (``tb/stowage_eq_tb.sv``) is written from
 "Stowage-EQ interface" apart from the RTL. It compares every symbol and
-every AXI response with the model. Its twelve runs take under 40 s together
-in Verilator (about 3 s on this machine). Every run also checks that its own
-stimulus keeps the input rule of at most one sample in three cycles.
+every AXI response with the model. At every ``aclk`` edge after the slave
+first opens it also compares the three readies, ``axi_bvalid`` and
+``axi_rvalid``, and every handshake, so that the edges at which a reset
+closes and opens the channels are checked. ``irq`` is compared at the same
+edges, except within 8 edges of an event that sets ``IRQ_STATUS``, whose
+internal latency is free. A run can play several cases in turn, each from
+its own resets, which keeps the runs at twelve. They take under 40 s
+together in Verilator (about 4 s on this machine). Every run also checks
+that its own stimulus keeps the input rule of at most one sample in three
+cycles.
 
-=================  =========================================================================
-run                covers
-=================  =========================================================================
-workload           tracking on both branches, acquisition by ``TRAIN``, a branch loss
-                   through training, handover and crossfade, and the ``FIGURE`` lines
-irregular          random ``smp_valid`` spacing and one long pause, through a retrain
-reset_core         ``rst_n`` alone in mid-traffic and in each cycle of a crossing transfer,
-                   at minimum length, then a retrain
-reset_axi          ``aresetn`` alone in mid-traffic, both resets together, and an access in
-                   the first cycle after each reset
-axi                register map, byte strobes, unmapped addresses, back-to-back transfers
-                   with READY held high, and random VALID and READY
-blocks_sparse      two and four blocks at a sparse pilot period
-blocks_dense       four blocks at the shortest pilot period, with overruns
-saturation         weights driven to saturation, then 200 symbols of 2048-QAM at ``MU_SHIFT``
-                   3 and a gain of 1.6 on branch 0, which reach the slicer's corner levels
-orders             every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, pilot decisions,
-                   ``MU_SHIFT`` 0 to 3 on each branch as the source, ``STATUS`` at the first
-                   capture edge, a loss training with ``DELTA_EXP`` 0 and ``LAMBDA_M`` 12
-strobes            the strobe table in every state, held strobes, both branches lost, two
-                   successive losses
-slip               markers that move the pairing
-pilot_amp          ``PILOT_AMP`` written with 2048, 3000 and 4095 under all 16 byte strobes
-                   from five old values, a held 2047 among them, and read back after each
-                   write, then acquisition, tracking and a loss training at the held 2047
-=================  =========================================================================
+==========================  =========================================================================
+run                         covers
+==========================  =========================================================================
+workload                    tracking on both branches, acquisition by ``TRAIN``, a branch loss
+                            through training, handover and crossfade, and the ``FIGURE`` lines
+irregular                   random ``smp_valid`` spacing and one long pause, through a retrain
+reset_core, reset_edges     ``rst_n`` alone in mid-traffic and in each cycle of a crossing transfer,
+                            at minimum length, then a retrain. A beat offered 1 to 5 edges after
+                            ``rst_n`` is first sampled low, with ``irq`` high, a write whose data
+                            beat follows the reset, and ``aresetn`` with a B or R response waiting
+                            or with ``irq`` high, then a READY or a beat at the next ``aclk`` edge
+                            after the first AXI reset edge
+reset_axi                   ``aresetn`` alone in mid-traffic, both resets together, and an access in
+                            the first cycle after each reset
+axi                         register map, byte strobes, unmapped addresses, back-to-back transfers
+                            with READY held high, and random VALID and READY
+blocks_sparse,              two and four blocks at a sparse pilot period, then four blocks at the
+blocks_dense                shortest pilot period, with overruns
+saturation                  weights driven to saturation, then 200 symbols of 2048-QAM at ``MU_SHIFT``
+                            3 and a gain of 1.6 on branch 0, which reach the slicer's corner levels
+orders                      every order, ``ORDER`` and ``MU_SHIFT`` written in traffic, pilot decisions,
+                            ``MU_SHIFT`` 0 to 3 on each branch as the source, ``STATUS`` at the first
+                            capture edge, a loss training with ``DELTA_EXP`` 0 and ``LAMBDA_M`` 12
+strobes, copy_overlap       the strobe table in every state, held strobes, both branches lost, two
+                            successive losses. A ``TRAIN`` of the source, then a training that
+                            starts at every edge from ``V_m`` to ``V_h + 19`` by a held strobe, a
+                            strobe or ``TRAIN``, with symbols 6 and 8 edges apart
+slip                        markers that move the pairing
+pilot_amp                   ``PILOT_AMP`` written with 2048, 3000 and 4095 under all 16 byte strobes
+                            from five old values, a held 2047 among them, and read back after each
+                            write, then acquisition, tracking and a loss training at the held 2047
+training_table,             six RLS settings at noise levels from 0.05 to 2 LSB, each trained by a
+training_range              ``TRAIN`` of the source and judged against the symbols sent, then the
+                            ends and middle of the accepted ``LAMBDA_M``, ``DELTA_EXP`` and
+                            ``BLOCKS``, and the reset values with every ``BLOCKS``
+==========================  =========================================================================
 
 Every ``FADE_LOG`` appears in some crossfade (0 and 1 in irregular and
 strobes, 2 in workload, 4 in reset_core). Every run also checks ``irq``
@@ -1463,6 +1509,31 @@ acts, low while ``IRQ_ENABLE`` is zero, and high after a read of an enabled
 The workload run prints ``FIGURE taps``, ``FIGURE rls_update_cycles`` and
 ``FIGURE rls_turnaround_cycles`` from the capability and measurement
 registers and checks them against the training time seen at the ports.
+
+The two training runs judge training quality apart from the model's
+arithmetic, which the RTL shares bit for bit. Each run trains branch 0 at
+every setting of a table at the top of its case, the first training
+acquiring and each later one a ``TRAIN`` of the source, with ``MU_SHIFT`` 31
+so that the LMS holds the copied vector. The samples come from QPSK with
+pilots of amplitude 1024 through the T/2-spaced channel 0.04 - 0.025j,
+0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j, scaled so that
+the main tap gives parts of 340, with Gaussian noise on each part and a
+pilot block every 87 symbols. For the 300 output symbols from symbol ``m``
+on, the case lists the symbols sent (``expect_sent.hex``) and a bar, and the
+testbench prints a ``TRAINING`` line for each setting with its own slicer's
+decision errors and the SNR of ``sym_i`` and ``sym_q`` against the symbols
+sent.
+
+The bar comes from a double-precision exponentially weighted RLS on the same
+captured blocks, with the same ``P = 2**-DELTA_EXP * I``, ``lambda``,
+regressors and pilots ("Stowage-EQ interface", RLS engine), whose weights
+are rounded to the weight format and applied through the block's filter
+arithmetic (same document, Filter). Below 50 dB the bar is that SNR less
+1 dB. From 50 dB up it is 45 dB, well above what the decisions need, so that
+the fixed-point matrix is not asked to follow double precision at very low
+noise. A setting fails on any wrong decision, on a symbol from
+another branch or in a fade, and on an SNR below the bar. The other runs
+list no window, and a run whose name contains ``training`` fails without one.
 
 Unit benches check the internal budgets by assertion. ``tb/unit/eq_unit_tb.sv``
 holds the LMS loop and the visibility rule, ``tb/unit/rls_unit_tb.sv`` the
