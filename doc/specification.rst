@@ -1156,8 +1156,7 @@ edge, and each pair's channel opens east onto its lane. Two things change:
   200 um nearer the lane than in the macro's own frame (292 against 492 um
   from the east edge).
 
-A column of 256x48 banks, at 14 taps and more, keeps its 80 um channels and
-its orientations (R0, MX) and the rule of P column. - Each bank's 48 output registers stand at their ``A_DOUT`` pins, even bits
+- Each bank's 48 output registers stand at their ``A_DOUT`` pins, even bits
   in the channel row next to the bank and odd bits in the row behind, fixed
   before global placement, and a soft blockage over each channel keeps the
   global placer's logic out of it. Tie cells, repair and clock buffers may
@@ -1183,6 +1182,9 @@ at the foot of the upper band, by the AXI pins, and the rows between the
 column and the capture pair take engine logic. The lanes, the rest of the
 engine, both equalizers, their fences and the pin edges keep the rules of
 Macros and regions and Pins.
+
+A column of 256x48 banks, at 14 taps and more, keeps its 80 um channels and
+its orientations (R0, MX) and the rule of P column.
 
 Grid over the new macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1390,7 +1392,7 @@ release  commit    change                                                  runs
                    items MR-1 to MR-5): P banks on 64x64 macros, the
                    valid pipeline packed, a new layout in a 5.6% smaller
                    outline
-1.6      current   repairs (review items RR-1 to RR-4): the whole          44, 45
+1.6      c9d22cf   repairs (review items RR-1 to RR-4): the whole          44, 45
                    handover copy, RLS training at every accepted
                    setting, the AXI slave at the first edges of a
                    reset, a new layout in release 1.5's outline

@@ -124,3 +124,22 @@ The least current-density margin is the Metal1 pin of a clock buffer
 on a buffer that drives more. Power is 6.41 mW in the SRAMs, 16.7 mW in the
 clock network.
 
+Release run
+-----------
+
+Commit ``c9d22cf`` was cloned afresh into the project's folder with an
+empty ``build/``, and ``make signoff SIGNOFF_FLAGS=--release`` synthesized
+and laid it out again and passed in 46 minutes, with every own check. The
+netlist and the routed DEF are byte for byte those above, and the GDS
+differs only in its date stamps.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules were started on this layout beside the release
+run and stopped after ten minutes, to keep memory for the release run, so
+they were not run on release 1.6.

@@ -24,10 +24,11 @@ enables. Like release 1.5, its six P banks are the kit's 1P 64x64 macros,
 which departs from the requirements' memory plan (the P matrix in six
 256x48 banks) and needs the customer's acceptance; release 1.4 stays the
 release on 256x48 banks and rebuilds from its commit. The whole sign-off
-run in both modes passes (`SIGNOFF PASS`, run 45), with its goals of a
-period of at most 6.666 ns, at most 133 mW on the workload run (115.1 mW)
-and a die of at most 4,240,326 µm². The `signoff` command is the project's
-sign-off, and only its `SIGNOFF PASS` counts as signed off.
+run in both modes passes (`SIGNOFF PASS`, run 45), also with `--release`
+from a fresh clone of commit `c9d22cf`, with its goals of a period of at
+most 6.666 ns, at most 133 mW on the workload run (115.1 mW) and a die of
+at most 4,240,326 µm². The `signoff` command is the project's sign-off, and
+only its `SIGNOFF PASS` counts as signed off.
 
 The other grades: release 1.5 is the 12-tap derivative before the
 repairs, release 1.4 the compact 150 MHz derivative on 256x48 banks, release 1.3 the 166.7 MHz grade (6.0 ns) and release 1.2 the 150 MHz
@@ -43,7 +44,7 @@ grade in the large outline.
 | 1.3, 166.7 MHz grade | commit `fc03e61` | `make signoff`: `rtl/` is synthesized and laid out against 6.0 ns in `build/flow/` | `build/flow/` | 31 to 36 |
 | 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 41 |
 | 1.5, 12-tap derivative on 64x64 banks | commit `ec9c1da` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
-| 1.6, release 1.5 repaired | the current commit | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 44, 45 |
+| 1.6, release 1.5 repaired | commit `c9d22cf` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 44, 45 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) built release 1.1
@@ -58,7 +59,7 @@ run is named:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal | runs/45_release_1_6.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; `--release` from a fresh clone of `c9d22cf`, record 19 of 19 | runs/45_release_1_6.rst |
 | core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.334 ns, both modes | runs/45_release_1_6.rst |
 | hold, both modes, fast corner | no negative slack | +0.096 ns | runs/45_release_1_6.rst |
 | workload power, typical corner | at most 133 mW (goal `power_mw`) | 115.1 mW; release 1.5 114.5 mW | runs/45_release_1_6.rst |
