@@ -140,6 +140,10 @@ differs only in its date stamps.
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS stowage_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The kit's extra DRC rules were started on this layout beside the release
-run and stopped after ten minutes, to keep memory for the release run, so
-they were not run on release 1.6.
+- The kit's extra DRC rules on this layout
+  (``signoff/stowage_eq_extra_rules.toml``, ``--only drc``, alone after the
+  release run): 862 rules, 0 markers, 3,128 s.
+- CI dry run of ``67dbb67``, which names this release, in a fresh clone
+  with an empty HOME: every step passed in 33 minutes, the tool check first
+  (22 of 22 present), with sign-off's lock not applicable outside the
+  project folder.

@@ -74,7 +74,7 @@ run is named:
 | port skew | 0.5 ns at ports | 0.106 ns (`clk`), 0.010 ns (`aclk`) | runs/45_release_1_6.rst |
 | static IR drop | 3% per rail | VDD 0.112%, VSS 0.138% at the assumed feed points | runs/45_release_1_6.rst |
 | DC current density | technology LEF limits | smallest margin 52.7% (Metal1 pin of a clock buffer) | runs/45_release_1_6.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules not run on release 1.6 (release 1.5: 0 markers of 862 rules) | runs/45_release_1_6.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules 0 markers (862 rules) | runs/45_release_1_6.rst |
 | router DRC | none | 0 markers | runs/45_release_1_6.rst |
 | router noise on reset and clock trees | no warning (review item SG-11) | none | runs/45_release_1_6.rst |
 | equalizer length | 24 planned, 12 to 26 accepted | 12 taps; the bank wrapper builds 12 and 13 taps on 64x64 macros and 14 to 27 on 256x48 | runs/13_twelve_taps.rst, runs/42_function_1_5.rst |
@@ -137,11 +137,10 @@ top-level testbench and the four-state reset check. CI (`.ci/run`) then
 checks at its start that every tool it calls is present
 (`tools/required.txt`), checks the range claims, the reciprocal's
 invariants and the cut proofs, and runs the full-size flow through routing
-and GDS with the checks on each stage, in about 37 minutes on 15 cores (dry
-run of `ec9c1da` in a fresh clone with an empty HOME, every step passing,
-with sign-off's lock not applicable outside the project folder, run 43).
-Other
-targets:
+and GDS with the checks on each stage, in about 33 minutes on 15 cores (dry
+run of `67dbb67`, which names release 1.6, in a fresh clone with an empty
+HOME, every step passing, with sign-off's lock not applicable outside the
+project folder, run 45). Other targets:
 
 | command | result |
 |---|---|
@@ -292,8 +291,8 @@ Weaknesses and items not checked:
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS. The kit's extra rules were not run on release 1.6's layout (release
-  1.5: 862 rules, 0 markers, run 43).
+  LVS. The kit's extra rules pass on release 1.6's layout (862 rules, 0
+  markers, run 45).
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents. Its smallest margin fell from
   75.9% to 52.7% (a clock buffer's Metal1 pin).
