@@ -644,8 +644,9 @@ The synchronizers make the timing exact:
   ``axi_bvalid``, ``axi_rvalid``, the readies and ``irq`` are low after the
   first AXI reset edge, so no beat or response is taken after it. At that
   edge itself they still hold the values registered at the edge before, so
-  the master must hold its VALIDs and READYs low from the first ``aclk``
-  edge that samples ``aresetn`` low, as AXI asks of a master in reset.
+  the master must hold its VALIDs low from the first ``aclk`` edge that
+  samples ``aresetn`` low, as AXI asks of a master in reset, and a READY
+  high at that edge takes the response still shown.
 - The slave takes a beat at ``aclk`` edge ``A`` only if ``rst_n`` was sampled
   high at ``clk`` edges ``A - 7`` to ``A - 4``, so every beat is taken before
   the first core reset edge. A request taken at ``A`` is answered SLVERR with
