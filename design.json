@@ -74,7 +74,7 @@
       "+test=saturation",
       "+test=orders",
       "+test=strobes,copy_overlap",
-      "+test=slip",
+      "+test=slip,training_step",
       "+test=pilot_amp",
       "+test=training_table,training_range"
     ]

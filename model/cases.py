@@ -83,6 +83,7 @@ class SampleSource:
         self.block_pilot = 0
         self.index = 0
         self.gain = [1.0, 1.0]
+        self.rotation = [1, 1]               # carrier phase of each branch
         self.gap = (3, 3)
         self.next_line = 4
         self.paused = False
@@ -126,7 +127,7 @@ class SampleSource:
             d = i - 2 * n - channel.low
             if 0 <= d < len(channel.taps):
                 acc += self.tx[n] * channel.taps[d]
-        acc *= channel.scale * self.gain[branch]
+        acc *= channel.scale * self.gain[branch] * self.rotation[branch]
         re = acc.real + self.rng.gauss(0, self.noise)
         im = acc.imag + self.rng.gauss(0, self.noise)
         return (clip10(re), clip10(im))
@@ -549,10 +550,9 @@ def steer_first_alpha(bench, mantissa=62571, free=4):
                      and m.training.capturing is not None
                      and len(m.training.capturing) == window - free)
     training = bench.model.training
-    scale = 2**(40 - max(training.delta_exp, 10))
+    scale = 2**(40 - training.core.delta_exp)
     energy = sum(i * i + q * q for i, q in training.capturing)
-    lambda_m = min(max(training.lambda_m, 4), 12)
-    base = 2**40 - 2**(40 - lambda_m)
+    base = 2**40 - 2**(40 - training.core.m)
     limit = 2 * 511**2
     for lead in range(40, 64):
         low = -(-(mantissa * 2**(lead - 15) - base) // scale)
@@ -1303,6 +1303,7 @@ def case_reset_edges(bench):
 # so that the judgement does not rest on the model's arithmetic.
 
 # Rows are LAMBDA_M, DELTA_EXP, BLOCKS and the noise sigma per part in LSB.
+# A DELTA_EXP below d_min acts as d_min, for the block and the reference.
 TRAINING_TABLE = [
     (6, 4, 1, 2.0),
     (6, 0, 1, 2.0),
@@ -1312,10 +1313,12 @@ TRAINING_TABLE = [
     (6, 10, 2, 2.0),
 ]
 
-# Ends and middle of the legal ranges (LAMBDA_M 4 to 12, DELTA_EXP 10 to 31,
-# BLOCKS 1 to 4), then the reset values with every BLOCKS.
+# Ends and middle of the legal ranges (LAMBDA_M 4 to 12, DELTA_EXP d_min to
+# 31, BLOCKS 1 to 4), the clamp to d_min, then the reset values with every
+# BLOCKS.
 TRAINING_RANGE = [
     (4, 10, 1, 2.0),
+    (4, 0, 4, 2.0),
     (4, 31, 4, 2.0),
     (12, 10, 4, 2.0),
     (12, 31, 1, 2.0),
@@ -1324,18 +1327,20 @@ TRAINING_RANGE = [
     (12, 20, 3, 0.6),
     (8, 10, 3, 0.6),
     (8, 31, 2, 0.6),
-    (6, 10, 1, 2.0),
-    (6, 10, 2, 0.6),
-    (6, 10, 3, 2.0),
-    (6, 10, 4, 0.6),
+    (5, 12, 4, 0.05),
+    (6, 14, 1, 2.0),
+    (6, 14, 2, 0.6),
+    (6, 14, 3, 2.0),
+    (6, 14, 4, 0.6),
 ]
 
 QUALITY_TAPS = (0.04 - 0.025j, 0.125 + 0.12j, 1.0, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j)
-QUALITY_MAIN_LEVEL = 340   # sample part from the main tap for a part of 1024
+QUALITY_MAIN_LEVEL = 338   # sample part from the main tap for a part of 1024
 QUALITY_PERIOD = 87        # pilot period in symbols
 QUALITY_AMP = 0x400
 QUALITY_WINDOW = 300       # output symbols judged after each copy
 QUALITY_MU = 31            # holds the LMS, so the window sees the copy alone
+WEIGHT_LIMIT = 3.9         # reference weight parts, in gains; the format ends at 4
 MARGIN_DB = 1.0            # below FLOOR_FROM_DB the bar is the double-precision SNR less this
 FLOOR_FROM_DB = 50.0
 FLOOR_DB = 45.0            # the bar from FLOOR_FROM_DB up
@@ -1362,13 +1367,21 @@ def effective_lambda_m(lambda_m):
     return min(max(lambda_m, 4), 12)
 
 
+def effective_delta_exp(lambda_m, delta_exp, blocks):
+    m = effective_lambda_m(lambda_m)
+    growth = 64 * blocks * math.log2(1.0 / (1.0 - 2.0 ** -m))
+    return max(delta_exp, 10, math.ceil(growth) + min(m, 8) + 2)
+
+
 def double_rls(blocks, desired, taps, lambda_m, delta_exp):
     delay = decision_delay_of(taps)
     history = taps - 2 - 2 * delay
     lam = 1.0 - 2.0 ** -effective_lambda_m(lambda_m)
-    p = [[complex(2.0 ** -delta_exp if i == j else 0.0) for j in range(taps)] for i in range(taps)]
+    start = 2.0 ** -effective_delta_exp(lambda_m, delta_exp, len(blocks))
+    p = [[complex(start if i == j else 0.0) for j in range(taps)] for i in range(taps)]
     w = [0j] * taps
-    for samples in blocks:
+    largest = 0.0
+    for block, samples in enumerate(blocks):
         s = [complex(re, im) for re, im in samples]
         for pilot in range(64):
             base = history + 2 * (pilot + delay) + 1
@@ -1380,7 +1393,15 @@ def double_rls(blocks, desired, taps, lambda_m, delta_exp):
             w = [w[i] + gain[i] * error.conjugate() for i in range(taps)]
             p = [[(p[i][j] - gain[i] * pu[j].conjugate()) / lam for j in range(taps)]
                  for i in range(taps)]
-    return w
+
+            # Beyond the weight format the block saturates and the rounded
+            # reference is no longer a fair bar, so such a draw is refused.
+            peak = max(max(abs(v.real), abs(v.imag)) for v in w)
+            if peak >= WEIGHT_LIMIT:
+                raise RuntimeError(f"double-precision weight part {peak:.3f} at block {block} pilot {pilot}, "
+                                   f"limit {WEIGHT_LIMIT}")
+            largest = max(largest, peak)
+    return w, largest
 
 
 def block_weights(w):
@@ -1440,7 +1461,7 @@ def quality_samples(bench, branch):
     return [(pins[names[0]], pins[names[1]]) for pins in bench.words if pins["smp_valid"]]
 
 
-def quality_training(bench, captures, setting):
+def quality_training(bench, captures, setting, skip=0, step_after=None):
     lambda_m, delta_exp, blocks, sigma = setting
     model = bench.model
     bench.source.noise = sigma
@@ -1449,11 +1470,22 @@ def quality_training(bench, captures, setting):
     training = model.training
     if training is None or training.target != 0 or training.blocks != blocks:
         raise RuntimeError(f"{bench.name}: training at {setting} did not start")
+    used = effective_delta_exp(lambda_m, delta_exp, blocks)
+    if training.core.delta_exp != used:
+        raise RuntimeError(f"{bench.name}: model starts from d = {training.core.delta_exp}, not {used}")
+
+    # carrier step on every sample after the capture edge of block step_after
+    if step_after is not None:
+        yield bench.when(lambda m: len(training.capture_edges) > step_after)
+        bench.source.rotation = [STEP_ROTATION, STEP_ROTATION]
 
     # symbol m is the last one out when the training has finished
     yield bench.when(lambda m: m.training is None and m.state == IDLE)
     if model.source != 0 or not model.acquired or model.eq[0].weights != list(training.core.wr):
         raise RuntimeError(f"{bench.name}: copy at {setting} is not in use on the source")
+    for _ in range(skip):
+        count = len(model.symbols)
+        yield lambda count=count: len(model.symbols) > count
     first = len(model.symbols) - 1
     seconds = [bench.source.index - 1]
     while len(seconds) < QUALITY_WINDOW:
@@ -1471,15 +1503,15 @@ def quality_training(bench, captures, setting):
     sent = [bench.source.tx[(second - 1) // 2 - delay] for second in seconds]
     sent = [(int(s.real), int(s.imag)) for s in sent]
     desired = [eqm.pilot_value(bench.pilot_words, QUALITY_AMP, p) for p in range(64)]
-    w = double_rls(captures[first_capture:], desired, taps, lambda_m, delta_exp)
+    w, peak = double_rls(captures[first_capture:], desired, taps, lambda_m, delta_exp)
     weights = block_weights(w)
     outputs = [block_filter(weights, [samples[second - t] for t in range(taps)]) for second in seconds]
     snr = symbol_snr(outputs, sent)
     errors = sum(qpsk_decision(y) != s for y, s in zip(outputs, sent))
     model_snr = symbol_snr([s[:2] for s in model.symbols[first:first + QUALITY_WINDOW]], sent)
-    print(f"{bench.name}: LAMBDA_M {lambda_m} DELTA_EXP {delta_exp} BLOCKS {blocks} sigma {sigma:.2f}: "
-          f"double precision {snr:.2f} dB with {errors} errors, model {model_snr:.2f} dB, "
-          f"bar {bar_for(snr):.2f} dB")
+    print(f"{bench.name}: LAMBDA_M {lambda_m} DELTA_EXP {delta_exp} (d {used}) BLOCKS {blocks} "
+          f"sigma {sigma:.2f}: double precision {snr:.2f} dB with {errors} errors, "
+          f"model {model_snr:.2f} dB, bar {bar_for(snr):.2f} dB, weight parts up to {peak:.2f}")
     bench.windows.append(dict(first=first, branch=0, order=0, setting=setting, snr=snr, errors=errors,
                               bar=bar_for(snr), sent=sent))
 
@@ -1501,6 +1533,51 @@ def quality_case(settings):
         yield from read_counters(bench)
         yield from drain(bench)
     return case
+
+
+# A channel that changes between the blocks of a training: the carrier phase
+# of both branches steps by 45 degrees after one block's capture edge. The
+# first training of each part acquires branch 0 before the step.
+STEP_ROTATION = cmath.exp(0.25j * math.pi)
+STEP_SIGMA = 0.6
+STEP_SKIP = 20             # symbols after m before the window
+
+
+def case_training_step(bench):
+    bench.source.channels = [TapChannel(QUALITY_TAPS, QUALITY_MAIN_LEVEL) for _ in range(2)]
+    bench.source.period = (QUALITY_PERIOD, QUALITY_PERIOD)
+    bench.source.noise = STEP_SIGMA
+    captures = record_captures(bench)
+
+    # smallest LAMBDA_M, DELTA_EXP acting as d_min, step after block 1
+    setting = (4, 10, 4, STEP_SIGMA)
+    yield from power_on(bench)
+    yield from configure(bench, order=0, mu=QUALITY_MU, rls=rls_cfg(*setting[:3]), amp=QUALITY_AMP)
+    yield from train(bench, 0)
+    yield bench.idle_and_acquired()
+    yield symbols(20)
+    yield from quality_training(bench, captures, setting, skip=STEP_SKIP, step_after=1)
+    yield from read_counters(bench)
+    yield from drain(bench)
+
+    # reset values of RLS_CFG, step after block 0
+    reset_value = eqm.RW_RESET[RLS_CFG]
+    setting = (reset_value & 0xF, reset_value >> 8 & 0x1F, (reset_value >> 16 & 3) + 1, STEP_SIGMA)
+    bench.source.rotation = [1, 1]
+    yield from power_on(bench)
+    bench.source.paused = False
+    for index, word in enumerate(bench.pilot_words):
+        bench.write(PILOT0 + 4 * index, word)
+    bench.write(PILOT_AMP, QUALITY_AMP)
+    bench.write(EQ_CFG, eq_cfg(0, QUALITY_MU))
+    bench.read(RLS_CFG)
+    yield bench.axi_idle()
+    yield from train(bench, 0)
+    yield bench.idle_and_acquired()
+    yield symbols(20)
+    yield from quality_training(bench, captures, setting, skip=STEP_SKIP, step_after=0)
+    yield from read_counters(bench)
+    yield from drain(bench)
 
 
 def write_sent(windows, folder):
@@ -1543,6 +1620,7 @@ CASE_LIST = [
     ("reset_edges", dict(seed=15, paths=PATHS_A, order=1), case_reset_edges),
     ("training_table", dict(seed=21, paths=PATHS_A, order=0), quality_case(TRAINING_TABLE)),
     ("training_range", dict(seed=22, paths=PATHS_A, order=0), quality_case(TRAINING_RANGE)),
+    ("training_step", dict(seed=30, paths=PATHS_A, order=0), case_training_step),
 ]
 
 

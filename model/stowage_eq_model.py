@@ -160,18 +160,37 @@ class Equalizer:
 
 # RLS ARITHMETIC
 
-# Forgetting stops while P's largest part is at or above 2**-FORGET_BOUND,
-# the start value at the smallest DELTA_EXP, so that the spread of P fits
-# the 24-bit mantissa.
-FORGET_BOUND = 10
-DELTA_EXP_LOW = 10
+DELTA_EXP_FLOOR = 10
+
+
+def lambda_m_used(lambda_m):
+    return min(max(lambda_m, 4), 12)
+
+
+def growth_bits(m, blocks):
+    # ceil(64 * B * log2(1 / lambda)) in integers: the least k with
+    # 2**k * (2**m - 1)**t >= 2**(m * t), where t = 64 * B
+    t = 64 * blocks
+    k = 0
+    while (2**m - 1)**t << k < 1 << (m * t):
+        k += 1
+    return k
+
+
+def delta_min(lambda_m, blocks):
+    m = lambda_m_used(lambda_m)
+    return max(DELTA_EXP_FLOOR, growth_bits(m, blocks) + min(m, 8) + 2)
+
+
+def delta_used(lambda_m, delta_exp, blocks):
+    return max(delta_exp, delta_min(lambda_m, blocks))
 
 
 class RlsCore:
-    def __init__(self, taps, lambda_m, delta_exp):
+    def __init__(self, taps, lambda_m, delta_exp, blocks):
         self.taps = taps
-        self.m = min(max(lambda_m, 4), 12)
-        self.delta_exp = max(delta_exp, DELTA_EXP_LOW)
+        self.m = lambda_m_used(lambda_m)
+        self.delta_exp = delta_used(lambda_m, delta_exp, blocks)
         self.pr = [0] * (taps * taps)
         self.pi = [0] * (taps * taps)
         for i in range(taps):
@@ -236,7 +255,6 @@ class RlsCore:
         sc = -(er + self.exponent + 36 + sk)
         sw = -(er + self.exponent + 35 + sk)
         n = min(max(21 - lead(self.largest), -1), 15)
-        forget = lead(self.largest) + self.exponent < -FORGET_BOUND
 
         # weights
         e_re, e_im = self.error
@@ -276,13 +294,12 @@ class RlsCore:
                 index = row + j
                 zr = (pr[index] << 8) - cr
                 zi = (pi[index] << 8) - ci
-                if forget:
-                    zr += zr >> m
-                    zi += zi >> m
-                    zr += zr >> m2
-                    zi += zi >> m2
-                    zr += zr >> m4
-                    zi += zi >> m4
+                zr += zr >> m
+                zi += zi >> m
+                zr += zr >> m2
+                zi += zi >> m2
+                zr += zr >> m4
+                zi += zi >> m4
                 if out_shift >= 1:
                     zr = (zr + out_half) >> out_shift
                     zi = (zi + out_half) >> out_shift
@@ -342,7 +359,7 @@ RW_MASK = {
 }
 RW_RESET = {
     EQ_CFG: 0x00000A08,
-    RLS_CFG: 0x00010A06,
+    RLS_CFG: 0x00010E06,
     PILOT_AMP: 0x400,
     PILOT0: 0,
     PILOT1: 0,
@@ -410,7 +427,7 @@ class Training:
         amp = regs[PILOT_AMP]
         pilots = [regs[PILOT0], regs[PILOT1], regs[PILOT2], regs[PILOT3]]
         self.desired = [pilot_value(pilots, amp, p) for p in range(64)]
-        self.core = RlsCore(model.taps, self.lambda_m, self.delta_exp)
+        self.core = RlsCore(model.taps, self.lambda_m, self.delta_exp, self.blocks)
         self.captured = 0
         self.capturing = None
         self.since_arm = 0

@@ -244,7 +244,7 @@ def channel_block(rng, taps, blocks):
     return result
 
 
-def float_rls(taps, blocks, lambda_m, delta_exp):
+def float_rls(taps, blocks, lambda_m, delta_exp, peaks=None):
     lam = 1 - 2.0**-lambda_m
     p = [[(2.0**-delta_exp if i == j else 0j) for j in range(taps)] for i in range(taps)]
     w = [0j] * taps
@@ -261,6 +261,8 @@ def float_rls(taps, blocks, lambda_m, delta_exp):
             e = d - sum(w[i].conjugate() * u[i] for i in range(taps))
             w = [w[i] + gain[i] * e.conjugate() for i in range(taps)]
             p = [[(p[i][j] - gain[i] * pu[j].conjugate()) / lam for j in range(taps)] for i in range(taps)]
+            if peaks is not None:
+                peaks.append(max(max(abs(v.real), abs(v.imag)) for v in w))
     return w
 
 
@@ -283,7 +285,7 @@ def test_rls_matches_float(taps):
     rng = random.Random(taps)
     blocks = channel_block(rng, taps, 2)
     check = channel_block(rng, taps, 2)
-    core = eqm.RlsCore(taps, 6, 18)
+    core = eqm.RlsCore(taps, 6, 18, 2)
     for samples, desired in blocks:
         core.train_block(samples, desired)
     integer = [complex(*w) for w in core.wr]
@@ -300,33 +302,33 @@ def test_rls_matches_float(taps):
 MILD_CHANNEL = [0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j]
 
 
-def mild_samples(rng, symbols, sigma):
+def mild_samples(rng, symbols, sigma, rotation=1):
     samples = []
     for j in range(2 * len(symbols)):
         acc = sum(h * symbols[(j - t) // 2] for t, h in enumerate(MILD_CHANNEL) if j >= t and (j - t) % 2 == 0)
-        acc = acc * 340 / 1024 + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        acc = acc * rotation * 340 / 1024 + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
         samples.append((min(max(round(acc.real), -512), 511), min(max(round(acc.imag), -512), 511)))
     return samples
 
 
-def mild_training(rng, taps, blocks, sigma):
+def mild_training(rng, taps, blocks, sigma, rotations=None):
     history = eqm.history_for(taps)
     delay = eqm.decision_delay(taps)
     pilots = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(64)]
     desired = [(int(a.real), int(a.imag)) for a in pilots]
     result = []
-    for _ in range(blocks):
+    for block in range(blocks):
         symbols = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(8)]
         symbols += pilots + [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(16)]
-        samples = mild_samples(rng, symbols, sigma)
+        samples = mild_samples(rng, symbols, sigma, rotations[block] if rotations else 1)
         result.append((samples[16 - history:16 - history + 2 * 64 + taps - 2], desired))
     return result
 
 
-def mild_symbols(rng, taps, sigma, count=300):
+def mild_symbols(rng, taps, sigma, count=300, rotation=1):
     delay = eqm.decision_delay(taps)
     symbols = [complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) for _ in range(count + 16)]
-    samples = mild_samples(rng, symbols, sigma)
+    samples = mild_samples(rng, symbols, sigma, rotation)
     return [([samples[2 * (k + delay) + 1 - j + 16] for j in range(taps)], symbols[k + 8]) for k in range(count)]
 
 
@@ -346,50 +348,128 @@ def symbol_snr(weights, sent, block):
     return 10 * math.log10(2 * 1024**2 * len(sent) / error), wrong
 
 
-@pytest.mark.parametrize("delta_exp", [0, 4, 9, 10, 11, 31])
-def test_delta_exp_acts_from_ten(delta_exp):
-    core = eqm.RlsCore(12, 6, delta_exp)
-    assert core.exponent == -max(delta_exp, 10) - 21
+# START VALUE AND FORGETTING
+
+# d_min for LAMBDA_M 4 to 12, a row for each number of blocks
+DELTA_MIN_TABLE = {
+    1: [12, 10, 10, 10, 11, 11, 11, 11, 11],
+    2: [18, 13, 11, 11, 11, 11, 11, 11, 11],
+    3: [24, 16, 13, 12, 12, 11, 11, 11, 11],
+    4: [30, 19, 14, 12, 12, 11, 11, 11, 11],
+}
+
+
+def delta_min_formula(m, blocks):
+    growth = 64 * blocks * math.log2(1 / (1 - 2.0**-m))
+    return max(10, math.ceil(growth) + min(m, 8) + 2)
+
+
+@pytest.mark.parametrize("blocks", [1, 2, 3, 4])
+def test_delta_min_table(blocks):
+    for m, expected in zip(range(4, 13), DELTA_MIN_TABLE[blocks]):
+        assert delta_min_formula(m, blocks) == expected
+        assert eqm.delta_min(m, blocks) == expected
+    assert eqm.delta_min(0, blocks) == eqm.delta_min(4, blocks)
+    assert eqm.delta_min(15, blocks) == eqm.delta_min(12, blocks)
+
+
+@pytest.mark.parametrize("lambda_m,delta_exp,blocks,used", [
+    (4, 10, 4, 30), (4, 0, 4, 30), (4, 29, 4, 30), (4, 31, 4, 31), (1, 20, 4, 30), (4, 10, 1, 12),
+    (6, 14, 4, 14), (6, 13, 4, 14), (6, 0, 1, 10), (6, 10, 2, 11), (5, 18, 4, 19), (8, 11, 3, 12),
+    (12, 0, 1, 11), (15, 10, 4, 11), (12, 31, 1, 31),
+])
+def test_start_value_clamp(lambda_m, delta_exp, blocks, used):
+    core = eqm.RlsCore(12, lambda_m, delta_exp, blocks)
+    assert core.delta_exp == used
+    assert core.exponent == -used - 21
     assert core.largest == 2**21
+    assert core.pr[0] == 2**21 and core.pr[1] == 0 and core.pr[13] == 2**21
 
 
-@pytest.mark.parametrize("lambda_m,delta_exp", [(4, 10), (4, 11), (4, 20), (12, 14)])
-def test_forgetting_stops_at_bound(lambda_m, delta_exp):
-    # zero regressors leave only the divide by lambda
-    core = eqm.RlsCore(12, lambda_m, delta_exp)
-    zero = [(0, 0)] * 12
+def test_reset_values_at_or_above_d_min():
+    rls = eqm.RW_RESET[eqm.RLS_CFG]
+    assert rls == 0x00010E06
+    lambda_m = rls & 0xF
+    delta_exp = rls >> 8 & 0x1F
+    assert ((rls >> 16) & 3) + 1 == 2
+    assert all(delta_exp >= eqm.delta_min(lambda_m, blocks) for blocks in range(1, 5))
+    assert delta_exp == eqm.delta_min(lambda_m, 4)
+
+
+@pytest.mark.parametrize("lambda_m,delta_exp,blocks", [(4, 10, 4), (4, 0, 1), (6, 14, 4), (8, 31, 2), (12, 10, 1)])
+def test_forgetting_in_every_update(lambda_m, delta_exp, blocks):
+    # zero regressors leave only the divide by lambda, so P grows as lambda**-t,
+    # above 2**-10 as well
+    taps = 12
+    core = eqm.RlsCore(taps, lambda_m, delta_exp, blocks)
+    zero = [(0, 0)] * taps
     core.prepare(zero, (0, 0))
-    for _ in range(400):
+    start = 2.0**-core.delta_exp
+    lam = 1 - 2.0**-core.m
+    for t in range(1, 257):
         core.update(zero, zero, (0, 0))
-    top = core.largest * 2.0**core.exponent
-    if delta_exp == 10:
-        assert core.pr[0] == 2**21 and core.exponent == -31
-    elif lambda_m == 4:
-        assert 2.0**-10 <= top < 2.0**-10 / (1 - 2.0**-lambda_m)
-    else:
-        assert top < 2.0**-10
+        top = core.largest * 2.0**core.exponent
+        assert abs(top / (start * lam**-t) - 1) < t * 2.0**-21
+    diagonal = [core.pr[i * (taps + 1)] for i in range(taps)]
+    assert len(set(diagonal)) == 1 and 2**21 <= diagonal[0] < 2**22
+    assert not any(core.pi) and not any(core.pr[i] for i in range(taps * taps) if i % (taps + 1))
+
+
+def test_training_takes_d_min_and_field_reads_as_written():
+    model, pins = released_model()
+    access(model, pins, dict(awvalid=1, awaddr=eqm.RLS_CFG, wvalid=1, wdata=0x00030A04, wstrb=0xF))
+    access(model, pins, dict(arvalid=1, araddr=eqm.RLS_CFG))
+    access(model, pins, dict(awvalid=1, awaddr=eqm.CMD, wvalid=1, wdata=1, wstrb=0xF))
+    model.finish()
+    assert [r["rdata"] for r in model.responses if r["kind"] == "read"] == [0x00030A04]
+    assert model.training.blocks == 4
+    assert model.training.core.delta_exp == 30
+    assert model.training.core.exponent == -51
 
 
 @pytest.mark.parametrize("lambda_m,delta_exp,blocks,sigma", [
-    (4, 10, 4, 2.0), (4, 31, 4, 0.05), (6, 10, 4, 0.05), (6, 10, 1, 2.0), (6, 0, 2, 0.6),
-    (8, 20, 2, 0.05), (12, 10, 4, 0.05), (12, 31, 1, 2.0),
+    (4, 10, 4, 2.0), (4, 31, 4, 0.05), (6, 14, 4, 0.05), (6, 10, 1, 2.0), (6, 0, 2, 0.6),
+    (5, 0, 3, 0.6), (8, 20, 2, 0.05), (12, 10, 4, 0.05), (12, 31, 1, 2.0),
 ])
 def test_rls_trains_across_legal_range(lambda_m, delta_exp, blocks, sigma):
     taps = 12
     rng = random.Random(lambda_m * 1000 + delta_exp * 10 + blocks)
     training = mild_training(rng, taps, blocks, sigma)
     sent = mild_symbols(rng, taps, sigma)
-    core = eqm.RlsCore(taps, lambda_m, delta_exp)
+    core = eqm.RlsCore(taps, lambda_m, delta_exp, blocks)
     for samples, desired in training:
         core.train_block(samples, desired)
     snr, wrong = symbol_snr(core.wr, sent, True)
-    reference, _ = symbol_snr(float_rls(taps, training, lambda_m, delta_exp), sent, False)
+    used = eqm.delta_used(lambda_m, delta_exp, blocks)
+    reference, _ = symbol_snr(float_rls(taps, training, lambda_m, used), sent, False)
     if reference < 50:
         assert snr > reference - 1
     else:
         assert snr > 45
     if reference > 20:
         assert wrong == 0
+
+
+@pytest.mark.parametrize("lambda_m,delta_exp,blocks,step_before", [(4, 10, 4, 2), (6, 14, 2, 1)])
+def test_rls_follows_a_phase_step(lambda_m, delta_exp, blocks, step_before):
+    # the carrier phase steps by 45 degrees before block step_before and stays
+    taps = 12
+    sigma = 0.6
+    rng = random.Random(100 * lambda_m + blocks)
+    step = cmath.exp(0.25j * math.pi)
+    rotations = [1 if block < step_before else step for block in range(blocks)]
+    training = mild_training(rng, taps, blocks, sigma, rotations)
+    sent = mild_symbols(rng, taps, sigma, rotation=step)
+    core = eqm.RlsCore(taps, lambda_m, delta_exp, blocks)
+    for samples, desired in training:
+        core.train_block(samples, desired)
+    snr, wrong = symbol_snr(core.wr, sent, True)
+    used = eqm.delta_used(lambda_m, delta_exp, blocks)
+    peaks = []
+    reference, reference_wrong = symbol_snr(float_rls(taps, training, lambda_m, used, peaks), sent, False)
+    assert max(peaks) < 3.9
+    assert snr > (reference - 1 if reference < 50 else 45)
+    assert wrong == 0 or reference_wrong > 0
 
 
 # PILOT AMPLITUDE
@@ -462,7 +542,7 @@ def access(model, pins, beat):
 
 def run_registers(taps):
     model, pins = released_model(taps)
-    for address in (eqm.CAPS, eqm.STATUS, 0x050):
+    for address in (eqm.CAPS, eqm.RLS_CFG, eqm.STATUS, 0x050):
         access(model, pins, dict(arvalid=1, araddr=address))
     model.finish()
     return [(r["resp"], r["rdata"]) for r in model.responses]
@@ -471,7 +551,7 @@ def run_registers(taps):
 @pytest.mark.parametrize("taps", [12, 24, 26])
 def test_caps_and_reset_values(taps):
     caps = taps | eqm.lanes_for(taps) << 8 | (taps // 4) << 12
-    assert run_registers(taps) == [(0, caps), (0, 0x3C), (2, 0)]
+    assert run_registers(taps) == [(0, caps), (0, 0x10E06), (0, 0x3C), (2, 0)]
 
 
 @pytest.mark.parametrize("strb", range(16))

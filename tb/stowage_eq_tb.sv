@@ -717,9 +717,9 @@ module stowage_eq_tb;
   endtask
 
   // SENT-SYMBOL CHECK
-  // A training case lists, for a window of output symbols from the first
-  // that uses a copy, the symbols sent and a bar from a double-precision
-  // RLS. Decisions and SNR are judged here without the model's arithmetic.
+  // A training case lists, for a window of output symbols after a copy, the
+  // symbols sent and a bar from a double-precision RLS on the same captured
+  // blocks. Decisions and SNR are judged here without the model's arithmetic.
   localparam int SENT_DEPTH = 16_384;
   localparam int WINDOW_LIMIT = 64;
   localparam int SHOWN_PER_WINDOW = 3;

@@ -187,7 +187,7 @@ module axi_csr_tb;
     case (word)
       0:       return 32'h6418;
       1:       return 32'h0A08;
-      2:       return 32'h10A06;
+      2:       return 32'h10E06;
       3:       return 32'h400;
       9:       return STATUS_VALUE;
       16:      return 32'd218;

@@ -3,8 +3,6 @@ import argparse
 import random
 
 UPDATES = 64
-FORGET_BOUND = 10
-DELTA_EXP_LOW = 10
 
 
 def rnd(x, s):
@@ -37,17 +35,27 @@ def conj_mul(a, b):
     return (a[0] * b[0] + a[1] * b[1], a[0] * b[1] - a[1] * b[0])
 
 
+def delta_min(m, blocks):
+    # ceil(64 * B * log2(1 / lambda)) bits of growth, found in integers
+    t = UPDATES * blocks
+    growth = 0
+    while (2**m - 1)**t << growth < 1 << (m * t):
+        growth += 1
+    return max(10, growth + min(m, 8) + 2)
+
+
 def seed(k):
     return (2**25 + 129 + 2 * k) // (258 + 4 * k)
 
 
 class Rls:
-    def __init__(self, taps, m, delta_exp, pilot_word, pilot_amp):
+    def __init__(self, taps, m, delta_exp, blocks, pilot_word, pilot_amp):
         self.taps = taps
         self.d = taps // 4
         self.m = min(max(m, 4), 12)
+        self.delta = max(delta_exp, delta_min(self.m, blocks))
         self.pm = [[(2**21 if i == j else 0, 0) for j in range(taps)] for i in range(taps)]
-        self.e_exp = -max(delta_exp, DELTA_EXP_LOW) - 21
+        self.e_exp = -self.delta - 21
         self.mag = 2**21
         self.wr = [(0, 0)] * taps
         self.pilot_word = pilot_word
@@ -111,8 +119,7 @@ class Rls:
             sc = -(er + self.e_exp + 36 + sk)
             sw = -(er + self.e_exp + 35 + sk)
             n = min(max(21 - lead(self.mag), -1), 15)
-            forget = lead(self.mag) + self.e_exp < -FORGET_BOUND
-            self.trace.append((t, q, af, rm, er, sk, sc, sw, n, forget, self.e_exp, self.e))
+            self.trace.append((t, q, af, rm, er, sk, sc, sw, n, self.e_exp, self.e))
             for i in range(taps):
                 g = cmul(kap[i], (self.e[0], -self.e[1]))
                 g = csat((sh(g[0], sw), sh(g[1], sw)), 26)
@@ -125,10 +132,9 @@ class Rls:
                     new = []
                     for part in range(2):
                         z = (self.pm[i][j][part] << 8) - c[part]
-                        if forget:
-                            z = z + (z >> m)
-                            z = z + (z >> (2 * m))
-                            z = z + (z >> (4 * m))
+                        z = z + (z >> m)
+                        z = z + (z >> (2 * m))
+                        z = z + (z >> (4 * m))
                         new.append(sat(sh(z, 8 - n), 24))
                         mag = max(mag, abs(new[-1]))
                     self.pm[i][j] = tuple(new)
@@ -219,7 +225,7 @@ def simulate(args):
     t_end = f_edge[-1]
     wait = sum(s - f for s, f in zip(s_edge, [start] + f_edge[:-1]))
 
-    model = Rls(taps, args.lambda_m, args.delta_exp, pilot_word, args.pilot_amp)
+    model = Rls(taps, args.lambda_m, args.delta_exp, blocks, pilot_word, args.pilot_amp)
     model.trace = []
     branch = args.branch
     for base in captured:
@@ -245,7 +251,7 @@ def simulate(args):
         for row in model.trace[:3] + model.trace[-2:]:
             print(row)
         print("blocks at", captured, "C", c_edge, "S", s_edge, "T_end", t_end, "overruns", overruns)
-        print("E", model.e_exp, "M", model.mag, "wr0", model.wr[0], "wr5", model.wr[5])
+        print("d", model.delta, "E", model.e_exp, "M", model.mag, "wr0", model.wr[0], "wr5", model.wr[5])
 
 
 def main():

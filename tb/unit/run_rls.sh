@@ -7,17 +7,23 @@ build=${BUILD_DIR:-$root/build/rls}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # taps lambda_m delta_exp blocks pilot_period samples [abort_cycle restart_cycle];
-# the first case uses the committed files
+# the first case uses the committed files. LAMBDA_M 4 with four blocks
+# starts from d_min = 30 with any DELTA_EXP up to 30.
 cases=(
   "12 6 10 3 160 7000"
   "12 6 10 2 160 8000 7000 7500"
   "12 1 0 1 140 2000"
   "12 15 31 4 400 7000"
   "12 9 4 2 140 7000"
+  "12 6 14 4 160 7000"
+  "12 4 10 4 160 7000"
   "13 6 10 3 160 7000"
+  "13 4 10 4 160 7000"
   "24 6 10 3 160 7000"
   "24 6 10 2 160 12000 20000 20500"
+  "24 4 10 4 160 11000"
   "26 6 10 3 160 7000"
+  "26 4 0 4 160 12500"
 )
 
 # update interval and turnaround of the specification, in cycles, and the
