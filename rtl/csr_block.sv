@@ -167,7 +167,7 @@ module csr_block #(
       order      <= 4'd8;
       mu_shift   <= 5'd10;
       lambda_m   <= 4'd6;
-      delta_exp  <= 5'd10;
+      delta_exp  <= 5'd14;
       blocks     <= 2'd1;
       fade_log   <= 3'd0;
       amp_high   <= 3'h4;

@@ -86,7 +86,6 @@ module rls_engine #(
   logic [5:0]         pilot_idx;
   logic [3:0]         m;
   logic signed [4:0]  n;
-  logic               forget;
   logic signed [15:0] e_exp;
   logic signed [15:0] sc;
   logic signed [15:0] sw;
@@ -144,7 +143,6 @@ module rls_engine #(
     .er           (er),
     .sk           (sk),
     .n            (n),
-    .forget       (forget),
     .e_exp        (e_exp),
     .sc           (sc),
     .sw           (sw)
@@ -406,7 +404,6 @@ module rls_engine #(
       .ident    (pass_ident),
       .m        (m),
       .n        (n),
-      .forget   (forget),
       .sc       (sc),
       .kap_re   (kap_sel[23:0]),
       .kap_im   (kap_sel[47:24]),

@@ -6,7 +6,6 @@ module rls_lane (
   input  logic               ident,        // first pass of a training
   input  logic [3:0]         m,
   input  logic signed [4:0]  n,
-  input  logic               forget,       // divide by lambda in this update
   input  logic signed [15:0] sc,
   input  logic signed [23:0] kap_re,       // cycle R
   input  logic signed [23:0] kap_im,
@@ -114,18 +113,16 @@ module rls_lane (
   // FORGETTING FACTOR SERIES
   // c keeps 8 fraction bits, so that the divide by lambda is not lost to
   // rounding in entries near c. The series terms are zeroed in a read-only
-  // pass, so that z3 = P << 8, and where forgetting is off.
+  // pass, so that z3 = P << 8.
   logic signed [36:0] z0_re, z0_im;
   logic signed [36:0] z1_re, z1_im;
   logic signed [36:0] z2_re, z2_im;
   logic signed [36:0] z3_re, z3_im;
   logic [5:0]         shift1, shift2, shift3;
-  logic               hold;
 
   assign shift1 = 6'(m);
   assign shift2 = 6'({m, 1'b0});
   assign shift3 = 6'({m, 2'b00});
-  assign hold   = bypass | ~forget;
   assign z0_re  = (37'($signed(pm3[23:0])) <<< 8) - 37'(c_re);
   assign z0_im  = (37'($signed(pm3[47:24])) <<< 8) - 37'(c_im);
 
@@ -138,12 +135,12 @@ module rls_lane (
       z3_re <= '0;
       z3_im <= '0;
     end else begin
-      z1_re <= z0_re + (hold ? 37'sd0 : (z0_re >>> shift1));
-      z1_im <= z0_im + (hold ? 37'sd0 : (z0_im >>> shift1));
-      z2_re <= z1_re + (hold ? 37'sd0 : (z1_re >>> shift2));
-      z2_im <= z1_im + (hold ? 37'sd0 : (z1_im >>> shift2));
-      z3_re <= z2_re + (hold ? 37'sd0 : (z2_re >>> shift3));
-      z3_im <= z2_im + (hold ? 37'sd0 : (z2_im >>> shift3));
+      z1_re <= z0_re + (bypass ? 37'sd0 : (z0_re >>> shift1));
+      z1_im <= z0_im + (bypass ? 37'sd0 : (z0_im >>> shift1));
+      z2_re <= z1_re + (bypass ? 37'sd0 : (z1_re >>> shift2));
+      z2_im <= z1_im + (bypass ? 37'sd0 : (z1_im >>> shift2));
+      z3_re <= z2_re + (bypass ? 37'sd0 : (z2_re >>> shift3));
+      z3_im <= z2_im + (bypass ? 37'sd0 : (z2_im >>> shift3));
     end
   end
 

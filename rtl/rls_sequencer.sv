@@ -52,7 +52,6 @@ module rls_sequencer #(
   input  logic signed [7:0]  er,
   input  logic signed [15:0] sk,
   output logic signed [4:0]  n,
-  output logic               forget,
   output logic signed [15:0] e_exp,
   output logic signed [15:0] sc,
   output logic signed [15:0] sw
@@ -60,11 +59,6 @@ module rls_sequencer #(
 
   localparam int NC   = (TAPS * TAPS + 2) / 3;
 
-  // DELTA_EXP below DELTA_LOW acts as DELTA_LOW, and forgetting stops while
-  // P's largest part is at or above 2^-FORGET_BOUND. Both keep the spread of
-  // P within the 24-bit mantissa (RLS engine, Range of the arithmetic).
-  localparam logic [4:0] DELTA_LOW    = 5'd10;
-  localparam int         FORGET_BOUND = 10;
   localparam int UPD  = NC + 26;
   localparam int LAST = 64;
 
@@ -83,12 +77,44 @@ module rls_sequencer #(
   logic [1:0] done_pipe;
 
   // CONFIGURATION
+  logic [3:0] m_start;
+  logic [4:0] delta_low;
+  logic [4:0] delta_start;
+
+  assign m_start = (lambda_m < 4'd4) ? 4'd4 : (lambda_m > 4'd12) ? 4'd12 : lambda_m;
+
+  // DELTA_EXP below delta_low acts as delta_low, so that the unexcited
+  // directions of P, which grow by 1/lambda each update, stay within the
+  // 24-bit mantissa over the training.
+  always_comb begin
+    case ({m_start, blocks})
+      {4'd4, 2'd0}: delta_low = 5'd12;
+      {4'd4, 2'd1}: delta_low = 5'd18;
+      {4'd4, 2'd2}: delta_low = 5'd24;
+      {4'd4, 2'd3}: delta_low = 5'd30;
+      {4'd5, 2'd1}: delta_low = 5'd13;
+      {4'd5, 2'd2}: delta_low = 5'd16;
+      {4'd5, 2'd3}: delta_low = 5'd19;
+      {4'd6, 2'd1}: delta_low = 5'd11;
+      {4'd6, 2'd2}: delta_low = 5'd13;
+      {4'd6, 2'd3}: delta_low = 5'd14;
+      {4'd7, 2'd1}: delta_low = 5'd11;
+      {4'd7, 2'd2}: delta_low = 5'd12;
+      {4'd7, 2'd3}: delta_low = 5'd12;
+      {4'd8, 2'd2}: delta_low = 5'd12;
+      {4'd8, 2'd3}: delta_low = 5'd12;
+      default:      delta_low = (m_start < 4'd8) ? 5'd10 : 5'd11;
+    endcase
+  end
+
+  assign delta_start = (delta_exp < delta_low) ? delta_low : delta_exp;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m       <= 4'd4;
       nblocks <= 3'd1;
     end else if (train_start) begin
-      m       <= (lambda_m < 4'd4) ? 4'd4 : (lambda_m > 4'd12) ? 4'd12 : lambda_m;
+      m       <= m_start;
       nblocks <= 3'(blocks) + 3'd1;
     end
   end
@@ -316,8 +342,6 @@ module rls_sequencer #(
   logic signed [4:0] n_next;
   logic signed [15:0] shift_base;
   logic              shift_load;
-  logic              forget_next;              // P below the bound
-  logic              forget_base;
 
   always_comb begin
     lead_mag = -6'sd1;
@@ -334,8 +358,6 @@ module rls_sequencer #(
       n_next = 5'(6'sd21 - lead_mag);
     end
   end
-
-  assign forget_next = (16'(lead_mag) + e_exp) < -16'(FORGET_BOUND);
 
   // The shift is registered a cycle after the largest magnitude, well ahead
   // of the next pass, to keep the leading-one search off the lanes' paths.
@@ -356,12 +378,10 @@ module rls_sequencer #(
       sw          <= '0;
       shift_base  <= '0;
       shift_load  <= 1'b0;
-      forget_base <= 1'b0;
-      forget      <= 1'b0;
     end else if (train_start) begin
       mag_run <= '0;
       mag     <= 24'h200000;
-      e_exp   <= -16'sd21 - 16'((delta_exp < DELTA_LOW) ? DELTA_LOW : delta_exp);
+      e_exp   <= -16'sd21 - 16'(delta_start);
     end else begin
       // Only the leading one of the largest magnitude is used, and the OR
       // of the magnitudes has the same leading one.
@@ -375,17 +395,15 @@ module rls_sequencer #(
       if (pass_end && !block_end) begin
         e_exp <= e_exp - 16'(n);
       end
-      // The next update's shifts and forgetting flag come from the E and
-      // M of the matrix that it reads, both held while the reciprocal runs.
+      // The next update's shifts come from the E of the matrix that it
+      // reads, held while the reciprocal runs.
       if (recip_done) begin
-        shift_base  <= 16'(er) + e_exp + sk;
-        forget_base <= forget_next;
+        shift_base <= 16'(er) + e_exp + sk;
       end
       shift_load <= recip_done;
       if (shift_load) begin
-        sc     <= -(shift_base + 16'sd36);
-        sw     <= -(shift_base + 16'sd35);
-        forget <= forget_base;
+        sc <= -(shift_base + 16'sd36);
+        sw <= -(shift_base + 16'sd35);
       end
     end
   end
