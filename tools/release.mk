@@ -6,9 +6,10 @@
 # built at its own default parameters, or at those given after a colon
 # (rls_engine:TAPS=12, several joined by commas).
 #
-# Release 1.6 is proved against release 1.5 (ec9c1da) in every unit that its
-# repairs leave alone; the engine, sequencer, lane, slave, reset synchronizer
-# and top change on purpose. Release 1.5 was proved against release 1.4
+# Release 1.7 is proved against release 1.6 (c9d22cf) in every unit that its
+# repair leaves alone; the engine, sequencer, lane, register block and top
+# change on purpose. Release 1.6 was proved against release 1.5 (ec9c1da)
+# with the units of its commit. Release 1.5 was proved against release 1.4
 # (563a898) with PREVIOUS_RELEASE=563a898 and the units of its commit: its P
 # banks pick another macro at 12 taps, so the modules of RELEASE_EQUIV_BOXES
 # are black boxes in both copies and compared at their pins. The checker
@@ -20,12 +21,12 @@
 # which gives storage that release 1.2 moved into generate blocks its old
 # name (scripts/release_names.py), and leave out the units with pipeline
 # gates, which hold other values in idle cycles (run 25).
-PREVIOUS_RELEASE ?= ec9c1da
+PREVIOUS_RELEASE ?= c9d22cf
 RELEASE_NAMES ?=
 RELEASE_EQUIV_DIR ?= build/equiv_release
-RELEASE_EQUIV_UNITS ?= csr_block csr_block:TAPS=12 crossfade pilot_capture pilot_capture:TAPS=12 \
-                       eq_channel eq_channel:TAPS=12 rls_gain rls_recip rls_row_sum rls_vector_file \
-                       rls_weight_unit
+RELEASE_EQUIV_UNITS ?= crossfade pilot_capture pilot_capture:TAPS=12 eq_channel eq_channel:TAPS=12 \
+                       rls_gain rls_recip rls_row_sum rls_vector_file rls_weight_unit axi_lite_slave \
+                       reset_sync reset_sync:DELAY=3
 RELEASE_EQUIV_BOXES ?= pmatrix_bank
 RELEASE_EQUIV_THREADS ?= 2
 RELEASE_EQUIV_MUTATE ?=
