@@ -2,6 +2,7 @@
 """Symbol SNR after an RLS training, the block's arithmetic against double precision."""
 
 import argparse
+import cmath
 import itertools
 import math
 import random
@@ -17,20 +18,31 @@ CHANNEL = [0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 
 AMPLITUDE = 1024
 TEST_SYMBOLS = 300
 
+WEIGHT_LIMIT = 3.9          # equalizer weight parts saturate at 4
+USABLE = 15                 # dB
+STEP = cmath.exp(1j * math.pi / 4)
+
 # LAMBDA_M, DELTA_EXP, BLOCKS, sigma
 TABLE = [
     (6, 4, 1, 2.0),
     (6, 0, 1, 2.0),
     (4, 10, 2, 2.0),
     (5, 10, 3, 0.6),
-    (6, 10, 4, 0.05),
-    (6, 10, 2, 2.0),
+    (6, 14, 4, 0.05),
+    (6, 14, 2, 2.0),
+    (4, 10, 4, 0.6),
 ]
 
-GRID_LAMBDA = [4, 5, 6, 8, 10, 12]
-GRID_DELTA = [10, 11, 14, 20, 31]
+GRID_LAMBDA = [4, 5, 6, 7, 8, 9, 10, 11, 12]
+GRID_DELTA = [0, 20, 31]    # 0 acts as d_min
 GRID_BLOCKS = [1, 2, 3, 4]
 GRID_SIGMA = [0.05, 0.6, 2.0]
+
+
+def delta_low(lambda_m, blocks):
+    m = min(max(lambda_m, 4), 12)
+    growth = 64 * blocks * -math.log2(1 - 2.0**-m)
+    return max(10, math.ceil(growth) + min(m, 8) + 2)
 
 
 # SIGNAL
@@ -89,10 +101,12 @@ def regressors(samples, taps):
         yield p, [complex(*samples[base - j]) for j in range(taps)]
 
 
-def double_rls(blocks, desired, taps, lambda_m, delta_exp):
-    lam = 1 - 2.0**-lambda_m
-    p = [[2.0**-delta_exp if i == j else 0j for j in range(taps)] for i in range(taps)]
+def double_rls(blocks, desired, taps, lambda_m, delta_exp, floor=True):
+    lam = 1 - 2.0**-min(max(lambda_m, 4), 12)
+    d = max(delta_exp, delta_low(lambda_m, len(blocks))) if floor else delta_exp
+    p = [[2.0**-d if i == j else 0j for j in range(taps)] for i in range(taps)]
     w = [0j] * taps
+    largest = 0.0
     for samples in blocks:
         for k, u in regressors(samples, taps):
             pu = [sum(row[j] * u[j] for j in range(taps)) for row in p]
@@ -101,11 +115,12 @@ def double_rls(blocks, desired, taps, lambda_m, delta_exp):
             e = desired[k] - sum(w[i].conjugate() * u[i] for i in range(taps))
             w = [w[i] + gain[i] * e.conjugate() for i in range(taps)]
             p = [[(p[i][j] - gain[i] * pu[j].conjugate()) / lam for j in range(taps)] for i in range(taps)]
-    return w
+            largest = max([largest] + [max(abs(x.real), abs(x.imag)) for x in w])
+    return w, largest
 
 
 def block_rls(blocks, desired, taps, lambda_m, delta_exp):
-    core = eqm.RlsCore(taps, lambda_m, delta_exp)
+    core = eqm.RlsCore(taps, lambda_m, delta_exp, len(blocks))
     pilots = [(int(d.real), int(d.imag)) for d in desired]
     for samples in blocks:
         core.train_block(samples, pilots)
@@ -114,12 +129,9 @@ def block_rls(blocks, desired, taps, lambda_m, delta_exp):
 
 # SYMBOL SNR
 
-def snr_double(weights, windows):
-    error = 0.0
-    for x, sent in windows:
-        y = sum(w.conjugate() * complex(*v) for w, v in zip(weights, x))
-        error += abs(y - sent) ** 2
-    return 10 * math.log10(2 * AMPLITUDE**2 * len(windows) / max(error, 1e-30))
+def in_format(w):
+    return (min(max(round(w.real * 2**21), -2**23), 2**23 - 1),
+            min(max(round(w.imag * 2**21), -2**23), 2**23 - 1))
 
 
 def snr_block(weights, windows):
@@ -136,16 +148,19 @@ def snr_block(weights, windows):
 
 
 def trial(job):
-    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level = job
+    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level, step = job
     rng = random.Random(seed * 7919 + channel_index)
     channel = channel_for(channel_index, spread)
+    stepped = [h * STEP for h in channel]
     pilots = [qpsk(rng) for _ in range(64)]
-    captured = [pilot_block(rng, taps, channel, level, sigma, pilots) for _ in range(blocks)]
-    windows = test_windows(rng, taps, channel, level, sigma)
+    captured = [pilot_block(rng, taps, stepped if step and b >= step else channel, level, sigma, pilots)
+                for b in range(blocks)]
+    windows = test_windows(rng, taps, stepped if step and blocks > step else channel, level, sigma)
     desired = [AMPLITUDE * a for a in pilots]
     block, wrong = snr_block(block_rls(captured, desired, taps, lambda_m, delta_exp), windows)
-    double = snr_double(double_rls(captured, desired, taps, lambda_m, delta_exp), windows)
-    return block, wrong, double
+    weights, largest = double_rls(captured, desired, taps, lambda_m, delta_exp)
+    double, _ = snr_block([in_format(w) for w in weights], windows)
+    return block, wrong, double, largest
 
 
 def meets_bar(block, double):
@@ -155,38 +170,95 @@ def meets_bar(block, double):
 # REPORTS
 
 def print_table(pool, args):
-    jobs = [(args.taps, m, d, b, s, seed, 0, args.spread, args.level)
+    jobs = [(args.taps, m, d, b, s, seed, 0, args.spread, args.level, args.step)
             for m, d, b, s in TABLE for seed in args.seeds]
     results = iter(pool.map(trial, jobs, chunksize=1))
-    print("| LAMBDA_M | DELTA_EXP | BLOCKS | sigma (LSB) | SNR, block (errors) | SNR, double |")
-    print("|---|---|---|---|---|---|")
+    print("| LAMBDA_M | DELTA_EXP | BLOCKS | sigma (LSB) | SNR, block (errors) | SNR, double | largest weight part |")
+    print("|---|---|---|---|---|---|---|")
     for m, d, b, s in TABLE:
         rows = [next(results) for _ in args.seeds]
         block = ", ".join("%.1f (%d)" % (r[0], r[1]) for r in rows)
         double = ", ".join("%.1f" % r[2] for r in rows)
-        print("| %d | %d | %d | %.2f | %s dB | %s dB |" % (m, d, b, s, block, double))
+        largest = ", ".join("%.2f" % r[3] for r in rows)
+        print("| %d | %d | %d | %.2f | %s dB | %s dB | %s |" % (m, d, b, s, block, double, largest))
 
 
 def print_grid(pool, args):
     settings = list(itertools.product(GRID_LAMBDA, args.delta or GRID_DELTA, GRID_BLOCKS, GRID_SIGMA))
-    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, args.level)
-            for m, d, b, s in settings for seed in args.seeds for c in range(args.channels)]
+    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, level, args.step)
+            for m, d, b, s in settings for seed in args.seeds for c in range(args.channels)
+            for level in args.levels]
     results = iter(pool.map(trial, jobs, chunksize=1))
-    trials = len(args.seeds) * args.channels
+    trials = len(args.seeds) * args.channels * len(args.levels)
     misses = 0
-    print("| LAMBDA_M | DELTA_EXP | BLOCKS | sigma (LSB) | double, dB | block, dB | worst margin, dB |")
-    print("|---|---|---|---|---|---|---|")
+    outside = 0
+    usable = 0
+    below = 0
+    print("| LAMBDA_M | DELTA_EXP | BLOCKS | sigma (LSB) | double, dB | block, dB | worst margin, dB | outside |")
+    print("|---|---|---|---|---|---|---|---|")
     for m, d, b, s in settings:
         rows = [next(results) for _ in range(trials)]
-        margin = min(r[0] - (r[2] - 1 if r[2] < 50 else 45) for r in rows)
-        failed = not all(meets_bar(r[0], r[2]) for r in rows)
+        judged = [r for r in rows if r[3] < WEIGHT_LIMIT]
+        outside += len(rows) - len(judged)
+        usable += sum(1 for r in rows if r[3] >= WEIGHT_LIMIT and r[2] >= USABLE)
+        below += sum(1 for r in rows if r[3] >= WEIGHT_LIMIT and r[2] >= USABLE and not meets_bar(r[0], r[2]))
+        failed = not all(meets_bar(r[0], r[2]) for r in judged)
         misses += failed
-        if failed or args.all:
-            print("| %d | %d | %d | %.2f | %.1f to %.1f | %.1f to %.1f | %.1f%s |" % (
-                m, d, b, s, min(r[2] for r in rows), max(r[2] for r in rows),
-                min(r[0] for r in rows), max(r[0] for r in rows), margin, " miss" if failed else ""))
+        if (failed or args.all) and judged:
+            margin = min(r[0] - (r[2] - 1 if r[2] < 50 else 45) for r in judged)
+            print("| %d | %d | %d | %.2f | %.1f to %.1f | %.1f to %.1f | %.1f%s | %d |" % (
+                m, d, b, s, min(r[2] for r in judged), max(r[2] for r in judged),
+                min(r[0] for r in judged), max(r[0] for r in judged), margin,
+                " miss" if failed else "", len(rows) - len(judged)))
     print("%d of %d settings miss the bar (%d trials each, %d taps)" % (misses, len(settings), trials, args.taps))
+    print("%d of %d trials not judged: double-precision weights reach %.1f" % (outside, trials * len(settings), WEIGHT_LIMIT))
+    print("of those, %d give %d dB or more with the reference's rounded weights, and the block misses the bar in %d"
+          % (usable, USABLE, below))
     return misses
+
+
+def print_thresholds(pool, args):
+    # The block's own floor is lifted, so that DELTA_EXP acts as written.
+    settings = [(m, d, b) for m in GRID_LAMBDA for b in GRID_BLOCKS for d in range(7, 32)]
+    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, level, 0)
+            for m, d, b in settings for s in GRID_SIGMA for seed in args.seeds
+            for c in range(args.channels) for level in args.levels]
+    results = iter(pool.map(threshold_trial, jobs, chunksize=4))
+    trials = len(GRID_SIGMA) * len(args.seeds) * args.channels * len(args.levels)
+    passed = {}
+    for m, d, b in settings:
+        rows = [next(results) for _ in range(trials)]
+        passed[(m, d, b)] = all(meets_bar(r[0], r[2]) for r in rows if r[3] < WEIGHT_LIMIT)
+    print("| LAMBDA_M | BLOCKS | growth g, bits | smallest DELTA_EXP from which all pass | d - g | d_min |")
+    print("|---|---|---|---|---|---|")
+    for m in GRID_LAMBDA:
+        for b in GRID_BLOCKS:
+            low = 7
+            for d in range(7, 32):
+                if not passed[(m, d, b)]:
+                    low = d + 1
+            growth = 64 * b * -math.log2(1 - 2.0**-m)
+            shown = "none up to 31" if low > 31 else ("%d or below" % low if low == 7 else "%d" % low)
+            print("| %d | %d | %.1f | %s | %.1f | %d |" % (m, b, growth, shown, low - growth, delta_low(m, b)))
+
+
+def threshold_trial(job):
+    eqm.delta_min = lambda lambda_m, blocks: 0
+    return trial_as_written(job)
+
+
+def trial_as_written(job):
+    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level, step = job
+    rng = random.Random(seed * 7919 + channel_index)
+    channel = channel_for(channel_index, spread)
+    pilots = [qpsk(rng) for _ in range(64)]
+    captured = [pilot_block(rng, taps, channel, level, sigma, pilots) for _ in range(blocks)]
+    windows = test_windows(rng, taps, channel, level, sigma)
+    desired = [AMPLITUDE * a for a in pilots]
+    block, wrong = snr_block(block_rls(captured, desired, taps, lambda_m, delta_exp), windows)
+    weights, largest = double_rls(captured, desired, taps, lambda_m, delta_exp, floor=False)
+    double, _ = snr_block([in_format(w) for w in weights], windows)
+    return block, wrong, double, largest
 
 
 def main():
@@ -194,17 +266,23 @@ def main():
     parser.add_argument("--taps", type=int, default=12)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--grid", action="store_true", help="sweep the legal range against the bar")
+    parser.add_argument("--thresholds", action="store_true", help="smallest DELTA_EXP that holds, floor lifted")
     parser.add_argument("--delta", type=int, nargs="+", help="DELTA_EXP values of the sweep")
     parser.add_argument("--channels", type=int, default=3, help="channels of the sweep, the first unvaried")
     parser.add_argument("--spread", type=float, default=0.04, help="deviation of the varied channel taps")
     parser.add_argument("--level", type=float, default=340.0, help="sample level of the main tap")
+    parser.add_argument("--levels", type=float, nargs="+", default=[338.0], help="main tap levels of the sweep")
+    parser.add_argument("--step", type=int, default=0, help="first block after a 45 degree carrier step, 0 for none")
     parser.add_argument("--all", action="store_true", help="print every setting of the sweep")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    with Pool(min(args.jobs, 4)) as pool:
+    with Pool(args.jobs) as pool:
         if args.grid:
             return 1 if print_grid(pool, args) else 0
+        if args.thresholds:
+            print_thresholds(pool, args)
+            return 0
         print_table(pool, args)
     return 0
 
