@@ -445,3 +445,22 @@ RR-4   eased     the published ``aclk`` window leaves out  the clock report adds
                  the 22 gate enables that ``aclk``         each clock's gates to the other clock's   left out (seen to fail); window
                  registers launch into ``clk`` gates       crossing ends and derives the window      published from run 45
 =====  ========  ========================================  ========================================  ======================================
+
+Repairs of release 1.7
+----------------------
+
+One fault of release 1.6's RTL was found after its release. Release 1.7
+mends it in one change of RTL, layout and documents:
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+RR-5   serious   the update divides by lambda only while   the update divides by lambda in every     run training_step (``LAMBDA_M`` 4 with
+                 P's largest part is below ``2^-10``       update; ``DELTA_EXP`` below               four blocks, and the reset values,
+                 (RR-2's fix), so a training counts its    ``d_min(m, B)`` acts as ``d_min``, a      each with a 45 degree carrier step
+                 blocks alike, and after a carrier step    36-entry table; reset ``DELTA_EXP`` 14;   between blocks), judged against
+                 between blocks the trained branch gives   the interface states the range and its    double-precision RLS at the set
+                 -5.5 to 13.5 dB and up to 227 errors in   reason                                    lambda; fails on release 1.6 (run 46);
+                 300 symbols at ``LAMBDA_M`` 4                                                       RLS unit bench; ``scripts/rls_study.py
+                                                                                                     --grid`` with and without the step
+=====  ========  ========================================  ========================================  ======================================

@@ -36,7 +36,7 @@ handshake logic, and clock, reset and test ports have no register.
 ======================  =====  ======  =====  ==========================================
 port                    dir    width   clock  function
 ======================  =====  ======  =====  ==========================================
-``clk``                 in     1              core clock, 150 MHz (release 1.6), 166.7 MHz (1.3)
+``clk``                 in     1              core clock, 150 MHz (release 1.7), 166.7 MHz (1.3)
 ``rst_n``               in     1              core reset, active low
 ``aclk``                in     1              AXI clock, ``clk``/2, rising edges aligned
 ``aresetn``             in     1              AXI reset, active low
@@ -286,12 +286,25 @@ RLS engine
 ----------
 
 Training runs exponentially weighted RLS with ``m = LAMBDA_M`` (4 to 12,
-smaller values act as 4, larger as 12), ``lambda = 1 - 2**-m``, and
-``P = 2**-d * I`` at the start, with ``d = DELTA_EXP`` (10 to 31, smaller
-values act as 10). ``m``, ``DELTA_EXP``, ``BLOCKS``, ``PILOT_AMP`` and the
-``PILOT`` words of a training are the values held after its start edge, and
-a later write is used from the next training on. The field reads back as
-written.
+smaller values act as 4, larger as 12), ``lambda = 1 - 2**-m`` in every
+update, and ``P = 2**-d * I`` at the start, with
+``d = max(DELTA_EXP, d_min)``. ``d_min`` depends on ``m`` and the number of
+blocks ``B`` (see Range of the arithmetic)::
+
+    g     = 64 * B * log2(1 / lambda)          # growth of P, bits
+    d_min = max(10, ceil(g) + min(m, 8) + 2)
+
+    m        4   5   6   7   8   9 to 12
+    B = 1   12  10  10  10  11  11
+    B = 2   18  13  11  11  11  11
+    B = 3   24  16  13  12  12  11
+    B = 4   30  19  14  12  12  11
+
+A smaller ``DELTA_EXP`` acts as ``d_min``; the reset values (``LAMBDA_M``
+6, ``DELTA_EXP`` 14) are at or above it with every ``BLOCKS``. ``m``,
+``DELTA_EXP``, ``BLOCKS``, ``PILOT_AMP`` and the ``PILOT`` words of a
+training are the values held after its start edge, and a later write is
+used from the next training on. The field reads back as written.
 
 For pilot ``p`` of a block, the regressor is ``u_j = s_{2(p+D)+1-j}``
 (``j`` = 0 to ``TAPS-1``) and the desired value ``d_p`` is pilot ``p``.
@@ -328,16 +341,14 @@ regressor ``u'`` (none for pilot 63) is::
     sc  = -(er + E + 36 + sk)
     sw  = -(er + E + 35 + sk)
     n   = min(max(21 - lead(M), -1), 15)
-    F   = lead(M) + E < -10                            # forgetting
 
     wr[i]  = sat(wr[i] + sat(sh(kap[i] * conj(e), sw), 26), 24)
     for every i, j:
         c   = sat(sh(kap[i] * conj(pim[j]), sc), 34)   # plain product, 8 fraction bits
-        z   = (Pm[i][j] << 8) - c
-        if F:
-            z1  = z + (z >> m)
-            z2  = z1 + (z1 >> 2*m)
-            z   = z2 + (z2 >> 4*m)
+        z0  = (Pm[i][j] << 8) - c
+        z1  = z0 + (z0 >> m)                          # divide by lambda
+        z2  = z1 + (z1 >> 2*m)
+        z   = z2 + (z2 >> 4*m)
         Pm'[i][j] = sat(sh(z, 8 - n), 24)
     Pm = Pm',  E = E - n,  M = largest part magnitude over all Pm'
     if u' exists:
@@ -345,76 +356,68 @@ regressor ``u'`` (none for pilot 63) is::
         e      = sat(d' - yr(u'), 16)
 
 ``lead(0)`` is -1. ``SEED[k] = (2**25 + 129 + 2*k) // (258 + 4*k)``, that is
-``2**24 / (129 + 2k)`` rounded half up. With ``F`` set, ``z`` is within 1/32
-of a least significant bit of ``(Pm * 2**8 - c) / lambda`` for ``m`` from 4
-to 12, so ``Pm'`` is within one unit of the rounded exact quotient.
-``F`` and ``n`` are taken from the same ``M`` and ``E``, those of the matrix
-that the update reads. The last update of a block forms no ``pim`` or
-``e``; the next block's read-only pass does. After the last block ``wr`` is
-copied into the target's weight file.
-
-Forgetting acts only while the largest part of P is below ``2**-10``
-(``M * 2**E < 2**-10``). Otherwise the update leaves out the divide by
-lambda, and the new pilot then counts ``1/lambda`` times the old ones
-instead of the old ones being discounted. In exact arithmetic ``P`` stays
-positive definite either way.
+``2**24 / (129 + 2k)`` rounded half up. ``z`` is within 1/32 of a least
+significant bit of ``(Pm * 2**8 - c) / lambda`` for ``m`` from 4 to 12, so
+``Pm'`` is within one unit of the rounded exact quotient. ``n`` is taken
+from the ``M`` and ``E`` of the matrix that the update reads. The last
+update of a block forms no ``pim`` or ``e``; the next block's read-only
+pass does. After the last block ``wr`` is copied into the target's weight
+file.
 
 Range of the arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We hold ``P`` in 24-bit parts under one exponent, so its spread (largest
-over smallest eigenvalue) has to stay well below ``2**21``, the mantissa's
-range at the normalized ``M``. The smallest eigenvalue is set by the
-regressor energy: at the nominal sample level (main tap near 340 of 511),
-``|u|**2`` is about ``2**21.5`` at 12 taps, and the smallest eigenvalue of
-``P`` after four blocks is ``2**-24.6`` (``LAMBDA_M`` 6) to ``2**-26.5``
-(``LAMBDA_M`` 12) in double precision. The limits follow from this.
+We hold ``P`` in 24-bit parts under one exponent, normalized so that the
+largest part is ``2**21`` to ``2**22``, so its spread (largest over
+smallest eigenvalue) has to stay well below ``2**21``.
 
-- Largest part. In the weakly excited directions of a T/2 equalizer, the
-  double-precision ``P`` grows as ``lambda**-t`` (to ``2**-4.6`` after four
-  blocks at ``LAMBDA_M`` 6, a spread of ``2**20``). With exact arithmetic
-  apart from the 24-bit storage, the smallest eigenvalue is then 2.5 LSB,
-  and the first rounding makes ``P`` indefinite. The bound of
-  ``2**-10`` on the largest part keeps the spread near ``2**17``. In the
-  tightest case we traced (reset values, four blocks, sigma 0.05) the
-  smallest eigenvalue ends at 12.8 LSB, and forgetting acts in 8 of the 256
-  updates there.
+- ``d_min``. A T/2 equalizer of ``TAPS`` taps sees ``TAPS/2 + 2`` symbols
+  of a channel three symbols long, so the other directions of the regressor
+  carry only noise. In them
+  ``P`` grows as ``lambda**-t`` from ``2**-d``, by ``g`` bits over the
+  ``64 * B`` updates of a training (23.8 bits at ``m`` 4 and four
+  blocks), and noise bounds it only near ``2**-m / 0.2``. In the excited
+  directions ``P`` settles near ``2**-min(m, 8)`` over the regressor's
+  largest eigenvalue (about ``2**20.5`` at the nominal level). The RLS
+  study (``--thresholds``, 12 taps) finds that the arithmetic holds from
+  ``d - g = m + 0.6`` at ``m`` 4 to 7 and from 8.6 above, and fails
+  outright below its threshold (``P`` indefinite, SNR near -5 dB).
+  ``d_min`` is at least two bits above every threshold found. The reset ``DELTA_EXP`` is 14, ``d_min`` of ``m`` 6 with four
+  blocks.
+- ``d_min`` at least 10. The first update leaves a spread of about
+  ``Q = |u|**2 * 2**-d``, and the reciprocal's 16-bit ``rm`` is within
+  ``2**-17`` above and ``2**-15`` below ``1/alpha``. At ``d`` = 10, ``Q`` is
+  at most ``2**12.6`` with full-scale samples at 12 taps and ``2**13.7`` at
+  26 taps, so this error stays below 0.1 lambda; misses start at ``d`` = 6.
 - Fraction bits of ``c``. When ``c`` is rounded to the mantissa's LSB
   before the divide by lambda, an entry with ``|Pm - c|`` below
-  ``2**(m-1)`` LSB loses the factor ``1/lambda`` to rounding at every
-  update. The smallest eigenvalues, tens of LSB, then see lambda = 1 and
-  fall steadily (1409 to -1 LSB in 241 updates at ``LAMBDA_M`` 12,
-  ``DELTA_EXP`` 10, four blocks). Eight fraction bits make this rounding
-  unbiased, and the eigenvalue ends at 45 LSB, as in double precision.
-- ``DELTA_EXP``. The first update leaves a spread of about
-  ``Q = |u|**2 * 2**-d``, and the reciprocal's 16-bit ``rm`` is within
-  ``2**-17`` above and ``2**-15`` below ``1/alpha``. At ``d`` = 4,
-  ``Q`` is about ``2**17.5``. The smallest eigenvalue then starts at
-  11 LSB, and the error of ``1/alpha`` times ``Q`` exceeds lambda, so the
-  update over-subtracts. At ``d`` = 10, ``Q`` is at most ``2**12.6`` with
-  full-scale samples at 12 taps and ``2**13.7`` at 26 taps, so this error
-  stays below 0.1 lambda. We measured misses from ``d`` = 6 down and none
-  at 7. The limit of 10 keeps two bits of margin for full-scale samples
-  and 26 taps, and it is the reset value.
-- ``LAMBDA_M`` needs no new limit.
+  ``2**(m-1)`` LSB loses the factor ``1/lambda`` to rounding, and the
+  smallest eigenvalues fall steadily at ``m`` 12. Eight fraction bits make
+  this rounding unbiased.
+- Weights. ``wr`` saturates at parts of ``+-4``, the equalizer's range. A
+  training whose data disagree, such as a channel that changes between its
+  blocks, can drive the double-precision weights past this for a while.
+  The block then saturates during the training and can end below the
+  double-precision weights rounded to the weight format. The range above
+  holds for trainings whose double-precision weights keep every part below
+  3.9 at every update.
 
 Measured with the RLS study script (``scripts/rls_study.py --grid``) on a
 mild T/2 channel (taps 0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j,
--0.05 + 0.05j and 0.04 + 0.015j, main tap near 340 of 511) and two
-variations of it, two seeds each,
-every ``LAMBDA_M`` of 4, 5, 6, 8, 10 and 12, ``DELTA_EXP`` 10, 11, 14, 20
-and 31, ``BLOCKS`` 1 to 4, sigma 0.05, 0.6 and 2 LSB. The bar is the
-double-precision SNR less 1 dB where that is below 50 dB, and 45 dB where
-it is above. No setting misses it at 12 taps (360 settings, six trials
-each) or at 26 taps (216 settings with ``DELTA_EXP`` 10, 14 and 31, two
-trials each). The same holds with the main tap at 400 and 440 of 511. At
-480, where the samples clip, 66 of 360 settings miss at ``LAMBDA_M`` 4 to
-6, so the range is stated for a main tap up to 440.
+-0.05 + 0.05j and 0.04 + 0.015j) and two variations of it, at every
+``LAMBDA_M`` from 4 to 12, ``BLOCKS`` 1 to 4, ``DELTA_EXP`` of ``d_min``,
+20 and 31, sigma 0.05, 0.6 and 2 LSB, with the main tap at 338, 400 and 440
+of 511, and again at 338 with a 45 degree carrier step before the second or
+the third block. The reference is double-precision RLS with the same
+``lambda`` and ``d`` on the same blocks, its weights rounded to the weight
+format and applied through the block's filter. The bar is the reference
+less 1 dB where that is below 50 dB, and 45 dB where it is above. Results
+are in the specification, Forgetting factor.
 
 The range is that of the arithmetic, not of a useful prior. A large
 ``DELTA_EXP`` with ``LAMBDA_M`` near 12 keeps the start value in charge of
 the solution: at ``DELTA_EXP`` 31, ``LAMBDA_M`` 12 and one block, double
-precision and the block both give 0.1 dB (top-level run training).
+precision and the block both give 0.1 dB.
 
 Engine timing
 -------------
@@ -480,7 +483,7 @@ offset   name             type  reset       fields
 =======  ===============  ====  ==========  ==============================================
 0x000    CAPS             RO    0x320C      [7:0] TAPS, [11:8] LANES, [15:12] D
 0x004    EQ_CFG           RW    0x00000A08  [3:0] ORDER, [12:8] MU_SHIFT
-0x008    RLS_CFG          RW    0x00010A06  [3:0] LAMBDA_M, [12:8] DELTA_EXP,
+0x008    RLS_CFG          RW    0x00010E06  [3:0] LAMBDA_M, [12:8] DELTA_EXP,
                                             [17:16] BLOCKS (0 to 3 for 1 to 4), [26:24] FADE_LOG
 0x00C    PILOT_AMP        RW    0x400       [11:0], held at most 2047 (Pilots)
 0x010    PILOT0           RW    0           pilots 0 to 15

@@ -218,7 +218,9 @@ RLS engine
 ----------
 
 The engine runs exponentially weighted RLS on the captured pilot symbols,
-from ``P = 2^-DELTA_EXP * I`` and ``w = 0``, with ``lambda = 1 - 2^-m``. The
+from ``P = 2^-d * I`` and ``w = 0``, with ``lambda = 1 - 2^-m`` in every
+update. ``d`` is ``DELTA_EXP``, raised to a floor that depends on ``m`` and
+the number of blocks (see Forgetting factor). The
 number formats, the block exponent and the exact update are given in
 "Stowage-EQ interface", section RLS engine. The normalization keeps the
 largest part of the stored matrix near ``2^21``, which leaves two bits of
@@ -304,15 +306,47 @@ the result stays within 1/32 of the mantissa's last bit for ``m`` from 4 to
 
 The operand is ``(Pm << 8) - c``, with ``c`` kept to 8 bits below the
 mantissa's last bit (34 bits a part), so that rounding ``c`` takes no part of
-the factor from entries near ``c``. Forgetting applies only while the largest
-part of ``P`` is below ``2^-10``, and ``DELTA_EXP`` below 10 acts as 10. Both
-keep the spread of ``P`` within the 24-bit mantissa, the weakly excited
-directions of a T/2 equalizer included, so that every accepted setting
-trains to what double precision gives on the same blocks ("Stowage-EQ
-interface", section RLS engine, Range of the arithmetic; RR-2). The flag
-comes from ``E`` and the largest magnitude, which the sequencer holds
-already, and is registered with the pass's shifts, so no cycle is added.
-The wider ``c`` adds 48 flops over the three lanes.
+the factor from entries near ``c``. The wider ``c`` adds 48 flops over the
+three lanes. The divide applies in every update but a read-only pass.
+
+The divide makes ``P`` grow by ``1/lambda`` per update in the directions
+that the regressor leaves unexcited. With a channel three symbols long a
+T/2 equalizer of ``TAPS`` taps has ``TAPS/2 - 2`` of them (4 at 12 taps). Over four blocks at ``m`` 4 that is 23.8 bits,
+more than the 24-bit mantissa can hold beside the excited directions. We
+therefore start ``P`` smaller where the training is long and lambda small:
+``DELTA_EXP`` below ``d_min(m, B)`` acts as ``d_min``, from 10 (``m`` 5 to
+7 with one block) to 30 (``m`` 4 with four blocks). The sequencer takes
+``d_min`` from a 36-entry table at the training's start edge. The start
+value's weight decays by ``lambda^t`` like any pilot's, so at small ``m`` the
+floor leaves the trained vector unchanged in the excited directions and
+keeps the unexcited taps small. The reset ``DELTA_EXP`` is 14, the floor of
+``m`` 6 with four blocks, so the reset values are accepted with every
+``BLOCKS`` ("Stowage-EQ interface", section RLS engine, Range of the
+arithmetic; RR-5).
+
+Measured with ``scripts/rls_study.py --grid`` (block against
+double-precision RLS at the same ``lambda`` and ``d``, weights rounded to
+the weight format, bar as in Verification):
+
+=====  =======================  ==========  ==========  =========  ========================
+taps   carrier step             main tap    trials per  settings   trials not judged
+                                (of 511)    setting     missing    (weights reach 3.9)
+=====  =======================  ==========  ==========  =========  ========================
+12     none                     338 to 440  27          0 of 324   0 of 8,748
+12     before block 2           338         9           0 of 324   435 of 2,916
+12     before block 1           338         9           0 of 324   578 of 2,916
+26     none                     338, 440    8           0 of 324   0 of 2,592
+26     before block 2           338         4           0 of 324   198 of 1,296
+=====  =======================  ==========  ==========  =========  ========================
+
+The 324 settings are every ``LAMBDA_M`` from 4 to 12, ``DELTA_EXP`` of
+``d_min``, 20 and 31, ``BLOCKS`` 1 to 4 and sigma 0.05, 0.6 and 2 LSB, over
+three channels and three seeds at 12 taps (two of each at 26). A 45 degree
+step at 338 keeps the parts below 511. A trial is judged only while the
+double-precision weights stay inside the weight format. Of the trials left
+out, 41, 68 and 21 give 15 dB or more with the reference's rounded weights,
+and the block, whose weights saturate during the training, misses the bar
+in 28, 41 and 10 of them (run 46).
 
 Blocks
 ~~~~~~
@@ -560,14 +594,14 @@ Clocks and resets
 -----------------
 
 =========  ==================  ==================  ===========  ===============================================
-clock      func, release 1.6   func, release 1.3   shift        source
+clock      func, release 1.7   func, release 1.3   shift        source
 =========  ==================  ==================  ===========  ===============================================
 ``clk``    6.666 ns            6.0 ns              40 ns        pin at the inner notch corner
 ``aclk``   13.332 ns           12.0 ns             40 ns        pin on the west edge, ``clk``/2 from the same source
 =========  ==================  ==================  ===========  ===============================================
 
-Release 1.6 is delivered at 6.666 ns (150 MHz), like releases 1.2, 1.4 and
-1.5. Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at
+Release 1.7 is delivered at 6.666 ns (150 MHz), like releases 1.2, 1.4, 1.5
+and 1.6. Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at
 six clocks a symbol). At the requirements' 25 MBaud and 50 MS/s a sample
 arrives every 3.33 ``clk`` cycles of 1.3 (3, 3, 4), while the workload run
 keeps its 3-cycle spacing, 55.6 MS/s at 6.0 ns, so its power is an upper
@@ -1396,6 +1430,9 @@ release  commit    change                                                  runs
                    handover copy, RLS training at every accepted
                    setting, the AXI slave at the first edges of a
                    reset, a new layout in release 1.5's outline
+1.7                forgetting in every update (review item RR-5), with      46, 47
+                   a floor on ``DELTA_EXP``, a new layout in release
+                   1.5's outline
 =======  ========  ======================================================  ==========
 
 Release 1.0 let ``PILOT_AMP`` take 2048 to 4095, which the RLS engine read
@@ -1436,6 +1473,11 @@ edges of the AXI slave (review items RR-1 to RR-3). Every other unit is
 proved equal to release 1.5's (run 44). The outline, macros, pins and grid
 are release 1.5's, but the layout is new and needs every mask.
 
+Release 1.7 changes the RLS engine where release 1.6 left the forgetting
+factor out of most updates (review item RR-5), and the reset value of
+``DELTA_EXP``. Every other unit is proved equal to release 1.6's (run 46).
+The outline, macros, pins and grid are release 1.5's, and the layout is new.
+
 Release 1.3 changes no RTL: every unit is proved equal to release 1.2's
 (``make equiv-release``). The constraints take the 6.0 ns period, and the
 routed stage keeps the clocks of port registers and synchronizers out of
@@ -1461,7 +1503,7 @@ closes and opens the channels are checked. ``irq`` is compared at the same
 edges, except within 8 edges of an event that sets ``IRQ_STATUS``, whose
 internal latency is free. A run can play several cases in turn, each from
 its own resets, which keeps the runs at twelve. They take under 40 s
-together in Verilator (about 4 s on this machine). Every run also checks
+together in Verilator (about 5 s on this machine). Every run also checks
 that its own stimulus keeps the input rule of at most one sample in three
 cycles.
 
@@ -1492,14 +1534,18 @@ strobes, copy_overlap       the strobe table in every state, held strobes, both 
                             successive losses. A ``TRAIN`` of the source, then a training that
                             starts at every edge from ``V_m`` to ``V_h + 19`` by a held strobe, a
                             strobe or ``TRAIN``, with symbols 6 and 8 edges apart
-slip                        markers that move the pairing
+slip, training_step         markers that move the pairing. Then two trainings in which the carrier
+                            phase of both branches steps by 45 degrees between blocks, after block 1
+                            at ``LAMBDA_M`` 4, ``DELTA_EXP`` 10 and four blocks (``d`` 30), and after
+                            block 0 at the reset values
 pilot_amp                   ``PILOT_AMP`` written with 2048, 3000 and 4095 under all 16 byte strobes
                             from five old values, a held 2047 among them, and read back after each
                             write, then acquisition, tracking and a loss training at the held 2047
 training_table,             six RLS settings at noise levels from 0.05 to 2 LSB, each trained by a
 training_range              ``TRAIN`` of the source and judged against the symbols sent, then the
                             ends and middle of the accepted ``LAMBDA_M``, ``DELTA_EXP`` and
-                            ``BLOCKS``, and the reset values with every ``BLOCKS``
+                            ``BLOCKS``, ``DELTA_EXP`` below ``d_min``, and the reset values with
+                            every ``BLOCKS``
 ==========================  =========================================================================
 
 Every ``FADE_LOG`` appears in some crossfade (0 and 1 in irregular and
@@ -1512,30 +1558,37 @@ The workload run prints ``FIGURE taps``, ``FIGURE rls_update_cycles`` and
 ``FIGURE rls_turnaround_cycles`` from the capability and measurement
 registers and checks them against the training time seen at the ports.
 
-The two training runs judge training quality apart from the model's
-arithmetic, which the RTL shares bit for bit. Each run trains branch 0 at
-every setting of a table at the top of its case, the first training
-acquiring and each later one a ``TRAIN`` of the source, with ``MU_SHIFT`` 31
-so that the LMS holds the copied vector. The samples come from QPSK with
-pilots of amplitude 1024 through the T/2-spaced channel 0.04 - 0.025j,
-0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j, scaled so that
-the main tap gives parts of 340, with Gaussian noise on each part and a
-pilot block every 87 symbols. For the 300 output symbols from symbol ``m``
-on, the case lists the symbols sent (``expect_sent.hex``) and a bar, and the
-testbench prints a ``TRAINING`` line for each setting with its own slicer's
-decision errors and the SNR of ``sym_i`` and ``sym_q`` against the symbols
-sent.
+The training cases judge training quality apart from the model's arithmetic,
+which the RTL shares bit for bit. training_table and training_range train
+branch 0 at every setting of a table at the top of their case, the first
+training acquiring and each later one a ``TRAIN`` of the source, with
+``MU_SHIFT`` 31 so that the LMS holds the copied vector. training_step
+acquires branch 0 on a steady channel first and judges the ``TRAIN`` of the
+source that follows, in which the carrier phase steps by 45 degrees right
+after a capture edge, from 20 symbols after symbol ``m``. The samples come
+from QPSK with pilots of amplitude 1024 through the T/2-spaced channel
+0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j,
+scaled so that the main tap gives parts of 338, with Gaussian noise on each
+part and a pilot block every 87 symbols. For the 300 output symbols from
+symbol ``m`` on, the case lists the symbols sent (``expect_sent.hex``) and a
+bar, and the testbench prints a ``TRAINING`` line for each setting with its
+own slicer's decision errors and the SNR of ``sym_i`` and ``sym_q`` against
+the symbols sent.
 
 The bar comes from a double-precision exponentially weighted RLS on the same
-captured blocks, with the same ``P = 2**-DELTA_EXP * I``, ``lambda``,
-regressors and pilots ("Stowage-EQ interface", RLS engine), whose weights
-are rounded to the weight format and applied through the block's filter
-arithmetic (same document, Filter). Below 50 dB the bar is that SNR less
-1 dB. From 50 dB up it is 45 dB, well above what the decisions need, so that
-the fixed-point matrix is not asked to follow double precision at very low
-noise. A setting fails on any wrong decision, on a symbol from
-another branch or in a fade, and on an SNR below the bar. The other runs
-list no window, and a run whose name contains ``training`` fails without one.
+captured blocks, with the same ``lambda``, start ``P = 2**-d * I`` (``d``
+after the clamp to ``d_min``), regressors and pilots ("Stowage-EQ
+interface", RLS engine), whose weights are rounded to the weight format and
+applied through the block's filter arithmetic (same document, Filter). The
+case generator stops if a part of the double-precision weights reaches 3.9
+at any update, because the block's weights end at 4 and the bar would then
+lie outside the weight format (same document, Range of the arithmetic).
+Below 50 dB the bar is that SNR less 1 dB. From 50 dB up it is 45 dB, well
+above what the decisions need, so that the fixed-point matrix is not asked
+to follow double precision at very low noise. A setting fails on any wrong
+decision, on a symbol from another branch or in a fade, and on an SNR below
+the bar. The other runs list no window, and a run whose name contains
+``training`` fails without one.
 
 Unit benches check the internal budgets by assertion. ``tb/unit/eq_unit_tb.sv``
 holds the LMS loop and the visibility rule, ``tb/unit/rls_unit_tb.sv`` the

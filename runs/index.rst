@@ -54,6 +54,8 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 43   release 1.5, routed       127,783  +0.264      0         +0.111     n/a         0    2.54        release 1.5 laid out
 44   1.6 repairs, tests        130,226  n/a         n/a       n/a        n/a         n/a  n/a         release 1.6's repairs and function
 45   release 1.6, routed       130,226  +0.334      0         +0.096     n/a         0    2.58        release 1.6 laid out
+46   1.7 forgetting, tests     131,153  n/a         n/a       n/a        n/a         n/a  n/a         release 1.7's forgetting and function
+47   release 1.7, routed       131,153  +0.201      0         +0.106     n/a         0    2.60        release 1.7 laid out
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
@@ -71,5 +73,5 @@ on a layout whose outline had shrunk with its netlist, and runs 25 and 27
 to 29 sign-off's. From run 31 the clock is 6.0 ns and the figures are
 sign-off's, but for run 32's flow figures in its record. Run 37 gives the
 flow's figures of its last trial layout, at 6.666 ns again. Runs 39 and 40 are release 1.4 at 6.666 ns, with
-sign-off's figures. Run 41's DRC column is the kit's extra rules on run 39's layout. Run 43 is release 1.5, and run 45
-release 1.6, with sign-off's figures.
+sign-off's figures. Run 41's DRC column is the kit's extra rules on run 39's layout. Run 43 is release 1.5, run 45
+release 1.6 and run 47 release 1.7, with sign-off's figures.

@@ -11,27 +11,29 @@ AXI4-Lite at half the core clock.
 
 ![Routed layout](runs/layout.png)
 
-Release 1.6 is the current release: release 1.5, the derivative for a
-product that stays at 12 taps, with three faults of its RTL repaired and
-laid out again in the same outline. The handover copy now delivers the
-whole RLS weight vector when a new training starts at `V_m` or soon after,
-every accepted RLS setting trains to what double precision gives on the
-same blocks (`DELTA_EXP` below 10 acts as 10, forgetting only while P's
-largest part is below 2^-10, 8 more bits of `c`), and the AXI slave takes
-no beat once the core reset acts and drops its outputs at the first AXI
-reset edge. The published `aclk` window now counts the clock gates'
-enables. Like release 1.5, its six P banks are the kit's 1P 64x64 macros,
-which departs from the requirements' memory plan (the P matrix in six
-256x48 banks) and needs the customer's acceptance; release 1.4 stays the
-release on 256x48 banks and rebuilds from its commit. The whole sign-off
-run in both modes passes (`SIGNOFF PASS`, run 45), also with `--release`
-from a fresh clone of commit `c9d22cf`, with its goals of a period of at
-most 6.666 ns, at most 133 mW on the workload run (115.1 mW) and a die of
-at most 4,240,326 µm². The `signoff` command is the project's sign-off, and
-only its `SIGNOFF PASS` counts as signed off.
+Release 1.7 is the current release: release 1.6 with its RLS training
+mended and laid out again in the same outline. Every update of a training
+now divides by lambda = 1 - 2^-m, as the requirements state, so a training
+follows a channel that moves between its blocks. To keep P in 24-bit parts
+under one exponent, `DELTA_EXP` below a floor that grows with the training's
+length at small `LAMBDA_M` acts as the floor (10 to 30), and `RLS_CFG`
+resets with `DELTA_EXP` 14. Release 1.6 repaired the handover copy, the
+RLS arithmetic's range and the AXI slave's reset edges of release 1.5, and
+release 1.7 keeps those. Like release 1.5, its six P banks are the kit's 1P
+64x64 macros, which departs from the requirements' memory plan (the P
+matrix in six 256x48 banks) and needs the customer's acceptance; release 1.4
+stays the release on 256x48 banks and rebuilds from its commit. The whole
+sign-off run in both modes passes (`SIGNOFF PASS`, run 47), with its goals
+of a period of at most 6.666 ns, at most 133 mW on the workload run (116.8
+mW) and a die of at most 4,240,326 µm². One own check misses: timed again
+on sign-off's SPEF, one input's slack at the typical corner differs from
+sign-off's table by 2.6 ps, against the check's 2 ps.
+The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
+counts as signed off.
 
-The other grades: release 1.5 is the 12-tap derivative before the
-repairs, release 1.4 the compact 150 MHz derivative on 256x48 banks, release 1.3 the 166.7 MHz grade (6.0 ns) and release 1.2 the 150 MHz
+The other grades: release 1.6 is release 1.5 repaired, with forgetting
+only while P's largest part is below 2^-10, release 1.5 is the 12-tap
+derivative before the repairs, release 1.4 the compact 150 MHz derivative on 256x48 banks, release 1.3 the 166.7 MHz grade (6.0 ns) and release 1.2 the 150 MHz
 grade in the large outline.
 
 ## Releases
@@ -45,6 +47,7 @@ grade in the large outline.
 | 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 41 |
 | 1.5, 12-tap derivative on 64x64 banks | commit `ec9c1da` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
 | 1.6, release 1.5 repaired | commit `c9d22cf` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 44, 45 |
+| 1.7, forgetting in every update | the commit that run 47 names | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 46, 47 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) built release 1.1
@@ -54,41 +57,41 @@ against release 1.2 hold for release 1.5 and run at commit `ec9c1da`.
 
 ## Targets and results
 
-Release 1.6's figures, from its whole sign-off run (run 45), unless another
+Release 1.7's figures, from its whole sign-off run (run 47), unless another
 run is named:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; `--release` from a fresh clone of `c9d22cf`, record 19 of 19 | runs/45_release_1_6.rst |
-| core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.334 ns, both modes | runs/45_release_1_6.rst |
-| hold, both modes, fast corner | no negative slack | +0.096 ns | runs/45_release_1_6.rst |
-| workload power, typical corner | at most 133 mW (goal `power_mw`) | 115.1 mW; release 1.5 114.5 mW | runs/45_release_1_6.rst |
-| die area | at most 4,240,326 µm² (goal `die_area_um2`, the rule's die for release 1.5's measured area; at most 4,300,000) | 4,240,325 µm² (2,515.20 × 1,685.88 µm), release 1.5's outline | runs/45_release_1_6.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; own checks pass but check-views (one item of 66, 2.6 ps against 2 ps) | runs/47_release_1_7.rst |
+| core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.201 ns, both modes | runs/47_release_1_7.rst |
+| hold, both modes, fast corner | no negative slack | +0.106 ns | runs/47_release_1_7.rst |
+| workload power, typical corner | at most 133 mW (goal `power_mw`) | 116.8 mW; release 1.6 115.1 mW | runs/47_release_1_7.rst |
+| die area | at most 4,240,326 µm² (goal `die_area_um2`, the rule's die for release 1.5's measured area; at most 4,300,000) | 4,240,325 µm² (2,515.20 × 1,685.88 µm), release 1.5's outline | runs/47_release_1_7.rst |
 | SRAM area | six P banks and two capture buffers | 401,912 µm² (six 64x64 and two 256x32) | runs/42_function_1_5.rst |
-| handover copy | the whole RLS vector, as an LMS update of symbol `h` | whole whatever training starts from `V_m` to `V_h + 19` (run copy_overlap, seven trainings, symbols 6 and 8 edges apart); release 1.5 cut tap groups | runs/44_function_1_6.rst |
-| RLS training | every accepted setting trains to what double precision gives | 19 of 19 settings within the bar (double precision less 1 dB, 45 dB above 50), 0 decision errors in 300 symbols each; legal-range sweep 0 of 360 settings missed at 12 taps, 0 of 216 at 26 | runs/44_function_1_6.rst |
-| AXI slave at reset | no beat into a core in reset, outputs low after the first AXI reset edge | runs reset_edges and reset_axi, the per-edge port compare, AXI unit bench and four-state runs pass; all failed on release 1.5 | runs/44_function_1_6.rst |
-| same function as release 1.5 where not repaired | every port in every cycle | `csr_block`, `crossfade`, `pilot_capture`, `eq_channel` (at their own and 12 taps), `rls_gain`, `rls_recip`, `rls_row_sum`, `rls_vector_file`, `rls_weight_unit` proved equal to release 1.5's (`make equiv-release PREVIOUS_RELEASE=ec9c1da`) | runs/44_function_1_6.rst |
-| AXI clock | half the core clock, divided, synchronous | 75 MHz (13.332 ns); the `aclk` edge may lead by 0.49 ns and lag by 0.79 ns at the pins, gate enables counted (release 1.5, registers only: 0.51 and 1.00) | runs/45_release_1_6.rst |
-| port budgets, exceptions | as the specification, in ns | sdc, constrained, exceptions pass | runs/45_release_1_6.rst |
-| port skew | 0.5 ns at ports | 0.106 ns (`clk`), 0.010 ns (`aclk`) | runs/45_release_1_6.rst |
-| static IR drop | 3% per rail | VDD 0.112%, VSS 0.138% at the assumed feed points | runs/45_release_1_6.rst |
-| DC current density | technology LEF limits | smallest margin 52.7% (Metal1 pin of a clock buffer) | runs/45_release_1_6.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules 0 markers (862 rules) | runs/45_release_1_6.rst |
-| router DRC | none | 0 markers | runs/45_release_1_6.rst |
-| router noise on reset and clock trees | no warning (review item SG-11) | none | runs/45_release_1_6.rst |
+| handover copy | the whole RLS vector, as an LMS update of symbol `h` | whole whatever training starts from `V_m` to `V_h + 19` (run copy_overlap, seven trainings, symbols 6 and 8 edges apart); release 1.5 cut tap groups | runs/44_function_1_6.rst, runs/47_release_1_7.rst |
+| RLS training | exponentially weighted RLS with lambda = 1 - 2^-m, trained to what double precision gives | forgetting in every update; 21 static settings and two trainings with a 45° carrier step between blocks within the bar (double precision less 1 dB, 45 dB above 50), 0 decision errors in 300 symbols each; the step trainings failed on release 1.6 (-5.60 and -2.50 dB); study sweeps 0 of 324 settings missed at 12 and 26 taps, with and without the step | runs/46_function_1_7.rst |
+| AXI slave at reset | no beat into a core in reset, outputs low after the first AXI reset edge | runs reset_edges and reset_axi, the per-edge port compare, AXI unit bench and four-state runs pass | runs/44_function_1_6.rst, runs/47_release_1_7.rst |
+| same function as release 1.6 where not mended | every port in every cycle | `crossfade`, `pilot_capture`, `eq_channel` (at their own and 12 taps), `rls_gain`, `rls_recip`, `rls_row_sum`, `rls_vector_file`, `rls_weight_unit`, `axi_lite_slave`, `reset_sync` (both delays) proved equal to release 1.6's (`make equiv-release`, default `c9d22cf`) | runs/46_function_1_7.rst |
+| AXI clock | half the core clock, divided, synchronous | 75 MHz (13.332 ns); the `aclk` edge may lead by 0.49 ns and lag by 0.83 ns at the pins, gate enables counted (release 1.6: 0.49 and 0.79) | runs/47_release_1_7.rst |
+| port budgets, exceptions | as the specification, in ns | sdc, constrained, exceptions pass | runs/47_release_1_7.rst |
+| port skew | 0.5 ns at ports | 0.286 ns (`clk`, a scan chain's last flop), 0.013 ns (`aclk`) | runs/47_release_1_7.rst |
+| static IR drop | 3% per rail | VDD 0.105%, VSS 0.124% at the assumed feed points | runs/47_release_1_7.rst |
+| DC current density | technology LEF limits | smallest margin 62.3% (Metal1 pin of a `scan_en` tree buffer) | runs/47_release_1_7.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/47_release_1_7.rst |
+| router DRC | none | 0 markers | runs/47_release_1_7.rst |
+| router noise on reset and clock trees | no warning (review item SG-11) | none | runs/47_release_1_7.rst |
 | equalizer length | 24 planned, 12 to 26 accepted | 12 taps; the bank wrapper builds 12 and 13 taps on 64x64 macros and 14 to 27 on 256x48 | runs/13_twelve_taps.rst, runs/42_function_1_5.rst |
-| RLS update interval | `TAPS^2/3 + 28` | 74 at 12 taps (top bench, workload); RLS unit bench 74, 83, 218 and 252 at 12, 13, 24 and 26 taps | runs/45_release_1_6.rst, runs/44_function_1_6.rst |
-| RLS turnaround | 28 cycles or fewer | 26 (top bench; RLS unit bench at 12, 13, 24 and 26 taps) | runs/45_release_1_6.rst |
+| RLS update interval | `TAPS^2/3 + 28` | 74 at 12 taps (top bench, workload); RLS unit bench 74, 83, 218 and 252 at 12, 13, 24 and 26 taps | runs/47_release_1_7.rst, runs/46_function_1_7.rst |
+| RLS turnaround | 28 cycles or fewer | 26 (top bench; RLS unit bench at 12, 13, 24 and 26 taps) | runs/47_release_1_7.rst |
 | LMS loop | 15 cycles or fewer | 13 | equalizer unit testbench |
-| retrain bit-exact to the model | every run | 12 of 12 runs, RTL and routed netlist | runs/45_release_1_6.rst |
-| `PILOT_AMP` at most 2047 | every write | run pilot_amp passes | runs/45_release_1_6.rst |
-| coverage | 90% of lines and branches | 99.0% lines, 97.1% branches | runs/45_release_1_6.rst |
-| mutants | 85%, control 70% | 93.3%, control 95.0% | runs/45_release_1_6.rst |
-| scan chains | at most 700 flops, every gate's test enable on `scan_en` | 22 chains, at most 695; shift simulation 22 of 22 | runs/45_release_1_6.rst |
-| utilization | 61% of the L at the floorplan | 61.6% in release 1.5's outline | runs/45_release_1_6.rst |
-| weight flop to lane registers | 500 µm, routed | 370.7 µm | runs/45_release_1_6.rst |
-| synthesized cells | about 105,000 planned | 130,226 (release 1.6); 127,783 in release 1.5 | runs/44_function_1_6.rst |
+| retrain bit-exact to the model | every run | 12 of 12 runs, RTL and routed netlist | runs/47_release_1_7.rst |
+| `PILOT_AMP` at most 2047 | every write | run pilot_amp passes | runs/47_release_1_7.rst |
+| coverage | 90% of lines and branches | 98.7% lines, 96.6% branches | runs/47_release_1_7.rst |
+| mutants | 85%, control 70% | 93.3%, control 95.0% | runs/47_release_1_7.rst |
+| scan chains | at most 700 flops, every gate's test enable on `scan_en` | 22 chains, at most 608; shift simulation 22 of 22 | runs/47_release_1_7.rst |
+| utilization | 61% of the L at the floorplan | 62.0% in release 1.5's outline | runs/47_release_1_7.rst |
+| weight flop to lane registers | 500 µm, routed | 408.7 µm | runs/47_release_1_7.rst |
+| synthesized cells | about 105,000 planned | 131,153 (release 1.7); 130,226 in release 1.6 | runs/46_function_1_7.rst |
 
 Figures come from the runs named. The block is one level, so no
 flat-timing script across a hierarchy is needed.
@@ -105,20 +108,21 @@ at commit `385b474` after the first routed pass (run 39). Release 1.5
 changes the P bank wrapper and the engine's valid pipeline, and its RTL
 froze at commit `a6da927`, which every layout pass of run 43 used. Release
 1.6 repairs the RTL, which froze at commit `e829d1a`, the RTL of run 45's
-release layout. Releases 1.0 to 1.3 keep the outline fixed at the first
+release layout. Release 1.7 mends the forgetting factor, and its RTL froze
+at commit `9fb3222`, the RTL of run 47's layout. Releases 1.0 to 1.3 keep the outline fixed at the first
 freeze, releases 1.4 and 1.5 have their own, drawn by the same rule, and
-release 1.6 keeps release 1.5's, since its cells stay within the rule's
-61 ± 2% of the L:
+releases 1.6 and 1.7 keep release 1.5's, since their cells stay within the
+rule's 61 ± 2% of the L:
 
-| figure | releases 1.0 to 1.3 | release 1.4 | releases 1.5 and 1.6 |
+| figure | releases 1.0 to 1.3 | release 1.4 | releases 1.5 to 1.7 |
 |---|---|---|---|
-| synthesized cells | 162,564 (1.0), 155,874 (1.2), 157,845 (1.3) | 128,651 (12,869 registers, 131 clock gates) | 127,783 (1.5, 12,865 registers), 130,226 (1.6, 12,918 registers), 131 clock gates |
-| cell and SRAM area at the floorplan | 2,625,046 µm² (1.0), 2,559,675 µm² (1.2) | 2,254,691 µm² | 2,128,491 µm² (1.5), 2,148,961 µm² (1.6, 61.6% of the L) |
+| synthesized cells | 162,564 (1.0), 155,874 (1.2), 157,845 (1.3) | 128,651 (12,869 registers, 131 clock gates) | 127,783 (1.5, 12,865 registers), 130,226 (1.6, 12,918 registers), 131,153 (1.7, 12,916 registers), 131 clock gates |
+| cell and SRAM area at the floorplan | 2,625,046 µm² (1.0), 2,559,675 µm² (1.2) | 2,254,691 µm² | 2,128,491 µm² (1.5), 2,148,961 µm² (1.6, 61.6% of the L), 2,161,227 µm² (1.7, 62.0%) |
 | L-shaped core at 61% utilization | 4,303,220 µm² | 3,695,321 µm² | 3,485,854 µm² (drawn for 1.5) |
 | core bounding box | 2,772.48 × 1,848.42 µm | 2,568.48 × 1,712.34 µm | 2,495.04 × 1,663.20 µm |
 | notch (upper right), die | 1,108.80 × 740.88 µm, inner corner at (1,683.84, 1,130.22) | 1,027.20 × 684.18 µm, inner corner at (1,561.44, 1,050.84) | 997.92 × 665.28 µm, inner corner at (1,517.28, 1,020.60) |
 | die bounding box | 2,792.64 × 1,871.10 µm, 5,225,309 µm² | 2,588.64 × 1,735.02 µm, 4,491,342 µm² | 2,515.20 × 1,685.88 µm, 4,240,325 µm² |
-| cells and SRAMs routed, share of the L | 69.7% (1.0), 69.4% (1.2), 69.9% (1.3) | 72.6% | 72.8% (1.5), 73.9% (1.6) |
+| cells and SRAMs routed, share of the L | 69.7% (1.0), 69.4% (1.2), 69.9% (1.3) | 72.6% | 72.8% (1.5), 73.9% (1.6), 74.6% (1.7) |
 
 The core box is 1.5 times as wide as it is high, the notch takes 40% of
 each side, and the die adds 10.08 µm on each side and 11.34 µm at top and
@@ -168,8 +172,8 @@ project folder, run 45). Other targets:
 | `make power-sources`, `make check-power-sources` | the assumed chip feed points for the drop analysis, and a check that they match the layout |
 | `make check-current-density` | supply current density against the technology LEF, from the sign-off run's current files |
 | `make flop-groups` | sign-off's power of each flop group (unit, register, clock) beside the share of workload cycles in which its clock runs and in which it loads, and a gate's saving (run 23) |
-| `make equiv-release` | each unit that release 1.6 leaves alone proved equal to the previous release's RTL of the unit (`PREVIOUS_RELEASE`, default release 1.5, `ec9c1da`; release 1.4 is `563a898`, release 1.2 `2286e74`), with gates read as enables and the P banks compared at their pins, at the units' own tap count and at 12 taps (runs 25, 32, 44); `make equiv-release-negative` changes one bit of the crossfade twice, and each proof must then fail |
-| `make lockstep` | a release's RTL (`LOCKSTEP_REF`, default release 1.4, `563a898`; release 1.2 is `2286e74`; release 1.6 differs from both by its repairs, so it holds up to release 1.5) and `rtl/` (or the commit in `LOCKSTEP_DUT`) side by side on the same pins, every output compared in every cycle, through every case and the random runs `LOCKSTEP_SEEDS` of `LOCKSTEP_CYCLES` cycles, both built at `LOCKSTEP_TAPS` (12); `make lockstep-negative` repeats it with two one-bit RTL changes, and two more in the split-row sums where the tap count is not a multiple of three, each of which must be caught; `make lockstep-taps` is a short run at 24 and 26 taps |
+| `make equiv-release` | each unit that release 1.7 leaves alone proved equal to the previous release's RTL of the unit (`PREVIOUS_RELEASE`, default release 1.6, `c9d22cf`; release 1.5 is `ec9c1da`, release 1.4 `563a898`, release 1.2 `2286e74`), with gates read as enables and the P banks compared at their pins, at the units' own tap count and at 12 taps (runs 25, 32, 44, 46); `make equiv-release-negative` changes one bit of the crossfade twice, and each proof must then fail |
+| `make lockstep` | a release's RTL (`LOCKSTEP_REF`, default release 1.4, `563a898`; release 1.2 is `2286e74`; releases 1.6 and 1.7 differ from both by their repairs, so it holds up to release 1.5) and `rtl/` (or the commit in `LOCKSTEP_DUT`) side by side on the same pins, every output compared in every cycle, through every case and the random runs `LOCKSTEP_SEEDS` of `LOCKSTEP_CYCLES` cycles, both built at `LOCKSTEP_TAPS` (12); `make lockstep-negative` repeats it with two one-bit RTL changes, and two more in the split-row sums where the tap count is not a multiple of three, each of which must be caught; `make lockstep-taps` is a short run at 24 and 26 taps |
 | `make unit-lockstep-long`, `make unit-lockstep-negative` | release 1.2's weight unit, gain, reciprocal and rounding shift (and the lane, at `ec9c1da` with `UNIT_LOCKSTEP_UNITS=lane`) (from `tests/release_1_2/`, or the commit in `UNIT_LOCKSTEP_REF`) and `rtl/`'s side by side, with random operands and operands aimed at rounding points, full scale, every shift and every reciprocal mantissa, every output compared in every cycle; `make unit` runs two short seeds of each, the long target four seeds of 2 million cycles, and the negative target flips the least significant bit of every product and must catch each |
 | `make release-sources`, `make check-release-sources` | writes release 1.2's RLS sources into `tests/release_1_2/` from `2286e74`, and checks the copy against the commit |
 | `make bank-lockstep-long`, `make bank-lockstep-negative` | release 1.4's P bank (256x48 macro, from `tests/release_1_2/`, the same files) and `rtl/`'s at 48 and 57 words (64x64 macro) side by side on random legal bank traffic, `rdata_q` compared in every cycle; `make unit` runs one short seed of each, the long target eight seeds of 5 million cycles at each depth, and the negative target four changed copies of the new bank (an address bit, a data bit) that must be caught, and builds at 257 words and at 28 taps that must stop |
@@ -227,7 +231,9 @@ takes the workload power from 156.3 to 127.2 mW (runs 23 to 30); release
 same function in 15% less cell area and a 14% smaller die (runs 37 to 41);
 release 1.5, the P banks on 64x64 macros and a die 5.6% smaller again (runs
 42, 43); release 1.6, release 1.5 with the handover copy, the RLS
-arithmetic and the AXI slave's reset edges repaired (runs 44, 45); own
+arithmetic and the AXI slave's reset edges repaired (runs 44, 45); release
+1.7, release 1.6 with forgetting in every update of a training (runs 46,
+47); own
 checks for the four-state reset, utilization and the frozen outline,
 weight-file distance, repeaters, scan shift, feed points, current density
 and hand-off views; integration notes. The project's own open items are
@@ -235,29 +241,36 @@ also listed in `signoff/pending`.
 
 Weaknesses and items not checked:
 
-- Releases 1.5 and 1.6 depart from the requirements' memory plan: their P
+- Releases 1.5 to 1.7 depart from the requirements' memory plan: their P
   banks are 64x64 macros, not 256x48, and this needs the customer's
   acceptance. Release 1.4 is the release on 256x48 banks, and it has the
-  faults that release 1.6 repairs.
-- Release 1.6 changes the RLS algorithm as well as its precision:
-  forgetting stops while P's largest part is at or above 2^-10. At the
-  reset values with four blocks it acts in only 8 of 256 updates, so such a
-  training is close to lambda = 1. On the static channels of run 44 that
-  trains within the bar of double precision with the set lambda, but it
-  would track a channel that changes within the training less. The legal range
-  holds for a main tap up to 440 of 511; at 480, where samples clip, 66 of
-  360 settings miss the bar at `LAMBDA_M` 4 to 6.
+  faults that releases 1.6 and 1.7 repair.
+- `DELTA_EXP` below `d_min(LAMBDA_M, BLOCKS)` acts as `d_min`, up to 30
+  at `LAMBDA_M` 4 with four blocks, so short memories with long trainings
+  start from a small P whatever is written; at small `LAMBDA_M` the start
+  value is forgotten by the training's end. The floor keeps two bits over
+  the thresholds of the RLS study at 12 taps (run 46); the range holds for
+  a main tap up to 440 of 511.
+- The RLS weights saturate at parts of 4, the equalizer's range. Where a
+  carrier step between blocks drives the double-precision weights past
+  3.9 during a training (15 to 20% of the study's step trials), the block
+  saturates. Of the 130 such trials in which double precision's rounded
+  weights still give 15 dB or more, the block misses that bar in 79
+  (specification, Forgetting factor). The range is stated for trainings inside the weight
+  format; training_step checks that its reference stays inside it.
 - The training check is relative to double precision on the same blocks,
   so it passes settings where double precision itself gives no usable
   equalizer (`DELTA_EXP` 31 with `LAMBDA_M` 12: 0.1 dB), and it runs QPSK
   on one channel with one noise draw a setting. The study script sweeps
-  three channels and several seeds.
-- The engine's control no longer has a random-traffic check: the engine
-  lockstep against release 1.2 does not apply to release 1.6's arithmetic.
+  three channels and several seeds. The channel change is one kind only (a
+  45 degree carrier step), at 12 taps in the bench, at `LAMBDA_M` 4 and 6.
+- The engine's control has no random-traffic check: the engine lockstep
+  against release 1.2 does not apply to the arithmetic of releases 1.6
+  and 1.7.
   It rests on the RLS unit bench (bit-exact with the reference at 12, 13,
   24 and 26 taps, with aborts and restarts) and the top-level bench. The
-  engine, sequencer, lane, slave and reset synchronizer are not proved
-  against release 1.5, since they change on purpose.
+  engine, sequencer, lane and register block are not proved against
+  release 1.6, since they change on purpose.
 - The 64x64 bank is not proved equal to release 1.4's 256x48 bank, since
   the two are different memories: the bank lockstep bench (80 million
   cycles at 48 and 57 words) stands in, which is simulation (run 42). The
@@ -268,33 +281,39 @@ Weaknesses and items not checked:
   the cut argument is checked by reading the patches, and the reciprocal's
   proof also rests on two invariants proved by k-induction. The lane's cut
   proof holds for release 1.5 only.
-- Sign-off's RTL check leaves 1,571 of 40,869 compare points to 20,000
-  random cycles (run 45).
+- Sign-off's RTL check leaves 1,574 of 40,863 compare points to 20,000
+  random cycles (run 47).
 - Mutant survivors 12 and 20 are test gaps of the top-level testbench: the
   rounding shift's proof catches 12 and the reciprocal's unit lockstep
   catches 20; 107 changes no port under any legal input; the valid
-  pipeline's missing reset (survivor 99 of run 39) was not drawn in runs 43
-  and 45, and no bench catches it (review table).
-- Release 1.6's setup margin is +0.334 ns (5.0% of 6.666 ns), and its
-  `aclk` window is narrower than release 1.5's published one: lead 0.49,
-  lag 0.79 ns.
+  pipeline's missing reset (survivor 99 of run 39) was not drawn in runs 43,
+  45 and 47, and no bench catches it (review table).
+- Release 1.7's setup margin is +0.201 ns (3.0% of 6.666 ns; release 1.6
+  +0.334 ns), and its `aclk` window is narrower than release 1.5's
+  published one: lead 0.49, lag 0.83 ns. Its `clk` port skew rose to
+  0.286 ns (limit 0.5) at a scan chain's last flop, whose clock the routed
+  repair delayed; global route had 384 gcells over capacity (fullest 142%;
+  release 1.6: 200 and 126%), though detailed routing is clean.
+- check-views fails one item: timed again on sign-off's SPEF, `axi_arvalid`
+  at the typical corner reads 2.6 ps more slack than sign-off's table,
+  against the check's 2 ps; the cause was not found (run 47).
 - The RLS lanes are not fenced: their median rows follow their P pairs,
   but each lane spreads beyond its pair's rows (run 43).
 - The routed repair may delay the clocks of late registers (useful skew),
   port registers and synchronizers excepted; the moved clocks were not
   counted.
-- Sign-off's power counts each clocked flop's clock-pin energy twice (6.56
-  against 3.23 µW at 150 MHz, run 45), so its figures read about 15% high.
+- Sign-off's power counts each clocked flop's clock-pin energy twice (7.21
+  against 3.23 µW at 150 MHz, run 47), so its figures read about 15% high.
   The power goal is judged on sign-off's figure as it stands.
-- Power by state was not run on releases 1.5 and 1.6; run 40's figures are
+- Power by state was not run on releases 1.5 to 1.7; run 40's figures are
   release 1.4's.
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS. The kit's extra rules pass on release 1.6's layout (862 rules, 0
-  markers, run 45).
+  LVS. The kit's extra rules passed on release 1.6's layout (862 rules, 0
+  markers, run 45) and were not run on release 1.7's.
 - Current density uses the typical corner's average currents, without
-  temperature derating, RMS or peak currents. Its smallest margin fell from
-  75.9% to 52.7% (a clock buffer's Metal1 pin).
-- The block holds 130,226 cells against the 105,000 first planned, because
+  temperature derating, RMS or peak currents. Its smallest margin is 62.3%
+  (a `scan_en` tree buffer's Metal1 pin; release 1.6 52.7%).
+- The block holds 131,153 cells against the 105,000 first planned, because
   the RLS engine alone is about the plan's whole block.
