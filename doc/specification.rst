@@ -1430,7 +1430,7 @@ release  commit    change                                                  runs
                    handover copy, RLS training at every accepted
                    setting, the AXI slave at the first edges of a
                    reset, a new layout in release 1.5's outline
-1.7                forgetting in every update (review item RR-5), with      46, 47
+1.7      299c9ee   forgetting in every update (review item RR-5), with      46, 47
                    a floor on ``DELTA_EXP``, a new layout in release
                    1.5's outline
 =======  ========  ======================================================  ==========

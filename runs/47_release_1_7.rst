@@ -120,11 +120,23 @@ comparison of the views against sign-off passes within its 30 ps. We did
 not find the cause of the 2.6 ps. The tolerance was not changed, so the
 check stays failed and is listed as a miss.
 
+Release build
+-------------
+
+Release 1.7 is commit ``299c9ee``. In a fresh clone of it under
+``/work``, with an empty ``build/``, ``make signoff SIGNOFF_FLAGS=--release``
+synthesized, laid out and signed off again in 39.2 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The netlist and the routed DEF are byte for byte those of the run above,
+and the own checks give the same results, check-views' one miss included.
+
 Not run
 -------
 
-- ``--release`` from a fresh clone, the kit's extra DRC rules and power by
-  state are not part of this run.
+- The kit's extra DRC rules and power by state are not part of this run.
 - ``make equiv-routed`` was not run on its own; sign-off's ``equiv`` proves
   the routed netlist against synthesis, and its ``rtl`` check proves
   synthesis against the RTL but for 1,574 points left to random cycles.

@@ -25,7 +25,8 @@ matrix in six 256x48 banks) and needs the customer's acceptance; release 1.4
 stays the release on 256x48 banks and rebuilds from its commit. The whole
 sign-off run in both modes passes (`SIGNOFF PASS`, run 47), with its goals
 of a period of at most 6.666 ns, at most 133 mW on the workload run (116.8
-mW) and a die of at most 4,240,326 µm². One own check misses: timed again
+mW) and a die of at most 4,240,326 µm², also with `--release` from a fresh
+clone of commit `299c9ee`. One own check misses: timed again
 on sign-off's SPEF, one input's slack at the typical corner differs from
 sign-off's table by 2.6 ps, against the check's 2 ps.
 The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
@@ -47,7 +48,7 @@ grade in the large outline.
 | 1.4, compact 150 MHz | commit `563a898` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 37 to 41 |
 | 1.5, 12-tap derivative on 64x64 banks | commit `ec9c1da` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
 | 1.6, release 1.5 repaired | commit `c9d22cf` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 44, 45 |
-| 1.7, forgetting in every update | the commit that run 47 names | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 46, 47 |
+| 1.7, forgetting in every update | commit `299c9ee` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 46, 47 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) built release 1.1
@@ -62,7 +63,7 @@ run is named:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; own checks pass but check-views (one item of 66, 2.6 ps against 2 ps) | runs/47_release_1_7.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; `--release` from a fresh clone of `299c9ee`, record 19 of 19; own checks pass but check-views (one item of 66, 2.6 ps against 2 ps) | runs/47_release_1_7.rst |
 | core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.201 ns, both modes | runs/47_release_1_7.rst |
 | hold, both modes, fast corner | no negative slack | +0.106 ns | runs/47_release_1_7.rst |
 | workload power, typical corner | at most 133 mW (goal `power_mw`) | 116.8 mW; release 1.6 115.1 mW | runs/47_release_1_7.rst |
