@@ -156,16 +156,18 @@ views: $(VIEWS_DIR)/stowage_eq.gds $(VIEWS_DIR)/stowage_eq.lef $(VIEWS_DIR)/stow
        $(VIEWS_MODES:%=$(VIEWS_DIR)/stowage_eq_%.sdc) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/stowage_eq_%.lib)
 
 # The check compares the views with a sign-off run of the same layout, and
-# times its ports on that run's SPEF.
+# times its ports on that run's SPEF with that run's reference pins, in
+# OpenROAD as sign-off does (the router's timer read 2.6 ps off, run 47).
 VIEWS_SIGNOFF ?= build/signoff/stowage_eq
 DIGEST_views_ports = flow/check_views_routed.tcl flow/settings.tcl constraints/func.sdc
 VIEWS_SIGNOFF_PORTS := $(VIEWS_CORNERS:%=$(VIEWS_WORK_DIR)/%.signoff_ports.txt)
 
-$(VIEWS_SIGNOFF_PORTS): $(VIEWS_WORK_DIR)/%.signoff_ports.txt: $(DIGEST_DIR)/views_ports.sha256 $(FINAL_DIR)/final.odb \
-    $(VIEWS_SIGNOFF)/parasitics/%.spef
+$(VIEWS_SIGNOFF_PORTS): $(VIEWS_WORK_DIR)/%.signoff_ports.txt: $(DIGEST_DIR)/views_ports.sha256 $(FINAL_DIR)/final.def \
+    $(VIEWS_SIGNOFF)/parasitics/%.spef $(VIEWS_SIGNOFF)/timing/func/%/sta.tsv
 	@mkdir -p $(VIEWS_WORK_DIR)
 	FLOW_BUILD_DIR=$(abspath $(FINAL_DIR)) VIEWS_CORNER=$* SIGNOFF_SPEF=$(abspath $(VIEWS_SIGNOFF))/parasitics/$*.spef \
-	  PORTS_OUT=$(abspath $@) $(LAYPNR) -exit flow/check_views_routed.tcl > $(VIEWS_WORK_DIR)/$*.signoff_ports.log 2>&1 \
+	  SIGNOFF_TABLE=$(abspath $(VIEWS_SIGNOFF))/timing/func/$*/sta.tsv \
+	  PORTS_OUT=$(abspath $@) openroad -no_init -no_splash -exit flow/check_views_routed.tcl > $(VIEWS_WORK_DIR)/$*.signoff_ports.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK_DIR)/$*.signoff_ports.log; exit 1; }
 
 # FAILING SETUP ENDPOINTS
