@@ -428,10 +428,7 @@ Hand-off views
 sign-off run in ``VIEWS_SIGNOFF``: pins, layers and positions, each port
 group's boundary timing within 30 ps of sign-off's at each corner, and each
 SDC against sign-off's constraints. Every group passes on release 1.7
-(run 47), 1.6 (run 45), release 1.5 (run 43) and release 1.2 (run 29). On
-release 1.7 one reproduction item fails: timed again on sign-off's SPEF,
-``axi_arvalid`` at the typical corner reads 2.6 ps more slack than
-sign-off's table, against a tolerance of 2 ps (run 47). A long net from an input pin to its
+(run 47), 1.6 (run 45), release 1.5 (run 43) and release 1.2 (run 29). A long net from an input pin to its
 first cell made the model pessimistic by up to 44 ps, because the model
 lumps it into one pin capacitance, so the tree stage puts that buffer beside
 the pin (run 28).

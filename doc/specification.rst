@@ -311,8 +311,9 @@ three lanes. The divide applies in every update but a read-only pass.
 
 The divide makes ``P`` grow by ``1/lambda`` per update in the directions
 that the regressor leaves unexcited. With a channel three symbols long a
-T/2 equalizer of ``TAPS`` taps has ``TAPS/2 - 2`` of them (4 at 12 taps). Over four blocks at ``m`` 4 that is 23.8 bits,
-more than the 24-bit mantissa can hold beside the excited directions. We
+T/2 equalizer of ``TAPS`` taps has ``TAPS/2 - 2`` of them (4 at 12 taps).
+Over four blocks at ``m`` 4 that is 23.8 bits, more than the 24-bit
+mantissa can hold beside the excited directions. We
 therefore start ``P`` smaller where the training is long and lambda small:
 ``DELTA_EXP`` below ``d_min(m, B)`` acts as ``d_min``, from 10 (``m`` 5 to
 7 with one block) to 30 (``m`` 4 with four blocks). The sequencer takes
@@ -341,7 +342,8 @@ taps   carrier step             main tap    trials per  settings   trials not ju
 
 The 324 settings are every ``LAMBDA_M`` from 4 to 12, ``DELTA_EXP`` of
 ``d_min``, 20 and 31, ``BLOCKS`` 1 to 4 and sigma 0.05, 0.6 and 2 LSB, over
-three channels and three seeds at 12 taps (two of each at 26). A 45 degree
+three channels and three seeds at 12 taps (two of each at 26), with the
+main tap at 338, 400 and 440 without a step (338 and 440 at 26 taps). A 45 degree
 step at 338 keeps the parts below 511. A trial is judged only while the
 double-precision weights stay inside the weight format. Of the trials left
 out, 41, 68 and 21 give 15 dB or more with the reference's rounded weights,

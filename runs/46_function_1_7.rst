@@ -115,11 +115,29 @@ LAMBDA_M  DELTA_EXP  BLOCKS  sigma  block, dB   double, dB  bar, dB
 12        31         1       2.00   0.07        0.06        -0.94
 ========  =========  ======  =====  ==========  ==========  ========
 
-The study sweeps (``scripts/rls_study.py --grid``, ``--step 1`` and ``--step
-2``, at 12 and 26 taps) miss the bar at no setting. Where a step makes the
-double-precision weights leave the weight format, the trial is not judged;
-the specification (Forgetting factor) lists how many, and how often the
-block then ends well below the reference.
+The study's sweeps miss the bar at no setting. Where a step makes the
+double-precision weights leave the weight format, the trial is not judged,
+and the script counts how often the block then ends below a usable
+reference::
+
+    $ scripts/rls_study.py --grid --jobs 10 --levels 338 400 440
+    0 of 324 settings miss the bar (27 trials each, 12 taps)
+    0 of 8748 trials not judged: double-precision weights reach 3.9
+    $ scripts/rls_study.py --grid --jobs 10 --step 2
+    0 of 324 settings miss the bar (9 trials each, 12 taps)
+    435 of 2916 trials not judged: double-precision weights reach 3.9
+    of those, 41 give 15 dB or more with the reference's rounded weights, and the block misses the bar in 28
+    $ scripts/rls_study.py --grid --jobs 10 --step 1
+    0 of 324 settings miss the bar (9 trials each, 12 taps)
+    578 of 2916 trials not judged: double-precision weights reach 3.9
+    of those, 68 give 15 dB or more with the reference's rounded weights, and the block misses the bar in 41
+    $ scripts/rls_study.py --grid --jobs 10 --taps 26 --seeds 1 2 --channels 2 --levels 338 440
+    0 of 324 settings miss the bar (8 trials each, 26 taps)
+    0 of 2592 trials not judged: double-precision weights reach 3.9
+    $ scripts/rls_study.py --grid --jobs 10 --taps 26 --seeds 1 2 --channels 2 --step 2
+    0 of 324 settings miss the bar (4 trials each, 26 taps)
+    198 of 1296 trials not judged: double-precision weights reach 3.9
+    of those, 21 give 15 dB or more with the reference's rounded weights, and the block misses the bar in 10
 
 Proofs
 ------

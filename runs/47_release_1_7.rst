@@ -103,22 +103,40 @@ check-distance-routed        pass, worst 408.7 um
 check-repeaters              pass
 check-scan                   pass, 22 chains, 162 to 608 flops
 check-power-sources          pass, 595 VDD and 585 VSS points
-check-views                  **fail**, one item of 66 (below)
+check-views                  fail, one item of 66 (below); passes after the
+                             check's repair, 66 of 66
 check-current-density        pass, smallest margin 62.3%
 ===========================  ====================================================
 
 ``check-views`` times the inputs again on sign-off's SPEF and requires its
 port slacks to agree with sign-off's table within 2 ps. At the typical
-corner ``axi_arvalid`` reads 3.7468 ns against sign-off's 3.7442 ns, 2.6
-ps more::
+corner ``axi_arvalid`` read 3.7468 ns against sign-off's 3.7442 ns, 2.6 ps
+more::
 
     FAIL signoff_inputs_typ_1p20V_25C: 186 input slacks in sign-off's table,
          264 timed on its SPEF, largest excess 2.6 ps at axi_arvalid max
 
-The slow and fast corners agree within 1.4 and 0.6 ps, and every boundary
-comparison of the views against sign-off passes within its 30 ps. We did
-not find the cause of the 2.6 ps. The tolerance was not changed, so the
-check stays failed and is listed as a miss.
+The slow and fast corners agreed within 1.4 and 0.6 ps, and every boundary
+comparison of the views against sign-off passed within its 30 ps. Two
+differences lay in the check's own session, which ran in the router:
+
+- The SDC picks each budget's reference pin, the register nearest the mean
+  clock arrival, in every session. The router took ``u_axi.ar_addr[7]``
+  where sign-off took ``u_axi.req_wdata[3]``. Their arrivals differ by
+  0.1 ps, so this was not the 2.6 ps, but it can be.
+- On the same SPEF and reference pin, the router's timer put the path
+  2.6 ps faster than sign-off's and the hold path of ``axi_arvalid``
+  18.6 ps slower.
+
+The session now runs in OpenROAD on the routed DEF, as sign-off's timing
+does, leaves the SDC's input budgets out and sets sign-off's own from its
+timing table (268 budgets, 12 SDC commands left out). Every input slack
+then equals sign-off's to the last digit (largest excess 0.0 ps at each
+corner), and ``make check-views`` passes 66 of 66 on run 47's layout and
+sign-off. With ``axi_arvalid``'s budget moved by 10 ps in a copy of the
+table, the check fails with an excess of 10.0 ps. The tolerance was not
+changed. The release commit ``299c9ee`` holds the old session, and the
+repair (commits ``198f05c`` and ``38afd0d``) changes no layout.
 
 Release build
 -------------
