@@ -53,6 +53,7 @@ cases:
 unit:
 	bash tb/unit/run_eq.sh
 	bash tb/unit/run_rls.sh
+	bash tb/unit/run_dmin.sh
 	bash tb/unit/run_bank_lockstep.sh short
 	bash tb/unit/run_axi.sh
 	bash tb/unit/run_unit_lockstep.sh --units "$(UNIT_LOCKSTEP_UNITS)"

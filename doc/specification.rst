@@ -1595,7 +1595,11 @@ the bar. The other runs list no window, and a run whose name contains
 Unit benches check the internal budgets by assertion. ``tb/unit/eq_unit_tb.sv``
 holds the LMS loop and the visibility rule, ``tb/unit/rls_unit_tb.sv`` the
 turnaround and interval, and ``tb/unit/axi_csr_tb.sv`` the crossing between
-the slave and the registers under both resets.
+the slave and the registers under both resets. ``tb/unit/rls_dmin_tb.sv``
+starts the sequencer once for each of the 2,048 settings of ``LAMBDA_M``,
+``BLOCKS`` and ``DELTA_EXP`` and checks the starting ``E`` and ``m`` against
+the ``d_min`` formula of the interface, which its generator also holds to
+the printed table and to the model.
 
 The lockstep testbench (``tb/lockstep_tb.sv``) runs two versions of the RTL
 side by side on the same pins and compares every output in every ``clk``
