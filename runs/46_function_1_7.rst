@@ -95,6 +95,14 @@ model tests                         n/a                                         
 four-state reset runs               n/a                                          pass
 ==================================  ===========================================  ==============
 
+A further unit bench (``tb/unit/run_dmin.sh``, in ``make unit``) starts the
+sequencer at all 2,048 settings of ``LAMBDA_M``, ``BLOCKS`` and
+``DELTA_EXP`` and checks the start exponent and the clamped ``m`` against
+the interface's formula, which its generator also holds to the printed
+table and to the model: all 36 entries of the sequencer's table agree. It
+catches a changed table entry (``m`` 7, four blocks, 12 to 13: 26
+mismatches) and a changed expectation.
+
 The training check fails on bad input: a bar raised to 60 dB and one sent
 symbol flipped were both caught. The generator's weight stop, lowered to
 2.7, stops the case. The model's new tests fail on the old forgetting rule

@@ -84,9 +84,9 @@ weight flop to lane register (um)     370.7                 408.7
 
 The setup path ends at ``u_rls.mag_any_q[22]``, 0.201 ns inside the period
 (3.0% of 6.666 ns). The port skew of ``clk`` is set by
-``u_eq1.u_weights.g_tap[6].weight[30]``, a scan chain's last flop, whose
-clock arrives 0.286 ns after the mean of the 111 port registers (limit
-0.5 ns). The mutant survivors are 12, 20 and 107, as in run 45. The
+``u_eq1.u_weights.g_tap[6].weight[30]``, a scan chain's last flop behind
+its tap's clock gate, whose clock arrives 0.286 ns after the mean of the 111
+port registers (limit 0.5 ns); we did not trace why. The mutant survivors are 12, 20 and 107, as in run 45. The
 power's clock-pin row was tried again: the core reset's three delay flops,
 held at 1 at 150 MHz, read 7.21 uW each, and the ``aclk`` synchronizer's at
 75 MHz 3.29 uW, so the clock pin is still counted twice.
@@ -150,6 +150,15 @@ synthesized, laid out and signed off again in 39.2 minutes::
 
 The netlist and the routed DEF are byte for byte those of the run above,
 and the own checks give the same results, check-views' one miss included.
+
+CI
+--
+
+CI's dry run of ``9f1ae9a`` (release 1.7 named, check-views repaired, the
+``d_min`` unit bench in ``make unit``), in a fresh clone under ``/work``
+with an empty HOME and ``build/`` inside the clone, passed every step in 30
+minutes, check-views included against CI's own routed sign-off. A dry run of
+``7879970`` before the repair stopped at check-views on the 2.6 ps item.
 
 Not run
 -------

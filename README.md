@@ -141,10 +141,9 @@ top-level testbench and the four-state reset check. CI (`.ci/run`) then
 checks at its start that every tool it calls is present
 (`tools/required.txt`), checks the range claims, the reciprocal's
 invariants and the cut proofs, and runs the full-size flow through routing
-and GDS with the checks on each stage, in about 33 minutes on 15 cores (dry
-run of `67dbb67`, which names release 1.6, in a fresh clone with an empty
-HOME, every step passing, with sign-off's lock not applicable outside the
-project folder, run 45). Other targets:
+and GDS with the checks on each stage, in about 30 minutes on 15 cores (dry
+run of `9f1ae9a`, which names release 1.7, in a fresh clone with an empty
+HOME, every step passing, sign-off's lock included, run 47). Other targets:
 
 | command | result |
 |---|---|
@@ -233,8 +232,7 @@ release 1.5, the P banks on 64x64 macros and a die 5.6% smaller again (runs
 42, 43); release 1.6, release 1.5 with the handover copy, the RLS
 arithmetic and the AXI slave's reset edges repaired (runs 44, 45); release
 1.7, release 1.6 with forgetting in every update of a training (runs 46,
-47); own
-checks for the four-state reset, utilization and the frozen outline,
+47); own checks for the four-state reset, utilization and the frozen outline,
 weight-file distance, repeaters, scan shift, feed points, current density
 and hand-off views; integration notes. The project's own open items are
 also listed in `signoff/pending`.
@@ -256,8 +254,9 @@ Weaknesses and items not checked:
   3.9 during a training (15 to 20% of the study's step trials), the block
   saturates. Of the 130 such trials in which double precision's rounded
   weights still give 15 dB or more, the block misses that bar in 79
-  (specification, Forgetting factor). The range is stated for trainings inside the weight
-  format; training_step checks that its reference stays inside it.
+  (specification, Forgetting factor). The range is stated for trainings
+  inside the weight format; training_step checks that its reference stays
+  inside it.
 - The training check is relative to double precision on the same blocks,
   so it passes settings where double precision itself gives no usable
   equalizer (`DELTA_EXP` 31 with `LAMBDA_M` 12: 0.1 dB), and it runs QPSK
@@ -266,8 +265,7 @@ Weaknesses and items not checked:
   45 degree carrier step), at 12 taps in the bench, at `LAMBDA_M` 4 and 6.
 - The engine's control has no random-traffic check: the engine lockstep
   against release 1.2 does not apply to the arithmetic of releases 1.6
-  and 1.7.
-  It rests on the RLS unit bench (bit-exact with the reference at 12, 13,
+  and 1.7. It rests on the RLS unit bench (bit-exact with the reference at 12, 13,
   24 and 26 taps, with aborts and restarts) and the top-level bench. The
   engine, sequencer, lane and register block are not proved against
   release 1.6, since they change on purpose.
@@ -291,9 +289,10 @@ Weaknesses and items not checked:
 - Release 1.7's setup margin is +0.201 ns (3.0% of 6.666 ns; release 1.6
   +0.334 ns), and its `aclk` window is narrower than release 1.5's
   published one: lead 0.49, lag 0.83 ns. Its `clk` port skew rose to
-  0.286 ns (limit 0.5) at a scan chain's last flop, whose clock the routed
-  repair delayed; global route had 384 gcells over capacity (fullest 142%;
-  release 1.6: 200 and 126%), though detailed routing is clean.
+  0.286 ns (limit 0.5) at a scan chain's last flop, a weight flop behind
+  its tap's clock gate; we did not trace why its clock arrives late. Global
+  route had 384 gcells over capacity (fullest 142%; release 1.6: 200 and
+  126%), though detailed routing is clean.
 - check-views failed one item on the release commit: timed again by the
   router's timer on sign-off's SPEF, `axi_arvalid` read 2.6 ps more slack
   at the typical corner than sign-off's table. Its session now runs in
