@@ -160,10 +160,21 @@ with an empty HOME and ``build/`` inside the clone, passed every step in 30
 minutes, check-views included against CI's own routed sign-off. A dry run of
 ``7879970`` before the repair stopped at check-views on the 2.6 ps item.
 
+Extra DRC rules
+---------------
+
+``signoff run signoff/stowage_eq_extra_rules.toml -D flow=flow --only drc
+-j 8`` on the release layout, after CI's dry run, took 44 minutes::
+
+    PASS  drc          3 of 3 items passed, 2633 s
+      deck | ran 862 KLayout rules; markers in .../extra_drc/drc
+
+No marker. Density was not checked, and the SRAMs stay black boxes.
+
 Not run
 -------
 
-- The kit's extra DRC rules and power by state are not part of this run.
+- Power by state is not part of this run.
 - ``make equiv-routed`` was not run on its own; sign-off's ``equiv`` proves
   the routed netlist against synthesis, and its ``rtl`` check proves
   synthesis against the RTL but for 1,574 points left to random cycles.

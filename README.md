@@ -77,7 +77,7 @@ run is named:
 | port skew | 0.5 ns at ports | 0.286 ns (`clk`, a scan chain's last flop), 0.013 ns (`aclk`) | runs/47_release_1_7.rst |
 | static IR drop | 3% per rail | VDD 0.105%, VSS 0.124% at the assumed feed points | runs/47_release_1_7.rst |
 | DC current density | technology LEF limits | smallest margin 62.3% (Metal1 pin of a `scan_en` tree buffer) | runs/47_release_1_7.rst |
-| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts | runs/47_release_1_7.rst |
+| DRC, LVS | clean | 0 markers, 0 opens, 0 shorts; the kit's extra rules 0 markers (862 rules) | runs/47_release_1_7.rst |
 | router DRC | none | 0 markers | runs/47_release_1_7.rst |
 | router noise on reset and clock trees | no warning (review item SG-11) | none | runs/47_release_1_7.rst |
 | equalizer length | 24 planned, 12 to 26 accepted | 12 taps; the bank wrapper builds 12 and 13 taps on 64x64 macros and 14 to 27 on 256x48 | runs/13_twelve_taps.rst, runs/42_function_1_5.rst |
@@ -312,8 +312,8 @@ Weaknesses and items not checked:
 - The flow's extraction gives small nets 2 to 7% more capacitance than
   sign-off's, and we have not found why.
 - DRC ran without density rules, and the SRAMs are black boxes to DRC and
-  LVS. The kit's extra rules passed on release 1.6's layout (862 rules, 0
-  markers, run 45) and were not run on release 1.7's.
+  LVS. The kit's extra rules pass on release 1.7's layout (862 rules, 0
+  markers, run 47).
 - Current density uses the typical corner's average currents, without
   temperature derating, RMS or peak currents. Its smallest margin is 62.3%
   (a `scan_en` tree buffer's Metal1 pin; release 1.6 52.7%).
