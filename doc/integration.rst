@@ -627,8 +627,7 @@ The block's sign-off leaves these to the chip:
   45), 1.5's (run 43) and 1.4's (run 39). Its extra rules ran once each, with no marker, on
   release 1.0's layout (run 19), 1.2's (run 30), 1.3's (run 36), 1.4's
   (run 41), 1.5's (run 43), 1.6's (run 45) and 1.7's (run 47). Release
-  1.1's metal-only
-  change was not run with them.
+  1.1's metal-only change was not run with them.
   Density was not checked. The block has filler cells but no metal
   fill, so the chip must fill and run the full deck with density over the
   block.
