@@ -74,7 +74,7 @@
       "+test=saturation",
       "+test=orders",
       "+test=strobes,copy_overlap",
-      "+test=slip,training_step",
+      "+test=slip,training_step,training_turn",
       "+test=pilot_amp",
       "+test=training_table,training_range"
     ]

@@ -310,9 +310,9 @@ For pilot ``p`` of a block, the regressor is ``u_j = s_{2(p+D)+1-j}``
 (``j`` = 0 to ``TAPS-1``) and the desired value ``d_p`` is pilot ``p``.
 
 State: ``Pm[i][j]`` (24+24 bits), exponent ``E`` with ``P = Pm * 2**E``;
-``pim[i]`` (24+24 bits); weights ``wr[i]`` (24+24 bits, same scale as the
-equalizer's); the a priori error ``e`` (16+16 bits); ``M``, the largest part
-magnitude of the stored ``Pm``.
+``pim[i]`` (24+24 bits); weights ``wr[i]`` (28+28 bits, the equalizer's
+scale with four more integer bits, parts to +-64); the a priori error ``e``
+(16+16 bits); ``M``, the largest part magnitude of the stored ``Pm``.
 
 At a training's start::
 
@@ -342,7 +342,7 @@ regressor ``u'`` (none for pilot 63) is::
     sw  = -(er + E + 35 + sk)
     n   = min(max(21 - lead(M), -1), 15)
 
-    wr[i]  = sat(wr[i] + sat(sh(kap[i] * conj(e), sw), 26), 24)
+    wr[i]  = sat(wr[i] + sat(sh(kap[i] * conj(e), sw), 26), 28)
     for every i, j:
         c   = sat(sh(kap[i] * conj(pim[j]), sc), 34)   # plain product, 8 fraction bits
         z0  = (Pm[i][j] << 8) - c
@@ -361,8 +361,8 @@ significant bit of ``(Pm * 2**8 - c) / lambda`` for ``m`` from 4 to 12, so
 ``Pm'`` is within one unit of the rounded exact quotient. ``n`` is taken
 from the ``M`` and ``E`` of the matrix that the update reads. The last
 update of a block forms no ``pim`` or ``e``; the next block's read-only
-pass does. After the last block ``wr`` is copied into the target's weight
-file.
+pass does. After the last block ``sat(wr[i], 24)`` (per part) is copied
+into the target's weight file.
 
 Range of the arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,13 +394,16 @@ smallest eigenvalue) has to stay well below ``2**21``.
   ``2**(m-1)`` LSB loses the factor ``1/lambda`` to rounding, and the
   smallest eigenvalues fall steadily at ``m`` 12. Eight fraction bits make
   this rounding unbiased.
-- Weights. ``wr`` saturates at parts of ``+-4``, the equalizer's range. A
-  training whose data disagree, such as a channel that changes between its
-  blocks, can drive the double-precision weights past this for a while.
-  The block then saturates during the training and can end below the
-  double-precision weights rounded to the weight format. The range above
-  holds for trainings whose double-precision weights keep every part below
-  3.9 at every update.
+- Weights. ``wr`` holds parts to ``+-64`` during a training and is
+  saturated to the equalizer's ``+-4`` only at the copy. A training whose
+  data disagree, such as a channel that changes between its blocks, drives
+  the double-precision weights past ``+-4`` on the way to a solution inside
+  it: to parts of 20.4 after a 180 degree carrier step at ``m`` 4, 26
+  taps, in the study's step trials whose weights end below 3.9. ``+-64``
+  leaves a factor of 3.1 above that. A training whose double-precision
+  weights end outside the weight format ends saturated, as the equalizer
+  must. The range above holds for trainings whose double-precision weights
+  end with every part below 3.9.
 
 Measured with the RLS study script (``scripts/rls_study.py --grid``) on a
 mild T/2 channel (taps 0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j,

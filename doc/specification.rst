@@ -1536,10 +1536,11 @@ strobes, copy_overlap       the strobe table in every state, held strobes, both 
                             successive losses. A ``TRAIN`` of the source, then a training that
                             starts at every edge from ``V_m`` to ``V_h + 19`` by a held strobe, a
                             strobe or ``TRAIN``, with symbols 6 and 8 edges apart
-slip, training_step         markers that move the pairing. Then two trainings in which the carrier
-                            phase of both branches steps by 45 degrees between blocks, after block 1
+slip, training_step,        markers that move the pairing. Then two trainings in which the carrier
+training_turn               phase of both branches steps by 45 degrees between blocks, after block 1
                             at ``LAMBDA_M`` 4, ``DELTA_EXP`` 10 and four blocks (``d`` 30), and after
-                            block 0 at the reset values
+                            block 0 at the reset values. Then three trainings of two blocks at
+                            ``LAMBDA_M`` 4 (``d`` 18), each with a further 90 degree turn after block 0
 pilot_amp                   ``PILOT_AMP`` written with 2048, 3000 and 4095 under all 16 byte strobes
                             from five old values, a held 2047 among them, and read back after each
                             write, then acquisition, tracking and a loss training at the held 2047
@@ -1567,8 +1568,12 @@ training acquiring and each later one a ``TRAIN`` of the source, with
 ``MU_SHIFT`` 31 so that the LMS holds the copied vector. training_step
 acquires branch 0 on a steady channel first and judges the ``TRAIN`` of the
 source that follows, in which the carrier phase steps by 45 degrees right
-after a capture edge, from 20 symbols after symbol ``m``. The samples come
-from QPSK with pilots of amplitude 1024 through the T/2-spaced channel
+after a capture edge, from 20 symbols after symbol ``m``. training_turn
+judges three such trainings in a row, at ``LAMBDA_M`` 4 with two blocks and
+a 90 degree turn after block 0 that adds to the turns before, so that the
+double-precision weights pass 4 on the way and end inside the weight format.
+The samples come from QPSK with pilots of amplitude 1024 through the
+T/2-spaced channel
 0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j, -0.05 + 0.05j, 0.04 + 0.015j,
 scaled so that the main tap gives parts of 338, with Gaussian noise on each
 part and a pilot block every 87 symbols. For the 300 output symbols from
@@ -1582,9 +1587,12 @@ captured blocks, with the same ``lambda``, start ``P = 2**-d * I`` (``d``
 after the clamp to ``d_min``), regressors and pilots ("Stowage-EQ
 interface", RLS engine), whose weights are rounded to the weight format and
 applied through the block's filter arithmetic (same document, Filter). The
-case generator stops if a part of the double-precision weights reaches 3.9
-at any update, because the block's weights end at 4 and the bar would then
-lie outside the weight format (same document, Range of the arithmetic).
+case generator stops if a part of the double-precision weights ends at 3.9
+or above, because the copy saturates at 4 and the bar would then lie outside
+the weight format, or reaches 48 at any update, three quarters of the
+training's range of 64 (same document, Range of the arithmetic). Each
+window's header holds the reference's largest part at any update and at the
+end, and the ``TRAINING`` line prints both.
 Below 50 dB the bar is that SNR less 1 dB. From 50 dB up it is 45 dB, well
 above what the decisions need, so that the fixed-point matrix is not asked
 to follow double precision at very low noise. A setting fails on any wrong

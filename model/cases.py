@@ -1340,7 +1340,8 @@ QUALITY_PERIOD = 87        # pilot period in symbols
 QUALITY_AMP = 0x400
 QUALITY_WINDOW = 300       # output symbols judged after each copy
 QUALITY_MU = 31            # holds the LMS, so the window sees the copy alone
-WEIGHT_LIMIT = 3.9         # reference weight parts, in gains; the format ends at 4
+WEIGHT_LIMIT = 3.9         # reference weight parts at the end, in gains; the format ends at 4
+PEAK_LIMIT = 48.0          # reference weight parts on the way; the training holds parts to 64
 MARGIN_DB = 1.0            # below FLOOR_FROM_DB the bar is the double-precision SNR less this
 FLOOR_FROM_DB = 50.0
 FLOOR_DB = 45.0            # the bar from FLOOR_FROM_DB up
@@ -1380,7 +1381,7 @@ def double_rls(blocks, desired, taps, lambda_m, delta_exp):
     start = 2.0 ** -effective_delta_exp(lambda_m, delta_exp, len(blocks))
     p = [[complex(start if i == j else 0.0) for j in range(taps)] for i in range(taps)]
     w = [0j] * taps
-    largest = 0.0
+    peak = 0.0
     for block, samples in enumerate(blocks):
         s = [complex(re, im) for re, im in samples]
         for pilot in range(64):
@@ -1393,15 +1394,17 @@ def double_rls(blocks, desired, taps, lambda_m, delta_exp):
             w = [w[i] + gain[i] * error.conjugate() for i in range(taps)]
             p = [[(p[i][j] - gain[i] * pu[j].conjugate()) / lam for j in range(taps)]
                  for i in range(taps)]
-
-            # Beyond the weight format the block saturates and the rounded
-            # reference is no longer a fair bar, so such a draw is refused.
-            peak = max(max(abs(v.real), abs(v.imag)) for v in w)
-            if peak >= WEIGHT_LIMIT:
+            peak = max([peak] + [max(abs(v.real), abs(v.imag)) for v in w])
+            if peak >= PEAK_LIMIT:
                 raise RuntimeError(f"double-precision weight part {peak:.3f} at block {block} pilot {pilot}, "
-                                   f"limit {WEIGHT_LIMIT}")
-            largest = max(largest, peak)
-    return w, largest
+                                   f"limit {PEAK_LIMIT} on the way")
+
+    # Weights that end beyond the weight format leave the block saturated
+    # and the rounded reference no fair bar, so such a draw is refused.
+    final = max(max(abs(v.real), abs(v.imag)) for v in w)
+    if final >= WEIGHT_LIMIT:
+        raise RuntimeError(f"double-precision weight part {final:.3f} at the end, limit {WEIGHT_LIMIT}")
+    return w, peak, final
 
 
 def block_weights(w):
@@ -1461,7 +1464,7 @@ def quality_samples(bench, branch):
     return [(pins[names[0]], pins[names[1]]) for pins in bench.words if pins["smp_valid"]]
 
 
-def quality_training(bench, captures, setting, skip=0, step_after=None):
+def quality_training(bench, captures, setting, skip=0, step_after=None, step=1):
     lambda_m, delta_exp, blocks, sigma = setting
     model = bench.model
     bench.source.noise = sigma
@@ -1477,11 +1480,11 @@ def quality_training(bench, captures, setting, skip=0, step_after=None):
     # carrier step on every sample after the capture edge of block step_after
     if step_after is not None:
         yield bench.when(lambda m: len(training.capture_edges) > step_after)
-        bench.source.rotation = [STEP_ROTATION, STEP_ROTATION]
+        bench.source.rotation = [rotation * step for rotation in bench.source.rotation]
 
     # symbol m is the last one out when the training has finished
     yield bench.when(lambda m: m.training is None and m.state == IDLE)
-    if model.source != 0 or not model.acquired or model.eq[0].weights != list(training.core.wr):
+    if model.source != 0 or not model.acquired or model.eq[0].weights != training.core.copied_weights():
         raise RuntimeError(f"{bench.name}: copy at {setting} is not in use on the source")
     for _ in range(skip):
         count = len(model.symbols)
@@ -1503,7 +1506,7 @@ def quality_training(bench, captures, setting, skip=0, step_after=None):
     sent = [bench.source.tx[(second - 1) // 2 - delay] for second in seconds]
     sent = [(int(s.real), int(s.imag)) for s in sent]
     desired = [eqm.pilot_value(bench.pilot_words, QUALITY_AMP, p) for p in range(64)]
-    w, peak = double_rls(captures[first_capture:], desired, taps, lambda_m, delta_exp)
+    w, peak, final = double_rls(captures[first_capture:], desired, taps, lambda_m, delta_exp)
     weights = block_weights(w)
     outputs = [block_filter(weights, [samples[second - t] for t in range(taps)]) for second in seconds]
     snr = symbol_snr(outputs, sent)
@@ -1511,9 +1514,10 @@ def quality_training(bench, captures, setting, skip=0, step_after=None):
     model_snr = symbol_snr([s[:2] for s in model.symbols[first:first + QUALITY_WINDOW]], sent)
     print(f"{bench.name}: LAMBDA_M {lambda_m} DELTA_EXP {delta_exp} (d {used}) BLOCKS {blocks} "
           f"sigma {sigma:.2f}: double precision {snr:.2f} dB with {errors} errors, "
-          f"model {model_snr:.2f} dB, bar {bar_for(snr):.2f} dB, weight parts up to {peak:.2f}")
+          f"model {model_snr:.2f} dB, bar {bar_for(snr):.2f} dB, weight parts up to {peak:.2f}, "
+          f"{final:.2f} at the end")
     bench.windows.append(dict(first=first, branch=0, order=0, setting=setting, snr=snr, errors=errors,
-                              bar=bar_for(snr), sent=sent))
+                              bar=bar_for(snr), sent=sent, peak=peak, final=final))
 
 
 def quality_case(settings):
@@ -1556,7 +1560,7 @@ def case_training_step(bench):
     yield from train(bench, 0)
     yield bench.idle_and_acquired()
     yield symbols(20)
-    yield from quality_training(bench, captures, setting, skip=STEP_SKIP, step_after=1)
+    yield from quality_training(bench, captures, setting, skip=STEP_SKIP, step_after=1, step=STEP_ROTATION)
     yield from read_counters(bench)
     yield from drain(bench)
 
@@ -1575,7 +1579,38 @@ def case_training_step(bench):
     yield from train(bench, 0)
     yield bench.idle_and_acquired()
     yield symbols(20)
-    yield from quality_training(bench, captures, setting, skip=STEP_SKIP, step_after=0)
+    yield from quality_training(bench, captures, setting, skip=STEP_SKIP, step_after=0, step=STEP_ROTATION)
+    yield from read_counters(bench)
+    yield from drain(bench)
+
+
+# The carrier turns by 90 degrees after block 0 of each of three two-block
+# trainings at the smallest LAMBDA_M, so that the double-precision weights
+# pass 4 on the way and end inside the weight format. An acquiring training
+# of one block comes first.
+TURN_ROTATION = 1j
+TURN_SETTING = (4, 10, 2, STEP_SIGMA)
+TURN_TRAININGS = 3
+
+
+def case_training_turn(bench):
+    bench.source.channels = [TapChannel(QUALITY_TAPS, QUALITY_MAIN_LEVEL) for _ in range(2)]
+    bench.source.period = (QUALITY_PERIOD, QUALITY_PERIOD)
+    bench.source.noise = STEP_SIGMA
+    captures = record_captures(bench)
+    lambda_m, delta_exp, blocks, _ = TURN_SETTING
+
+    yield from power_on(bench)
+    yield from configure(bench, order=0, mu=QUALITY_MU, rls=rls_cfg(lambda_m, delta_exp, 1), amp=QUALITY_AMP)
+    yield from train(bench, 0)
+    yield bench.idle_and_acquired()
+    yield symbols(20)
+
+    bench.write(RLS_CFG, rls_cfg(lambda_m, delta_exp, blocks))
+    yield bench.axi_idle()
+    for _ in range(TURN_TRAININGS):
+        yield from quality_training(bench, captures, TURN_SETTING, skip=STEP_SKIP, step_after=0,
+                                    step=TURN_ROTATION)
     yield from read_counters(bench)
     yield from drain(bench)
 
@@ -1584,19 +1619,24 @@ def write_sent(windows, folder):
     def centi(db):
         return int(math.floor(db * 100)) & 0xFFFF
 
+    # reference weight parts in 1/32 of a gain, peak on the way and largest at the end
+    def gain32(part):
+        return int(round(part * 32))
+
     with open(os.path.join(folder, "expect_sent.hex"), "w") as out:
         out.write(HEADER + "\n")
         for window in windows:
             lambda_m, delta_exp, blocks, sigma = window["setting"]
             fields = (window["first"] < 2**20, 0 < len(window["sent"]) < 2**12, lambda_m < 16,
                       delta_exp < 32, blocks < 8, round(sigma * 100) < 2**12, abs(window["snr"]) < 320,
-                      abs(window["bar"]) < 320)
+                      abs(window["bar"]) < 320, gain32(window["peak"]) < 2**11, gain32(window["final"]) < 2**8)
             if not all(fields):
                 raise ValueError(f"window at {window['setting']} does not fit expect_sent.hex")
             word = (window["first"] | len(window["sent"]) << 20 | centi(window["bar"]) << 32
                     | centi(window["snr"]) << 48 | min(window["errors"], 0xFFF) << 64
                     | window["branch"] << 76 | window["order"] << 77 | lambda_m << 81 | delta_exp << 85
-                    | blocks << 90 | int(round(sigma * 100)) << 93 | SENT_WINDOW << 124)
+                    | blocks << 90 | int(round(sigma * 100)) << 93 | gain32(window["peak"]) << 105
+                    | gain32(window["final"]) << 116 | SENT_WINDOW << 124)
             out.write(f"{word:032X}\n")
             for re, im in window["sent"]:
                 out.write(f"{(re & 0xFFF) | (im & 0xFFF) << 12 | SENT_SYMBOL << 124:032X}\n")
@@ -1621,6 +1661,7 @@ CASE_LIST = [
     ("training_table", dict(seed=21, paths=PATHS_A, order=0), quality_case(TRAINING_TABLE)),
     ("training_range", dict(seed=22, paths=PATHS_A, order=0), quality_case(TRAINING_RANGE)),
     ("training_step", dict(seed=30, paths=PATHS_A, order=0), case_training_step),
+    ("training_turn", dict(seed=42, paths=PATHS_A, order=0), case_training_turn),
 ]
 
 

@@ -161,6 +161,8 @@ class Equalizer:
 # RLS ARITHMETIC
 
 DELTA_EXP_FLOOR = 10
+WEIGHT_BITS = 24             # weight file part
+TRAINING_WEIGHT_BITS = 28    # four more integer bits while training
 
 
 def lambda_m_used(lambda_m):
@@ -208,6 +210,9 @@ class RlsCore:
             acc_re += wr * ur + wi * ui
             acc_im += wr * ui - wi * ur
         return (rnd(acc_re, 21), rnd(acc_im, 21))
+
+    def copied_weights(self):
+        return [(sat(re, WEIGHT_BITS), sat(im, WEIGHT_BITS)) for re, im in self.wr]
 
     def prepare(self, u, d):
         taps = self.taps
@@ -258,8 +263,8 @@ class RlsCore:
 
         # weights
         e_re, e_im = self.error
-        self.wr = [(sat(w[0] + sat(sh(kr * e_re + ki * e_im, sw), 26), 24),
-                    sat(w[1] + sat(sh(ki * e_re - kr * e_im, sw), 26), 24))
+        self.wr = [(sat(w[0] + sat(sh(kr * e_re + ki * e_im, sw), 26), TRAINING_WEIGHT_BITS),
+                    sat(w[1] + sat(sh(ki * e_re - kr * e_im, sw), 26), TRAINING_WEIGHT_BITS))
                    for w, (kr, ki) in zip(self.wr, kap)]
 
         # matrix pass
@@ -796,7 +801,7 @@ class StowageEq:
         if self.state == HANDOVER and handover["h"] is None and edge >= handover["end"]:
             handover["h"] = edge
             handover["fade_log"] = min((self.regs[RLS_CFG] >> 24) & 7, 4)
-            self.eq[handover["target"]].copy(edge, self.training.core.wr)
+            self.eq[handover["target"]].copy(edge, self.training.core.copied_weights())
             self.count(CNT_RETRAIN, edge)
             self.set_irq(IRQ_DONE, edge)
         elif self.state == HANDOVER and handover["h"] is not None and edge - handover["h"] >= FILTER_SEEN:

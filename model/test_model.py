@@ -288,7 +288,7 @@ def test_rls_matches_float(taps):
     core = eqm.RlsCore(taps, 6, 18, 2)
     for samples, desired in blocks:
         core.train_block(samples, desired)
-    integer = [complex(*w) for w in core.wr]
+    integer = [complex(*w) for w in core.copied_weights()]
     reference = float_rls(taps, blocks, 6, 18)
     mse_integer = output_error(integer, check, taps, 2**21)
     mse_float = output_error(reference, check, taps, 1)
@@ -439,7 +439,7 @@ def test_rls_trains_across_legal_range(lambda_m, delta_exp, blocks, sigma):
     core = eqm.RlsCore(taps, lambda_m, delta_exp, blocks)
     for samples, desired in training:
         core.train_block(samples, desired)
-    snr, wrong = symbol_snr(core.wr, sent, True)
+    snr, wrong = symbol_snr(core.copied_weights(), sent, True)
     used = eqm.delta_used(lambda_m, delta_exp, blocks)
     reference, _ = symbol_snr(float_rls(taps, training, lambda_m, used), sent, False)
     if reference < 50:
@@ -463,13 +463,107 @@ def test_rls_follows_a_phase_step(lambda_m, delta_exp, blocks, step_before):
     core = eqm.RlsCore(taps, lambda_m, delta_exp, blocks)
     for samples, desired in training:
         core.train_block(samples, desired)
-    snr, wrong = symbol_snr(core.wr, sent, True)
+    snr, wrong = symbol_snr(core.copied_weights(), sent, True)
     used = eqm.delta_used(lambda_m, delta_exp, blocks)
     peaks = []
     reference, reference_wrong = symbol_snr(float_rls(taps, training, lambda_m, used, peaks), sent, False)
     assert max(peaks) < 3.9
     assert snr > (reference - 1 if reference < 50 else 45)
     assert wrong == 0 or reference_wrong > 0
+
+
+# TRAINING WEIGHT RANGE
+
+def test_training_weights_saturate_at_28_bits():
+    # wr[1] and wr[2] sit just inside the 28-bit range, and their taps have
+    # tiny regressor parts that push them outward
+    taps = 12
+    core = eqm.RlsCore(taps, 6, 10, 1)
+    limit = 2**27
+    core.wr = [(2**26, 0), (limit - 2, 0), (-(limit - 2), 0)] + [(0, 0)] * (taps - 3)
+    u = [(256, 0), (-1, 0), (1, 0)] + [(0, 0)] * (taps - 3)
+    core.prepare(u, (1024, 0))
+    assert core.error == (1024 - 8064, 0)
+    core.update(u, None, None)
+    assert core.wr[1] == (limit - 1, 0)
+    assert core.wr[2] == (-limit, 0)
+    assert core.copied_weights()[:3] == [(2**23 - 1, 0), (2**23 - 1, 0), (-2**23, 0)]
+
+
+@pytest.mark.parametrize("seed,turn", [(0, 1j), (1, -1), (3, -1j)])
+def test_rls_weights_pass_four_on_the_way(seed, turn):
+    # a carrier turn before the second block drives the double-precision
+    # weights past 4 on the way to a solution inside 3.9
+    taps = 12
+    sigma = 0.6
+    rng = random.Random(seed)
+    training = mild_training(rng, taps, 2, sigma, [1, turn])
+    sent = mild_symbols(rng, taps, sigma, rotation=turn)
+    core = eqm.RlsCore(taps, 4, 10, 2)
+    largest = 0
+    update = core.update
+
+    def tracked(u, next_u, next_d):
+        nonlocal largest
+        update(u, next_u, next_d)
+        largest = max(largest, max(max(abs(re), abs(im)) for re, im in core.wr))
+
+    core.update = tracked
+    for samples, desired in training:
+        core.train_block(samples, desired)
+    peaks = []
+    reference_weights = float_rls(taps, training, 4, eqm.delta_used(4, 10, 2), peaks)
+    reference, reference_wrong = symbol_snr(reference_weights, sent, False)
+    assert max(peaks) > 4
+    assert max(max(abs(w.real), abs(w.imag)) for w in reference_weights) < 3.9
+    snr, wrong = symbol_snr(core.copied_weights(), sent, True)
+    assert snr > (reference - 1 if reference < 50 else 45)
+    assert wrong == 0 and reference_wrong == 0
+    assert 2**23 < largest < 2**27 - 1
+
+
+def test_reference_refuses_only_weights_that_end_outside_the_format(monkeypatch):
+    taps = 12
+    training = mild_training(random.Random(0), taps, 2, 0.6, [1, 1j])
+    blocks = [samples for samples, _ in training]
+    desired = training[0][1]
+    _, peak, final = cases.double_rls(blocks, desired, taps, 4, 10)
+    assert peak > 4 and final < cases.WEIGHT_LIMIT
+
+    # half the channel's gain needs weights above 4 at the end
+    weak = mild_training(random.Random(0), taps, 2, 0.6, [0.5, 0.5])
+    with pytest.raises(RuntimeError, match="at the end"):
+        cases.double_rls([samples for samples, _ in weak], weak[0][1], taps, 6, 14)
+
+    monkeypatch.setattr(cases, "PEAK_LIMIT", 4.0)
+    with pytest.raises(RuntimeError, match="on the way"):
+        cases.double_rls(blocks, desired, taps, 4, 10)
+
+
+def test_copy_saturates_each_part():
+    # a weak main tap needs weights above 4, so the training ends outside
+    # the weight format and the copy must saturate every part to 24 bits
+    bench = cases.Bench("copy_saturation", seed=31, paths=cases.PATHS_A, order=0)
+    seen = {}
+
+    def script(bench):
+        bench.source.channels = [cases.TapChannel(cases.QUALITY_TAPS, 200) for _ in range(2)]
+        bench.source.period = (cases.QUALITY_PERIOD, cases.QUALITY_PERIOD)
+        bench.source.noise = 0.6
+        yield from cases.power_on(bench)
+        yield from cases.configure(bench, order=0, mu=cases.QUALITY_MU, rls=cases.rls_cfg(6, 14, 2),
+                                   amp=cases.QUALITY_AMP)
+        yield from cases.train(bench, 0)
+        training = bench.model.training
+        yield bench.idle_and_acquired()
+        seen["training"] = list(training.core.wr)
+        seen["weights"] = list(bench.model.eq[0].weights)
+
+    bench.run(script)
+    parts = [part for w in seen["training"] for part in w]
+    assert max(abs(part) for part in parts) > 2**23
+    assert max(abs(part) for part in parts) < 2**27 - 1
+    assert seen["weights"] == [(sat(re, 24), sat(im, 24)) for re, im in seen["training"]]
 
 
 # PILOT AMPLITUDE
@@ -735,7 +829,7 @@ def test_copy_whole_when_a_training_starts_early(gap, kind, offset, branch):
         for wait in cases.copy_overlap_trial(bench, gap, kind, offset, branch):
             model = bench.model
             if model.handover is not None and model.handover["h"] is not None and "vector" not in seen:
-                seen["vector"] = list(model.training.core.wr)
+                seen["vector"] = model.training.core.copied_weights()
                 seen["h"] = model.handover["h"]
             if "h" in seen and model.training is not None and model.training.start > seen["h"] \
                     and "weights" not in seen:

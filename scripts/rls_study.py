@@ -124,7 +124,7 @@ def block_rls(blocks, desired, taps, lambda_m, delta_exp):
     pilots = [(int(d.real), int(d.imag)) for d in desired]
     for samples in blocks:
         core.train_block(samples, pilots)
-    return core.wr
+    return core.copied_weights()
 
 
 # SYMBOL SNR

@@ -891,16 +891,19 @@ module stowage_eq_tb;
       report("training run lists no window of sent symbols", 1);
     if (window_total == 0)
       return;
-    $display("TRAINING  LAMBDA_M DELTA_EXP BLOCKS  sigma  symbols errors    SNR dB  double dB (errors)  bar dB");
+    // peak and end are the reference's largest weight part on the way and at the end, in gains
+    $display("%s%s", "TRAINING  LAMBDA_M DELTA_EXP BLOCKS  sigma  symbols errors    SNR dB",
+             "  double dB (errors)  bar dB  peak   end");
     for (int w = 0; w < window_total; w++) begin
       head = window_head[w];
       snr = window_noise[w] == 0.0 ? 99.99 : 10.0 * $log10(window_signal[w] / window_noise[w]);
       bar = real'(centi_db(head[47:32])) / 100.0;
       good = window_seen[w] == window_length[w] && window_errors[w] == 0 && window_foreign[w] == 0
              && snr >= bar;
-      $display("TRAINING  %8d %9d %6d %6.2f %8d %6d %9.2f %10.2f (%4d) %8.2f  %s", head[84:81], head[89:85],
-               head[92:90], real'(head[104:93]) / 100.0, window_seen[w], window_errors[w], snr,
-               real'(centi_db(head[63:48])) / 100.0, head[75:64], bar, good ? "PASS" : "FAIL");
+      $display("TRAINING  %8d %9d %6d %6.2f %8d %6d %9.2f %10.2f (%4d) %8.2f %5.2f %5.2f  %s", head[84:81],
+               head[89:85], head[92:90], real'(head[104:93]) / 100.0, window_seen[w], window_errors[w], snr,
+               real'(centi_db(head[63:48])) / 100.0, head[75:64], bar, real'(head[115:105]) / 32.0,
+               real'(head[123:116]) / 32.0, good ? "PASS" : "FAIL");
       if (window_seen[w] != window_length[w])
         report($sformatf("training window %0d saw %0d of %0d symbols", w, window_seen[w], window_length[w]), 1);
       if (window_foreign[w] != 0)

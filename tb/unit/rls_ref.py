@@ -123,7 +123,7 @@ class Rls:
             for i in range(taps):
                 g = cmul(kap[i], (self.e[0], -self.e[1]))
                 g = csat((sh(g[0], sw), sh(g[1], sw)), 26)
-                self.wr[i] = csat((self.wr[i][0] + g[0], self.wr[i][1] + g[1]), 24)
+                self.wr[i] = csat((self.wr[i][0] + g[0], self.wr[i][1] + g[1]), 28)
             mag = 0
             for i in range(taps):
                 for j in range(taps):
@@ -146,12 +146,14 @@ class Rls:
                 self.e = self.error(t + 1, u)
 
 
-def make_stimulus(count, period, first_marker, pilot_word, rng):
-    # T/2-spaced QPSK through a short complex channel, two branches
+def make_stimulus(count, period, first_marker, pilot_word, rng, level=100):
+    # T/2-spaced QPSK through a short complex channel, two branches, at
+    # level percent of its nominal gain
     channels = [
         [(0, 0), (30, -10), (330, 40), (50, 35), (-25, 10), (8, -6)],
         [(10, 5), (-30, 20), (60, -15), (320, -60), (35, 25), (-12, 4)],
     ]
+    channels = [[(re * level // 100, im * level // 100) for re, im in h] for h in channels]
     markers = list(range(first_marker, count, period))
     symbols = [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(count // 2 + 8)]
     for k in markers:
@@ -183,7 +185,7 @@ def simulate(args):
     interval = nc + 26
     rng = random.Random(args.seed)
     pilot_word = rng.getrandbits(128)
-    stream, markers = make_stimulus(args.samples, args.period, args.first_marker, pilot_word, rng)
+    stream, markers = make_stimulus(args.samples, args.period, args.first_marker, pilot_word, rng, args.level)
     sample_cycle = [args.first_cycle + args.spacing * k for k in range(args.samples)]
     start = args.start_cycle
     blocks = args.blocks
@@ -245,7 +247,7 @@ def simulate(args):
         header += [pilot_word & (2**64 - 1), pilot_word >> 64]
         for v in header:
             f.write("%016x\n" % v)
-        for re, im in model.wr:
+        for re, im in (csat(w, 24) for w in model.wr):
             f.write("%016x\n" % (((im & 0xFFFFFF) << 24) | (re & 0xFFFFFF)))
     if args.verbose:
         for row in model.trace[:3] + model.trace[-2:]:
@@ -261,6 +263,7 @@ def main():
     ap.add_argument("--lambda-m", type=int, default=6)
     ap.add_argument("--delta-exp", type=int, default=10)
     ap.add_argument("--pilot-amp", type=int, default=0x400)
+    ap.add_argument("--level", type=int, default=100)
     ap.add_argument("--branch", type=int, default=1)
     ap.add_argument("--seed", type=int, default=7)
     ap.add_argument("--samples", type=int, default=7000)

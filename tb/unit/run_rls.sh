@@ -6,9 +6,10 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD_DIR:-$root/build/rls}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# taps lambda_m delta_exp blocks pilot_period samples [abort_cycle restart_cycle];
-# the first case uses the committed files. LAMBDA_M 4 with four blocks
-# starts from d_min = 30 with any DELTA_EXP up to 30.
+# taps lambda_m delta_exp blocks pilot_period samples [abort_cycle restart_cycle
+# [level]]; the first case uses the committed files. LAMBDA_M 4 with four
+# blocks starts from d_min = 30 with any DELTA_EXP up to 30. Level 50 halves
+# the channel, so the weights pass 4 during training and the copy saturates.
 cases=(
   "12 6 10 3 160 7000"
   "12 6 10 2 160 8000 7000 7500"
@@ -24,6 +25,8 @@ cases=(
   "24 4 10 4 160 11000"
   "26 6 10 3 160 7000"
   "26 4 0 4 160 12500"
+  "12 6 10 3 160 7000 0 0 50"
+  "26 4 0 4 160 12500 0 0 50"
 )
 
 # update interval and turnaround of the specification, in cycles, and the
@@ -60,9 +63,10 @@ for taps in 12 13 24 26; do
 done
 
 for spec in "${cases[@]}"; do
-  read -r taps lambda delta blocks period samples abort restart <<< "$spec"
+  read -r taps lambda delta blocks period samples abort restart level <<< "$spec"
   abort=${abort:-0}
   restart=${restart:-0}
+  level=${level:-100}
   start=60
   if [ "$abort" -gt 0 ]; then
     start=$restart
@@ -73,12 +77,15 @@ for spec in "${cases[@]}"; do
     continue
   fi
   name=t${taps}_m${lambda}_d${delta}_b${blocks}_p${period}_a${abort}
+  if [ "$level" -ne 100 ]; then
+    name=${name}_l$level
+  fi
   work=$build/$name
   mkdir -p "$work"
   echo "== $name"
 
   python3 "$here/rls_ref.py" --taps "$taps" --lambda-m "$lambda" --delta-exp "$delta" \
-    --blocks "$blocks" --period "$period" --samples "$samples" --start-cycle "$start" \
+    --blocks "$blocks" --period "$period" --samples "$samples" --start-cycle "$start" --level "$level" \
     --samples-out "$work/samples.hex" --expect-out "$work/expect.hex"
   samples_file=$work/samples.hex
   expect_file=$work/expect.hex
