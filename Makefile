@@ -78,9 +78,12 @@ check-release-sources:
 
 # Release 1.4's restructured RLS units against release 1.2's in lockstep:
 # short runs in the unit tests, long runs and the negative test on demand.
-# Release 1.6 changes the lane's arithmetic, so the lane runs only at commit
-# ec9c1da (UNIT_LOCKSTEP_UNITS=lane there).
-UNIT_LOCKSTEP_UNITS ?= weight gain recip recip-sweep shift
+# Release 1.6 changes the lane's arithmetic and release 1.8 the weight unit's
+# width, so the lane runs only at commit ec9c1da and the weight unit at
+# 299c9ee (UNIT_LOCKSTEP_UNITS=lane or weight there). Their mutants in the
+# negative test hold at those commits only, since the changed units differ
+# from release 1.2's without any mutant.
+UNIT_LOCKSTEP_UNITS ?= gain recip recip-sweep shift
 UNIT_LOCKSTEP_SEEDS ?= 1 2 3 4
 UNIT_LOCKSTEP_CYCLES ?= 2000000
 

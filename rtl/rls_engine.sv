@@ -282,9 +282,10 @@ module rls_engine #(
   logic [4:0]          gain_idx;
   logic [47:0]         gain_pim;
   logic [4:0]          wu_idx;
-  logic [47:0]         wu_kap, wu_wr;
+  logic [47:0]         wu_kap;
+  logic [55:0]         wu_wr;
   logic [19:0]         wu_v;
-  logic [LANES*48-1:0] copy_wr;
+  logic [LANES*56-1:0] copy_wr;
   logic                kap_we;
   logic [4:0]          kap_widx;
   logic [47:0]         kap_wdata;
@@ -293,7 +294,7 @@ module rls_engine #(
   logic [47:0]         pnext_wdata;
   logic                wr_we;
   logic [4:0]          wr_widx;
-  logic [47:0]         wr_wdata;
+  logic [55:0]         wr_wdata;
   logic [1:0]          win_pipe;
   logic [4:0]          win_slot_pipe [2];
 
@@ -558,7 +559,17 @@ module rls_engine #(
   );
 
   // COPY PORT
+  // Weight parts saturate to the equalizer's 24 bits here, not in training.
   logic copy_gclk;
+
+  function automatic logic [23:0] sat24(input logic [27:0] x);
+    if (!x[27] && x[26:23] != 4'h0) begin
+      return 24'h7FFFFF;
+    end else if (x[27] && x[26:23] != 4'hF) begin
+      return 24'h800000;
+    end
+    return x[23:0];
+  endfunction
 
   clock_gate u_copy_gate (
     .clk     (clk),
@@ -571,7 +582,9 @@ module rls_engine #(
     if (!rst_n) begin
       copy_data <= '0;
     end else begin
-      copy_data <= copy_wr;
+      for (int l = 0; l < LANES; l++) begin
+        copy_data[48*l +: 48] <= {sat24(copy_wr[56*l+28 +: 28]), sat24(copy_wr[56*l +: 28])};
+      end
     end
   end
 

@@ -27,10 +27,10 @@ module rls_vector_file #(
   output logic [47:0]           gain_pim,
   input  logic [4:0]            wu_idx,
   output logic [47:0]           wu_kap,
-  output logic [47:0]           wu_wr,
+  output logic [55:0]           wu_wr,
   output logic [19:0]           wu_v,
   input  logic [2:0]            copy_group,
-  output logic [LANES*48-1:0]   copy_wr,
+  output logic [LANES*56-1:0]   copy_wr,
 
   // writes
   input  logic                  kap_we,
@@ -42,7 +42,7 @@ module rls_vector_file #(
   input  logic                  copy_pim,
   input  logic                  wr_we,
   input  logic [4:0]            wr_widx,
-  input  logic [47:0]           wr_wdata,
+  input  logic [55:0]           wr_wdata,
   input  logic                  win_we,
   input  logic [4:0]            win_widx,      // TAPS and TAPS+1 are the next pair
   input  logic [19:0]           win_wdata,
@@ -53,7 +53,7 @@ module rls_vector_file #(
   logic [47:0] kap [TAPS];
   logic [47:0] pim [TAPS];
   logic [47:0] pim_next [TAPS];
-  logic [47:0] wr [TAPS];
+  logic [55:0] wr [TAPS];
 
   // With TAPS a multiple of three the lanes of a read take adjacent columns
   // of one row, lane l at column 3j + l, so each lane reads only its third.
@@ -100,7 +100,8 @@ module rls_vector_file #(
   for (genvar t = 0; t < TAPS; t++) begin : g_entry
     logic        kap_load, pnext_load, wr_load;
     logic        kap_gclk, pnext_gclk, wr_gclk;
-    logic [47:0] kap_entry, pnext_entry, wr_entry;
+    logic [47:0] kap_entry, pnext_entry;
+    logic [55:0] wr_entry;
 
     assign kap_load   = kap_we && int'(kap_widx) == t;
     assign pnext_load = pnext_we && int'(pnext_widx) == t;
@@ -254,13 +255,18 @@ module rls_vector_file #(
     q_v      = pick20(window, q_idx);
     gain_pim = pick48(pim_next, gain_idx);
     wu_kap   = pick48(kap, wu_idx);
-    wu_wr    = pick48(wr, wu_idx);
+    wu_wr    = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (int'(wu_idx) == t) begin
+        wu_wr = wr[t];
+      end
+    end
     wu_v     = pick20(window, wu_idx);
     for (int l = 0; l < LANES; l++) begin
-      copy_wr[48*l +: 48] = '0;
+      copy_wr[56*l +: 56] = '0;
       for (int g = 0; g < 8; g++) begin
         if (6 * l + g < TAPS && int'(copy_group) == g) begin
-          copy_wr[48*l +: 48] = wr[6 * l + g];
+          copy_wr[56*l +: 56] = wr[6 * l + g];
         end
       end
     end

@@ -13,11 +13,11 @@ module rls_weight_unit #(
   input  logic signed [12:0] d_im,
   output logic [4:0]         rd_idx,
   input  logic [47:0]        rd_kap,
-  input  logic [47:0]        rd_wr,
+  input  logic [55:0]        rd_wr,
   input  logic [19:0]        rd_v,
   output logic               wr_we,
   output logic [4:0]         wr_widx,
-  output logic [47:0]        wr_wdata
+  output logic [55:0]        wr_wdata
 );
 
   // STREAM CONTROL
@@ -50,11 +50,11 @@ module rls_weight_unit #(
   // The error stream takes conj(wr) u' as the update's product with real and
   // imaginary parts swapped on both sides, so one set of products serves both.
   logic signed [15:0] e_re, e_im;
-  logic signed [23:0] a_re, a_im;
+  logic signed [27:0] a_re, a_im;
   logic signed [15:0] b_re, b_im;
-  logic signed [23:0] a_re_delay, a_im_delay;
+  logic signed [27:0] a_re_delay, a_im_delay;
   logic signed [15:0] b_re_delay, b_im_delay;
-  logic [47:0]        wr_old [5];
+  logic [55:0]        wr_old [5];
   logic [4:0]         idx_pipe [5];
   logic [4:0]         valid_pipe;
   logic [4:0]         yr_pipe;
@@ -67,13 +67,13 @@ module rls_weight_unit #(
       b_re <= '0;
       b_im <= '0;
     end else if (mode_yr) begin
-      a_re <= $signed(rd_wr[47:24]);
-      a_im <= $signed(rd_wr[23:0]);
+      a_re <= $signed(rd_wr[55:28]);
+      a_im <= $signed(rd_wr[27:0]);
       b_re <= 16'($signed(rd_v[19:10]));
       b_im <= 16'($signed(rd_v[9:0]));
     end else begin
-      a_re <= $signed(rd_kap[23:0]);
-      a_im <= $signed(rd_kap[47:24]);
+      a_re <= 28'($signed(rd_kap[23:0]));
+      a_im <= 28'($signed(rd_kap[47:24]));
       b_re <= e_re;
       b_im <= e_im;
     end
@@ -121,13 +121,13 @@ module rls_weight_unit #(
 
   // COMPLEX PRODUCT
   // a conj(b) from three products
-  logic signed [24:0] a_sum, a_diff;
+  logic signed [28:0] a_sum, a_diff;
   logic signed [16:0] b_diff;
-  logic signed [40:0] p_common, p_b_re, p_b_im;
-  logic signed [41:0] prod_re, prod_im;
+  logic signed [45:0] p_common, p_b_re, p_b_im;
+  logic signed [46:0] prod_re, prod_im;
 
-  assign a_sum  = 25'(a_re_delay) + 25'(a_im_delay);
-  assign a_diff = 25'(a_im_delay) - 25'(a_re_delay);
+  assign a_sum  = 29'(a_re_delay) + 29'(a_im_delay);
+  assign a_diff = 29'(a_im_delay) - 29'(a_re_delay);
   assign b_diff = 17'(b_re_delay) - 17'(b_im_delay);
 
   always_ff @(posedge unit_gclk or negedge rst_n) begin
@@ -136,9 +136,9 @@ module rls_weight_unit #(
       p_b_re    <= '0;
       p_b_im    <= '0;
     end else begin
-      p_common  <= 41'(a_re_delay) * 41'(b_diff);
-      p_b_re    <= 41'(a_diff) * 41'(b_re_delay);
-      p_b_im    <= 41'(a_sum) * 41'(b_im_delay);
+      p_common  <= 46'(a_re_delay) * 46'(b_diff);
+      p_b_re    <= 46'(a_diff) * 46'(b_re_delay);
+      p_b_im    <= 46'(a_sum) * 46'(b_im_delay);
     end
   end
 
@@ -148,18 +148,19 @@ module rls_weight_unit #(
       prod_re <= '0;
       prod_im <= '0;
     end else begin
-      prod_re <= 42'(p_common) + 42'(p_b_im);
-      prod_im <= 42'(p_common) + 42'(p_b_re);
+      prod_re <= 47'(p_common) + 47'(p_b_im);
+      prod_im <= 47'(p_common) + 47'(p_b_re);
     end
   end
 
   // WEIGHT UPDATE
+  // Parts run to +-64 during a training; the copy saturates them to +-4.
   logic signed [25:0] step_re_next, step_im_next;
   logic signed [25:0] step_re, step_im;
-  logic signed [26:0] sum_re, sum_im;
+  logic signed [28:0] sum_re, sum_im;
 
-  rls_shift_round #(.IW(42), .OW(26), .SW(16)) u_step_re (.x(prod_re), .s(sw), .y(step_re_next));
-  rls_shift_round #(.IW(42), .OW(26), .SW(16)) u_step_im (.x(prod_im), .s(sw), .y(step_im_next));
+  rls_shift_round #(.IW(47), .OW(26), .SW(16), .MAX_RIGHT(42)) u_step_re (.x(prod_re), .s(sw), .y(step_re_next));
+  rls_shift_round #(.IW(47), .OW(26), .SW(16), .MAX_RIGHT(42)) u_step_im (.x(prod_im), .s(sw), .y(step_im_next));
 
   always_ff @(posedge unit_gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,16 +172,16 @@ module rls_weight_unit #(
     end
   end
 
-  assign sum_re = 27'($signed(wr_old[4][23:0])) + 27'(step_re);
-  assign sum_im = 27'($signed(wr_old[4][47:24])) + 27'(step_im);
+  assign sum_re = 29'($signed(wr_old[4][27:0])) + 29'(step_re);
+  assign sum_im = 29'($signed(wr_old[4][55:28])) + 29'(step_im);
 
-  function automatic logic [23:0] sat24(input logic signed [26:0] x);
-    if (x > 27'sd8388607) begin
-      return 24'h7FFFFF;
-    end else if (x < -27'sd8388608) begin
-      return 24'h800000;
+  function automatic logic [27:0] sat28(input logic signed [28:0] x);
+    if (x > 29'sd134217727) begin
+      return 28'h7FFFFFF;
+    end else if (x < -29'sd134217728) begin
+      return 28'h8000000;
     end
-    return x[23:0];
+    return x[27:0];
   endfunction
 
   always_ff @(posedge unit_gclk or negedge rst_n) begin
@@ -191,7 +192,7 @@ module rls_weight_unit #(
     end else begin
       wr_we    <= valid_pipe[4] & ~yr_pipe[4] & ~restart;
       wr_widx  <= idx_pipe[4];
-      wr_wdata <= {sat24(sum_im), sat24(sum_re)};
+      wr_wdata <= {sat28(sum_im), sat28(sum_re)};
     end
   end
 
