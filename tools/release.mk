@@ -6,11 +6,12 @@
 # built at its own default parameters, or at those given after a colon
 # (rls_engine:TAPS=12, several joined by commas).
 #
-# Release 1.7 is proved against release 1.6 (c9d22cf) in every unit that its
-# repair leaves alone; the engine, sequencer, lane, register block and top
-# change on purpose. Release 1.6 was proved against release 1.5 (ec9c1da)
-# with the units of its commit. Release 1.5 was proved against release 1.4
-# (563a898) with PREVIOUS_RELEASE=563a898 and the units of its commit: its P
+# Release 1.8 is proved against release 1.7 (299c9ee) in every unit that its
+# repair leaves alone; the engine, vector file and weight unit change on
+# purpose. Release 1.7 was proved against release 1.6 (c9d22cf), and release
+# 1.6 against release 1.5 (ec9c1da), with the units of their commits.
+# Release 1.5 was proved against release 1.4 (563a898) with
+# PREVIOUS_RELEASE=563a898 and the units of its commit: its P
 # banks pick another macro at 12 taps, so the modules of RELEASE_EQUIV_BOXES
 # are black boxes in both copies and compared at their pins. The checker
 # reads no parameters on an instance, so they are taken off the boxes in the
@@ -21,12 +22,12 @@
 # which gives storage that release 1.2 moved into generate blocks its old
 # name (scripts/release_names.py), and leave out the units with pipeline
 # gates, which hold other values in idle cycles (run 25).
-PREVIOUS_RELEASE ?= c9d22cf
+PREVIOUS_RELEASE ?= 299c9ee
 RELEASE_NAMES ?=
 RELEASE_EQUIV_DIR ?= build/equiv_release
 RELEASE_EQUIV_UNITS ?= crossfade pilot_capture pilot_capture:TAPS=12 eq_channel eq_channel:TAPS=12 \
-                       rls_gain rls_recip rls_row_sum rls_vector_file rls_weight_unit axi_lite_slave \
-                       reset_sync reset_sync:DELAY=3
+                       rls_lane rls_gain rls_recip rls_row_sum rls_sequencer rls_sequencer:TAPS=12 \
+                       csr_block csr_block:TAPS=12 axi_lite_slave reset_sync reset_sync:DELAY=3 sync_2ff clock_gate
 RELEASE_EQUIV_BOXES ?= pmatrix_bank
 RELEASE_EQUIV_THREADS ?= 2
 RELEASE_EQUIV_MUTATE ?=
@@ -101,7 +102,7 @@ equiv-release-negative:
 # negative test: the proof must then fail.
 SHIFT_EQUIV_RELEASE ?= 2286e74
 SHIFT_EQUIV_DIR ?= build/equiv_shift
-SHIFT_EQUIV_SETS ?= 51:34:51:34 37:24:9:7 42:26:42:26 41:24:17:7
+SHIFT_EQUIV_SETS ?= 51:34:51:34 37:24:9:7 47:26:42:26 41:24:17:7
 SHIFT_EQUIV_MUTATE ?=
 CELL_LIB := $(firstword $(SLOW_LIBS))
 
@@ -152,8 +153,10 @@ equiv-shift-round:
 # copy, for the negative test: the proof must then fail. The reciprocal is no
 # pipeline: its patches drop release 1.2's part_high for the live product and
 # decode phase as one-hot in both releases, which make recip-invariants allows.
+# Release 1.8 widens the weight unit's weights, so its proof holds up to
+# release 1.7 and runs at 299c9ee.
 EQUIV_CUT_DIR ?= build/equiv_cut
-EQUIV_CUT_UNITS ?= rls_gain rls_weight_unit rls_recip
+EQUIV_CUT_UNITS ?= rls_gain rls_recip
 EQUIV_CUT_MUTATE ?=
 EQUIV_CUT_BUDGET ?= 1200
 
@@ -207,9 +210,6 @@ equiv-cut:
 EQUIV_CUT_NEGATIVE ?= \
   rls_gain:rls_gain.sv:s/p_re\s*=\s41\x27(a_re_delay)/p_re=41\x27sd1^41\x27(a_re_delay)/ \
   rls_gain:rls_gain.sv:s/p_im\s*=\s41\x27(a_im_delay)/p_im=41\x27sd1^41\x27(a_im_delay)/ \
-  rls_weight_unit:rls_weight_unit.sv:s/p_common\s*=\s41\x27(a_re_delay)/p_common=41\x27sd1^41\x27(a_re_delay)/ \
-  rls_weight_unit:rls_weight_unit.sv:s/p_b_re\s*=\s41\x27(a_diff)/p_b_re=41\x27sd1^41\x27(a_diff)/ \
-  rls_weight_unit:rls_weight_unit.sv:s/p_b_im\s*=\s41\x27(a_sum)/p_b_im=41\x27sd1^41\x27(a_sum)/ \
   rls_recip:rls_recip.sv:s/product\s*=\s35\x27(x)\s\*\s35\x27(factor);/product=(35\x27(x)*35\x27(factor))^(35\x27d1<<17);/
 
 .PHONY: equiv-cut-negative
