@@ -227,7 +227,9 @@ survive again: 12, 17 as number 19, and 108 as number 107 at
 its change (runs 41, 42), so it stays listed. On release 1.6 the bars pass
 at 93.3% and 95.0% (run 45), and the same three survive: 12 (now in lane 2's
 34-bit ``c_re``), 17 as number 20, and 108 as number 107 at
-``rtl/rls_engine.sv:589``.
+``rtl/rls_engine.sv:589``. Releases 1.7 and 1.8 pass at the same figures
+(runs 47 and 49) with the same three survivors, 107 now at
+``rtl/rls_engine.sv:599``.
 
 =====  ==========================================  ====================================================================
 id     change                                      argument
@@ -463,4 +465,24 @@ RR-5   serious   the update divides by lambda only while   the update divides by
                  -5.5 to 13.5 dB and up to 227 errors in   reason                                    lambda; fails on release 1.6 (run 46);
                  300 symbols at ``LAMBDA_M`` 4                                                       RLS unit bench; ``scripts/rls_study.py
                                                                                                      --grid`` with and without the step
+=====  ========  ========================================  ========================================  ======================================
+
+Repairs of release 1.8
+----------------------
+
+One fault of release 1.7's RTL was found after its release. Release 1.8
+mends it in one change of RTL, layout and documents:
+
+=====  ========  ========================================  ========================================  ======================================
+id     severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ======================================
+RR-6   serious   the weight unit saturates ``wr`` at       ``wr`` holds 28-bit parts (+-64) during   run training_turn (three trainings at
+                 parts of 4 in every update, so after a    a training; the engine saturates each     ``LAMBDA_M`` 4, two blocks, a 90 degree
+                 carrier step between blocks, where the    part to 24 bits in front of the copy      turn after block 0), judged against
+                 double-precision weights pass 4 on the    register; the a priori error takes the    double-precision RLS wherever its
+                 way to a solution inside it, the          wide weights                              weights end inside the weight format;
+                 trained branch gives -6.7 to -1.7 dB                                                fails on release 1.7 (run 48); RLS
+                 and up to 255 errors in 300 symbols                                                 unit bench at half level; model tests;
+                                                                                                     ``scripts/rls_study.py --grid`` with
+                                                                                                     45, 90 and 180 degree steps
 =====  ========  ========================================  ========================================  ======================================

@@ -36,7 +36,7 @@ handshake logic, and clock, reset and test ports have no register.
 ======================  =====  ======  =====  ==========================================
 port                    dir    width   clock  function
 ======================  =====  ======  =====  ==========================================
-``clk``                 in     1              core clock, 150 MHz (release 1.7), 166.7 MHz (1.3)
+``clk``                 in     1              core clock, 150 MHz (release 1.8), 166.7 MHz (1.3)
 ``rst_n``               in     1              core reset, active low
 ``aclk``                in     1              AXI clock, ``clk``/2, rising edges aligned
 ``aresetn``             in     1              AXI reset, active low
@@ -398,9 +398,9 @@ smallest eigenvalue) has to stay well below ``2**21``.
   saturated to the equalizer's ``+-4`` only at the copy. A training whose
   data disagree, such as a channel that changes between its blocks, drives
   the double-precision weights past ``+-4`` on the way to a solution inside
-  it: to parts of 20.4 after a 180 degree carrier step at ``m`` 4, 26
-  taps, in the study's step trials whose weights end below 3.9. ``+-64``
-  leaves a factor of 3.1 above that. A training whose double-precision
+  it, to parts of 17.0 in the study's step trials whose weights end below
+  3.9 (45, 90 and 180 degree steps). ``+-64`` leaves a factor of 3.8 above
+  that. A training whose double-precision
   weights end outside the weight format ends saturated, as the equalizer
   must. The range above holds for trainings whose double-precision weights
   end with every part below 3.9.

@@ -327,28 +327,38 @@ arithmetic; RR-5).
 
 Measured with ``scripts/rls_study.py --grid`` (block against
 double-precision RLS at the same ``lambda`` and ``d``, weights rounded to
-the weight format, bar as in Verification):
+the weight format, bar as in Verification), three channels and three seeds
+a setting, main tap at 338 of 511 (run 48):
 
-=====  =======================  ==========  ==========  =========  ========================
-taps   carrier step             main tap    trials per  settings   trials not judged
-                                (of 511)    setting     missing    (weights reach 3.9)
-=====  =======================  ==========  ==========  =========  ========================
-12     none                     338 to 440  27          0 of 324   0 of 8,748
-12     before block 2           338         9           0 of 324   435 of 2,916
-12     before block 1           338         9           0 of 324   578 of 2,916
-26     none                     338, 440    8           0 of 324   0 of 2,592
-26     before block 2           338         4           0 of 324   198 of 1,296
-=====  =======================  ==========  ==========  =========  ========================
+=====  =======================  ==========  ===========  ===================  ==============
+taps   carrier step             settings    trials       judged trials that   largest peak,
+                                missing     judged       peak above 4         judged trials
+=====  =======================  ==========  ===========  ===================  ==============
+12     none                     0 of 324    2,916        0                    2.98
+12     45 degrees, block 1      0 of 324    2,376        33                   10.17
+12     45 degrees, block 2      0 of 324    2,511        27                   10.38
+12     90 degrees, block 1      0 of 324    2,540        205                  12.46
+12     90 degrees, block 2      0 of 324    2,658        163                  16.84
+12     180 degrees, block 1     0 of 324    2,500        254                  17.02
+12     180 degrees, block 2     0 of 324    2,576        169                  16.97
+26     none                     0 of 324    2,916        0                    2.96
+26     45 degrees, block 1      0 of 324    2,356        39                   7.32
+26     45 degrees, block 2      0 of 324    2,511        32                   5.63
+26     90 degrees, block 1      0 of 324    2,516        199                  11.94
+26     90 degrees, block 2      0 of 324    2,603        125                  9.65
+26     180 degrees, block 1     0 of 324    2,438        200                  14.81
+26     180 degrees, block 2     0 of 324    2,536        139                  12.93
+=====  =======================  ==========  ===========  ===================  ==============
 
 The 324 settings are every ``LAMBDA_M`` from 4 to 12, ``DELTA_EXP`` of
-``d_min``, 20 and 31, ``BLOCKS`` 1 to 4 and sigma 0.05, 0.6 and 2 LSB, over
-three channels and three seeds at 12 taps (two of each at 26), with the
-main tap at 338, 400 and 440 without a step (338 and 440 at 26 taps). A 45 degree
-step at 338 keeps the parts below 511. A trial is judged only while the
-double-precision weights stay inside the weight format. Of the trials left
-out, 41, 68 and 21 give 15 dB or more with the reference's rounded weights,
-and the block, whose weights saturate during the training, misses the bar
-in 28, 41 and 10 of them (run 46).
+``d_min``, 20 and 31, ``BLOCKS`` 1 to 4 and sigma 0.05, 0.6 and 2 LSB, 9
+trials each. A trial is judged where the double-precision weights end with
+every part below 3.9, whatever they reach on the way; the others end
+outside the weight format, and the block's copy saturates there as the
+equalizer's range requires. With release 1.7's saturation at every update
+the same runs miss 6 to 15 settings wherever there is a step (run 48).
+``+-64`` leaves a factor of 3.8 above the largest peak of a judged trial.
+Without a step the study also passes at main taps of 400 and 440 (run 46).
 
 Blocks
 ~~~~~~
@@ -596,14 +606,14 @@ Clocks and resets
 -----------------
 
 =========  ==================  ==================  ===========  ===============================================
-clock      func, release 1.7   func, release 1.3   shift        source
+clock      func, release 1.8   func, release 1.3   shift        source
 =========  ==================  ==================  ===========  ===============================================
 ``clk``    6.666 ns            6.0 ns              40 ns        pin at the inner notch corner
 ``aclk``   13.332 ns           12.0 ns             40 ns        pin on the west edge, ``clk``/2 from the same source
 =========  ==================  ==================  ===========  ===============================================
 
-Release 1.7 is delivered at 6.666 ns (150 MHz), like releases 1.2, 1.4, 1.5
-and 1.6. Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at
+Release 1.8 is delivered at 6.666 ns (150 MHz), like releases 1.2 and 1.4
+to 1.7. Release 1.3 is the 6.0 ns speed grade (166.7 MHz, up to 27.8 MBaud at
 six clocks a symbol). At the requirements' 25 MBaud and 50 MS/s a sample
 arrives every 3.33 ``clk`` cycles of 1.3 (3, 3, 4), while the workload run
 keeps its 3-cycle spacing, 55.6 MS/s at 6.0 ns, so its power is an upper
@@ -1435,6 +1445,9 @@ release  commit    change                                                  runs
 1.7      299c9ee   forgetting in every update (review item RR-5), with      46, 47
                    a floor on ``DELTA_EXP``, a new layout in release
                    1.5's outline
+1.8                training weights to +-64, saturated at the copy          48, 49
+                   (review item RR-6), a new layout in release 1.5's
+                   outline
 =======  ========  ======================================================  ==========
 
 Release 1.0 let ``PILOT_AMP`` take 2048 to 4095, which the RLS engine read
@@ -1479,6 +1492,13 @@ Release 1.7 changes the RLS engine where release 1.6 left the forgetting
 factor out of most updates (review item RR-5), and the reset value of
 ``DELTA_EXP``. Every other unit is proved equal to release 1.6's (run 46).
 The outline, macros, pins and grid are release 1.5's, and the layout is new.
+
+Release 1.8 changes the RLS weight unit, vector file and engine where
+release 1.7 saturated a training's weights at the equalizer's range in every
+update (review item RR-6). The weight entries grow from 576 to 672 flops and
+the weight unit to 1,027, and the block has 13,101 flops (run 48). Every
+other unit is proved equal to release 1.7's (run 48). The outline, macros,
+pins and grid are release 1.5's, and the layout is new.
 
 Release 1.3 changes no RTL: every unit is proved equal to release 1.2's
 (``make equiv-release``). The constraints take the 6.0 ns period, and the

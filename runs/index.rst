@@ -56,6 +56,8 @@ run  stage reached             netlist  WNS (ns)    TNS (ns)  hold (ns)  overflo
 45   release 1.6, routed       130,226  +0.334      0         +0.096     n/a         0    2.58        release 1.6 laid out
 46   1.7 forgetting, tests     131,153  n/a         n/a       n/a        n/a         n/a  n/a         release 1.7's forgetting and function
 47   release 1.7, routed       131,153  +0.201      0         +0.106     n/a         0    2.60        release 1.7 laid out
+48   1.8 weights, tests        132,127  n/a         n/a       n/a        n/a         n/a  n/a         release 1.8's training weights and function
+49   release 1.8, routed       132,127  +0.278      0         +0.094     n/a         0    2.61        release 1.8 laid out
 ===  ========================  =======  ==========  ========  =========  ==========  ===  ==========  ===========================
 
 
@@ -74,4 +76,5 @@ to 29 sign-off's. From run 31 the clock is 6.0 ns and the figures are
 sign-off's, but for run 32's flow figures in its record. Run 37 gives the
 flow's figures of its last trial layout, at 6.666 ns again. Runs 39 and 40 are release 1.4 at 6.666 ns, with
 sign-off's figures. Run 41's DRC column is the kit's extra rules on run 39's layout. Run 43 is release 1.5, run 45
-release 1.6 and run 47 release 1.7, with sign-off's figures.
+release 1.6, run 47 release 1.7 and run 49 release 1.8, with sign-off's
+figures. Run 48's study output is ``48_study.txt``.

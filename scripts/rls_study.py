@@ -19,8 +19,8 @@ AMPLITUDE = 1024
 TEST_SYMBOLS = 300
 
 WEIGHT_LIMIT = 3.9          # equalizer weight parts saturate at 4
+PEAK_BOUNDS = [4, 16, 64]   # 64 is the range of the engine's weights
 USABLE = 15                 # dB
-STEP = cmath.exp(1j * math.pi / 4)
 
 # LAMBDA_M, DELTA_EXP, BLOCKS, sigma
 TABLE = [
@@ -119,12 +119,25 @@ def double_rls(blocks, desired, taps, lambda_m, delta_exp, floor=True):
     return w, largest
 
 
+def largest_part(weights):
+    return max(max(abs(w.real), abs(w.imag)) for w in weights)
+
+
 def block_rls(blocks, desired, taps, lambda_m, delta_exp):
     core = eqm.RlsCore(taps, lambda_m, delta_exp, len(blocks))
     pilots = [(int(d.real), int(d.imag)) for d in desired]
+    largest = 0
+    update = core.update
+
+    def tracked(u, next_u, next_d):
+        nonlocal largest
+        update(u, next_u, next_d)
+        largest = max([largest] + [max(abs(re), abs(im)) for re, im in core.wr])
+
+    core.update = tracked
     for samples in blocks:
         core.train_block(samples, pilots)
-    return core.copied_weights()
+    return core.copied_weights(), largest * 2.0**-21
 
 
 # SYMBOL SNR
@@ -148,19 +161,21 @@ def snr_block(weights, windows):
 
 
 def trial(job):
-    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level, step = job
+    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level, step, angle = job
     rng = random.Random(seed * 7919 + channel_index)
     channel = channel_for(channel_index, spread)
-    stepped = [h * STEP for h in channel]
+    rotation = cmath.exp(1j * math.radians(angle))
+    stepped = [h * rotation for h in channel]
     pilots = [qpsk(rng) for _ in range(64)]
     captured = [pilot_block(rng, taps, stepped if step and b >= step else channel, level, sigma, pilots)
                 for b in range(blocks)]
     windows = test_windows(rng, taps, stepped if step and blocks > step else channel, level, sigma)
     desired = [AMPLITUDE * a for a in pilots]
-    block, wrong = snr_block(block_rls(captured, desired, taps, lambda_m, delta_exp), windows)
+    copied, block_largest = block_rls(captured, desired, taps, lambda_m, delta_exp)
+    block, wrong = snr_block(copied, windows)
     weights, largest = double_rls(captured, desired, taps, lambda_m, delta_exp)
     double, _ = snr_block([in_format(w) for w in weights], windows)
-    return block, wrong, double, largest
+    return block, wrong, double, largest, largest_part(weights), block_largest
 
 
 def meets_bar(block, double):
@@ -170,7 +185,7 @@ def meets_bar(block, double):
 # REPORTS
 
 def print_table(pool, args):
-    jobs = [(args.taps, m, d, b, s, seed, 0, args.spread, args.level, args.step)
+    jobs = [(args.taps, m, d, b, s, seed, 0, args.spread, args.level, args.step, args.angle)
             for m, d, b, s in TABLE for seed in args.seeds]
     results = iter(pool.map(trial, jobs, chunksize=1))
     print("| LAMBDA_M | DELTA_EXP | BLOCKS | sigma (LSB) | SNR, block (errors) | SNR, double | largest weight part |")
@@ -185,7 +200,7 @@ def print_table(pool, args):
 
 def print_grid(pool, args):
     settings = list(itertools.product(GRID_LAMBDA, args.delta or GRID_DELTA, GRID_BLOCKS, GRID_SIGMA))
-    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, level, args.step)
+    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, level, args.step, args.angle)
             for m, d, b, s in settings for seed in args.seeds for c in range(args.channels)
             for level in args.levels]
     results = iter(pool.map(trial, jobs, chunksize=1))
@@ -194,14 +209,18 @@ def print_grid(pool, args):
     outside = 0
     usable = 0
     below = 0
+    peaks = []
+    block_peak = 0.0
     print("| LAMBDA_M | DELTA_EXP | BLOCKS | sigma (LSB) | double, dB | block, dB | worst margin, dB | outside |")
     print("|---|---|---|---|---|---|---|---|")
     for m, d, b, s in settings:
         rows = [next(results) for _ in range(trials)]
-        judged = [r for r in rows if r[3] < WEIGHT_LIMIT]
+        judged = [r for r in rows if r[4] < WEIGHT_LIMIT]
+        peaks += [r[3] for r in judged]
+        block_peak = max([block_peak] + [r[5] for r in judged])
         outside += len(rows) - len(judged)
-        usable += sum(1 for r in rows if r[3] >= WEIGHT_LIMIT and r[2] >= USABLE)
-        below += sum(1 for r in rows if r[3] >= WEIGHT_LIMIT and r[2] >= USABLE and not meets_bar(r[0], r[2]))
+        usable += sum(1 for r in rows if r[4] >= WEIGHT_LIMIT and r[2] >= USABLE)
+        below += sum(1 for r in rows if r[4] >= WEIGHT_LIMIT and r[2] >= USABLE and not meets_bar(r[0], r[2]))
         failed = not all(meets_bar(r[0], r[2]) for r in judged)
         misses += failed
         if (failed or args.all) and judged:
@@ -211,7 +230,13 @@ def print_grid(pool, args):
                 min(r[0] for r in judged), max(r[0] for r in judged), margin,
                 " miss" if failed else "", len(rows) - len(judged)))
     print("%d of %d settings miss the bar (%d trials each, %d taps)" % (misses, len(settings), trials, args.taps))
-    print("%d of %d trials not judged: double-precision weights reach %.1f" % (outside, trials * len(settings), WEIGHT_LIMIT))
+    print("%d of %d trials judged, their double-precision weights peaking at parts of %.2f"
+          % (len(peaks), trials * len(settings), max(peaks, default=0.0)))
+    print("of those, %s, and the block's own weights peak at parts of %.2f"
+          % (", ".join("%d peak above %d" % (sum(1 for p in peaks if p > bound), bound) for bound in PEAK_BOUNDS),
+             block_peak))
+    print("%d of %d trials not judged: final double-precision weights reach %.1f"
+          % (outside, trials * len(settings), WEIGHT_LIMIT))
     print("of those, %d give %d dB or more with the reference's rounded weights, and the block misses the bar in %d"
           % (usable, USABLE, below))
     return misses
@@ -220,7 +245,7 @@ def print_grid(pool, args):
 def print_thresholds(pool, args):
     # The block's own floor is lifted, so that DELTA_EXP acts as written.
     settings = [(m, d, b) for m in GRID_LAMBDA for b in GRID_BLOCKS for d in range(7, 32)]
-    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, level, 0)
+    jobs = [(args.taps, m, d, b, s, seed, c, args.spread, level, 0, 0)
             for m, d, b in settings for s in GRID_SIGMA for seed in args.seeds
             for c in range(args.channels) for level in args.levels]
     results = iter(pool.map(threshold_trial, jobs, chunksize=4))
@@ -228,7 +253,7 @@ def print_thresholds(pool, args):
     passed = {}
     for m, d, b in settings:
         rows = [next(results) for _ in range(trials)]
-        passed[(m, d, b)] = all(meets_bar(r[0], r[2]) for r in rows if r[3] < WEIGHT_LIMIT)
+        passed[(m, d, b)] = all(meets_bar(r[0], r[2]) for r in rows if r[4] < WEIGHT_LIMIT)
     print("| LAMBDA_M | BLOCKS | growth g, bits | smallest DELTA_EXP from which all pass | d - g | d_min |")
     print("|---|---|---|---|---|---|")
     for m in GRID_LAMBDA:
@@ -248,17 +273,17 @@ def threshold_trial(job):
 
 
 def trial_as_written(job):
-    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level, step = job
+    taps, lambda_m, delta_exp, blocks, sigma, seed, channel_index, spread, level, step, angle = job
     rng = random.Random(seed * 7919 + channel_index)
     channel = channel_for(channel_index, spread)
     pilots = [qpsk(rng) for _ in range(64)]
     captured = [pilot_block(rng, taps, channel, level, sigma, pilots) for _ in range(blocks)]
     windows = test_windows(rng, taps, channel, level, sigma)
     desired = [AMPLITUDE * a for a in pilots]
-    block, wrong = snr_block(block_rls(captured, desired, taps, lambda_m, delta_exp), windows)
+    block, wrong = snr_block(block_rls(captured, desired, taps, lambda_m, delta_exp)[0], windows)
     weights, largest = double_rls(captured, desired, taps, lambda_m, delta_exp, floor=False)
     double, _ = snr_block([in_format(w) for w in weights], windows)
-    return block, wrong, double, largest
+    return block, wrong, double, largest, largest_part(weights)
 
 
 def main():
@@ -272,7 +297,8 @@ def main():
     parser.add_argument("--spread", type=float, default=0.04, help="deviation of the varied channel taps")
     parser.add_argument("--level", type=float, default=340.0, help="sample level of the main tap")
     parser.add_argument("--levels", type=float, nargs="+", default=[338.0], help="main tap levels of the sweep")
-    parser.add_argument("--step", type=int, default=0, help="first block after a 45 degree carrier step, 0 for none")
+    parser.add_argument("--step", type=int, default=0, help="first block after a carrier step, 0 for none")
+    parser.add_argument("--angle", type=float, default=45.0, help="carrier step, degrees")
     parser.add_argument("--all", action="store_true", help="print every setting of the sweep")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
