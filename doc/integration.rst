@@ -9,7 +9,7 @@ south edge towards carrier recovery, and the configuration bus and the test
 ports sit on the west edge. The functions of the ports and registers are
 given in "Stowage-EQ interface".
 
-The layout described here is release 1.8 (run 49), the
+The layout described here is release 1.8 (commit ``7960b91``, run 49), the
 150 MHz derivative for a product that stays at 12 taps. Its six P banks are
 the kit's 1P 64x64 macro (``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 by
 64.36 um) in place of the 256x48 (specification, Memories at 12 taps), as in

@@ -400,18 +400,17 @@ smallest eigenvalue) has to stay well below ``2**21``.
   the double-precision weights past ``+-4`` on the way to a solution inside
   it, to parts of 17.0 in the study's step trials whose weights end below
   3.9 (45, 90 and 180 degree steps). ``+-64`` leaves a factor of 3.8 above
-  that. A training whose double-precision
-  weights end outside the weight format ends saturated, as the equalizer
-  must. The range above holds for trainings whose double-precision weights
-  end with every part below 3.9.
+  that. A training whose double-precision weights end outside the weight
+  format ends saturated, as the equalizer must. The range above holds for
+  trainings whose double-precision weights end with every part below 3.9.
 
 Measured with the RLS study script (``scripts/rls_study.py --grid``) on a
 mild T/2 channel (taps 0.04 - 0.025j, 0.125 + 0.12j, 1, 0.2 - 0.075j,
 -0.05 + 0.05j and 0.04 + 0.015j) and two variations of it, at every
 ``LAMBDA_M`` from 4 to 12, ``BLOCKS`` 1 to 4, ``DELTA_EXP`` of ``d_min``,
 20 and 31, sigma 0.05, 0.6 and 2 LSB, with the main tap at 338, 400 and 440
-of 511, and again at 338 with a 45 degree carrier step before the second or
-the third block. The reference is double-precision RLS with the same
+of 511, and again at 338 with a carrier step of 45, 90 or 180 degrees
+before the second or the third block. The reference is double-precision RLS with the same
 ``lambda`` and ``d`` on the same blocks, its weights rounded to the weight
 format and applied through the block's filter. The bar is the reference
 less 1 dB where that is below 50 dB, and 45 dB where it is above. Results

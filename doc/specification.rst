@@ -1445,7 +1445,7 @@ release  commit    change                                                  runs
 1.7      299c9ee   forgetting in every update (review item RR-5), with      46, 47
                    a floor on ``DELTA_EXP``, a new layout in release
                    1.5's outline
-1.8                training weights to +-64, saturated at the copy          48, 49
+1.8      7960b91   training weights to +-64, saturated at the copy          48, 49
                    (review item RR-6), a new layout in release 1.5's
                    outline
 =======  ========  ======================================================  ==========

@@ -117,8 +117,15 @@ check-current-density        pass, smallest margin 70.8% (0.076 mA on a
 Release build
 -------------
 
-Not run yet at the commit that adds this record, which is the release
-commit.
+Release 1.8 is commit ``7960b91``. In a fresh clone of it under
+``/work``, with an empty ``build/``, ``make signoff SIGNOFF_FLAGS=--release``
+synthesized, laid out and signed off again in 42.5 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stowage_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The netlist and the routed DEF are byte for byte those of the run above,
+and every own check passes again (check-views 66 of 66).
 
 CI
 --

@@ -27,7 +27,8 @@ banks) and needs the customer's acceptance; release 1.4 stays the release
 on 256x48 banks and rebuilds from its commit. The whole sign-off run in
 both modes passes (`SIGNOFF PASS`, run 49), with its goals of a period of
 at most 6.666 ns, at most 133 mW on the workload run (116.0 mW) and a
-die of at most 4,240,326 µm². Every own check passes.
+die of at most 4,240,326 µm², also with `--release` from a fresh clone of
+commit `7960b91`. Every own check passes.
 The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
 counts as signed off.
 
@@ -49,7 +50,7 @@ grade in the large outline.
 | 1.5, 12-tap derivative on 64x64 banks | commit `ec9c1da` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in its own outline in `build/flow/` | `build/flow/` | 42, 43 |
 | 1.6, release 1.5 repaired | commit `c9d22cf` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 44, 45 |
 | 1.7, forgetting in every update | commit `299c9ee` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 46, 47 |
-| 1.8, training weights to ±64 | the commit that run 49 names | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 48, 49 |
+| 1.8, training weights to ±64 | commit `7960b91` | `make signoff`: `rtl/` is synthesized and laid out at 6.666 ns in release 1.5's outline in `build/flow/` | `build/flow/` | 48, 49 |
 
 Sign-off and the own checks judge the folder in `FINAL_DIR`, which is the
 flow's. The ECO stage (`tools/eco.mk`, `flow/eco*.tcl`) built release 1.1
@@ -66,7 +67,7 @@ run is named:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; every own check | runs/49_release_1_8.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, with the lock and every goal; `--release` from a fresh clone of `7960b91`, record 19 of 19; every own check | runs/49_release_1_8.rst |
 | core clock | 150 MHz (6.666 ns, goal `period_ns` at most 6.666), setup at the slow corner | +0.278 ns, both modes; release 1.7 +0.201 ns | runs/49_release_1_8.rst |
 | hold, both modes, fast corner | no negative slack | +0.094 ns | runs/49_release_1_8.rst |
 | workload power, typical corner | at most 133 mW (goal `power_mw`) | 116.0 mW; release 1.7 116.8 mW | runs/49_release_1_8.rst |
