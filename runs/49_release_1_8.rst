@@ -130,7 +130,13 @@ and every own check passes again (check-views 66 of 66).
 CI
 --
 
-Not run yet at the commit that adds this record.
+CI's dry run of ``e956d40`` (release 1.8 named, its release build
+recorded), in a fresh clone under ``/work`` with an empty HOME and
+``build/`` inside the clone, passed every step in 33 minutes: the tests,
+the range claims, the reciprocal's invariants, the cut proofs of the gain
+and reciprocal, the flow to GDS with the checks on each stage,
+check-views against CI's own routed sign-off, and sign-off's lock, design,
+bench, coverage and mutants.
 
 Extra DRC rules
 ---------------

@@ -148,9 +148,9 @@ top-level testbench and the four-state reset check. CI (`.ci/run`) then
 checks at its start that every tool it calls is present
 (`tools/required.txt`), checks the range claims, the reciprocal's
 invariants and the cut proofs, and runs the full-size flow through routing
-and GDS with the checks on each stage, in about 30 minutes on 15 cores (dry
-run of `9f1ae9a`, which names release 1.7, in a fresh clone with an empty
-HOME, every step passing, sign-off's lock included, run 47). Other targets:
+and GDS with the checks on each stage, in about 33 minutes on 15 cores (dry
+run of `e956d40`, which names release 1.8, in a fresh clone with an empty
+HOME, every step passing, sign-off's lock included, run 49). Other targets:
 
 | command | result |
 |---|---|
